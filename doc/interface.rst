@@ -467,3 +467,58 @@ z ^= z >> 31). Each mask takes three draws a, b, c: mask bits 63:0 = a, 127:64 =
 The masks are drawn in this order: h1 bits 0 to 7, then h2 function 0 bits 0 to 9, function 1,
 function 2 and function 3. The slot of a name is ``h2_f(K) XOR d``, where ``d`` and ``f`` are the
 displacement entry at ``h1(K)``. The slot's bank is slot bits 9:8 and its SRAM row slot bits 7:0.
+
+Reset rules
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - After release
+   * - ``rst_n``
+     - 4 cycles of ``clk`` (3.4 ns)
+     - Partitions, message links and credits, the sequencer, the park buffers' control, the
+       egress and the register bridge. After release the sequencer writes every slot FREE over
+       256 cycles, so every name must be inserted again.
+     - Each partition discards ingress (``tready`` high) until a beat with ``tuser[0]``. The
+       AXI4-Lite slave answers SLVERR to a transfer that the reset cut.
+   * - ``axil_rst_n``
+     - 2 cycles of ``axil_clk`` (3.4 ns)
+     - The AXI4-Lite slave and its request and response registers.
+     - A partition response to a request that the reset cut is dropped by its tag.
+
+While a reset is asserted no port accepts a transfer: ingress ``tready`` and egress ``tvalid`` are
+low during ``rst_n``, the link transmitter holds its credits only after release, and ``awready``,
+``wready`` and ``arready`` are low during either reset.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two operations (messages, timeouts or host operations) on one slot in consecutive cycles
+     - The later one sees the earlier one's tag and state word, as if they ran one at a time in
+       the order the sequencer took them.
+   * - An operation whose read meets a state write on the same bank
+     - The write goes first and the read is taken one cycle later.
+   * - A move of a bucket and any other operation
+     - The move starts only when the operations ahead of it have left, and the next operation is
+       taken after the move has written the displacement entry.
+   * - Descriptors of different connections
+     - Descriptor beats leave in the order the sequencer made them, whatever their ``tid``. Data
+       beats of different connections interleave freely.
+   * - A write of ``OP_START`` while an operation is busy
+     - Ignored.
+   * - A move of a bucket that holds more than 8 names
+     - Refused with ``OP_STATUS`` result 4. Nothing changes.
+   * - A host write of a ``DISPLACEMENT`` entry
+     - Allowed only for buckets that hold no names. Entries of buckets with names change only
+       through a move.
+   * - A ``tuser[0]`` beat during a message
+     - The message is closed with an abort trailer (flag 0) before the new connection starts.
