@@ -1,0 +1,183 @@
+// Park buffers of both books with their record bitmaps and the deadline scanner.
+// The sequencer owns the buffers' port whenever it asks for it. In the other cycles the
+// scanner reads the records in use one by one and reports the first whose deadline has passed.
+module merger_park
+    import merger_pkg::*;
+(
+    input  logic                        clk,
+    input  logic                        rst_n,
+    input  logic [DEADLINE_BITS-1:0]    now,
+
+    input  logic                        access_valid,
+    input  logic                        access_write,
+    input  logic                        access_book,
+    input  logic [7:0]                  access_index,
+    input  park_record_t                access_wdata,
+    output park_record_t                access_rdata,
+
+    input  logic                        alloc_book,
+    output logic [7:0]                  alloc_index,
+    output logic                        alloc_available,
+
+    input  logic                        set_valid,
+    input  logic                        clear_valid,
+    input  logic                        mark_book,
+    input  logic [7:0]                  mark_index,
+
+    input  logic                        query_book,
+    input  logic [7:0]                  query_index,
+    output logic                        query_used,
+
+    input  logic                        scan_enable,
+    output logic                        timeout_valid,
+    output logic                        timeout_book,
+    output logic [7:0]                  timeout_index,
+    output logic [9:0]                  timeout_slot,
+    input  logic                        timeout_ack
+);
+
+    logic [255:0]   used [2];
+    logic [8:0]     used_count [2];
+    logic [255:0]   rdata [2];
+    logic           ce [2];
+    logic           we [2];
+    logic [7:0]     addr [2];
+    logic           read_book;
+    logic [8:0]     scan_pointer;
+    logic           scan_step;
+    logic           scan_read;
+    logic           check_valid;
+    logic           check_book;
+    logic [7:0]     check_index;
+    logic [DEADLINE_BITS-1:0] overdue;
+
+    // Buffers
+    assign scan_step = scan_enable && !access_valid && !timeout_valid;
+    assign scan_read = scan_step && used[scan_pointer[8]][scan_pointer[7:0]];
+
+    for (genvar book = 0; book < 2; book++) begin : g_buffer
+        assign ce[book] = (access_valid && access_book == book)
+                          || (scan_read && scan_pointer[8] == book);
+        assign we[book] = access_valid && access_write && access_book == book;
+        assign addr[book] = access_valid ? access_index : scan_pointer[7:0];
+
+        sram_256x256 u_records (
+            .clk   (clk),
+            .ce    (ce[book]),
+            .we    (we[book]),
+            .addr  (addr[book]),
+            .wdata (access_wdata),
+            .rdata (rdata[book])
+        );
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_book <= 1'b0;
+        end else if (access_valid) begin
+            read_book <= access_book;
+        end else if (scan_read) begin
+            read_book <= scan_pointer[8];
+        end
+    end
+
+    assign access_rdata = rdata[read_book];
+
+    // Record bitmaps
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            used[0] <= '0;
+            used[1] <= '0;
+            used_count[0] <= '0;
+            used_count[1] <= '0;
+        end else if (set_valid) begin
+            used[mark_book][mark_index] <= 1'b1;
+            used_count[mark_book] <= used_count[mark_book] + 9'd1;
+        end else if (clear_valid) begin
+            used[mark_book][mark_index] <= 1'b0;
+            used_count[mark_book] <= used_count[mark_book] - 9'd1;
+        end
+    end
+
+    assign alloc_available = !used_count[alloc_book][8];
+    assign query_used = used[query_book][query_index];
+
+    // Lowest free record of each book, in two levels of sixteen. It is registered to keep the
+    // search out of the sequencer's cycle: the sequencer allocates one cycle after its park
+    // decision, and nothing sets or clears a record in that cycle.
+    logic [7:0] first_free [2];
+
+    for (genvar book = 0; book < 2; book++) begin : g_search
+        logic [15:0] group_full;
+        logic [3:0]  group_index;
+        logic [15:0] group_bits;
+        logic [3:0]  bit_index;
+
+        always_comb begin
+            for (int group = 0; group < 16; group++) begin
+                group_full[group] = &used[book][group*16 +: 16];
+            end
+            group_index = '0;
+            for (int group = 15; group >= 0; group--) begin
+                if (!group_full[group]) begin
+                    group_index = 4'(group);
+                end
+            end
+            group_bits = used[book][group_index*16 +: 16];
+            bit_index = '0;
+            for (int position = 15; position >= 0; position--) begin
+                if (!group_bits[position]) begin
+                    bit_index = 4'(position);
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            first_free[book] <= {group_index, bit_index};
+        end
+    end
+
+    assign alloc_index = first_free[alloc_book];
+
+    // Deadline scanner
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            scan_pointer <= '0;
+            check_valid <= 1'b0;
+        end else begin
+            check_valid <= scan_read;
+            if (scan_step) begin
+                scan_pointer <= scan_pointer + 9'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (scan_read) begin
+            check_book <= scan_pointer[8];
+            check_index <= scan_pointer[7:0];
+        end
+    end
+
+    assign overdue = now - access_rdata.deadline;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            timeout_valid <= 1'b0;
+        end else if (timeout_ack) begin
+            timeout_valid <= 1'b0;
+        end else if (check_valid && access_rdata.timed && !overdue[DEADLINE_BITS-1]
+                     && overdue != '0) begin
+            timeout_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (check_valid && !timeout_valid) begin
+            timeout_book <= check_book;
+            timeout_index <= check_index;
+            timeout_slot <= access_rdata.slot;
+        end
+    end
+
+endmodule
