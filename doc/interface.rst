@@ -178,7 +178,8 @@ Partition ``inflate``
    * - ``link_bytes``
      - out
      - 6
-     - Data beat: valid bytes, 1 to 32, in lanes 0 upwards. Trailer: 0.
+     - Data beat: valid bytes in lanes 0 upwards. Every data beat of a message but its last
+       carries exactly 32; the last carries 1 to 32. Trailer: 0.
    * - ``link_flags``
      - out
      - 16

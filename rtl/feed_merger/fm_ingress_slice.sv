@@ -1,0 +1,63 @@
+// Ingress port register with a skid entry, so that tready leaves the block from a register.
+// The register is reset with its partition, one cycle after the core. port_rst_n, a copy of the core
+// reset, drops tready at once, so no beat is taken in the cycles before the synchronous resets act.
+module fm_ingress_slice (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        port_rst_n,
+
+    input  logic [63:0] s_axis_tdata,
+    input  logic [7:0]  s_axis_tkeep,
+    input  logic        s_axis_tlast,
+    input  logic [1:0]  s_axis_tuser,
+    input  logic        s_axis_tvalid,
+    output logic        s_axis_tready,
+
+    output logic [63:0] m_axis_tdata,
+    output logic [7:0]  m_axis_tkeep,
+    output logic        m_axis_tlast,
+    output logic [1:0]  m_axis_tuser,
+    output logic        m_axis_tvalid,
+    input  logic        m_axis_tready
+);
+
+    logic        ready_held;
+    logic        skid_valid;
+    logic [74:0] skid_word;
+    logic        accept;
+    logic        load_out;
+
+    assign s_axis_tready = ready_held && port_rst_n;
+    assign accept = s_axis_tvalid && s_axis_tready;
+    assign load_out = !m_axis_tvalid || m_axis_tready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            m_axis_tvalid <= 1'b0;
+            skid_valid <= 1'b0;
+            ready_held <= 1'b0;
+        end else begin
+            if (load_out) begin
+                m_axis_tvalid <= skid_valid || accept;
+                skid_valid <= 1'b0;
+                ready_held <= 1'b1;
+            end else if (accept) begin
+                skid_valid <= 1'b1;
+                ready_held <= 1'b0;
+            end else begin
+                ready_held <= !skid_valid;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            skid_word <= {s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tuser};
+        end
+        if (load_out) begin
+            {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser} <=
+                skid_valid ? skid_word : {s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tuser};
+        end
+    end
+
+endmodule

@@ -1,0 +1,61 @@
+// Reset synchronizers of both clocks and the per-partition reset registers.
+//
+// Minimum reset lengths. Both resets must stay low for at least one axil_clk cycle (1.702 ns,
+// two clk cycles), so that the pulse spans a rising edge of every clock that samples it (rst_n is
+// synchronized on clk and on axil_clk). The synchronizers assert at once and then hold their
+// domain for two more edges after release: the core sees at least two clk edges of reset, each
+// partition the same two edges one cycle later through its register, and the AXI4-Lite slave at
+// least two axil_clk edges. The slave drops a request in flight at the first of those edges, and
+// after axil_rst_n its request stays low for at least three axil_clk cycles, so the bridge on clk
+// always sees a request withdrawn before a new one rises.
+module fm_reset (
+    input  logic       clk,
+    input  logic       axil_clk,
+    input  logic       rst_n,
+    input  logic       axil_rst_n,
+    input  logic       test_mode,
+
+    output logic       core_rst_n,
+    output logic       port_rst_n,
+    output logic       axil_slave_rst_n,
+    output logic       axil_core_rst_n,
+    output logic [3:0] partition_rst_n
+);
+
+    reset_sync u_core_sync (
+        .clk       (clk),
+        .rst_in_n  (rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (core_rst_n)
+    );
+
+    // a copy of the core reset that only gates the stream handshakes at the ports, so that its
+    // net stays short
+    reset_sync u_port_sync (
+        .clk       (clk),
+        .rst_in_n  (rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (port_rst_n)
+    );
+
+    reset_sync u_axil_sync (
+        .clk       (axil_clk),
+        .rst_in_n  (axil_rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (axil_slave_rst_n)
+    );
+
+    // rst_n as the AXI4-Lite slave sees it
+    reset_sync u_axil_core_sync (
+        .clk       (axil_clk),
+        .rst_in_n  (rst_n),
+        .test_mode (test_mode),
+        .rst_out_n (axil_core_rst_n)
+    );
+
+    // one register per partition, placed next to its pins
+    always_ff @(posedge clk) begin
+        partition_rst_n <= {4{core_rst_n}};
+    end
+
+endmodule
