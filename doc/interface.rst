@@ -513,7 +513,10 @@ Outcomes where requests meet
        taken after the move has written the displacement entry.
    * - Descriptors of different connections
      - Descriptor beats leave in the order the sequencer made them, whatever their ``tid``. Data
-       beats of different connections interleave freely.
+       beats of different connections interleave freely. An event descriptor (types 2 to 4) may
+       go out between two data beats of a message on its ``tid``, so that a connection stalled
+       mid-message never holds back the descriptors of the others. A message descriptor follows
+       its message's last data beat, with only event descriptors between them.
    * - A write of ``OP_START`` while an operation is busy
      - Ignored.
    * - A move of a bucket that holds more than 8 names
