@@ -55,8 +55,8 @@
    "+test=malformed",
    "+test=newconn",
    "+test=fragments_masked",
-   "+test=reset",
-   "+test=backpressure"
+   "+test=reset +vectors=blocks",
+   "+test=backpressure +vectors=blocks"
   ]
  },
  "spec": "doc/specification.rst",

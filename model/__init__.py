@@ -1,0 +1,1 @@
+"""Reference model of the feed merger and its inflate partitions."""

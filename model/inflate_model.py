@@ -1,0 +1,331 @@
+"""Reference model of one inflate partition.
+
+The model takes the ingress beats of one connection port and returns the message link's beats.
+It walks the bytes through a WebSocket frame parser, inflates each compressed message against
+the connection's 16 KB window, extracts the fields and cuts the bytes into 32-byte link beats.
+It is not cycle-exact: only the order and contents of link beats are modelled.
+"""
+
+from dataclasses import dataclass, field
+
+from . import deflate
+from .hashes import name_tag
+
+LINK_BYTES = 32
+SYNC_TAIL = b"\x00\x00\xff\xff"
+
+FLAG_ABORT = 1 << 0
+FLAG_CONTROL = 1 << 1
+FLAG_IDS_VALID = 1 << 4
+FLAG_NAME_VALID = 1 << 5
+FLAG_NAME_FOLDED = 1 << 6
+FLAG_DECODE_ERROR = 1 << 7
+FLAG_STREAM_ERROR = 1 << 8
+FLAG_UNCOMPRESSED = 1 << 9
+
+CONTROL_OPCODES = {0x9: 0, 0xA: 1, 0x8: 2}
+
+
+class UnsupportedCase(Exception):
+    """Input that the specification leaves open; the case generator must not write it."""
+
+
+@dataclass
+class Beat:
+    data: bytes
+    last: int = 0
+    user: int = 0
+    gap: int = 0
+
+
+@dataclass
+class Message:
+    data: bytes
+    flags: int
+    tag: int = 0
+    first_id: int = 0
+    last_id: int = 0
+    skip: bool = False
+    codes: int = 0
+    beat: int = 0
+    partial: int = 0
+    cycles: int = 0
+    first_beat: int = 0
+
+    @property
+    def aborted(self):
+        return bool(self.flags & FLAG_ABORT)
+
+    def trailer_data(self):
+        return self.tag | (self.first_id << 128) | (self.last_id << 192)
+
+
+def _number_after(data, key):
+    start = data.find(key)
+    if start < 0:
+        return None
+    position = start + len(key)
+    end = position
+    while end < len(data) and 0x30 <= data[end] <= 0x39:
+        end += 1
+    digits = end - position
+    if digits < 1 or digits > 19:
+        return None
+    return int(data[position:end])
+
+
+def extract_fields(data):
+    """Return flags, name tag, U and u of a message's bytes."""
+    data = bytes(data)
+    flags = 0
+    tag = 0
+    start = data.find(b'"stream":"')
+    if start >= 0:
+        name_start = start + len(b'"stream":"')
+        close = data.find(b'"', name_start, name_start + 255)
+        if close >= 0:
+            name = data[name_start:close]
+            flags |= FLAG_NAME_VALID
+            if len(name) > 16:
+                flags |= FLAG_NAME_FOLDED
+            tag = name_tag(name)
+    first_id = _number_after(data, b'"U":')
+    last_id = _number_after(data, b'"u":')
+    if first_id is None or last_id is None:
+        first_id = last_id = 0
+    else:
+        flags |= FLAG_IDS_VALID
+    return flags, tag, first_id, last_id
+
+
+@dataclass
+class _Frame:
+    fin: int
+    rsv1: int
+    opcode: int
+    masked: int
+    length: int
+    mask: bytes = b""
+
+
+@dataclass
+class _Open:
+    compressed: bool
+    first_beat: int = 0
+    payload: bytearray = field(default_factory=bytearray)
+    plain: bytearray = field(default_factory=bytearray)
+
+
+class InflatePartition:
+    def __init__(self):
+        self.messages = []
+        self.discarding = True
+        self.beat_index = -1
+        self.codes = 0
+        self._new_connection()
+
+    def _new_connection(self):
+        self.history = bytearray()
+        self.history_length = 0
+        self.open = None
+        self.held_control = None
+        self.header = bytearray()
+        self.frame = None
+        self.remaining = 0
+        self.control_payload = None
+        self.mask_index = 0
+
+    # message ends
+
+    def _emit(self, data, flags, codes=0, cycles=0, first_beat=None):
+        extracted_flags, tag, first_id, last_id = extract_fields(data)
+        first_beat = self.beat_index if first_beat is None else first_beat
+        self.messages.append(Message(bytes(data), flags | extracted_flags, tag, first_id,
+                                     last_id, codes=codes, beat=self.beat_index,
+                                     cycles=cycles or len(data) // 8, first_beat=first_beat))
+
+    def _partial_bytes(self):
+        if self.open is None:
+            return 0
+        if not self.open.compressed:
+            return len(self.open.plain)
+        result = deflate.inflate_message(bytes(self.open.payload), self.history_length,
+                                         self.history)
+        return len(result.output)
+
+    def _abort(self, flags):
+        self.messages.append(Message(b"", FLAG_ABORT | flags, skip=True, beat=self.beat_index,
+                                     partial=self._partial_bytes()))
+        self.open = None
+        self.held_control = None
+
+    def _error(self, flags):
+        if self.open is not None:
+            self._abort(flags)
+        self.discarding = True
+        self.frame = None
+
+    def _check_partial_decode(self):
+        """Abort with a decode error if the payload received so far is already bad."""
+        if self.open is None or not self.open.compressed:
+            return False
+        result = deflate.inflate_message(bytes(self.open.payload), self.history_length,
+                                         self.history)
+        if result.error is None:
+            return False
+        self._error(FLAG_DECODE_ERROR)
+        return True
+
+    def _finish_message(self):
+        message = self.open
+        if message.compressed:
+            result = deflate.inflate_message(bytes(message.payload) + SYNC_TAIL,
+                                             self.history_length, self.history)
+            if result.error is not None:
+                self._error(FLAG_DECODE_ERROR)
+                return
+            if result.final_seen:
+                raise UnsupportedCase("final block inside a message")
+            if not result.complete:
+                raise UnsupportedCase("payload does not end on a block boundary")
+            data = bytes(result.output)
+            self.history += data
+            self.history_length += len(data)
+            if len(self.history) > 2 * deflate.WINDOW:
+                del self.history[:-deflate.WINDOW]
+            self.codes += result.codes
+            self._emit(data, 0, result.codes, result.cycles(), message.first_beat)
+        else:
+            self._emit(message.plain, FLAG_UNCOMPRESSED, first_beat=message.first_beat)
+        self.open = None
+        if self.held_control is not None:
+            opcode, payload = self.held_control
+            self.held_control = None
+            self._emit(payload, FLAG_CONTROL | FLAG_UNCOMPRESSED | CONTROL_OPCODES[opcode] << 2)
+
+    # frame parser
+
+    def _header_complete(self):
+        header = self.header
+        fin, rsv1 = header[0] >> 7 & 1, header[0] >> 6 & 1
+        opcode = header[0] & 0xF
+        masked = header[1] >> 7
+        length = header[1] & 0x7F
+        position = 2
+        if length == 126:
+            length = int.from_bytes(header[2:4], "big")
+            position = 4
+        elif length == 127:
+            length = int.from_bytes(header[2:10], "big")
+            position = 10
+        mask = bytes(header[position:position + 4]) if masked else b""
+        self.frame = _Frame(fin, rsv1, opcode, masked, length, mask)
+        self.remaining = length
+        self.mask_index = 0
+        if opcode >= 8:
+            self.control_payload = bytearray()
+        elif opcode in (1, 2):
+            self.open = _Open(compressed=bool(rsv1), first_beat=self.beat_index)
+        if length == 0:
+            self._frame_done()
+
+    def _header_length(self):
+        header = self.header
+        if len(header) < 2:
+            return None
+        length = header[1] & 0x7F
+        size = 2 + (2 if length == 126 else 8 if length == 127 else 0)
+        return size + (4 if header[1] >> 7 else 0)
+
+    def _check_header_start(self):
+        """Stream errors that the first two header bytes reveal; True if one was found."""
+        byte0 = self.header[0]
+        opcode = byte0 & 0xF
+        fin = byte0 >> 7
+        if byte0 & 0x30:
+            return True
+        if opcode not in (0, 1, 2, 8, 9, 10):
+            return True
+        if opcode == 0 and self.open is None:
+            return True
+        if opcode in (1, 2) and self.open is not None:
+            return True
+        if opcode >= 8:
+            if not fin:
+                return True
+            if self.open is not None and self.held_control is not None:
+                return True
+            if len(self.header) >= 2 and (self.header[1] & 0x7F) > 125:
+                return True
+        return False
+
+    def _frame_done(self):
+        frame = self.frame
+        self.frame = None
+        self.header = bytearray()
+        if frame.opcode >= 8:
+            payload = bytes(self.control_payload)
+            if self.open is not None:
+                self.held_control = (frame.opcode, payload)
+            else:
+                self._emit(payload, FLAG_CONTROL | FLAG_UNCOMPRESSED
+                           | CONTROL_OPCODES[frame.opcode] << 2)
+            return
+        if self._check_partial_decode():
+            return
+        if frame.fin:
+            self._finish_message()
+
+    def _byte(self, byte):
+        if self.frame is None:
+            self.header.append(byte)
+            if len(self.header) <= 2 and self._check_header_start():
+                if self._check_partial_decode():
+                    return
+                self._error(FLAG_STREAM_ERROR)
+                return
+            if len(self.header) == self._header_length():
+                self._header_complete()
+            return
+        if self.frame.masked:
+            byte ^= self.frame.mask[self.mask_index & 3]
+            self.mask_index += 1
+        if self.frame.opcode >= 8:
+            self.control_payload.append(byte)
+        elif self.open.compressed:
+            self.open.payload.append(byte)
+        else:
+            self.open.plain.append(byte)
+        self.remaining -= 1
+        if self.remaining == 0:
+            self._frame_done()
+
+    def beat(self, beat):
+        self.beat_index += 1
+        if beat.user & 1:
+            if self.open is not None and not self._check_partial_decode():
+                self._abort(0)
+            self._new_connection()
+            self.discarding = False
+        for byte in beat.data:
+            if self.discarding:
+                break
+            self._byte(byte)
+
+    def run(self, beats):
+        for beat in beats:
+            self.beat(beat)
+        return self.messages
+
+
+def link_beats(messages):
+    """Expected link beats: (data, bytes, kind, flags, skip) per beat."""
+    beats = []
+    for message in messages:
+        if not message.skip:
+            for offset in range(0, len(message.data), LINK_BYTES):
+                chunk = message.data[offset:offset + LINK_BYTES]
+                beats.append((int.from_bytes(chunk, "little"), len(chunk), 0, 0, 0))
+        data = 0 if message.aborted else message.trailer_data()
+        beats.append((data, 0, 1, message.flags, int(message.skip)))
+    return beats

@@ -1,0 +1,1003 @@
+#!/usr/bin/env python3
+"""Write the test cases of both levels into tests/cases/ (fixed seeds, deterministic)."""
+
+import argparse
+import json
+import math
+import random
+import sys
+import zlib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import encode  # noqa: E402
+from model.driver import random_names  # noqa: E402
+from model.encode import TokenDeflater, ServerDeflater, frame  # noqa: E402
+from model.deflate import BLOCK_SETUP, inflate_message  # noqa: E402
+from model.hashes import h1, key, name_tag  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+SYMBOLS = ["btcusdt", "ethusdt", "bnbusdt", "solusdt", "xrpusdt", "adausdt", "dogeusdt",
+           "trxusdt", "linkusdt", "maticusdt", "dotusdt", "ltcusdt", "ethbtc", "bnbbtc",
+           "solbtc", "arbusdt", "opusdt", "avaxusdt", "atomusdt", "nearusdt"]
+
+
+# market data
+
+def price(rng, base):
+    return "%.8f" % (base * (1 + rng.uniform(-0.002, 0.002)))
+
+
+def depth_update(rng, stream, first_id, last_id, event_time, levels=3, base=None):
+    symbol = stream.split("@")[0].upper()
+    base = base if base is not None else rng.choice([0.0024, 1.05, 27.4, 612.0, 3021.5, 67012.0])
+    bids = [[price(rng, base), "%.3f" % rng.uniform(0, 50)] for _ in range(rng.randint(0, levels))]
+    asks = [[price(rng, base), "%.3f" % rng.uniform(0, 50)] for _ in range(rng.randint(1, levels))]
+    body = {"stream": stream,
+            "data": {"e": "depthUpdate", "E": event_time, "s": symbol, "U": first_id,
+                     "u": last_id, "b": bids, "a": asks}}
+    return json.dumps(body, separators=(",", ":")).encode()
+
+
+def trade(rng, stream, event_time):
+    symbol = stream.split("@")[0].upper()
+    body = {"stream": stream,
+            "data": {"e": "trade", "E": event_time, "s": symbol, "t": rng.randrange(10 ** 9),
+                     "p": price(rng, 3021.5), "q": "%.4f" % rng.uniform(0, 5),
+                     "T": event_time - 1, "m": rng.choice([True, False])}}
+    return json.dumps(body, separators=(",", ":")).encode()
+
+
+def random_text(rng, size):
+    alphabet = b"0123456789.,:[]\"abcdefghijklmnopqrstuvwxyzABCDEFGHIJKLMNOPQRSTUVWXYZ"
+    return bytes(rng.choice(alphabet) for _ in range(size))
+
+
+# ingress segments
+
+def cut(data, rng, sizes=(64, 1460), gaps=(0, 0), new=0):
+    """Cut a byte stream into TCP segments of random sizes and idle gaps."""
+    segments = []
+    offset = 0
+    while offset < len(data):
+        size = rng.randint(*sizes)
+        segments.append({"gap": rng.randint(*gaps), "data": data[offset:offset + size].hex()})
+        offset += size
+    if new:
+        segments[0]["new"] = 1
+    return segments
+
+
+def segment(data, gap=0, new=0, hole=0, beat_gap=0):
+    item = {"gap": gap, "data": bytes(data).hex()}
+    if new:
+        item["new"] = 1
+    if hole:
+        item["hole"] = 1
+    if beat_gap:
+        item["beat_gap"] = beat_gap
+    return item
+
+
+def write_case(level, name, case, root=CASES):
+    path = root / level / (name + ".json")
+    path.parent.mkdir(parents=True, exist_ok=True)
+    case = {"generator": "tests/cases/gen_cases.py", "level": level, "run": name, **case}
+    path.write_text(json.dumps(case, indent=1) + "\n")
+
+
+# inflate runs
+
+def inflate_workload_codes():
+    rng = random.Random(101)
+    sender = ServerDeflater(level=9, strategy=zlib.Z_HUFFMAN_ONLY)
+    stream = bytearray()
+    event_time = 1700000000000
+    for index in range(4):
+        message = depth_update(rng, "btcusdt@depth", 157 + 4 * index, 160 + 4 * index,
+                               event_time + index, levels=3)
+        stream += frame(sender.message(message), rsv1=1)
+    # One long dynamic block of literals keeps the decoder on one code per cycle.
+    body = {"stream": "ethusdt@depth@100ms",
+            "data": {"e": "depthUpdate", "E": event_time + 9, "s": "ETHUSDT", "U": 900001,
+                     "u": 900400, "b": [[price(rng, 3021.5), "%.4f" % rng.uniform(0, 90)]
+                                        for _ in range(260)],
+                     "a": [[price(rng, 3022.5), "%.4f" % rng.uniform(0, 90)]
+                           for _ in range(260)]}}
+    long_message = json.dumps(body, separators=(",", ":")).encode()
+    stream += frame(sender.message(long_message), rsv1=1)
+    segments = cut(bytes(stream), rng, sizes=(1024, 1460))
+    segments[0]["new"] = 1
+    return {"segments": segments}
+
+
+def inflate_workload_copies():
+    rng = random.Random(102)
+    sender = TokenDeflater()
+    stream = bytearray()
+    seed_text = b"".join(depth_update(rng, "solusdt@depth", 5000 + i, 5001 + i, 1700000000500 + i,
+                                      levels=4) for i in range(24))
+    stream += frame(sender.message([("fixed", seed_text)]), rsv1=1)
+    distances = [300, 512, 777, 1024, 2048, 3000, 4096, 6000, 8192, 12000, 16384, 259, 4000]
+    count = 0
+    for index in range(4):
+        tokens = []
+        written = len(sender.history)
+        for _ in range(56):
+            reachable = [d for d in distances if d <= written]
+            tokens.append((258, reachable[count % len(reachable)]))
+            count += 1
+            written += 258
+        kind = "fixed" if index % 2 == 0 else "dynamic"
+        stream += frame(sender.message([(kind, tokens)]), rsv1=1)
+    segments = cut(bytes(stream), rng, sizes=(512, 1460))
+    segments[0]["new"] = 1
+    return {"segments": segments}
+
+
+def inflate_blocks():
+    rng = random.Random(103)
+    stream = bytearray()
+
+    # zlib's own dynamic blocks with context takeover
+    server = ServerDeflater(level=6)
+    for index in range(6):
+        message = depth_update(rng, "bnbusdt@depth", 2000 + 3 * index, 2002 + 3 * index,
+                               1700000001000 + index)
+        stream += frame(server.message(message), rsv1=1)
+    stream += frame(ServerDeflater(level=1, strategy=zlib.Z_FIXED).message(b""), rsv1=1)
+    first = cut(bytes(stream), rng, sizes=(40, 300), gaps=(0, 3), new=1)
+
+    # one block type per message, then all three in one message
+    sender = TokenDeflater()
+    stream = bytearray()
+    early = depth_update(rng, "xrpusdt@depth", 70001, 70009, 1700000002000, levels=5)
+    stream += frame(sender.message([("stored", early)]), rsv1=1)
+    message = depth_update(rng, "xrpusdt@depth", 70010, 70012, 1700000002001)
+    stream += frame(sender.message([("fixed", message)]), rsv1=1)
+    message = depth_update(rng, "xrpusdt@depth", 70013, 70020, 1700000002002, levels=6)
+    stream += frame(sender.message([("dynamic", message)]), rsv1=1)
+    parts = [depth_update(rng, "xrpusdt@depth", 70021 + i, 70021 + i, 1700000002003)
+             for i in range(3)]
+    blocks = [("stored", parts[0][:60]), ("fixed", parts[0][60:]), ("dynamic", parts[1]),
+              ("stored", parts[2][:7]), ("fixed", parts[2][7:])]
+    stream += frame(sender.message(blocks), rsv1=1)
+
+    # an uncompressed message does not enter the window
+    stream += frame(depth_update(rng, "xrpusdt@depth", 70030, 70031, 1700000002010))
+    stream += frame(b"", opcode=1)
+
+    # fill the window, then copy from the early message at distances near 16384
+    filler_index = 0
+    while len(sender.history) < 16384 + 3000:
+        text = random_text(rng, 1500)
+        kind = ["stored", "fixed", "dynamic"][filler_index % 3]
+        content = text if kind == "stored" else list(text)
+        stream += frame(sender.message([(kind, content)]), rsv1=1)
+        filler_index += 1
+    target = len(sender.history)
+    opening = b'{"stream":"xrpusdt@depth","data":{"e":"depthUpdate","U":70040,"u":70041,"x":"'
+    tokens = encode.tokenize(opening, bytes(sender.history))
+    position = target + len(encode.expand(tokens, bytes(sender.history)))
+    tokens.append((200, 16384))
+    tokens.append((100, 16383))
+    tokens.append((3, 16384))
+    tokens.append((258, 16300))
+    tokens += [b for b in b'"}}']
+    stream += frame(sender.message([("dynamic", tokens)]), rsv1=1)
+    assert position > 16384
+    second = cut(bytes(stream), rng, sizes=(200, 1460), gaps=(0, 20), new=1)
+    return {"segments": first + second}
+
+
+def inflate_copies():
+    rng = random.Random(104)
+    sender = TokenDeflater()
+    stream = bytearray()
+    seed_text = depth_update(rng, "dogeusdt@depth", 881000, 881003, 1700000003000, levels=12)
+    seed_text += random_text(rng, 1200 - len(seed_text))
+    stream += frame(sender.message([("stored", seed_text)]), rsv1=1)
+    distances = [1, 2, 3, 4, 5, 6, 7, 8, 9, 15, 16, 17, 31, 32, 33, 48, 63, 64, 65, 96, 127, 128,
+                 129, 255, 256, 257, 258, 259, 288, 320, 511, 512, 513, 1000, 1024, 1200]
+    tokens = []
+    length = 3
+    index = 0
+    message_index = 0
+    while length <= 258:
+        tokens.append(rng.choice(b"abcdefgh"))
+        tokens.append((length, distances[index % len(distances)]))
+        index += 1
+        length += 1
+        if len(tokens) >= 64 or length > 258:
+            kind = "fixed" if message_index % 2 == 0 else "dynamic"
+            stream += frame(sender.message([(kind, tokens)]), rsv1=1)
+            tokens = []
+            message_index += 1
+    # a long copy at each distance, 288 and 320 among them
+    for group in range(0, len(distances), 12):
+        tokens = [(258, distance) for distance in distances[group:group + 12]]
+        stream += frame(sender.message([("fixed", tokens)]), rsv1=1)
+    tokens = [(258, 288), (258, 320), (255, 288), (257, 320), (258, 288)]
+    stream += frame(sender.message([("dynamic", tokens)]), rsv1=1)
+    segments = cut(bytes(stream), rng, sizes=(300, 1460), gaps=(0, 8), new=1)
+    return {"segments": segments}
+
+
+def inflate_control():
+    rng = random.Random(105)
+    server = ServerDeflater()
+    stream = bytearray()
+    stream += frame(server.message(depth_update(rng, "adausdt@depth", 41, 45, 1700000004000)),
+                    rsv1=1)
+    stream += frame(b"1700000004001", opcode=0x9)
+    stream += frame(server.message(depth_update(rng, "adausdt@depth", 46, 50, 1700000004002)),
+                    rsv1=1)
+    stream += frame(b"", opcode=0x9)
+    stream += frame(b"keepalive", opcode=0xA)
+
+    # ping inside a fragmented compressed message
+    payload = server.message(depth_update(rng, "adausdt@depth", 51, 60, 1700000004003, levels=8))
+    half = len(payload) // 2
+    stream += frame(payload[:half], opcode=1, fin=0, rsv1=1)
+    stream += frame(b"1700000004004", opcode=0x9, mask=b"\x11\x22\x33\x44")
+    stream += frame(payload[half:], opcode=0, fin=1)
+
+    # pong inside a fragmented uncompressed message
+    text = depth_update(rng, "adausdt@depth", 61, 61, 1700000004005)
+    stream += frame(text[:20], opcode=1, fin=0)
+    stream += frame(text[20:50], opcode=0, fin=0)
+    stream += frame(bytes(range(125)), opcode=0xA)
+    stream += frame(text[50:], opcode=0, fin=1)
+
+    stream += frame(server.message(depth_update(rng, "adausdt@depth", 62, 64, 1700000004006)),
+                    rsv1=1)
+    stream += frame(b"\x03\xe8normal closure", opcode=0x8)
+    segments = cut(bytes(stream), rng, sizes=(8, 200), gaps=(0, 5), new=1)
+    return {"segments": segments}
+
+
+def inflate_malformed():
+    rng = random.Random(106)
+    segments = []
+    garbage = frame(b'{"stream":"ltcusdt@depth","data":{"U":1,"u":2}}')
+
+    def connection(stream):
+        segments.extend(cut(bytes(stream), rng, sizes=(16, 400), gaps=(0, 4), new=1))
+
+    # bad block type after a good block in the same message
+    sender = TokenDeflater()
+    good = depth_update(rng, "ltcusdt@depth", 300, 302, 1700000005000)
+    stream = frame(sender.message([("fixed", good)]), rsv1=1)
+    writer = encode.BitWriter()
+    writer.bits(0, 1)
+    writer.bits(3, 2)
+    writer.bits(0x5A5A, 16)
+    stream += frame(writer.getvalue() + b"\x00" * 6, rsv1=1) + garbage
+    connection(stream)
+
+    # dynamic header with an over-subscribed literal/length code
+    sender = TokenDeflater()
+    good = depth_update(rng, "ltcusdt@depth", 303, 305, 1700000005001)
+    stream = frame(sender.message([("dynamic", good)]), rsv1=1)
+    writer = encode.BitWriter()
+    encode.write_dynamic_block(writer, [b for b in b"result:null,id:17"])
+    corrupt = bytearray(writer.getvalue())
+    corrupt[3] ^= 0xFF
+    corrupt[4] ^= 0x0F
+    stream += frame(bytes(corrupt) + b"\x00\x00", rsv1=1) + garbage
+    connection(stream)
+
+    # a copy from before the connection began
+    sender = TokenDeflater()
+    writer = encode.BitWriter()
+    encode.write_fixed_block(writer, [b for b in b'{"result":null}'] + [(10, 40)])
+    stream = frame(encode.sync_flush(writer), rsv1=1) + garbage
+    connection(stream)
+
+    # a copy further back than the 16 KB window
+    sender = TokenDeflater()
+    stream = bytearray()
+    while len(sender.history) < 17000:
+        text = random_text(rng, 2000)
+        stream += frame(sender.message([("stored", text)]), rsv1=1)
+    message = depth_update(rng, "ltcusdt@depth", 306, 307, 1700000005002)
+    stream += frame(sender.message([("fixed", message)]), rsv1=1)
+    writer = encode.BitWriter()
+    encode.write_fixed_block(writer, [b for b in b'{"id":'] + [(4, 16385)])
+    stream += frame(encode.sync_flush(writer), rsv1=1) + garbage
+    connection(stream)
+
+    # RSV2 on a continuation frame
+    server = ServerDeflater()
+    payload = server.message(depth_update(rng, "ltcusdt@depth", 308, 309, 1700000005003))
+    stream = frame(payload, rsv1=1)
+    stream += frame(b'{"id":1,', opcode=1, fin=0)
+    stream += frame(b'"result":null}', opcode=0, fin=1, rsv2=1) + garbage
+    connection(stream)
+
+    # a new data frame inside a fragmented message
+    stream = frame(b'{"id":2,', opcode=1, fin=0)
+    stream += frame(b'{"id":3}', opcode=1, fin=1) + garbage
+    connection(stream)
+
+    # a control frame over 125 bytes inside a fragmented message
+    stream = frame(b'{"id":4,', opcode=2, fin=0)
+    stream += frame(bytes(126), opcode=0x9) + garbage
+    connection(stream)
+
+    # recovery
+    server = ServerDeflater()
+    stream = frame(server.message(depth_update(rng, "ltcusdt@depth", 310, 312, 1700000005004)),
+                   rsv1=1)
+    connection(stream)
+    return {"segments": segments}
+
+
+def inflate_newconn():
+    rng = random.Random(107)
+    segments = []
+
+    # bytes before the first tuser[0] are dropped
+    server = ServerDeflater()
+    stray = frame(server.message(depth_update(rng, "trxusdt@depth", 1, 2, 1700000006000)), rsv1=1)
+    segments.append(segment(stray))
+
+    server = ServerDeflater()
+    stream = bytearray()
+    for index in range(3):
+        stream += frame(server.message(depth_update(rng, "trxusdt@depth", 10 + index, 10 + index,
+                                                    1700000006001 + index)), rsv1=1)
+    long_message = depth_update(rng, "trxusdt@depth", 20, 29, 1700000006005, levels=40)
+    payload = server.message(long_message)
+    stream += frame(payload, rsv1=1)[:len(payload) // 2]
+    segments += cut(bytes(stream), rng, sizes=(64, 512), new=1)
+
+    # new connection mid-message, hole marks on its first beats
+    server = ServerDeflater()
+    stream = bytearray()
+    for index in range(3):
+        stream += frame(server.message(depth_update(rng, "trxusdt@depth", 30 + index, 30 + index,
+                                                    1700000006010 + index)), rsv1=1)
+    chunks = cut(bytes(stream), rng, sizes=(64, 512), new=1)
+    chunks[0]["hole"] = 1
+    segments += chunks
+
+    # new connection between messages, then one in an uncompressed fragmented message
+    server = ServerDeflater()
+    stream = frame(server.message(depth_update(rng, "trxusdt@depth", 40, 41, 1700000006020)),
+                   rsv1=1)
+    text = depth_update(rng, "trxusdt@depth", 42, 43, 1700000006021)
+    stream += frame(text[:30], opcode=1, fin=0) + frame(text[30:60], opcode=0, fin=0)
+    segments += cut(bytes(stream), rng, sizes=(64, 512), new=1)
+
+    # the window starts empty again, and the first message of the connection is fixed Huffman
+    server = ServerDeflater(strategy=zlib.Z_FIXED)
+    stream = bytearray()
+    for index in range(3):
+        stream += frame(server.message(depth_update(rng, "trxusdt@depth", 50 + index, 50 + index,
+                                                    1700000006030 + index)), rsv1=1)
+    segments += cut(bytes(stream), rng, sizes=(64, 512), gaps=(0, 30), new=1)
+    return {"segments": segments}
+
+
+def inflate_fragments_masked():
+    rng = random.Random(108)
+    server = ServerDeflater()
+    stream = bytearray()
+    for index in range(12):
+        message = depth_update(rng, rng.choice(SYMBOLS) + "@depth", 7000 + 5 * index,
+                               7004 + 5 * index, 1700000007000 + index, levels=rng.randint(1, 30))
+        payload = server.message(message)
+        mask = bytes(rng.randrange(256) for _ in range(4)) if index % 3 else None
+        if index % 4 == 0:
+            stream += frame(payload, rsv1=1, mask=mask)
+            continue
+        cuts = sorted(rng.sample(range(1, len(payload)), min(len(payload) - 1, index % 4 + 1)))
+        pieces = [payload[a:b] for a, b in zip([0] + cuts, cuts + [len(payload)])]
+        for number, piece in enumerate(pieces):
+            stream += frame(piece, opcode=0 if number else 1, fin=int(number == len(pieces) - 1),
+                            rsv1=int(number == 0), mask=mask)
+    # uncompressed binary message with an empty continuation and a 16-bit length
+    text = depth_update(rng, "ethbtc@depth@100ms", 8000, 8010, 1700000007100, levels=20)
+    stream += frame(text[:140], opcode=2, fin=0, mask=b"\xa5\x5a\x0f\xf0")
+    stream += frame(b"", opcode=0, fin=0)
+    stream += frame(text[140:], opcode=0, fin=1, mask=b"\x01\x02\x03\x04")
+    long_text = b"".join(depth_update(rng, "ethbtc@depth@100ms", 8011 + i, 8011 + i,
+                                      1700000007101 + i, levels=10) for i in range(30))
+    stream += frame(server.message(long_text), rsv1=1, mask=b"\xde\xad\xbe\xef")
+    segments = cut(bytes(stream), rng, sizes=(1, 96), gaps=(0, 2), new=1)
+    for item in segments[1::5]:
+        item["beat_gap"] = 1
+    return {"segments": segments}
+
+
+INFLATE_RUNS = {
+    "workload_codes": inflate_workload_codes,
+    "workload_copies": inflate_workload_copies,
+    "blocks": inflate_blocks,
+    "copies": inflate_copies,
+    "control": inflate_control,
+    "malformed": inflate_malformed,
+    "newconn": inflate_newconn,
+    "fragments_masked": inflate_fragments_masked,
+}
+
+
+# feed_merger runs
+
+PARTNER_DELAY = 1200
+PACING = 3 / 2
+TRAILER_MARGIN = 200
+LEAD = 500
+INSTRUMENT_SPACING = 6000
+
+
+class Sender:
+    """One ingress connection of the top, with frames placed at chosen cycles."""
+
+    def __init__(self):
+        self.deflater = ServerDeflater(strategy=zlib.Z_FIXED)
+        self.segments = []
+        self.free = 0
+        self.history = bytearray()
+        self.decoded = 0
+
+    def raw(self, time, data, new=False, pieces=None):
+        """Send bytes as one or more segments; returns the cycle of the last beat.
+
+        pieces lists (bytes, idle cycles before the piece, idle cycles between its beats);
+        the first piece's own gap is replaced by the wait until time.
+        """
+        pieces = pieces or [(data, 0, 0)]
+        first = max(time, self.free)
+        last = self.free - 1
+        for number, (piece, gap, beat_gap) in enumerate(pieces):
+            if number == 0:
+                gap = first - self.free
+            self.segments.append(segment(piece, gap=gap, new=(new or not self.segments)
+                                         and number == 0, beat_gap=beat_gap))
+            beats = (len(piece) + 7) // 8
+            last += 1 + gap + (beats - 1) * (1 + beat_gap)
+        self.free = last + 1
+        return last
+
+    def send(self, time, text, compressed=True, stall=0):
+        """Send one message; returns the cycle of its last beat.
+
+        A compressed message waits after its first two beats while the partition builds the
+        block's code tables, and its other beats come no faster than it decodes them, because
+        a refused beat would push every later beat of the connection back.
+        """
+        if not compressed:
+            last = self.raw(time, frame(text))
+            self.decoded = last + TRAILER_MARGIN
+            return last
+        payload = self.deflater.message(text)
+        data = frame(payload, rsv1=1)
+        result = inflate_message(payload + encode.SYNC_TAIL, len(self.history), self.history)
+        if sum(1 for b in result.blocks if b) != 1:
+            raise RuntimeError("a merger case message must hold one Huffman block")
+        self.history += text
+        head, rest = data[:16], data[16:]
+        decode = result.cycles() - BLOCK_SETUP
+        beat_gap = max(0, math.ceil(PACING * decode / max(1, (len(rest) + 7) // 8)) - 1)
+        pieces = [(head, 0, 0), (rest, BLOCK_SETUP, beat_gap)]
+        if stall:
+            pieces = [(head, 0, 0), (rest[:48], BLOCK_SETUP, beat_gap),
+                      (rest[48:], stall, beat_gap)]
+        last = self.raw(time, data, pieces=pieces)
+        self.decoded = last + TRAILER_MARGIN
+        return last
+
+    def restart(self):
+        self.deflater = ServerDeflater(strategy=zlib.Z_FIXED)
+        self.history = bytearray()
+
+    def control(self, time, payload, opcode=0x9):
+        return self.raw(time, frame(payload, opcode=opcode))
+
+
+def small_update(rng, name, first_id, last_id, event_time):
+    return depth_update(rng, name, first_id, last_id, event_time, levels=1)
+
+
+def event_clock(rng):
+    return 1700001000000 + rng.randrange(10 ** 6)
+
+
+def play(senders, plan):
+    """Send planned (time, connection, text[, compressed]) messages in time order."""
+    for time, connection, text, *compressed in sorted(plan, key=lambda item: item[:2]):
+        senders[connection].send(time, text, *compressed)
+
+
+def noise(rng, plan, connections, start, end, count, unknown_names):
+    """Trades, unknown names and pings: their verdicts do not depend on any order."""
+    for _ in range(count):
+        time = rng.randrange(start, end)
+        connection = rng.choice(connections)
+        choice = rng.random()
+        if choice < 0.4:
+            text = trade(rng, rng.choice(SYMBOLS) + "@trade", event_clock(rng))
+        elif choice < 0.8:
+            text = small_update(rng, rng.choice(unknown_names), 10, 12, event_clock(rng))
+        else:
+            plan.append((time, connection, None))
+            continue
+        plan.append((time, connection, text))
+
+
+def play_with_pings(rng, senders, plan):
+    for time, connection, text in sorted(plan, key=lambda item: (item[0], item[1])):
+        if text is None:
+            senders[connection].control(time, b"%d" % event_clock(rng))
+        else:
+            senders[connection].send(time, text, compressed=b'"U":' not in text)
+
+
+def feed_pattern(rng, plan, name, pair, last, time, end):
+    """Updates of one instrument on a redundant pair until end; returns the last identifier."""
+    first_connection, second_connection = pair
+    while time < end:
+        primary, partner = rng.choice([(first_connection, second_connection),
+                                       (second_connection, first_connection)])
+        choice = rng.random()
+        if choice < 0.15:
+            gap = (last + 1, last + 1 + rng.randint(0, 3))
+            after = (gap[1] + 1, gap[1] + 1 + rng.randint(0, 3))
+            plan.append((time, primary, small_update(rng, name, *after, event_clock(rng))))
+            plan.append((time + PARTNER_DELAY, partner, small_update(rng, name, *gap,
+                                                                     event_clock(rng))))
+            plan.append((time + 2 * PARTNER_DELAY, partner,
+                         small_update(rng, name, *after, event_clock(rng))))
+            last = after[1]
+            time += INSTRUMENT_SPACING + PARTNER_DELAY
+        elif choice < 0.25:
+            gap = (last + 1, last + 1 + rng.randint(0, 3))
+            after = (gap[1] + 1, gap[1] + 2)
+            plan.append((time, primary, small_update(rng, name, *after, event_clock(rng))))
+            plan.append((time + PARTNER_DELAY, partner,
+                         small_update(rng, name, *after, event_clock(rng))))
+            plan.append((time + 2 * PARTNER_DELAY, partner,
+                         small_update(rng, name, *gap, event_clock(rng))))
+            plan.append((time + 3 * PARTNER_DELAY, primary,
+                         small_update(rng, name, *gap, event_clock(rng))))
+            last = after[1]
+            time += INSTRUMENT_SPACING + 2 * PARTNER_DELAY
+        else:
+            if choice < 0.4:
+                first_id = last - rng.randint(0, 2)
+            else:
+                first_id = last + 1
+            update = (first_id, last + rng.randint(1, 5))
+            text = small_update(rng, name, *update, event_clock(rng))
+            plan.append((time, primary, text))
+            plan.append((time + PARTNER_DELAY, partner, text))
+            last = update[1]
+            time += INSTRUMENT_SPACING
+    return last
+
+
+def synced_setup(names, base):
+    """Host steps that register, arm and snapshot every name before the start."""
+    steps = [{"op": "ids"}, {"op": "names", "books": {str(b): n for b, n in names.items()}}]
+    snapshots = {}
+    for book, book_names in names.items():
+        for index, name in enumerate(book_names):
+            snapshots[(book, name)] = base[book] + 1000 * index
+            steps.append({"op": "arm", "book": book, "name": name})
+            steps.append({"op": "snapshot", "book": book, "name": name,
+                          "id": snapshots[(book, name)]})
+    return steps, snapshots
+
+
+def streams(senders):
+    return [sender.segments for sender in senders]
+
+
+def merger_workload():
+    rng = random.Random(201)
+    all_names = random_names(rng, 20)
+    names = {0: all_names[:6], 1: all_names[6:12]}
+    unknown = all_names[12:]
+    host, snapshots = synced_setup(names, {0: 1000, 1: 500000})
+    host.append({"op": "start"})
+    plan = []
+    end = 20000
+    for book in (0, 1):
+        pair = (2 * book, 2 * book + 1)
+        for index, name in enumerate(names[book]):
+            feed_pattern(rng, plan, name, pair, snapshots[(book, name)], 100 + 577 * index, end)
+    noise(rng, plan, [0, 1, 2, 3], 0, end, 24, unknown)
+    senders = [Sender() for _ in range(4)]
+    play_with_pings(rng, senders, plan)
+    host.append({"op": "at", "time": end + 5000})
+    host.append({"op": "counters"})
+    return {"streams": streams(senders), "host": host}
+
+
+def merger_stall():
+    rng = random.Random(202)
+    all_names = random_names(rng, 10)
+    names = {0: all_names[:4], 1: all_names[4:8]}
+    host, snapshots = synced_setup(names, {0: 3000, 1: 90000})
+    host.append({"op": "start"})
+    senders = [Sender() for _ in range(4)]
+    plan = []
+    for book in (0, 1):
+        for index, name in enumerate(names[book]):
+            feed_pattern(rng, plan, name, (2 * book, 2 * book + 1), snapshots[(book, name)],
+                         150 + 400 * index, 18500 if book == 0 else 26000)
+    # Connection 0 stops for 20,000 cycles inside a long message, while its partner and the
+    # other book carry on; everything it sends afterwards is stale.
+    stalled_name = names[0][0]
+    early = sorted(item for item in plan if item[1] == 0 and item[0] < 2000)
+    late = sorted(item for item in plan if item[1] == 0 and item[0] >= 2000)
+    plan = [item for item in plan if item[1] != 0]
+    play(senders, plan)
+    for time, _, text in early:
+        senders[0].send(time, text)
+    long_text = depth_update(rng, stalled_name, 1, 2, event_clock(rng), levels=40)
+    resume = senders[0].send(2500, long_text, stall=20000)
+    for time, _, text in late:
+        senders[0].send(max(time, resume + 1), text)
+    host.append({"op": "at", "time": 30000})
+    host.append({"op": "counters"})
+    return {"streams": streams(senders), "host": host}
+
+
+def short_names(rng, count):
+    """Names of at most 12 bytes, so that the host writes three tag words per insert."""
+    names = set()
+    while len(names) < count:
+        base = "".join(rng.choice("abcdefghijklmnopqrstuvwxyz") for _ in range(rng.randint(2, 3)))
+        name = base + rng.choice(["usdt", "btc", "eth", "bnb"]) + "@depth"
+        if len(name) <= 12:
+            names.add(name)
+    return sorted(names)
+
+
+def merger_names1024():
+    rng = random.Random(203)
+    all_names = short_names(rng, 1024)
+    names = {0: all_names[:512], 1: all_names[512:]}
+    host = [{"op": "ids"}, {"op": "names", "books": {"0": names[0], "1": names[1]}},
+            {"op": "start"}]
+    senders = [Sender() for _ in range(4)]
+    order = [(book, name) for book in (0, 1) for name in names[book]]
+    rng.shuffle(order)
+    for index, (book, name) in enumerate(order):
+        connection = 2 * book + (index & 1)
+        first_id = rng.randrange(1, 10 ** 9)
+        senders[connection].send(0, small_update(rng, name, first_id, first_id + 3,
+                                                 event_clock(rng)), compressed=index % 16 == 0)
+    host.append({"op": "counters"})
+    return {"streams": streams(senders), "host": host}
+
+
+def merger_snapshot_race():
+    rng = random.Random(204)
+    all_names = random_names(rng, 6)
+    race, early, spread, late = all_names[:4]
+    names = {0: [race, early, spread, late], 1: [race]}
+    host = [{"op": "ids"}, {"op": "names", "books": {"0": names[0], "1": names[1]}}]
+    for book, name in [(0, race), (0, early), (0, spread), (1, race)]:
+        host.append({"op": "arm", "book": book, "name": name})
+    host.append({"op": "start"})
+    plan = []
+
+    def update(time, connection, name, first_id, last_id):
+        plan.append((time - LEAD, connection, small_update(rng, name, first_id, last_id,
+                                                           event_clock(rng))))
+
+    # race: both copies park (the second as a duplicate) before the snapshot exists
+    for book in (0, 1):
+        a, b = 2 * book, 2 * book + 1
+        offset = 300 * book
+        update(500 + offset, a, race, 1026, 1040)
+        update(1400 + offset, b, race, 1026, 1040)
+        update(2300 + offset, a, race, 1041, 1055)
+        update(3200 + offset, b, race, 1041, 1055)
+        update(7000 + offset, a, race, 1056, 1060)
+        update(7900 + offset, b, race, 1056, 1060)
+    host += [{"op": "at", "time": 5000},
+             {"op": "snapshot", "book": 0, "name": race, "id": 1030},
+             {"op": "at", "time": 5600},
+             {"op": "snapshot", "book": 1, "name": race, "id": 1030}]
+
+    # early: the snapshot comes first, so the spanning update applies trimmed as a message
+    host += [{"op": "at", "time": 6200},
+             {"op": "snapshot", "book": 0, "name": early, "id": 1030}]
+    update(8000, 1, early, 1026, 1040)
+    update(8900, 0, early, 1026, 1040)
+    update(9800, 0, early, 1041, 1055)
+    update(10700, 1, early, 1041, 1055)
+
+    # spread: one parked update ends below S and drops, one waits for the partner's fill
+    update(1000, 0, spread, 1000, 1010)
+    update(1900, 0, spread, 1100, 1110)
+    host += [{"op": "at", "time": 10500},
+             {"op": "snapshot", "book": 0, "name": spread, "id": 1020}]
+    update(12000, 1, spread, 1021, 1099)
+    update(12900, 0, spread, 1021, 1099)
+    update(13800, 1, spread, 1100, 1110)
+
+    # late: not armed yet, then armed, parks, and is released by its snapshot
+    update(800, 0, late, 500, 510)
+    host += [{"op": "at", "time": 11500}, {"op": "arm", "book": 0, "name": late}]
+    update(13000, 0, late, 511, 520)
+    update(13900, 1, late, 511, 520)
+    host += [{"op": "at", "time": 15000},
+             {"op": "snapshot", "book": 0, "name": late, "id": 515}]
+    update(16500, 1, late, 521, 530)
+    update(17400, 0, late, 521, 530)
+
+    senders = [Sender() for _ in range(4)]
+    play(senders, plan)
+    host += [{"op": "at", "time": 19000}, {"op": "counters"}]
+    return {"streams": streams(senders), "host": host}
+
+
+def bucket_names(rng, book, count, exclude):
+    """count names of one book that share an h1 bucket."""
+    pool = [n for n in random_names(rng, 3000) if n not in exclude]
+    buckets = {}
+    for name in pool:
+        group = buckets.setdefault(h1(key(name_tag(name), book)), [])
+        group.append(name)
+        if len(group) == count:
+            return group
+    raise RuntimeError("no bucket with %d names" % count)
+
+
+def merger_hostops():
+    rng = random.Random(205)
+    all_names = random_names(rng, 30)
+    plain = all_names[:12]
+    crowd = bucket_names(rng, 0, 9, set(all_names))
+    names = {0: plain + crowd, 1: all_names[12:16]}
+    stranger = all_names[20]
+    removed, parked, mover, armed, toggled = plain[:5]
+    host = [{"op": "ids"},
+            {"op": "read", "address": 0x0004},
+            {"op": "read", "address": 0x000C},
+            {"op": "read", "address": 0x0010},
+            {"op": "names", "books": {"0": names[0], "1": names[1]}},
+            {"op": "read", "address": 0x0400 + 4 * h1(key(name_tag(mover), 0))},
+            {"op": "insert", "book": 0, "name": removed},
+            {"op": "remove", "book": 0, "name": stranger},
+            {"op": "arm", "book": 1, "name": stranger},
+            {"op": "snapshot", "book": 0, "name": stranger, "id": 5}]
+    for name in (removed, parked, mover, toggled):
+        host += [{"op": "arm", "book": 0, "name": name},
+                 {"op": "snapshot", "book": 0, "name": name, "id": 100}]
+    host.append({"op": "start"})
+    plan = []
+
+    def update(time, connection, name, first_id, last_id):
+        # A compressed message ends about LEAD cycles after its first beat.
+        plan.append((time - LEAD, connection, small_update(rng, name, first_id, last_id,
+                                                           event_clock(rng))))
+
+    # remove under traffic, then insert again
+    update(300, 0, removed, 101, 102)
+    host += [{"op": "at", "time": 1500}, {"op": "remove", "book": 0, "name": removed}]
+    update(2600, 1, removed, 103, 104)
+    host += [{"op": "at", "time": 3600}, {"op": "insert", "book": 0, "name": removed}]
+    update(4700, 0, removed, 105, 106)
+
+    # arm and snapshot under traffic
+    update(900, 2, armed, 40, 45)
+    host += [{"op": "at", "time": 5000}, {"op": "arm", "book": 0, "name": armed}]
+    update(6000, 0, armed, 46, 50)
+    update(6900, 1, armed, 46, 50)
+    host += [{"op": "at", "time": 8000},
+             {"op": "snapshot", "book": 0, "name": armed, "id": 47}]
+
+    # merger disabled for a while
+    update(1100, 0, toggled, 101, 101)
+    host += [{"op": "at", "time": 9500}, {"op": "enable", "value": 0}]
+    update(11000, 1, toggled, 102, 102)
+    update(11100, 2, names[1][0], 1, 1)
+    host += [{"op": "at", "time": 12000}, {"op": "enable", "value": 1},
+             {"op": "read", "address": 0x0004}]
+    update(13500, 0, toggled, 102, 103)
+    update(14400, 1, toggled, 102, 103)
+
+    # a parked update blocks the move of its bucket, and the remove drops it
+    update(500, 0, parked, 105, 106)
+    host += [{"op": "at", "time": 15500},
+             {"op": "move", "bucket": h1(key(name_tag(parked), 0))},
+             {"op": "at", "time": 18000},
+             {"op": "remove", "book": 0, "name": parked}]
+    update(22000, 1, parked, 101, 106)
+
+    # a bucket moves under traffic, after a move that would take a used slot
+    update(700, 1, mover, 101, 101)
+    update(6000, 2, mover, 1, 2)
+    update(7000, 0, mover, 102, 103)
+    host += [{"op": "at", "time": 21000},
+             {"op": "move", "bucket": h1(key(name_tag(mover), 0)), "refuse": True},
+             {"op": "at", "time": 24500},
+             {"op": "move", "bucket": h1(key(name_tag(mover), 0))},
+             {"op": "read", "address": 0x0400 + 4 * h1(key(name_tag(mover), 0))}]
+    update(33000, 1, mover, 104, 105)
+    update(33900, 0, mover, 104, 105)
+
+    # nine names in one bucket refuse the move
+    host += [{"op": "at", "time": 28000},
+             {"op": "move", "bucket": h1(key(name_tag(crowd[0]), 0))}]
+    for index, name in enumerate(crowd):
+        plan.append((2000 + 97 * index, index & 1, small_update(rng, name, 7, 9, event_clock(rng)),
+                     False))
+        plan.append((30000 + 97 * index, index & 1,
+                     small_update(rng, name, 10, 12, event_clock(rng)), False))
+
+    senders = [Sender() for _ in range(4)]
+    play(senders, plan)
+    host += [{"op": "at", "time": 37000}, {"op": "counters"}]
+    return {"streams": streams(senders), "host": host}
+
+
+def merger_control():
+    rng = random.Random(206)
+    all_names = random_names(rng, 8)
+    names = {0: all_names[:2], 1: all_names[2:4]}
+    host, snapshots = synced_setup(names, {0: 10, 1: 20})
+    host.append({"op": "start"})
+    senders = [Sender() for _ in range(4)]
+    for connection in range(4):
+        sender = senders[connection]
+        book = connection >> 1
+        name = names[book][connection & 1]
+        last = snapshots[(book, name)]
+        time = 200 + 50 * connection
+        sender.send(time, small_update(rng, name, last + 1, last + 2, event_clock(rng)))
+        sender.control(time + 400, b"%d" % event_clock(rng))
+        sender.control(time + 500, b"", opcode=0xA)
+        sender.send(time + 800, trade(rng, name.split("@")[0] + "@trade", event_clock(rng)))
+        sender.send(time + 1200, b'{"result":null,"id":%d}' % connection)
+        sender.send(time + 1600, small_update(rng, all_names[5], 1, 2, event_clock(rng)))
+        # ping inside a fragmented message
+        payload = sender.deflater.message(small_update(rng, name, last + 3, last + 4,
+                                                       event_clock(rng)))
+        fragments = frame(payload[:9], opcode=1, fin=0, rsv1=1)
+        fragments += frame(b"inside", opcode=0x9)
+        fragments += frame(payload[9:], opcode=0, fin=1)
+        sender.raw(time + 2000, fragments)
+        # a new connection after a header and one payload byte: aborted with no bytes
+        payload = sender.deflater.message(small_update(rng, name, last + 5, last + 6,
+                                                       event_clock(rng)))
+        sender.raw(time + 2600, frame(payload, rsv1=1)[:3])
+        sender.restart()
+        text = small_update(rng, name, last + 5, last + 6, event_clock(rng))
+        sender.raw(time + 3000, frame(sender.deflater.message(text), rsv1=1), new=True)
+        sender.control(time + 3600, b"\x03\xe8", opcode=0x8)
+    return {"streams": streams(senders), "host": host + [{"op": "at", "time": 7000},
+                                                           {"op": "counters"}]}
+
+
+def merger_park_full_timeout():
+    rng = random.Random(207)
+    all_names = random_names(rng, 48)
+    filled = all_names[:32]
+    timed = all_names[32:36]
+    armed = all_names[36:39]
+    names = {0: filled + timed, 1: armed}
+    host = [{"op": "ids"}, {"op": "write", "address": 0x000C, "data": 100000},
+            {"op": "write", "address": 0x0010, "data": 8},
+            {"op": "names", "books": {"0": names[0], "1": names[1]}}]
+    for name in filled + timed:
+        host += [{"op": "arm", "book": 0, "name": name},
+                 {"op": "snapshot", "book": 0, "name": name, "id": 100}]
+    for name in armed:
+        host.append({"op": "arm", "book": 1, "name": name})
+    host.append({"op": "start"})
+    senders = [Sender() for _ in range(4)]
+
+    # 256 gapped updates fill book 0's park buffer; the next one resyncs its instrument
+    time = 100
+    for identifier in range(103, 111):
+        for name in filled:
+            time = senders[0].send(time, small_update(rng, name, identifier, identifier,
+                                                      event_clock(rng)), compressed=False) + 40
+    for name, identifier in ((filled[31], 111), (filled[0], 111), (filled[1], 112)):
+        time = senders[0].send(time, small_update(rng, name, identifier, identifier,
+                                                  event_clock(rng)), compressed=False)
+    fill_end = senders[0].decoded
+
+    # the partner fills the gap of half of them, which releases their records
+    time = fill_end + 1500
+    for name in filled[:16]:
+        time = senders[1].send(time, small_update(rng, name, 101, 102, event_clock(rng))) + 1
+    release_end = senders[1].decoded
+
+    # gapped updates that time out one by one
+    host += [{"op": "at", "time": release_end + 600},
+             {"op": "write", "address": 0x000C, "data": 3000}]
+    start = release_end + 2000
+    for index, name in enumerate(timed):
+        senders[index & 1].send(start + 1500 * index, small_update(rng, name, 105, 106,
+                                                                  event_clock(rng)))
+        senders[1 - (index & 1)].send(start + 1500 * index + 900,
+                                      small_update(rng, name, 105, 106, event_clock(rng)))
+    after = start + 4 * 1500 + 3000 + 1500
+    for index, name in enumerate(timed):
+        senders[0].send(after + 700 * index, small_update(rng, name, 101, 104,
+                                                          event_clock(rng)))
+    # one of them is armed again, parks and is released by a snapshot
+    rearm = after + 4 * 700 + 800
+    host += [{"op": "at", "time": rearm}, {"op": "arm", "book": 0, "name": timed[0]}]
+    senders[1].send(rearm + 1200, small_update(rng, timed[0], 200, 210, event_clock(rng)))
+    host += [{"op": "at", "time": rearm + 2400},
+             {"op": "snapshot", "book": 0, "name": timed[0], "id": 199}]
+    senders[0].send(rearm + 3600, small_update(rng, timed[0], 211, 212, event_clock(rng)))
+
+    # book 1: armed instruments may hold eight records together
+    time = 300
+    plan = [(armed[0], range(1, 10)), (armed[1], range(1, 6)), (armed[2], range(1, 5))]
+    for name, identifiers in plan:
+        for identifier in identifiers:
+            time = senders[2].send(time, small_update(rng, name, 10 * identifier,
+                                                      10 * identifier + 5,
+                                                      event_clock(rng))) + 40
+    host += [{"op": "at", "time": rearm + 6000}, {"op": "counters"}]
+    return {"streams": streams(senders), "host": host}
+
+
+def merger_books():
+    rng = random.Random(208)
+    all_names = random_names(rng, 12)
+    shared = all_names[:6]
+    only = all_names[6:8]
+    names = {0: shared + only, 1: list(shared)}
+    host, snapshots = synced_setup(names, {0: 1000, 1: 5000})
+    host.append({"op": "start"})
+    plan = []
+    for book in (0, 1):
+        pair = (2 * book, 2 * book + 1)
+        for index, name in enumerate(shared):
+            feed_pattern(rng, plan, name, pair, snapshots[(book, name)],
+                         100 + 577 * index + 200 * book, 10000)
+    # names of book 0 only, sent on book 1, and book 0's identifiers on book 1
+    for index, name in enumerate(only):
+        plan.append((15000 + 600 * index, 2 + (index & 1),
+                     small_update(rng, name, 1, 2, event_clock(rng))))
+    for index, name in enumerate(shared[:4]):
+        first_id = snapshots[(0, name)] - 5
+        plan.append((17000 + 900 * index, 2, small_update(rng, name, first_id, first_id + 2,
+                                                          event_clock(rng))))
+    senders = [Sender() for _ in range(4)]
+    play(senders, plan)
+    host += [{"op": "at", "time": 22000}, {"op": "counters"}]
+    return {"streams": streams(senders), "host": host}
+
+
+MERGER_RUNS = {
+    "workload": merger_workload,
+    "stall": merger_stall,
+    "names1024": merger_names1024,
+    "snapshot_race": merger_snapshot_race,
+    "hostops": merger_hostops,
+    "control": merger_control,
+    "park_full_timeout": merger_park_full_timeout,
+    "books": merger_books,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to write (all by default)")
+    parser.add_argument("--out", type=Path, default=CASES)
+    arguments = parser.parse_args()
+    for level, runs in (("inflate", INFLATE_RUNS), ("feed_merger", MERGER_RUNS)):
+        for name, build in runs.items():
+            if not arguments.runs or name in arguments.runs:
+                write_case(level, name, build(), arguments.out)
+
+
+if __name__ == "__main__":
+    main()
