@@ -87,7 +87,7 @@
    "+test=snapshot_race",
    "+test=hostops",
    "+test=control",
-   "+test=resets",
+   "+test=resets +vectors=control",
    "+test=park_full_timeout",
    "+test=books"
   ]

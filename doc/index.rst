@@ -10,6 +10,7 @@ at 1.175 GHz as a partition placed four times and a top.
 
    specification
    interface
+   verification
    design_review
    verification
    model

@@ -1,0 +1,455 @@
+Verification
+============
+
+Two self-checking testbenches check the design at its ports. ``inflate_tb`` holds one partition
+and ``feed_merger_tb`` the whole top with its four partitions. Both play the reference model's
+vectors into the ingress, compare what leaves with the model's expected output, and check the
+port rules of :doc:`interface` in every cycle where they fix an output. The benches were written
+from the specification and the interface, and look at the design only through its ports, where
+it stands once as ``dut``.
+
+Each bench is built once with Verilator (``--binary --timing``) from its file list and run from
+the project's root, once per run::
+
+    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module inflate_tb \
+        -f tb/inflate.f --Mdir build/bench/obj_inflate -o inflate_tb
+    build/bench/obj_inflate/inflate_tb +test=blocks +period_ns=0.851
+
+``+test=NAME`` selects the run, and its vectors are ``tb/vectors/<level>/NAME.*.hex``.
+``+vectors=SET`` makes the run read the vector set ``SET`` instead, and ``+vector_dir=DIR`` reads
+the sets from another folder. The partition's ``reset`` and ``backpressure`` runs replay the
+``blocks`` set and the top's ``resets`` run the ``control`` set, unless ``+vectors`` names another.
+A run passes when its last line is ``BENCH PASS``. Every error prints a line that starts with
+``BENCH FAIL``, and the run goes on until the end or until ten bench errors, so that one fault does
+not hide the next. The file lists name the RTL first, then the memory models in ``models/``, then
+the bench files. Which simulator runs each step is listed in ``tools/README.rst``.
+
+Clocks, resets and drive points
+-------------------------------
+
+``clk`` takes its period from ``+period_ns`` (0.851 ns), rounded to whole picoseconds with the
+high phase the shorter half. ``axil_clk`` is toggled by the same process on every rising edge of
+``clk``, so its period is exactly twice that of ``clk`` and its rising edges fall on every other
+rising edge of ``clk``.
+
+The stream sources and the link credit are driven from the rising edge of ``clk`` with
+nonblocking assignments, as a register would drive them. Every other input changes on a falling
+edge of ``clk``, and the AXI4-Lite inputs on the falling edge of ``clk`` in the first half of an
+``axil_clk`` cycle. No register of either clock can then sample an AXI4-Lite input while it
+moves, whichever clock the design uses to take it. Between beats the ingress payload and the
+idle address and data of the CSR and AXI4-Lite ports carry random values, which the design must
+ignore.
+
+Every run starts with a reset at its minimum length. ``inflate_tb`` holds ``rst_n`` low for 4
+cycles of ``clk``. ``feed_merger_tb`` holds both ``rst_n`` and ``axil_rst_n`` low for 2 cycles of
+``axil_clk`` (3.4 ns), the minimum of both pins in the specification's section Resets. Each length
+is one constant at the top of its bench. The resets are asserted and released on a falling edge
+of ``clk``. No output is judged before a reset has acted, because gate-level runs start from
+random or all-ones states.
+
+Vector formats
+--------------
+
+All files are hex, one value per line with the most significant digit first, read with
+``$readmemh``. Every file ends with a line of F digits only, and a file without it fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Width
+     - Fields
+   * - ``inflate/NAME.in.hex``, ``feed_merger/NAME.in0.hex`` to ``in3``
+     - 96
+     - [63:0] tdata, [71:64] tkeep, [72] tlast, [74:73] tuser, [95:80] idle cycles before the
+       beat is offered
+   * - ``inflate/NAME.out.hex``
+     - 288
+     - [255:0] data, [261:256] bytes, [262] kind (1 trailer), [278:263] flags, [287] skip
+   * - ``feed_merger/NAME.msg0.hex`` to ``msg3``
+     - 584
+     - Data beats and message descriptors (type 1) of tid k: [511:0] tdata, [575:512] tkeep,
+       [576] tlast, [577] tuser
+   * - ``feed_merger/NAME.ev0.hex`` to ``ev3``
+     - 584
+     - Release, drop and resync descriptors (types 2 to 4) of tid k, same fields
+   * - ``feed_merger/NAME.axil.hex``
+     - 96
+     - [15:0] address, [47:16] data, [79:48] mask, [83:80] op
+
+The host script's ops are: 0 write (answered OKAY), 1 read and check ``(rdata & mask) ==
+(data & mask)``, 2 poll until that holds (at most 10,000 reads), 3 wait ``data`` cycles of
+``clk``, and 4 start the ingress streams. The script runs after the bench's own register checks,
+and goes on alongside the streams after op 4. A script without op 4 starts the streams when it
+ends.
+
+A source offers each beat after its idle cycles, counted from the previous handshake, and holds
+``tvalid`` until the beat is taken. The expected order across connections rests on these offer
+times, so ``feed_merger_tb`` prints the worst lag of every connection behind that schedule, as
+backpressure adds it. A lag of more than about 300 cycles voids the vectors' ordering
+assumption, and verdicts that depend on the order may then differ for that reason alone.
+
+Comparison rules
+----------------
+
+Link beats are compared in order. A data beat must match in kind and byte count, carry flags 0,
+and match in the bytes below its count. Lanes above the count are not compared. A
+trailer must carry byte count 0 and match in flags and in all 256 data bits. Before a trailer
+with skip set, the data beats are taken without comparison, since the specification does not fix
+how many bytes leave before an abort.
+
+Egress beats are sorted by ``tid`` and by kind. Data beats and message descriptors go to the
+message list of their tid, the other descriptors to its event list, and each list is compared in
+order. ``tuser``, ``tlast`` and ``tkeep`` are compared in full, and ``tdata`` in the bytes that
+``tkeep`` marks, which is all 512 bits of a descriptor. A descriptor that differs is printed
+field by field, for example ``verdict 1 (expected 2); first to apply 7b0c2 (expected 0)``.
+
+A run ends when every expected beat has been seen, the ingress is taken and the script is done.
+The bench then waits another 400 cycles (partition) or 600 cycles (top) for any extra beat,
+which fails the run.
+
+At the end of every run the bench reads the counters and compares them with what it saw at the
+ports since the last reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Register
+     - Expected
+   * - ``inflate_tb``
+     - ``MESSAGES``, ``BYTES``, ``ABORTS``, ``CONTROLS``
+     - Trailers, data bytes, trailers with flag 0, trailers with flag 1
+   * - ``inflate_tb``
+     - ``STATUS`` bits 1:0
+     - Set after a trailer with flag 7 or 8, and clear in runs other than ``malformed`` and
+       ``newconn``. Both read 0 after writing 1 to them.
+   * - ``feed_merger_tb``
+     - Stale, unknown, duplicate and control counters (0x0024, 0x0034, 0x0038, 0x003C)
+     - Message descriptors with verdict 2, 6, 8 and 7
+   * - ``feed_merger_tb``
+     - ``PART<k>`` ``MESSAGES`` and ``ABORTS``
+     - Message descriptors of tid k, and those of them with bit 13 set
+
+Checks in every cycle
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Bench
+   * - A link beat is sent only with a credit in hand: at most 8 beats beyond the credits that
+       the partition sampled on earlier edges
+     - ``inflate_tb``
+   * - A data beat carries 1 to 32 bytes, and only the last data beat of a message fewer than 32
+     - ``inflate_tb``
+   * - ``link_valid``, ``csr_rsp_valid`` and ``s_axis_tready`` low from the third edge in reset
+     - ``inflate_tb``
+   * - ``csr_rsp_valid`` high exactly one cycle after each request and never otherwise, with
+       its tag, and ``rdata`` 0 for a write
+     - ``inflate_tb``
+   * - ``s_axis_in<k>_tready`` low from the fourth edge of ``clk`` in ``rst_n``
+     - ``feed_merger_tb``
+   * - ``m_axis_dma_tvalid`` low from the third edge in ``rst_n``
+     - ``feed_merger_tb``
+   * - A beat on offer stays unchanged until it is taken
+     - ``feed_merger_tb``
+   * - ``tkeep`` contiguous from lane 0. A descriptor has ``tkeep`` all ones and ``tlast`` 1,
+       a data beat before a message's end has ``tkeep`` all ones, and descriptor types are 1 to 4
+     - ``feed_merger_tb``
+   * - After a data beat with ``tlast`` no data beat of that tid leaves before the message
+       descriptor. Event descriptors may go between them.
+     - ``feed_merger_tb``
+   * - ``awready`` equals ``wready``, and neither is high unless both ``awvalid`` and
+       ``wvalid`` are
+     - ``feed_merger_tb``
+   * - ``awready``, ``wready`` and ``arready`` low from the second ``axil_clk`` edge in either
+       reset, and ``bvalid`` and ``rvalid`` low in ``axil_rst_n``
+     - ``feed_merger_tb``
+   * - A response only to an open access, with ``bresp`` or ``rresp`` OKAY or SLVERR
+     - ``feed_merger_tb``
+
+Runs of the partition
+---------------------
+
+Every run checks its whole link output against the vectors. The table gives what a run adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus and added checks
+     - Covers
+   * - ``workload_codes``
+     - One long block. ``CODES`` is read every 16 cycles, must never fall, and gives
+       ``codes_per_cycle``.
+     - One code per cycle
+   * - ``workload_copies``
+     - A stream of long copies, credits returned at once. Gives ``copy_bytes_per_cycle`` and
+       ``copy_width_bytes``.
+     - R9, copy width
+   * - ``blocks``
+     - Stored, fixed and dynamic blocks
+     - Inflate
+   * - ``copies``
+     - Long copies, among them distances 288 and 320. Prints the busiest 256-cycle window as
+       well, without a bar.
+     - R9
+   * - ``control``
+     - Ping and close frames mid-stream, byte for byte
+     - R5
+   * - ``malformed``
+     - Errors, the abort trailer, and the ingress discarded until ``tuser[0]``. Sticky
+       ``STATUS`` bits.
+     - R1, S2
+   * - ``newconn``
+     - ``tuser[0]`` in the middle of a message
+     - R1, S2
+   * - ``fragments_masked``
+     - Fragmented and masked frames
+     - Framing
+   * - ``reset``
+     - An access in the first cycle after the initial reset (``ID``).
+       Half-way through the stream ``rst_n`` falls for its minimum length while the ingress is
+       offered. The rest of the stream, with ``tuser[0]`` cleared, must be taken and leave no
+       link beat, ``STATUS`` bit 2 stays set, and the whole stream is then played again and
+       compared. Replays the ``blocks`` set.
+     - R7, S2
+   * - ``backpressure``
+     - Credits held back for 20 to 200 cycles and then returned in a burst, ingress ``tvalid``
+       random. Half-way through, ``CONTROL`` is written 0 and ``tready`` must stay low for 300
+       cycles. Replays the ``blocks`` set.
+     - Credits, enable
+
+Every other run starts with ``ID``, ``CONTROL`` = 1, ``STATUS`` = 0x4 (discarding after reset),
+``MESSAGES`` = 0 and a ``COPY_WIDTH`` of 1 to 32.
+
+Runs of the top
+---------------
+
+Before its script, every run reads the reset values of ``ID``, ``CONTROL``, ``PARK_TIMEOUT``,
+``PARK_SNAPSHOT_LIMIT``, ``STATUS`` bit 0 and the partitions' ``ID``. It checks that an unlisted
+address reads 0 after a write, and that a write to ``CONTROL`` with a strobe other than 4'hF is
+answered OKAY and ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus and added checks
+     - Covers
+   * - ``workload``
+     - Four busy connections. Gives ``descriptor_latency_cycles``.
+     - R1, M1
+   * - ``stall``
+     - Connection 0 stalls mid-message for thousands of cycles while the others stream and the
+       partner's copy is applied. A corrupt stream and ``tuser[0]`` mid-message give a discard
+       descriptor.
+     - R1
+   * - ``names1024``
+     - 1,024 names registered by the host and each looked up
+     - R2, S1
+   * - ``snapshot_race``
+     - A snapshot that arrives after the spanning update
+     - R3, S3
+   * - ``hostops``
+     - Writing S and moving a bucket under traffic to the same instruments
+     - R4, M2 to M5
+   * - ``control``
+     - Ping and close byte for byte at the egress. ``m_axis_dma_tready``, ``bready`` and
+       ``rready`` are random in this run.
+     - R5
+   * - ``resets``
+     - The reset sequence below on the ``control`` set, then a reset and the whole run
+       compared
+     - R7
+   * - ``park_full_timeout``
+     - A full park buffer and a park timeout
+     - R3, S3
+   * - ``books``
+     - Equal names in both books
+     - S5
+
+The ``resets`` run first plays its streams while it cuts register accesses with resets, and
+checks only the port rules there. Streams start again from their first beat at every
+``rst_n``, so that traffic meets each reset, and the egress ``tready`` is random. Every reset
+holds its minimum length. A read of a partition register is timed first, and each case below is
+then repeated for every delay from 0 to that round trip, counted in cycles of ``clk`` after the
+access's address handshake, so that the reset meets each cycle of the transfer between the
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Cut access
+     - Expected
+   * - ``rst_n`` alone
+     - Read of ``PART1`` ``ID``
+     - SLVERR, or OKAY with the right data if the answer left before the reset. At least one
+       SLVERR over the delays.
+   * - ``rst_n`` alone
+     - Write of 0 to ``PART2`` ``CONTROL``
+     - SLVERR or OKAY, at least one SLVERR. ``CONTROL`` reads 1 afterwards.
+   * - ``axil_rst_n`` alone
+     - Read of ``PART3`` ``ID``
+     - No response, unless it left before the reset. At least one access dropped.
+   * - ``axil_rst_n`` alone
+     - Write of 1 to ``PART0`` ``CONTROL``
+     - The same
+   * - Both
+     - Read of ``PART0`` ``ID``
+     - Dropped or answered as above
+
+After each reset the bench reads a register in the first cycle after the release. After an ``rst_n``
+this read may be answered SLVERR, as the readings below explain, and a second read must then return
+the right value with OKAY. After ``axil_rst_n`` alone the first read must already succeed. A
+response of a dropped access that arrives later shows up as a response with no access open, or as
+wrong data in the next read.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Measurement
+   * - ``codes_per_cycle``
+     - ``inflate_tb`` ``workload_codes``
+     - ``CODES`` samples, one every 16 cycles. Over the longest series of samples that rise
+       each time, the codes between its second and its second-to-last sample, divided by the
+       cycles between their requests. Both instants lie inside the block while the decoder is
+       busy.
+   * - ``copy_bytes_per_cycle``
+     - ``inflate_tb`` ``workload_copies``
+     - The most link data bytes in any 256 consecutive cycles, divided by 256. The longest
+       message's own rate is printed as well.
+   * - ``copy_width_bytes``
+     - ``inflate_tb`` ``workload_copies``
+     - ``COPY_WIDTH``
+   * - ``descriptor_latency_cycles``
+     - ``feed_merger_tb`` ``workload``
+     - The largest over messages without contention of the cycles from the acceptance of the
+       message's last ingress beat to its descriptor on the egress
+
+The bench finds a message's last ingress beat by following the WebSocket frames of each
+connection: the last payload byte of a final data frame or of a control frame, and a control
+frame between fragments counts at the end of its data message. The n-th message descriptor of a
+tid is paired with the n-th message end of its connection. A message has contention when a beat
+of another tid left the egress, or ``tready`` was low with a beat waiting, between those two
+instants. The last ingress beat is accepted before the last byte leaves the copy engine, so the
+figure is an upper bound on the specification's latency. It is printed even when the run fails,
+because a few missing descriptors at the end do not change it.
+
+Open readings of the interface
+------------------------------
+
+The benches take these readings where the interface leaves room:
+
+* The slave holds its ready signals low while a reset is asserted, and also answers SLVERR to
+  accesses while ``rst_n`` is asserted. An access raised during a reset waits for its address
+  handshake, and may then be answered SLVERR or OKAY with the right data. The access after it
+  must succeed.
+* ``awready`` and ``wready`` rise together once both address and data are valid. The bench
+  fails either one high without both valid signals.
+* The rule on the partition's ``tready`` during reset is taken from the specification's section
+  Resets, which states it for the top.
+* Release, drop and resync descriptors are compared in all 512 bits, with the fields that the
+  model's page lists for them.
+
+What is not checked
+-------------------
+
+* The order of descriptors across tids (case M1), which the interface fixes to the sequencer's
+  order. The vectors give an order within each tid only, so the bench sees a wrong order across
+  tids only through the verdicts and identifiers it changes.
+* ``tuser[1]`` and the resend-hole stop (R6, S4), which are not built yet.
+* Scan, ``test_mode`` and ``scan_out``. Both are held at 0.
+* The data bytes of a message that ends in an abort at the partition, and the link lanes above a
+  beat's byte count.
+* The applied, parked, resync and park-full counters and ``OP_STATUS`` beyond what the host
+  script checks, and the partitions' ``CODES``, ``BYTES`` and ``CONTROLS`` at the top. The
+  specification names the counters without defining them, so the bench counts only those whose
+  verdict is plain.
+* Strobes other than 4'hF on registers other than ``CONTROL``.
+* Unknown values: Verilator simulates two states.
+* The rate of the copies at distances 288 and 320 on their own. The ``copies`` run prints the
+  busiest window of the run, which need not hold those copies.
+
+Seeded faults
+-------------
+
+The checks were tried on faults seeded one at a time into behavioural stand-ins of the two
+levels, which serve to develop the benches and are not part of the project. Each fault below
+made its run fail on the check named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seeded fault
+     - Run
+     - Failing check
+   * - A ninth link credit
+     - ``backpressure``
+     - Credit in hand
+   * - ``s_axis_tready`` or ``link_valid`` high in reset
+     - ``reset``
+     - Outputs in reset
+   * - A wrong CSR response tag, a missing write response
+     - ``blocks``
+     - CSR response
+   * - Flags on a data beat, link beats of 24 bytes
+     - ``blocks``
+     - Link comparison, short beats
+   * - No discarding after reset
+     - ``reset``
+     - ``STATUS`` after reset
+   * - ``BYTES`` or ``MESSAGES`` miscounted
+     - ``blocks``, ``control``
+     - Counters
+   * - ``CONTROL`` enable ignored
+     - ``backpressure``
+     - ``tready`` while disabled
+   * - A descriptor without all ``tkeep`` bits, a hole in ``tkeep``
+     - ``books``, ``control``
+     - ``tkeep`` rules
+   * - ``tlast`` on every egress data beat, a skipped sequence number
+     - ``control``
+     - Data after ``tlast``, egress comparison
+   * - A beat changed while stalled
+     - ``control``
+     - Stability
+   * - Egress ``tvalid`` held through reset
+     - ``resets``
+     - Outputs in reset
+   * - ``awready`` without ``wready``
+     - ``books``
+     - Ready rules, response to an open access
+   * - Ready signals high in reset
+     - ``resets``
+     - Ready rules, quiet-port watchdog
+   * - No SLVERR for a cut read
+     - ``resets``
+     - Cut access
+   * - A response kept through ``axil_rst_n``
+     - ``resets``
+     - Responses in reset
+   * - A partial-strobe write taken, an unlisted address that reads 1
+     - ``books``
+     - Reset values
+   * - An unknown counter that misses messages
+     - ``books``
+     - Counters
+
+The first-cycle access after reset and the time-out failed on an early revision of the RTL, and
+the ``codes_per_cycle`` measurement fails on the stand-in, whose ``CODES`` does not rise.
+
+These checks have not been seen to fail yet: the descriptor type, response codes other than OKAY
+and SLVERR, the sticky ``STATUS`` bits, ``ABORTS`` and ``CONTROLS`` of the partition, ``CODES``
+never falling, the byte count range of a data beat, the SLVERR-before-reset and
+drop-with-``axil_rst_n``-high rules and the at-least-one-drop rule of the ``resets`` run, the
+partitions' counters at the top, and ingress ``tready`` in reset at the top. The fault seeded for
+the last one was masked by the partition's own reset gating.
