@@ -10,7 +10,6 @@ at 1.175 GHz as a partition placed four times and a top.
 
    specification
    interface
-   verification
    design_review
    verification
    model
