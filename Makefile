@@ -1,0 +1,174 @@
+# Synthesis and layout of the inflate partition and the feed merger top
+#
+# Every stage keeps a checksum of its inputs (files and settings) and runs again only when that
+# changes. `make flow` runs both levels up to detailed placement.
+
+ROOT := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
+BUILD ?= build
+DESIGNS ?= designs
+FLOW_VT ?= RVT LVT SLVT
+SHELL := /bin/bash
+
+.DEFAULT_GOAL := flow
+
+include tools/tools.mk
+
+# design file lists, written by the integrator
+design_field = $(if $(wildcard $(DESIGNS)/$(1).json),$(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); v=d[sys.argv[2]]; print(" ".join(v) if isinstance(v, list) else v)' $(DESIGNS)/$(1).json $(2)))
+
+# Content checksum: the file is rewritten only when the inputs' contents or the words change,
+# so that make's time stamps follow content.
+define checksum
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) || echo missing; echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+FORCE:
+.PHONY: FORCE flow synth-inflate floorplan-inflate grid-inflate global-place-inflate \
+	place-inflate abstract-inflate synth-feed_merger floorplan-feed_merger grid-feed_merger \
+	global-place-feed_merger place-feed_merger check-floorplan check-floorplan-selftest slvt pictures runtimes early clean-flow
+
+flow: place-inflate abstract-inflate place-feed_merger
+
+INFLATE := $(BUILD)/inflate
+TOP := $(BUILD)/feed_merger
+INFLATE_PLACED_DEF := $(INFLATE)/placed.def
+FEED_MERGER_PLACED_DEF := $(TOP)/placed.def
+
+# Parameters for trials only: the hardened partition uses the RTL's own defaults.
+INFLATE_PARAMETERS ?=
+
+LIBRARY_FLOW := flow/setup.tcl flow/scan.tcl flow/report.tcl
+level_flow = $(LIBRARY_FLOW) $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc tools/tools.mk
+
+# Synthesis ----------------------------------------------------------------------------------
+
+$(INFLATE)/synth/inputs.sum: FORCE
+	$(call checksum,$@,$(call design_field,inflate,files) $(DESIGNS)/inflate.json constraints/inflate.sdc tools/synth.tcl tools/tools.mk,$(FLOW_VT) $(INFLATE_PARAMETERS))
+
+$(INFLATE)/synth/inflate.v: $(INFLATE)/synth/inputs.sum
+	$(call synthesize,inflate,$(call design_field,inflate,top),$(call design_field,inflate,files),constraints/inflate.sdc,fakeram7_64x256 fakeram7_256x32,,$(INFLATE_PARAMETERS),$@)
+
+$(TOP)/synth/inputs.sum: FORCE
+	$(call checksum,$@,$(call design_field,feed_merger,files) $(DESIGNS)/feed_merger.json constraints/feed_merger.sdc tools/synth.tcl tools/tools.mk,$(FLOW_VT))
+
+$(TOP)/synth/feed_merger.v: $(TOP)/synth/inputs.sum
+	$(call synthesize,feed_merger,$(call design_field,feed_merger,top),$(call design_field,feed_merger,files),constraints/feed_merger.sdc,fakeram_256x128 fakeram7_256x256,inflate,,$@)
+
+synth-inflate: $(INFLATE)/synth/inflate.v
+synth-feed_merger: $(TOP)/synth/feed_merger.v
+
+# Layout stages --------------------------------------------------------------------------------
+# $(1) level, $(2) stage, $(3) the files that the stage reads besides the flow's scripts
+
+define stage_rules
+$(BUILD)/$(1)/layout/$(2).sum: $(3) FORCE
+	$$(call checksum,$$@,$(3) flow/$(2).tcl $$(call level_flow,$(1)),$$(FLOW_VT) $$(LAYOUT_THREADS))
+
+$(BUILD)/$(1)/layout/$(2).def: $(BUILD)/$(1)/layout/$(2).sum
+	$$(call layout,$(1),flow/$(2).tcl,$(2))
+	@test -s $$@
+endef
+
+$(eval $(call stage_rules,inflate,floorplan,$(INFLATE)/synth/inflate.v))
+$(eval $(call stage_rules,inflate,grid,$(INFLATE)/layout/floorplan.def))
+$(eval $(call stage_rules,inflate,global_place,$(INFLATE)/layout/grid.def))
+$(eval $(call stage_rules,inflate,detail_place,$(INFLATE)/layout/global_place.def))
+
+TOP_ABSTRACT := $(INFLATE)/abstract/inflate.lef $(foreach corner,slow typical fast,$(INFLATE)/abstract/inflate_$(corner).lib)
+$(eval $(call stage_rules,feed_merger,floorplan,$(TOP)/synth/feed_merger.v $(TOP_ABSTRACT)))
+$(eval $(call stage_rules,feed_merger,grid,$(TOP)/layout/floorplan.def $(TOP_ABSTRACT)))
+$(eval $(call stage_rules,feed_merger,global_place,$(TOP)/layout/grid.def $(TOP_ABSTRACT)))
+$(eval $(call stage_rules,feed_merger,detail_place,$(TOP)/layout/global_place.def $(TOP_ABSTRACT)))
+
+$(INFLATE_PLACED_DEF): $(INFLATE)/layout/detail_place.def
+	cp $< $@
+$(FEED_MERGER_PLACED_DEF): $(TOP)/layout/detail_place.def
+	cp $< $@
+
+floorplan-inflate: $(INFLATE)/layout/floorplan.def
+grid-inflate: $(INFLATE)/layout/grid.def
+global-place-inflate: $(INFLATE)/layout/global_place.def
+place-inflate: $(INFLATE_PLACED_DEF)
+floorplan-feed_merger: $(TOP)/layout/floorplan.def
+grid-feed_merger: $(TOP)/layout/grid.def
+global-place-feed_merger: $(TOP)/layout/global_place.def
+place-feed_merger: $(FEED_MERGER_PLACED_DEF)
+
+# Partition abstract: the LEF, and one timing view a corner, each corner in a session of its own
+
+$(INFLATE)/abstract/inputs.sum: $(INFLATE)/layout/detail_place.def FORCE
+	$(call checksum,$@,$(INFLATE)/layout/detail_place.def flow/abstract.tcl $(call level_flow,inflate),$(FLOW_VT))
+
+$(INFLATE)/abstract/inflate_slow.lib $(INFLATE)/abstract/inflate.lef &: $(INFLATE)/abstract/inputs.sum
+	$(call layout,inflate,flow/abstract.tcl,abstract_slow,FLOW_CORNERS=slow FLOW_ABSTRACT_STAGE=detail_place FLOW_ABSTRACT_DIR=$(ROOT)/$(INFLATE)/abstract)
+	@test -s $(INFLATE)/abstract/inflate_slow.lib && test -s $(INFLATE)/abstract/inflate.lef
+
+$(INFLATE)/abstract/inflate_%.lib: $(INFLATE)/abstract/inputs.sum
+	$(call layout,inflate,flow/abstract.tcl,abstract_$*,FLOW_CORNERS=$* FLOW_ABSTRACT_STAGE=detail_place FLOW_ABSTRACT_DIR=$(ROOT)/$(INFLATE)/abstract)
+	@test -s $@
+
+abstract-inflate: $(TOP_ABSTRACT)
+
+# Checks -------------------------------------------------------------------------------------
+
+check-floorplan: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
+	python3 scripts/check_floorplan.py --level inflate --def $(INFLATE_PLACED_DEF) \
+	  --floorplan-def $(INFLATE)/layout/floorplan.def \
+	  --settings flow/inflate/settings.tcl --chains $(INFLATE)/layout/scan_chains.txt
+	python3 scripts/check_floorplan.py --level feed_merger --def $(FEED_MERGER_PLACED_DEF) \
+	  --floorplan-def $(TOP)/layout/floorplan.def \
+	  --settings flow/feed_merger/settings.tcl --chains $(TOP)/layout/scan_chains.txt \
+	  --block-lef $(INFLATE)/abstract/inflate.lef
+
+# The checks must fail on damaged copies: a rotated bank, a broken chain, an outline whose notch
+# is no longer a third, a file that is cut short, and a level that is mostly SLVT.
+SELFTEST := $(INFLATE)/check_selftest
+check-floorplan-selftest: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
+	@mkdir -p $(SELFTEST)
+	sed -E '0,/fakeram7_64x256 \+ (FIXED|FIRM|PLACED) \(([^)]*)\) (N|FN) ;/s//fakeram7_64x256 + \1 (\2) E ;/' $(INFLATE_PLACED_DEF) > $(SELFTEST)/rotated.def
+	sed -E '0,/\( [^ ]+ SI \)/s///' $(INFLATE_PLACED_DEF) > $(SELFTEST)/broken_chain.def
+	sed -E '/^DIEAREA/s/\( 0 0 \)/( -20000 0 )/' $(FEED_MERGER_PLACED_DEF) > $(SELFTEST)/notch.def
+	head -c 200000 $(INFLATE_PLACED_DEF) > $(SELFTEST)/cut.def
+	@for case in rotated broken_chain cut; do \
+	  if python3 scripts/check_floorplan.py --level inflate --def $(SELFTEST)/$$case.def \
+	      --settings flow/inflate/settings.tcl > $(SELFTEST)/$$case.log 2>&1; then \
+	    echo "check_floorplan passed the damaged $$case.def"; exit 1; \
+	  else echo "check_floorplan fails $$case.def: $$(grep -m1 FAIL $(SELFTEST)/$$case.log)"; fi; \
+	done
+	@if python3 scripts/check_floorplan.py --level feed_merger --def $(SELFTEST)/notch.def \
+	    --settings flow/feed_merger/settings.tcl --block-lef $(INFLATE)/abstract/inflate.lef > $(SELFTEST)/notch.log 2>&1; then \
+	  echo "check_floorplan passed the damaged notch.def"; exit 1; \
+	else echo "check_floorplan fails notch.def: $$(grep -m1 FAIL $(SELFTEST)/notch.log)"; fi
+	sed -E 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(INFLATE_PLACED_DEF) > $(SELFTEST)/slvt.def
+	@if python3 scripts/slvt_share.py $(SELFTEST)/slvt.def > $(SELFTEST)/slvt.log 2>&1; then \
+	  echo "slvt_share passed the damaged slvt.def"; exit 1; \
+	else echo "slvt_share fails slvt.def: $$(cat $(SELFTEST)/slvt.log)"; fi
+
+slvt: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
+	python3 scripts/slvt_share.py --limit 32 $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
+
+# Sign-off's early run on the placed layouts
+early: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
+	signoff run signoff/inflate.toml --early $(INFLATE_PLACED_DEF)
+	signoff run signoff/feed_merger.toml --early $(FEED_MERGER_PLACED_DEF)
+
+# Pictures of the placed levels, from the open OpenROAD without a display
+pictures: doc/inflate_placement.png doc/feed_merger_placement.png
+
+doc/%_placement.png: $(BUILD)/%/placed.def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen FLOW_DESIGN=$* PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$< \
+	  FLOW_BLOCK_ABSTRACT=$(INFLATE)/abstract FLOW_PICTURE=$@ \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+
+# Run time and peak memory of every stage that has run
+runtimes:
+	@for level in inflate feed_merger; do for file in $(BUILD)/$$level/logs/*.time; do \
+	  [ -f "$$file" ] && printf '%-12s %-16s %s\n' $$level $$(basename $$file .time) "$$(tail -1 $$file)"; \
+	done; done
+
+clean-flow:
+	rm -rf $(INFLATE) $(TOP)
+
+-include mk/*.mk

@@ -1,0 +1,174 @@
+Timing constraints
+==================
+
+Each level has one SDC, ``constraints/inflate.sdc`` and ``constraints/feed_merger.sdc``. Both are
+written in the kit's units (ps and fF) and read the mode from ``SIGNOFF_MODE``, which sign-off
+sets, or from ``FLOW_MODE``, which the layout flow sets. The figures that they must meet are the
+specification's limits in ``signoff/inflate.limits.toml`` and ``signoff/feed_merger.limits.toml``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in func and flow
+     - Period in shift and capture
+     - Level
+   * - ``clk``
+     - ``clk``
+     - 851 ps
+     - 5000 ps
+     - both
+   * - ``axil_clk``
+     - ``axil_clk``
+     - 1702 ps, waveform 0 to 851
+     - 5000 ps
+     - top
+
+Both clocks are created on their ports, and no clock group is set: ``axil_clk`` rises with every
+other ``clk`` edge, so the timer treats paths between them as ordinary related-clock paths.
+Uncertainty is 25 ps for setup and 8 ps for hold. Every cell and net is derated by 5% early and
+late, and the fakerams, which have a typical view only, by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Used by
+   * - ``func``
+     - 0
+     - 0
+     - sign-off
+   * - ``shift``
+     - 1
+     - 1
+     - sign-off
+   * - ``capture``
+     - 0
+     - 1
+     - sign-off, optional (the integrator's configuration does not list it yet)
+   * - ``flow``
+     - free
+     - free
+     - synthesis and layout
+
+In the flow mode both test pins are left free, so that placement and, later, the clock tree step
+see the shift paths and repair their hold. The test pins only ever switch under the tester's
+5.0 ns clock, so in the flow mode alone their paths get a multicycle of five core cycles for setup
+and keep their hold check on the launch edge. Sign-off never reads that mode, and the func and
+shift modes carry no multicycle path.
+
+Port budgets of the top
+-----------------------
+
+Budgets count from the mean clock arrival at the registers (``at_mean_arrival`` of sign-off's
+``sdc.tcl``), and every port has a minimum delay of 0. Inputs are driven by
+``BUFx4_ASAP7_75t_R``, clocks included, and every output sees 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``s_axis_in*`` (ingress)
+     - ``clk``
+     - 340 ps
+     - 340 ps
+   * - ``m_axis_dma_*`` (egress)
+     - ``clk``
+     - 425 ps
+     - 425 ps
+   * - ``s_axil_*``
+     - ``axil_clk``
+     - 765 ps
+     - 765 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 340 ps (40%)
+     - 340 ps (40%)
+
+In shift and capture every port takes 40% of the 5.0 ns period (2000 ps).
+
+``rst_n`` and ``axil_rst_n`` assert asynchronously. They have no input delay, only
+``set_max_delay -ignore_clock_latency 851`` from the pin and ``set_false_path -hold``, which keeps
+a bound on their way through the synchronizers without a hold check on an asynchronous edge.
+
+Port budgets of the partition
+-----------------------------
+
+The partition's budgets follow from the top's budgets and from where the top puts its register
+stages. The top places the partitions as hard macros and has no horizontal layer over them, so
+every wire between a partition pin and a top register runs in a channel or the bay.
+
+Ingress passes the top without a register: the top port sits on the notch edge next to the
+partition's ingress pins, with one port buffer and at most a 12 um channel between them. We allow
+30 ps for that buffer and wire at the slow corner, so the partition sees the top's 340 ps plus 30:
+
+    partition ingress input = 340 + 30 = 370 ps, and the same for ``s_axis_tready`` out.
+
+The message link leaves the partition from registers and enters the first of the top's two bay
+repeater stages. That stage is placed in the bay beside the partition's west edge, but the wire
+from a pin at the south end of the link's span to a register in the bay can reach 100 um, so the
+top's side gets the larger share, 60% of the period:
+
+    link and CSR response outputs = 0.6 x 851 = 510 ps, and ``link_credit`` in (from the top's
+    second credit stage) = 510 ps.
+
+The CSR request is decoded in the cycle it arrives, because the response follows it by exactly
+one cycle, so the partition needs more of that cycle. The top drives the request from a register
+and gets 40%:
+
+    ``csr_req_*`` input = 0.4 x 851 = 340 ps.
+
+Reset, scan and test pins take the top's rule for other ports, 40% of the period (340 ps, and
+2000 ps in shift).
+
+.. list-table:: Port entries for ``signoff/inflate.toml``
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Input
+     - Output
+   * - ``s_axis_*``
+     - func
+     - [0, 0.370] ns
+     - [0, 0.370] ns
+   * - ``link_*``, ``csr_rsp_*``
+     - func
+     - [0, 0.510] ns
+     - [0, 0.510] ns
+   * - ``csr_req_*``
+     - func
+     - [0, 0.340] ns
+     -
+   * - ``*``
+     - all
+     - [0, 40] %
+     - [0, 40] %
+
+Each entry has ``driver = "BUFx4_ASAP7_75t_R"`` and ``load_ff = 5.0``. With these entries the
+partition's early sign-off run passes on the placed layout.
+
+Timing views
+------------
+
+The partition's Liberty views are written from the same SDC with ``no_driving_cells`` set to 1,
+because a driving cell on the clock port would count in every arc of the view. Each corner (slow,
+typical, fast) is written in a session of its own, since a session with several corners gives the
+fast view the slow clock-to-output.
+
+What is not covered yet
+-----------------------
+
+Clock latency is ideal until the clock tree is built, so ``at_mean_arrival`` still gives
+``-clock`` alone. The flow has to source the SDC again after the tree, and the partition views
+are to be written again from the routed partition. The optional capture mode is written but not
+checked by sign-off, since no configuration lists it.

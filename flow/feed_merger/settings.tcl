@@ -1,0 +1,43 @@
+# Settings of the feed merger top; flow/README.rst derives the outline
+
+# views: the partition's abstract comes from its own run
+set macro_masters {fakeram_256x128 fakeram7_256x256}
+set block_abstract $::env(FLOW_BLOCK_ABSTRACT)
+set block_views [list inflate [dict create \
+    lef $block_abstract/inflate.lef \
+    slow $block_abstract/inflate_slow.lib \
+    typical $block_abstract/inflate_typical.lib \
+    fast $block_abstract/inflate_fast.lib]]
+
+# outline: the partitions' size comes from their abstract, the rest from these
+set channel 10.8
+set edge_margin 1.08
+
+# partitions: the west arm from its tip down, then the south arm; none needs a mirror, because
+# every copy has the notch to its east (or north-east) and the merger or bay to its west
+set arm_partitions {u_inflate0 u_inflate1 u_inflate2}
+set south_partition u_inflate3
+set partition_orientation {u_inflate0 R0 u_inflate1 R0 u_inflate2 R0 u_inflate3 R0}
+
+# merger memories: two rows along the south edge east of the bay, pins facing west
+set memory_gap 8.0
+set memory_rows {{fakeram7_256x256 fakeram7_256x256 fakeram_256x128 fakeram_256x128}
+                 {fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram_256x128 fakeram_256x128}}
+
+# row keep-out around every macro and partition
+set macro_halo 2.0
+
+# power grid, routing and pins
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set bump_pitch 40.0
+set tap_distance 25
+
+# placement
+set place_density 0.60
+set scan_chains 8
+set scan_first_chain 64
+set scan_chain_limit 1500
+set partition_scan_chains 16

@@ -1,0 +1,43 @@
+# Settings of the inflate partition; flow/README.rst derives the numbers
+
+# views
+set macro_masters {fakeram7_64x256 fakeram7_256x32}
+set block_views {}
+
+# outline, in rows of 0.27 um and sites of 0.054 um
+set core_width 177.12
+set core_height 240.3
+set core_margin 0.54
+
+# history banks: two columns of four, pin edges facing the copy engine between them
+set bank_master fakeram7_64x256
+set bank_west_strip 24.0
+set bank_east_margin 2.0
+set bank_bottom 0.54
+set bank_gap 1.08
+
+# symbol tables at the ingress end, west of the frame unwrapper and decoder
+set table_master fakeram7_256x32
+set table_decoder_width 30.0
+set table_gap 12.0
+set table_top_margin 0.54
+
+# row keep-out around every macro
+set macro_halo 2.0
+
+# free sites beside the decode loop's cells for its ECO, in sites right of each cell
+set decode_group u_front.u_loop
+set decode_padding 2
+
+# power grid, routing and pins
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set grid_pin_layer M6
+set tap_distance 25
+
+# placement
+set place_density 0.60
+set scan_chains 16
+set scan_chain_limit 1500
