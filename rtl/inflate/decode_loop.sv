@@ -187,6 +187,11 @@ module decode_loop #(
     logic [127:0] aligned;
     logic [127:0] merged;
     logic         refill_accept;
+    logic [3:0]   refill_offset;
+    logic [14:0]  refill_head;
+    logic [42:0]  decode_source;
+    logic [127:0] refill_placed;
+    logic [127:0] window_next;
 
     always_comb begin
         aligned = window >> pending;
@@ -194,6 +199,28 @@ module decode_loop #(
         if (refill_accept) begin
             merged = aligned | ({64'd0, refill_data} << window_bits[6:0]);
         end
+    end
+
+    // The head of a decode cycle reads only bits 42:0, and a decode needs MIN_BITS valid bits, so
+    // there the refill can only land in bits 42:28. Placing its low 15 bits by a four-bit offset
+    // keeps the seven-bit refill shift off the loop.
+    always_comb begin
+        refill_offset = window_bits[3:0] - 4'(MIN_BITS);
+        refill_head   = '0;
+        if (refill_accept && window_bits <= 8'd42) begin
+            refill_head = refill_data[14:0] << refill_offset;
+        end
+        decode_source = {aligned[42:28] | refill_head, aligned[27:0]};
+    end
+
+    // The window register takes last cycle's advance and the header logic's consume in one shift.
+    // This holds because a consume never meets a pending advance (asserted below).
+    always_comb begin
+        refill_placed = '0;
+        if (refill_accept) begin
+            refill_placed = ({64'd0, refill_data} << window_bits[6:0]) >> consume;
+        end
+        window_next = (window >> (pending | consume)) | refill_placed;
     end
 
     assign window_low    = window[63:0];
@@ -208,7 +235,7 @@ module decode_loop #(
     always_comb begin
         shift = decode_enable ? {1'b0, advance} : (consume | consume_later);
         if (decode_enable) begin
-            head_next = 15'(merged[42:0] >> advance);
+            head_next = 15'(decode_source >> advance);
         end else begin
             head_next = 15'(merged[78:0] >> (consume | consume_later));
         end
@@ -222,7 +249,7 @@ module decode_loop #(
             head            <= '0;
             distance_head_n <= '1;
         end else begin
-            window          <= decode_enable ? merged : merged >> consume;
+            window          <= window_next;
             window_bits     <= window_bits + (refill_accept ? {1'b0, refill_count, 3'd0} : 8'd0) - {2'd0, shift};
             pending         <= decode_enable ? {1'b0, advance} : consume_later;
             head            <= head_next;
@@ -294,5 +321,7 @@ module decode_loop #(
     assert property (@(posedge clk) disable iff (!rst_n) !flush |-> {2'd0, consume | consume_later} <= window_bits);
     assert property (@(posedge clk) disable iff (!rst_n) consume != 6'd0 |-> pending == 6'd0);
     assert property (@(posedge clk) disable iff (!rst_n) refill_accept |-> (refill_data >> {refill_count, 3'd0}) == 64'd0);
+    assert property (@(posedge clk) disable iff (!rst_n) decode_enable |-> decode_source == merged[42:0]);
+    assert property (@(posedge clk) disable iff (!rst_n) !flush |-> window_next == (merged >> consume));
 
 endmodule

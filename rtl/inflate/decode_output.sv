@@ -1,10 +1,10 @@
 // Symbol lookup and token forming behind the decode loop
 //
-// A decoded code gives its rank in the symbol table (code plus the entry's bias) and its extra
-// bits one cycle after the loop. The rank is read from the block's symbol table in the next cycle,
-// and the table value (literal, length base or distance base) plus the extra bits makes the token.
-// A length waits for its distance to form a COPY. Tokens from the header logic travel down the
-// same stages, so every token keeps its order.
+// A decoded code gives its code number, the entry's bias and its extra bits one cycle after the
+// loop. The next cycle adds number and bias into the rank and reads that from the block's symbol
+// table, and the table value (literal, length base or distance base) plus the extra bits makes
+// the token. A length waits for its distance to form a COPY. Tokens from the header logic travel
+// down the same stages, so every token keeps its order.
 module decode_output (
     input  logic        clk,
     input  logic        rst_n,
@@ -80,7 +80,6 @@ module decode_output (
     // Stage 1: rank and extra bits of the code
     logic [14:0] code_reversed;
     logic [8:0]  code_number;
-    logic [8:0]  rank;
     logic [12:0] extra_value;
 
     always_comb begin
@@ -88,7 +87,6 @@ module decode_output (
             code_reversed[14 - i] = code_bits[i];
         end
         code_number   = 9'(code_reversed >> (4'd15 - code_length));
-        rank          = code_number + code_bias;
         extra_value   = 13'(code_bits >> code_length) & ~(13'h1fff << code_extra);
     end
 
@@ -96,6 +94,8 @@ module decode_output (
     logic        lookup2_valid;
     logic        lookup2_distance;
     logic [1:0]  lookup2_kind;
+    logic [8:0]  lookup2_number;
+    logic [8:0]  lookup2_bias;
     logic [8:0]  lookup2_rank;
     logic [12:0] lookup2_extra;
     logic        lookup2_table;
@@ -120,7 +120,8 @@ module decode_output (
         if (code_valid) begin
             lookup2_distance <= code_distance;
             lookup2_kind     <= code_kind;
-            lookup2_rank     <= rank;
+            lookup2_number   <= code_number;
+            lookup2_bias     <= code_bias;
             lookup2_extra    <= extra_value;
             lookup2_table    <= code_table;
         end
@@ -133,6 +134,9 @@ module decode_output (
         end
     end
 
+    // The rank is added here, in front of the table address, to keep the adder off the
+    // entry select behind the loop
+    assign lookup2_rank   = lookup2_number + lookup2_bias;
     assign read_enable[0] = lookup2_valid && !lookup2_table;
     assign read_enable[1] = lookup2_valid && lookup2_table;
     assign read_address   = lookup2_rank[8:1];

@@ -2,12 +2,12 @@
 //
 // We scan the inflated bytes of a message, up to COPY_BYTES a cycle, for the stream name and the
 // update identifiers U and u. The first stage matches the keys against a window of the item and
-// the last nine bytes before it. The second works out for every field both possible outcomes: the
-// field starting in this item, or continuing from the item before. The third picks one by the
-// field's state, XORs the name bytes into the tag and shifts the digits into a BCD register. The
-// fourth turns the BCD digits into three rows of a carry-save sum, which the link transmitter adds
-// as it registers the trailer. The fields are ready when fields_ready is high, three cycles after the
-// message's last byte.
+// the last nine bytes before it. The second works out for every field both possible outcomes, the
+// field starting in this item or continuing from the item before, with its bytes or digits already
+// masked. The third picks one by the field's state, XORs the name bytes into the tag and shifts the
+// digits into a BCD register. The fourth turns the BCD digits into three rows of a carry-save sum,
+// which the link transmitter adds as it registers the trailer. The fields are ready when
+// fields_ready is high, three cycles after the message's last byte.
 module extract_fields #(
     parameter int COPY_BYTES = 32
 ) (
@@ -30,6 +30,7 @@ module extract_fields #(
 
     localparam int         LANES     = COPY_BYTES;
     localparam int         TAIL      = 9;
+    localparam int         TAG_LANES = 16;
     localparam logic [1:0] OUT_DATA  = 2'd0;
     localparam logic [1:0] OUT_START = 2'd1;
     localparam logic [1:0] OUT_END   = 2'd2;
@@ -178,6 +179,66 @@ module extract_fields #(
         logic             more_closed;
     } outcome_t;
 
+    // What the field stage needs of the outcomes, beside the lanes below
+    typedef struct packed {
+        logic       found;
+        logic [5:0] start;
+        logic       new_any;
+        logic [5:0] new_end;
+        logic       new_closed;
+        logic       more_any;
+        logic [5:0] more_end;
+        logic       more_closed;
+    } scan_t;
+
+    function automatic scan_t summary(input outcome_t outcome);
+        scan_t result;
+        result.found       = outcome.found;
+        result.start       = outcome.start;
+        result.new_any     = outcome.new_lanes != '0;
+        result.new_end     = outcome.new_end;
+        result.new_closed  = outcome.new_closed;
+        result.more_any    = outcome.more_lanes != '0;
+        result.more_end    = outcome.more_end;
+        result.more_closed = outcome.more_closed;
+        return result;
+    endfunction
+
+    // Lanes of a field in either outcome, ready for the field stage: name bytes folded onto the
+    // 16 tag lanes, digits in reverse lane order below a one-hot mark of the run's last lane
+    typedef struct packed {
+        logic [TAG_LANES*8-1:0] new_name;
+        logic [TAG_LANES*8-1:0] more_name;
+    } name_lanes_t;
+
+    typedef struct packed {
+        logic [4*LANES-1:0] new_digits;
+        logic [LANES-1:0]   new_last;
+        logic [4*LANES-1:0] more_digits;
+        logic [LANES-1:0]   more_last;
+    } digit_lanes_t;
+
+    function automatic logic [TAG_LANES*8-1:0] fold(input logic [LANES-1:0]        lanes,
+                                                    input logic [COPY_BYTES*8-1:0] bytes);
+        logic [TAG_LANES*8-1:0] result;
+        result = '0;
+        for (int i = 0; i < LANES; i++) begin
+            if (lanes[i]) begin
+                result[(i % TAG_LANES)*8 +: 8] = result[(i % TAG_LANES)*8 +: 8] ^ bytes[i*8 +: 8];
+            end
+        end
+        return result;
+    endfunction
+
+    function automatic logic [4*LANES-1:0] digits_of(input logic [LANES-1:0]        lanes,
+                                                     input logic [COPY_BYTES*8-1:0] bytes);
+        logic [4*LANES-1:0] result;
+        for (int i = 0; i < LANES; i++) begin
+            result[4*(LANES-1-i) +: 4] = lanes[i] ? bytes[i*8 +: 4] : 4'd0;
+        end
+        return result;
+    endfunction
+
     function automatic outcome_t outcomes(input logic [LANES-1:0] hit,
                                           input logic [LANES-1:0] stop,
                                           input logic [LANES-1:0] valid,
@@ -201,19 +262,34 @@ module extract_fields #(
     outcome_t         name_scan;
     outcome_t         first_scan;
     outcome_t         last_scan;
+    name_lanes_t      name_fold;
+    digit_lanes_t     first_fold;
+    digit_lanes_t     last_fold;
 
     assign name_scan  = outcomes(hit_stream, hit_quote, hit_valid, hit_count);
     assign first_scan = outcomes(hit_first, hit_non_digit, hit_valid, hit_count);
     assign last_scan  = outcomes(hit_last, hit_non_digit, hit_valid, hit_count);
 
+    assign name_fold.new_name     = fold(name_scan.new_lanes, hit_bytes);
+    assign name_fold.more_name    = fold(name_scan.more_lanes, hit_bytes);
+    assign first_fold.new_digits  = digits_of(first_scan.new_lanes, hit_bytes);
+    assign first_fold.new_last    = first_scan.new_lanes & ~(first_scan.new_lanes >> 1);
+    assign first_fold.more_digits = digits_of(first_scan.more_lanes, hit_bytes);
+    assign first_fold.more_last   = first_scan.more_lanes & ~(first_scan.more_lanes >> 1);
+    assign last_fold.new_digits   = digits_of(last_scan.new_lanes, hit_bytes);
+    assign last_fold.new_last     = last_scan.new_lanes & ~(last_scan.new_lanes >> 1);
+    assign last_fold.more_digits  = digits_of(last_scan.more_lanes, hit_bytes);
+    assign last_fold.more_last    = last_scan.more_lanes & ~(last_scan.more_lanes >> 1);
+
     // Scan stage registers
     logic                    scan_data;
     logic                    scan_start;
     logic                    scan_end;
-    logic [COPY_BYTES*8-1:0] scan_bytes;
-    outcome_t                scan_name;
-    outcome_t                scan_first;
-    outcome_t                scan_last;
+    scan_t                   scan_name;
+    scan_t                   scan_first;
+    scan_t                   scan_last;
+    name_lanes_t             scan_name_lanes;
+    digit_lanes_t            scan_digits [2];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -228,42 +304,51 @@ module extract_fields #(
     end
 
     always_ff @(posedge clk) begin
-        scan_bytes <= hit_bytes;
-        scan_name  <= name_scan;
-        scan_first <= first_scan;
-        scan_last  <= last_scan;
+        scan_name       <= summary(name_scan);
+        scan_first      <= summary(first_scan);
+        scan_last       <= summary(last_scan);
+        scan_name_lanes <= name_fold;
+        scan_digits[0]  <= first_fold;
+        scan_digits[1]  <= last_fold;
     end
 
-    // Name state
+    // Name state. An empty run XORs nothing into the tag, so the name needs no test for it.
+    logic unused_name_any;
+
+    assign unused_name_any = scan_name.new_any ^ scan_name.more_any;
+
     logic [1:0]   name_state;
     logic [8:0]   name_length;
     logic         name_closed;
     logic [127:0] tag;
 
-    logic             name_take;
-    logic [LANES-1:0] name_lanes;
-    logic [5:0]       name_begin;
-    logic [5:0]       name_end;
-    logic             name_stop;
-    logic [8:0]       name_sum;
-    logic [255:0]     name_bytes;
-    logic [255:0]     name_turned;
-    logic [4:0]       name_shift;
+    logic                   name_take;
+    logic [5:0]             name_begin;
+    logic [5:0]             name_end;
+    logic                   name_stop;
+    logic [8:0]             name_sum;
+    logic [TAG_LANES*8-1:0] name_bytes;
+    logic [TAG_LANES*8-1:0] name_turned;
+    logic [3:0]             name_shift;
 
+    // The rotation takes the state only through its four shift bits, and the bytes through a late
+    // choice, so that the state's fan-out stays off the 128-bit rotator
     always_comb begin
         name_take  = scan_data && (name_state == FIELD_INSIDE
                                 || (name_state == FIELD_SEARCH && scan_name.found));
-        name_lanes = name_state == FIELD_INSIDE ? scan_name.more_lanes : scan_name.new_lanes;
         name_begin = name_state == FIELD_INSIDE ? 6'd0 : scan_name.start;
         name_end   = name_state == FIELD_INSIDE ? scan_name.more_end : scan_name.new_end;
         name_stop  = name_state == FIELD_INSIDE ? scan_name.more_closed : scan_name.new_closed;
         name_sum   = name_length + 9'(name_end - name_begin);
-        name_bytes = 256'd0;
-        for (int i = 0; i < LANES; i++) begin
-            name_bytes[i*8 +: 8] = name_lanes[i] ? scan_bytes[i*8 +: 8] : 8'd0;
+        name_bytes = name_state == FIELD_INSIDE ? scan_name_lanes.more_name : scan_name_lanes.new_name;
+        name_shift = name_state == FIELD_INSIDE ? name_length[3:0]
+                                                : name_length[3:0] - scan_name.start[3:0];
+        name_turned = name_bytes;
+        for (int b = 0; b < 4; b++) begin
+            if (name_shift[b]) begin
+                name_turned = (name_turned << (8 << b)) | (name_turned >> (TAG_LANES*8 - (8 << b)));
+            end
         end
-        name_shift  = 5'(name_length) - 5'(name_begin);
-        name_turned = (name_bytes << (8 * name_shift)) | (name_bytes >> (256 - 8 * name_shift));
     end
 
     always_ff @(posedge clk) begin
@@ -273,7 +358,7 @@ module extract_fields #(
             name_closed <= 1'b0;
             tag         <= 128'd0;
         end else if (name_take) begin
-            tag         <= tag ^ name_turned[127:0] ^ name_turned[255:128];
+            tag         <= tag ^ name_turned;
             name_length <= name_sum > 9'd255 ? 9'd256 : name_sum;
             if (name_stop || name_sum > 9'd254) begin
                 name_state  <= FIELD_DONE;
@@ -290,32 +375,32 @@ module extract_fields #(
     logic [75:0] id_bcd [2];
 
     for (genvar f = 0; f < 2; f++) begin : g_id
-        outcome_t         scan;
-        logic             take;
-        logic [LANES-1:0] run;
-        logic [LANES-1:0] run_end;
-        logic [5:0]       run_begin;
-        logic [5:0]       run_stop;
-        logic             stop;
-        logic [5:0]       digits;
+        scan_t               scan;
+        logic                take;
+        logic                continuing;
+        logic [LANES-1:0]    run_end;
+        logic                run_any;
+        logic [5:0]          run_begin;
+        logic [5:0]          run_stop;
+        logic                stop;
+        logic [5:0]          digits;
         logic [4*LANES+75:0] joined;
-        logic [75:0]      shifted;
+        logic [75:0]         shifted;
 
         assign scan = f == 0 ? scan_first : scan_last;
 
         always_comb begin
-            take      = scan_data && (id_state[f] == FIELD_INSIDE
-                                   || (id_state[f] == FIELD_SEARCH && scan.found));
-            run       = id_state[f] == FIELD_INSIDE ? scan.more_lanes : scan.new_lanes;
-            run_begin = id_state[f] == FIELD_INSIDE ? 6'd0 : scan.start;
-            run_stop  = id_state[f] == FIELD_INSIDE ? scan.more_end : scan.new_end;
-            stop      = id_state[f] == FIELD_INSIDE ? scan.more_closed : scan.new_closed;
-            digits    = run_stop - run_begin;
-            run_end   = run & ~(run >> 1);
+            continuing = id_state[f] == FIELD_INSIDE;
+            take       = scan_data && (continuing || (id_state[f] == FIELD_SEARCH && scan.found));
+            run_any    = continuing ? scan.more_any : scan.new_any;
+            run_begin  = continuing ? 6'd0 : scan.start;
+            run_stop   = continuing ? scan.more_end : scan.new_end;
+            stop       = continuing ? scan.more_closed : scan.new_closed;
+            digits     = run_stop - run_begin;
+            run_end    = continuing ? scan_digits[f].more_last : scan_digits[f].new_last;
             joined[4*LANES +: 76] = id_bcd[f];
-            for (int i = 0; i < LANES; i++) begin
-                joined[4*(LANES-1-i) +: 4] = run[i] ? scan_bytes[i*8 +: 4] : 4'd0;
-            end
+            joined[4*LANES-1:0]   = continuing ? scan_digits[f].more_digits
+                                               : scan_digits[f].new_digits;
             shifted = 76'd0;
             for (int i = 0; i < LANES; i++) begin
                 if (run_end[i]) begin
@@ -333,7 +418,7 @@ module extract_fields #(
                 id_state[f]  <= stop ? FIELD_DONE : FIELD_INSIDE;
                 id_digits[f] <= 6'(id_digits[f]) + digits >= 6'd20 ? 5'd20
                               : id_digits[f] + 5'(digits);
-                if (run != '0) begin
+                if (run_any) begin
                     id_bcd[f] <= shifted;
                 end
             end

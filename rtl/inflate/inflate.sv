@@ -6,7 +6,7 @@
 // partition answers a CSR access in the first cycle after reset. Ingress passes a four-beat FIFO,
 // so that tready can come from a register without losing a beat.
 module inflate #(
-    parameter int COPY_BYTES = 32
+    parameter int COPY_BYTES = 16  // both widths exceed the cell target, and 16 comes nearest
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -472,6 +472,8 @@ module inflate_copy #(
     logic [5:0]  access_row_second;
     logic [63:0] access_data;
     logic [31:0] access_forward;
+    logic [31:0] access_first_lanes;
+    logic [31:0] access_first_lanes_head;
     logic [5:0]  access_split;
     logic [4:0]  access_rotate_head;
     logic [4:0]  access_source_lane_head;
@@ -557,6 +559,14 @@ module inflate_copy #(
         );
     end
 
+    // Lanes that take the first source word, worked out ahead of the bank data
+    always_comb begin
+        for (int j = 0; j < 32; j++) begin
+            access_first_lanes[j]      = 5'(j) >= access_source_lane;
+            access_first_lanes_head[j] = 5'(j) >= access_source_lane_head;
+        end
+    end
+
     // Gather stage
     logic        gather_valid;
     logic [1:0]  gather_kind;
@@ -567,15 +577,15 @@ module inflate_copy #(
     logic [4:0]  gather_lane;
     logic [8:0]  gather_word;
     logic [4:0]  gather_rotate;
-    logic [4:0]  gather_source_lane;
     logic [2:0]  gather_bank;
     logic [7:0]  gather_bank_read;
     logic [63:0] gather_data;
     logic [31:0] gather_forward;
     logic [5:0]  gather_split;
     logic [4:0]  gather_rotate_head;
-    logic [4:0]  gather_source_lane_head;
     logic [2:0]  gather_bank_head;
+    logic [31:0] gather_first_lanes;
+    logic [31:0] gather_first_lanes_head;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -594,15 +604,15 @@ module inflate_copy #(
         gather_lane        <= access_lane;
         gather_word        <= access_word;
         gather_rotate      <= access_rotate;
-        gather_source_lane <= access_source_lane;
         gather_bank        <= access_bank;
         gather_bank_read   <= bank_read;
         gather_data        <= access_data;
         gather_forward     <= access_forward;
         gather_split       <= access_split;
         gather_rotate_head      <= access_rotate_head;
-        gather_source_lane_head <= access_source_lane_head;
         gather_bank_head        <= access_bank_head;
+        gather_first_lanes      <= access_first_lanes;
+        gather_first_lanes_head <= access_first_lanes_head;
     end
 
     logic [255:0] bank_word [8];
@@ -622,13 +632,28 @@ module inflate_copy #(
         head_first    = bank_word[gather_bank_head];
         head_second   = bank_word[gather_bank_head + 3'd1];
         for (int j = 0; j < 32; j++) begin
-            gathered[j*8 +: 8]      = 5'(j) >= gather_source_lane ? source_first[j*8 +: 8]
-                                                                  : source_second[j*8 +: 8];
-            gathered_head[j*8 +: 8] = 5'(j) >= gather_source_lane_head ? head_first[j*8 +: 8]
-                                                                       : head_second[j*8 +: 8];
+            gathered[j*8 +: 8]      = gather_first_lanes[j] ? source_first[j*8 +: 8]
+                                                            : source_second[j*8 +: 8];
+            gathered_head[j*8 +: 8] = gather_first_lanes_head[j] ? head_first[j*8 +: 8]
+                                                                 : head_second[j*8 +: 8];
         end
         if (!gather_copy) begin
             gathered = {192'd0, gather_data};
+        end
+    end
+
+    // Lane masks of the merge stage, worked out ahead of the gathered bytes
+    logic [31:0] tail_lanes;
+    logic [31:0] lanes_current;
+    logic [31:0] lanes_next;
+
+    always_comb begin
+        for (int h = 0; h < 32; h++) begin
+            logic [4:0] offset;
+            offset           = 5'(h) - gather_lane;
+            tail_lanes[h]    = 6'(offset) < gather_split;
+            lanes_current[h] = 6'(offset) < gather_count && 5'(h) >= gather_lane;
+            lanes_next[h]    = 6'(offset) < gather_count && 5'(h) < gather_lane;
         end
     end
 
@@ -643,7 +668,10 @@ module inflate_copy #(
     logic [4:0]   merge_rotate;
     logic [255:0] merge_data;
     logic [31:0]  merge_forward;
-    logic [5:0]   merge_split;
+    logic [31:0]  merge_tail_lanes;
+    logic [31:0]  merge_to_current;
+    logic [31:0]  merge_to_next;
+    logic         merge_complete;
     logic [4:0]   merge_rotate_head;
     logic [255:0] merge_data_head;
     logic [255:0] last_chunk;
@@ -666,7 +694,10 @@ module inflate_copy #(
         merge_rotate  <= gather_rotate;
         merge_data    <= gathered;
         merge_forward <= gather_forward;
-        merge_split   <= gather_split;
+        merge_tail_lanes <= tail_lanes;
+        merge_to_current <= lanes_current;
+        merge_to_next    <= lanes_next;
+        merge_complete   <= 7'(gather_lane) + 7'(gather_count) >= 7'd32;
         merge_rotate_head <= gather_rotate_head;
         merge_data_head   <= gathered_head;
     end
@@ -690,11 +721,7 @@ module inflate_copy #(
         placed_tail = rotate_up(chosen, merge_rotate);
         placed_head = rotate_up(merge_data_head, merge_rotate_head);
         for (int h = 0; h < 32; h++) begin
-            logic [4:0] offset;
-            offset        = 5'(h) - merge_lane;
-            placed[h*8 +: 8] = 6'(offset) < merge_split ? placed_tail[h*8 +: 8] : placed_head[h*8 +: 8];
-            to_current[h] = 6'(offset) < merge_count && 5'(h) >= merge_lane;
-            to_next[h]    = 6'(offset) < merge_count && 5'(h) < merge_lane;
+            placed[h*8 +: 8] = merge_tail_lanes[h] ? placed_tail[h*8 +: 8] : placed_head[h*8 +: 8];
         end
     end
 
@@ -702,7 +729,9 @@ module inflate_copy #(
     assign current_bank  = merge_word[2:0];
     assign next_word     = merge_word + 9'd1;
     assign next_bank     = next_word[2:0];
-    assign word_complete = 7'(merge_lane) + 7'(merge_count) >= 7'd32;
+    assign to_current    = merge_to_current;
+    assign to_next       = merge_to_next;
+    assign word_complete = merge_complete;
 
     for (genvar b = 0; b < 8; b++) begin : g_slot
         always_ff @(posedge clk) begin

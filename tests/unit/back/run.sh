@@ -1,10 +1,10 @@
 #!/bin/sh
-# Build and run one developer testbench of the back half: run.sh BENCH [COPY_BYTES]
+# Build and run one developer testbench of the back half: run.sh BENCH [COPY_BYTES] [BUILD_FOLDER]
 set -e
 bench=$1
-width=${2:-32}
+width=${2:-16}
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/back/$bench.$width
+out=${3:-$root/build/back}/$bench.$width
 mkdir -p "$out"
 
 case $bench in
