@@ -95,6 +95,7 @@
  "spec": "doc/specification.rst",
  "model": "model/merger_model.py",
  "macros": [
+  "inflate",
   "fakeram7_64x256",
   "fakeram7_256x32",
   "fakeram_256x128",

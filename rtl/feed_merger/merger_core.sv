@@ -49,6 +49,7 @@ module merger_core
         F_HEAD,
         F_WALK_READ,
         F_WALK_WAIT,
+        F_WALK_CHECK,
         F_WALK_PROC,
         F_PASS_END,
         F_PARK_DECIDE,
@@ -64,9 +65,14 @@ module merger_core
         F_MOVE_SCAN,
         F_MOVE_CHECK,
         F_MOVE_PROBE,
+        F_MOVE_PROBE_WAIT,
         F_MOVE_PROBE_CHECK,
-        F_MOVE_CLEAR,
-        F_MOVE_FILL,
+        F_MOVE_LOAD,
+        F_MOVE_LOAD_WAIT,
+        F_MOVE_TAKE,
+        F_MOVE_FOLLOW,
+        F_MOVE_FOLLOW_WAIT,
+        F_MOVE_SWAP,
         F_MOVE_DONE
     } fsm_e;
 
@@ -138,7 +144,10 @@ module merger_core
         end
     end
 
-    assign deadline = now + DEADLINE_BITS'(park_timeout);
+    // The deadline is registered one cycle ahead, so that the sum stays out of the park writes
+    always_ff @(posedge clk) begin
+        deadline <= now + DEADLINE_BITS'(park_timeout) + 1'b1;
+    end
 
     // Table clear after reset
     logic       init_active;
@@ -163,6 +172,8 @@ module merger_core
     logic       r0_valid;
     logic       r0_spare_valid;
     logic       r0_push;
+    logic       r0_fill;
+    logic       inject_trailer;
     logic       r0_pop;
     logic       r0_load;
     logic       r0_spare_load;
@@ -173,13 +184,14 @@ module merger_core
                       tag: trl_tag, first_id: trl_first_id, last_id: trl_last_id};
     assign trl_ready = !r0_spare_valid && !init_active;
     assign r0_push = trl_valid && trl_ready;
+    assign r0_fill = r0_push && !(inject_trailer && !r0_valid);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             r0_valid <= 1'b0;
             r0_spare_valid <= 1'b0;
         end else begin
-            case ({r0_push, r0_pop})
+            case ({r0_fill, r0_pop})
                 2'b10: begin
                     if (r0_valid) begin
                         r0_spare_valid <= 1'b1;
@@ -196,8 +208,8 @@ module merger_core
         end
     end
 
-    assign r0_load = r0_pop || (r0_push && !r0_valid);
-    assign r0_spare_load = r0_push && r0_valid && (!r0_pop || r0_spare_valid);
+    assign r0_load = r0_pop || (r0_fill && !r0_valid);
+    assign r0_spare_load = r0_fill && r0_valid && (!r0_pop || r0_spare_valid);
 
     clock_gate u_gate_r0 (
         .clk       (clk),
@@ -305,39 +317,46 @@ module merger_core
     logic [9:0]     timeout_slot;
     logic           timeout_busy;
     logic           move_busy;
+    logic           move_ce;
+    logic           move_we;
     logic           pick_timeout;
     logic           pick_host;
     logic           pick_trailer;
     logic           inject_timeout;
     logic           inject_host;
-    logic           inject_trailer;
     op_t            inject_op;
+    trailer_t       trailer;
     dsc_flags_t     trailer_flags;
     logic [3:0]     trailer_verdict;
 
-    // The source is chosen from registers alone, so that the hash does not wait for the stalls
+    // The source is chosen from registers and trl_valid alone, so that the hash does not wait
+    // for the stalls
     assign r1_accept = !r1_valid || r1_advance;
     assign pick_timeout = !init_active && !move_busy && timeout_valid && !timeout_busy;
     assign pick_host = !init_active && !move_busy && !pick_timeout && host_pending;
     assign pick_trailer = !init_active && !move_busy && !pick_timeout && !host_pending
-                          && r0_valid;
+                          && (r0_valid || (r0_push && !reg_valid));
     assign inject_timeout = r1_accept && pick_timeout;
     assign inject_host = r1_accept && pick_host;
     assign inject_trailer = r1_accept && pick_trailer;
-    assign r0_pop = inject_trailer;
+    assign r0_pop = inject_trailer && r0_valid;
     assign host_taken = inject_host;
 
-    assign trailer_flags = '{control_opcode: r0_data.flags[3:2], aborted: r0_data.flags[0],
-                             name_valid: r0_data.flags[5], ids_valid: r0_data.flags[4]};
+    // An empty buffer lets the trailer through to the hash in the cycle it arrives. It waits
+    // in the buffer during a register access, so that a host operation started in that cycle
+    // still goes first.
+    assign trailer = r0_valid ? r0_data : trl_in;
+    assign trailer_flags = '{control_opcode: trailer.flags[3:2], aborted: trailer.flags[0],
+                             name_valid: trailer.flags[5], ids_valid: trailer.flags[4]};
 
     always_comb begin
         if (!enable) begin
             trailer_verdict = V_UNKNOWN;
-        end else if (r0_data.flags[0]) begin
+        end else if (trailer.flags[0]) begin
             trailer_verdict = V_ABORTED;
-        end else if (r0_data.flags[1]) begin
+        end else if (trailer.flags[1]) begin
             trailer_verdict = V_CONTROL;
-        end else if (!r0_data.flags[4] || !r0_data.flags[5]) begin
+        end else if (!trailer.flags[4] || !trailer.flags[5]) begin
             trailer_verdict = V_UNKNOWN;
         end else begin
             trailer_verdict = V_APPLY;
@@ -361,16 +380,16 @@ module merger_core
             inject_op.record = host_bucket;
         end else begin
             inject_op.kind = OP_MESSAGE;
-            inject_op.lookup = enable && !r0_data.flags[0] && !r0_data.flags[1]
-                               && r0_data.flags[4] && r0_data.flags[5];
+            inject_op.lookup = enable && !trailer.flags[0] && !trailer.flags[1]
+                               && trailer.flags[4] && trailer.flags[5];
             inject_op.verdict = trailer_verdict;
-            inject_op.book = r0_data.conn[1];
-            inject_op.tag = r0_data.tag;
-            inject_op.first_id = r0_data.first_id;
-            inject_op.last_id = r0_data.last_id;
-            inject_op.conn = r0_data.conn;
-            inject_op.seq = r0_data.seq;
-            inject_op.length = r0_data.length;
+            inject_op.book = trailer.conn[1];
+            inject_op.tag = trailer.tag;
+            inject_op.first_id = trailer.first_id;
+            inject_op.last_id = trailer.last_id;
+            inject_op.conn = trailer.conn;
+            inject_op.seq = trailer.seq;
+            inject_op.length = trailer.length;
             inject_op.flags = trailer_flags;
         end
     end
@@ -379,10 +398,20 @@ module merger_core
     logic                                   move_hash_select;
     logic [KEY_BITS-1:0]                    move_key;
     logic [KEY_BITS-1:0]                    hash_key;
+    logic                                   move_phase;
     logic [H1_BITS-1:0]                     hash_h1;
     logic [H2_FUNCTIONS-1:0][H2_BITS-1:0]   hash_h2;
 
-    assign hash_key = move_hash_select ? move_key : {inject_op.book, inject_op.tag};
+    // A timeout carries its slot and needs no hash, so the key does not wait for its pick
+    always_comb begin
+        if (move_hash_select) begin
+            hash_key = move_key;
+        end else if (host_pending) begin
+            hash_key = {host_book, host_tag};
+        end else begin
+            hash_key = {trailer.conn[1], trailer.tag};
+        end
+    end
 
     merger_hash u_hash (
         .key (hash_key),
@@ -418,8 +447,10 @@ module merger_core
     logic [7:0]     move_disp_bucket;
     logic [11:0]    move_disp_entry;
 
-    // A register read of the table takes its one read port for a cycle and holds the hash stage
-    assign disp_register_read = reg_valid && !reg_write && reg_addr[11:10] == 2'b01;
+    // Every register access takes the table's one read port for a cycle and holds the hash
+    // stage. Decoding reads of the table alone would put the address decode in front of the
+    // lookup's wide select.
+    assign disp_register_read = reg_valid;
     assign disp_read_entry = lookup_entry;
 
     merger_displacement u_displacement (
@@ -477,7 +508,7 @@ module merger_core
             if (r3_accept) begin
                 r3_valid <= r2_advance;
             end
-            r3_fresh <= r2_read;
+            r3_fresh <= r2_read || (move_ce && !move_we);
         end
     end
 
@@ -492,20 +523,23 @@ module merger_core
         r3_op <= r2_op;
     end
 
-    // Tag compare with state forwarding. A later operation on the same slot takes the newest
-    // state from the sequencer, the output stage or the last write, because its table read was
-    // issued before those writes landed.
+    // Read data register. The table's read data enters a register through the bank select
+    // alone, from the read port in the cycle after the read or from the hold register.
     logic           h0_valid;
     logic [9:0]     h0_slot;
     state_word_t    h0_word;
     logic [127:0]   h0_tag;
-    state_word_t    fresh_word;
-    logic [127:0]   fresh_tag;
-    state_word_t    forward_word;
-    logic [127:0]   forward_tag;
-
-    assign fresh_word = r3_fresh ? read_word : r3_hold_word;
-    assign fresh_tag = r3_fresh ? read_tag : r3_hold_tag;
+    logic           h1_valid;
+    logic [9:0]     h1_slot;
+    state_word_t    h1_word;
+    logic [127:0]   h1_tag;
+    logic           rc_valid;
+    op_t            rc_op;
+    state_word_t    rc_word;
+    logic [127:0]   rc_tag;
+    logic           rc_clk;
+    logic           rc_accept;
+    logic           rc_advance;
 
     clock_gate u_gate_hold (
         .clk       (clk),
@@ -519,30 +553,89 @@ module merger_core
         r3_hold_tag <= read_tag;
     end
 
-    always_comb begin
-        if (r4_ev_valid && r4_ev.write && r4_ev.slot == r3_op.slot) begin
-            forward_word = r4_ev.word;
-            forward_tag = r4_ev.tag;
-        end else if (r5_valid && r5_ev.write && r5_ev.slot == r3_op.slot) begin
-            forward_word = r5_ev.word;
-            forward_tag = r5_ev.tag;
-        end else if (h0_valid && h0_slot == r3_op.slot) begin
-            forward_word = h0_word;
-            forward_tag = h0_tag;
-        end else begin
-            forward_word = fresh_word;
-            forward_tag = fresh_tag;
+    assign rc_accept = !rc_valid || rc_advance;
+    assign r3_advance = r3_valid && rc_accept;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            rc_valid <= 1'b0;
+        end else if (rc_accept) begin
+            rc_valid <= r3_valid;
         end
     end
 
+    clock_gate u_gate_rc (
+        .clk       (clk),
+        .enable    (rc_accept),
+        .test_mode (test_mode),
+        .gclk      (rc_clk)
+    );
+
+    always_ff @(posedge rc_clk) begin
+        rc_op <= r3_op;
+        rc_word <= r3_fresh ? read_word : r3_hold_word;
+        rc_tag <= r3_fresh ? read_tag : r3_hold_tag;
+    end
+
+    // Tag compare with state forwarding. A later operation on the same slot takes the newest
+    // state from the sequencer, the output stage or the last two writes, because its table read
+    // was issued before those writes landed. Each operation writes the table at most once, so
+    // two landed writes cover the ones between the read and the compare.
+    logic [127:0]   r4_write_tag;
+    logic [4:0]     source_slot;
+    logic [4:0]     source_tag;
+    logic [4:0]     source_pick;
+    state_word_t    forward_word;
+    logic [127:0]   forward_tag;
+    logic           forward_match;
+
+    // Tag that the sequencer's write event carries
+    assign r4_write_tag = r4_op.kind == OP_INSERT ? r4_op.tag : cur_tag;
+
+    assign source_slot[0] = r4_ev_valid && r4_ev.write && r4_ev.slot == rc_op.slot;
+    assign source_slot[1] = r5_valid && r5_ev.write && r5_ev.slot == rc_op.slot;
+    assign source_slot[2] = h0_valid && h0_slot == rc_op.slot;
+    assign source_slot[3] = h1_valid && h1_slot == rc_op.slot;
+    assign source_slot[4] = 1'b1;
+    assign source_tag[0] = r4_write_tag == rc_op.tag;
+    assign source_tag[1] = r5_ev.tag == rc_op.tag;
+    assign source_tag[2] = h0_tag == rc_op.tag;
+    assign source_tag[3] = h1_tag == rc_op.tag;
+    assign source_tag[4] = rc_tag == rc_op.tag;
+
+    always_comb begin
+        source_pick = '0;
+        for (int source = 4; source >= 0; source--) begin
+            if (source_slot[source]) begin
+                source_pick = 5'(1) << source;
+            end
+        end
+        forward_word = rc_word;
+        forward_tag = rc_tag;
+        if (source_pick[0]) begin
+            forward_word = r4_ev.word;
+            forward_tag = r4_write_tag;
+        end else if (source_pick[1]) begin
+            forward_word = r5_ev.word;
+            forward_tag = r5_ev.tag;
+        end else if (source_pick[2]) begin
+            forward_word = h0_word;
+            forward_tag = h0_tag;
+        end else if (source_pick[3]) begin
+            forward_word = h1_word;
+            forward_tag = h1_tag;
+        end
+        forward_match = |(source_pick & source_tag);
+    end
+
     assign r4_accept = !r4_valid || r4_retire;
-    assign r3_advance = r3_valid && r4_accept;
+    assign rc_advance = rc_valid && r4_accept;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             r4_valid <= 1'b0;
         end else if (r4_accept) begin
-            r4_valid <= r3_valid;
+            r4_valid <= rc_valid;
         end
     end
 
@@ -554,11 +647,11 @@ module merger_core
     );
 
     always_ff @(posedge r4_clk) begin
-        r4_op <= r3_op;
-        r4_first_less <= r3_op.first_id - 64'd1;
+        r4_op <= rc_op;
+        r4_first_less <= rc_op.first_id - 64'd1;
         cur <= forward_word;
         cur_tag <= forward_tag;
-        cur_key_match <= forward_tag == r3_op.tag;
+        cur_key_match <= forward_match;
     end
 
     // Sequencer: verdict of the operation in its first cycle
@@ -936,17 +1029,18 @@ module merger_core
         end
     end
 
-    // Bucket move state
+    // Bucket move state. The scan reads every slot, and each key is hashed from the read data
+    // register one cycle after its read. Only the slots of the collected names are kept; their
+    // tag and state are read again from the table when they are relocated.
     logic [10:0]    move_issue;
     logic           move_data_valid;
     logic [9:0]     move_data_slot;
+    logic           move_hold_valid;
+    logic [9:0]     move_hold_slot;
     logic           move_check_valid;
     logic [9:0]     move_check_slot;
     inst_state_e    move_check_state;
-    logic           move_check_book;
-    logic [63:0]    move_check_last;
     logic           move_check_parked;
-    logic [127:0]   move_check_tag;
     logic [H1_BITS-1:0] move_check_h1;
     logic [H2_FUNCTIONS-1:0][H2_BITS-1:0] move_check_h2;
     logic [3:0]     move_names;
@@ -954,23 +1048,32 @@ module merger_core
     logic [3:0]     move_index;
     logic [9:0]     move_old [8];
     logic [9:0]     move_new [8];
-    logic [127:0]   move_tag [8];
-    state_word_t    move_word [8];
+    logic [7:0]     move_live;
+    logic [7:0]     move_done;
     logic           move_collect;
     logic           move_pair_clash;
     logic           move_in_old;
     logic [9:0]     move_new_slot;
-    logic           move_ce;
-    logic           move_we;
     logic [9:0]     move_slot;
     logic [127:0]   move_tag_wdata;
     state_word_t    move_state_wdata;
     logic [7:0]     move_bucket;
     logic [11:0]    move_entry;
+    logic [7:0]     move_waiting;
+    logic [2:0]     move_first;
+    logic [7:0]     move_chain;
+    logic           move_follow;
+    logic [2:0]     move_next;
+    logic [2:0]     move_carry;
+    logic [9:0]     carry_slot;
+    logic [127:0]   carry_tag;
+    logic           carry_book;
+    inst_state_e    carry_state;
+    logic [63:0]    carry_last;
 
     assign move_bucket = r4_op.record;
     assign move_entry = r4_op.first_id[11:0];
-    assign move_key = {read_word.book, read_tag};
+    assign move_key = {r3_hold_word.book, r3_hold_tag};
     assign move_hash_select = fsm == F_MOVE_SCAN;
     assign move_new_slot = move_check_h2[move_entry[11:10]] ^ move_entry[9:0];
     assign move_collect = move_check_valid && move_check_state != ST_FREE
@@ -987,18 +1090,44 @@ module merger_core
     end
 
     always_comb begin
+        for (int entry = 0; entry < 8; entry++) begin
+            move_live[entry] = 4'(entry) < move_names;
+        end
         move_pair_clash = 1'b0;
         for (int first = 0; first < 8; first++) begin
             for (int second = first + 1; second < 8; second++) begin
-                if (4'(second) < move_names && move_new[first] == move_new[second]) begin
+                if (move_live[second] && move_new[first] == move_new[second]) begin
                     move_pair_clash = 1'b1;
                 end
             end
         end
         move_in_old = 1'b0;
         for (int entry = 0; entry < 8; entry++) begin
-            if (4'(entry) < move_names && move_old[entry] == move_new[move_index[2:0]]) begin
+            if (move_live[entry] && move_old[entry] == move_new[move_index[2:0]]) begin
                 move_in_old = 1'b1;
+            end
+        end
+    end
+
+    // Relocation order. A name is read into the carry register and written to its new slot,
+    // but a new slot that still holds a name of the bucket is read first, and that name is
+    // carried on. Chains and cycles of slots are so moved without a buffer of names.
+    always_comb begin
+        move_waiting = move_live & ~move_done;
+        move_first = '0;
+        for (int entry = 7; entry >= 0; entry--) begin
+            if (move_waiting[entry]) begin
+                move_first = 3'(entry);
+            end
+        end
+        for (int entry = 0; entry < 8; entry++) begin
+            move_chain[entry] = move_waiting[entry] && move_old[entry] == carry_slot;
+        end
+        move_follow = move_chain != '0;
+        move_next = '0;
+        for (int entry = 7; entry >= 0; entry--) begin
+            if (move_chain[entry]) begin
+                move_next = 3'(entry);
             end
         end
     end
@@ -1017,17 +1146,22 @@ module merger_core
                 move_ce = move_index < move_names && !move_in_old;
                 move_slot = move_new[move_index[2:0]];
             end
-            F_MOVE_CLEAR: begin
+            F_MOVE_LOAD: begin
                 move_ce = 1'b1;
-                move_we = 1'b1;
-                move_slot = move_old[move_index[2:0]];
+                move_slot = move_old[move_first];
             end
-            F_MOVE_FILL: begin
+            F_MOVE_TAKE: begin
                 move_ce = 1'b1;
                 move_we = 1'b1;
-                move_slot = move_new[move_index[2:0]];
-                move_tag_wdata = move_tag[move_index[2:0]];
-                move_state_wdata = move_word[move_index[2:0]];
+                move_slot = move_old[move_carry];
+            end
+            F_MOVE_FOLLOW, F_MOVE_SWAP: begin
+                move_ce = 1'b1;
+                move_we = fsm == F_MOVE_SWAP || !move_follow;
+                move_slot = carry_slot;
+                move_tag_wdata = carry_tag;
+                move_state_wdata = '{spare: '0, tail: '0, head: '0, count: '0, book: carry_book,
+                                     state: carry_state, last: carry_last};
             end
             default: ;
         endcase
@@ -1040,31 +1174,49 @@ module merger_core
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             move_data_valid <= 1'b0;
+            move_hold_valid <= 1'b0;
             move_check_valid <= 1'b0;
         end else begin
             move_data_valid <= fsm == F_MOVE_SCAN && move_ce;
-            move_check_valid <= move_data_valid;
+            move_hold_valid <= move_data_valid;
+            move_check_valid <= move_hold_valid;
         end
     end
 
     always_ff @(posedge clk) begin
         move_data_slot <= move_issue[9:0];
-        if (move_data_valid) begin
-            move_check_slot <= move_data_slot;
-            move_check_state <= read_word.state;
-            move_check_book <= read_word.book;
-            move_check_last <= read_word.last;
-            move_check_parked <= read_word.count != '0;
-            move_check_tag <= read_tag;
+        move_hold_slot <= move_data_slot;
+        if (move_hold_valid) begin
+            move_check_slot <= move_hold_slot;
+            move_check_state <= r3_hold_word.state;
+            move_check_parked <= r3_hold_word.count != '0;
             move_check_h1 <= hash_h1;
             move_check_h2 <= hash_h2;
         end
     end
 
-    // Moved names, each entry loaded once through its own clock gate
+    // Carried name
+    always_ff @(posedge clk) begin
+        if (fsm == F_MOVE_LOAD) begin
+            move_carry <= move_first;
+        end else if (fsm == F_MOVE_FOLLOW) begin
+            move_carry <= move_next;
+        end
+        if (fsm == F_MOVE_TAKE || fsm == F_MOVE_SWAP) begin
+            carry_slot <= move_new[move_carry];
+            carry_tag <= r3_hold_tag;
+            carry_book <= r3_hold_word.book;
+            carry_state <= r3_hold_word.state;
+            carry_last <= r3_hold_word.last;
+        end
+    end
+
+    // Slots of the moved names, each entry loaded once through its own clock gate
     for (genvar entry = 0; entry < 8; entry++) begin : g_move_entry
         logic entry_load;
         logic entry_clk;
+        logic [9:0] old_slot;
+        logic [9:0] new_slot;
 
         assign entry_load = move_collect && move_names == 4'(entry);
 
@@ -1075,26 +1227,23 @@ module merger_core
             .gclk      (entry_clk)
         );
 
-        logic [9:0]     old_slot;
-        logic [9:0]     new_slot;
-        logic [127:0]   tag;
-        state_word_t    word;
-
         always_ff @(posedge entry_clk) begin
             old_slot <= move_check_slot;
             new_slot <= move_new_slot;
-            tag <= move_check_tag;
-            word <= '{spare: '0, tail: '0, head: '0, count: '0, book: move_check_book,
-                      state: move_check_state, last: move_check_last};
         end
 
         assign move_old[entry] = old_slot;
         assign move_new[entry] = new_slot;
-        assign move_tag[entry] = tag;
-        assign move_word[entry] = word;
     end
 
-    // Table ports: clear after reset, bucket move, or the pipeline
+    // Table ports: clear after reset, bucket move, or the pipeline. The move owns the ports for
+    // all of its states, because the pipeline is empty then, and the select so comes from the
+    // state alone.
+    assign move_phase = fsm inside {F_MOVE_SCAN, F_MOVE_CHECK, F_MOVE_PROBE, F_MOVE_PROBE_WAIT,
+                                    F_MOVE_PROBE_CHECK, F_MOVE_LOAD, F_MOVE_LOAD_WAIT,
+                                    F_MOVE_TAKE, F_MOVE_FOLLOW, F_MOVE_FOLLOW_WAIT, F_MOVE_SWAP,
+                                    F_MOVE_DONE};
+
     always_comb begin
         for (int bank = 0; bank < 4; bank++) begin
             table_ce[bank] = 1'b0;
@@ -1108,8 +1257,8 @@ module merger_core
                 table_addr[bank] = init_row;
                 table_tag_wdata[bank] = '0;
                 table_state_wdata[bank] = '0;
-            end else if (move_ce) begin
-                table_ce[bank] = move_slot[9:8] == 2'(bank);
+            end else if (move_phase) begin
+                table_ce[bank] = move_ce && move_slot[9:8] == 2'(bank);
                 table_we[bank] = move_we;
                 table_addr[bank] = move_slot[7:0];
                 table_tag_wdata[bank] = move_tag_wdata;
@@ -1167,6 +1316,9 @@ module merger_core
                     fsm <= F_WALK_WAIT;
                 end
                 F_WALK_WAIT: begin
+                    fsm <= F_WALK_CHECK;
+                end
+                F_WALK_CHECK: begin
                     fsm <= F_WALK_PROC;
                 end
                 F_WALK_PROC: begin
@@ -1238,7 +1390,8 @@ module merger_core
                     end
                 end
                 F_MOVE_SCAN: begin
-                    if (move_issue[10] && !move_data_valid && !move_check_valid) begin
+                    if (move_issue[10] && !move_data_valid && !move_hold_valid
+                        && !move_check_valid) begin
                         fsm <= F_MOVE_CHECK;
                     end
                 end
@@ -1251,23 +1404,38 @@ module merger_core
                 end
                 F_MOVE_PROBE: begin
                     if (move_index >= move_names) begin
-                        fsm <= move_names == '0 ? F_MOVE_DONE : F_MOVE_CLEAR;
+                        fsm <= move_names == '0 ? F_MOVE_DONE : F_MOVE_LOAD;
                     end else if (!move_in_old) begin
-                        fsm <= F_MOVE_PROBE_CHECK;
+                        fsm <= F_MOVE_PROBE_WAIT;
                     end
+                end
+                F_MOVE_PROBE_WAIT: begin
+                    fsm <= F_MOVE_PROBE_CHECK;
                 end
                 F_MOVE_PROBE_CHECK: begin
-                    fsm <= read_word.state != ST_FREE ? F_QUIET : F_MOVE_PROBE;
+                    fsm <= r3_hold_word.state != ST_FREE ? F_QUIET : F_MOVE_PROBE;
                 end
-                F_MOVE_CLEAR: begin
-                    if (move_index + 4'd1 >= move_names) begin
-                        fsm <= F_MOVE_FILL;
+                F_MOVE_LOAD: begin
+                    fsm <= F_MOVE_LOAD_WAIT;
+                end
+                F_MOVE_LOAD_WAIT: begin
+                    fsm <= F_MOVE_TAKE;
+                end
+                F_MOVE_TAKE: begin
+                    fsm <= F_MOVE_FOLLOW;
+                end
+                F_MOVE_FOLLOW: begin
+                    if (move_follow) begin
+                        fsm <= F_MOVE_FOLLOW_WAIT;
+                    end else begin
+                        fsm <= move_waiting == '0 ? F_MOVE_DONE : F_MOVE_LOAD;
                     end
                 end
-                F_MOVE_FILL: begin
-                    if (move_index + 4'd1 >= move_names) begin
-                        fsm <= F_MOVE_DONE;
-                    end
+                F_MOVE_FOLLOW_WAIT: begin
+                    fsm <= F_MOVE_SWAP;
+                end
+                F_MOVE_SWAP: begin
+                    fsm <= F_MOVE_FOLLOW;
                 end
                 F_MOVE_DONE: begin
                     fsm <= F_QUIET;
@@ -1317,6 +1485,7 @@ module merger_core
                 move_names <= '0;
                 move_parked <= 1'b0;
                 move_index <= '0;
+                move_done <= '0;
                 if (r4_op.kind == OP_TIMEOUT) begin
                     work.state <= ST_UNSYNCED;
                     work.count <= '0;
@@ -1324,10 +1493,12 @@ module merger_core
             end
             F_WALK_WAIT: begin
                 record <= park_rdata;
-                walk_drop <= park_rdata.last_id <= walk_last;
-                walk_release <= park_rdata.last_id > walk_last && park_rdata.first_id <= walk_next;
-                walk_duplicate <= park_rdata.first_id == r4_op.first_id
-                                  && park_rdata.last_id == r4_op.last_id;
+            end
+            F_WALK_CHECK: begin
+                walk_drop <= record.last_id <= walk_last;
+                walk_release <= record.last_id > walk_last && record.first_id <= walk_next;
+                walk_duplicate <= record.first_id == r4_op.first_id
+                                  && record.last_id == r4_op.last_id;
             end
             F_TIMEOUT_WAIT: begin
                 record <= park_rdata;
@@ -1445,29 +1616,34 @@ module merger_core
                 end
             end
             F_MOVE_PROBE_CHECK: begin
-                if (read_word.state != ST_FREE) begin
+                if (r3_hold_word.state != ST_FREE) begin
                     fsm_result <= RES_TAKEN;
                 end
                 move_index <= move_index + 4'd1;
             end
-            F_MOVE_CLEAR: begin
-                move_index <= move_index + 4'd1 >= move_names ? 4'd0 : move_index + 4'd1;
+            F_MOVE_LOAD: begin
+                move_done[move_first] <= 1'b1;
             end
-            F_MOVE_FILL: begin
-                move_index <= move_index + 4'd1;
+            F_MOVE_FOLLOW: begin
+                if (move_follow) begin
+                    move_done[move_next] <= 1'b1;
+                end
             end
             default: ;
         endcase
     end
 
-    // Forwarding source of the last table write
+    // Forwarding sources of the last two table writes
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             h0_valid <= 1'b0;
+            h1_valid <= 1'b0;
         end else if (fsm == F_MOVE_DONE || init_active) begin
             h0_valid <= 1'b0;
+            h1_valid <= 1'b0;
         end else if (r5_write_now) begin
             h0_valid <= 1'b1;
+            h1_valid <= h0_valid;
         end
     end
 
@@ -1479,6 +1655,9 @@ module merger_core
     );
 
     always_ff @(posedge h0_clk) begin
+        h1_slot <= h0_slot;
+        h1_word <= h0_word;
+        h1_tag <= h0_tag;
         h0_slot <= r5_ev.slot;
         h0_word <= r5_ev.word;
         h0_tag <= r5_ev.tag;

@@ -1,6 +1,7 @@
 // Park buffers of both books with their record bitmaps and the deadline scanner.
 // The sequencer owns the buffers' port whenever it asks for it. In the other cycles the
 // scanner reads the records in use one by one and reports the first whose deadline has passed.
+// The scanner registers each record's deadline before it compares it with the time.
 module merger_park
     import merger_pkg::*;
 (
@@ -49,6 +50,12 @@ module merger_park
     logic           check_valid;
     logic           check_book;
     logic [7:0]     check_index;
+    logic           due_valid;
+    logic           due_book;
+    logic [7:0]     due_index;
+    logic           due_timed;
+    logic [DEADLINE_BITS-1:0] due_deadline;
+    logic [9:0]     due_slot;
     logic [DEADLINE_BITS-1:0] overdue;
 
     // Buffers
@@ -159,24 +166,41 @@ module merger_park
         end
     end
 
-    assign overdue = now - access_rdata.deadline;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            due_valid <= 1'b0;
+        end else begin
+            due_valid <= check_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (check_valid) begin
+            due_book <= check_book;
+            due_index <= check_index;
+            due_timed <= access_rdata.timed;
+            due_deadline <= access_rdata.deadline;
+            due_slot <= access_rdata.slot;
+        end
+    end
+
+    assign overdue = now - due_deadline;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             timeout_valid <= 1'b0;
         end else if (timeout_ack) begin
             timeout_valid <= 1'b0;
-        end else if (check_valid && access_rdata.timed && !overdue[DEADLINE_BITS-1]
-                     && overdue != '0) begin
+        end else if (due_valid && due_timed && !overdue[DEADLINE_BITS-1] && overdue != '0) begin
             timeout_valid <= 1'b1;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (check_valid && !timeout_valid) begin
-            timeout_book <= check_book;
-            timeout_index <= check_index;
-            timeout_slot <= access_rdata.slot;
+        if (due_valid && !timeout_valid) begin
+            timeout_book <= due_book;
+            timeout_index <= due_index;
+            timeout_slot <= due_slot;
         end
     end
 

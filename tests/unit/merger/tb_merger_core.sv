@@ -111,6 +111,24 @@ module tb;
         errors++;
     endfunction
 
+    // Trailer-to-descriptor latency: cycles from a trailer's handshake to its message
+    // descriptor, least over the run (an idle pipeline and a ready output)
+    int         cycle = 0;
+    int         accepted [$];
+    int         latency_least = 1000000;
+
+    always @(posedge clk) begin
+        cycle++;
+        if (rst_n && trl_valid && trl_ready) begin
+            accepted.push_back(cycle);
+        end
+        if (rst_n && dsc_valid && dsc_ready && dsc_message && accepted.size() != 0) begin
+            latency_least = (cycle - accepted[0]) < latency_least ? cycle - accepted[0]
+                                                                  : latency_least;
+            void'(accepted.pop_front());
+        end
+    end
+
     // Output monitor and ready pattern
     always @(posedge clk) begin
         #1;
@@ -673,6 +691,23 @@ module tb;
         host_op(4'd3, 1'b0, move_names[2], '0, 4'd0, "arm a moved name");
         drain("after move");
 
+        // A move that swaps the slots of two names, so that each new slot still holds the
+        // other name when it is written
+        entry = {2'd2, 10'h155 ^ h2_of(1'b0, move_names[0], 2) ^ h2_of(1'b0, move_names[1], 2)};
+        stage_op('0, {52'd0, entry}, 10'd77);
+        reg_write_word(12'h11C, 32'd5);
+        wait_op(4'd0, 10'd0, "move that swaps two slots");
+        disp_mirror[77] = entry;
+        check_reg(12'h400 + 12'd77 * 12'd4, {20'd0, entry}, "swapped entry");
+        expect_msg(2'd0, seq_of[0], 4'd0, move_names[0], 64, 65, slot_of(1'b0, move_names[0]),
+                   64, 65);
+        send(2'd0, move_names[0], 64, 65);
+        expect_msg(2'd0, seq_of[0], 4'd9, move_names[1], 3, 4, slot_of(1'b0, move_names[1]),
+                   0, 0);
+        send(2'd0, move_names[1], 3, 4);
+        host_op(4'd3, 1'b0, move_names[2], '0, 4'd0, "arm a name after the swap");
+        drain("after swap");
+
         // More than eight names in a bucket
         for (int index = 3; index < 9; index++) begin
             host_op(4'd1, 1'b0, move_names[index], '0, 4'd0, "fill bucket 77");
@@ -708,6 +743,7 @@ module tb;
         end
 
         $display("descriptors checked: %0d", seen);
+        $display("trailer-to-descriptor latency: %0d cycles", latency_least);
         if (errors == 0) begin
             $display("PASS merger_core");
         end else begin

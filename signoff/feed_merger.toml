@@ -1,0 +1,50 @@
+# Sign-off configuration of the feed merger top
+include = "signoff/feed_merger.limits.toml"
+design = "designs/feed_merger.json"
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/feed_merger/synth/feed_merger.v"
+def = "build/feed_merger/final/feed_merger.def"
+gds = "build/feed_merger/final/feed_merger.gds"
+
+[[macro]]
+name = "inflate"
+lef = "build/inflate/abstract/inflate.lef"
+lib = { slow = "build/inflate/abstract/inflate_slow.lib", typical = "build/inflate/abstract/inflate_typical.lib", fast = "build/inflate/abstract/inflate_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/feed_merger.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/feed_merger.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the floorplan"
