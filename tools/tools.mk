@@ -52,3 +52,26 @@ define layout
 	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(BUILD)/$(1)/logs/$(3).log | tail -5; exit 1; }
 endef
+
+# Simulation of the level benches, every run of designs/LEVEL.json, with the project's file lists
+POPPY ?= poppy
+SIM_SEED ?= 1
+bench_runs = $(shell python3 -c 'import json,sys; [print(p.replace(" ", "@")) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(DESIGNS)/$(1).json)
+
+# $(call simulate,LEVEL)
+define simulate
+	@mkdir -p $(BUILD)/sim/$(1)
+	@status=0; for run in $(call bench_runs,$(1)); do \
+	  args="$${run//@/ }"; log=$(BUILD)/sim/$(1)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
+	  cd $(ROOT) && $(POPPY) sim -f tb/$(1).f --top $(1)_tb --seed $(SIM_SEED) $$args +period_ns=0.851 > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass $(1) $$args"; \
+	  else echo "FAIL $(1) $$args (see $$log)"; status=1; fi; \
+	done; exit $$status
+endef
+
+.PHONY: sim sim-inflate sim-feed_merger
+sim: sim-inflate sim-feed_merger
+sim-inflate:
+	$(call simulate,inflate)
+sim-feed_merger:
+	$(call simulate,feed_merger)
