@@ -316,12 +316,12 @@ module decode_loop #(
     end
 
     // The header logic consumes only while the loop is idle, and only one way at a time
-    assert property (@(posedge clk) disable iff (!rst_n) decode_enable |-> (consume | consume_later) == 6'd0);
-    assert property (@(posedge clk) disable iff (!rst_n) !(consume != 6'd0 && consume_later != 6'd0));
-    assert property (@(posedge clk) disable iff (!rst_n) !flush |-> {2'd0, consume | consume_later} <= window_bits);
-    assert property (@(posedge clk) disable iff (!rst_n) consume != 6'd0 |-> pending == 6'd0);
-    assert property (@(posedge clk) disable iff (!rst_n) refill_accept |-> (refill_data >> {refill_count, 3'd0}) == 64'd0);
-    assert property (@(posedge clk) disable iff (!rst_n) decode_enable |-> decode_source == merged[42:0]);
-    assert property (@(posedge clk) disable iff (!rst_n) !flush |-> window_next == (merged >> consume));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) decode_enable |-> (consume | consume_later) == 6'd0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(consume != 6'd0 && consume_later != 6'd0));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !flush |-> {2'd0, consume | consume_later} <= window_bits);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) consume != 6'd0 |-> pending == 6'd0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) refill_accept |-> (refill_data >> {refill_count, 3'd0}) == 64'd0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) decode_enable |-> decode_source == merged[42:0]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !flush |-> window_next == (merged >> consume));
 
 endmodule

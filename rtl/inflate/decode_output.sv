@@ -222,6 +222,6 @@ module decode_output (
     end
 
     // Codes and header tokens never share a stage
-    assert property (@(posedge clk) disable iff (!rst_n) !(lookup3_valid && token3_valid));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lookup3_valid && token3_valid));
 
 endmodule

@@ -41,7 +41,7 @@ module front_fifo #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(write && full && !read));
-    assert property (@(posedge clk) disable iff (!rst_n) !(read && empty));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write && full && !read));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read && empty));
 
 endmodule

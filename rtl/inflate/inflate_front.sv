@@ -404,9 +404,9 @@ module inflate_front (
     assign copy_drop = copy_error && (newconn_tokens == 4'd0);
     assign restart   = (decode_error_pulse || copy_drop) && !newconn_pending && (newconn_items == 3'd0);
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(token_write && token_full));
-    assert property (@(posedge clk) disable iff (!rst_n) !(decode_enable && emit_valid));
-    assert property (@(posedge clk) disable iff (!rst_n) !(table_write_enable[0] && read_enable[0]));
-    assert property (@(posedge clk) disable iff (!rst_n) !(table_write_enable[1] && read_enable[1]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(token_write && token_full));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(decode_enable && emit_valid));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(table_write_enable[0] && read_enable[0]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(table_write_enable[1] && read_enable[1]));
 
 endmodule
