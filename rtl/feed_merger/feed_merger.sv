@@ -92,6 +92,7 @@ module feed_merger (
     logic [3:0]        part_link_kind;
     logic [3:0][5:0]   part_link_bytes;
     logic [3:0][15:0]  part_link_flags;
+    logic [3:0][9:0]   part_link_side;
     logic [3:0][255:0] part_link_data;
     logic [3:0]        part_link_credit;
     logic [3:0]        part_csr_req_valid;
@@ -106,8 +107,7 @@ module feed_merger (
     // links between the two bay stages
     logic [3:0]        bay_link_valid;
     logic [3:0]        bay_link_kind;
-    logic [3:0][5:0]   bay_link_bytes;
-    logic [3:0][15:0]  bay_link_flags;
+    logic [3:0][9:0]   bay_link_side;
     logic [3:0][255:0] bay_link_data;
     logic [3:0]        bay_link_credit;
     logic [3:0]        bay_csr_req_valid;
@@ -122,8 +122,7 @@ module feed_merger (
     // links at the receivers and the bridge
     logic [3:0]        rx_link_valid;
     logic [3:0]        rx_link_kind;
-    logic [3:0][5:0]   rx_link_bytes;
-    logic [3:0][15:0]  rx_link_flags;
+    logic [3:0][9:0]   rx_link_side;
     logic [3:0][255:0] rx_link_data;
     logic [3:0]        rx_link_credit;
     logic [3:0]        csr_req_valid;
@@ -138,8 +137,10 @@ module feed_merger (
     // link FIFO heads
     logic [3:0]        head_valid;
     logic [3:0]        head_kind;
-    logic [3:0][15:0]  head_side;
+    logic [3:0][9:0]   head_side;
     logic [3:0][255:0] head_data;
+    logic [3:0]        next_valid;
+    logic [3:0]        next_kind;
     logic [3:0]        head_pop;
 
     // streams
@@ -153,7 +154,6 @@ module feed_merger (
     logic [3:0]        beat_last;
     logic [3:0]        beat_take;
     logic [3:0]        message_descriptor_allowed;
-    logic [3:0]        event_descriptor_allowed;
     logic [3:0]        message_descriptor_taken;
 
     // merger
@@ -306,13 +306,11 @@ module feed_merger (
         .rst_n             (core_rst_n),
         .link_valid_in     (part_link_valid[0]),
         .link_kind_in      (part_link_kind[0]),
-        .link_bytes_in     (part_link_bytes[0]),
-        .link_flags_in     (part_link_flags[0]),
+        .link_side_in      (part_link_side[0]),
         .link_data_in      (part_link_data[0]),
         .link_valid_out    (bay_link_valid[0]),
         .link_kind_out     (bay_link_kind[0]),
-        .link_bytes_out    (bay_link_bytes[0]),
-        .link_flags_out    (bay_link_flags[0]),
+        .link_side_out     (bay_link_side[0]),
         .link_data_out     (bay_link_data[0]),
         .credit_in         (bay_link_credit[0]),
         .credit_out        (part_link_credit[0]),
@@ -339,13 +337,11 @@ module feed_merger (
         .rst_n             (core_rst_n),
         .link_valid_in     (bay_link_valid[0]),
         .link_kind_in      (bay_link_kind[0]),
-        .link_bytes_in     (bay_link_bytes[0]),
-        .link_flags_in     (bay_link_flags[0]),
+        .link_side_in      (bay_link_side[0]),
         .link_data_in      (bay_link_data[0]),
         .link_valid_out    (rx_link_valid[0]),
         .link_kind_out     (rx_link_kind[0]),
-        .link_bytes_out    (rx_link_bytes[0]),
-        .link_flags_out    (rx_link_flags[0]),
+        .link_side_out     (rx_link_side[0]),
         .link_data_out     (rx_link_data[0]),
         .credit_in         (rx_link_credit[0]),
         .credit_out        (bay_link_credit[0]),
@@ -402,13 +398,11 @@ module feed_merger (
         .rst_n             (core_rst_n),
         .link_valid_in     (part_link_valid[1]),
         .link_kind_in      (part_link_kind[1]),
-        .link_bytes_in     (part_link_bytes[1]),
-        .link_flags_in     (part_link_flags[1]),
+        .link_side_in      (part_link_side[1]),
         .link_data_in      (part_link_data[1]),
         .link_valid_out    (bay_link_valid[1]),
         .link_kind_out     (bay_link_kind[1]),
-        .link_bytes_out    (bay_link_bytes[1]),
-        .link_flags_out    (bay_link_flags[1]),
+        .link_side_out     (bay_link_side[1]),
         .link_data_out     (bay_link_data[1]),
         .credit_in         (bay_link_credit[1]),
         .credit_out        (part_link_credit[1]),
@@ -435,13 +429,11 @@ module feed_merger (
         .rst_n             (core_rst_n),
         .link_valid_in     (bay_link_valid[1]),
         .link_kind_in      (bay_link_kind[1]),
-        .link_bytes_in     (bay_link_bytes[1]),
-        .link_flags_in     (bay_link_flags[1]),
+        .link_side_in      (bay_link_side[1]),
         .link_data_in      (bay_link_data[1]),
         .link_valid_out    (rx_link_valid[1]),
         .link_kind_out     (rx_link_kind[1]),
-        .link_bytes_out    (rx_link_bytes[1]),
-        .link_flags_out    (rx_link_flags[1]),
+        .link_side_out     (rx_link_side[1]),
         .link_data_out     (rx_link_data[1]),
         .credit_in         (rx_link_credit[1]),
         .credit_out        (bay_link_credit[1]),
@@ -498,13 +490,11 @@ module feed_merger (
         .rst_n             (core_rst_n),
         .link_valid_in     (part_link_valid[2]),
         .link_kind_in      (part_link_kind[2]),
-        .link_bytes_in     (part_link_bytes[2]),
-        .link_flags_in     (part_link_flags[2]),
+        .link_side_in      (part_link_side[2]),
         .link_data_in      (part_link_data[2]),
         .link_valid_out    (bay_link_valid[2]),
         .link_kind_out     (bay_link_kind[2]),
-        .link_bytes_out    (bay_link_bytes[2]),
-        .link_flags_out    (bay_link_flags[2]),
+        .link_side_out     (bay_link_side[2]),
         .link_data_out     (bay_link_data[2]),
         .credit_in         (bay_link_credit[2]),
         .credit_out        (part_link_credit[2]),
@@ -531,13 +521,11 @@ module feed_merger (
         .rst_n             (core_rst_n),
         .link_valid_in     (bay_link_valid[2]),
         .link_kind_in      (bay_link_kind[2]),
-        .link_bytes_in     (bay_link_bytes[2]),
-        .link_flags_in     (bay_link_flags[2]),
+        .link_side_in      (bay_link_side[2]),
         .link_data_in      (bay_link_data[2]),
         .link_valid_out    (rx_link_valid[2]),
         .link_kind_out     (rx_link_kind[2]),
-        .link_bytes_out    (rx_link_bytes[2]),
-        .link_flags_out    (rx_link_flags[2]),
+        .link_side_out     (rx_link_side[2]),
         .link_data_out     (rx_link_data[2]),
         .credit_in         (rx_link_credit[2]),
         .credit_out        (bay_link_credit[2]),
@@ -594,13 +582,11 @@ module feed_merger (
         .rst_n             (core_rst_n),
         .link_valid_in     (part_link_valid[3]),
         .link_kind_in      (part_link_kind[3]),
-        .link_bytes_in     (part_link_bytes[3]),
-        .link_flags_in     (part_link_flags[3]),
+        .link_side_in      (part_link_side[3]),
         .link_data_in      (part_link_data[3]),
         .link_valid_out    (bay_link_valid[3]),
         .link_kind_out     (bay_link_kind[3]),
-        .link_bytes_out    (bay_link_bytes[3]),
-        .link_flags_out    (bay_link_flags[3]),
+        .link_side_out     (bay_link_side[3]),
         .link_data_out     (bay_link_data[3]),
         .credit_in         (bay_link_credit[3]),
         .credit_out        (part_link_credit[3]),
@@ -627,13 +613,11 @@ module feed_merger (
         .rst_n             (core_rst_n),
         .link_valid_in     (bay_link_valid[3]),
         .link_kind_in      (bay_link_kind[3]),
-        .link_bytes_in     (bay_link_bytes[3]),
-        .link_flags_in     (bay_link_flags[3]),
+        .link_side_in      (bay_link_side[3]),
         .link_data_in      (bay_link_data[3]),
         .link_valid_out    (rx_link_valid[3]),
         .link_kind_out     (rx_link_kind[3]),
-        .link_bytes_out    (rx_link_bytes[3]),
-        .link_flags_out    (rx_link_flags[3]),
+        .link_side_out     (rx_link_side[3]),
         .link_data_out     (rx_link_data[3]),
         .credit_in         (rx_link_credit[3]),
         .credit_out        (bay_link_credit[3]),
@@ -655,11 +639,21 @@ module feed_merger (
         .csr_rsp_tag_out   (csr_rsp_tag[3])
     );
 
+    // Byte count and trailer flags share one side field from the first bay stage on. Flag bits
+    // 15:10 are always 0 and are not carried.
+    for (genvar connection = 0; connection < 4; connection++) begin : g_side
+        assign part_link_side[connection] = part_link_kind[connection]
+            ? part_link_flags[connection][9:0] : {4'b0, part_link_bytes[connection]};
+    end
+
     // the top's own scan chains are stitched later
     logic unused_scan_in;
+    logic unused_flag_bits;
 
     assign scan_out[71:64] = 8'b0;
     assign unused_scan_in = ^scan_in[71:64];
+    assign unused_flag_bits = ^{part_link_flags[0][15:10], part_link_flags[1][15:10],
+        part_link_flags[2][15:10], part_link_flags[3][15:10]};
 
     // receivers and streams
     for (genvar connection = 0; connection < 4; connection++) begin : g_connection
@@ -669,24 +663,28 @@ module feed_merger (
             .test_mode   (test_mode),
             .link_valid  (rx_link_valid[connection]),
             .link_kind   (rx_link_kind[connection]),
-            .link_bytes  (rx_link_bytes[connection]),
-            .link_flags  (rx_link_flags[connection]),
+            .link_side   (rx_link_side[connection]),
             .link_data   (rx_link_data[connection]),
             .link_credit (rx_link_credit[connection]),
             .head_valid  (head_valid[connection]),
             .head_kind   (head_kind[connection]),
             .head_side   (head_side[connection]),
             .head_data   (head_data[connection]),
+            .next_valid  (next_valid[connection]),
+            .next_kind   (next_kind[connection]),
             .head_pop    (head_pop[connection])
         );
 
         fm_stream u_stream (
             .clk                        (clk),
             .rst_n                      (core_rst_n),
+            .test_mode                  (test_mode),
             .head_valid                 (head_valid[connection]),
             .head_kind                  (head_kind[connection]),
             .head_bytes                 (head_side[connection][5:0]),
             .head_data                  (head_data[connection]),
+            .next_valid                 (next_valid[connection]),
+            .next_kind                  (next_kind[connection]),
             .head_pop                   (head_pop[connection]),
             .trailer_request            (trailer_request[connection]),
             .trailer_grant              (trailer_grant[connection]),
@@ -698,7 +696,6 @@ module feed_merger (
             .beat_last                  (beat_last[connection]),
             .beat_take                  (beat_take[connection]),
             .message_descriptor_allowed (message_descriptor_allowed[connection]),
-            .event_descriptor_allowed   (event_descriptor_allowed[connection]),
             .message_descriptor_taken   (message_descriptor_taken[connection])
         );
     end
@@ -753,7 +750,6 @@ module feed_merger (
     fm_egress u_egress (
         .clk                        (clk),
         .rst_n                      (core_rst_n),
-        .port_rst_n                 (port_rst_n),
         .test_mode                  (test_mode),
         .beat_ready                 (beat_ready),
         .beat_data                  (beat_data),
@@ -761,7 +757,6 @@ module feed_merger (
         .beat_last                  (beat_last),
         .beat_take                  (beat_take),
         .message_descriptor_allowed (message_descriptor_allowed),
-        .event_descriptor_allowed   (event_descriptor_allowed),
         .message_descriptor_taken   (message_descriptor_taken),
         .dsc_valid                  (dsc_valid),
         .dsc_ready                  (dsc_ready),

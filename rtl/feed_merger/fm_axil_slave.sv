@@ -46,11 +46,6 @@ module fm_axil_slave (
     } state_t;
 
     state_t      state;
-    logic        awready_held;
-    logic        wready_held;
-    logic        arready_held;
-    logic        bvalid_held;
-    logic        rvalid_held;
     logic        last_was_read;
     logic        resets_released;
     logic        read_accepted;
@@ -59,14 +54,10 @@ module fm_axil_slave (
     logic        write_mapped;
     logic        unused_address_bits;
 
-    // readies drop at once with either reset, the valids with the AXI reset
+    // Every output is a register. Both resets reach us through synchronizers that assert with
+    // the pin, so the readies and valids fall at the first axil_clk edge after a reset asserts.
+    // An access that still completes at that edge under rst_n is answered SLVERR.
     assign resets_released = axil_rst_n && core_rst_n;
-    assign s_axil_awready = awready_held && resets_released;
-    assign s_axil_wready = wready_held && resets_released;
-    assign s_axil_arready = arready_held && resets_released;
-    assign s_axil_bvalid = bvalid_held && axil_rst_n;
-    assign s_axil_rvalid = rvalid_held && axil_rst_n;
-
     assign read_accepted = s_axil_arvalid && s_axil_arready;
     assign write_accepted = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;
 
@@ -78,11 +69,11 @@ module fm_axil_slave (
     always_ff @(posedge axil_clk) begin
         if (!axil_rst_n) begin
             state <= Idle;
-            awready_held <= 1'b0;
-            wready_held <= 1'b0;
-            arready_held <= 1'b0;
-            bvalid_held <= 1'b0;
-            rvalid_held <= 1'b0;
+            s_axil_awready <= 1'b0;
+            s_axil_wready <= 1'b0;
+            s_axil_arready <= 1'b0;
+            s_axil_bvalid <= 1'b0;
+            s_axil_rvalid <= 1'b0;
             s_axil_bresp <= Okay;
             s_axil_rresp <= Okay;
             s_axil_rdata <= 32'd0;
@@ -96,29 +87,29 @@ module fm_axil_slave (
                 Idle: begin
                     if (resets_released && !ack_level) begin
                         if (s_axil_arvalid && (!last_was_read || !(s_axil_awvalid && s_axil_wvalid))) begin
-                            arready_held <= 1'b1;
+                            s_axil_arready <= 1'b1;
                             state <= ReadAccept;
                         end else if (s_axil_awvalid && s_axil_wvalid) begin
-                            awready_held <= 1'b1;
-                            wready_held <= 1'b1;
+                            s_axil_awready <= 1'b1;
+                            s_axil_wready <= 1'b1;
                             state <= WriteAccept;
                         end
                     end
                 end
 
                 ReadAccept: begin
-                    arready_held <= 1'b0;
+                    s_axil_arready <= 1'b0;
                     if (read_accepted) begin
                         last_was_read <= 1'b1;
                         req_write <= 1'b0;
                         req_address <= s_axil_araddr[15:2];
-                        if (read_mapped) begin
+                        if (read_mapped && core_rst_n) begin
                             req_level <= 1'b1;
                             state <= Wait;
                         end else begin
                             s_axil_rdata <= 32'd0;
-                            s_axil_rresp <= Okay;
-                            rvalid_held <= 1'b1;
+                            s_axil_rresp <= core_rst_n ? Okay : SlaveError;
+                            s_axil_rvalid <= 1'b1;
                             state <= Respond;
                         end
                     end else begin
@@ -127,19 +118,19 @@ module fm_axil_slave (
                 end
 
                 WriteAccept: begin
-                    awready_held <= 1'b0;
-                    wready_held <= 1'b0;
+                    s_axil_awready <= 1'b0;
+                    s_axil_wready <= 1'b0;
                     if (write_accepted) begin
                         last_was_read <= 1'b0;
                         req_write <= 1'b1;
                         req_address <= s_axil_awaddr[15:2];
                         req_wdata <= s_axil_wdata;
-                        if (write_mapped) begin
+                        if (write_mapped && core_rst_n) begin
                             req_level <= 1'b1;
                             state <= Wait;
                         end else begin
-                            s_axil_bresp <= Okay;
-                            bvalid_held <= 1'b1;
+                            s_axil_bresp <= core_rst_n ? Okay : SlaveError;
+                            s_axil_bvalid <= 1'b1;
                             state <= Respond;
                         end
                     end else begin
@@ -153,22 +144,22 @@ module fm_axil_slave (
                         state <= Respond;
                         if (req_write) begin
                             s_axil_bresp <= core_rst_n ? Okay : SlaveError;
-                            bvalid_held <= 1'b1;
+                            s_axil_bvalid <= 1'b1;
                         end else begin
                             s_axil_rdata <= core_rst_n ? ack_rdata : 32'd0;
                             s_axil_rresp <= core_rst_n ? Okay : SlaveError;
-                            rvalid_held <= 1'b1;
+                            s_axil_rvalid <= 1'b1;
                         end
                     end
                 end
 
                 Respond: begin
-                    if (bvalid_held && s_axil_bready) begin
-                        bvalid_held <= 1'b0;
+                    if (s_axil_bvalid && s_axil_bready) begin
+                        s_axil_bvalid <= 1'b0;
                         state <= Idle;
                     end
-                    if (rvalid_held && s_axil_rready) begin
-                        rvalid_held <= 1'b0;
+                    if (s_axil_rvalid && s_axil_rready) begin
+                        s_axil_rvalid <= 1'b0;
                         state <= Idle;
                     end
                 end
@@ -181,7 +172,7 @@ module fm_axil_slave (
     end
 
     // AXI4-Lite: awready and wready rise together, and one response at a time
-    assert property (@(posedge axil_clk) disable iff (!axil_rst_n) awready_held == wready_held);
-    assert property (@(posedge axil_clk) disable iff (!axil_rst_n) !(bvalid_held && rvalid_held));
+    assert property (@(posedge axil_clk) disable iff (axil_rst_n !== 1'b1) s_axil_awready == s_axil_wready);
+    assert property (@(posedge axil_clk) disable iff (axil_rst_n !== 1'b1) !(s_axil_bvalid && s_axil_rvalid));
 
 endmodule

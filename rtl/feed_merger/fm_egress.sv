@@ -1,11 +1,11 @@
-// Egress arbiter of the four connections. Each connection offers either its oldest descriptor or
-// its packed data beat, as its stream allows, and the arbiter takes the connections round robin,
-// one beat per cycle into the port register. Descriptors from the merger wait in a buffer of two
-// entries shared by the connections.
+// Egress arbiter of the four connections. Descriptors leave in the order the merger made them,
+// from one queue whose head counts as a request of its own tid. An event descriptor may go at
+// once, and a message descriptor once its stream reports that the message's last data beat has
+// gone. The arbiter takes the connections round robin, one beat per cycle into the port register,
+// and a granted connection sends the queue head ahead of its own data beat.
 module fm_egress (
     input  logic              clk,
     input  logic              rst_n,
-    input  logic              port_rst_n,
     input  logic              test_mode,
 
     // streams
@@ -15,7 +15,6 @@ module fm_egress (
     input  logic [3:0]        beat_last,
     output logic [3:0]        beat_take,
     input  logic [3:0]        message_descriptor_allowed,
-    input  logic [3:0]        event_descriptor_allowed,
     output logic [3:0]        message_descriptor_taken,
 
     // descriptors from the merger
@@ -34,45 +33,45 @@ module fm_egress (
     input  logic              m_axis_dma_tready
 );
 
-    logic [3:0]        head_valid;
-    logic [3:0]        head_message;
-    logic [3:0][1:0]   head_entry;
-    logic [1:0][511:0] entry_beat;
-    logic [1:0]        send_entry;
+    logic         head_valid;
+    logic         head_message;
+    logic [1:0]   head_connection;
+    logic [511:0] head_beat;
 
-    logic [3:0]        descriptor_eligible;
-    logic [3:0]        request;
-    logic [3:0]        grant;
-    logic [3:0]        send_descriptor;
-    logic [3:0]        send_data;
+    logic [3:0]   head_owner;
+    logic         descriptor_eligible;
+    logic [3:0]   descriptor_request;
+    logic [3:0]   request;
+    logic [3:0]   grant;
+    logic         send_descriptor;
 
-    logic              up_valid;
-    logic              up_ready;
-    logic [511:0]      up_data;
-    logic [6:0]        up_count;
-    logic              up_last;
-    logic [1:0]        up_id;
-    logic              up_user;
+    logic         up_valid;
+    logic         up_ready;
+    logic [511:0] up_data;
+    logic [6:0]   up_count;
+    logic         up_last;
+    logic [1:0]   up_id;
 
     fm_desc_buffer u_descriptors (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .test_mode    (test_mode),
-        .dsc_valid    (dsc_valid),
-        .dsc_ready    (dsc_ready),
-        .dsc_beat     (dsc_beat),
-        .dsc_message  (dsc_message),
-        .head_valid   (head_valid),
-        .head_message (head_message),
-        .head_entry   (head_entry),
-        .pop          (send_descriptor),
-        .entry_beat   (entry_beat)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .test_mode       (test_mode),
+        .dsc_valid       (dsc_valid),
+        .dsc_ready       (dsc_ready),
+        .dsc_beat        (dsc_beat),
+        .dsc_message     (dsc_message),
+        .head_valid      (head_valid),
+        .head_message    (head_message),
+        .head_connection (head_connection),
+        .head_beat       (head_beat),
+        .pop             (send_descriptor)
     );
 
-    // requests: a descriptor goes ahead of data of the same connection
-    assign descriptor_eligible = head_valid
-        & ((head_message & message_descriptor_allowed) | (~head_message & event_descriptor_allowed));
-    assign request = descriptor_eligible | beat_ready;
+    // requests
+    assign head_owner = 4'b0001 << head_connection;
+    assign descriptor_eligible = head_valid && (!head_message || |(message_descriptor_allowed & head_owner));
+    assign descriptor_request = descriptor_eligible ? head_owner : 4'b0;
+    assign request = descriptor_request | beat_ready;
 
     fm_round_robin u_arbiter (
         .clk     (clk),
@@ -82,33 +81,18 @@ module fm_egress (
         .grant   (grant)
     );
 
-    assign send_descriptor = grant & descriptor_eligible;
-    assign send_data = grant & ~descriptor_eligible;
-    assign beat_take = send_data;
-    assign message_descriptor_taken = send_descriptor & head_message;
+    assign send_descriptor = |(grant & descriptor_request);
+    assign beat_take = grant & ~descriptor_request;
+    assign message_descriptor_taken = (send_descriptor && head_message) ? head_owner : 4'b0;
 
     // beat selection
     always_comb begin
-        send_entry = 2'b00;
-        for (int connection = 0; connection < 4; connection++) begin
-            if (send_descriptor[connection]) begin
-                send_entry = send_entry | head_entry[connection];
-            end
-        end
-    end
-
-    always_comb begin
-        up_data = 512'b0;
-        up_count = 7'd0;
-        up_last = 1'b0;
+        up_data = send_descriptor ? head_beat : 512'b0;
+        up_count = send_descriptor ? 7'd64 : 7'd0;
+        up_last = send_descriptor;
         up_id = 2'd0;
-        for (int entry = 0; entry < 2; entry++) begin
-            if (send_entry[entry]) begin
-                up_data = up_data | entry_beat[entry];
-            end
-        end
         for (int connection = 0; connection < 4; connection++) begin
-            if (send_data[connection]) begin
+            if (beat_take[connection]) begin
                 up_data = up_data | beat_data[connection];
                 up_count = up_count | beat_count[connection];
                 up_last = up_last | beat_last[connection];
@@ -120,20 +104,18 @@ module fm_egress (
     end
 
     assign up_valid = (grant != 4'b0);
-    assign up_user = (send_descriptor != 4'b0);
 
     fm_egress_slice u_slice (
         .clk           (clk),
         .rst_n         (rst_n),
-        .port_rst_n    (port_rst_n),
         .test_mode     (test_mode),
         .up_valid      (up_valid),
         .up_ready      (up_ready),
         .up_data       (up_data),
-        .up_count      (up_user ? 7'd64 : up_count),
-        .up_last       (up_last || up_user),
+        .up_count      (up_count),
+        .up_last       (up_last),
         .up_id         (up_id),
-        .up_user       (up_user),
+        .up_user       (send_descriptor),
         .m_axis_tdata  (m_axis_dma_tdata),
         .m_axis_tkeep  (m_axis_dma_tkeep),
         .m_axis_tlast  (m_axis_dma_tlast),

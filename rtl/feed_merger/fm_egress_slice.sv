@@ -1,9 +1,9 @@
 // Egress port register with a skid entry, so that tready only loads registers at the port.
-// tvalid drops at once with port_rst_n, an asynchronously asserted copy of the core reset.
+// Every output is a register. tvalid is cleared by the synchronized core reset, which asserts
+// with rst_n, so it falls at the first clk edge after rst_n asserts.
 module fm_egress_slice (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         port_rst_n,
     input  logic         test_mode,
 
     input  logic         up_valid,
@@ -23,7 +23,6 @@ module fm_egress_slice (
     input  logic         m_axis_tready
 );
 
-    logic         out_valid;
     logic         skid_valid;
     logic [522:0] skid_word;
     logic [522:0] next_word;
@@ -33,15 +32,14 @@ module fm_egress_slice (
     logic         out_clk;
 
     assign up_ready = !skid_valid;
-    assign m_axis_tvalid = out_valid && port_rst_n;
-    assign load_out = !out_valid || m_axis_tready;
+    assign load_out = !m_axis_tvalid || m_axis_tready;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            out_valid <= 1'b0;
+            m_axis_tvalid <= 1'b0;
             skid_valid <= 1'b0;
         end else if (load_out) begin
-            out_valid <= skid_valid || up_valid;
+            m_axis_tvalid <= skid_valid || up_valid;
             skid_valid <= 1'b0;
         end else if (up_valid) begin
             skid_valid <= 1'b1;
@@ -82,6 +80,6 @@ module fm_egress_slice (
         {m_axis_tlast, m_axis_tid, m_axis_tuser} <= next_word[3:0];
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) up_valid |-> up_ready);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) up_valid |-> up_ready);
 
 endmodule

@@ -1,6 +1,7 @@
-// Ingress port register with a skid entry, so that tready leaves the block from a register.
-// The register is reset with its partition, one cycle after the core. port_rst_n, a copy of the core
-// reset, drops tready at once, so no beat is taken in the cycles before the synchronous resets act.
+// Ingress port register with a skid entry, so that tready leaves the block straight from a
+// register. The slice is reset with its partition, one cycle after the core. tready is also
+// cleared by port_rst_n, a synchronizer output that asserts with rst_n, so it falls at the first
+// clk edge after rst_n asserts. A beat taken at that edge is dropped with the rest of the stream.
 module fm_ingress_slice (
     input  logic        clk,
     input  logic        rst_n,
@@ -21,13 +22,11 @@ module fm_ingress_slice (
     input  logic        m_axis_tready
 );
 
-    logic        ready_held;
     logic        skid_valid;
     logic [74:0] skid_word;
     logic        accept;
     logic        load_out;
 
-    assign s_axis_tready = ready_held && port_rst_n;
     assign accept = s_axis_tvalid && s_axis_tready;
     assign load_out = !m_axis_tvalid || m_axis_tready;
 
@@ -35,23 +34,29 @@ module fm_ingress_slice (
         if (!rst_n) begin
             m_axis_tvalid <= 1'b0;
             skid_valid <= 1'b0;
-            ready_held <= 1'b0;
         end else begin
             if (load_out) begin
                 m_axis_tvalid <= skid_valid || accept;
                 skid_valid <= 1'b0;
-                ready_held <= 1'b1;
             end else if (accept) begin
                 skid_valid <= 1'b1;
-                ready_held <= 1'b0;
-            end else begin
-                ready_held <= !skid_valid;
             end
         end
     end
 
+    // tready, as the skid entry will be free
     always_ff @(posedge clk) begin
-        if (accept) begin
+        if (!rst_n || !port_rst_n) begin
+            s_axis_tready <= 1'b0;
+        end else begin
+            s_axis_tready <= load_out || (!skid_valid && !accept);
+        end
+    end
+
+    // The skid entry samples the port in every cycle that it is free, so tvalid reaches only the
+    // few control flops and not the enables of the whole word.
+    always_ff @(posedge clk) begin
+        if (!skid_valid) begin
             skid_word <= {s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tuser};
         end
         if (load_out) begin

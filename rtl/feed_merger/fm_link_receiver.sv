@@ -1,7 +1,9 @@
 // Link receiver of one connection: the landing register, a FIFO of 10 link beats and the credit
 // return. The transmitter starts with 8 credits. We give a credit back as soon as a beat has
 // landed, but keep at most two beats in the FIFO whose credit has already gone back, so the two
-// entries beyond the credits fill while the packer is stalled and the FIFO can never overflow.
+// entries beyond the credits fill while the stream is stalled and the FIFO can never overflow.
+// Both pointers are one-hot, so the head is a plain AND-OR of the entries, and the stream also
+// sees the kind of the entry behind the head.
 module fm_link_receiver (
     input  logic         clk,
     input  logic         rst_n,
@@ -10,32 +12,34 @@ module fm_link_receiver (
     // link from the last bay stage
     input  logic         link_valid,
     input  logic         link_kind,
-    input  logic [5:0]   link_bytes,
-    input  logic [15:0]  link_flags,
+    input  logic [9:0]   link_side,
     input  logic [255:0] link_data,
     output logic         link_credit,
 
-    // FIFO head
+    // FIFO head and the entry behind it
     output logic         head_valid,
     output logic         head_kind,
-    output logic [15:0]  head_side,
+    output logic [9:0]   head_side,
     output logic [255:0] head_data,
+    output logic         next_valid,
+    output logic         next_kind,
     input  logic         head_pop
 );
 
     localparam int Depth = 10;
 
-    logic         landing_valid;
-    logic         landing_kind;
-    logic [15:0]  landing_side;
-    logic [255:0] landing_data;
+    logic                    landing_valid;
+    logic                    landing_kind;
+    logic [9:0]              landing_side;
+    logic [255:0]            landing_data;
 
-    logic [3:0]   write_index;
-    logic [3:0]   read_index;
-    logic [3:0]   count;
-    logic [3:0]   debt;
-    logic [272:0] entry_word [Depth];
-    logic [272:0] head_word;
+    logic [Depth-1:0]        write_select;
+    logic [Depth-1:0]        read_select;
+    logic [3:0]              count;
+    logic [3:0]              debt;
+    logic [Depth-1:0]        entry_kind;
+    logic [Depth-1:0][9:0]   entry_side;
+    logic [Depth-1:0][255:0] entry_data;
 
     // Landing register. The side field holds the byte count of a data beat or the trailer flags.
     always_ff @(posedge clk) begin
@@ -48,51 +52,71 @@ module fm_link_receiver (
 
     always_ff @(posedge clk) begin
         landing_kind <= link_kind;
-        landing_side <= link_kind ? link_flags : {10'b0, link_bytes};
+        landing_side <= link_side;
         landing_data <= link_data;
     end
 
     // entries, each on its own gated clock
     for (genvar entry = 0; entry < Depth; entry++) begin : g_entry
         logic         entry_clk;
-        logic [272:0] word;
+        logic         kind;
+        logic [9:0]   side;
+        logic [255:0] data;
 
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (landing_valid && (write_index == 4'(entry))),
+            .enable    (landing_valid && write_select[entry]),
             .test_mode (test_mode),
             .gclk      (entry_clk)
         );
 
         always_ff @(posedge entry_clk) begin
-            word <= {landing_kind, landing_side, landing_data};
+            kind <= landing_kind;
+            side <= landing_side;
+            data <= landing_data;
         end
 
-        assign entry_word[entry] = word;
+        assign entry_kind[entry] = kind;
+        assign entry_side[entry] = side;
+        assign entry_data[entry] = data;
     end
 
-    // head
-    assign head_word = entry_word[read_index];
+    // head and the kind of the entry behind it
+    always_comb begin
+        head_kind = 1'b0;
+        head_side = 10'b0;
+        head_data = 256'b0;
+        next_kind = 1'b0;
+        for (int entry = 0; entry < Depth; entry++) begin
+            if (read_select[entry]) begin
+                head_kind = head_kind | entry_kind[entry];
+                head_side = head_side | entry_side[entry];
+                head_data = head_data | entry_data[entry];
+            end
+            if (read_select[(entry + Depth - 1) % Depth]) begin
+                next_kind = next_kind | entry_kind[entry];
+            end
+        end
+    end
+
     assign head_valid = (count != 4'd0);
-    assign head_kind = head_word[272];
-    assign head_side = head_word[271:256];
-    assign head_data = head_word[255:0];
+    assign next_valid = (count[3:1] != 3'd0);
 
     // credit return: debt counts landed beats whose credit is still here
     assign link_credit = (debt != 4'd0) && ((debt + 4'd1) >= count);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            write_index <= 4'd0;
-            read_index <= 4'd0;
+            write_select <= Depth'(1);
+            read_select <= Depth'(1);
             count <= 4'd0;
             debt <= 4'd0;
         end else begin
             if (landing_valid) begin
-                write_index <= (write_index == 4'(Depth - 1)) ? 4'd0 : write_index + 4'd1;
+                write_select <= {write_select[Depth-2:0], write_select[Depth-1]};
             end
             if (head_pop) begin
-                read_index <= (read_index == 4'(Depth - 1)) ? 4'd0 : read_index + 4'd1;
+                read_select <= {read_select[Depth-2:0], read_select[Depth-1]};
             end
             count <= count + 4'(landing_valid) - 4'(head_pop);
             debt <= debt + 4'(landing_valid) - 4'(link_credit);
@@ -100,7 +124,8 @@ module fm_link_receiver (
     end
 
     // the transmitter must never send beyond its credits
-    assert property (@(posedge clk) disable iff (!rst_n) !(landing_valid && (count == 4'(Depth))));
-    assert property (@(posedge clk) disable iff (!rst_n) !(head_pop && !head_valid));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(landing_valid && (count == 4'(Depth))));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_pop && !head_valid));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(write_select) && $onehot(read_select));
 
 endmodule

@@ -6,13 +6,11 @@ module fm_link_stage (
     // link, partition to top
     input  logic         link_valid_in,
     input  logic         link_kind_in,
-    input  logic [5:0]   link_bytes_in,
-    input  logic [15:0]  link_flags_in,
+    input  logic [9:0]   link_side_in,
     input  logic [255:0] link_data_in,
     output logic         link_valid_out,
     output logic         link_kind_out,
-    output logic [5:0]   link_bytes_out,
-    output logic [15:0]  link_flags_out,
+    output logic [9:0]   link_side_out,
     output logic [255:0] link_data_out,
 
     // credit, top to partition
@@ -58,8 +56,7 @@ module fm_link_stage (
     // payload, qualified by the valid bits
     always_ff @(posedge clk) begin
         link_kind_out <= link_kind_in;
-        link_bytes_out <= link_bytes_in;
-        link_flags_out <= link_flags_in;
+        link_side_out <= link_side_in;
         link_data_out <= link_data_in;
         csr_req_write_out <= csr_req_write_in;
         csr_req_addr_out <= csr_req_addr_in;

@@ -29,8 +29,8 @@ module fm_reset (
         .rst_out_n (core_rst_n)
     );
 
-    // a copy of the core reset that only gates the stream handshakes at the ports, so that its
-    // net stays short
+    // a copy of the core reset that only clears the ingress tready registers, so that its net
+    // stays short
     reset_sync u_port_sync (
         .clk       (clk),
         .rst_in_n  (rst_n),

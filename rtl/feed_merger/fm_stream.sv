@@ -1,17 +1,21 @@
-// Egress packer and ordering of one connection. Data beats from the link FIFO are rotated into
-// place and collected in a 64-byte beat. A full beat leaves only once the FIFO head shows that the
-// message goes on, and the message's trailer marks the beat that holds its last byte. The owed
-// counter holds messages whose trailer has gone to the merger but whose descriptor has not yet
-// gone out. A data beat waits until every earlier message's descriptor has left.
+// Egress beats and trailers of one connection. Every link data beat of a message but its last
+// carries exactly 32 bytes, so an egress beat is the FIFO head on top of the link beat before it,
+// which waits in the low register. A beat leaves once the entry behind the head shows whether the
+// message goes on, and a low half whose message has ended leaves alone. The owed counter holds
+// messages whose trailer has gone to the merger but whose descriptor has not yet gone out, and
+// data waits until every earlier message's descriptor has left.
 module fm_stream (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_mode,
 
     // link FIFO head
     input  logic         head_valid,
     input  logic         head_kind,
     input  logic [5:0]   head_bytes,
     input  logic [255:0] head_data,
+    input  logic         next_valid,
+    input  logic         next_kind,
     output logic         head_pop,
 
     // trailer to the merger
@@ -27,87 +31,64 @@ module fm_stream (
     output logic         beat_last,
     input  logic         beat_take,
     output logic         message_descriptor_allowed,
-    output logic         event_descriptor_allowed,
     input  logic         message_descriptor_taken
 );
 
-    logic [511:0] main;
-    logic [6:0]   fill;
-    logic [4:0]   consumed;
-    logic         final_beat;
+    logic         low_valid;
+    logic         low_final;
+    logic [5:0]   low_bytes;
+    logic [255:0] low_data;
     logic [1:0]   owed;
-    logic         in_message;
     logic [15:0]  sequence_number;
     logic [15:0]  length;
 
     logic         head_is_data;
     logic         head_is_trailer;
-    logic         full;
-    logic         closed;
-    logic [6:0]   base;
-    logic [5:0]   remaining;
-    logic [6:0]   space;
-    logic         beat_done;
-    logic [5:0]   chunk;
-    logic         write;
-    logic [6:0]   end_lane;
-    logic [4:0]   rotation;
-    logic [255:0] rotate_stage [6];
-    logic [63:0]  lane_write;
+    logic         pair_ready;
+    logic         alone_ready;
+    logic         pair_take;
+    logic         low_load;
+    logic         data_pop;
     logic [16:0]  length_sum;
+    logic         low_clk;
 
     assign head_is_data = head_valid && !head_kind;
     assign head_is_trailer = head_valid && head_kind;
-    assign full = fill[6];
-    assign closed = final_beat || full;
+
+    // Two kinds of beat: the low half with the head on top, or the low half alone once its
+    // message has ended. low_final marks a low half whose trailer has already gone.
+    assign pair_ready = low_valid && !low_final && head_is_data && next_valid;
+    assign alone_ready = low_valid && (low_final || head_is_trailer);
 
     // egress view
-    assign beat_ready = (final_beat && (owed == 2'd1)) || (full && !final_beat && head_is_data && (owed == 2'd0));
-    assign beat_data = main;
-    assign beat_count = fill;
-    assign beat_last = final_beat;
-    assign message_descriptor_allowed = (owed > 2'd1) || ((owed == 2'd1) && !final_beat);
-    assign event_descriptor_allowed = !in_message;
+    assign beat_ready = (pair_ready || alone_ready) && (owed == {1'b0, low_final});
+    assign beat_data = {head_data, low_data};
+    assign beat_count = alone_ready ? {1'b0, low_bytes} : 7'd32 + {1'b0, head_bytes};
+    assign beat_last = alone_ready || next_kind;
+    assign message_descriptor_allowed = (owed > 2'd1) || ((owed == 2'd1) && !low_final);
 
-    // trailer
-    assign trailer_request = head_is_trailer && !final_beat && (owed != 2'd3);
+    // trailer, held back while an earlier message's last half waits
+    assign trailer_request = head_is_trailer && !low_final && (owed != 2'd3);
     assign trailer_sequence = sequence_number;
     assign trailer_length = length;
 
-    // placement of the head beat: a closed beat is refilled from lane 0 in the cycle it leaves
-    assign base = closed ? 7'd0 : fill;
-    assign remaining = head_bytes - {1'b0, consumed};
-    assign space = 7'd64 - base;
-    assign beat_done = ({1'b0, remaining} <= space);
-    assign chunk = beat_done ? remaining : space[5:0];
-    assign write = head_is_data && (!closed || beat_take);
-    assign end_lane = base + {1'b0, chunk};
-    assign head_pop = (write && beat_done) || trailer_grant;
+    // FIFO pops
+    assign pair_take = beat_take && !alone_ready;
+    assign low_load = head_is_data && (!low_valid || (beat_take && alone_ready));
+    assign data_pop = low_load || pair_take;
+    assign head_pop = data_pop || trailer_grant;
 
-    // byte rotation by the message position modulo 32
-    assign rotation = base[4:0] - consumed;
-    assign rotate_stage[0] = head_data;
+    // low register
+    clock_gate u_low_gate (
+        .clk       (clk),
+        .enable    (low_load),
+        .test_mode (test_mode),
+        .gclk      (low_clk)
+    );
 
-    for (genvar step = 0; step < 5; step++) begin : g_rotate
-        localparam int Shift = 8 << step;
-        assign rotate_stage[step + 1] = rotation[step]
-            ? {rotate_stage[step][255 - Shift:0], rotate_stage[step][255:256 - Shift]}
-            : rotate_stage[step];
-    end
-
-    // lanes written this cycle
-    always_comb begin
-        for (int lane = 0; lane < 64; lane++) begin
-            lane_write[lane] = write && (7'(lane) >= base) && (7'(lane) < end_lane);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        for (int lane = 0; lane < 64; lane++) begin
-            if (lane_write[lane]) begin
-                main[8 * lane +: 8] <= rotate_stage[5][8 * (lane % 32) +: 8];
-            end
-        end
+    always_ff @(posedge low_clk) begin
+        low_bytes <= head_bytes;
+        low_data <= head_data;
     end
 
     // message length, saturating
@@ -116,38 +97,28 @@ module fm_stream (
     // state
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            fill <= 7'd0;
-            consumed <= 5'd0;
-            final_beat <= 1'b0;
+            low_valid <= 1'b0;
+            low_final <= 1'b0;
             owed <= 2'd0;
-            in_message <= 1'b0;
             sequence_number <= 16'd0;
             length <= 16'd0;
         end else begin
-            if (write) begin
-                fill <= end_lane;
+            if (low_load) begin
+                low_valid <= 1'b1;
             end else if (beat_take) begin
-                fill <= 7'd0;
-            end
-
-            if (write) begin
-                consumed <= beat_done ? 5'd0 : consumed + chunk[4:0];
+                low_valid <= 1'b0;
             end
 
             if (beat_take) begin
-                final_beat <= 1'b0;
+                low_final <= 1'b0;
             end else if (trailer_grant) begin
-                final_beat <= (fill != 7'd0);
-            end
-
-            if (beat_take) begin
-                in_message <= !final_beat;
+                low_final <= low_valid;
             end
 
             if (trailer_grant) begin
                 sequence_number <= sequence_number + 16'd1;
                 length <= 16'd0;
-            end else if (write && beat_done) begin
+            end else if (data_pop) begin
                 length <= length_sum[16] ? 16'hFFFF : length_sum[15:0];
             end
 
@@ -156,10 +127,12 @@ module fm_stream (
     end
 
     // link and egress rules
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         head_is_data |-> ((head_bytes != 6'd0) && (head_bytes <= 6'd32)));
-    assert property (@(posedge clk) disable iff (!rst_n) beat_take |-> beat_ready);
-    assert property (@(posedge clk) disable iff (!rst_n) trailer_grant |-> trailer_request);
-    assert property (@(posedge clk) disable iff (!rst_n) message_descriptor_taken |-> message_descriptor_allowed);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        pair_ready |-> (low_bytes == 6'd32));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) beat_take |-> beat_ready);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) trailer_grant |-> trailer_request);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) message_descriptor_taken |-> message_descriptor_allowed);
 
 endmodule

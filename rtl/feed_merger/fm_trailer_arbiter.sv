@@ -1,4 +1,6 @@
-// Trailer arbiter: one connection's trailer per cycle into the register toward the merger
+// Trailer arbiter: one connection's trailer per cycle into the register toward the merger. The
+// register must stay, because the merger hashes the trailer straight from its input when its own
+// buffer is empty.
 module fm_trailer_arbiter (
     input  logic              clk,
     input  logic              rst_n,
@@ -8,7 +10,7 @@ module fm_trailer_arbiter (
     output logic [3:0]        grant,
     input  logic [3:0][15:0]  sequence_number,
     input  logic [3:0][15:0]  length,
-    input  logic [3:0][15:0]  flags,
+    input  logic [3:0][9:0]   flags,
     input  logic [3:0][255:0] fields,
 
     output logic              trl_valid,
@@ -25,7 +27,7 @@ module fm_trailer_arbiter (
     logic         load;
     logic [3:0]   arbiter_grant;
     logic [1:0]   next_conn;
-    logic [303:0] next_word;
+    logic [297:0] next_word;
     logic         payload_clk;
 
     assign load = !trl_valid || trl_ready;
@@ -42,7 +44,7 @@ module fm_trailer_arbiter (
 
     always_comb begin
         next_conn = 2'd0;
-        next_word = 304'b0;
+        next_word = 298'b0;
         for (int connection = 0; connection < 4; connection++) begin
             if (arbiter_grant[connection]) begin
                 next_conn = next_conn | 2'(connection);
@@ -69,7 +71,10 @@ module fm_trailer_arbiter (
 
     always_ff @(posedge payload_clk) begin
         trl_conn <= next_conn;
-        {trl_seq, trl_length, trl_flags, trl_last_id, trl_first_id, trl_tag} <= next_word;
+        {trl_seq, trl_length, trl_flags[9:0], trl_last_id, trl_first_id, trl_tag} <= next_word;
     end
+
+    // flag bits 15:10 are always 0 on the link
+    assign trl_flags[15:10] = 6'b0;
 
 endmodule

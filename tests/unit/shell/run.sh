@@ -2,7 +2,7 @@
 # Builds and runs the shell's developer tests with Verilator; exits 1 if any test fails.
 # Usage: tests/unit/shell/run.sh [build folder], from the repository root.
 set -u
-out=${1:-build/shell/unit}
+out=${1:-build/shell2/unit}
 mkdir -p "$out"
 common="rtl/common/clock_gate.sv rtl/common/reset_sync.sv models/ICGx1_ASAP7_75t_R.sv"
 shell="rtl/feed_merger/fm_*.sv"

@@ -1,7 +1,8 @@
 // AXI4-Lite slave and register bridge on the top with the stand-ins of the partition and the
 // merger core: normal accesses, then each reset alone and both together at minimum length, in
 // the middle of a read and of a write, each followed by an access in the first axil_clk cycle
-// after the reset input rises. +phase=1 or +phase=3 picks which clk edges axil_clk rises with.
+// after the reset input rises. The ports must be quiet from the first edge of their clock after a
+// reset asserts. +phase=1 or +phase=3 picks which clk edges axil_clk rises with.
 `timescale 1ns / 1ps
 
 module tb_axil;
@@ -92,17 +93,33 @@ module tb_axil;
         end
     end
 
-    // readies stay low and no port takes a transfer while a reset is asserted
+    // Every output is a register, cleared at the first edge of its clock after a reset asserts.
+    // From that edge until release the readies and valids must stay low.
+    bit core_reset_on_clk;
+    bit core_reset_on_axil_clk;
+    bit axil_reset_on_axil_clk;
+    bit valid_at_axil_reset;
+
+    always @(posedge clk) begin
+        core_reset_on_clk <= !rst_n;
+    end
+
+    always @(posedge axil_clk) begin
+        core_reset_on_axil_clk <= !rst_n;
+        axil_reset_on_axil_clk <= !axil_rst_n;
+    end
+
     always @(posedge clk or negedge clk) begin
-        if ((!rst_n || !axil_rst_n) && (awready || wready || arready)) begin
+        if (((core_reset_on_axil_clk && !rst_n) || (axil_reset_on_axil_clk && !axil_rst_n))
+            && (awready || wready || arready)) begin
             $display("ERROR: %0t: a ready is high during reset", $time);
             errors++;
         end
-        if (!rst_n && ((in_tready != 4'b0) || dma_tvalid)) begin
+        if (core_reset_on_clk && !rst_n && ((in_tready != 4'b0) || dma_tvalid)) begin
             $display("ERROR: %0t: a stream port is active during reset", $time);
             errors++;
         end
-        if (!axil_rst_n && (bvalid || rvalid)) begin
+        if (axil_reset_on_axil_clk && !axil_rst_n && (bvalid || rvalid)) begin
             $display("ERROR: %0t: a response is valid during the AXI reset", $time);
             errors++;
         end
@@ -220,6 +237,7 @@ module tb_axil;
 
     task automatic pulse_axil_reset();
         #0.3;
+        valid_at_axil_reset = bvalid || rvalid;
         axil_rst_n = 1'b0;
         #(AxilResetLength);
         axil_rst_n = 1'b1;
@@ -248,7 +266,7 @@ module tb_axil;
             end
         join
         if (axil) begin
-            if (completed) begin
+            if (completed && !valid_at_axil_reset) begin
                 $display("ERROR: %s: a read cleared by the AXI reset was answered", name);
                 errors++;
             end
@@ -277,7 +295,7 @@ module tb_axil;
             end
         join
         if (axil) begin
-            if (completed) begin
+            if (completed && !valid_at_axil_reset) begin
                 $display("ERROR: %s: a write cleared by the AXI reset was answered", name);
                 errors++;
             end

@@ -1,8 +1,10 @@
 // Egress interleave and descriptor ordering: four link transmitters feed the receivers, streams,
 // trailer arbiter and egress. A model of the merger answers every trailer with a message
-// descriptor and adds event descriptors. The monitor checks every byte, the order of data and
-// descriptors on each tid and the throughput of each phase. +corrupt=N flips one byte of the N-th
-// data beat of connection 2, which the monitor must report.
+// descriptor and adds event descriptors. The monitor checks every byte, that descriptors leave in
+// the order the model made them, that a message descriptor follows its last data beat with only
+// events between, and the throughput of each phase. While connection 0 is stalled mid-message,
+// events for tid 0 must still leave promptly. +corrupt=N flips one byte of the N-th data beat of
+// connection 2, which the monitor must report.
 `timescale 1ns / 1ps
 
 module tb_egress;
@@ -17,15 +19,16 @@ module tb_egress;
     // links
     logic [3:0]        link_valid;
     logic [3:0]        link_kind;
-    logic [3:0][5:0]   link_bytes;
-    logic [3:0][15:0]  link_flags;
+    logic [3:0][9:0]   link_side;
     logic [3:0][255:0] link_data;
     logic [3:0]        link_credit;
 
     logic [3:0]        head_valid;
     logic [3:0]        head_kind;
-    logic [3:0][15:0]  head_side;
+    logic [3:0][9:0]   head_side;
     logic [3:0][255:0] head_data;
+    logic [3:0]        next_valid;
+    logic [3:0]        next_kind;
     logic [3:0]        head_pop;
 
     logic [3:0]        trailer_request;
@@ -38,7 +41,6 @@ module tb_egress;
     logic [3:0]        beat_last;
     logic [3:0]        beat_take;
     logic [3:0]        message_descriptor_allowed;
-    logic [3:0]        event_descriptor_allowed;
     logic [3:0]        message_descriptor_taken;
 
     logic              trl_valid;
@@ -67,17 +69,19 @@ module tb_egress;
         fm_link_receiver u_receiver (
             .clk (clk), .rst_n (rst_n), .test_mode (1'b0),
             .link_valid (link_valid[connection]), .link_kind (link_kind[connection]),
-            .link_bytes (link_bytes[connection]), .link_flags (link_flags[connection]),
+            .link_side (link_side[connection]),
             .link_data (link_data[connection]), .link_credit (link_credit[connection]),
             .head_valid (head_valid[connection]), .head_kind (head_kind[connection]),
             .head_side (head_side[connection]), .head_data (head_data[connection]),
+            .next_valid (next_valid[connection]), .next_kind (next_kind[connection]),
             .head_pop (head_pop[connection])
         );
 
         fm_stream u_stream (
-            .clk (clk), .rst_n (rst_n),
+            .clk (clk), .rst_n (rst_n), .test_mode (1'b0),
             .head_valid (head_valid[connection]), .head_kind (head_kind[connection]),
             .head_bytes (head_side[connection][5:0]), .head_data (head_data[connection]),
+            .next_valid (next_valid[connection]), .next_kind (next_kind[connection]),
             .head_pop (head_pop[connection]),
             .trailer_request (trailer_request[connection]), .trailer_grant (trailer_grant[connection]),
             .trailer_sequence (trailer_sequence[connection]), .trailer_length (trailer_length[connection]),
@@ -85,7 +89,6 @@ module tb_egress;
             .beat_count (beat_count[connection]), .beat_last (beat_last[connection]),
             .beat_take (beat_take[connection]),
             .message_descriptor_allowed (message_descriptor_allowed[connection]),
-            .event_descriptor_allowed (event_descriptor_allowed[connection]),
             .message_descriptor_taken (message_descriptor_taken[connection])
         );
     end
@@ -101,11 +104,10 @@ module tb_egress;
     );
 
     fm_egress u_egress (
-        .clk (clk), .rst_n (rst_n), .port_rst_n (rst_n), .test_mode (1'b0),
+        .clk (clk), .rst_n (rst_n), .test_mode (1'b0),
         .beat_ready (beat_ready), .beat_data (beat_data), .beat_count (beat_count),
         .beat_last (beat_last), .beat_take (beat_take),
         .message_descriptor_allowed (message_descriptor_allowed),
-        .event_descriptor_allowed (event_descriptor_allowed),
         .message_descriptor_taken (message_descriptor_taken),
         .dsc_valid (dsc_valid), .dsc_ready (dsc_ready), .dsc_beat (dsc_beat), .dsc_message (dsc_message),
         .m_axis_dma_tdata (tdata), .m_axis_dma_tkeep (tkeep), .m_axis_dma_tlast (tlast),
@@ -123,11 +125,11 @@ module tb_egress;
     int  ready_percent;
     int  trailer_ready_percent;
     int  event_percent;
-    int  full_beats;
     int  length_limit;
     bit  sending;
     bit  paused [4];
-    bit  events_to_zero;
+    int  zero_event_period;
+    bit  watch_zero_events;
 
     // transmitters
     int  credits [4];
@@ -147,6 +149,10 @@ module tb_egress;
     descriptor_t outgoing [$];
     int  event_serial [4];
 
+    // descriptors accepted from the model, in the order it made them
+    logic [511:0] expected_beat [$];
+    longint expected_time [$];
+
     // monitor
     int  next_sequence [4];
     int  next_event [4];
@@ -154,6 +160,9 @@ module tb_egress;
     bit  in_message [4];
     bit  data_complete [4];
     int  errors;
+    int  events_mid_message;
+    int  zero_events_watched;
+    longint zero_event_latency_max;
     longint cycle;
     longint window_beats;
     longint window_cycles;
@@ -224,6 +233,23 @@ module tb_egress;
                         $display("ERROR: %0d: tid %0d malformed descriptor beat", cycle, connection);
                         errors++;
                     end
+                    if (expected_beat.size() == 0) begin
+                        $display("ERROR: %0d: tid %0d descriptor that the merger model never made", cycle, connection);
+                        errors++;
+                    end else begin
+                        longint made;
+                        made = expected_time.pop_front();
+                        if (tdata != expected_beat.pop_front()) begin
+                            $display("ERROR: %0d: tid %0d descriptor type %0d out of the merger's order", cycle, connection, tdata[3:0]);
+                            errors++;
+                        end
+                        if (watch_zero_events && connection == 0 && tdata[3:0] != 4'd1) begin
+                            zero_events_watched++;
+                            if (cycle - made > zero_event_latency_max) begin
+                                zero_event_latency_max = cycle - made;
+                            end
+                        end
+                    end
                     if (tdata[3:0] == 4'd1) begin
                         int expected;
                         expected = lengths[connection][next_sequence[connection]];
@@ -247,10 +273,13 @@ module tb_egress;
                         received_bytes[connection] = 0;
                         data_complete[connection] = 1'b0;
                     end else begin
-                        if (in_message[connection] || int'(tdata[127:64]) != next_event[connection]) begin
-                            $display("ERROR: %0d: tid %0d event %0d out of place (expected %0d, inside message %0d)",
-                                cycle, connection, tdata[127:64], next_event[connection], in_message[connection]);
+                        if (int'(tdata[127:64]) != next_event[connection]) begin
+                            $display("ERROR: %0d: tid %0d event %0d out of place (expected %0d)",
+                                cycle, connection, tdata[127:64], next_event[connection]);
                             errors++;
+                        end
+                        if (in_message[connection]) begin
+                            events_mid_message++;
                         end
                         next_event[connection]++;
                     end
@@ -263,16 +292,15 @@ module tb_egress;
                 send = (sending || tx_position[connection] != 0) && !paused[connection] && credits[connection] > 0
                     && ($urandom_range(99) < send_percent);
                 link_valid[connection] <= send;
-                link_flags[connection] <= 16'd0;
                 if (send) begin
                     if (tx_position[connection] < tx_length[connection]) begin
                         int size;
-                        size = full_beats ? 32 : $urandom_range(1, 32);
+                        size = 32;
                         if (size > tx_length[connection] - tx_position[connection]) begin
                             size = tx_length[connection] - tx_position[connection];
                         end
                         link_kind[connection] <= 1'b0;
-                        link_bytes[connection] <= 6'(size);
+                        link_side[connection] <= 10'(size);
                         for (int lane = 0; lane < 32; lane++) begin
                             link_data[connection][8 * lane +: 8] <= (lane < size)
                                 ? byte_of(connection, tx_message[connection], tx_position[connection] + lane) : 8'hEE;
@@ -286,8 +314,7 @@ module tb_egress;
                         tx_position[connection] += size;
                     end else begin
                         link_kind[connection] <= 1'b1;
-                        link_bytes[connection] <= 6'd0;
-                        link_flags[connection] <= 16'h0030;
+                        link_side[connection] <= 10'h030;
                         link_data[connection] <= {64'(tx_message[connection]) + 64'd1000, 64'(tx_message[connection]),
                             96'd0, 16'(tx_message[connection]), 14'd0, 2'(connection)};
                         lengths[connection].push_back(tx_length[connection]);
@@ -322,22 +349,25 @@ module tb_egress;
             end
             trl_ready <= ($urandom_range(99) < trailer_ready_percent);
 
-            // merger model: events
-            if ($urandom_range(999) < event_percent) begin
+            // merger model: events, on random connections or every few cycles on tid 0
+            if (($urandom_range(999) < event_percent)
+                || (zero_event_period != 0 && (cycle % zero_event_period) == 0)) begin
                 descriptor_t entry;
                 int connection;
-                connection = events_to_zero ? 0 : $urandom_range(1, 3);
-                entry.beat = {320'b0, 64'(event_serial[connection]), 48'd0, 6'b0, 2'(connection), 4'd0, 4'd2};
+                connection = (zero_event_period != 0 && (cycle % zero_event_period) == 0) ? 0 : $urandom_range(0, 3);
+                entry.beat = {320'b0, 64'(event_serial[connection]), 48'd0, 6'b0, 2'(connection), 4'd0,
+                    4'(2 + $urandom_range(0, 2))};
                 entry.message = 1'b0;
                 entry.due = cycle;
                 event_serial[connection]++;
                 outgoing.push_back(entry);
-                events_to_zero = 1'b0;
             end
 
             // merger model: output register
             if (dsc_valid && dsc_ready) begin
                 void'(outgoing.pop_front());
+                expected_beat.push_back(dsc_beat);
+                expected_time.push_back(cycle);
             end
             if (outgoing.size() > 0 && outgoing[0].due <= cycle) begin
                 dsc_valid <= 1'b1;
@@ -348,6 +378,15 @@ module tb_egress;
             end
 
             tready <= ($urandom_range(99) < ready_percent);
+        end
+    end
+
+    // a run that hangs is a failure: the full test takes about 175,000 cycles
+    always @(posedge clk) begin
+        if (cycle == 400000) begin
+            $display("ERROR: time-out after %0d cycles", cycle);
+            $error("tb_egress FAILED by time-out");
+            $finish;
         end
     end
 
@@ -375,9 +414,12 @@ module tb_egress;
         ready_percent = 70;
         trailer_ready_percent = 80;
         event_percent = 20;
-        full_beats = 0;
         length_limit = 300;
-        events_to_zero = 1'b0;
+        zero_event_period = 0;
+        watch_zero_events = 1'b0;
+        events_mid_message = 0;
+        zero_events_watched = 0;
+        zero_event_latency_max = 0;
         for (int connection = 0; connection < 4; connection++) begin
             paused[connection] = 1'b0;
             event_serial[connection] = 0;
@@ -401,8 +443,7 @@ module tb_egress;
         // random sizes, backpressure on every side, events
         run_phase("random", 20000, 0.0);
 
-        // four busy connections with full link beats, no backpressure
-        full_beats = 1;
+        // four busy connections with long messages, no backpressure
         length_limit = 4096;
         send_percent = 100;
         ready_percent = 100;
@@ -411,16 +452,28 @@ module tb_egress;
         repeat (200) @(posedge clk);
         run_phase("four busy", 5000, 0.97);
 
-        // connection 0 stops mid-message, and one event for it waits in the buffer meanwhile
-        wait (tx_position[0] > 0 && tx_position[0] < tx_length[0]);
+        // Connection 0 stops mid-message for a TCP resend while the others stream on. Events for
+        // tid 0 keep arriving and must leave at once, between the data beats of its message.
+        wait (tx_position[0] >= 512 && tx_position[0] < tx_length[0] - 64);
         paused[0] = 1'b1;
-        events_to_zero = 1'b1;
-        event_percent = 1000;
-        @(posedge clk);
         event_percent = 5;
+        zero_event_period = 997;
         repeat (200) @(posedge clk);
+        watch_zero_events = 1'b1;
         run_phase("connection 0 stalled", 117000, 0.97);
+        watch_zero_events = 1'b0;
+        $display("connection 0 stalled: %0d events for tid 0 left, latency from the merger at most %0d cycles",
+            zero_events_watched, zero_event_latency_max);
+        if (zero_events_watched < 100 || zero_event_latency_max > 64) begin
+            $display("ERROR: events for tid 0 were held back during the stall");
+            errors++;
+        end
+        if (!in_message[0]) begin
+            $display("ERROR: connection 0 was not stalled inside a message");
+            errors++;
+        end
         paused[0] = 1'b0;
+        zero_event_period = 0;
         event_percent = 0;
         run_phase("connection 0 resumed", 2000, 0.97);
 
@@ -442,7 +495,6 @@ module tb_egress;
         end
 
         // random again, then drain
-        full_beats = 0;
         length_limit = 300;
         send_percent = 60;
         ready_percent = 60;
@@ -453,6 +505,15 @@ module tb_egress;
         ready_percent = 100;
         repeat (3000) @(posedge clk);
 
+        $display("events that left inside a message on their tid: %0d", events_mid_message);
+        if (events_mid_message < 100) begin
+            $display("ERROR: too few events left inside a message to exercise the rule");
+            errors++;
+        end
+        if (expected_beat.size() != 0) begin
+            $display("ERROR: %0d descriptors never left", expected_beat.size());
+            errors++;
+        end
         for (int connection = 0; connection < 4; connection++) begin
             if (next_sequence[connection] != tx_message[connection] || next_event[connection] != event_serial[connection]
                 || in_message[connection] || data_complete[connection] || credits[connection] != 8) begin

@@ -1,5 +1,6 @@
 // Link credit loop: a transmitter with 8 credits, both bay stages and the receiver, drained by a
-// consumer that stalls at random. Checks order, the credit count and the use of all 10 entries.
+// consumer that stalls at random. Checks order, the kind of the entry behind the head, the credit
+// count and the use of all 10 entries.
 `timescale 1ns / 1ps
 
 module tb_link;
@@ -12,8 +13,7 @@ module tb_link;
     // transmitter side
     logic         tx_valid;
     logic         tx_kind;
-    logic [5:0]   tx_bytes;
-    logic [15:0]  tx_flags;
+    logic [9:0]   tx_side;
     logic [255:0] tx_data;
     logic         tx_credit;
     int           credits;
@@ -22,21 +22,21 @@ module tb_link;
     // between the stages and at the receiver
     logic         bay_valid;
     logic         bay_kind;
-    logic [5:0]   bay_bytes;
-    logic [15:0]  bay_flags;
+    logic [9:0]   bay_side;
     logic [255:0] bay_data;
     logic         bay_credit;
     logic         rx_valid;
     logic         rx_kind;
-    logic [5:0]   rx_bytes;
-    logic [15:0]  rx_flags;
+    logic [9:0]   rx_side;
     logic [255:0] rx_data;
     logic         rx_credit;
 
     logic         head_valid;
     logic         head_kind;
-    logic [15:0]  head_side;
+    logic [9:0]   head_side;
     logic [255:0] head_data;
+    logic         next_valid;
+    logic         next_kind;
     logic         head_pop;
 
     logic         unused_csr;
@@ -45,6 +45,7 @@ module tb_link;
     logic         csr_unused_bits [8];
 
     int received;
+    int next_checks;
     int errors;
     int max_count;
     int stall_percent;
@@ -52,10 +53,10 @@ module tb_link;
 
     fm_link_stage u_stage1 (
         .clk (clk), .rst_n (rst_n),
-        .link_valid_in (tx_valid), .link_kind_in (tx_kind), .link_bytes_in (tx_bytes),
-        .link_flags_in (tx_flags), .link_data_in (tx_data),
-        .link_valid_out (bay_valid), .link_kind_out (bay_kind), .link_bytes_out (bay_bytes),
-        .link_flags_out (bay_flags), .link_data_out (bay_data),
+        .link_valid_in (tx_valid), .link_kind_in (tx_kind), .link_side_in (tx_side),
+        .link_data_in (tx_data),
+        .link_valid_out (bay_valid), .link_kind_out (bay_kind), .link_side_out (bay_side),
+        .link_data_out (bay_data),
         .credit_in (bay_credit), .credit_out (tx_credit),
         .csr_req_valid_in (1'b0), .csr_req_write_in (1'b0), .csr_req_addr_in (8'd0),
         .csr_req_wdata_in (32'd0), .csr_req_tag_in (4'd0),
@@ -68,10 +69,10 @@ module tb_link;
 
     fm_link_stage u_stage2 (
         .clk (clk), .rst_n (rst_n),
-        .link_valid_in (bay_valid), .link_kind_in (bay_kind), .link_bytes_in (bay_bytes),
-        .link_flags_in (bay_flags), .link_data_in (bay_data),
-        .link_valid_out (rx_valid), .link_kind_out (rx_kind), .link_bytes_out (rx_bytes),
-        .link_flags_out (rx_flags), .link_data_out (rx_data),
+        .link_valid_in (bay_valid), .link_kind_in (bay_kind), .link_side_in (bay_side),
+        .link_data_in (bay_data),
+        .link_valid_out (rx_valid), .link_kind_out (rx_kind), .link_side_out (rx_side),
+        .link_data_out (rx_data),
         .credit_in (rx_credit), .credit_out (bay_credit),
         .csr_req_valid_in (1'b0), .csr_req_write_in (1'b0), .csr_req_addr_in (8'd0),
         .csr_req_wdata_in (32'd0), .csr_req_tag_in (4'd0),
@@ -84,10 +85,10 @@ module tb_link;
 
     fm_link_receiver u_receiver (
         .clk (clk), .rst_n (rst_n), .test_mode (1'b0),
-        .link_valid (rx_valid), .link_kind (rx_kind), .link_bytes (rx_bytes),
-        .link_flags (rx_flags), .link_data (rx_data), .link_credit (rx_credit),
+        .link_valid (rx_valid), .link_kind (rx_kind), .link_side (rx_side),
+        .link_data (rx_data), .link_credit (rx_credit),
         .head_valid (head_valid), .head_kind (head_kind), .head_side (head_side),
-        .head_data (head_data), .head_pop (head_pop)
+        .head_data (head_data), .next_valid (next_valid), .next_kind (next_kind), .head_pop (head_pop)
     );
 
     // beat n: data beats carry n in every word, every fifth beat is a trailer
@@ -106,8 +107,7 @@ module tb_link;
             send = (credits > 0) && (sent < 4000) && ($urandom_range(99) < 90);
             tx_valid <= send;
             tx_kind <= (sent % 5) == 4;
-            tx_bytes <= ((sent % 5) == 4) ? 6'd0 : 6'(1 + (sent % 32));
-            tx_flags <= ((sent % 5) == 4) ? 16'(sent) : 16'd0;
+            tx_side <= ((sent % 5) == 4) ? 10'(sent) : 10'(1 + (sent % 32));
             tx_data <= pattern(sent);
             if (send) begin
                 sent <= sent + 1;
@@ -132,8 +132,19 @@ module tb_link;
                 logic expect_trailer;
                 expect_trailer = (received % 5) == 4;
                 if (head_kind != expect_trailer || head_data != pattern(received)
-                    || head_side != (expect_trailer ? 16'(received) : 16'(1 + (received % 32)))) begin
+                    || head_side != (expect_trailer ? 10'(received) : 10'(1 + (received % 32)))) begin
                     $display("ERROR: beat %0d arrived wrong (kind %0d side %0h)", received, head_kind, head_side);
+                    errors++;
+                end
+                if (next_valid) begin
+                    next_checks <= next_checks + 1;
+                    if (next_kind != ((received % 5) == 3)) begin
+                        $display("ERROR: beat %0d: the entry behind it shows kind %0d", received, next_kind);
+                        errors++;
+                    end
+                end
+                if (next_valid != (u_receiver.count >= 4'd2)) begin
+                    $display("ERROR: beat %0d: next_valid %0d with %0d entries", received, next_valid, u_receiver.count);
                     errors++;
                 end
                 received <= received + 1;
@@ -146,6 +157,7 @@ module tb_link;
     initial begin
         errors = 0;
         received = 0;
+        next_checks = 0;
         max_count = 0;
         stall_percent = 0;
         if (!$value$plusargs("seed=%d", seed)) begin
@@ -172,11 +184,15 @@ module tb_link;
             $display("ERROR: sent %0d, received %0d", sent, received);
             errors++;
         end
+        if (next_checks < 200) begin
+            $display("ERROR: only %0d pops saw the entry behind the head", next_checks);
+            errors++;
+        end
         if (credits != 8) begin
             $display("ERROR: transmitter ends with %0d credits", credits);
             errors++;
         end
-        $display("tb_link: %0d beats, FIFO peak %0d, %0d errors", received, max_count, errors);
+        $display("tb_link: %0d beats, FIFO peak %0d, %0d pops with the next entry seen, %0d errors", received, max_count, next_checks, errors);
         if (errors != 0) begin
             $error("tb_link FAILED");
         end else begin

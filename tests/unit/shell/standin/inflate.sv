@@ -1,7 +1,8 @@
 // Test stand-in of the inflate partition with its exact ports. It sends each ingress segment as
-// one message, uncompressed: the bytes of every ingress beat become one link data beat, and tlast
-// closes the message with a trailer whose tag is the message's first 16 bytes. CSR reads return
-// {tag, partition word address}, writes return 0. Credits follow the link rules.
+// one message, uncompressed: ingress bytes are collected into link data beats of 32 bytes, the
+// last one shorter, and tlast closes the message with a trailer whose tag is the message's first
+// 16 bytes. CSR reads return {tag, partition word address}, writes return 0. Credits follow the
+// link rules.
 module inflate (
     input  logic         clk,
     input  logic         rst_n,
@@ -33,6 +34,11 @@ module inflate (
 
     logic [3:0]   credits;
     logic         trailer_due;
+    logic [255:0] collected;
+    logic [5:0]   fill;
+    logic [255:0] merged;
+    logic [5:0]   merged_fill;
+    logic         accept;
     logic [127:0] tag;
     logic [4:0]   tag_fill;
     logic         unused_inputs;
@@ -43,6 +49,15 @@ module inflate (
     // one beat or one trailer per cycle, each with a credit in hand
     assign s_axis_tready = rst_n && !trailer_due && (credits != 4'd0);
 
+    // ingress beats are whole but for the segment's last, so they land at multiples of 8 bytes
+    assign accept = s_axis_tvalid && s_axis_tready;
+
+    always_comb begin
+        merged = collected;
+        merged[8 * fill +: 64] = s_axis_tdata;
+        merged_fill = fill + 6'($countones(s_axis_tkeep));
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credits <= 4'd8;
@@ -50,6 +65,7 @@ module inflate (
             link_valid <= 1'b0;
             tag <= 128'b0;
             tag_fill <= 5'd0;
+            fill <= 6'd0;
         end else begin
             link_valid <= 1'b0;
             link_kind <= 1'b0;
@@ -63,10 +79,16 @@ module inflate (
                 trailer_due <= 1'b0;
                 tag <= 128'b0;
                 tag_fill <= 5'd0;
-            end else if (s_axis_tvalid && s_axis_tready) begin
-                link_valid <= 1'b1;
-                link_bytes <= 6'($countones(s_axis_tkeep));
-                link_data <= {192'b0, s_axis_tdata};
+            end else if (accept) begin
+                if (s_axis_tlast || (merged_fill == 6'd32)) begin
+                    link_valid <= 1'b1;
+                    link_bytes <= merged_fill;
+                    link_data <= merged;
+                    fill <= 6'd0;
+                end else begin
+                    collected <= merged;
+                    fill <= merged_fill;
+                end
                 trailer_due <= s_axis_tlast;
                 for (int lane = 0; lane < 8; lane++) begin
                     if (s_axis_tkeep[lane] && (5'(tag_fill + 5'(lane)) < 5'd16)) begin
@@ -77,7 +99,7 @@ module inflate (
                     : tag_fill + 5'($countones(s_axis_tkeep));
             end
             credits <= credits
-                - 4'((trailer_due && (credits != 4'd0)) || (s_axis_tvalid && s_axis_tready))
+                - 4'((trailer_due && (credits != 4'd0)) || (accept && (s_axis_tlast || (merged_fill == 6'd32))))
                 + 4'(link_credit);
         end
     end
@@ -94,5 +116,6 @@ module inflate (
     end
 
     assert property (@(posedge clk) disable iff (!rst_n) credits <= 4'd8);
+    assert property (@(posedge clk) disable iff (!rst_n) accept |-> (fill[2:0] == 3'd0) && (fill < 6'd32));
 
 endmodule
