@@ -142,10 +142,11 @@ Top level ``feed_merger``
      - Scan shift enable and test mode (held at 0 in mission mode).
    * - ``scan_in`` / ``scan_out``
      - in / out
-     - 72
+     - 88
      - ``clk``
      - Scan chains. Chains 0 to 63 belong to the partitions (16 each, partition k on chains
-       16k to 16k+15), chains 64 to 71 to the top's own flops. ``scan_out`` is tied low in RTL
+       16k to 16k+15), chains 64 to 87 to the top's own flops (about 29,000 at 1,500 a chain
+       at most). ``scan_out`` is tied low in RTL
        and connected when the chains are stitched.
 
 Partition ``inflate``

@@ -64,7 +64,7 @@ module feed_merger_tb;
     logic         axil_rvalid;
     logic         axil_rready;
 
-    logic [71:0]  scan_out;
+    logic [87:0]  scan_out;
 
     feed_merger dut (
         .clk                 (clk),
@@ -121,7 +121,7 @@ module feed_merger_tb;
         .s_axil_rready       (axil_rready),
         .scan_en             (1'b0),
         .test_mode           (1'b0),
-        .scan_in             (72'h0),
+        .scan_in             (88'h0),
         .scan_out            (scan_out)
     );
 

@@ -37,7 +37,7 @@ set tap_distance 25
 
 # placement
 set place_density 0.60
-set scan_chains 8
+set scan_chains 24
 set scan_first_chain 64
 set scan_chain_limit 1500
 set partition_scan_chains 16

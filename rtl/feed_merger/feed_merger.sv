@@ -68,8 +68,8 @@ module feed_merger (
     // test
     input  logic         scan_en,
     input  logic         test_mode,
-    input  logic [71:0]  scan_in,
-    output logic [71:0]  scan_out
+    input  logic [87:0]  scan_in,
+    output logic [87:0]  scan_out
 );
 
     // resets
@@ -650,8 +650,8 @@ module feed_merger (
     logic unused_scan_in;
     logic unused_flag_bits;
 
-    assign scan_out[71:64] = 8'b0;
-    assign unused_scan_in = ^scan_in[71:64];
+    assign scan_out[87:64] = 24'b0;
+    assign unused_scan_in = ^scan_in[87:64];
     assign unused_flag_bits = ^{part_link_flags[0][15:10], part_link_flags[1][15:10],
         part_link_flags[2][15:10], part_link_flags[3][15:10]};
 

@@ -60,7 +60,7 @@ module tb_axil;
     logic [1:0]   dma_tid;
     logic         dma_tuser;
     logic         dma_tvalid;
-    logic [71:0]  scan_out;
+    logic [87:0]  scan_out;
 
     feed_merger u_dut (
         .clk (clk), .axil_clk (axil_clk), .rst_n (rst_n), .axil_rst_n (axil_rst_n),
@@ -80,7 +80,7 @@ module tb_axil;
         .s_axil_bresp (bresp), .s_axil_bvalid (bvalid), .s_axil_bready (bready),
         .s_axil_araddr (araddr), .s_axil_arvalid (arvalid), .s_axil_arready (arready),
         .s_axil_rdata (rdata), .s_axil_rresp (rresp), .s_axil_rvalid (rvalid), .s_axil_rready (rready),
-        .scan_en (1'b0), .test_mode (1'b0), .scan_in (72'd0), .scan_out (scan_out)
+        .scan_en (1'b0), .test_mode (1'b0), .scan_in (88'd0), .scan_out (scan_out)
     );
 
     int errors = 0;

@@ -32,7 +32,7 @@ module tb_top;
     logic             tuser;
     logic             tvalid;
     logic             tready;
-    logic [71:0]      scan_out;
+    logic [87:0]      scan_out;
     logic             axil_unused [6];
     logic [31:0]      axil_rdata;
     logic [1:0]       axil_resp [2];
@@ -56,7 +56,7 @@ module tb_top;
         .s_axil_araddr (16'd0), .s_axil_arvalid (1'b0), .s_axil_arready (axil_unused[3]),
         .s_axil_rdata (axil_rdata), .s_axil_rresp (axil_resp[1]), .s_axil_rvalid (axil_unused[4]),
         .s_axil_rready (1'b0),
-        .scan_en (1'b0), .test_mode (1'b0), .scan_in (72'd0), .scan_out (scan_out)
+        .scan_en (1'b0), .test_mode (1'b0), .scan_in (88'd0), .scan_out (scan_out)
     );
 
     function automatic logic [7:0] byte_of(int connection, int message, int position);
