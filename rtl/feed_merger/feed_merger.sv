@@ -74,7 +74,7 @@ module feed_merger (
 
     // resets
     logic core_rst_n;
-    logic port_rst_n;
+    logic [3:0] port_rst_n;
     logic axil_slave_rst_n;
     logic axil_core_rst_n;
     logic [3:0] partition_rst_n;
@@ -202,7 +202,7 @@ module feed_merger (
     fm_ingress_slice u_ingress0 (
         .clk           (clk),
         .rst_n         (partition_rst_n[0]),
-        .port_rst_n    (port_rst_n),
+        .port_rst_n    (port_rst_n[0]),
         .s_axis_tdata  (s_axis_in0_tdata),
         .s_axis_tkeep  (s_axis_in0_tkeep),
         .s_axis_tlast  (s_axis_in0_tlast),
@@ -220,7 +220,7 @@ module feed_merger (
     fm_ingress_slice u_ingress1 (
         .clk           (clk),
         .rst_n         (partition_rst_n[1]),
-        .port_rst_n    (port_rst_n),
+        .port_rst_n    (port_rst_n[1]),
         .s_axis_tdata  (s_axis_in1_tdata),
         .s_axis_tkeep  (s_axis_in1_tkeep),
         .s_axis_tlast  (s_axis_in1_tlast),
@@ -238,7 +238,7 @@ module feed_merger (
     fm_ingress_slice u_ingress2 (
         .clk           (clk),
         .rst_n         (partition_rst_n[2]),
-        .port_rst_n    (port_rst_n),
+        .port_rst_n    (port_rst_n[2]),
         .s_axis_tdata  (s_axis_in2_tdata),
         .s_axis_tkeep  (s_axis_in2_tkeep),
         .s_axis_tlast  (s_axis_in2_tlast),
@@ -256,7 +256,7 @@ module feed_merger (
     fm_ingress_slice u_ingress3 (
         .clk           (clk),
         .rst_n         (partition_rst_n[3]),
-        .port_rst_n    (port_rst_n),
+        .port_rst_n    (port_rst_n[3]),
         .s_axis_tdata  (s_axis_in3_tdata),
         .s_axis_tkeep  (s_axis_in3_tkeep),
         .s_axis_tlast  (s_axis_in3_tlast),

@@ -16,7 +16,7 @@ module fm_reset (
     input  logic       test_mode,
 
     output logic       core_rst_n,
-    output logic       port_rst_n,
+    output logic [3:0] port_rst_n,
     output logic       axil_slave_rst_n,
     output logic       axil_core_rst_n,
     output logic [3:0] partition_rst_n
@@ -29,14 +29,16 @@ module fm_reset (
         .rst_out_n (core_rst_n)
     );
 
-    // a copy of the core reset that only clears the ingress tready registers, so that its net
-    // stays short
-    reset_sync u_port_sync (
-        .clk       (clk),
-        .rst_in_n  (rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (port_rst_n)
-    );
+    // one copy of the core reset for each ingress port's tready register, placed beside that port
+    // in the notch channel, so that the tready path stays short
+    for (genvar k = 0; k < 4; k++) begin : g_port_sync
+        reset_sync u_port_sync (
+            .clk       (clk),
+            .rst_in_n  (rst_n),
+            .test_mode (test_mode),
+            .rst_out_n (port_rst_n[k])
+        );
+    end
 
     reset_sync u_axil_sync (
         .clk       (axil_clk),
