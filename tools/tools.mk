@@ -53,7 +53,9 @@ define layout
 	  || { grep -E 'ERROR|Error' $(BUILD)/$(1)/logs/$(3).log | tail -5; exit 1; }
 endef
 
-# Simulation of the level benches, every run of designs/LEVEL.json, with the project's file lists
+# Simulation of the level benches, every run of designs/LEVEL.json, with the project's file lists.
+# The simulator prints its warnings after the bench's last line, so a run passes on exit 0 with a
+# BENCH PASS line and no BENCH FAIL.
 POPPY ?= poppy
 SIM_SEED ?= 1
 bench_runs = $(shell python3 -c 'import json,sys; [print(p.replace(" ", "@")) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(DESIGNS)/$(1).json)
@@ -64,7 +66,7 @@ define simulate
 	@status=0; for run in $(call bench_runs,$(1)); do \
 	  args="$${run//@/ }"; log=$(BUILD)/sim/$(1)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
 	  cd $(ROOT) && $(POPPY) sim -f tb/$(1).f --top $(1)_tb --seed $(SIM_SEED) $$args +period_ns=0.851 > $$log 2>&1; \
-	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass $(1) $$args"; \
+	  if [ $$? -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass $(1) $$args"; \
 	  else echo "FAIL $(1) $$args (see $$log)"; status=1; fi; \
 	done; exit $$status
 endef
