@@ -1,0 +1,194 @@
+Runs
+====
+
+Every run that decided something is in the table, failed ones too, with a short record below it.
+Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps of setup uncertainty,
+ideal clocks and scan flops in, unless a row says otherwise. Hold is read at the fast corner,
+before the clock tree and hold repair. No level is routed yet, so overflow and DRC columns hold
+"n/a" where the run did not go that far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Cells (synth / placed)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - place-1
+     - ff1af38
+     - inflate
+     - detailed placement
+     - 78,752 / 85,956
+     - +26.1
+     - 0
+     - -2.1
+     - n/a
+     - n/a
+     - die 43,014; cells 12,531
+   * - place-1
+     - ff1af38
+     - feed_merger
+     - detailed placement
+     - 70,818 / 85,885
+     - -316.1
+     - -36,602
+     - +6.0
+     - n/a
+     - n/a
+     - cells 16,522
+   * - grt-trial
+     - ff1af38
+     - inflate
+     - global route (trial)
+     - as place-1
+     - about -980 (before repair)
+     - 
+     - 
+     - 2,764 gcell edges over
+     - n/a
+     - 
+   * - place-2
+     - 1ff51f1
+     - inflate
+     - detailed placement
+     - 79,539 / 86,947
+     - +31.1
+     - 0
+     - -1.3
+     - n/a
+     - n/a
+     - cells 12,669
+   * - place-2
+     - 1ff51f1
+     - feed_merger
+     - detailed placement
+     - 71,353 / 83,375
+     - -472.7
+     - -25,162
+     - +8.7
+     - n/a
+     - n/a
+     - cells 15,656
+   * - place-3
+     - b5383d3
+     - feed_merger
+     - detailed placement
+     - 70,789 / 83,288
+     - -422.1
+     - -15,914
+     - +7.9
+     - n/a
+     - n/a
+     - cells 15,768
+   * - place-4
+     - 0b6933e
+     - feed_merger
+     - detailed placement
+     - 70,789 / 84,527
+     - -302.0
+     - -11,334
+     - +5.6
+     - n/a
+     - n/a
+     - cells 15,843
+   * - place-5 (failed try)
+     - 0b6933e with three partition reset registers
+     - feed_merger
+     - detailed placement
+     - / 84,722
+     - -529.2
+     - -16,171
+     - +6.4
+     - n/a
+     - n/a
+     - cells 15,879
+
+The run names are ours; each is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8.
+The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
+
+Copy width
+----------
+
+The copy width ``COPY_BYTES`` was set from the counted cells. Synthesis of the whole partition
+(slow corner, RVT only, registers kept) gave 89,759 cells at 32 and 79,487 at 16; the flow's own
+synthesis (RVT, LVT and SLVT) gave 78,752 at 16, and the first placement 85,956 at 16 against
+about 96,000 at 32 (a trial placement of the same flow). Both widths lie above the 65,000 placed
+cells that the plan asks for, and placement only adds cells, so 16 is the legal value nearest
+65,000 and is the RTL's default. The width of 16 saves about 10,300 cells, a fifth of the copy
+engine and extractor, and not the third that the plan expected: most of the partition is the
+decode front (about 35,000 cells: the boundary tables of the decode loop, the 320 code-length
+registers and the table builder's walk), which does not scale with the copy width.
+
+place-1: first placement of both levels
+---------------------------------------
+
+The partition met the placed target with +26.1 ps. The top missed by 316 ps. The failing units,
+from ``detail_place.failing_units.txt``::
+
+    unit (start -> end)                                             paths   worst ps
+    u_merger.g_bank[0] -> u_merger                                     90     -316.1
+    u_csr_bridge -> u_merger.u_regs                                    12     -308.5
+    u_merger -> u_merger                                               73     -269.5
+    u_reset -> u_inflate1                                               1     -149.3
+    u_link3_stage1 -> u_link3_stage2                                    1     -111.5
+
+The tag and state SRAMs' outputs went through the hash of a move's check before any register.
+The fix was a read stage in the merger core that registers the SRAM words before the compare and
+forwarding (commit 998b069), with a bypass of the input buffer to keep the trailer-to-descriptor
+path at 6 cycles.
+
+The top's scan chains did not fit: 29,517 flops of its own against 8 chains of 1,500. The top
+now has 24 chains of its own (commit b5383d3), and the floorplan check passes with the longest
+chain at 1,247 flops.
+
+grt-trial: global routing of the partition
+------------------------------------------
+
+A trial global route of the partition at a placement density of 0.68 left 8% of the area over
+its routing capacity (up to 155%). The density was lowered to 0.60; 2,764 gcell edges in the
+partition and 107 at the top are still over the adjusted capacity, all with free tracks. This was
+a trial only and is not part of ``make flow``. Slack before any repair after global routing was
+about -980 ps in the partition and -233 ps at the top, so the routed stages will need repair and
+probably more RTL work on the partition's paths.
+
+place-2 and place-3: the top after the shell's second pass
+----------------------------------------------------------
+
+The shell packs egress beats without rotation, and the top placed 83,375 cells. The worst path
+moved to the park walk's 64-bit compare of a record with L, built as a ripple of about 30 cells::
+
+    u_merger.record[0] -> u_merger.walk_release      -472.7 ps
+    u_merger.r1_h1[6]  -> u_merger.r2_op[5]          -398.8 ps
+
+place-3 still misses by 422 ps in the merger core. Both paths need a register stage in the RTL;
+that work is open.
+
+place-4 and place-5: reset distribution at the top
+--------------------------------------------------
+
+place-3 also showed the single reset copy for the four ingress tready registers reaching
+``u_ingress0`` across the die (-101 ps). Each ingress port now has its own reset synchronizer
+(commit 0b6933e), and place-4 reached -302.0 ps, with the merger core's paths left and the
+partition reset register's path to ``u_inflate0`` at the arm's tip at -175.5 ps.
+
+place-5 tried three register stages for each partition's reset. It made that path worse, -529.2
+ps: the placer kept the last register beside the merger and buffered about 700 um of wire to the
+partition's pin. The change was not kept; the stages need a placement of their own along the bay.
+
+The paths from the ``rst_n`` port through the synchronizers' test-mode bypass (-108.6 ps to
+``u_merger.u_regs``) exist only in the flow, which leaves ``test_mode`` free; in mission mode
+sign-off holds it at 0 and the bypass is not timed.
+
+What was not run
+----------------
+
+No clock tree, routing, GDS, extraction or whole sign-off run has been made yet. The hold figures
+are before hold repair. The timing of the fakerams rests on their typical-only view, derated by
+10%, so every slack through a macro is an estimate.
