@@ -1,0 +1,28 @@
+# Continuous integration: function at both levels, the flow at full size as far as it goes,
+# the early constraint checks on the placed layouts, and the floorplan and scan check
+
+CI_OUT ?= build/ci
+CI_JOBS ?= 4
+
+.PHONY: ci ci-lock ci-model ci-function ci-flow ci-early ci-floorplan
+
+ci: ci-lock ci-model ci-function ci-flow ci-early ci-floorplan
+
+ci-lock:
+	signoff lock
+
+ci-model:
+	python3 -m pytest -q tests/model
+
+ci-function:
+	signoff run signoff/inflate.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/inflate-function
+	signoff run signoff/feed_merger.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/feed_merger-function
+
+ci-flow: flow
+
+ci-early: ci-flow
+	signoff run signoff/inflate.toml --early $(INFLATE_PLACED_DEF) --out $(CI_OUT)/inflate-early
+	signoff run signoff/feed_merger.toml --early $(FEED_MERGER_PLACED_DEF) --out $(CI_OUT)/feed_merger-early
+
+ci-floorplan: ci-flow
+	$(MAKE) check-floorplan slvt
