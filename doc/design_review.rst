@@ -2,7 +2,8 @@ Design review findings
 ======================
 
 Every fault found in the plan before design work, with its fix and the run that covers it. Bench
-runs are named as ``bench:run``. A run marked planned has not passed yet. The fixes are described
+runs are named as ``bench:run``. A run marked planned has not passed yet. A run marked
+passing passed in Verilator at commit 8bc670b (``signoff run --only lock,design,bench``). The fixes are described
 in :doc:`specification`.
 
 Plan review
@@ -25,14 +26,14 @@ Plan review
      - serious
      - Beat-by-beat interleaving on ``tid``, each descriptor after its message on the same
        ``tid``. A message that cannot finish is closed by an abort trailer and gets verdict 5.
-     - planned: ``feed_merger_tb:stall``, ``feed_merger_tb:workload``,
+     - passing: ``feed_merger_tb:stall``, ``feed_merger_tb:workload``,
        ``inflate_tb:newconn``, ``inflate_tb:malformed``
    * - R2
      - A four-way cuckoo table with one entry per slot leaves about 18.6 of 1,024 slots
        unreachable, and placed only 993 to 1,014 of 1,024 random names.
      - serious
      - Perfect hash with a displacement table written by the host.
-     - planned: ``feed_merger_tb:names1024``
+     - passing: ``feed_merger_tb:names1024``
    * - R3
      - The snapshot arrives after the spanning update (updates [1026,1040] at 200 ms, S = 1030
        taken at 150 ms and seen at 240 ms). [1041,1055] parks as a gap, times out, and the
@@ -40,8 +41,8 @@ Plan review
      - serious
      - An armed instrument parks without a deadline. Writing S discards, trims and releases
        the parked updates. A full park buffer resynchronizes.
-     - ``make model`` (book_messages), passing. Planned: ``feed_merger_tb:snapshot_race``,
-       ``feed_merger_tb:park_full_timeout``
+     - ``make model`` (book_messages), passing; ``feed_merger_tb:snapshot_race`` and
+       ``feed_merger_tb:park_full_timeout`` passing
    * - R4
      - Host table writes race the sequencer's read-modify-write. A write of S = 5000 between the
        read of L = 1040 and the write of L = 1050 is lost. A move copies a stale L, and park
@@ -49,13 +50,13 @@ Plan review
      - serious
      - Host operations run in the sequencer's pipeline with the same forwarding. A move is
        refused while its bucket has park records.
-     - ``make model`` (sequencer_pipeline), passing. Planned: ``feed_merger_tb:hostops``
+     - ``make model`` (sequencer_pipeline), passing; ``feed_merger_tb:hostops`` passing
    * - R5
      - Ping, pong and close frames were skipped, so no pong went back and the venue closed
        every connection.
      - serious
      - Control frames reach the egress as control messages with verdict 7.
-     - planned: ``inflate_tb:control``, ``feed_merger_tb:control``
+     - passing: ``inflate_tb:control``, ``feed_merger_tb:control``
    * - R6
      - The resend-hole stop followed the level of ``tuser[1]``. A marked beat waiting with
        ``tready`` low stops decode, and ``tready`` never rises.
@@ -69,31 +70,33 @@ Plan review
      - serious
      - Ready signals low while either reset is asserted, SLVERR for a transfer cut by
        ``rst_n``, CSR tags that drop a response to a cleared request.
-     - planned: ``feed_merger_tb:resets``, ``inflate_tb:reset``
+     - passing: ``feed_merger_tb:resets``, ``inflate_tb:reset``
    * - R8
      - The west-arm partitions sat flush against the notch, where the top has only M7 over them,
        so the 231 ingress ports of ``u_inflate0`` to ``u_inflate2`` had no room for port buffers.
      - serious
      - Plain channels of at most 12 um along both inner edges of the notch and east of
        ``u_inflate3``.
-     - planned: the top's first placement and electrical check, the floorplan check script
+     - the floorplan check script passes (place-3); the electrical check is planned with the routed
+       top
    * - R9
      - A long copy at a word distance of 1 or 2 modulo 8 (288 bytes, say) meets the write's bank
        every cycle and runs at half rate.
      - minor
      - Completed words wait in slots for a bank that no read needs.
-     - planned: ``inflate_tb:copies``, ``inflate_tb:workload_copies``
+     - passing: ``inflate_tb:copies``, ``inflate_tb:workload_copies`` (31.1 bytes a cycle at
+       a width of 32)
    * - R10
      - The sizes are placed cells. The 10,420 fakeram inputs need hold buffers, so a netlist of
        65,000 cells places 11 to 18% larger.
      - minor
      - ``COPY_BYTES`` is set against the placed count.
-     - planned: first synthesis and placement counts
+     - first synthesis and placement counts in runs/ (place-1, place-2)
    * - R11
      - The L's third ignored the channels. With 12 um channels the notch was 34.5% of the box.
      - minor
      - Outline derived with every channel as a term, south arm solved for exactly a third.
-     - planned: the floorplan check script
+     - the floorplan check script, passing at place-3 (notch 0.3333 of the box)
 
 Second review
 -------------
@@ -114,7 +117,8 @@ Second review
      - serious
      - A 2-bit ``h2`` function select in each displacement entry (12-bit entries, four
        functions). The driver's search is run on many random sets of 1,024 names.
-     - planned: ``feed_merger_tb:names1024`` and the driver's placement test
+     - passing: ``feed_merger_tb:names1024``; the driver's search placed 100 of 100 random
+       sets of 1,024 names (model/driver.py), and the unit bench's search 90 of 100
    * - S2
      - After a decode error at byte 100 of 400, the next message was inflated against a history
        missing 300 bytes, applied with wrong values, and the partner's correct copy discarded as
@@ -122,7 +126,7 @@ Second review
      - serious
      - After an error or ``rst_n`` the partition discards ingress (``tready`` high) until a beat
        with ``tuser[0]``, shown in STATUS bit 2 and in the abort trailer.
-     - planned: ``inflate_tb:malformed``, ``inflate_tb:reset``, ``inflate_tb:newconn``
+     - passing: ``inflate_tb:malformed``, ``inflate_tb:reset``, ``inflate_tb:newconn``
    * - S3
      - Waiting instruments fill the park buffer after start (128 distinct updates on two
        connections fill 256 records). Instrument A's updates then resync, its snapshot leaves a
@@ -131,8 +135,8 @@ Second review
      - serious
      - Only armed instruments park for a snapshot, at most ``PARK_SNAPSHOT_LIMIT`` records per
        book. The partner's duplicate of a parked update is discarded (verdict 8).
-     - ``make model`` (book_messages), passing. Planned: ``feed_merger_tb:park_full_timeout``,
-       ``feed_merger_tb:snapshot_race``
+     - ``make model`` (book_messages), passing; ``feed_merger_tb:park_full_timeout`` and
+       ``feed_merger_tb:snapshot_race`` passing
    * - S4
      - With the stop cleared by an accepted unmarked beat, a marked beat that takes the input
        buffer's last entry stops decode, the buffer never drains, and the unmarked beat is
@@ -148,7 +152,7 @@ Second review
      - serious
      - The book is in both hashes, the state word and the tag compare, and the driver checks
        duplicates per book.
-     - planned: ``feed_merger_tb:books``
+     - passing: ``feed_merger_tb:books``
 
 Protocol model cases
 --------------------
@@ -170,25 +174,29 @@ models' small identifiers, and a bench may scale them.
        (parked), then connection 0 delivers [1,2].
      - Descriptors leave in sequencer order across ``tid``: apply before stale, apply before
        release.
-     - ``make model``, passing. Planned: ``feed_merger_tb:workload`` with a check of descriptor
-       order
+     - ``make model``, passing; the shell's unit bench (tb_egress) checks the order across
+       ``tid``. Planned: the same check in ``feed_merger_tb``
    * - M2
      - Synchronized with S = 0, [1,2] applied on connection 0 while the egress is held. The host
        removes, inserts and arms the instrument, then writes S = 2, and the egress is released.
      - The host receives the old apply of [1,2] after its snapshot and must ignore it.
-     - ``make model``, passing. Planned: ``feed_merger_tb:hostops``
+     - ``make model``, passing. Planned: this sequence as a bench run (no level run holds it
+       yet)
    * - M3
      - Name A synchronized at L = 0 in slot s. A message [1,1] of A and, in the next cycle, a
        message of an unregistered name whose slot is also s. Then REMOVE of A and, in the next
        cycle, INSERT of a name whose slot is s.
      - A's L becomes 1 and stays 1. The INSERT succeeds (result 0).
-     - ``make model``, passing. Planned: ``feed_merger_tb:hostops``
+     - ``make model``, passing. Planned: this sequence as a bench run (no level run holds it
+       yet)
    * - M4
      - Two messages of one instrument exactly one cycle apart, then two on different slots of one
        bank one cycle apart.
      - Both verdicts as if run one at a time. The second is taken one cycle later.
-     - ``make model``, passing. Planned: ``feed_merger_tb:hostops``
+     - ``make model``, passing. Planned: this sequence as a bench run (no level run holds it
+       yet)
    * - M5
      - A message of instrument A that parks (a gap), and in the next cycle a MOVE of A's bucket.
      - The move returns result 3 and nothing moves.
-     - ``make model``, passing. Planned: ``feed_merger_tb:hostops``
+     - ``make model``, passing. Planned: this sequence as a bench run (no level run holds it
+       yet)
