@@ -98,7 +98,7 @@ module merger_core
     logic [9:0]                 host_slot;
     logic [7:0]                 count_events;
     logic [7:0]                 disp_read_bucket;
-    logic [11:0]                disp_read_entry;
+    logic [15:0][11:0]          disp_read_parts;
     logic                       host_disp_write;
     logic [7:0]                 host_disp_bucket;
     logic [11:0]                host_disp_entry;
@@ -112,7 +112,7 @@ module merger_core
         .reg_wdata         (reg_wdata),
         .reg_rdata         (reg_rdata),
         .disp_read_bucket  (disp_read_bucket),
-        .disp_read_entry   (disp_read_entry),
+        .disp_read_parts   (disp_read_parts),
         .disp_write_valid  (host_disp_write),
         .disp_write_bucket (host_disp_bucket),
         .disp_write_entry  (host_disp_entry),
@@ -144,9 +144,18 @@ module merger_core
         end
     end
 
-    // The deadline is registered one cycle ahead, so that the sum stays out of the park writes
+    // The deadline is formed two cycles ahead in two halves with a registered carry, so that
+    // the sum stays out of the park writes and no 48-bit carry chain fills a cycle
+    logic [24:0] deadline_low;
+    logic [23:0] deadline_now_high;
+    logic [7:0]  deadline_timeout_high;
+
     always_ff @(posedge clk) begin
-        deadline <= now + DEADLINE_BITS'(park_timeout) + 1'b1;
+        deadline_low <= 25'(now[23:0]) + 25'(park_timeout[23:0]) + 25'd2;
+        deadline_now_high <= now[47:24];
+        deadline_timeout_high <= park_timeout[31:24];
+        deadline <= {deadline_now_high + 24'(deadline_timeout_high) + 24'(deadline_low[24]),
+                     deadline_low[23:0]};
     end
 
     // Table clear after reset
@@ -441,7 +450,7 @@ module merger_core
     end
 
     // Slot from the displacement entry
-    logic [11:0]    lookup_entry;
+    logic [15:0][11:0] lookup_parts;
     logic           disp_register_read;
     logic           move_disp_write;
     logic [7:0]     move_disp_bucket;
@@ -451,14 +460,14 @@ module merger_core
     // stage. Decoding reads of the table alone would put the address decode in front of the
     // lookup's wide select.
     assign disp_register_read = reg_valid;
-    assign disp_read_entry = lookup_entry;
+    assign disp_read_parts = lookup_parts;
 
     merger_displacement u_displacement (
         .clk           (clk),
         .rst_n         (rst_n),
         .test_mode     (test_mode),
         .lookup_bucket (disp_register_read ? disp_read_bucket : r1_h1),
-        .lookup_entry  (lookup_entry),
+        .lookup_parts  (lookup_parts),
         .write_valid   (move_disp_write || host_disp_write),
         .write_bucket  (move_disp_write ? move_disp_bucket : host_disp_bucket),
         .write_entry   (move_disp_write ? move_disp_entry : host_disp_entry)
@@ -482,12 +491,29 @@ module merger_core
         .gclk      (r2_clk)
     );
 
+    // The displacement entry is registered in sixteen parts straight from the table read, and
+    // the slot is formed behind the register. The wide select and the fanout of h1 fill the
+    // stage alone.
+    logic [15:0][11:0]                      r2_entry_parts;
+    logic [11:0]                            r2_entry;
+    logic [H2_FUNCTIONS-1:0][H2_BITS-1:0]   r2_h2;
+    logic                                   r2_hashed;
+    logic [9:0]                             r2_slot;
+
     always_ff @(posedge r2_clk) begin
         r2_op <= r1_op;
-        if (r1_op.kind != OP_TIMEOUT) begin
-            r2_op.slot <= r1_h2[lookup_entry[11:10]] ^ lookup_entry[9:0];
+        r2_entry_parts <= lookup_parts;
+        r2_h2 <= r1_h2;
+        r2_hashed <= r1_op.kind != OP_TIMEOUT;
+    end
+
+    always_comb begin
+        r2_entry = '0;
+        for (int part = 0; part < 16; part++) begin
+            r2_entry = r2_entry | r2_entry_parts[part];
         end
     end
+    assign r2_slot = r2_hashed ? r2_h2[r2_entry[11:10]] ^ r2_entry[9:0] : r2_op.slot;
 
     // Table read, unless the output stage writes the same bank in this cycle
     logic       r5_write_now;
@@ -495,7 +521,7 @@ module merger_core
     logic       r2_blocked;
 
     assign r5_write_now = r5_valid && r5_ev.write && !r5_written;
-    assign r2_blocked = r2_op.lookup && r5_write_now && r5_ev.slot[9:8] == r2_op.slot[9:8];
+    assign r2_blocked = r2_op.lookup && r5_write_now && r5_ev.slot[9:8] == r2_slot[9:8];
     assign r3_accept = !r3_valid || r3_advance;
     assign r2_advance = r2_valid && r3_accept && !r2_blocked;
     assign r2_read = r2_advance && r2_op.lookup;
@@ -521,6 +547,7 @@ module merger_core
 
     always_ff @(posedge r3_clk) begin
         r3_op <= r2_op;
+        r3_op.slot <= r2_slot;
     end
 
     // Read data register. The table's read data enters a register through the bank select
@@ -589,8 +616,6 @@ module merger_core
     logic [127:0]   forward_tag;
     logic           forward_match;
 
-    // Tag that the sequencer's write event carries
-    assign r4_write_tag = r4_op.kind == OP_INSERT ? r4_op.tag : cur_tag;
 
     assign source_slot[0] = r4_ev_valid && r4_ev.write && r4_ev.slot == rc_op.slot;
     assign source_slot[1] = r5_valid && r5_ev.write && r5_ev.slot == rc_op.slot;
@@ -652,6 +677,7 @@ module merger_core
         cur <= forward_word;
         cur_tag <= forward_tag;
         cur_key_match <= forward_match;
+        r4_write_tag <= rc_op.kind == OP_INSERT ? rc_op.tag : forward_tag;
     end
 
     // Sequencer: verdict of the operation in its first cycle
@@ -802,6 +828,7 @@ module merger_core
     logic [3:0]     fsm_result;
     logic [7:0]     alloc_slot;
     logic [8:0]     armed_count [2];
+    logic [1:0]     armed_below;
 
     logic           park_access;
     logic           park_write;
@@ -828,13 +855,40 @@ module merger_core
     event_t         record_ev;
     logic [63:0]    walk_next_source;
 
+    // Record compares in 16-bit parts, registered as the record is read, so that the walk
+    // decision only combines four parts
+    logic [3:0]     last_less;
+    logic [3:0]     last_equal;
+    logic [3:0]     first_less;
+    logic [3:0]     first_equal;
+    logic [3:0]     same_first;
+    logic [3:0]     same_last;
+    logic           last_not_above;
+    logic           first_not_above;
+
+    always_comb begin
+        last_not_above = 1'b1;
+        first_not_above = 1'b1;
+        for (int part = 0; part < 4; part++) begin
+            last_not_above = last_less[part] || (last_equal[part] && last_not_above);
+            first_not_above = first_less[part] || (first_equal[part] && first_not_above);
+        end
+    end
+
     assign walk_removal = walk_mode == W_DROP
                           || (walk_mode == W_RELEASE && (walk_drop || walk_release));
     assign walk_link = prev_valid && (prev_next != walk_index || prev_dirty);
     assign walk_last_record = walk_remaining == 9'd1;
-    assign can_park = alloc_available
-                      && (cur.state != ST_ARMED
-                          || {23'd0, armed_count[r4_op.book]} < snapshot_limit);
+    assign can_park = alloc_available && (cur.state != ST_ARMED || armed_below[r4_op.book]);
+
+    // The limit compare is registered. A park decision comes at least one cycle after the
+    // count register last changed, so the registered result is never stale.
+
+    always_ff @(posedge clk) begin
+        for (int book = 0; book < 2; book++) begin
+            armed_below[book] <= {23'd0, armed_count[book]} < snapshot_limit;
+        end
+    end
     assign overdue = now - record.deadline;
     assign timeout_live = record_used && record.slot == r4_op.slot && record.timed
                           && !overdue[DEADLINE_BITS-1] && overdue != '0
@@ -1248,7 +1302,7 @@ module merger_core
         for (int bank = 0; bank < 4; bank++) begin
             table_ce[bank] = 1'b0;
             table_we[bank] = 1'b0;
-            table_addr[bank] = r2_op.slot[7:0];
+            table_addr[bank] = r2_slot[7:0];
             table_tag_wdata[bank] = r5_ev.tag;
             table_state_wdata[bank] = r5_ev.word;
             if (init_active) begin
@@ -1267,7 +1321,7 @@ module merger_core
                 table_ce[bank] = 1'b1;
                 table_we[bank] = 1'b1;
                 table_addr[bank] = r5_ev.slot[7:0];
-            end else if (r2_read && r2_op.slot[9:8] == 2'(bank)) begin
+            end else if (r2_read && r2_slot[9:8] == 2'(bank)) begin
                 table_ce[bank] = 1'b1;
             end
         end
@@ -1279,7 +1333,7 @@ module merger_core
         end else if (move_ce && !move_we) begin
             table_read_bank <= move_slot[9:8];
         end else if (r2_read) begin
-            table_read_bank <= r2_op.slot[9:8];
+            table_read_bank <= r2_slot[9:8];
         end
     end
 
@@ -1493,12 +1547,25 @@ module merger_core
             end
             F_WALK_WAIT: begin
                 record <= park_rdata;
+                for (int part = 0; part < 4; part++) begin
+                    last_less[part] <= park_rdata.last_id[part*16 +: 16]
+                                       < walk_last[part*16 +: 16];
+                    last_equal[part] <= park_rdata.last_id[part*16 +: 16]
+                                        == walk_last[part*16 +: 16];
+                    first_less[part] <= park_rdata.first_id[part*16 +: 16]
+                                        < walk_next[part*16 +: 16];
+                    first_equal[part] <= park_rdata.first_id[part*16 +: 16]
+                                         == walk_next[part*16 +: 16];
+                    same_first[part] <= park_rdata.first_id[part*16 +: 16]
+                                        == r4_op.first_id[part*16 +: 16];
+                    same_last[part] <= park_rdata.last_id[part*16 +: 16]
+                                       == r4_op.last_id[part*16 +: 16];
+                end
             end
             F_WALK_CHECK: begin
-                walk_drop <= record.last_id <= walk_last;
-                walk_release <= record.last_id > walk_last && record.first_id <= walk_next;
-                walk_duplicate <= record.first_id == r4_op.first_id
-                                  && record.last_id == r4_op.last_id;
+                walk_drop <= last_not_above;
+                walk_release <= !last_not_above && first_not_above;
+                walk_duplicate <= &same_first && &same_last;
             end
             F_TIMEOUT_WAIT: begin
                 record <= park_rdata;
@@ -1743,7 +1810,7 @@ module merger_core
     // The output stage writes a bank only when the table read of the same bank is held back
     always_ff @(posedge clk) begin
         if (rst_n && !init_active && !move_busy) begin
-            assert (!(r2_read && r5_write_now && r2_op.slot[9:8] == r5_ev.slot[9:8]));
+            assert (!(r2_read && r5_write_now && r2_slot[9:8] == r5_ev.slot[9:8]));
         end
     end
 

@@ -6,7 +6,7 @@ module merger_displacement (
     input  logic        test_mode,
 
     input  logic [7:0]  lookup_bucket,
-    output logic [11:0] lookup_entry,
+    output logic [15:0][11:0] lookup_parts,
 
     input  logic        write_valid,
     input  logic [7:0]  write_bucket,
@@ -39,6 +39,21 @@ module merger_displacement (
         assign entries[bucket] = value;
     end
 
-    assign lookup_entry = entries[lookup_bucket];
+    // The read is an AND-OR of one-hot selects from two decoded nibbles, in sixteen parts by
+    // the high nibble. The reader registers the parts and ORs them, because the full OR
+    // tree and its wires to the reader do not fit in the cycle.
+    logic [15:0] high_select;
+    logic [15:0] low_select;
+
+    assign high_select = 16'(1) << lookup_bucket[7:4];
+    assign low_select = 16'(1) << lookup_bucket[3:0];
+
+    always_comb begin
+        lookup_parts = '0;
+        for (int bucket = 0; bucket < 256; bucket++) begin
+            lookup_parts[bucket / 16] = lookup_parts[bucket / 16]
+                | ({12{high_select[bucket / 16] && low_select[bucket % 16]}} & entries[bucket]);
+        end
+    end
 
 endmodule

@@ -10,7 +10,7 @@ module merger_regs (
     output logic [31:0]     reg_rdata,
 
     output logic [7:0]      disp_read_bucket,
-    input  logic [11:0]     disp_read_entry,
+    input  logic [15:0][11:0] disp_read_parts,
     output logic            disp_write_valid,
     output logic [7:0]      disp_write_bucket,
     output logic [11:0]     disp_write_entry,
@@ -59,6 +59,8 @@ module merger_regs (
     logic           start_valid;
     logic [9:0]     op_arg;
     logic           unused_addr_bits;
+    logic [31:0]    read_data;
+    logic [15:0][11:0] disp_parts;
 
     assign word_addr = {reg_addr[11:2], 2'b00};
     assign unused_addr_bits = ^reg_addr[1:0];
@@ -159,32 +161,48 @@ module merger_regs (
     // Read data, one cycle after the request
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            reg_rdata <= '0;
-        end else if (reg_valid && !reg_write) begin
-            reg_rdata <= '0;
-            if (reg_addr[11:10] == 2'b01) begin
-                reg_rdata <= {20'd0, disp_read_entry};
-            end else if (word_addr[11:5] == 7'h01) begin
-                reg_rdata <= counters[word_addr[4:2]];
+            read_data <= '0;
+        end else if (reg_valid && !reg_write && reg_addr[11:10] != 2'b01) begin
+            read_data <= '0;
+            if (word_addr[11:5] == 7'h01) begin
+                read_data <= counters[word_addr[4:2]];
             end else if (word_addr[11:4] == 8'h10) begin
-                reg_rdata <= op_tag_words[word_addr[3:2]];
+                read_data <= op_tag_words[word_addr[3:2]];
             end else begin
                 case (word_addr)
-                    A_ID:             reg_rdata <= ID_VALUE;
-                    A_CONTROL:        reg_rdata <= {31'd0, enable};
-                    A_STATUS:         reg_rdata <= {31'd0, op_busy};
-                    A_PARK_TIMEOUT:   reg_rdata <= park_timeout;
-                    A_SNAPSHOT_LIMIT: reg_rdata <= snapshot_limit;
-                    A_OP_ID_LO:       reg_rdata <= op_id[31:0];
-                    A_OP_ID_HI:       reg_rdata <= op_id[63:32];
-                    A_OP_ARG:         reg_rdata <= {22'd0, op_arg};
-                    A_OP_STATUS:      reg_rdata <= {6'd0, op_last_slot, 8'd0, op_last_result,
+                    A_ID:             read_data <= ID_VALUE;
+                    A_CONTROL:        read_data <= {31'd0, enable};
+                    A_STATUS:         read_data <= {31'd0, op_busy};
+                    A_PARK_TIMEOUT:   read_data <= park_timeout;
+                    A_SNAPSHOT_LIMIT: read_data <= snapshot_limit;
+                    A_OP_ID_LO:       read_data <= op_id[31:0];
+                    A_OP_ID_HI:       read_data <= op_id[63:32];
+                    A_OP_ARG:         read_data <= {22'd0, op_arg};
+                    A_OP_STATUS:      read_data <= {6'd0, op_last_slot, 8'd0, op_last_result,
                                                     2'd0, op_finished, op_busy};
                     default: ;
                 endcase
             end
         end else begin
-            reg_rdata <= '0;
+            read_data <= '0;
+        end
+    end
+
+    // A displacement entry comes in sixteen parts, registered here and ORed at the output
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            disp_parts <= '0;
+        end else if (reg_valid && !reg_write && reg_addr[11:10] == 2'b01) begin
+            disp_parts <= disp_read_parts;
+        end else begin
+            disp_parts <= '0;
+        end
+    end
+
+    always_comb begin
+        reg_rdata = read_data;
+        for (int part = 0; part < 16; part++) begin
+            reg_rdata[11:0] = reg_rdata[11:0] | disp_parts[part];
         end
     end
 
