@@ -397,7 +397,7 @@ Byte addresses on the AXI4-Lite port. Unlisted addresses read 0 and ignore write
      - ``OP_STATUS``
      - RO
      - Bit 0 busy, bit 1 done, bits 7:4 result (0 ok, 1 not found, 2 slot taken, 3 refused
-       because of parked updates), bits 25:16 slot.
+       because of parked updates, 4 refused because the bucket holds more than 8 names), bits 25:16 slot.
    * - 0x0400 to 0x07FC
      - ``DISPLACEMENT[0..255]``
      - RW
