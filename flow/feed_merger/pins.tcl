@@ -49,3 +49,6 @@ set_io_pin_constraint -region left:[west_span [expr {$south_height + 44}] [expr 
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# the reset stages start at the rst_n port, so they follow the pins
+source $flow_dir/$design/stages.tcl

@@ -41,3 +41,8 @@ set scan_chains 24
 set scan_first_chain 64
 set scan_chain_limit 1500
 set partition_scan_chains 16
+
+# reset stages of each partition and the regions that hold them on the way to its rst_n pin
+set reset_stages 3
+set reset_stage_box_width 4.32
+set reset_stage_box_height 2.16

@@ -4,10 +4,10 @@
 // two clk cycles), so that the pulse spans a rising edge of every clock that samples it (rst_n is
 // synchronized on clk and on axil_clk). The synchronizers assert at once and then hold their
 // domain for two more edges after release: the core sees at least two clk edges of reset, each
-// partition the same two edges one cycle later through its register, and the AXI4-Lite slave at
-// least two axil_clk edges. The slave drops a request in flight at the first of those edges, and
-// after axil_rst_n its request stays low for at least three axil_clk cycles, so the bridge on clk
-// always sees a request withdrawn before a new one rises.
+// partition the same two edges three cycles later through its three registers, and the AXI4-Lite
+// slave at least two axil_clk edges. The slave drops a request in flight at the first of those
+// edges, and after axil_rst_n its request stays low for at least three axil_clk cycles, so the
+// bridge on clk always sees a request withdrawn before a new one rises.
 module fm_reset (
     input  logic       clk,
     input  logic       axil_clk,
@@ -55,9 +55,15 @@ module fm_reset (
         .rst_out_n (axil_core_rst_n)
     );
 
-    // one register per partition, placed next to its pins
+    // Three registers per partition, which the floorplan spreads along the way from the
+    // synchronizer to the partition's rst_n pin. The arm's tip is too far for one register.
+    logic [3:0] partition_near_n;
+    logic [3:0] partition_mid_n;
+
     always_ff @(posedge clk) begin
-        partition_rst_n <= {4{core_rst_n}};
+        partition_near_n <= {4{core_rst_n}};
+        partition_mid_n  <= partition_near_n;
+        partition_rst_n  <= partition_mid_n;
     end
 
 endmodule
