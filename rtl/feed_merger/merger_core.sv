@@ -146,14 +146,18 @@ module merger_core
 
     // The deadline is formed two cycles ahead in two halves with a registered carry, so that
     // the sum stays out of the park writes and no 48-bit carry chain fills a cycle
+    logic [31:0] deadline_timeout;
     logic [24:0] deadline_low;
     logic [23:0] deadline_now_high;
     logic [7:0]  deadline_timeout_high;
 
+    // Copy the timeout register next to the adder, because the register block is placed far
+    // from it, so a new timeout takes effect one cycle later.
     always_ff @(posedge clk) begin
-        deadline_low <= 25'(now[23:0]) + 25'(park_timeout[23:0]) + 25'd2;
+        deadline_timeout <= park_timeout;
+        deadline_low <= 25'(now[23:0]) + 25'(deadline_timeout[23:0]) + 25'd2;
         deadline_now_high <= now[47:24];
-        deadline_timeout_high <= park_timeout[31:24];
+        deadline_timeout_high <= deadline_timeout[31:24];
         deadline <= {deadline_now_high + 24'(deadline_timeout_high) + 24'(deadline_low[24]),
                      deadline_low[23:0]};
     end
@@ -1292,7 +1296,10 @@ module merger_core
 
     // Table ports: clear after reset, bucket move, or the pipeline. The move owns the ports for
     // all of its states, because the pipeline is empty then, and the select so comes from the
-    // state alone.
+    // state alone. A pipeline read leaves r2_blocked out of the chip enable, because a
+    // blocked read targets the bank that the output stage writes and whose enable is already
+    // set. The read bank is loaded in every cycle, because the read data is used only after a
+    // read.
     assign move_phase = fsm inside {F_MOVE_SCAN, F_MOVE_CHECK, F_MOVE_PROBE, F_MOVE_PROBE_WAIT,
                                     F_MOVE_PROBE_CHECK, F_MOVE_LOAD, F_MOVE_LOAD_WAIT,
                                     F_MOVE_TAKE, F_MOVE_FOLLOW, F_MOVE_FOLLOW_WAIT, F_MOVE_SWAP,
@@ -1321,7 +1328,7 @@ module merger_core
                 table_ce[bank] = 1'b1;
                 table_we[bank] = 1'b1;
                 table_addr[bank] = r5_ev.slot[7:0];
-            end else if (r2_read && r2_slot[9:8] == 2'(bank)) begin
+            end else if (r2_valid && r3_accept && r2_op.lookup && r2_slot[9:8] == 2'(bank)) begin
                 table_ce[bank] = 1'b1;
             end
         end
@@ -1332,7 +1339,7 @@ module merger_core
             table_read_bank <= '0;
         end else if (move_ce && !move_we) begin
             table_read_bank <= move_slot[9:8];
-        end else if (r2_read) begin
+        end else begin
             table_read_bank <= r2_slot[9:8];
         end
     end

@@ -1,7 +1,8 @@
 // Park buffers of both books with their record bitmaps and the deadline scanner.
 // The sequencer owns the buffers' port whenever it asks for it. In the other cycles the
 // scanner reads the records in use one by one and reports the first whose deadline has passed.
-// The scanner registers each record's deadline before it compares it with the time.
+// The scanner registers each record's deadline and then subtracts it from the time in two
+// registered halves, so a timeout is reported five cycles after the record's read.
 module merger_park
     import merger_pkg::*;
 (
@@ -56,7 +57,22 @@ module merger_park
     logic           due_timed;
     logic [DEADLINE_BITS-1:0] due_deadline;
     logic [9:0]     due_slot;
-    logic [DEADLINE_BITS-1:0] overdue;
+    logic           late_valid;
+    logic           late_book;
+    logic [7:0]     late_index;
+    logic           late_timed;
+    logic [9:0]     late_slot;
+    logic [24:0]    late_low;
+    logic [23:0]    late_now_high;
+    logic [23:0]    late_deadline_high;
+    logic           ripe_valid;
+    logic           ripe_book;
+    logic [7:0]     ripe_index;
+    logic           ripe_timed;
+    logic [9:0]     ripe_slot;
+    logic [23:0]    ripe_high;
+    logic           ripe_low_nonzero;
+    logic           overdue;
 
     // Buffers
     assign scan_step = scan_enable && !access_valid && !timeout_valid;
@@ -184,23 +200,65 @@ module merger_park
         end
     end
 
-    assign overdue = now - due_deadline;
+    // The difference is formed in two registered halves, and the low half's borrow travels
+    // with the high halves of both operands. A timeout shows two cycles later than with one
+    // subtract, which is harmless because the sequencer checks the record again.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            late_valid <= 1'b0;
+        end else begin
+            late_valid <= due_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (due_valid) begin
+            late_book <= due_book;
+            late_index <= due_index;
+            late_timed <= due_timed;
+            late_slot <= due_slot;
+            late_low <= {1'b0, now[23:0]} - {1'b0, due_deadline[23:0]};
+            late_now_high <= now[47:24];
+            late_deadline_high <= due_deadline[47:24];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ripe_valid <= 1'b0;
+        end else begin
+            ripe_valid <= late_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (late_valid) begin
+            ripe_book <= late_book;
+            ripe_index <= late_index;
+            ripe_timed <= late_timed;
+            ripe_slot <= late_slot;
+            ripe_high <= late_now_high - late_deadline_high - 24'(late_low[24]);
+            ripe_low_nonzero <= late_low[23:0] != '0;
+        end
+    end
+
+    assign overdue = !ripe_high[23] && (ripe_high != '0 || ripe_low_nonzero);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             timeout_valid <= 1'b0;
         end else if (timeout_ack) begin
             timeout_valid <= 1'b0;
-        end else if (due_valid && due_timed && !overdue[DEADLINE_BITS-1] && overdue != '0) begin
+        end else if (ripe_valid && ripe_timed && overdue) begin
             timeout_valid <= 1'b1;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (due_valid && !timeout_valid) begin
-            timeout_book <= due_book;
-            timeout_index <= due_index;
-            timeout_slot <= due_slot;
+        if (ripe_valid && !timeout_valid) begin
+            timeout_book <= ripe_book;
+            timeout_index <= ripe_index;
+            timeout_slot <= ripe_slot;
         end
     end
 
