@@ -109,6 +109,28 @@ before the clock tree and hold repair. No level is routed yet, so overflow and D
      - n/a
      - n/a
      - cells 15,879
+   * - place-6
+     - 8acffbf
+     - inflate
+     - detailed placement
+     - 79,539 / 86,947
+     - +31.1
+     - 0
+     - -1.3
+     - n/a
+     - n/a
+     - cells 12,669
+   * - place-6
+     - 8acffbf
+     - feed_merger
+     - detailed placement
+     - 73,834 / 87,440
+     - -36.6
+     - -3,726
+     - +6.2
+     - n/a
+     - n/a
+     - cells 16,274
 
 The run names are ours; each is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -180,7 +202,28 @@ partition reset register's path to ``u_inflate0`` at the arm's tip at -175.5 ps.
 
 place-5 tried three register stages for each partition's reset. It made that path worse, -529.2
 ps: the placer kept the last register beside the merger and buffered about 700 um of wire to the
-partition's pin. The change was not kept; the stages need a placement of their own along the bay.
+partition's pin. The change was not kept until the flow placed the stages (place-6).
+
+place-6: both levels within the placed target
+----------------------------------------------
+
+Three changes brought the top within the target of -43 ps. The merger core compares a park
+record with L in four registered 16-bit pieces and builds the displacement read from two decoded
+halves of h1 in 16 registered parts (commit cee12db, -422.1 to -98.8 ps in a build of its own).
+Each partition's reset crosses the bay in three registers, each held to a small region on the
+line from the reset pin to the partition's ``rst_n`` pin by ``flow/feed_merger/stages.tcl``
+(commit f54777e): the four reset paths now meet with +82 ps at worst. The park scanner's 48-bit
+deadline compare is registered in two 24-bit halves (commit 8acffbf). The trailer-to-descriptor path
+of the merger core stays at 6 cycles. What is left at the top::
+
+    unit (start -> end)                                             paths   worst ps
+    u_merger -> u_merger.g_bank[0]                                     18      -36.6
+    u_merger -> u_merger                                              255      -27.1
+    u_merger.u_park -> u_merger.u_park                                  2      -12.3
+
+The TNS grew from -1,422 to -3,726 ps, mostly on the trailer input buffer (``r0_data``, about
+-23 ps on 30 endpoints), which is the next thing to look at. The same make flow run gave the
+same figures twice.
 
 The paths from the ``rst_n`` port through the synchronizers' test-mode bypass (-108.6 ps to
 ``u_merger.u_regs``) exist only in the flow, which leaves ``test_mode`` free; in mission mode

@@ -9,7 +9,7 @@ four times, and the top, `feed_merger` (link receivers, beat-interleaved 512-bit
 descriptor after each message, an instrument table of 1,024 slots with a perfect hash, the update
 sequencer, park buffers and an AXI4-Lite register file).
 
-![Placement of the top (run place-3)](doc/feed_merger_placement.png)
+![Placement of the top (run place-6)](doc/feed_merger_placement.png)
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, and the benches in
@@ -17,21 +17,21 @@ The design is described in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
-Figures come from commit 0b6933e and the runs named beside them (`runs/README.rst`). The design is
+Figures come from commit 8acffbf and the runs named beside them (`runs/README.rst`). The design is
 **not signed off**: it is placed at full size at both levels, and nothing is routed yet.
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.851 ns at SS with OCV, placed WNS no worse than -0.043 ns | inflate +31.1 ps; feed_merger -302.0 ps | place-2, place-4 |
+| Core clock 0.851 ns at SS with OCV, placed WNS no worse than -0.043 ns | inflate +31.1 ps; feed_merger -36.6 ps (both met) | place-6 |
 | One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle | inflate_tb workload_codes |
 | One copy width per cycle on long copies (at least 0.95) | 31.1 of 32 bytes (0.97) at COPY_BYTES 32; the build uses 16 | inflate_tb workload_copies |
 | Descriptor within 24 cycles of the message's last byte leaving the copy engine | at most 49, measured from the last ingress beat (an upper bound) | feed_merger_tb workload |
-| SLVT at most 32% of cells per level | inflate 6.6%, feed_merger 10.0% | place-3 (`make slvt`) |
+| SLVT at most 32% of cells per level | inflate 6.6%, feed_merger 11.0% | place-6 (`make slvt`) |
 | About 65,000 placed cells per partition | 86,947 at COPY_BYTES 16 | place-2 |
-| About 27,000 cells of the top's own (ceiling 54,000) | 70,789 synthesized, 83,288 placed | place-3 |
+| About 27,000 cells of the top's own (ceiling 54,000) | 73,834 synthesized, 87,440 placed | place-6 |
 | Partition at 60% utilization, M1 to M6 | 60.1% at the floorplan, 60.9% placed | place-2 (`make check-floorplan`) |
-| L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um | place-3 (`make check-floorplan`) |
-| Scan chains of at most 1,500 flops | partition 16 chains, top 24 of its own, longest 1,247 | place-3 |
+| L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um | place-6 (`make check-floorplan`) |
+| Scan chains of at most 1,500 flops | partition 16 chains, top 24 of its own, longest 1,247 | place-3, place-6 |
 | Static IR drop at most 3% per rail | not run | |
 
 Closed: both levels synthesize and place at full size on the designed floorplan; both level
@@ -40,8 +40,7 @@ lock,design,bench`); the protocol models pass
 (`make model`); both benches pass every run in the four-state simulator too (`make sim`); the
 early constraint checks pass at both levels; the floorplan and scan check passes.
 
-Open, each with its figure in `signoff/pending`: the top's placed timing (merger core paths), the
-descriptor latency, clock trees, routing, GDS and the whole sign-off; coverage and mutants; the
+Open, each with its figure in `signoff/pending`: the descriptor latency, clock trees, routing, GDS and the whole sign-off; coverage and mutants; the
 top's size against its plan.
 
 ## Use
