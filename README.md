@@ -31,7 +31,7 @@ Figures come from commit 8acffbf and the runs named beside them (`runs/README.rs
 | About 27,000 cells of the top's own (ceiling 54,000) | 73,834 synthesized, 87,440 placed | place-6 |
 | Partition at 60% utilization, M1 to M6 | 60.1% at the floorplan, 60.9% placed | place-2 (`make check-floorplan`) |
 | L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um | place-6 (`make check-floorplan`) |
-| Scan chains of at most 1,500 flops | partition 16 chains, top 24 of its own, longest 1,247 | place-3, place-6 |
+| Scan chains of at most 1,500 flops | partition 16 chains (longest 1,004), top 24 of its own (longest 1,282) | place-6 |
 | Static IR drop at most 3% per rail | not run | |
 
 Closed: both levels synthesize and place at full size on the designed floorplan; both level
