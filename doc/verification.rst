@@ -66,6 +66,9 @@ All files are hex, one value per line with the most significant digit first, rea
    * - ``inflate/NAME.out.hex``
      - 288
      - [255:0] data, [261:256] bytes, [262] kind (1 trailer), [278:263] flags, [287] skip
+   * - ``inflate/NAME.codes.hex``
+     - 64
+     - [31:0] lowest and [63:32] highest ``CODES`` count at the end of the run
    * - ``feed_merger/NAME.msg0.hex`` to ``msg3``
      - 584
      - Data beats and message descriptors (type 1) of tid k: [511:0] tdata, [575:512] tkeep,
@@ -121,6 +124,9 @@ ports since the last reset:
      - ``MESSAGES``, ``BYTES``, ``ABORTS``, ``CONTROLS``
      - Trailers, data bytes, trailers with flag 0, trailers with flag 1
    * - ``inflate_tb``
+     - ``CODES``
+     - Between the bounds of ``NAME.codes.hex``
+   * - ``inflate_tb``
      - ``STATUS`` bits 1:0
      - Set after a trailer with flag 7 or 8, and clear in runs other than ``malformed`` and
        ``newconn``. Both read 0 after writing 1 to them.
@@ -130,6 +136,18 @@ ports since the last reset:
    * - ``feed_merger_tb``
      - ``PART<k>`` ``MESSAGES`` and ``ABORTS``
      - Message descriptors of tid k, and those of them with bit 13 set
+
+The partition counts a code in ``CODES`` for every code that its decode loop takes from a table
+entry other than an invalid one. That is every literal, every end-of-block, and the length code
+and the distance code of a copy as two codes. A code that hits no entry, a literal/length symbol
+286 or 287 and a distance symbol 30 or 31 are not counted. Header codes (the code-length code)
+are not counted. The model applies this rule to each message and gives a lowest and a highest
+count. They are equal unless a compressed message is cut short. When an abort or a new
+connection cuts a message, the partition may have decoded any part of its codes received so far.
+After a copy from beyond the window or before the connection began, the loop may go on through the
+rest of the message's bits before the copy engine's error stops it, so the highest count adds one
+code per remaining bit. The check was seen to fail on a ``control`` set whose bounds were raised
+by one.
 
 Checks in every cycle
 ---------------------
@@ -190,7 +208,10 @@ Every run checks its whole link output against the vectors. The table gives what
        ``copy_width_bytes``.
      - R9, copy width
    * - ``blocks``
-     - Stored, fixed and dynamic blocks
+     - Stored, fixed and dynamic blocks. After a new connection, dynamic blocks with shaped
+       tables: a skewed distance alphabet with 15-bit codes (two shapes), a single one-bit
+       distance code, no distance code, and HCLEN 5 to 8 and from the least the lengths need
+       up to 19
      - Inflate
    * - ``copies``
      - Long copies, among them distances 288 and 320. Prints the busiest 256-cycle window as

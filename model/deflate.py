@@ -153,6 +153,11 @@ class InflateResult:
         self.blocks = []
         self.final_seen = False
         self.header_codes = 0
+        # Codes as the partition's CODES counter takes them: every literal, end-of-block,
+        # length and valid distance code, but not an invalid code
+        self.counted = 0
+        self.copy_error = False
+        self.bits_left = 0
 
     def cycles(self, copy_bytes=8):
         """Rough decode time: table set-up per Huffman block, one cycle per code and header
@@ -203,22 +208,28 @@ def inflate_message(payload, history_length, history):
                     symbol = literal_code.decode(reader)
                     if symbol < 256:
                         result.codes += 1
+                        result.counted += 1
                         result.output.append(symbol)
                         window.append(symbol)
                         written += 1
                         continue
                     if symbol == 256:
                         result.codes += 1
+                        result.counted += 1
                         break
                     if symbol > 285:
                         raise DecodeError("invalid literal/length symbol")
                     index = symbol - 257
+                    result.counted += 1
                     length = LENGTH_BASE[index] + reader.bits(LENGTH_EXTRA[index])
                     distance_symbol = distance_code.decode(reader)
                     if distance_symbol > 29:
                         raise DecodeError("invalid distance symbol")
+                    result.counted += 1
                     distance = DIST_BASE[distance_symbol] + reader.bits(DIST_EXTRA[distance_symbol])
                     if distance > written or distance > WINDOW:
+                        result.copy_error = True
+                        result.bits_left = 8 * len(payload) - reader.position
                         raise DecodeError("distance too far back")
                     result.codes += 1
                     result.copies.append((length, distance))

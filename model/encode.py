@@ -173,7 +173,9 @@ def _run_length(lengths):
     return items
 
 
-def write_dynamic_block(writer, tokens, last=0):
+def write_dynamic_block(writer, tokens, last=0, literal_lengths=None, distance_lengths=None,
+                        code_count=None):
+    """Dynamic block; the code lengths and HCLEN can be given to shape the tables."""
     literal_frequencies = [0] * 286
     distance_frequencies = [0] * 30
     for literal, distance in _symbols(tokens):
@@ -183,22 +185,28 @@ def write_dynamic_block(writer, tokens, last=0):
             literal_frequencies[literal[0]] += 1
             distance_frequencies[distance[0]] += 1
     literal_frequencies[256] += 1
-    literal_lengths = huffman_lengths(literal_frequencies, 15)
-    distance_lengths = huffman_lengths(distance_frequencies, 15)
-    if not any(distance_lengths):
-        distance_lengths[0] = 1
+    if literal_lengths is None:
+        literal_lengths = huffman_lengths(literal_frequencies, 15)
+    if distance_lengths is None:
+        distance_lengths = huffman_lengths(distance_frequencies, 15)
+        if not any(distance_lengths):
+            distance_lengths[0] = 1
     literal_count = max(257, max(i for i, n in enumerate(literal_lengths) if n) + 1)
-    distance_count = max(1, max(i for i, n in enumerate(distance_lengths) if n) + 1)
-    items = _run_length(literal_lengths[:literal_count] + distance_lengths[:distance_count])
+    distance_count = max([1] + [i + 1 for i, n in enumerate(distance_lengths) if n])
+    items = _run_length(list(literal_lengths[:literal_count])
+                        + list(distance_lengths[:distance_count]))
     code_frequencies = [0] * 19
     for symbol, _, _ in items:
         code_frequencies[symbol] += 1
     code_lengths = huffman_lengths(code_frequencies, 7)
     code_codes = canonical_codes(code_lengths)
     ordered = [code_lengths[i] for i in CODE_LENGTH_ORDER]
-    code_count = 19
-    while code_count > 4 and ordered[code_count - 1] == 0:
-        code_count -= 1
+    needed = 19
+    while needed > 4 and ordered[needed - 1] == 0:
+        needed -= 1
+    if code_count is None:
+        code_count = needed
+    assert needed <= code_count <= 19
     writer.bits(last, 1)
     writer.bits(2, 2)
     writer.bits(literal_count - 257, 5)

@@ -122,6 +122,10 @@ class InflatePartition:
         self.discarding = True
         self.beat_index = -1
         self.codes = 0
+        # Bounds of the CODES counter: a message cut short by an abort or a copy error may have
+        # had any part of its codes decoded
+        self.codes_low = 0
+        self.codes_high = 0
         self._new_connection()
 
     def _new_connection(self):
@@ -144,6 +148,12 @@ class InflatePartition:
                                      last_id, codes=codes, beat=self.beat_index,
                                      cycles=cycles or len(data) // 8, first_beat=first_beat))
 
+    def _count_error(self, result):
+        # A copy error shows only after the copy engine has taken the token, so the loop may
+        # decode the rest of the message's bits first (one bit a code at the most).
+        self.codes_low += result.counted
+        self.codes_high += result.counted + (result.bits_left if result.copy_error else 0)
+
     def _partial_bytes(self):
         if self.open is None:
             return 0
@@ -154,6 +164,10 @@ class InflatePartition:
         return len(result.output)
 
     def _abort(self, flags):
+        if self.open is not None and self.open.compressed and not flags & FLAG_DECODE_ERROR:
+            result = deflate.inflate_message(bytes(self.open.payload), self.history_length,
+                                             self.history)
+            self.codes_high += result.counted
         self.messages.append(Message(b"", FLAG_ABORT | flags, skip=True, beat=self.beat_index,
                                      partial=self._partial_bytes()))
         self.open = None
@@ -173,6 +187,7 @@ class InflatePartition:
                                          self.history)
         if result.error is None:
             return False
+        self._count_error(result)
         self._error(FLAG_DECODE_ERROR)
         return True
 
@@ -182,6 +197,7 @@ class InflatePartition:
             result = deflate.inflate_message(bytes(message.payload) + SYNC_TAIL,
                                              self.history_length, self.history)
             if result.error is not None:
+                self._count_error(result)
                 self._error(FLAG_DECODE_ERROR)
                 return
             if result.final_seen:
@@ -194,6 +210,8 @@ class InflatePartition:
             if len(self.history) > 2 * deflate.WINDOW:
                 del self.history[:-deflate.WINDOW]
             self.codes += result.codes
+            self.codes_low += result.counted
+            self.codes_high += result.counted
             self._emit(data, 0, result.codes, result.cycles(), message.first_beat)
         else:
             self._emit(message.plain, FLAG_UNCOMPRESSED, first_beat=message.first_beat)

@@ -16,6 +16,7 @@ INGRESS_DIGITS = 24
 LINK_DIGITS = 72
 EGRESS_DIGITS = 146
 HOST_DIGITS = 24
+CODES_DIGITS = 16
 
 
 def ingress_word(beat):
@@ -44,11 +45,14 @@ def inflate_run(case, out):
     messages = partition.run(beats)
     name = case["run"]
     write_hex(out / (name + ".in.hex"), [ingress_word(beat) for beat in beats], INGRESS_DIGITS)
+    high = min(partition.codes_high, 0xFFFFFFFF)
+    write_hex(out / (name + ".codes.hex"), [partition.codes_low | high << 32], CODES_DIGITS)
     link = link_beats(messages)
     write_hex(out / (name + ".out.hex"), [link_word(beat) for beat in link], LINK_DIGITS)
     return {"beats in": len(beats), "messages": len(messages),
             "aborts": sum(m.aborted for m in messages),
             "bytes": sum(len(m.data) for m in messages), "codes": partition.codes,
+            "counted": "%d to %d" % (partition.codes_low, partition.codes_high),
             "link beats": len(link)}
 
 

@@ -246,6 +246,40 @@ module inflate_tb;
         repeat (400) @(negedge clk);
     endtask
 
+    // CODES bounds from the model: [31:0] lowest, [63:32] highest count
+    logic [63:0] codes_expected [2];
+
+    task automatic load_codes(string path);
+        int file;
+
+        file = $fopen(path, "r");
+        if (file == 0) begin
+            fail($sformatf("cannot read %s", path));
+            finish();
+        end
+        $fclose(file);
+        codes_expected[0] = '0;
+        codes_expected[1] = '0;
+        $readmemh(path, codes_expected);
+        if (codes_expected[1] != '1 || codes_expected[0][31:0] > codes_expected[0][63:32]) begin
+            fail($sformatf("%s has no sentinel or no valid bounds", path));
+            finish();
+        end
+    endtask
+
+    task automatic check_codes();
+        logic [31:0] codes;
+        logic [31:0] low;
+        logic [31:0] high;
+
+        low  = codes_expected[0][31:0];
+        high = codes_expected[0][63:32];
+        csr_read(CSR_CODES, codes);
+        if (codes < low || codes > high) begin
+            fail($sformatf("CODES reads %0d, expected %0d to %0d", codes, low, high));
+        end
+    endtask
+
     task automatic check_counters();
         logic [31:0] status;
 
@@ -253,6 +287,7 @@ module inflate_tb;
         csr_expect(CSR_BYTES, '1, sink.data_bytes, "BYTES");
         csr_expect(CSR_ABORTS, '1, sink.aborts, "ABORTS");
         csr_expect(CSR_CONTROLS, '1, sink.controls, "CONTROLS");
+        check_codes();
         csr_expect(CSR_ID, '1, PARTITION_ID, "ID");
 
         // Sticky errors, then write one to clear
@@ -343,6 +378,7 @@ module inflate_tb;
             fail($sformatf("cannot read %s.out.hex or it has no sentinel", base));
             finish();
         end
+        load_codes({base, ".codes.hex"});
         $display("run %s on %s: %0d ingress beats, %0d link beats", test, vectors, source.count, sink.count);
     endtask
 

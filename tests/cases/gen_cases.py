@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 from model import encode  # noqa: E402
 from model.driver import random_names  # noqa: E402
 from model.encode import TokenDeflater, ServerDeflater, frame  # noqa: E402
-from model.deflate import BLOCK_SETUP, inflate_message  # noqa: E402
+from model.deflate import BLOCK_SETUP, DIST_BASE, inflate_message  # noqa: E402
 from model.hashes import h1, key, name_tag  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -87,6 +87,75 @@ def write_case(level, name, case, root=CASES):
     path.parent.mkdir(parents=True, exist_ok=True)
     case = {"generator": "tests/cases/gen_cases.py", "level": level, "run": name, **case}
     path.write_text(json.dumps(case, indent=1) + "\n")
+
+
+# dynamic blocks with shaped tables
+
+def shaped_message(history, tokens, **shape):
+    """One message of a single dynamic block with given code lengths or HCLEN."""
+    writer = encode.BitWriter()
+    encode.write_dynamic_block(writer, tokens, **shape)
+    history += encode.expand(tokens, bytes(history[-16384:]))
+    return frame(encode.sync_flush(writer), rsv1=1)
+
+
+def shaped_tables(rng):
+    history = bytearray()
+    seed = random_text(rng, 4200)
+    stream = bytearray(frame(TokenDeflater().message([("stored", seed)]), rsv1=1))
+    history += seed
+
+    # every distance symbol up to 4096 with a skewed alphabet, so the rare ones get 15-bit codes
+    tokens = []
+    frequencies = [0] * 30
+    for symbol in range(24):
+        frequencies[symbol] = 2 ** (23 - symbol)
+    for symbol in range(24):
+        for _ in range(min(frequencies[symbol], 6)):
+            distance = DIST_BASE[symbol] + rng.randrange(2 ** max(0, symbol // 2 - 1))
+            tokens.append((rng.randint(3, 12), distance))
+            tokens.append(rng.choice(b"abcdef"))
+    distance_lengths = encode.huffman_lengths(frequencies, 15)
+    assert max(distance_lengths) == 15
+    stream += shaped_message(history, tokens, distance_lengths=distance_lengths)
+
+    # the short codes first: twelve 5-bit distance codes, the rest down to 15 bits
+    frequencies = [4096] * 12 + [2 ** (11 - i) for i in range(12)] + [0] * 6
+    distance_lengths = encode.huffman_lengths(frequencies, 15)
+    rng.shuffle(tokens)
+    stream += shaped_message(history, tokens, distance_lengths=distance_lengths)
+
+    # a single distance code of one bit, then no distance code at all
+    distance_lengths = [0] * 30
+    distance_lengths[9] = 1
+    tokens = [(rng.randint(3, 40), rng.randint(25, 32)) for _ in range(20)] + list(b"single")
+    stream += shaped_message(history, tokens, distance_lengths=distance_lengths)
+    text = depth_update(rng, "opusdt@depth", 9100, 9101, 1700000002100)
+    stream += shaped_message(history, list(text), distance_lengths=[0] * 30)
+
+    # every HCLEN from the least the lengths need up to 19
+    text = depth_update(rng, "opusdt@depth", 9102, 9105, 1700000002101, levels=6)
+    for code_count in range(4, 20):
+        tokens = encode.tokenize(text, bytes(history))
+        try:
+            stream += shaped_message(history, tokens, code_count=code_count)
+        except AssertionError:
+            continue
+
+    # HCLEN 5 to 8: literal lengths drawn only from the first code-length symbols in order
+    shapes = {5: {8: 256}, 6: {7: 10, 8: 236}, 7: {7: 10, 8: 234, 9: 4},
+              8: {6: 1, 7: 10, 8: 230, 9: 4}}
+    for code_count, counts in shapes.items():
+        literal_lengths = [0] * 286
+        symbols = [256] + list(range(32, 127)) + list(range(0, 32)) + list(range(127, 256))
+        for length, count in sorted(counts.items()):
+            for _ in range(count):
+                literal_lengths[symbols.pop(0)] = length
+        usable = [b for b in range(256) if literal_lengths[b]]
+        tokens = [rng.choice(usable) for _ in range(60)]
+        stream += shaped_message(history, tokens, literal_lengths=literal_lengths,
+                                 distance_lengths=[0] * 30, code_count=code_count)
+    return cut(bytes(stream), rng, sizes=(100, 900), gaps=(0, 6), new=1)
 
 
 # inflate runs
@@ -190,7 +259,7 @@ def inflate_blocks():
     stream += frame(sender.message([("dynamic", tokens)]), rsv1=1)
     assert position > 16384
     second = cut(bytes(stream), rng, sizes=(200, 1460), gaps=(0, 20), new=1)
-    return {"segments": first + second}
+    return {"segments": first + second + shaped_tables(random.Random(113))}
 
 
 def inflate_copies():
