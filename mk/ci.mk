@@ -1,4 +1,4 @@
-# Continuous integration: function at both levels, the flow at full size as far as it goes,
+# Continuous integration: function and mutants at both levels, the flow at full size as far as it goes,
 # the early constraint checks on the placed layouts, and the floorplan and scan check
 
 CI_OUT ?= build/ci
@@ -15,8 +15,8 @@ ci-model:
 	python3 -m pytest -q tests/model
 
 ci-function:
-	signoff run signoff/inflate.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/inflate-function
-	signoff run signoff/feed_merger.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/feed_merger-function
+	signoff run signoff/inflate.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/inflate-function
+	signoff run signoff/feed_merger.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/feed_merger-function
 
 ci-flow: flow
 
