@@ -33,15 +33,18 @@ Figures come from commit 8acffbf and the runs named beside them (`runs/README.rs
 | L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um | place-6 (`make check-floorplan`) |
 | Scan chains of at most 1,500 flops | partition 16 chains (longest 1,004), top 24 of its own (longest 1,282) | place-6 |
 | Static IR drop at most 3% per rail | not run | |
+| Mutants caught (the sign-off command's bar: 26 of 30, and 14 of 20 in control logic) | inflate 26 and 16; feed_merger 18 and 11 | mut-1 (runs/README.rst) |
 
-Closed: both levels synthesize and place at full size on the designed floorplan; both level
-benches pass every run against the reference model in Verilator (`signoff run --only
-lock,design,bench`); the protocol models pass
-(`make model`); both benches pass every run in the four-state simulator too (`make sim`); the
-early constraint checks pass at both levels; the floorplan and scan check passes.
+Closed: both levels synthesize and place at full size on the designed floorplan within the
+placed timing target; both level benches pass every run against the reference model in
+Verilator (`signoff run --only lock,design,bench`) and in the four-state simulator (`make sim`);
+the partition's benches meet the mutant bars; the protocol models pass (`make model`); the early
+constraint checks pass at both levels; the floorplan and scan check passes.
 
-Open, each with its figure in `signoff/pending`: the descriptor latency, clock trees, routing, GDS and the whole sign-off; coverage and mutants; the
-top's size against its plan.
+Open, each with its figure in `signoff/pending` or `runs/README.rst`: the descriptor latency,
+the top's mutants, clock trees, routing, GDS, equivalence, coverage and the whole sign-off, and
+the sizes of both levels against their plan. The reference model is not cycle-exact at the
+partition's ports (`doc/model.rst`).
 
 ## Use
 
