@@ -63,9 +63,9 @@ bench_runs = $(shell python3 -c 'import json,sys; [print(p.replace(" ", "@")) fo
 # $(call simulate,LEVEL)
 define simulate
 	@mkdir -p $(BUILD)/sim/$(1)
-	@status=0; for run in $(call bench_runs,$(1)); do \
+	@cd $(ROOT) && status=0; for run in $(call bench_runs,$(1)); do \
 	  args="$${run//@/ }"; log=$(BUILD)/sim/$(1)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
-	  cd $(ROOT) && $(POPPY) sim -f tb/$(1).f --top $(1)_tb --seed $(SIM_SEED) $$args +period_ns=0.851 > $$log 2>&1; \
+	  $(POPPY) sim -f tb/$(1).f --top $(1)_tb --seed $(SIM_SEED) $$args +period_ns=0.851 > $$log 2>&1; \
 	  if [ $$? -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass $(1) $$args"; \
 	  else echo "FAIL $(1) $$args (see $$log)"; status=1; fi; \
 	done; exit $$status
