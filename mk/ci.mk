@@ -11,8 +11,7 @@ ci: ci-lock ci-model ci-function ci-flow ci-early ci-floorplan
 ci-lock:
 	signoff lock
 
-ci-model:
-	python3 -m pytest -q tests/model
+ci-model: model-test
 
 ci-function:
 	signoff run signoff/inflate.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/inflate-function
