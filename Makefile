@@ -1,7 +1,7 @@
 # Synthesis and layout of the inflate partition and the feed merger top
 #
 # Every stage keeps a checksum of its inputs (files and settings) and runs again only when that
-# changes. `make flow` runs both levels up to detailed placement.
+# changes. `make flow` takes both levels to GDS, the top on the routed partition's abstract.
 
 ROOT := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
 BUILD ?= build
@@ -25,11 +25,12 @@ define checksum
 endef
 
 FORCE:
-.PHONY: FORCE flow synth-inflate floorplan-inflate grid-inflate global-place-inflate \
+.PHONY: FORCE flow check-route synth-inflate floorplan-inflate grid-inflate global-place-inflate \
 	place-inflate abstract-inflate synth-feed_merger floorplan-feed_merger grid-feed_merger \
-	global-place-feed_merger place-feed_merger check-floorplan check-floorplan-selftest slvt pictures runtimes early clean-flow
+	global-place-feed_merger place-feed_merger cts-inflate global-route-inflate route-inflate \
+	cts-feed_merger global-route-feed_merger route-feed_merger check-floorplan check-floorplan-selftest slvt pictures runtimes early clean-flow
 
-flow: place-inflate abstract-inflate place-feed_merger
+flow: final-inflate abstract-inflate final-feed_merger
 
 INFLATE := $(BUILD)/inflate
 TOP := $(BUILD)/feed_merger
@@ -75,12 +76,18 @@ $(eval $(call stage_rules,inflate,floorplan,$(INFLATE)/synth/inflate.v))
 $(eval $(call stage_rules,inflate,grid,$(INFLATE)/layout/floorplan.def))
 $(eval $(call stage_rules,inflate,global_place,$(INFLATE)/layout/grid.def))
 $(eval $(call stage_rules,inflate,detail_place,$(INFLATE)/layout/global_place.def))
+$(eval $(call stage_rules,inflate,cts,$(INFLATE)/layout/detail_place.def))
+$(eval $(call stage_rules,inflate,global_route,$(INFLATE)/layout/cts.def))
+$(eval $(call stage_rules,inflate,detail_route,$(INFLATE)/layout/global_route.def))
 
 TOP_ABSTRACT := $(INFLATE)/abstract/inflate.lef $(foreach corner,slow typical fast,$(INFLATE)/abstract/inflate_$(corner).lib)
 $(eval $(call stage_rules,feed_merger,floorplan,$(TOP)/synth/feed_merger.v $(TOP_ABSTRACT)))
 $(eval $(call stage_rules,feed_merger,grid,$(TOP)/layout/floorplan.def $(TOP_ABSTRACT)))
 $(eval $(call stage_rules,feed_merger,global_place,$(TOP)/layout/grid.def $(TOP_ABSTRACT)))
 $(eval $(call stage_rules,feed_merger,detail_place,$(TOP)/layout/global_place.def $(TOP_ABSTRACT)))
+$(eval $(call stage_rules,feed_merger,cts,$(TOP)/layout/detail_place.def $(TOP_ABSTRACT)))
+$(eval $(call stage_rules,feed_merger,global_route,$(TOP)/layout/cts.def $(TOP_ABSTRACT)))
+$(eval $(call stage_rules,feed_merger,detail_route,$(TOP)/layout/global_route.def $(TOP_ABSTRACT)))
 
 $(INFLATE_PLACED_DEF): $(INFLATE)/layout/detail_place.def
 	cp $< $@
@@ -91,22 +98,52 @@ floorplan-inflate: $(INFLATE)/layout/floorplan.def
 grid-inflate: $(INFLATE)/layout/grid.def
 global-place-inflate: $(INFLATE)/layout/global_place.def
 place-inflate: $(INFLATE_PLACED_DEF)
+cts-inflate: $(INFLATE)/layout/cts.def
+global-route-inflate: $(INFLATE)/layout/global_route.def
+route-inflate: $(INFLATE)/layout/detail_route.def
 floorplan-feed_merger: $(TOP)/layout/floorplan.def
 grid-feed_merger: $(TOP)/layout/grid.def
 global-place-feed_merger: $(TOP)/layout/global_place.def
 place-feed_merger: $(FEED_MERGER_PLACED_DEF)
+cts-feed_merger: $(TOP)/layout/cts.def
+global-route-feed_merger: $(TOP)/layout/global_route.def
+route-feed_merger: $(TOP)/layout/detail_route.def
+
+# Final views of a level: the routed DEF, its netlist and the merged GDS
+
+$(INFLATE)/final/inputs.sum: $(INFLATE)/layout/detail_route.def FORCE
+	$(call checksum,$@,$(INFLATE)/layout/detail_route.def flow/final.tcl $(call level_flow,inflate),$(FLOW_VT))
+
+$(INFLATE)/final/inflate.gds: $(INFLATE)/final/inputs.sum
+	$(call layout,inflate,flow/final.tcl,final,FLOW_FINAL_DIR=$(ROOT)/$(INFLATE)/final)
+	@test -s $@ && test -s $(INFLATE)/final/inflate.def
+
+$(TOP)/final/inputs.sum: $(TOP)/layout/detail_route.def $(INFLATE)/final/inflate.gds FORCE
+	$(call checksum,$@,$(TOP)/layout/detail_route.def $(INFLATE)/final/inflate.gds flow/final.tcl $(call level_flow,feed_merger),$(FLOW_VT))
+
+$(TOP)/final/feed_merger.gds: $(TOP)/final/inputs.sum
+	$(call layout,feed_merger,flow/final.tcl,final,FLOW_FINAL_DIR=$(ROOT)/$(TOP)/final)
+	@test -s $@ && test -s $(TOP)/final/feed_merger.def
+
+final-inflate: $(INFLATE)/final/inflate.gds
+final-feed_merger: $(TOP)/final/feed_merger.gds
+.PHONY: final-inflate final-feed_merger
 
 # Partition abstract: the LEF, and one timing view a corner, each corner in a session of its own
 
-$(INFLATE)/abstract/inputs.sum: $(INFLATE)/layout/detail_place.def FORCE
-	$(call checksum,$@,$(INFLATE)/layout/detail_place.def flow/abstract.tcl $(call level_flow,inflate),$(FLOW_VT))
+# The top is built on the routed partition; ABSTRACT_STAGE=detail_place gives an early start,
+# but its clock pin then carries the partition's whole ideal clock net.
+ABSTRACT_STAGE ?= detail_route
+
+$(INFLATE)/abstract/inputs.sum: $(INFLATE)/layout/$(ABSTRACT_STAGE).def FORCE
+	$(call checksum,$@,$(INFLATE)/layout/$(ABSTRACT_STAGE).def flow/abstract.tcl $(call level_flow,inflate),$(FLOW_VT) $(ABSTRACT_STAGE))
 
 $(INFLATE)/abstract/inflate_slow.lib $(INFLATE)/abstract/inflate.lef &: $(INFLATE)/abstract/inputs.sum
-	$(call layout,inflate,flow/abstract.tcl,abstract_slow,FLOW_CORNERS=slow FLOW_ABSTRACT_STAGE=detail_place FLOW_ABSTRACT_DIR=$(ROOT)/$(INFLATE)/abstract)
+	$(call layout,inflate,flow/abstract.tcl,abstract_slow,FLOW_CORNERS=slow FLOW_ABSTRACT_STAGE=$(ABSTRACT_STAGE) FLOW_ABSTRACT_DIR=$(ROOT)/$(INFLATE)/abstract)
 	@test -s $(INFLATE)/abstract/inflate_slow.lib && test -s $(INFLATE)/abstract/inflate.lef
 
 $(INFLATE)/abstract/inflate_%.lib: $(INFLATE)/abstract/inputs.sum
-	$(call layout,inflate,flow/abstract.tcl,abstract_$*,FLOW_CORNERS=$* FLOW_ABSTRACT_STAGE=detail_place FLOW_ABSTRACT_DIR=$(ROOT)/$(INFLATE)/abstract)
+	$(call layout,inflate,flow/abstract.tcl,abstract_$*,FLOW_CORNERS=$* FLOW_ABSTRACT_STAGE=$(ABSTRACT_STAGE) FLOW_ABSTRACT_DIR=$(ROOT)/$(INFLATE)/abstract)
 	@test -s $@
 
 abstract-inflate: $(TOP_ABSTRACT)
@@ -145,6 +182,13 @@ check-floorplan-selftest: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
 	@if python3 scripts/slvt_share.py $(SELFTEST)/slvt.def > $(SELFTEST)/slvt.log 2>&1; then \
 	  echo "slvt_share passed the damaged slvt.def"; exit 1; \
 	else echo "slvt_share fails slvt.def: $$(cat $(SELFTEST)/slvt.log)"; fi
+
+# Routed levels: no unrouted net, router marker or negative slack that signoff/pending doesn't list
+check-route: $(INFLATE)/final/inflate.gds $(TOP)/final/feed_merger.gds
+	python3 scripts/check_route.py --level inflate --log $(INFLATE)/logs/detail_route.log \
+	  --summary $(INFLATE)/layout/reports/detail_route.summary.txt
+	python3 scripts/check_route.py --level feed_merger --log $(TOP)/logs/detail_route.log \
+	  --summary $(TOP)/layout/reports/detail_route.summary.txt
 
 slvt: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
 	python3 scripts/slvt_share.py --limit 32 $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)

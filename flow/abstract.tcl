@@ -13,9 +13,14 @@ set no_driving_cells 1
 read_physical
 read_libraries
 read_db $results/$stage.odb
+set ::clock_tree_built [expr {$stage in {cts global_route detail_route}}]
 read_constraints
 set_wire_values
-estimate_parasitics -placement
+if {$stage eq "detail_route"} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -corner $corner -library_name ${design}_$corner $abstract_dir/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -52,11 +52,11 @@ proc stage_reports {stage} {
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
         incr cells
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
-    puts $summary "placed cells $cells (taps and macros left out)"
+    puts $summary "placed cells $cells (taps, fillers and macros left out)"
     puts $summary "cell area [format %.1f $area] um2"
     close $summary
     report_design_area

@@ -65,10 +65,15 @@ proc set_wire_values {} {
     set_wire_rc -clock -layer M5
 }
 
+# Behind a built tree the SDC's port budgets count from the registers' mean clock arrival, so
+# the SDC is read again once the tree stands.
 proc read_constraints {} {
     global repo_root design
     set ::env(FLOW_MODE) flow
     read_sdc $repo_root/constraints/$design.sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # A stage starts from the previous stage's database
@@ -77,6 +82,7 @@ proc load_stage {name} {
     read_physical
     read_libraries
     read_db $results/$name.odb
+    set ::clock_tree_built [expr {$name in {cts global_route detail_route}}]
     read_constraints
     set_wire_values
 }

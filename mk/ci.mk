@@ -1,12 +1,13 @@
-# Continuous integration: function and mutants at both levels, the flow at full size as far as it goes,
-# the early constraint checks on the placed layouts, and the floorplan and scan check
+# Continuous integration: function, coverage and mutants at both levels, the flow at full size to GDS
+# with the routed levels' check and equivalence, the early constraint checks on the placed layouts,
+# and the floorplan and scan check
 
 CI_OUT ?= build/ci
 CI_JOBS ?= 4
 
-.PHONY: ci ci-lock ci-model ci-function ci-flow ci-early ci-floorplan
+.PHONY: ci ci-lock ci-model ci-function ci-flow ci-route ci-early ci-floorplan
 
-ci: ci-lock ci-model ci-function ci-flow ci-early ci-floorplan
+ci: ci-lock ci-model ci-function ci-flow ci-route ci-early ci-floorplan
 
 ci-lock:
 	signoff lock
@@ -14,10 +15,13 @@ ci-lock:
 ci-model: model-test
 
 ci-function:
-	signoff run signoff/inflate.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/inflate-function
-	signoff run signoff/feed_merger.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/feed_merger-function
+	signoff run signoff/inflate.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/inflate-function
+	signoff run signoff/feed_merger.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/feed_merger-function
 
 ci-flow: flow
+
+ci-route: ci-flow
+	$(MAKE) check-route
 
 ci-early: ci-flow
 	signoff run signoff/inflate.toml --early $(INFLATE_PLACED_DEF) --out $(CI_OUT)/inflate-early

@@ -11,6 +11,7 @@ gds = "build/feed_merger/final/feed_merger.gds"
 [[macro]]
 name = "inflate"
 lef = "build/inflate/abstract/inflate.lef"
+gds = "build/inflate/final/inflate.gds"
 lib = { slow = "build/inflate/abstract/inflate_slow.lib", typical = "build/inflate/abstract/inflate_typical.lib", fast = "build/inflate/abstract/inflate_fast.lib" }
 
 [[macro]]

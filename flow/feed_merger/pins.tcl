@@ -5,16 +5,25 @@ proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_name $port }
 }
 
-# Spreads ports evenly over a stretch of one edge, on the layer that runs across it.
+# Spreads ports evenly over a stretch of one edge, on the layer that runs across it, each on a
+# track of that layer, since the router keeps wires there on the tracks.
 proc spread_pins {ports layer fixed_axis fixed begin end} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[$block getTech] findLayer $layer]]
+    if {$fixed_axis eq "x"} {
+        lassign [$grid getGridPatternY 0] origin lines pitch
+    } else {
+        lassign [$grid getGridPatternX 0] origin lines pitch
+    }
     set count [llength $ports]
     set step [expr {($end - $begin) / max(1, $count)}]
     set at [expr {$begin + $step / 2}]
     foreach port $ports {
+        set track [expr {[microns $origin] + round(([dbu $at] - $origin) / double($pitch)) * [microns $pitch]}]
         if {$fixed_axis eq "x"} {
-            place_pin -pin_name $port -layer $layer -location [list $fixed $at]
+            place_pin -pin_name $port -layer $layer -location [list $fixed $track]
         } else {
-            place_pin -pin_name $port -layer $layer -location [list $at $fixed]
+            place_pin -pin_name $port -layer $layer -location [list $track $fixed]
         }
         set at [expr {$at + $step}]
     }
@@ -25,16 +34,20 @@ proc ingress_ports {k} {
     port_names [list s_axis_in${k}_*]
 }
 
+# A pin is centred on its location, so the notch's pins stand half their length inside the die,
+# ending flush with its edge: the notch counts as an obstruction for the router.
+set pin_half_length 0.042
+
 foreach k {0 1 2} {
     set box [[[ord::get_db_block] findInst u_inflate$k] getBBox]
     set low [microns [$box yMin]]
-    spread_pins [ingress_ports $k] $pin_layer_horizontal x $arm_width \
+    spread_pins [ingress_ports $k] $pin_layer_horizontal x [expr {$arm_width - $pin_half_length}] \
         [expr {$low + 0.80 * $partition_height}] [expr {$low + 0.98 * $partition_height}]
 }
 
 # u_inflate3 has its ingress pins at its north-east corner, which lies below the notch's south edge
 set corner_x [expr {$arm_width + $partition_width}]
-spread_pins [ingress_ports 3] $pin_layer_vertical y $south_height \
+spread_pins [ingress_ports 3] $pin_layer_vertical y [expr {$south_height - $pin_half_length}] \
     [expr {$corner_x - 40.0}] [expr {$die_width - $edge_margin - 1.0}]
 
 proc west_span {low high} {

@@ -7,7 +7,8 @@ set block_views [list inflate [dict create \
     lef $block_abstract/inflate.lef \
     slow $block_abstract/inflate_slow.lib \
     typical $block_abstract/inflate_typical.lib \
-    fast $block_abstract/inflate_fast.lib]]
+    fast $block_abstract/inflate_fast.lib \
+    gds [file dirname $block_abstract]/final/inflate.gds]]
 
 # outline: the partitions' size comes from their abstract, the rest from these
 set channel 10.8
@@ -46,3 +47,14 @@ set partition_scan_chains 16
 set reset_stages 3
 set reset_stage_box_width 4.32
 set reset_stage_box_height 2.16
+
+# clock tree: buffers of the flops' flavour, skew within the sign-off bar for port registers
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_sink_slew 50
+set hold_margin 5
+
+# axil_clk is delayed at its root to meet clk's registers (flow/clock.tcl, flow/README.rst)
+set clock_balance {clk axil_clk BUFx4_ASAP7_75t_L}
+set routing_adjustment 0.25

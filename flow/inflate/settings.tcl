@@ -41,3 +41,15 @@ set tap_distance 25
 set place_density 0.60
 set scan_chains 16
 set scan_chain_limit 1500
+
+# clock tree: buffers of the flops' flavour, skew within the sign-off bar for port registers
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_sink_slew 50
+
+# hold: the fakerams' pins and the flat timing at the top both ask for margin in the block
+set hold_margin 10
+
+# global routing capacity kept back on every signal layer
+set routing_adjustment 0.25

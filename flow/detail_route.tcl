@@ -1,0 +1,34 @@
+# Detailed routing stage: wires on the tracks, repair on extracted parasitics, fillers
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/report.tcl
+load_stage global_route
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_guides $results/global_route.guide
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+detailed_route -output_drc $results/reports/detail_route.drc.rpt -verbose 1
+repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+set wiring_faults [check_wiring]
+set router_markers [finish_route]
+
+# signal nets with two pins or more and no wire at all
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+puts "detail_route: $unrouted unrouted nets, $wiring_faults wiring faults, $router_markers router markers left"
+drt::check_drc -output_file $results/reports/detail_route.check_drc.rpt
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+stage_reports detail_route
+save_stage detail_route
+write_verilog $results/detail_route.v
