@@ -516,32 +516,91 @@ Descriptor latency
 ------------------
 
 A descriptor must leave within 24 cycles of its message's last byte leaving the copy engine, when
-nothing else contends.
+nothing else contends. The table gives our budget for each stage and what the workload run
+measured on two messages without contention, an uncompressed update and a compressed one, each
+with the partition drained. A stage is counted from the clock edge at which its input is taken to
+the edge at which its output is taken by the next stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Cycles
-   * - Field extractor finishes the trailer
-     - 3
-   * - Partition output register
-     - 1
+     - Budget
+     - Uncompressed
+     - Compressed
+   * - Field extractor finishes the trailer, and the partition output register
+     - 4
+     - 5
+     - 11
    * - Link crossing from the farthest partition (two bay stages and the landing register)
+     - 3
+     - 3
      - 3
    * - Link FIFO and trailer arbitration
      - 2
+     - 2
+     - 2
    * - Hash, SRAM read and tag compare (stages 1 and 2)
      - 3
+     - 5
+     - 5
    * - Forwarding, verdict and state write issue (stage 3)
      - 3
+     - 1
+     - 1
    * - Descriptor format and egress register
+     - 2
+     - 2
      - 2
    * - Total
      - 17
+     - 18
+     - 24
 
-That leaves 7 cycles. They are kept for a fourth link stage if ``u_inflate0`` ends up further
-from the merger than planned, and for the bank stall of the sequencer.
+Two things use up the 7 cycles we kept. A compressed message ends only after the restored
+``00 00 FF FF`` tail has been read as an empty stored block, so its END reaches the extractor six
+cycles after the last byte. The top's table read also takes five cycles where we planned three,
+and stage 3 gives the fast verdicts in one. A verdict that reads a park record takes longer in
+stage 3 (six cycles for a duplicate that matches the first record, and the workload's one such
+message took 24 cycles in all), and so do longer walks, parking and a bank stall. The margin is therefore zero for compressed messages, and a fourth
+link stage for ``u_inflate0`` would break the requirement unless the top gains a cycle.
+
+The level bench cannot see the copy engine, so it counts from the acceptance of the message's
+last ingress beat at our pin plus the fixed latency of a drained partition, and holds that beat
+back by ``DRAIN_HOLD_CYCLES`` so that the partition is drained when it arrives. The constants are
+in ``model/timing.py`` and are measured on the RTL by ``tests/unit/latency``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Cycles
+     - From and to
+   * - ``INGRESS_REGISTER_CYCLES``
+     - 1
+     - Our ingress pin to the partition's port
+   * - ``PARTITION_COPY_EXIT_CYCLES``
+     - 16
+     - Last beat at the partition's port to the last byte out of the copy engine, plus one for
+       each code before end of block that a compressed message decodes from its last beat
+   * - ``COPY_EXIT_CYCLES``
+     - 17
+     - The same from our pin, as the level bench counts
+   * - ``TRAILER_CYCLES``
+     - 5
+     - Last byte to the trailer at the link port, uncompressed and control messages
+   * - ``COMPRESSED_TRAILER_CYCLES``
+     - 11
+     - The same for compressed messages
+   * - ``DRAIN_HOLD_CYCLES``
+     - 64
+     - Idle cycles added before a measured message's last beat
+
+The bench cannot count the codes in a last beat, so ``descriptor_latency_cycles`` is exact only
+for uncompressed and control messages and is taken over those. For compressed messages it prints
+an upper bound, which exceeds the latency by the codes before end of block in the last beat. For
+example, a compressed message whose last beat held two codes and end of block printed 26 and
+took 24 cycles from its last byte.
 
 Clocks, modes and scan
 ----------------------
