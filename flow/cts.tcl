@@ -2,6 +2,7 @@
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/report.tcl
+source $flow_dir/scan.tcl
 load_stage detail_place
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -11,6 +12,8 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -apply_ndr half
 set ::clock_tree_built 1
+scan_reorder [expr {[info exists scan_first_chain] ? $scan_first_chain : 0}] $scan_chains \
+    $results/scan_chains_cts.txt
 read_constraints
 estimate_parasitics -placement
 if {[info exists clock_balance]} {
@@ -32,4 +35,5 @@ check_placement -verbose
 
 estimate_parasitics -placement
 stage_reports cts
+macro_clock_report $results/reports/cts.macro_clocks.txt clk
 save_stage cts

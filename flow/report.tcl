@@ -64,3 +64,28 @@ proc stage_reports {stage} {
     report_wns
     failing_by_unit $prefix.failing_units.txt 2000
 }
+
+# Clock arrival at every macro's clock pin against the mean of the registers, at the slow corner:
+# an SRAM on the register tree comes within the tree's skew of that mean.
+proc macro_clock_report {file clock} {
+    set out [open $file w]
+    set mean [mean_clock_arrival $clock slow]
+    puts $out [format "registers of %s: mean arrival %.1f ps at the slow corner" $clock $mean]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![string match -nocase clk [[$iterm getMTerm] getName]]} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+            if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                puts $out [format "%-50s %-20s %8.1f ps  %+7.1f ps from the mean" [$inst getName] \
+                    [$master getName] [expr {($early + $late) / 2}] [expr {($early + $late) / 2 - $mean}]]
+            } else {
+                puts $out "[$inst getName] no arrival read"
+            }
+        }
+    }
+    close $out
+}

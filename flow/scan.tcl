@@ -155,3 +155,131 @@ proc scan_stitch {flops first count limit report} {
     }
     close $out
 }
+
+# The scan flop that a net feeds at SI, looking forward through buffers; or the scan output port.
+proc next_on_chain {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            return [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            return [list flop $inst]
+        }
+        if {[regexp {^(BUF|HB)} $master]} {
+            set found [next_on_chain [[$inst findITerm Y] getNet]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+
+proc chain_members {chain} {
+    set flops {}
+    set net [port_net "scan_in\[$chain\]"]
+    while {1} {
+        lassign [next_on_chain $net] kind item
+        if {$kind eq "flop"} {
+            lappend flops $item
+            set net [[$item findITerm QN] getNet]
+        } elseif {$kind eq "port" && $item eq "scan_out\[$chain\]"} {
+            return $flops
+        } else {
+            error "chain_members: chain $chain breaks after [llength $flops] flops"
+        }
+    }
+}
+
+proc nearest_first {items start} {
+    # items: {name x y}; a greedy tour from the point start
+    set tour {}
+    lassign $start x y
+    while {[llength $items]} {
+        set best 0
+        set best_distance inf
+        set index 0
+        foreach item $items {
+            set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+            if {$distance < $best_distance} { set best $index; set best_distance $distance }
+            incr index
+        }
+        set item [lindex $items $best]
+        lappend tour [lindex $item 0]
+        lassign [lrange $item 1 2] x y
+        set items [lreplace $items $best $best]
+    }
+    return $tour
+}
+
+# Removes buffers left without loads, and their nets; nets that a flop or port drives stay.
+proc drop_dead_buffers {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    foreach inst $drivers {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} return
+    }
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs { drop_dead_buffers $input }
+    }
+    odb::dbNet_destroy $net
+}
+
+# Orders each chain again once the tree stands: the flops of one clock leaf follow one another,
+# leaves in a greedy tour, so that only the hops between leaves see the tree's skew and need hold
+# cells. Each chain keeps its flops, and its first and last flop, so the port buffers stay.
+proc scan_reorder {first count report} {
+    set out [open $report w]
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+        set flops [chain_members $chain]
+        set head [lindex $flops 0]
+        set tail [lindex $flops end]
+        set leaves [dict create]
+        foreach inst [lrange $flops 1 end-1] {
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set groups {}
+        dict for {leaf members} $leaves {
+            set xs [lmap inst $members { lindex [inst_center $inst] 0 }]
+            set ys [lmap inst $members { lindex [inst_center $inst] 1 }]
+            lappend groups [list $members [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        }
+        set at [inst_center $head]
+        set ordered [list $head]
+        foreach members [nearest_first $groups $at] {
+            set tour [nearest_first [lmap inst $members { list $inst {*}[inst_center $inst] }] $at]
+            lappend ordered {*}$tour
+            set at [inst_center [lindex $tour end]]
+        }
+        lappend ordered $tail
+
+        set previous [net_of_output $head QN]
+        foreach inst [lrange $ordered 1 end] {
+            set si [$inst findITerm SI]
+            set old [$si getNet]
+            if {$old ne $previous} {
+                $si disconnect
+                $si connect $previous
+                drop_dead_buffers $old
+            }
+            set previous [net_of_output $inst QN]
+        }
+        if {[llength $ordered] != [llength $flops]} { error "scan_reorder: chain $chain lost flops" }
+        if {[chain_members $chain] ne $ordered} { error "scan_reorder: chain $chain is not as ordered" }
+        puts $out "chain $chain flops [llength $ordered] leaves [dict size $leaves] first [$head getName] last [$tail getName]"
+    }
+    close $out
+}
