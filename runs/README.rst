@@ -2,10 +2,13 @@ Runs
 ====
 
 Every run that decided something is in the table, failed ones too, with a short record below it.
-Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps of setup uncertainty,
-ideal clocks and scan flops in, unless a row says otherwise. Hold is read at the fast corner,
-before the clock tree and hold repair. No level is routed yet, so overflow and DRC columns hold
-"n/a" where the run did not go that far.
+Figures are the flow's own timing at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 25 ps
+of setup uncertainty and scan flops in, and hold at the fast corner. Placed rows have ideal clocks
+and hold before repair. Routed rows have the built trees, parasitics extracted from the routed
+wires, and hold after repair. Overflow counts gcell edges over their real capacity (edges over
+the adjusted capacity with free tracks left are not counted), and DRC counts the router's markers
+left and the faults of its own checker (``drt::check_drc``). Sign-off's own figures are in the
+records below.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +134,50 @@ before the clock tree and hold repair. No level is routed yet, so overflow and D
      - n/a
      - n/a
      - cells 16,274
+   * - route-0
+     - fa87977
+     - inflate
+     - detailed routing
+     - 79,539 / 90,981
+     - +30.0
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - cells 13,002
+   * - route-0
+     - fa87977
+     - feed_merger
+     - detailed routing
+     - 73,834 / 123,126
+     - +2.3
+     - 0
+     - +8.2
+     - 0
+     - 616 (notch pins)
+     - cells 19,003
+   * - route-1
+     - 6bd7b82
+     - inflate
+     - detailed routing
+     - 79,539 / 89,919
+     - +17.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - cells 12,884
+   * - route-1
+     - 6bd7b82
+     - feed_merger
+     - detailed routing
+     - 73,834 / 99,633
+     - +1.1
+     - 0
+     - +8.8
+     - 0
+     - 616 (notch pins)
+     - cells 17,575
 
 The run names are ours; each is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.

@@ -34,20 +34,21 @@ proc ingress_ports {k} {
     port_names [list s_axis_in${k}_*]
 }
 
-# A pin is centred on its location, so the notch's pins stand half their length inside the die,
-# ending flush with its edge: the notch counts as an obstruction for the router.
-set pin_half_length 0.042
+# The notch is outside the die, and the router's checker takes it for a wide obstruction, so a
+# pin there ends two M4 pitches short of the edge, clear of the wide-metal spacing (0.072 um).
+# A pin is centred on its location.
+set notch_pin_inset [expr {0.042 + 0.096}]
 
 foreach k {0 1 2} {
     set box [[[ord::get_db_block] findInst u_inflate$k] getBBox]
     set low [microns [$box yMin]]
-    spread_pins [ingress_ports $k] $pin_layer_horizontal x [expr {$arm_width - $pin_half_length}] \
+    spread_pins [ingress_ports $k] $pin_layer_horizontal x [expr {$arm_width - $notch_pin_inset}] \
         [expr {$low + 0.80 * $partition_height}] [expr {$low + 0.98 * $partition_height}]
 }
 
 # u_inflate3 has its ingress pins at its north-east corner, which lies below the notch's south edge
 set corner_x [expr {$arm_width + $partition_width}]
-spread_pins [ingress_ports 3] $pin_layer_vertical y [expr {$south_height - $pin_half_length}] \
+spread_pins [ingress_ports 3] $pin_layer_vertical y [expr {$south_height - $notch_pin_inset}] \
     [expr {$corner_x - 40.0}] [expr {$die_width - $edge_margin - 1.0}]
 
 proc west_span {low high} {
