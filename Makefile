@@ -162,7 +162,7 @@ check-floorplan: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
 # The checks must fail on damaged copies: a rotated bank, a broken chain, an outline whose notch
 # is no longer a third, a file that is cut short, and a level that is mostly SLVT.
 SELFTEST := $(INFLATE)/check_selftest
-check-floorplan-selftest: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
+check-floorplan-selftest: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF) $(INFLATE)/final/inflate.gds
 	@mkdir -p $(SELFTEST)
 	sed -E '0,/fakeram7_64x256 \+ (FIXED|FIRM|PLACED) \(([^)]*)\) (N|FN) ;/s//fakeram7_64x256 + \1 (\2) E ;/' $(INFLATE_PLACED_DEF) > $(SELFTEST)/rotated.def
 	sed -E '0,/\( [^ ]+ SI \)/s///' $(INFLATE_PLACED_DEF) > $(SELFTEST)/broken_chain.def
@@ -178,6 +178,15 @@ check-floorplan-selftest: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
 	    --settings flow/feed_merger/settings.tcl --block-lef $(INFLATE)/abstract/inflate.lef > $(SELFTEST)/notch.log 2>&1; then \
 	  echo "check_floorplan passed the damaged notch.def"; exit 1; \
 	else echo "check_floorplan fails notch.def: $$(grep -m1 FAIL $(SELFTEST)/notch.log)"; fi
+	sed -E 's/setup wns [0-9.]+/setup wns -12.0/' $(INFLATE)/layout/reports/detail_route.summary.txt > $(SELFTEST)/summary.txt
+	sed -E 's/([0-9]+) router markers/3 router markers/' $(INFLATE)/logs/detail_route.log > $(SELFTEST)/route.log
+	@grep -v '^inflate:' signoff/pending > $(SELFTEST)/pending
+	@for case in "--summary $(SELFTEST)/summary.txt --log $(INFLATE)/logs/detail_route.log" \
+	             "--summary $(INFLATE)/layout/reports/detail_route.summary.txt --log $(SELFTEST)/route.log"; do \
+	  if python3 scripts/check_route.py --level inflate $$case --pending $(SELFTEST)/pending > $(SELFTEST)/route_check.log 2>&1; then \
+	    echo "check_route passed a damaged input ($$case)"; exit 1; \
+	  else echo "check_route fails: $$(grep -m1 FAIL $(SELFTEST)/route_check.log)"; fi; \
+	done
 	sed -E 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(INFLATE_PLACED_DEF) > $(SELFTEST)/slvt.def
 	@if python3 scripts/slvt_share.py $(SELFTEST)/slvt.def > $(SELFTEST)/slvt.log 2>&1; then \
 	  echo "slvt_share passed the damaged slvt.def"; exit 1; \
@@ -190,8 +199,9 @@ check-route: $(INFLATE)/final/inflate.gds $(TOP)/final/feed_merger.gds
 	python3 scripts/check_route.py --level feed_merger --log $(TOP)/logs/detail_route.log \
 	  --summary $(TOP)/layout/reports/detail_route.summary.txt
 
-slvt: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
-	python3 scripts/slvt_share.py --limit 32 $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
+slvt: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF) $(INFLATE)/final/inflate.gds $(TOP)/final/feed_merger.gds
+	python3 scripts/slvt_share.py --limit 32 $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF) \
+	  $(INFLATE)/final/inflate.def $(TOP)/final/feed_merger.def
 
 # Sign-off's early run on the placed layouts
 early: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
