@@ -208,8 +208,18 @@ early: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
 	signoff run signoff/inflate.toml --early $(INFLATE_PLACED_DEF)
 	signoff run signoff/feed_merger.toml --early $(FEED_MERGER_PLACED_DEF)
 
-# Pictures of the placed levels, from the open OpenROAD without a display
-pictures: doc/inflate_placement.png doc/feed_merger_placement.png
+# Pictures of the placed and routed levels, from the open OpenROAD without a display
+pictures: doc/inflate_placement.png doc/feed_merger_placement.png doc/inflate_layout.png doc/feed_merger_layout.png
+
+doc/inflate_layout.png: $(INFLATE)/final/inflate.gds flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen FLOW_DESIGN=inflate PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(INFLATE)/final/inflate.def \
+	  FLOW_PICTURE_KIND=layout FLOW_PICTURE=$@ \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/inflate/logs/picture_layout.log 2>&1
+
+doc/feed_merger_layout.png: $(TOP)/final/feed_merger.gds flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen FLOW_DESIGN=feed_merger PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$(TOP)/final/feed_merger.def \
+	  FLOW_BLOCK_ABSTRACT=$(INFLATE)/abstract FLOW_PICTURE_KIND=layout FLOW_PICTURE=$@ \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/feed_merger/logs/picture_layout.log 2>&1
 
 doc/%_placement.png: $(BUILD)/%/placed.def flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen FLOW_DESIGN=$* PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DEF=$< \
