@@ -187,10 +187,17 @@ check-floorplan-selftest: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF) $(INFL
 	    echo "check_route passed a damaged input ($$case)"; exit 1; \
 	  else echo "check_route fails: $$(grep -m1 FAIL $(SELFTEST)/route_check.log)"; fi; \
 	done
+	@if python3 scripts/bump_sources.py $(INFLATE)/final/inflate.def $(SELFTEST)/bumps.toml > $(SELFTEST)/bumps.log 2>&1; then \
+	  echo "bump_sources passed a DEF without M9 straps"; exit 1; \
+	else echo "bump_sources fails: $$(cat $(SELFTEST)/bumps.log)"; fi
 	sed -E 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(INFLATE_PLACED_DEF) > $(SELFTEST)/slvt.def
 	@if python3 scripts/slvt_share.py $(SELFTEST)/slvt.def > $(SELFTEST)/slvt.log 2>&1; then \
 	  echo "slvt_share passed the damaged slvt.def"; exit 1; \
 	else echo "slvt_share fails slvt.def: $$(cat $(SELFTEST)/slvt.log)"; fi
+
+# The top's supply feed points for sign-off, a bump pattern on its M9 straps
+signoff/feed_merger_bumps.toml: $(TOP)/final/feed_merger.gds scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(TOP)/final/feed_merger.def $@
 
 # Routed levels: no unrouted net, router marker or negative slack that signoff/pending doesn't list
 check-route: $(INFLATE)/final/inflate.gds $(TOP)/final/feed_merger.gds

@@ -819,7 +819,11 @@ Layers and power grid
 Partitions start at 60% utilization and route signals on M1 to M6, with their power pins on M6.
 The top routes signals on M1 to M7, and only on M7 over the partitions. Plain channels are at most
 12 um wide. The top's grid runs on M8 and M9 and reaches the partitions' M6 pins through stacked
-vias. The bump pattern is chosen with the first top-level floorplan.
+vias. The bumps stand on a 40 um square grid, VDD and VSS alternating like a checkerboard, each
+on the nearest M9 strap of its net: 90 bumps a rail over the L. Sign-off feeds the top's grid at
+those points only (``signoff/feed_merger_bumps.toml``, written by ``scripts/bump_sources.py``
+from the routed top), so that the top's drop is that of the real feed and not of straps fed over
+their whole length.
 
 Static IR drop must stay within 3% per rail. We split it into 1.0% inside a partition and 2.0% in
 the top's grid. Sign-off uses these SRAM powers.
@@ -848,9 +852,11 @@ the top's grid. Sign-off uses these SRAM powers.
      - 2
      - 7
 
-That is 22 mW of macros per partition and 111 mW in the block. Whether the 1.0% and 2.0% split
-suits the grid cannot be judged before the bump pattern is chosen, so the split is an estimate
-until the first IR-drop run.
+That is 22 mW of macros per partition and 111 mW in the block. The drops of the two levels add,
+because a partition's grid hangs from the top's M7 straps over its M6 pins. The partition is
+judged fed at its M6 pins with ideal supplies, and the top at its bumps with each partition as a
+load of its own run's power, so the sum of the two figures is the drop at a partition's worst
+cell.
 
 Change after netlist freeze
 ---------------------------

@@ -178,6 +178,28 @@ records below.
      - 0
      - 616 (notch pins)
      - cells 17,575
+   * - route-2
+     - b66511c
+     - inflate
+     - detailed routing
+     - 79,539 / 89,919
+     - +17.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - cells 12,884
+   * - route-2
+     - b66511c
+     - feed_merger
+     - detailed routing
+     - 73,834 / 103,423
+     - +4.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - cells 17,694
 
 The run names are ours; each is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -305,6 +327,49 @@ the frame unwrapper's new-connection token, the code counter's invalid-code case
 boundary table's top bit, the distance table's tail placement, a final block inside a message
 (which the model refuses, so no case has one) and the field extractor's tail. The top's survivors
 lie mostly inside the partitions, whose outputs the top's bench sees only through the merger.
+
+route-0: both levels routed
+----------------------------
+
+The first pass through the new stages (clock tree, global and detailed routing, final views) at
+commit fa87977. The partition routed in 39 s of detailed routing with no marker, +30.0 ps at the
+slow corner and +12.2 ps of hold at the fast corner on extracted parasitics.
+
+Three attempts at the top came before it, none of them kept:
+
+* The top's tree was first built on the abstract of the placed partition, whose clock pin carries
+  the partition's whole ideal clock net. The tree reported
+  ``Latency 3397.5 - 3952.5 ps, skew 555.0 ps, largest slew at a register 9461.7 ps``, and hold
+  repair stopped at its buffer limit. The top is now built on the routed partition's abstract,
+  whose clock pin is 2.3 fF.
+* With that abstract, the tree of ``clk`` sat about 400 ps after the small tree of ``axil_clk``,
+  and the register bridge missed setup by 115 ps after global routing. ``flow/clock.tcl`` now
+  balances ``axil_clk`` at its root.
+* The notch's ingress pins were centred on the notch edge, half outside the die: 2,373 router
+  markers, all on those pins.
+
+route-0 itself met the slow corner at the top (+2.3 ps) with no marker left by the router, but at
+a price: 33,736 hold cells, and the routed top grew to 123,126 cells from 87,440 placed. Tracing
+each hold cell to the pin it feeds showed that 27,000 of them sat on the scan inputs (``SI``) of
+flops whose neighbours on the chain hang on another clock leaf. Delay cells at the root of
+``axil_clk`` (``HB4xp67``) had also left it 47 ps early at the fast corner after global routing
+(983 hold endpoints, 18,354 hold cells at that stage), because they scale between corners unlike
+the tree.
+
+route-1: chains by clock leaf, the tree's own buffers for the balance
+---------------------------------------------------------------------
+
+Commit 6bd7b82 orders every chain by clock leaf after the tree is built, evens the tree out again
+after global routing (``repair_clock_tree``: skew of ``clk`` from 100 to 66 ps on the first try),
+and balances ``axil_clk`` with ``BUFx4_ASAP7_75t_L``. At the top the clock tree stage needed
+3,802 hold cells in place of 12,384, and the routed top has 99,633 cells, +1.1 ps at the slow
+corner. ``axil_clk`` still ends about 30 ps before ``clk`` at the fast corner, because the tree of
+``clk`` holds 100 mm of wire, whose delay does not scale with the cells'. Hold repair covers that
+on the bridge's paths.
+
+The router's own checker (``drt::check_drc``) still found 616 faults, a short and an end-of-line
+fault at each of the 308 notch pins, which ended flush with the notch. Pins two M4 pitches inside
+the notch edge (route-2) leave none.
 
 What was not run
 ----------------

@@ -1,5 +1,5 @@
 # Sign-off configuration of the feed merger top
-include = "signoff/feed_merger.limits.toml"
+include = ["signoff/feed_merger.limits.toml", "signoff/feed_merger_bumps.toml"]
 design = "designs/feed_merger.json"
 related_clocks = [["clk", "axil_clk"]]
 
