@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+"""Damaged copy of a netlist for the scan shift self-test: one flop's scan input moved."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+INSTANCE = re.compile(r"^ (\S+) (\\\S+ |\S+) \((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\((\\\S+ |[^(){},\s]+)\s*\)")
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+FLOP_PREFIXES = ("SDF", "DFF")
+BUFFER_PREFIXES = ("BUF", "HB", "INV", "CKINV")
+
+
+def net_name(text):
+    return text.strip()
+
+
+def verilog_name(name):
+    """A name from the chain list or the command line, spelled as the netlist spells it."""
+    name = name.replace("\\", "")
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else "\\" + name
+
+
+def pin_text(net):
+    return net + " " if net.startswith("\\") else net
+
+
+class Netlist:
+    """Instances of a flat netlist as written by the layout tool, with pins that name one net each."""
+
+    def __init__(self, path):
+        with open(path) as file:
+            self.text = file.read()
+        self.cells = {}
+        self.pins = {}
+        self.spans = {}
+        self.drivers = {}
+        self.loads = defaultdict(list)
+        for match in INSTANCE.finditer(self.text):
+            cell, name = match.group(1), net_name(match.group(2))
+            if cell in ("module", "input", "output", "wire", "inout", "assign"):
+                continue
+            pins = {pin: net_name(net) for pin, net in PIN.findall(match.group(3))}
+            self.cells[name] = cell
+            self.pins[name] = pins
+            self.spans[name] = match.span(3)
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    self.drivers[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        self.edits = {}
+        self.new_wires = []
+
+    def find(self, name):
+        name = verilog_name(name)
+        if name not in self.cells:
+            raise SystemExit(f"damage: no instance {name} in the netlist")
+        return name
+
+    def is_buffer(self, name):
+        return self.cells[name].startswith(BUFFER_PREFIXES)
+
+    def is_flop(self, name):
+        return self.cells[name].startswith(FLOP_PREFIXES)
+
+    def driver_through_buffers(self, net):
+        while net in self.drivers:
+            name, pin = self.drivers[net]
+            if not self.is_buffer(name) or self.cells[name].startswith(("INV", "CKINV")):
+                return name, pin
+            net = self.pins[name]["A"]
+        return None
+
+    def connect(self, name, pin, net):
+        old = self.pins[name][pin]
+        self.edits[name] = (pin, old, net)
+        self.pins[name][pin] = net
+        return old
+
+    def declare(self, net):
+        self.new_wires.append(net)
+
+    def write(self, path, header):
+        # new wires go ahead of the first declaration, which comes before every instance
+        position = self.text.index("\n wire ")
+        pieces = [self.text[:position]] + [f"\n wire {net};" for net in self.new_wires]
+        for name, (pin, old, new) in sorted(self.edits.items(), key=lambda item: self.spans[item[0]]):
+            start, stop = self.spans[name]
+            body = self.text[start:stop]
+            pattern = re.compile(r"\." + pin + r"\(" + re.escape(old) + r"\s*\)")
+            body, count = pattern.subn(lambda _: "." + pin + "(" + pin_text(new) + ")", body)
+            if count != 1:
+                raise SystemExit(f"damage: pin {pin} of {name} not found once")
+            pieces += [self.text[position:start], body]
+            position = stop
+        pieces.append(self.text[position:])
+        text = "".join(pieces)
+        with open(path, "w") as file:
+            file.write(header + "\n" + text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("damaged")
+    parser.add_argument("--flop", required=True, help="scan flop whose SI is moved")
+    target = parser.add_mutually_exclusive_group(required=True)
+    target.add_argument("--skip", action="store_true",
+                        help="take the SI of the flop before it, so that the chain loses a flop")
+    target.add_argument("--net", help="connect SI to this net instead")
+    args = parser.parse_args()
+
+    netlist = Netlist(args.netlist)
+    flop = netlist.find(args.flop)
+    if "SI" not in netlist.pins[flop]:
+        raise SystemExit(f"damage: {flop} has no SI pin")
+
+    if args.skip:
+        found = netlist.driver_through_buffers(netlist.pins[flop]["SI"])
+        if found is None or not netlist.is_flop(found[0]):
+            raise SystemExit(f"damage: the SI of {flop} comes from no flop")
+        new_net = netlist.pins[found[0]]["SI"]
+        note = f"takes the scan input of {found[0]}"
+    else:
+        new_net = args.net
+        note = f"takes {new_net}"
+    old_net = netlist.connect(flop, "SI", new_net)
+    netlist.write(args.damaged, f"// Generated by scripts/scan_shift_damage.py: SI of {flop} "
+                                f"{note} instead of {old_net}")
+    print(f"damaged: SI of {flop} {note} instead of {old_net}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
