@@ -42,9 +42,10 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-    # tester shifts the chains
+    # tester shifts the chains, with both resets released
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports {rst_n axil_rst_n}]
 } elseif {$mode eq "capture"} {
     # stuck-at capture with the clock gates open
     set_case_analysis 0 [get_ports scan_en]
@@ -94,6 +95,14 @@ port_delays output $outside 340 [get_ports scan_out*]
 # the hold check does not apply to an asynchronous assertion.
 set_max_delay -ignore_clock_latency 851 -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
+
+if {$mode in {func capture}} {
+    # With scan_en held at 0 every scan flop's mux selects D (its Liberty function), so nothing at
+    # a scan input is captured, and a scan output carries no data of these modes. Shift mode
+    # times both.
+    set_false_path -from [get_ports scan_in*]
+    set_false_path -to [get_ports scan_out*]
+}
 
 if {$mode eq "flow"} {
     # Layout only: the test pins switch under the tester's 5.0 ns clock, which sign-off's shift

@@ -63,6 +63,16 @@ see the shift paths and repair their hold. The test pins only ever switch under 
 and keep their hold check on the launch edge. Sign-off never reads that mode, and the func and
 shift modes carry no multicycle path.
 
+At the top, the func and capture modes set false paths from ``scan_in*`` and to ``scan_out*``.
+With ``scan_en`` held at 0 each scan flop's mux selects D by its Liberty function, so nothing at a
+scan input is captured, and the scan outputs carry no data of those modes. The flat timing of the
+routed top (``make flat-timing``) showed why this matters there and not in the partition: the
+partition's chains run from the top's west edge to ``u_inflate0`` a millimetre away, and in the
+func mode those paths missed the 340 ps budget by up to 497 ps. The shift mode times them
+against the tester's clock. In the shift mode both resets are held released, as the tester holds
+them while shifting; otherwise ``test_mode`` opens the synchronizers' bypass, and the reset's
+bound of 851 ps would be timed from ``rst_n`` straight to every register of the top.
+
 Port budgets of the top
 -----------------------
 

@@ -35,12 +35,16 @@ if {![link_design -no_black_boxes feed_merger]} {
     error "flat_timing: feed_merger does not link; every cell needs a library or the partition's netlist"
 }
 
-read_sdc $repo_root/constraints/feed_merger.sdc
-
 read_spef $::env(FLAT_TOP_SPEF)
 foreach partition $partitions {
     read_spef -path $partition $::env(FLAT_PARTITION_SPEF)
 }
+
+# Behind the built trees the port budgets count from the registers' mean clock arrival, as in the
+# flow and in sign-off, so the SDC must know that the trees stand before it is read.
+set ::clock_tree_built [expr {$parasitics eq "extracted"}]
+read_sdc $repo_root/constraints/feed_merger.sdc
+
 
 # The placed layouts have no clock tree yet, so their clocks stay ideal
 if {$parasitics eq "extracted"} {
