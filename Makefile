@@ -243,3 +243,4 @@ clean-flow:
 	rm -rf $(INFLATE) $(TOP)
 
 -include mk/*.mk
+include tools/eqcheck.mk
