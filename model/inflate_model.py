@@ -131,6 +131,7 @@ class InflatePartition:
     def _new_connection(self):
         self.history = bytearray()
         self.history_length = 0
+        self.final_block = False
         self.open = None
         self.held_control = None
         self.header = bytearray()
@@ -200,8 +201,9 @@ class InflatePartition:
                 self._count_error(result)
                 self._error(FLAG_DECODE_ERROR)
                 return
-            if result.final_seen:
-                raise UnsupportedCase("final block inside a message")
+            # The bits after a final block, the tail among them, are skipped. What the window
+            # holds for a later message is left open, so no compressed message may follow.
+            self.final_block = self.final_block or result.final_seen
             if not result.complete:
                 raise UnsupportedCase("payload does not end on a block boundary")
             data = bytes(result.output)
@@ -243,6 +245,8 @@ class InflatePartition:
         if opcode >= 8:
             self.control_payload = bytearray()
         elif opcode in (1, 2):
+            if rsv1 and self.final_block:
+                raise UnsupportedCase("compressed message after a final block")
             self.open = _Open(compressed=bool(rsv1), first_beat=self.beat_index)
         if length == 0:
             self._frame_done()

@@ -290,12 +290,16 @@ module inflate_tb;
         check_codes();
         csr_expect(CSR_ID, '1, PARTITION_ID, "ID");
 
-        // Sticky errors, then write one to clear
+        // Sticky errors, then write one to clear. A stream error between messages leaves no
+        // trailer, so only the runs that have one may show the stream bit without a trailer.
         csr_read(CSR_STATUS, status);
         if (sink.saw_decode_error && !status[0]) fail("STATUS decode error not set after a decode error");
         if (sink.saw_stream_error && !status[1]) fail("STATUS stream error not set after a stream error");
-        if (test != "malformed" && test != "newconn" && status[1:0] != 2'b00) begin
-            fail($sformatf("STATUS %h shows an error in a run without one", status));
+        if (!sink.saw_decode_error && status[0]) begin
+            fail($sformatf("STATUS %h shows a decode error in a run without one", status));
+        end
+        if (test != "malformed" && test != "newconn" && !sink.saw_stream_error && status[1]) begin
+            fail($sformatf("STATUS %h shows a stream error in a run without one", status));
         end
         csr_write(CSR_STATUS, 32'h3);
         csr_expect(CSR_STATUS, 32'h3, 32'h0, "STATUS after clearing");
