@@ -89,7 +89,9 @@
    "+test=control",
    "+test=resets +vectors=control",
    "+test=park_full_timeout",
-   "+test=books"
+   "+test=books",
+   "+test=races +hold_from=20000 +hold_cycles=3100",
+   "+test=streams"
   ]
  },
  "spec": "doc/specification.rst",

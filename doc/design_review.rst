@@ -175,28 +175,32 @@ models' small identifiers, and a bench may scale them.
      - Descriptors leave in sequencer order across ``tid``: apply before stale, apply before
        release.
      - ``make model``, passing; the shell's unit bench (tb_egress) checks the order across
-       ``tid``. Planned: the same check in ``feed_merger_tb``
+       ``tid``. Every run of ``feed_merger_tb`` checks the order per instrument at the egress
+       (``feed_merger_tb:workload`` and the rest), and ``feed_merger_tb:races`` plays both cases on
+       book 1, passing
    * - M2
      - Synchronized with S = 0, [1,2] applied on connection 0 while the egress is held. The host
        removes, inserts and arms the instrument, then writes S = 2, and the egress is released.
      - The host receives the old apply of [1,2] after its snapshot and must ignore it.
-     - ``make model``, passing. Planned: this sequence as a bench run (no level run holds it
-       yet)
+     - ``make model``, passing; ``feed_merger_tb:races``, passing, with ``m_axis_dma_tready``
+       held low over the host's four operations
    * - M3
      - Name A synchronized at L = 0 in slot s. A message [1,1] of A and, in the next cycle, a
        message of an unregistered name whose slot is also s. Then REMOVE of A and, in the next
        cycle, INSERT of a name whose slot is s.
      - A's L becomes 1 and stays 1. The INSERT succeeds (result 0).
-     - ``make model``, passing. Planned: this sequence as a bench run (no level run holds it
-       yet)
+     - ``make model``, passing; ``feed_merger_tb:races``, passing. The two messages leave
+       their partitions in the same cycle. The INSERT follows the REMOVE as soon as the host's
+       poll of ``OP_STATUS`` allows, not in the next cycle.
    * - M4
      - Two messages of one instrument exactly one cycle apart, then two on different slots of one
        bank one cycle apart.
      - Both verdicts as if run one at a time. The second is taken one cycle later.
-     - ``make model``, passing. Planned: this sequence as a bench run (no level run holds it
-       yet)
+     - ``make model``, passing; ``feed_merger_tb:races``, passing. The instrument's pair is a
+       gapped and a stale update, because two gapped ones would leave park records in an order
+       that the vectors cannot fix.
    * - M5
      - A message of instrument A that parks (a gap), and in the next cycle a MOVE of A's bucket.
      - The move returns result 3 and nothing moves.
-     - ``make model``, passing. Planned: this sequence as a bench run (no level run holds it
-       yet)
+     - ``make model``, passing; ``feed_merger_tb:races``, passing, with the move about 600
+       cycles after the park, the closest that the vectors' ordering rule allows

@@ -19,6 +19,8 @@ the project's root, once per run::
 ``+vectors=SET`` makes the run read the vector set ``SET`` instead, and ``+vector_dir=DIR`` reads
 the sets from another folder. The partition's ``reset`` and ``backpressure`` runs replay the
 ``blocks`` set and the top's ``resets`` run the ``control`` set, unless ``+vectors`` names another.
+At the top, ``+hold_from=N +hold_cycles=M`` holds ``m_axis_dma_tready`` low for M cycles from N
+cycles after op 4 of the host script.
 A run passes when its last line is ``BENCH PASS``. Every error prints a line that starts with
 ``BENCH FAIL``, and the run goes on until the end or until ten bench errors, so that one fault does
 not hide the next. The file lists name the RTL first, then the memory models in ``models/``, then
@@ -107,6 +109,14 @@ order. ``tuser``, ``tlast`` and ``tkeep`` are compared in full, and ``tdata`` in
 ``tkeep`` marks, which is all 512 bits of a descriptor. A descriptor that differs is printed
 field by field, for example ``verdict 1 (expected 2); first to apply 7b0c2 (expected 0)``.
 
+Since the lists fix no order between tids, the top's bench checks the order across tids per
+instrument. It keeps the L that each instrument's latest descriptor left, and the next descriptor
+of that instrument must go on from it. A host operation that sets L (insert, remove, arm or
+snapshot, seen in the script's write of ``OP_START``) starts the chain again. For 1,000 cycles
+with ``tready`` high after such a write, the instrument's descriptors only set the new start,
+because descriptors made before the operation may still be on their way. Verdicts 5 to 7 name no
+instrument and are left out. Each run prints how many descriptors it checked this way.
+
 A run ends when every expected beat has been seen, the ingress is taken and the script is done.
 The bench then waits another 400 cycles (partition) or 600 cycles (top) for any extra beat,
 which fails the run.
@@ -128,14 +138,18 @@ ports since the last reset:
      - Between the bounds of ``NAME.codes.hex``
    * - ``inflate_tb``
      - ``STATUS`` bits 1:0
-     - Set after a trailer with flag 7 or 8, and clear in runs other than ``malformed`` and
-       ``newconn``. Both read 0 after writing 1 to them.
+     - Bit 0 set exactly when a trailer carried flag 7. Bit 1 set after a trailer with flag 8,
+       and clear without one in runs other than ``malformed`` and ``newconn``, because a stream
+       error between messages leaves no trailer. Both read 0 after writing 1 to them.
    * - ``feed_merger_tb``
      - Stale, unknown, duplicate and control counters (0x0024, 0x0034, 0x0038, 0x003C)
      - Message descriptors with verdict 2, 6, 8 and 7
    * - ``feed_merger_tb``
      - ``PART<k>`` ``MESSAGES`` and ``ABORTS``
      - Message descriptors of tid k, and those of them with bit 13 set
+   * - ``feed_merger_tb``
+     - ``PART<k>`` ``BYTES`` and ``CONTROLS``
+     - Data bytes of tid k, and message descriptors of tid k with verdict 7
 
 The partition counts a code in ``CODES`` for every code that its decode loop takes from a table
 entry other than an invalid one. That is every literal, every end-of-block, and the length code
@@ -147,7 +161,7 @@ connection cuts a message, the partition may have decoded any part of its codes 
 After a copy from beyond the window or before the connection began, the loop may go on through the
 rest of the message's bits before the copy engine's error stops it, so the highest count adds one
 code per remaining bit. The check was seen to fail on a ``control`` set whose bounds were raised
-by one.
+by one, and on mutants of the RTL that count invalid codes or decode on after a copy error.
 
 Checks in every cycle
 ---------------------
@@ -179,6 +193,10 @@ Checks in every cycle
    * - After a data beat with ``tlast`` no data beat of that tid leaves before the message
        descriptor. Event descriptors may go between them.
      - ``feed_merger_tb``
+   * - Descriptors of one instrument (book and name tag) leave in the sequencer's order, whatever
+       their tid: an apply, apply trimmed or release applies from the L that the instrument's
+       previous descriptor left plus one, and every other descriptor of it leaves that L as it was
+     - ``feed_merger_tb``
    * - ``awready`` equals ``wready``, and neither is high unless both ``awvalid`` and
        ``wvalid`` are
      - ``feed_merger_tb``
@@ -208,28 +226,37 @@ Every run checks its whole link output against the vectors. The table gives what
        ``copy_width_bytes``.
      - R9, copy width
    * - ``blocks``
-     - Stored, fixed and dynamic blocks. After a new connection, dynamic blocks with shaped
-       tables: a skewed distance alphabet with 15-bit codes (two shapes), a single one-bit
-       distance code, no distance code, and HCLEN 5 to 8 and from the least the lengths need
-       up to 19
+     - Stored, fixed and dynamic blocks, and final blocks (BFINAL) of each type that end a
+       connection's last compressed message, one with bytes behind it. After a new connection,
+       dynamic blocks with shaped tables: a skewed distance alphabet with 15-bit codes (two
+       shapes), a single one-bit distance code, no distance code, and HCLEN 5 to 8 and from the
+       least the lengths need up to 19. Dynamic headers that arrive a byte or two a beat. Last,
+       one connection for each decode error inside a block: literal/length symbol 286, distance
+       symbol 30, a distance code outside a single one-bit code and in a block without one, two
+       incomplete distance codes, and a stored block whose NLEN is not the complement of LEN.
+       ``CODES`` has exact bounds in this run, so an invalid code that is counted fails it.
      - Inflate
    * - ``copies``
      - Long copies, among them distances 288 and 320. Prints the busiest 256-cycle window as
-       well, without a bar.
+       well, without a bar. Last, a copy from before the connection began, queued behind long
+       copies and followed by literals, and then more compressed messages on the same
+       connection, which must be discarded and so must not raise ``CODES``.
      - R9
    * - ``control``
-     - Ping and close frames mid-stream, byte for byte
+     - Ping and close frames mid-stream, byte for byte, and held control frames of 0 and 16
+       bytes inside fragmented messages
      - R5
    * - ``malformed``
-     - Errors, the abort trailer, and the ingress discarded until ``tuser[0]``. Sticky
-       ``STATUS`` bits.
+     - Errors, the abort trailer, and the ingress discarded until ``tuser[0]``, a reserved
+       opcode between messages. Sticky ``STATUS`` bits.
      - R1, S2
    * - ``newconn``
      - ``tuser[0]`` in the middle of a message
      - R1, S2
    * - ``fragments_masked``
-     - Fragmented and masked frames
-     - Framing
+     - Fragmented and masked frames. Names of 254, 255 and 300 bytes and identifiers of 19 and
+       20 digits, and messages that start with the rest of a key after one that ends in a quote.
+     - Framing, fields
    * - ``reset``
      - An access in the first cycle after the initial reset (``ID``).
        Half-way through the stream ``rst_n`` falls for its minimum length while the ingress is
@@ -246,13 +273,66 @@ Every run checks its whole link output against the vectors. The table gives what
 Every other run starts with ``ID``, ``CONTROL`` = 1, ``STATUS`` = 0x4 (discarding after reset),
 ``MESSAGES`` = 0 and a ``COPY_WIDTH`` of 1 to 32.
 
+Coverage and mutants of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's coverage check runs all ten runs on the RTL and needs 90% of its lines and of its
+branches. The last run reached 99.1% of the lines (1,803 of 1,820) and 98.0% of the branches
+(782 of 798). Five of the points that no run reaches cannot be reached by any input: the default
+arms of the state cases in ``decode_control`` and ``header_lengths``, of ``length_base`` in
+``header_build`` (called only for symbols 257 to 285) and of the token kinds in ``inflate_copy``
+(kind 7 is never sent), and the invalid arm for a distance with no table hit in ``decode_loop``,
+because distance entry 0 is always written before the loop starts.
+
+The rest stays open:
+
+* ``decode_control`` in ``IDLE`` with a DATA or TAIL item. We found no input that brings one
+  there, because the message states and ``DROP`` take every item of a compressed message.
+* A message whose tail arrives inside a stored block's LEN, its data, a dynamic header or a
+  Huffman block, or with bits left over. The model refuses such payloads, so no case has one.
+* ``decode_control`` waiting for room in the token queue while it ends a message after a final
+  block, after an error, at a new connection in ``DROP`` and on an abort from the unwrapper.
+  These need a full queue at that moment, which the ``backpressure`` run's random credits did
+  not give.
+* A COPY in ``inflate_copy`` that waits for a busy slot. Long and short copies at many distances
+  behind long copies were tried without reaching it.
+
+The mutant check draws 30 mutants over the whole partition and 20 in its control logic, and the
+last run caught 28 of 30 and 18 of 20. Four survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - Bit 14 of ``distance_start[22]`` stuck at 1 (``decode_loop``)
+     - A complete code of at most 30 symbols puts every symbol after the first fifteen in the upper
+       half of the code space, and entry 22 starts at symbol 22 or later, so its start always has
+       bit 14 set.
+   * - The condition of the invalid tail entry inverted, for ``table_length`` only
+       (``header_build``)
+     - Only the tail entry's length changes, and the loop stops on an invalid code whatever its
+       length.
+   * - ``item_kind == ITEM_TAIL`` stuck at 0 in ``IDLE`` (``decode_control``)
+     - The same unreached arm as above.
+   * - A loop constant of the ``tail`` clear (``extract_fields``)
+     - It changes the load enable of one byte of the key window while a message starts. No run
+       showed a difference, and we have not shown that none exists.
+
+The runs that caught the mutants that survived before: ``copies`` a front that decodes on after
+a copy error (``CODES`` above its bound), ``blocks`` a ``CODES`` count of invalid codes, a final
+block that never leaves ``SKIP`` and an incomplete distance code taken as valid.
+
 Runs of the top
 ---------------
 
 Before its script, every run reads the reset values of ``ID``, ``CONTROL``, ``PARK_TIMEOUT``,
 ``PARK_SNAPSHOT_LIMIT``, ``STATUS`` bit 0 and the partitions' ``ID``. It checks that an unlisted
 address reads 0 after a write, and that a write to ``CONTROL`` with a strobe other than 4'hF is
-answered OKAY and ignored.
+answered OKAY and ignored. It then writes 0 to ``PART0`` ``CONTROL`` and reads 1 from the
+``CONTROL`` of the other three partitions, and the same with ``PART1`` against ``PART0``, so that a
+request that reaches a partition it was not sent to shows. Both are written back to 1 before the
+streams start.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +356,7 @@ answered OKAY and ignored.
      - R3, S3
    * - ``hostops``
      - Writing S and moving a bucket under traffic to the same instruments
-     - R4, M2 to M5
+     - R4
    * - ``control``
      - Ping and close byte for byte at the egress. ``m_axis_dma_tready``, ``bready`` and
        ``rready`` are random in this run.
@@ -291,6 +371,20 @@ answered OKAY and ignored.
    * - ``books``
      - Equal names in both books
      - S5
+   * - ``races``
+     - The protocol models' cases at the top, each as close in time as the vectors' ordering
+       rule lets two events of different sources come. Needs ``+hold_from=20000
+       +hold_cycles=3100``. Also a parked update shorter than 128 bytes, a read of a
+       displacement entry that must leave it unchanged, and a successful move of a bucket of
+       seven names.
+     - M1 to M5
+   * - ``streams``
+     - The partition's own streams at the top, each up to its first abort that leaves bytes on
+       the egress: stored, fixed and dynamic blocks, final blocks, long copies, shaped tables,
+       masked and fragmented frames and control frames. Also identifiers of 16 to 19 digits
+       that end on every lane of a copy-width word, and errors that a partition finds before a
+       message's first byte.
+     - Inflate at the top
 
 The ``resets`` run first plays its streams while it cuts register accesses with resets, and
 checks only the port rules there. Streams start again from their first beat at every
@@ -353,17 +447,27 @@ Figures
      - ``COPY_WIDTH``
    * - ``descriptor_latency_cycles``
      - ``feed_merger_tb`` ``workload``
-     - The largest over messages without contention of the cycles from the acceptance of the
-       message's last ingress beat to its descriptor on the egress
+     - The largest over uncompressed and control messages without contention of the cycles from
+       the last byte leaving the copy engine to the message's descriptor on the egress
 
-The bench finds a message's last ingress beat by following the WebSocket frames of each
-connection: the last payload byte of a final data frame or of a control frame, and a control
-frame between fragments counts at the end of its data message. The n-th message descriptor of a
-tid is paired with the n-th message end of its connection. A message has contention when a beat
-of another tid left the egress, or ``tready`` was low with a beat waiting, between those two
-instants. The last ingress beat is accepted before the last byte leaves the copy engine, so the
-figure is an upper bound on the specification's latency. It is printed even when the run fails,
-because a few missing descriptors at the end do not change it.
+The bench cannot see the copy engine. Before the run it walks the WebSocket frames of each
+connection's vectors and finds the beat that ends each message: the last payload byte of a final
+data frame or of a control frame, and a control frame between fragments counts at the end of its
+data message. That beat is held back by ``DRAIN_HOLD_CYCLES`` (64) and the beat after it moved
+forward by as much, so the rest of the stream keeps its schedule and the partition has drained
+when the last beat arrives. A message is measured only where the next beat's gap leaves room for
+this and no other message ends in the same beat. The last byte then leaves the copy engine
+``COPY_EXIT_CYCLES`` (17) after the beat's acceptance at our pin, the constant of
+``model/timing.py`` that ``tests/unit/latency`` measures on the RTL, and the bench subtracts it.
+The n-th message descriptor of a tid is paired with the n-th message end of its connection. A
+message has contention when a beat of another tid left the egress, or ``tready`` was low with a
+beat waiting, between those two instants.
+
+For a compressed message the codes in its last beat are decoded after the beat arrives, one a
+cycle, so the same count exceeds its latency by those codes: the bench prints it as an upper bound
+on its own line and leaves it out of the figure. The run prints how many messages had contention,
+were not held, and were compressed. The figure is printed even when the run fails, because a few
+missing descriptors at the end do not change it.
 
 Open readings of the interface
 ------------------------------
@@ -384,15 +488,18 @@ The benches take these readings where the interface leaves room:
 What is not checked
 -------------------
 
-* The order of descriptors across tids (case M1), which the interface fixes to the sequencer's
-  order. The vectors give an order within each tid only, so the bench sees a wrong order across
-  tids only through the verdicts and identifiers it changes.
+* The order across tids of descriptors of different instruments. The order check follows one
+  instrument at a time, and only from the descriptors' own fields.
+* Host operations in the cycle after the message they race with (cases M2, M3 and M5). The
+  vectors' ordering rule refuses two events of different sources whose outcome depends on their
+  order and whose windows come within 300 cycles, so in ``races`` the bucket move follows the
+  parked message by about 600 cycles and the other host operations come later still.
 * ``tuser[1]`` and the resend-hole stop (R6, S4), which are not built yet.
 * Scan, ``test_mode`` and ``scan_out``. Both are held at 0.
 * The data bytes of a message that ends in an abort at the partition, and the link lanes above a
   beat's byte count.
 * The applied, parked, resync and park-full counters and ``OP_STATUS`` beyond what the host
-  script checks, and the partitions' ``CODES``, ``BYTES`` and ``CONTROLS`` at the top. The
+  script checks, and the partitions' ``CODES`` at the top. The
   specification names the counters without defining them, so the bench counts only those whose
   verdict is plain.
 * Strobes other than 4'hF on registers other than ``CONTROL``.
@@ -469,8 +576,12 @@ The first-cycle access after reset and the time-out failed on an early revision 
 the ``codes_per_cycle`` measurement fails on the stand-in, whose ``CODES`` does not rise.
 
 These checks have not been seen to fail yet: the descriptor type, response codes other than OKAY
-and SLVERR, the sticky ``STATUS`` bits, ``ABORTS`` and ``CONTROLS`` of the partition, ``CODES``
+and SLVERR, ``ABORTS`` and ``CONTROLS`` of the partition, ``CODES``
 never falling, the byte count range of a data beat, the SLVERR-before-reset and
 drop-with-``axil_rst_n``-high rules and the at-least-one-drop rule of the ``resets`` run, the
 partitions' counters at the top, and ingress ``tready`` in reset at the top. The fault seeded for
 the last one was masked by the partition's own reset gating.
+
+The partition's ``STATUS`` checks (set after reset, decode bit without a decode error, clear
+after writing 1) failed on a mutant of the RTL that inverts the copy error where it sets the
+decode error bit.

@@ -24,7 +24,9 @@ module feed_merger_tb;
     localparam logic [7:0] CSR_ID       = 8'h00;
     localparam logic [7:0] CSR_CONTROL  = 8'h01;
     localparam logic [7:0] CSR_MESSAGES = 8'h03;
+    localparam logic [7:0] CSR_BYTES    = 8'h05;
     localparam logic [7:0] CSR_ABORTS   = 8'h06;
+    localparam logic [7:0] CSR_CONTROLS = 8'h07;
 
     logic clk = 1'b0;
     logic axil_clk = 1'b0;
@@ -187,8 +189,14 @@ module feed_merger_tb;
 
     // Printed on failures too, since a time-out may leave only a few descriptors missing
     task automatic report_latency();
-        $display("messages %0d, with contention %0d, egress beats %0d, latency without contention %0d to %0d cycles",
-                 latency_messages, latency_contended, egress.all_beats, latency_best, latency_worst);
+        $display("messages %0d, with contention %0d, not held %0d, compressed %0d, egress beats %0d",
+                 latency_messages, latency_contended, latency_not_held, latency_compressed, egress.all_beats);
+        $display("latency without contention from the last byte out of the copy engine, %0d to %0d cycles",
+                 latency_best, latency_worst);
+        if (latency_compressed_worst >= 0) begin
+            $display("compressed messages at most %0d cycles, less one per code in their last beat",
+                     latency_compressed_worst);
+        end
         if (latency_worst < 0) begin
             failures++;
             $display("BENCH FAIL no message without contention to measure the descriptor latency");
@@ -204,6 +212,7 @@ module feed_merger_tb;
         end
         $display("ingress lag behind the gaps' schedule, worst per connection: %0d %0d %0d %0d cycles",
                  source0.worst_lag, source1.worst_lag, source2.worst_lag, source3.worst_lag);
+        $display("descriptors checked for sequencer order across tids: %0d", egress.order_checks);
         failures += egress.errors + host.errors;
         if (failures == 0) begin
             $display("BENCH PASS");
@@ -300,6 +309,31 @@ module feed_merger_tb;
         return REG_PARTITION + 16'(k) * 16'h400 + {6'h0, word, 2'b00};
     endfunction
 
+    // Host operations on an instrument restart the egress order check of its descriptors
+    logic [31:0] operation_tag [4] = '{default: 0};
+
+    function automatic void note_host_write(logic [15:0] address, logic [31:0] data);
+        if (address >= 16'h0100 && address <= 16'h010C) operation_tag[address[3:2]] = data;
+        if (address == 16'h011C && data[3:0] >= 4'd1 && data[3:0] <= 4'd4) begin
+            egress.restart_order({data[8], operation_tag[3], operation_tag[2], operation_tag[1],
+                                  operation_tag[0]});
+        end
+    endfunction
+
+    // Egress held for a while after the streams start, where the run asks for it
+    initial begin
+        longint hold_from;
+        longint hold_cycles;
+
+        if ($value$plusargs("hold_from=%d", hold_from) && $value$plusargs("hold_cycles=%d", hold_cycles)) begin
+            wait (source0.running);
+            repeat (hold_from) @(negedge clk);
+            egress.hold = 1;
+            repeat (hold_cycles) @(negedge clk);
+            egress.hold = 0;
+        end
+    end
+
     // The host's script
     logic [95:0] script [1 << 14];
     int          script_count = 0;
@@ -339,7 +373,10 @@ module feed_merger_tb;
             mask    = script[i][79:48];
             op      = script[i][83:80];
             case (op)
-                4'd0: expect_write(address, data);
+                4'd0: begin
+                    note_host_write(address, data);
+                    expect_write(address, data);
+                end
                 4'd1: expect_read(address, mask, data, $sformatf("script line %0d", i + 1));
                 4'd2: begin
                     polls = 0;
@@ -415,6 +452,16 @@ module feed_merger_tb;
         for (int k = 0; k < 4; k++) begin
             expect_read(partition_register(k, CSR_ID), '1, PARTITION_ID, $sformatf("PART%0d ID", k));
         end
+
+        // A write to one partition reaches no other, checked while the streams are still idle
+        expect_write(partition_register(0, CSR_CONTROL), 32'h0);
+        for (int k = 1; k < 4; k++) begin
+            expect_read(partition_register(k, CSR_CONTROL), '1, 32'h1, $sformatf("PART%0d CONTROL", k));
+        end
+        expect_write(partition_register(0, CSR_CONTROL), 32'h1);
+        expect_write(partition_register(1, CSR_CONTROL), 32'h0);
+        expect_read(partition_register(0, CSR_CONTROL), '1, 32'h1, "PART0 CONTROL");
+        expect_write(partition_register(1, CSR_CONTROL), 32'h1);
     endtask
 
     // Counters against the descriptors seen
@@ -428,6 +475,10 @@ module feed_merger_tb;
                         $sformatf("PART%0d MESSAGES", k));
             expect_read(partition_register(k, CSR_ABORTS), '1, egress.aborted_descriptors[k],
                         $sformatf("PART%0d ABORTS", k));
+            expect_read(partition_register(k, CSR_BYTES), '1, egress.data_bytes[k],
+                        $sformatf("PART%0d BYTES", k));
+            expect_read(partition_register(k, CSR_CONTROLS), '1, egress.control_descriptors[k],
+                        $sformatf("PART%0d CONTROLS", k));
         end
     endtask
 
@@ -464,12 +515,15 @@ module feed_merger_tb;
         logic [3:0]  opcode;
         bit          data_open;
         bit          control_held;
+        bit          compressed;
     } frame_state_t;
 
     typedef struct {
         longint end_cycle;
         longint other_beats;
         longint stalls;
+        bit     held;
+        bit     compressed;
     } message_end_t;
 
     frame_state_t frames [4];
@@ -479,6 +533,22 @@ module feed_merger_tb;
     int           latency_best = -1;
     int           latency_messages = 0;
     int           latency_contended = 0;
+    int           latency_not_held = 0;
+    int           latency_compressed = 0;
+    int           latency_compressed_worst = -1;
+
+    // Copy engine exit of a drained message, counted from its last beat at our ingress pin (the
+    // ingress register and the partition's 16 cycles), and the hold that drains the partition.
+    // Both are model/timing.py's COPY_EXIT_CYCLES and DRAIN_HOLD_CYCLES.
+    localparam int COPY_EXIT_CYCLES  = 17;
+    localparam int DRAIN_HOLD_CYCLES = 64;
+
+    // Ends found ahead of the run, and whether each one is held
+    bit           scanning = 0;
+    int           scan_beat [4][$];
+    bit           scan_compressed [4][$];
+    bit           end_held [4][$];
+    int           ends_seen [4] = '{default: 0};
 
     initial begin
         for (int k = 0; k < 4; k++) frames[k] = '{header_need: 2, default: 0};
@@ -486,6 +556,14 @@ module feed_merger_tb;
 
     function automatic void push_end(int k, longint at);
         message_end_t entry;
+        if (scanning) begin
+            scan_beat[k].push_back(int'(at));
+            scan_compressed[k].push_back(frames[k].compressed && frames[k].opcode < 4'h8);
+            return;
+        end
+        entry.held       = ends_seen[k] < end_held[k].size() && end_held[k][ends_seen[k]];
+        entry.compressed = ends_seen[k] < scan_compressed[k].size() && scan_compressed[k][ends_seen[k]];
+        ends_seen[k]++;
         entry.end_cycle   = at;
         entry.other_beats = egress.all_beats - egress.beats[k];
         entry.stalls      = egress.stall_cycles;
@@ -519,6 +597,9 @@ module feed_merger_tb;
                 length7 = frames[k].header[1][6:0];
                 frames[k].fin    = frames[k].header[0][7];
                 frames[k].opcode = frames[k].header[0][3:0];
+                if (frames[k].opcode != 4'h0 && frames[k].opcode < 4'h8) begin
+                    frames[k].compressed = frames[k].header[0][6];
+                end
                 frames[k].header_need = 2 + (length7 == 126 ? 2 : length7 == 127 ? 8 : 0)
                                       + (frames[k].header[1][7] ? 4 : 0);
             end
@@ -557,6 +638,72 @@ module feed_merger_tb;
         end
     endfunction
 
+    // Before the workload run, the last beat of a message waits DRAIN_HOLD_CYCLES more, so that
+    // the partition has drained when it arrives. The beat after it waits as much less, which keeps
+    // the rest of the stream on its schedule, so a message is held only when that beat waits long
+    // enough and no other message ends in the same beat.
+    function automatic logic [95:0] stored_beat(int k, int i);
+        case (k)
+            0:       return source0.beats[i];
+            1:       return source1.beats[i];
+            2:       return source2.beats[i];
+            default: return source3.beats[i];
+        endcase
+    endfunction
+
+    function automatic int stored_count(int k);
+        case (k)
+            0:       return source0.count;
+            1:       return source1.count;
+            2:       return source2.count;
+            default: return source3.count;
+        endcase
+    endfunction
+
+    function automatic void add_gap(int k, int i, int cycles);
+        case (k)
+            0:       source0.beats[i][95:80] = 16'(int'(source0.beats[i][95:80]) + cycles);
+            1:       source1.beats[i][95:80] = 16'(int'(source1.beats[i][95:80]) + cycles);
+            2:       source2.beats[i][95:80] = 16'(int'(source2.beats[i][95:80]) + cycles);
+            default: source3.beats[i][95:80] = 16'(int'(source3.beats[i][95:80]) + cycles);
+        endcase
+    endfunction
+
+    function automatic void hold_last_beats();
+        logic [95:0] beat;
+        int          count;
+        int          index;
+        bit          shared;
+        bit          room;
+
+        scanning = 1;
+        for (int k = 0; k < 4; k++) begin
+            count = stored_count(k);
+            for (int i = 0; i < count; i++) begin
+                beat = stored_beat(k, i);
+                frame_beat(k, beat[63:0], beat[71:64], beat[74:73], i);
+            end
+            frames[k] = '{header_need: 2, default: 0};
+            for (int n = 0; n < scan_beat[k].size(); n++) begin
+                index  = scan_beat[k][n];
+                shared = (n > 0 && scan_beat[k][n - 1] == index)
+                      || (n + 1 < scan_beat[k].size() && scan_beat[k][n + 1] == index);
+                beat   = stored_beat(k, index);
+                room   = int'(beat[95:80]) + DRAIN_HOLD_CYCLES <= 32'hFFFF;
+                if (index + 1 < count) begin
+                    beat = stored_beat(k, index + 1);
+                    room = room && int'(beat[95:80]) >= DRAIN_HOLD_CYCLES;
+                end
+                end_held[k].push_back(!shared && room);
+                if (!shared && room) begin
+                    add_gap(k, index, DRAIN_HOLD_CYCLES);
+                    if (index + 1 < count) add_gap(k, index + 1, -DRAIN_HOLD_CYCLES);
+                end
+            end
+        end
+        scanning = 0;
+    endfunction
+
     always @(posedge clk) begin
         if (measuring) begin
             if (source0.accept_event) frame_beat(0, source0.accept_data, source0.accept_keep, source0.accept_user, source0.last_accept_cycle);
@@ -565,6 +712,7 @@ module feed_merger_tb;
             if (source3.accept_event) frame_beat(3, source3.accept_data, source3.accept_keep, source3.accept_user, source3.last_accept_cycle);
             if (egress.descriptor_event) begin
                 int k;
+                int latency;
                 message_end_t entry;
                 k = egress.descriptor_tid;
                 if (message_ends[k].size() == 0) begin
@@ -575,12 +723,17 @@ module feed_merger_tb;
                     if (egress.all_beats - egress.beats[k] != entry.other_beats
                         || egress.stall_cycles != entry.stalls) begin
                         latency_contended++;
+                    end else if (!entry.held) begin
+                        latency_not_held++;
                     end else begin
-                        if (int'(egress.descriptor_cycle - entry.end_cycle) > latency_worst) begin
-                            latency_worst = int'(egress.descriptor_cycle - entry.end_cycle);
-                        end
-                        if (latency_best < 0 || int'(egress.descriptor_cycle - entry.end_cycle) < latency_best) begin
-                            latency_best = int'(egress.descriptor_cycle - entry.end_cycle);
+                        // Exact for messages whose last beat holds no code, an upper bound otherwise
+                        latency = int'(egress.descriptor_cycle - entry.end_cycle) - COPY_EXIT_CYCLES;
+                        if (entry.compressed) begin
+                            latency_compressed++;
+                            if (latency > latency_compressed_worst) latency_compressed_worst = latency;
+                        end else begin
+                            if (latency > latency_worst) latency_worst = latency;
+                            if (latency_best < 0 || latency < latency_best) latency_best = latency;
                         end
                     end
                 end
@@ -718,7 +871,8 @@ module feed_merger_tb;
         while (!(script_done && streams_done() && egress.done())) begin
             @(negedge clk);
             if (cycle - start > limit
-                || (script_done && streams_done() && cycle - egress.last_beat_cycle > IDLE_LIMIT
+                || (script_done && streams_done() && !egress.done()
+                    && cycle - egress.last_beat_cycle > IDLE_LIMIT
                     && cycle - source0.last_accept_cycle > IDLE_LIMIT
                     && cycle - source1.last_accept_cycle > IDLE_LIMIT
                     && cycle - source2.last_accept_cycle > IDLE_LIMIT
@@ -779,6 +933,7 @@ module feed_merger_tb;
             host.random_ready = 1;
         end
         measuring = test == "workload";
+        if (measuring) hold_last_beats();
         compared_run(limit);
 
         finish();

@@ -23,6 +23,7 @@ module tb_egress_sink (
     bit     judging = 0;
     bit     comparing = 0;
     bit     random_ready = 0;
+    bit     hold = 0;
     int     errors = 0;
     longint cycle = 0;
     int     reset_age = 0;
@@ -35,6 +36,8 @@ module tb_egress_sink (
     int     message_descriptors [4] = '{0, 0, 0, 0};
     int     aborted_descriptors [4] = '{0, 0, 0, 0};
     int     event_descriptors [4] = '{0, 0, 0, 0};
+    int     control_descriptors [4] = '{0, 0, 0, 0};
+    int     data_bytes [4] = '{0, 0, 0, 0};
     int     verdicts [16] = '{default: 0};
     longint all_beats = 0;
     longint stall_cycles = 0;
@@ -52,6 +55,15 @@ module tb_egress_sink (
     bit     descriptor_event = 0;
     logic [1:0] descriptor_tid = '0;
     longint descriptor_cycle = 0;
+
+    // Sequencer order across tids: per instrument (book and name tag), each descriptor goes on
+    // from the L that the one before it left. A host operation on the instrument starts its chain
+    // again once the descriptors made before it have had time to leave.
+    localparam int SETTLE_CYCLES = 1000;
+    logic [63:0] order_last [logic [128:0]];
+    longint      order_settle [logic [128:0]];
+    longint      ready_cycles = 0;
+    int          order_checks = 0;
 
     initial tready = 1'b0;
 
@@ -90,6 +102,8 @@ module tb_egress_sink (
             message_descriptors[k] = 0;
             aborted_descriptors[k] = 0;
             event_descriptors[k] = 0;
+            control_descriptors[k] = 0;
+            data_bytes[k] = 0;
             descriptor_due[k] = 0;
         end
         for (int v = 0; v < 16; v++) verdicts[v] = 0;
@@ -131,6 +145,36 @@ module tb_egress_sink (
         endcase
     endfunction
 
+    function automatic void restart_order(logic [128:0] instrument);
+        order_last.delete(instrument);
+        order_settle[instrument] = ready_cycles + SETTLE_CYCLES;
+    endfunction
+
+    function automatic void check_order();
+        logic [3:0]   kind = tdata[3:0];
+        logic [3:0]   verdict = tdata[7:4];
+        logic [128:0] instrument = {tdata[10], tdata[447:320]};
+        logic [63:0]  apply_from = tdata[255:192];
+        logic [63:0]  last_after = tdata[319:256];
+        bit           applies = kind == 4'd2 || (kind == 4'd1 && verdict <= 4'd1);
+        bit           settled;
+
+        // aborted, unknown and control messages name no instrument
+        if (kind == 4'd1 && verdict >= 4'd5 && verdict <= 4'd7) return;
+        settled = !order_settle.exists(instrument) || ready_cycles >= order_settle[instrument];
+        if (settled && order_last.exists(instrument)) begin
+            order_checks++;
+            if (applies && apply_from != order_last[instrument] + 64'd1) begin
+                error($sformatf("tid %0d: type %0d verdict %0d of book %0d tag %h applies from %0d after L %0d, out of sequencer order",
+                                tid, kind, verdict, tdata[10], tdata[447:320], apply_from, order_last[instrument]));
+            end else if (!applies && last_after != order_last[instrument]) begin
+                error($sformatf("tid %0d: type %0d verdict %0d of book %0d tag %h leaves L %0d after L %0d, out of sequencer order",
+                                tid, kind, verdict, tdata[10], tdata[447:320], last_after, order_last[instrument]));
+            end
+        end
+        order_last[instrument] = last_after;
+    endfunction
+
     function automatic bit contiguous(logic [63:0] keep);
         return keep != 0 && ((keep + 64'd1) & keep) == 0;
     endfunction
@@ -149,6 +193,7 @@ module tb_egress_sink (
 
         if (judging && rst_n) begin
             if (tvalid && !tready) stall_cycles++;
+            if (tready) ready_cycles++;
 
             // A beat on offer stays until it is taken
             if (held && reset_age == 0) begin
@@ -176,6 +221,7 @@ module tb_egress_sink (
                         descriptor_due[tid] = 0;
                         message_descriptors[tid]++;
                         if (tdata[13]) aborted_descriptors[tid]++;
+                        if (tdata[7:4] == 4'd7) control_descriptors[tid]++;
                         verdicts[tdata[7:4]]++;
                         descriptor_event <= 1;
                         descriptor_tid   <= tid;
@@ -185,6 +231,7 @@ module tb_egress_sink (
                     end else begin
                         error($sformatf("tid %0d: descriptor of type %0d", tid, kind));
                     end
+                    if (kind >= 4'd1 && kind <= 4'd4) check_order();
                 end else begin
                     if (descriptor_due[tid]) begin
                         error($sformatf("tid %0d: data beat between a message's data and its descriptor", tid));
@@ -193,6 +240,7 @@ module tb_egress_sink (
                         error($sformatf("tid %0d: partial data beat (tkeep %h) before the message's end", tid, tkeep));
                     end
                     descriptor_due[tid] = tlast;
+                    data_bytes[tid] += $countones(tkeep);
                 end
                 if (comparing) begin
                     text = compare(tuser && kind >= 4'd2 && kind <= 4'd4);
@@ -213,12 +261,14 @@ module tb_egress_sink (
 
         if (!rst_n) begin
             for (int k = 0; k < 4; k++) descriptor_due[k] = 0;
+            order_last.delete();
+            order_settle.delete();
         end
     end
 
     // Ready now and then low when asked for
     always @(negedge clk) begin
-        tready <= !random_ready || $urandom_range(3, 0) != 0;
+        tready <= !hold && (!random_ready || $urandom_range(3, 0) != 0);
     end
 
 endmodule

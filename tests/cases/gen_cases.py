@@ -13,10 +13,14 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import encode  # noqa: E402
-from model.driver import random_names  # noqa: E402
+from model.driver import find_displacements, random_names, slot_in  # noqa: E402
 from model.encode import TokenDeflater, ServerDeflater, frame  # noqa: E402
-from model.deflate import BLOCK_SETUP, DIST_BASE, inflate_message  # noqa: E402
+from model.deflate import (BLOCK_SETUP, DIST_BASE, FIXED_DISTANCE_LENGTHS,  # noqa: E402
+                           FIXED_LITERAL_LENGTHS, inflate_message)
 from model.hashes import h1, key, name_tag  # noqa: E402
+from model.inflate_model import InflatePartition  # noqa: E402
+from model.merger_run import message_events  # noqa: E402
+from model.streams import stream_beats  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
@@ -158,6 +162,91 @@ def shaped_tables(rng):
     return cut(bytes(stream), rng, sizes=(100, 900), gaps=(0, 6), new=1)
 
 
+# hand-written Huffman codes
+
+FIXED_LITERAL_CODES = encode.canonical_codes(FIXED_LITERAL_LENGTHS)
+FIXED_DISTANCE_CODES = encode.canonical_codes(FIXED_DISTANCE_LENGTHS)
+
+
+def fixed_head(writer, text=b""):
+    """Header of a fixed block and its literals, without the end-of-block code."""
+    writer.bits(0, 1)
+    writer.bits(1, 2)
+    for byte in text:
+        writer.code(FIXED_LITERAL_CODES[byte], FIXED_LITERAL_LENGTHS[byte])
+
+
+def dynamic_head(writer, literal_lengths, distance_lengths):
+    """Header of a dynamic block with the given code lengths, without any code of the block."""
+    head = encode.BitWriter()
+    encode.write_dynamic_block(head, [], literal_lengths=literal_lengths,
+                               distance_lengths=distance_lengths)
+    data = head.getvalue()
+    for index in range(8 * len(head.out) + head.count - literal_lengths[256]):
+        writer.bits(data[index >> 3] >> (index & 7) & 1, 1)
+
+
+def bad_codes(rng):
+    """Connections that each end in a decode error inside a block."""
+    segments = []
+    garbage = frame(b'{"stream":"xrpusdt@depth","data":{"U":3,"u":4}}')
+
+    def connection(stream):
+        segments.extend(cut(bytes(stream), rng, sizes=(16, 400), gaps=(0, 4), new=1))
+
+    # a stored block whose NLEN is not the complement of LEN
+    writer = encode.BitWriter()
+    encode.write_fixed_block(writer, list(b'{"result":'))
+    writer.bits(0, 3)
+    writer.align()
+    writer.bits(12, 16)
+    writer.bits(12, 16)
+    connection(frame(writer.getvalue() + b"null,id:77}", rsv1=1) + garbage)
+
+    # codes that no table entry holds: literal/length symbol 286 and distance symbol 30, each
+    # after enough literals that a stalled link can fill the token queue first
+    text = random_text(rng, 1500)
+    writer = encode.BitWriter()
+    fixed_head(writer, text)
+    writer.code(FIXED_LITERAL_CODES[286], 8)
+    connection(frame(writer.getvalue() + b"\x00" * 6, rsv1=1) + garbage)
+    writer = encode.BitWriter()
+    fixed_head(writer, text)
+    writer.code(FIXED_LITERAL_CODES[258], 7)
+    writer.code(FIXED_DISTANCE_CODES[30], 5)
+    connection(frame(writer.getvalue() + b"\x00" * 6, rsv1=1) + garbage)
+
+    # a distance code outside a single one-bit distance code, and one in a block without any
+    frequencies = [0] * 286
+    for byte in text:
+        frequencies[byte] += 1
+    frequencies[256] = frequencies[257] = 1
+    literal_lengths = encode.huffman_lengths(frequencies, 15)
+    literal_codes = encode.canonical_codes(literal_lengths)
+    single = [0] * 30
+    single[9] = 1
+    for distance_lengths in (single, [0] * 30):
+        writer = encode.BitWriter()
+        dynamic_head(writer, literal_lengths, distance_lengths)
+        for symbol in list(text) + [257]:
+            writer.code(literal_codes[symbol], literal_lengths[symbol])
+        writer.bits(1, 1)
+        connection(frame(writer.getvalue() + b"\x00" * 6, rsv1=1) + garbage)
+
+    # incomplete distance codes other than a single one-bit code
+    two = [0] * 30
+    two[3] = two[12] = 2
+    lone = [0] * 30
+    lone[5] = 3
+    for distance_lengths in (two, lone):
+        writer = encode.BitWriter()
+        dynamic_head(writer, literal_lengths, distance_lengths)
+        for symbol in list(text) + [256]:
+            writer.code(literal_codes[symbol], literal_lengths[symbol])
+        connection(frame(encode.sync_flush(writer), rsv1=1) + garbage)
+    return segments
+
+
 # inflate runs
 
 def inflate_workload_codes():
@@ -218,6 +307,13 @@ def inflate_blocks():
                                1700000001000 + index)
         stream += frame(server.message(message), rsv1=1)
     stream += frame(ServerDeflater(level=1, strategy=zlib.Z_FIXED).message(b""), rsv1=1)
+
+    # a final block (BFINAL) ends the connection's last compressed message
+    message = depth_update(rng, "bnbusdt@depth", 2020, 2021, 1700000001010, levels=30)
+    writer = encode.BitWriter()
+    encode.write_dynamic_block(writer, encode.tokenize(message), last=1)
+    stream += frame(writer.getvalue(), rsv1=1)
+    stream += frame(depth_update(rng, "bnbusdt@depth", 2022, 2023, 1700000001011))
     first = cut(bytes(stream), rng, sizes=(40, 300), gaps=(0, 3), new=1)
 
     # one block type per message, then all three in one message
@@ -258,8 +354,28 @@ def inflate_blocks():
     tokens += [b for b in b'"}}']
     stream += frame(sender.message([("dynamic", tokens)]), rsv1=1)
     assert position > 16384
+
+    # a final fixed block with bytes behind it, which are skipped
+    message = depth_update(rng, "xrpusdt@depth", 70042, 70043, 1700000002011, levels=30)
+    writer = encode.BitWriter()
+    encode.write_fixed_block(writer, list(message), last=1)
+    stream += frame(writer.getvalue() + random_text(rng, 12), rsv1=1)
     second = cut(bytes(stream), rng, sizes=(200, 1460), gaps=(0, 20), new=1)
-    return {"segments": first + second + shaped_tables(random.Random(113))}
+
+    # dynamic headers that arrive a byte or two at a time, so the header decoder waits for bits
+    server = ServerDeflater(level=6)
+    stream = bytearray()
+    for index in range(2):
+        message = depth_update(rng, "xrpusdt@depth", 70050 + index, 70051 + index,
+                               1700000002020 + index)
+        stream += frame(server.message(message), rsv1=1)
+    writer = encode.BitWriter()
+    encode.write_stored_block(writer, b'{"result":null,"id":70052}', last=1)
+    stream += frame(writer.getvalue(), rsv1=1)
+    stream += frame(b"1700000002022", opcode=0x9)
+    slow = cut(bytes(stream), rng, sizes=(1, 2), gaps=(3, 9), new=1)
+    return {"segments": first + second + shaped_tables(random.Random(113)) + slow
+            + bad_codes(random.Random(114))}
 
 
 def inflate_copies():
@@ -292,6 +408,20 @@ def inflate_copies():
     tokens = [(258, 288), (258, 320), (255, 288), (257, 320), (258, 288)]
     stream += frame(sender.message([("dynamic", tokens)]), rsv1=1)
     segments = cut(bytes(stream), rng, sizes=(300, 1460), gaps=(0, 8), new=1)
+
+    # a copy error with the copy engine busy and tokens behind it, then more compressed
+    # messages on the same connection, which must not be decoded
+    sender = TokenDeflater()
+    stream = bytearray(frame(sender.message([("fixed", b"abcdefgh" * 4)]), rsv1=1))
+    writer = encode.BitWriter()
+    encode.write_fixed_block(writer, [(258, 1)] * 6 + [(10, 2000)] + list(random_text(rng, 40)))
+    stream += frame(encode.sync_flush(writer), rsv1=1)
+    stream += frame(b'{"result":null,"id":8}')
+    for index in range(2):
+        message = depth_update(rng, "dogeusdt@depth", 881004 + index, 881004 + index,
+                               1700000003001 + index, levels=8)
+        stream += frame(sender.message([("fixed", list(message))]), rsv1=1)
+    segments += cut(bytes(stream), rng, sizes=(300, 1460), gaps=(0, 8), new=1)
     return {"segments": segments}
 
 
@@ -320,6 +450,16 @@ def inflate_control():
     stream += frame(text[20:50], opcode=0, fin=0)
     stream += frame(bytes(range(125)), opcode=0xA)
     stream += frame(text[50:], opcode=0, fin=1)
+
+    # held frames of whole words: an empty ping and a pong of 16 bytes
+    payload = server.message(depth_update(rng, "adausdt@depth", 65, 66, 1700000004007))
+    stream += frame(payload[:5], opcode=1, fin=0, rsv1=1)
+    stream += frame(b"", opcode=0x9)
+    stream += frame(payload[5:], opcode=0, fin=1)
+    text = depth_update(rng, "adausdt@depth", 67, 67, 1700000004008)
+    stream += frame(text[:40], opcode=1, fin=0)
+    stream += frame(b"1700000004008000", opcode=0xA, mask=b"\x5a\x01\xc3\x7e")
+    stream += frame(text[40:], opcode=0, fin=1)
 
     stream += frame(server.message(depth_update(rng, "adausdt@depth", 62, 64, 1700000004006)),
                     rsv1=1)
@@ -395,6 +535,13 @@ def inflate_malformed():
     # a control frame over 125 bytes inside a fragmented message
     stream = frame(b'{"id":4,', opcode=2, fin=0)
     stream += frame(bytes(126), opcode=0x9) + garbage
+    connection(stream)
+
+    # a frame with a reserved opcode between messages
+    server = ServerDeflater()
+    stream = frame(server.message(depth_update(rng, "ltcusdt@depth", 320, 321, 1700000005010)),
+                   rsv1=1)
+    stream += frame(b'{"id":6}', opcode=0x3) + garbage
     connection(stream)
 
     # recovery
@@ -477,6 +624,22 @@ def inflate_fragments_masked():
     long_text = b"".join(depth_update(rng, "ethbtc@depth@100ms", 8011 + i, 8011 + i,
                                       1700000007101 + i, levels=10) for i in range(30))
     stream += frame(server.message(long_text), rsv1=1, mask=b"\xde\xad\xbe\xef")
+
+    # names of 254, 255 and 300 bytes and identifiers of 19 and 20 digits, as bare fields
+    # without the JSON object, because a JSON reader would take them as valid
+    for length, first_id, last_id in ((254, 10 ** 18, 10 ** 19 - 1), (255, 7, 10 ** 19),
+                                      (300, 10 ** 19, 8)):
+        name = bytes(rng.choice(b"abcdefghijklmnopqrstuvwxyz@") for _ in range(length))
+        text = b'"stream":"%s","e":"depthUpdate","U":%d,"u":%d' % (name, first_id, last_id)
+        stream += frame(server.message(text), rsv1=1)
+        stream += frame(text, opcode=1)
+
+    # a message that ends in a quote before one that starts with the rest of a key
+    for rest in (b'U":4242,"u":4243}', b'stream":"ethbtc@depth","U":1,"u":2}'):
+        stream += frame(b'{"e":"ping","s":"', opcode=1)
+        stream += frame(rest, opcode=1)
+        stream += frame(server.message(b'{"e":"ping","s":"'), rsv1=1)
+        stream += frame(server.message(rest), rsv1=1)
     segments = cut(bytes(stream), rng, sizes=(1, 96), gaps=(0, 2), new=1)
     for item in segments[1::5]:
         item["beat_gap"] = 1
@@ -1045,6 +1208,231 @@ def merger_books():
     return {"streams": streams(senders), "host": host}
 
 
+def whole_messages(segments):
+    """A prefix of a partition stream that ends between messages and holds no abort with bytes on
+    the egress, which the top's vectors cannot fix. The partition runs add error cases over time,
+    so the top takes them only as far as this."""
+    after = [segment(frame(b"{}"), new=1)]
+
+    def clean(count):
+        messages = InflatePartition().run(stream_beats(segments[:count] + after))
+        return not any(m.aborted and m.partial for m in messages)
+
+    count = len(segments)
+    while count > 0 and not clean(count):
+        count -= 1
+    return segments[:count]
+
+
+def early_errors(rng):
+    """Errors that a partition finds before a message's first byte, each after a good message
+    and followed by a new connection."""
+    garbage = frame(b'{"stream":"ltcusdt@depth","data":{"U":1,"u":2}}')
+    writer = encode.BitWriter()
+    writer.bits(0, 1)
+    writer.bits(3, 2)
+    writer.bits(0x5A5A, 16)
+    reserved_block = writer.getvalue() + b"\x00" * 6
+    writer = encode.BitWriter()
+    encode.write_fixed_block(writer, [(3, 1)] + list(b'{"id":5}'))
+    early_copy = encode.sync_flush(writer)
+    errors = [frame(reserved_block, rsv1=1),
+              frame(b'{"id":1}', rsv2=1),
+              frame(bytes(126), opcode=0x9),
+              frame(b"x", opcode=0x3)]
+    segments = []
+    for index, error in enumerate(errors):
+        server = ServerDeflater()
+        good = frame(server.message(depth_update(rng, "ltcusdt@depth", 400 + 2 * index,
+                                                 401 + 2 * index, 1700000008000 + index)), rsv1=1)
+        segments += cut(good + error + garbage, rng, sizes=(16, 200), gaps=(0, 4), new=1)
+    # a copy as the first token of a connection, which reaches before its first byte
+    segments += cut(frame(early_copy, rsv1=1) + garbage, rng, sizes=(16, 200), new=1)
+    return segments
+
+
+def long_identifiers(rng):
+    """Updates whose U and u have 16 to 19 digits, with the last digit of U on every lane of a
+    copy-width word."""
+    server = ServerDeflater()
+    stream = bytearray()
+    for index in range(40):
+        if index < 32:
+            first_id = int("9" * (16 + index % 4))
+        else:
+            first_id = rng.randrange(10 ** rng.randint(15, 18), 10 ** 19 - 100)
+        name = rng.choice(SYMBOLS[7:]) + "@depth"
+        text = (b'{"stream":"%s","data":{"e":"depthUpdate","x":"%s","U":%d,"u":%d}}'
+                % (name.encode(), b"p" * index, first_id, first_id))
+        if index % 3:
+            stream += frame(server.message(text), rsv1=1)
+        else:
+            stream += frame(text)
+    return cut(bytes(stream), rng, sizes=(64, 600), gaps=(0, 4), new=1)
+
+
+def merger_streams():
+    rng = random.Random(211)
+    # each snapshot just below the name's first update in the streams
+    snapshots = {0: {"adausdt@depth": 40},
+                 1: {"dogeusdt@depth": 880999, "ethbtc@depth@100ms": 7999,
+                     "ethusdt@depth@100ms": 900000, "ltcusdt@depth": 399}}
+    host = [{"op": "ids"},
+            {"op": "names", "books": {str(b): list(n) for b, n in snapshots.items()}}]
+    for book, book_snapshots in snapshots.items():
+        for name, identifier in book_snapshots.items():
+            host += [{"op": "arm", "book": book, "name": name},
+                     {"op": "snapshot", "book": book, "name": name, "id": identifier}]
+    host.append({"op": "start"})
+    blocks = whole_messages(inflate_blocks()["segments"])
+    copies = whole_messages(inflate_copies()["segments"])
+    connections = [copies + blocks + long_identifiers(rng),
+                   blocks + whole_messages(inflate_control()["segments"]),
+                   copies + early_errors(rng),
+                   whole_messages(inflate_workload_codes()["segments"]
+                                  + inflate_fragments_masked()["segments"])]
+    end = 0
+    for connection, segments in enumerate(connections):
+        beats = stream_beats(segments)
+        events = message_events(connection, beats, InflatePartition().run(beats))
+        end = max([end] + [event.window[1] for event in events])
+    host += [{"op": "at", "time": end + 1000}, {"op": "counters"}]
+    return {"streams": connections, "host": host}
+
+
+def fixed_update(name, first_id, last_id):
+    """An update whose length depends only on the name and the digits of its identifiers."""
+    return (b'{"stream":"%s","data":{"e":"depthUpdate","E":1700001000000,"s":"X","U":%d,"u":%d,'
+            b'"b":[],"a":[["1.00000000","2.000"]]}}' % (name.encode(), first_id, last_id))
+
+
+def table_slots(names):
+    keys = [key(name_tag(n), book) for book, book_names in names.items() for n in book_names]
+    table = find_displacements(keys)
+    return table, {k: slot_in(table, k) for k in keys}
+
+
+# The races run holds the egress for this window (start, cycles after op 4), and moves a bucket
+# this soon after one of its names parks
+RACES_HOLD = (20000, 3100)
+MOVE_AFTER_PARK = 11200
+
+
+def merger_races():
+    rng = random.Random(209)
+    pool = random_names(rng, 40)
+    same_slot, fill, move = pool[:3]
+    book0 = [same_slot, fill, move] + pool[5:20]
+    held = "gxusdt"
+    # a name in bucket 173, whose entry a read of its own address must leave alone
+    read_back = next(n for n in random_names(random.Random(212), 3000)
+                     if n not in pool and h1(key(name_tag(n), 0)) == 173)
+    crowd = bucket_names(random.Random(213), 1, 7, set(pool))
+    names = {0: book0 + [held, read_back], 1: pool[20:24] + crowd}
+    table, slots = table_slots(names)
+
+    # two names of book 0 with equal lengths whose slots share a bank
+    def slot(name, book=0):
+        return slots[key(name_tag(name), book)]
+
+    banked = [(d, e) for i, d in enumerate(pool[5:20]) for e in pool[6 + i:20]
+              if len(d) == len(e) and slot(d) >> 8 == slot(e) >> 8]
+    first_banked, second_banked = banked[0]
+
+    # an unregistered name of the same length on the slot of same_slot
+    stranger = next(n for n in random_names(random.Random(210), 30000)
+                    if n not in pool and len(n) == len(same_slot)
+                    and slot_in(table, key(name_tag(n), 0)) == slot(same_slot))
+    ordered_stale, ordered_release = names[1][:2]
+
+    host = [{"op": "ids"}, {"op": "names", "books": {"0": names[0], "1": names[1]}}]
+    snapshots = {same_slot: 0, fill: 1000, first_banked: 200, second_banked: 300, move: 500,
+                 held: 0, read_back: 10}
+    for name, identifier in snapshots.items():
+        host += [{"op": "arm", "book": 0, "name": name},
+                 {"op": "snapshot", "book": 0, "name": name, "id": identifier}]
+    for name in (ordered_stale, ordered_release):
+        host += [{"op": "arm", "book": 1, "name": name},
+                 {"op": "snapshot", "book": 1, "name": name, "id": 0}]
+    for name in crowd:
+        host += [{"op": "arm", "book": 1, "name": name},
+                 {"op": "snapshot", "book": 1, "name": name, "id": 50}]
+    host.append({"op": "start"})
+    senders = [Sender() for _ in range(4)]
+
+    def send(time, connection, name, first_id, last_id):
+        senders[connection].send(time, fixed_update(name, first_id, last_id), compressed=False)
+
+    # M3: a message and one of an unregistered name on its slot in consecutive cycles
+    send(200, 0, same_slot, 1, 1)
+    send(200, 1, stranger, 5, 6)
+    send(1500, 1, same_slot, 2, 2)
+
+    # M1 on book 1: apply before stale, and apply before release
+    send(1000, 2, ordered_stale, 1, 2)
+    send(2500, 3, ordered_stale, 1, 2)
+    senders[3].send(4000, b'{"stream":"%s","U":3,"u":4}' % ordered_release.encode(),
+                    compressed=False)
+    send(5500, 2, ordered_release, 1, 2)
+
+    # M4: a gapped and a stale update of one instrument, then two instruments of one bank.
+    # Two gapped updates would leave the park records in an order that depends on the race.
+    send(3000, 0, fill, 1003, 1004)
+    send(3000, 1, fill, 1000, 1000)
+    send(4500, 0, fill, 1001, 1002)
+    send(6000, 0, first_banked, 201, 202)
+    send(6000, 1, second_banked, 301, 302)
+
+    # the displacement entry of bucket 173 read twice, then used
+    host += [{"op": "at", "time": 6500},
+             {"op": "read", "address": 0x0400 + 4 * 173},
+             {"op": "read", "address": 0x0400 + 4 * 173}]
+    send(8500, 1, read_back, 11, 12)
+
+    # M3: REMOVE, then INSERT of the unregistered name on the freed slot
+    host += [{"op": "at", "time": 7500},
+             {"op": "remove", "book": 0, "name": same_slot},
+             {"op": "insert", "book": 0, "name": stranger}]
+    send(9500, 0, stranger, 7, 8)
+    send(9500, 1, same_slot, 3, 3)
+
+    # M5: a parked update refuses the move of its bucket, which moves once the gap is filled
+    bucket = h1(key(name_tag(move), 0))
+    send(10500, 0, move, 503, 504)
+    host += [{"op": "at", "time": MOVE_AFTER_PARK},
+             {"op": "move", "bucket": bucket},
+             {"op": "read", "address": 0x0400 + 4 * bucket}]
+    send(13000, 1, move, 501, 502)
+    host += [{"op": "at", "time": 14500},
+             {"op": "move", "bucket": bucket},
+             {"op": "read", "address": 0x0400 + 4 * bucket}]
+    send(18000, 0, move, 505, 505)
+
+    # a bucket of seven names moves, and every name is found on its new slot
+    for index, name in enumerate(crowd):
+        send(7000 + 200 * index, 2 + (index & 1), name, 51, 52)
+    host += [{"op": "at", "time": 16000},
+             {"op": "move", "bucket": h1(key(name_tag(crowd[0]), 1))}]
+    for index, name in enumerate(crowd):
+        send(RACES_HOLD[0] + 4000 + 200 * index, 2 + (index & 1), name, 53, 54)
+
+    # M2: the apply waits in the held egress while the host removes, inserts, arms and
+    # snapshots its instrument
+    short = b'{"stream":"%s","U":1,"u":2}' % held.encode()
+    assert len(short) <= 32
+    senders[0].send(RACES_HOLD[0] + 100, short, compressed=False)
+    host += [{"op": "at", "time": RACES_HOLD[0] + 900},
+             {"op": "remove", "book": 0, "name": held},
+             {"op": "insert", "book": 0, "name": held},
+             {"op": "arm", "book": 0, "name": held},
+             {"op": "snapshot", "book": 0, "name": held, "id": 2}]
+    send(RACES_HOLD[0] + 9000, 1, held, 3, 4)
+    host += [{"op": "at", "time": RACES_HOLD[0] + 11000}, {"op": "counters"}]
+    return {"streams": streams(senders), "host": host,
+            "plusargs": "+test=races +hold_from=%d +hold_cycles=%d" % RACES_HOLD}
+
+
+
 MERGER_RUNS = {
     "workload": merger_workload,
     "stall": merger_stall,
@@ -1054,6 +1442,8 @@ MERGER_RUNS = {
     "control": merger_control,
     "park_full_timeout": merger_park_full_timeout,
     "books": merger_books,
+    "races": merger_races,
+    "streams": merger_streams,
 }
 
 
