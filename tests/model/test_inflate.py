@@ -30,11 +30,15 @@ def strict_inflate(inflater, data):
     """zlib with one output byte per call.
 
     zlib lets a copy reach back over the window plus the bytes written in the same call, so
-    we hand out one byte at a time to make it hold the 16 KB window exactly.
+    we hand out one byte at a time to make it hold the 16 KB window exactly. The bytes after a
+    final block are skipped, as the partition skips them.
     """
     out = bytearray()
     pending = data
     while True:
+        # after a final block zlib keeps the rest as unused data and returns nothing more
+        if inflater.eof:
+            return bytes(out)
         chunk = inflater.decompress(pending, 1)
         out += chunk
         pending = inflater.unconsumed_tail
