@@ -160,7 +160,8 @@ check-floorplan: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
 	  --block-lef $(INFLATE)/abstract/inflate.lef
 
 # The checks must fail on damaged copies: a rotated bank, a broken chain, an outline whose notch
-# is no longer a third, a file that is cut short, and a level that is mostly SLVT.
+# is no longer a third, an ingress port buffer outside its channel, a file that is cut short, and
+# a level that is mostly SLVT.
 SELFTEST := $(INFLATE)/check_selftest
 check-floorplan-selftest: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF) $(INFLATE)/final/inflate.gds
 	@mkdir -p $(SELFTEST)
@@ -174,10 +175,13 @@ check-floorplan-selftest: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF) $(INFL
 	    echo "check_floorplan passed the damaged $$case.def"; exit 1; \
 	  else echo "check_floorplan fails $$case.def: $$(grep -m1 FAIL $(SELFTEST)/$$case.log)"; fi; \
 	done
-	@if python3 scripts/check_floorplan.py --level feed_merger --def $(SELFTEST)/notch.def \
-	    --settings flow/feed_merger/settings.tcl --block-lef $(INFLATE)/abstract/inflate.lef > $(SELFTEST)/notch.log 2>&1; then \
-	  echo "check_floorplan passed the damaged notch.def"; exit 1; \
-	else echo "check_floorplan fails notch.def: $$(grep -m1 FAIL $(SELFTEST)/notch.log)"; fi
+	python3 scripts/move_port_buffer.py $(FEED_MERGER_PLACED_DEF) 's_axis_in1_tdata[5]' 60 500 $(SELFTEST)/buffer.def
+	@for case in notch buffer; do \
+	  if python3 scripts/check_floorplan.py --level feed_merger --def $(SELFTEST)/$$case.def \
+	      --settings flow/feed_merger/settings.tcl --block-lef $(INFLATE)/abstract/inflate.lef > $(SELFTEST)/$$case.log 2>&1; then \
+	    echo "check_floorplan passed the damaged $$case.def"; exit 1; \
+	  else echo "check_floorplan fails $$case.def: $$(grep -m1 FAIL $(SELFTEST)/$$case.log)"; fi; \
+	done
 	sed -E 's/setup wns [0-9.]+/setup wns -12.0/' $(INFLATE)/layout/reports/detail_route.summary.txt > $(SELFTEST)/summary.txt
 	sed -E 's/([0-9]+) router markers/3 router markers/' $(INFLATE)/logs/detail_route.log > $(SELFTEST)/route.log
 	@grep -v '^inflate:' signoff/pending > $(SELFTEST)/pending

@@ -146,7 +146,9 @@ class Def:
             layer = re.search(r"\+ LAYER (\S+)", entry)
             place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", entry)
             use = re.search(r"\+ USE (\S+)", entry)
+            direction = re.search(r"\+ DIRECTION (\S+)", entry)
             self.pins[match.group(1)] = {
+                "direction": direction.group(1) if direction else None,
                 "net": match.group(2),
                 "layer": layer.group(1) if layer else None,
                 "at": (int(place.group(2)) / self.units, int(place.group(3)) / self.units) if place else None,
@@ -462,6 +464,33 @@ def check_feed_merger(args, design, settings, sizes, check):
         elif edge_side(design, pin) != "west":
             misplaced.append(f"{name} {edge_side(design, pin)}")
     check.result(not misplaced, "pin sides", f"ingress on the notch's inner edges, the rest west; {len(misplaced)} misplaced {misplaced[:3]}")
+
+    # Review finding R8: each ingress port's buffer stands in a plain channel beside its partition:
+    # between it and the notch, or east of u_inflate3 (the placement's origin, within a row)
+    slack = 0.27
+    buffered, outside = 0, []
+    for name, pin in design.pins.items():
+        match = re.match(r"s_axis_in(\d)_", name)
+        if not match or pin["direction"] != "INPUT":
+            continue
+        k = int(match.group(1))
+        box = parts[f"u_inflate{k}"]
+        cells = [inst for inst, _ in design.nets.get(pin["net"], []) if inst != "PIN"]
+        if len(cells) != 1 or cells[0] not in design.components or design.components[cells[0]][1] is None:
+            outside.append(f"{name} drives {cells[:2]}")
+            continue
+        _, x, y, _ = design.components[cells[0]]
+        if k < 3:
+            good = box[2] - slack <= x <= arm_width and box[1] - slack <= y <= box[3] + slack
+        else:
+            # u_inflate3: the channel to the notch above it, or the one east of it
+            good = (box[3] - slack <= y <= south_height and box[0] - slack <= x <= box[2] + slack) \
+                or (box[2] - slack <= x <= die_width and box[1] - slack <= y <= south_height)
+        buffered += 1
+        if not good:
+            outside.append(f"{name} buffer {cells[0]} at ({x:.1f}, {y:.1f})")
+    check.result(buffered > 0 and not outside, "ingress buffers (R8)",
+                 f"{buffered} ingress port buffers, {len(outside)} outside their notch channel {outside[:3]}")
 
     # the partition's abstract keeps its pins at or below its own top layer
     if args.block_lef:
