@@ -21,11 +21,13 @@ partition_chains = $(or $(PARTITION_CHAINS),$(INFLATE)/layout/scan_chains_cts.tx
 .PHONY: scan-shift-inflate scan-shift-feed_merger xcheck-inflate xcheck-feed_merger flat-timing \
 	checks checks-selftest
 
+# Flat timing in every mode at both corners, on the routed levels' own extracted parasitics
+CHECK_SPEF := TOP_SPEF=$(TOP)/final/feed_merger.spef PARTITION_SPEF=$(INFLATE)/final/inflate.spef
+
 checks: scan-shift-inflate scan-shift-feed_merger xcheck-inflate xcheck-feed_merger
-	$(MAKE) flat-timing CORNER=slow MODE=func
-	$(MAKE) flat-timing CORNER=fast MODE=func
-	$(MAKE) flat-timing CORNER=slow MODE=shift
-	$(MAKE) flat-timing CORNER=fast MODE=shift
+	@for mode in func shift capture; do for corner in slow fast; do \
+	  $(MAKE) --no-print-directory flat-timing CORNER=$$corner MODE=$$mode $(CHECK_SPEF) || exit 1; \
+	done; done
 
 # Cell models of every flavour, renamed from the kit's RVT files. The clock gate's model comes
 # from models/ instead of the kit's, so the kit's ICGx1 is left out.
