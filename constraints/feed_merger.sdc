@@ -87,9 +87,20 @@ set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_b
 port_delays input $outside_axil 765 $axil_inputs
 port_delays output $outside_axil 765 $axil_outputs
 
-# scan and test pins at 40% of the core period
-port_delays input $outside 340 [get_ports {scan_en test_mode scan_in*}]
-port_delays output $outside 340 [get_ports scan_out*]
+# scan and test pins at 40% of the core period. Chain 87, the last, holds only the AXI4-Lite
+# flops (flow/feed_merger/chains.tcl), so its two ports count from axil_clk: timed from clk, they
+# would be crossings between the clocks, and the false paths below would leave them unbounded.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 87} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+port_delays input $outside 340 [get_ports {scan_en test_mode}]
+port_delays input $outside 340 [get_ports $core_scan_in]
+port_delays output $outside 340 [get_ports $core_scan_out]
+port_delays input $outside_axil 340 [get_ports {scan_in[87]}]
+port_delays output $outside_axil 340 [get_ports {scan_out[87]}]
 
 # Both resets assert asynchronously at the pins: they keep a bound through the synchronizers, and
 # the hold check does not apply to an asynchronous assertion.

@@ -51,7 +51,7 @@ late, and the fakerams, which have a typical view only, by 10%.
    * - ``capture``
      - 0
      - 1
-     - sign-off, optional (the integrator's configuration does not list it yet)
+     - sign-off at the top
    * - ``flow``
      - free
      - free
@@ -62,6 +62,12 @@ see the shift paths and repair their hold. The test pins only ever switch under 
 5.0 ns clock, so in the flow mode alone their paths get a multicycle of five core cycles for setup
 and keep their hold check on the launch edge. Sign-off never reads that mode, and the func and
 shift modes carry no multicycle path.
+
+The top's last chain, 87, holds only the AXI4-Lite flops, so ``scan_in[87]`` and ``scan_out[87]``
+count from ``axil_clk`` and the other scan ports from ``clk``. Timed from ``clk``, those two ports
+made paths between the clocks, which the false paths below then left without a bound: sign-off's
+early run failed its ``constrained`` check on ``u_axil_slave.req_wdata[16]/SI``, the chain's first
+flop, in the func and capture modes.
 
 At the top, the func and capture modes set false paths from ``scan_in*`` and to ``scan_out*``.
 With ``scan_en`` held at 0 each scan flop's mux selects D by its Liberty function, so nothing at a
@@ -175,10 +181,20 @@ because a driving cell on the clock port would count in every arc of the view. E
 typical, fast) is written in a session of its own, since a session with several corners gives the
 fast view the slow clock-to-output.
 
-What is not covered yet
------------------------
+What is not covered
+-------------------
 
-Clock latency is ideal until the clock tree is built, so ``at_mean_arrival`` still gives
-``-clock`` alone. The flow has to source the SDC again after the tree, and the partition views
-are to be written again from the routed partition. The optional capture mode is written but not
-checked by sign-off, since no configuration lists it.
+The flow reads the SDC again once the tree is built (``::clock_tree_built``), so from the clock
+tree stage on ``at_mean_arrival`` measures the built tree, and the partition's views come from the
+routed partition. The partition is signed off in the func and shift modes only: it has neither
+clock gates nor reset synchronizers, so ``test_mode`` is unread there and its capture mode would
+time the same paths as func. The top is signed off in all three modes. In shift and capture the
+reset pins are taken as an ``other`` crossing, since ``test_mode`` bypasses the synchronizers and
+the tester drives the resets directly.
+
+The flat timing (``make checks``) takes the port budgets' reference from the mean arrival over
+every register of the flat netlist, the partitions' included, whose tree is longer than the top's.
+Its slack at the top's ports is therefore not the budget that sign-off judges (there the partition
+is a macro with a timing view): at the slow corner in func it reads -22.6 ps at
+``m_axis_dma_tdata``, where the flow's own report of the top reads +4.7 ps. Its purpose is the
+paths across the partition boundary, which have no such reference.

@@ -38,11 +38,22 @@ sdc = ["constraints/feed_merger.sdc"]
 name = "shift"
 sdc = ["constraints/feed_merger.sdc"]
 
+# stuck-at capture: test_mode bypasses the clock gates' enables and the reset synchronizers
+[[mode]]
+name = "capture"
+sdc = ["constraints/feed_merger.sdc"]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so in the test modes the tester drives the flops' resets from the pins directly (doc/constraints.rst)"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
