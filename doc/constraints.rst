@@ -195,6 +195,7 @@ the tester drives the resets directly.
 The flat timing (``make checks``) takes the port budgets' reference from the mean arrival over
 every register of the flat netlist, the partitions' included, whose tree is longer than the top's.
 Its slack at the top's ports is therefore not the budget that sign-off judges (there the partition
-is a macro with a timing view): at the slow corner in func it reads -22.6 ps at
-``m_axis_dma_tdata``, where the flow's own report of the top reads +4.7 ps. Its purpose is the
-paths across the partition boundary, which have no such reference.
+is a macro with a timing view): on the route-3 top it read -22.6 ps at ``m_axis_dma_tdata`` at the
+slow corner in func, where the flow's own report read +4.7 ps (route-4: +1.9 ps and +2.3 ps, on
+an inner path). Its purpose is the paths across the partition boundary, which have no such
+reference.

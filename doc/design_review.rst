@@ -77,8 +77,10 @@ Plan review
      - serious
      - Plain channels of at most 12 um along both inner edges of the notch and east of
        ``u_inflate3``.
-     - the floorplan check script passes (place-3); the electrical check is planned with the routed
-       top
+     - passing: the floorplan check script (``make check-floorplan``, route-3) finds the cell
+       that each of the 304 ingress ports drives in the channel beside its partition, and fails
+       when one is moved to the bay (its self-test); the top's whole sign-off (``electrical``,
+       sign-off run of the top in ``runs/README.rst``)
    * - R9
      - A long copy at a word distance of 1 or 2 modulo 8 (288 bytes, say) meets the write's bank
        every cycle and runs at half rate.

@@ -200,6 +200,39 @@ records below.
      - 0
      - 0
      - cells 17,694
+   * - route-3
+     - a687aad
+     - inflate
+     - detailed routing
+     - 79,539 / 89,919
+     - +17.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - cells 12,884
+   * - route-3
+     - a687aad
+     - feed_merger
+     - detailed routing
+     - 73,834 / 103,423
+     - +4.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - cells 17,694
+   * - route-4
+     - 75ffe64
+     - feed_merger
+     - detailed routing
+     - 73,834 / 99,055
+     - +2.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - cells 17,398
 
 The run names are ours; each is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -370,6 +403,96 @@ on the bridge's paths.
 The router's own checker (``drt::check_drc``) still found 616 faults, a short and an end-of-line
 fault at each of the 308 notch pins, which ended flush with the notch. Pins two M4 pitches inside
 the notch edge (route-2) leave none.
+
+route-3: the same build on a new machine
+----------------------------------------
+
+``make flow`` from an empty build folder at commit a687aad, after the top's SDC had gained the
+false paths on its scan ports in func mode (commit 0d18361). The flow reads its own mode, so both
+levels came out cell for cell as in route-2, with the same slack, hold and cell counts, and again
+no router marker and no fault of the router's checker. The top's ingress port buffers all stand in
+their notch channels (``make check-floorplan``, 304 of 304, review finding R8).
+
+Our own checks on route-3 (``make checks``): every chain shifts (16 in the partition, 88 at the
+top, ``SCAN SHIFT PASS``), and the four-state simulation leaves no control output unknown after
+reset (3 in the partition, 14 at the top, ``XCHECK PASS``). Flat timing of the top with the four
+partitions' netlists and both levels' extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS slow (ps)
+     - Hold WNS slow (ps)
+     - Setup WNS fast (ps)
+     - Hold WNS fast (ps)
+   * - func
+     - -22.6 (ports, see below)
+     - +24.1
+     - +194.2
+     - +8.7
+   * - shift
+     - +1,992.5
+     - +24.1
+     - +2,447.9
+     - +8.7
+   * - capture
+     - +72.8
+     - +24.1
+     - +431.0
+     - +8.7
+
+The func setup miss lies on the egress output ports (``m_axis_dma_tdata``, TNS -2,699 ps), whose
+budget the flat netlist measures from the mean clock arrival over all registers, the partitions'
+included; sign-off judges those ports with the partition as a macro, and the flow's report of the
+top reads +4.7 ps there. Register paths across the partition boundary: +48.2 ps into a partition
+(a link stage's credit to ``u_inflate0``), +64.7 ps out of one (``u_inflate2``'s ``tready`` to its
+ingress register).
+
+route-4: the AXI4-Lite chain's ports on their own clock
+-------------------------------------------------------
+
+Sign-off's early run on the route-3 top failed its ``constrained`` check in func and capture mode:
+``clk to axil_clk: no bound on the paths to u_axil_slave.req_wdata[16]$_DFFE_PP_/SI``. That flop
+is the first of chain 87, which holds only the AXI4-Lite flops, and its port ``scan_in[87]`` was
+timed from ``clk``; the func mode's false path from the scan inputs then left a crossing between
+the clocks without a bound. Commit 75ffe64 times ``scan_in[87]`` and ``scan_out[87]`` from
+``axil_clk``; the early run then passed ``constrained`` (26 of 26) in all three modes. The SDC is
+an input of every stage, so the top was built again from synthesis: the same 73,834 cells out of
+synthesis, 99,055 after routing (4,368 fewer hold and repair cells), +2.3 ps at the slow corner,
++7.1 ps of hold at the fast corner, and no router marker or checker fault.
+
+Our own checks on route-4: every chain shifts (16 and 88), no control output is unknown after
+reset (3 and 14), and the flat timing meets in every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup WNS slow (ps)
+     - Hold WNS slow (ps)
+     - Setup WNS fast (ps)
+     - Hold WNS fast (ps)
+   * - func
+     - +1.9
+     - +21.5
+     - +207.4
+     - +7.1
+   * - shift
+     - +1,947.8
+     - +21.5
+     - +2,456.8
+     - +7.1
+   * - capture
+     - +145.3
+     - +21.5
+     - +456.9
+     - +7.1
+
+The worst func path at the slow corner runs inside the top (``u_axil_slave.req_level`` to the CSR
+bridge), and the egress ports no longer miss. Across the partition boundary at the slow corner:
++123.9 ps into a partition and +38.4 ps out of one (``u_inflate1``'s ``tready`` to its ingress
+register); hold at the fast corner +73.4 ps into and +24.1 ps out of one.
 
 What was not run
 ----------------
