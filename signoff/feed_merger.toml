@@ -2,6 +2,9 @@
 include = ["signoff/feed_merger.limits.toml", "signoff/feed_merger_bumps.toml"]
 design = "designs/feed_merger.json"
 related_clocks = [["clk", "axil_clk"]]
+# The top with four partitions merged is about five times the partition: tools get three times
+# their time-outs
+patience = 3
 
 [files]
 synth = "build/feed_merger/synth/feed_merger.v"
