@@ -46,6 +46,12 @@ sdc = ["constraints/feed_merger.sdc"]
 name = "capture"
 sdc = ["constraints/feed_merger.sdc"]
 
+# Inputs that the top has but does not read
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte address's bits 1:0 are ignored (doc/interface.rst)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
