@@ -813,6 +813,33 @@ about 200 um, which the two bay stages and the landing register provide. The wes
 Every figure here rests on the cell-area average and the fakeram sizes, and the floorplan check
 script recomputes the notch's share from the real outline.
 
+RTL freeze and the as-built outlines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen from commit RTL_FREEZE_COMMIT on. A later change to it needs a reason from a
+report, a review or a failing test, written in its commit. The outlines below are the ones the
+routed levels have (run route-3) and are held as the figures ``die_area_um2``. Both are larger
+than the plan above, because the partition places about 87,000 cells where the plan counted
+65,000, and the top's own logic about 86,000 where it counted 27,000 (``runs/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - ``die_area_um2``
+     - Utilization
+   * - ``inflate``
+     - Rectangle 178.20 x 241.38
+     - 43,014
+     - 60% of the area outside the macros at the floorplan
+   * - ``feed_merger``
+     - L in a box of 424.926 x 1010.88, with the notch of 189.0 x 757.62 at the north-east
+       corner (0.3333 of the box)
+     - 286,359
+     - The partitions and plain channels of at most 12 um set it; the merger region holds the
+       rest
+
 Layers and power grid
 ---------------------
 

@@ -497,7 +497,7 @@ register); hold at the fast corner +73.4 ps into and +24.1 ps out of one.
 signoff-inflate-1: whole sign-off of the partition
 --------------------------------------------------
 
-``signoff run signoff/inflate.toml --record -j 3`` at commit 5270a32 on the route-3 partition,
+``signoff run signoff/inflate.toml --record -j 3`` at commit 7b4a388 on the route-3 partition,
 with nothing else heavy on the machine for most of it: **SIGNOFF PASS inflate**, 28 checks
 passed, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record), in 101 minutes and
 about 18 GB. Three earlier whole runs of the partition were stopped by the machine running out

@@ -9,58 +9,74 @@ four times, and the top, `feed_merger` (link receivers, beat-interleaved 512-bit
 descriptor after each message, an instrument table of 1,024 slots with a perfect hash, the update
 sequencer, park buffers and an AXI4-Lite register file).
 
-![Placement of the top (run place-6)](doc/feed_merger_placement.png)
+![Routed top (run route-2)](doc/feed_merger_layout.png)
 
 The design is described in `doc/specification.rst`, its ports and registers in
-`doc/interface.rst`, the review findings in `doc/design_review.rst`, and the benches in
-`doc/verification.rst`.
+`doc/interface.rst`, the review findings in `doc/design_review.rst`, the benches in
+`doc/verification.rst`, the layout flow in `flow/README.rst`, the constraints in
+`doc/constraints.rst`, and our own layout checks in `doc/checks.rst`.
 
 ## Status
 
-Figures come from commit 8acffbf and the runs named beside them (`runs/README.rst`). The design is
-**not signed off**: it is placed at full size at both levels, and nothing is routed yet.
+Figures come from commit COMMIT_OF_FIGURES and the runs named beside them (`runs/README.rst`).
+The design is **not signed off**. Both levels are routed to GDS at full size, the RTL is frozen
+(`doc/specification.rst`, RTL freeze), and the items still open are listed in `signoff/pending`
+and below.
+
+| Sign-off command, whole run | Verdict | Open checks (each in `signoff/pending` with its figure) | Run |
+|---|---|---|---|
+SIGNOFF_ROWS
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.851 ns at SS with OCV, placed WNS no worse than -0.043 ns | inflate +31.1 ps; feed_merger -36.6 ps (both met) | place-6 |
+| Core clock 0.851 ns at SS with OCV, routed, at both levels | inflate +17.9 ps, feed_merger +2.3 ps (flow's timing on extracted parasitics); hold at FF +12.5 and +7.1 ps; sign-off's own: SIGNOFF_SLACK | route-3, route-4, SIGNOFF_RUN_NAMES |
+| Flat timing across the hierarchy, every mode and corner | worst setup +1.9 ps (slow, func), worst hold +7.1 ps (fast); across the partition boundary +38.4 ps setup, +24.1 ps hold | route-4 (`make checks`) |
 | One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle | inflate_tb workload_codes |
-| One copy width per cycle on long copies (at least 0.95) | 31.1 of 32 bytes (0.97) at COPY_BYTES 32; the build uses 16 | inflate_tb workload_copies |
-| Descriptor within 24 cycles of the message's last byte leaving the copy engine | at most 49, measured from the last ingress beat (an upper bound) | feed_merger_tb workload |
-| SLVT at most 32% of cells per level | inflate 6.6%, feed_merger 11.0% | place-6 (`make slvt`) |
-| About 65,000 placed cells per partition | 86,947 at COPY_BYTES 16 | place-2 |
-| About 27,000 cells of the top's own (ceiling 54,000) | 73,834 synthesized, 87,440 placed | place-6 |
-| Partition at 60% utilization, M1 to M6 | 60.1% at the floorplan, 60.9% placed | place-2 (`make check-floorplan`) |
-| L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um | place-6 (`make check-floorplan`) |
-| Scan chains of at most 1,500 flops | partition 16 chains (longest 1,004), top 24 of its own (longest 1,282) | place-6 |
-| Static IR drop at most 3% per rail | not run | |
-| Mutants caught (the sign-off command's bar: 26 of 30, and 14 of 20 in control logic) | inflate 26 and 16; feed_merger 18 and 11 | mut-1 (runs/README.rst) |
+| One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | inflate_tb workload_copies |
+| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 24, no margin (uncompressed and control messages, drained partition; see `doc/specification.rst`) | feed_merger_tb workload |
+| SLVT at most 32% of cells per level | inflate 8.3%, feed_merger 7.3% (routed) | route-3, route-4 (`make slvt`) |
+| About 65,000 placed cells per partition | 86,947 placed, 89,919 routed at COPY_BYTES 16 | route-3 |
+| About 27,000 cells of the top's own (ceiling 54,000) | 73,834 synthesized, 99,055 routed | route-4 |
+| Partition at 60% utilization, M1 to M6 | 60.3% at the floorplan | route-3 (`make check-floorplan`) |
+| L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-4 (`make check-floorplan`) |
+| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,282); all 16 and 88 chains shift | route-4 (`make checks`) |
+| No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-4 (`make checks`) |
+| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | IR_FIGURES | SIGNOFF_RUN_NAMES |
+| Mutants caught (26 of 30, and 14 of 20 in control logic) | MUTANT_FIGURES | MUTANT_RUNS |
+| Coverage of lines and branches at least 90% | COVERAGE_FIGURES | COVERAGE_RUNS |
+| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs; feed_merger 11 runs, 37.9 s alone and 42 to 47 s on a loaded machine | bench runs of this session |
 
-Closed: both levels synthesize and place at full size on the designed floorplan within the
-placed timing target; both level benches pass every run against the reference model in
-Verilator (`signoff run --only lock,design,bench`) and in the four-state simulator (`make sim`);
-the partition's benches meet the mutant bars; the protocol models pass (`make model`); the early
-constraint checks pass at both levels; the floorplan and scan check passes.
+Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
+size on the designed floorplan (`make flow`), with no unrouted net, router marker or negative
+slack (`make check-route`); the partition's abstract and one timing view a corner, each from its
+own session; the hand-off views of both levels (`make handoff`); the routed netlists of both
+levels proven equal to the RTL (`make eqcheck-layout-inflate eqcheck-layout-feed_merger`); our
+own scan shift, four-state reset and flat timing checks (`make checks`); the floorplan, scan and
+SLVT checks; the early sign-off run on both placed levels; both level benches against the
+reference model; coverage at both levels.
 
-Open, each with its figure in `signoff/pending` or `runs/README.rst`: the descriptor latency,
-the top's mutants, clock trees, routing, GDS, equivalence, coverage and the whole sign-off, and
-the sizes of both levels against their plan. The reference model is not cycle-exact at the
-partition's ports (`doc/model.rst`).
+CLOSED_OPEN
 
 ## Use
 
 The tools the project needs: the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD, Verilator and Python 3.11 with pytest. `rumur` (Debian package) runs
-the protocol models.
+`tools/README.rst`, OpenROAD, KLayout, Verilator and Python 3.11 with pytest. `rumur` (Debian
+package) runs the protocol models.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` installs what it needs and calls it) |
-| `make flow` | synthesis and placement of both levels, and the partition's abstract |
-| `make check-floorplan slvt` | the floorplan, scan and SLVT checks on the placed layouts |
+| `make flow` | both levels from synthesis to routed DEF, netlist, SPEF, SDC and GDS (`build/LEVEL/final/`), and the partition's abstract and timing views |
+| `make check-route check-floorplan slvt` | the routed levels against unrouted nets, router markers and slack, and the floorplan, scan and SLVT checks |
+| `make checks` | our own scan shift, four-state reset and flat timing checks (`doc/checks.rst`) |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) in `build/handoff/` |
+| `make signoff` | everything from a clean checkout: both levels to GDS and hand-off views, the sign-off command on the partition and then the top, and our own checks; it fails at the end if any step failed (`build/signoff-summary.txt`) |
 | `make early` | the sign-off command's early checks on both placed layouts |
+| `signoff run signoff/inflate.toml`, then `signoff/feed_merger.toml` | the whole sign-off of each level, partition first |
 | `make sim` | every bench run in the simulator |
 | `make cases vectors` | the test cases and the bench vectors from the reference model |
 | `make model` | the two Murphi models (outside CI) |
+| `make pictures` | the placement and layout pictures in `doc/` |
 
 Build results go to `build/`. Tools are described in `tools/README.rst`.
