@@ -24,7 +24,7 @@ ci-route: ci-flow
 	$(MAKE) check-route
 	$(MAKE) eqcheck-layout-inflate eqcheck-layout-feed_merger
 
-ci-early: ci-flow
+ci-early: ci-flow $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
 	signoff run signoff/inflate.toml --early $(INFLATE_PLACED_DEF) --out $(CI_OUT)/inflate-early
 	signoff run signoff/feed_merger.toml --early $(FEED_MERGER_PLACED_DEF) --out $(CI_OUT)/feed_merger-early
 
