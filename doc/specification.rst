@@ -653,7 +653,9 @@ Every flop except the synchronizer stages is a scan flop. Chains are stitched by
 level and hold at most 1,500 flops. Each partition has 16 chains on its own pins, which come out on
 top-level chains 16k to 16k+15, and the top's own flops use chains 64 to 71. At 200 MHz a chain of
 1,500 flops shifts in 7.5 us. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with
-their test enable on ``test_mode``.
+their test enable on ``test_mode``. In test mode the reset synchronizers pass their pin straight
+through, so the tester drives ``rst_n`` and ``axil_rst_n`` past the two synchronizer stages, and
+the logic behind them leaves reset two ``clk`` cycles sooner than in mission mode.
 
 Resets
 ------
@@ -816,9 +818,11 @@ script recomputes the notch's share from the real outline.
 RTL freeze and the as-built outlines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen from commit RTL_FREEZE_COMMIT on. A later change to it needs a reason from a
-report, a review or a failing test, written in its commit. The outlines below are the ones the
-routed levels have (run route-3) and are held as the figures ``die_area_um2``. Both are larger
+The RTL is frozen as it stands at commit 8acffbf, its last change: the whole sign-off of the
+partition, the routed top's own checks and flat timing, and the early runs called for no further
+change. A later change to it needs a reason from a report, a review or a failing test, written in
+its commit. The outlines below are the ones the routed levels have (runs route-3 and route-4)
+and are held as the figures ``die_area_um2``. Both are larger
 than the plan above, because the partition places about 87,000 cells where the plan counted
 65,000, and the top's own logic about 86,000 where it counted 27,000 (``runs/README.rst``).
 

@@ -394,6 +394,12 @@ then repeated for every delay from 0 to that round trip, counted in cycles of ``
 access's address handshake, so that the reset meets each cycle of the transfer between the
 clocks.
 
+After the cases, with the streams stopped, the run releases ``rst_n`` once in mission mode and
+once with ``test_mode`` high, and counts the cycles until ``s_axis_in0_tready`` rises (6 and 4 on
+the RTL). Test mode must be exactly two cycles sooner, the synchronizer stages that it bypasses.
+The check was seen to fail on a copy of the RTL whose core reset synchronizer ignores
+``test_mode`` (6 and 6), the top's surviving mutant in mut-2.
+
 .. list-table::
    :header-rows: 1
 

@@ -32,6 +32,7 @@ module feed_merger_tb;
     logic axil_clk = 1'b0;
     logic rst_n = 1'b0;
     logic axil_rst_n = 1'b0;
+    logic test_mode = 1'b0;
 
     logic [63:0]  in_tdata  [4];
     logic [7:0]   in_tkeep  [4];
@@ -122,7 +123,7 @@ module feed_merger_tb;
         .s_axil_rvalid       (axil_rvalid),
         .s_axil_rready       (axil_rready),
         .scan_en             (1'b0),
-        .test_mode           (1'b0),
+        .test_mode           (test_mode),
         .scan_in             (88'h0),
         .scan_out            (scan_out)
     );
@@ -806,6 +807,39 @@ module feed_merger_tb;
         expect_read(address, '1, expected, "a register after reset");
     endtask
 
+    // Cycles of clk from the release of rst_n to the first cycle with s_axis_in0_tready high, in
+    // mission mode or in test mode, with the streams stopped and axil_rst_n high
+    task automatic tready_release(input bit test, output int cycles);
+        test_mode = test;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (2 * RESET_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+        cycles = 0;
+        while (!in_tready[0] && cycles < 200) begin
+            @(negedge clk);
+            cycles++;
+        end
+        test_mode = 1'b0;
+        repeat (2) @(negedge clk);
+    endtask
+
+    // In test mode the tester drives the resets directly, past the two stages of the core's reset
+    // synchronizer (doc/specification.rst, Clocks, modes and scan), so the core leaves reset two
+    // cycles sooner than in mission mode
+    task automatic test_mode_reset();
+        int mission;
+        int bypassed;
+        tready_release(0, mission);
+        tready_release(1, bypassed);
+        $display("ingress tready rises %0d cycles after rst_n in mission mode, %0d in test mode",
+                 mission, bypassed);
+        if (mission >= 200 || bypassed != mission - 2) begin
+            fail($sformatf("test mode releases the core's reset %0d cycles after rst_n, mission mode %0d; expected two fewer",
+                           bypassed, mission));
+        end
+    endtask
+
     task automatic reset_scenarios();
         logic [31:0] rdata;
         logic [1:0]  response;
@@ -924,6 +958,7 @@ module feed_merger_tb;
             reset_scenarios();
             stop_streams();
             repeat (4) @(negedge clk);
+            test_mode_reset();
             reset_pulse(1, 1, RESET_CYCLES);
         end
 
