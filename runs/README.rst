@@ -494,6 +494,54 @@ bridge), and the egress ports no longer miss. Across the partition boundary at t
 +123.9 ps into a partition and +38.4 ps out of one (``u_inflate1``'s ``tready`` to its ingress
 register); hold at the fast corner +73.4 ps into and +24.1 ps out of one.
 
+mut-2: coverage and mutants of both levels
+------------------------------------------
+
+``signoff run --only lock,design,bench,coverage,mutants -j 4`` on each level, as CI runs it, in a
+clean clone of commit 75ffe64 (started by hand on this machine, beside the partition's whole
+sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - General draw
+     - Control logic
+   * - inflate
+     - 99.07%
+     - 98.00%
+     - 28 of 30, pass (13 set aside by the command's own rule)
+     - 18 of 20, pass
+   * - feed_merger
+     - 97.20% (3,088 of 3,177)
+     - 94.46% (1,278 of 1,353)
+     - 24 of 30, open (26 needed)
+     - 16 of 20, pass
+
+The top caught six more mutants than in mut-1, from the races and streams runs and the order
+and counter checks. Its six survivors in the general draw lie in the partitions (the field
+extractor's identifier shift, the decoder's stored-block count, the copy engine's slot merge,
+a symbol table's enable), in the reset synchronizer's ``test_mode`` bypass, which every run holds
+at 0, and in bit 21 of a partition's ``BYTES`` counter, which no run reaches. The command could
+not try them for equivalence here: its proof was stopped by the machine running out of memory,
+because the partition's sign-off ran beside it. The top's bench took 45 s in all on the loaded
+machine (37.9 s alone), over the 40 s aimed at.
+
+ci-1: continuous integration from a clean clone
+-----------------------------------------------
+
+``.ci/run`` with an empty ``HOME`` on a fresh clone of commit 75ffe64, on this machine beside the
+partition's whole sign-off. The function step (both levels' benches, coverage and mutants, run
+mut-2), the flow from synthesis to GDS at both levels, ``make check-route`` and the equivalence of
+both routed netlists (``EQUIVALENT``, exit 0, 47 s and 41 s) passed in 49 minutes; the early run
+then stopped with ``there is no file build/inflate/placed.def``, because nothing in CI made the
+placed DEFs once the flow went on to GDS. Commit 3daba76 makes them first; the rest of CI (both
+early runs and the floorplan, scan and SLVT checks) then passed on the same clone in 13 minutes.
+An earlier attempt at commit 3d180bd never ended: the model tests looped in the zlib reference on
+a final block (fixed in commit 67bfe7e).
+
 signoff-inflate-1: whole sign-off of the partition
 --------------------------------------------------
 
