@@ -64,6 +64,15 @@ from = ["rst_n", "axil_rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, so in the test modes the tester drives the flops' resets from the pins directly (doc/constraints.rst)"
 
+# In func and capture the scan inputs have false paths (constraints/feed_merger.sdc), so sign-off
+# takes them as asynchronous; with scan_en at 0 no flop of a partition takes its scan input
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_inflate*.scan_in"]
+modes = ["func", "capture"]
+reason = "scan_en is held at 0 in func and capture, so every scan flop of the partitions selects D and their scan_in pins carry nothing of these modes"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
