@@ -818,13 +818,19 @@ script recomputes the notch's share from the real outline.
 RTL freeze and the as-built outlines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen as it stands at commit 8acffbf, its last change: the whole sign-off of the
-partition, the routed top's own checks and flat timing, and the early runs called for no further
-change. A later change to it needs a reason from a report, a review or a failing test, written in
-its commit. The outlines below are the ones the routed levels have (runs route-3 and route-4)
-and are held as the figures ``die_area_um2``. Both are larger
-than the plan above, because the partition places about 87,000 cells where the plan counted
-65,000, and the top's own logic about 86,000 where it counted 27,000 (``runs/README.rst``).
+RTL freeze is not declared yet. The RTL last changed at commit 8acffbf, and the partition's whole
+sign-off, the routed top's own checks and flat timing, and the early runs called for no further
+change; the top's whole sign-off did (run signoff-top-1 in ``runs/README.rst``). In its
+random-start gate simulation the partitions start from unknown state with their ``rst_n`` pins
+released for up to three cycles, because the three bay registers that carry the core's reset to
+each partition (``fm_reset``) have no reset of their own, and the partitions' assertions fire
+before the reset arrives. The change is an asynchronous clear on those registers, each from the
+register before it, so that a partition's reset asserts with ``rst_n`` and still releases three
+cycles after the core's. Freeze follows once it has passed the top's sign-off. The outlines
+below are the ones the routed levels have (runs route-3 and route-4), and the ones that the
+outline will be held to as the figures ``die_area_um2``. Both are larger than the plan above,
+because the partition places about 87,000 cells where the plan counted 65,000, and the top's own
+logic about 86,000 where it counted 27,000 (``runs/README.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -18,18 +18,22 @@ The design is described in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
-Figures come from commit COMMIT_OF_FIGURES and the runs named beside them (`runs/README.rst`).
-The design is **not signed off**. Both levels are routed to GDS at full size, the RTL is frozen
-(`doc/specification.rst`, RTL freeze), and the items still open are listed in `signoff/pending`
-and below.
+Figures come from the runs named beside them; `runs/README.rst` gives each run's commit
+(route-3 a687aad, route-4 75ffe64, mut-2 75ffe64, signoff-inflate-1 7b4a388, signoff-top-1
+beca509).
+The design is **not signed off**. Both levels are routed to GDS at full size. RTL freeze is not
+declared yet: the top's whole sign-off called for one more change (`doc/specification.rst`, RTL
+freeze and the as-built outlines). The items still open are listed in `signoff/pending` and
+below.
 
 | Sign-off command, whole run | Verdict | Open checks (each in `signoff/pending` with its figure) | Run |
 |---|---|---|---|
-SIGNOFF_ROWS
+| `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable) | none | signoff-inflate-1 |
+| `signoff run signoff/feed_merger.toml` | not reached: stopped after 2 h 23 min with DRC at 84 of 878 windows | gatesim, crossings, mutants (failed or open); routing, drc, ir, electrical, parasitics, slack, corners, macros, clocks, sdc, constrained, exceptions, levels, goals not reached | signoff-top-1 |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.851 ns at SS with OCV, routed, at both levels | inflate +17.9 ps, feed_merger +2.3 ps (flow's timing on extracted parasitics); hold at FF +12.5 and +7.1 ps; sign-off's own: SIGNOFF_SLACK | route-3, route-4, SIGNOFF_RUN_NAMES |
+| Core clock 0.851 ns at SS with OCV, routed, at both levels | inflate +17.9 ps, feed_merger +2.3 ps (flow's timing on extracted parasitics); hold at FF +12.5 and +7.1 ps; sign-off's own: inflate setup +21.9 ps (SS), hold +12.1 ps (FF); the top's slack check was not reached | route-3, route-4, signoff-inflate-1 |
 | Flat timing across the hierarchy, every mode and corner | worst setup +1.9 ps (slow, func), worst hold +7.1 ps (fast); across the partition boundary +38.4 ps setup, +24.1 ps hold | route-4 (`make checks`) |
 | One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle | inflate_tb workload_codes |
 | One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | inflate_tb workload_copies |
@@ -41,9 +45,9 @@ SIGNOFF_ROWS
 | L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-4 (`make check-floorplan`) |
 | Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,282); all 16 and 88 chains shift | route-4 (`make checks`) |
 | No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-4 (`make checks`) |
-| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | IR_FIGURES | SIGNOFF_RUN_NAMES |
-| Mutants caught (26 of 30, and 14 of 20 in control logic) | MUTANT_FIGURES | MUTANT_RUNS |
-| Coverage of lines and branches at least 90% | COVERAGE_FIGURES | COVERAGE_RUNS |
+| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44% (at most 1.0%); feed_merger not reached (its whole run was stopped first) | signoff-inflate-1 |
+| Mutants caught (26 of 30, and 14 of 20 in control logic) | inflate 28 of 30 and 18 of 20 (pass); feed_merger 25 of 30 (open, 26 needed) and 16 of 20 (pass) | signoff-inflate-1, signoff-top-1 |
+| Coverage of lines and branches at least 90% | inflate 99.1% of lines, 98.0% of branches; feed_merger 97.2% and 94.5% | signoff-inflate-1, signoff-top-1 (pass), mut-2 (figures) |
 | Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs; feed_merger 11 runs, 37.9 s alone and 42 to 47 s on a loaded machine | bench runs of this session |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
@@ -55,7 +59,31 @@ own scan shift, four-state reset and flat timing checks (`make checks`); the flo
 SLVT checks; the early sign-off run on both placed levels; both level benches against the
 reference model; coverage at both levels.
 
-CLOSED_OPEN
+Open, each with its figure:
+
+* The top's whole sign-off (signoff-top-1) did not reach its end: its DRC needs about eight
+  hours for 878 windows, and the run was stopped at 08:06 to land. Of the checks that ended, LVS,
+  power, grid, equivalence, rtl, bench, coverage, placement, structure, size and design passed;
+  three missed, each in `signoff/pending` with its figure: `gatesim` (the partitions' assertions
+  fire in the random-start gate simulation before the top's reset reaches them through the bay
+  registers, which have no reset), `crossings` (a redundant `rst_n` term in the synthesized reset
+  select; the scan-input crossings into the partitions are now listed), and `mutants`. The first two
+  need RTL changes, so RTL freeze waits for them. Routing, DRC, IR drop, timing and the rest were
+  not reached.
+* The top's mutants: 25 of 30 in the general draw, where 26 are needed (`signoff/pending`, run
+  signoff-top-1). Two survivors look equivalent by reading the RTL but were not proven so; two need
+  cases of their kind on the first connection; one needs over 2 MB of traffic.
+* The top's bench takes 45 s on a loaded machine (37.9 s alone), over the 40 s aimed at.
+* Sizes against the plan: the partition places 86,947 cells against about 65,000, and the top's
+  own logic 73,834 synthesized cells against about 27,000 with a ceiling of 54,000. The outlines
+  were grown to fit (`doc/specification.rst`, RTL freeze and the as-built outlines).
+* The descriptor latency meets 24 cycles with no margin, and compressed messages are measured
+  only as an upper bound (`doc/verification.rst`).
+* The fakerams have typical timing views only, so every slack through a macro is an estimate
+  derated by 10%.
+* The equivalence self-test's `first` case ends undecided, not failed, so `make eqcheck-selftest`
+  fails (`tools/README.rst`).
+* Review finding R6 (the resend-hole stop) comes with the functional change after netlist freeze.
 
 ## Use
 
