@@ -809,14 +809,14 @@ module feed_merger_tb;
 
     // Cycles of clk from the release of rst_n to the first cycle with s_axis_in0_tready high, in
     // mission mode or in test mode, with the streams stopped and axil_rst_n high
+    localparam int RELEASE_LIMIT = 200;
+
     task automatic tready_release(input bit test, output int cycles);
         test_mode = test;
         repeat (2) @(negedge clk);
-        rst_n = 1'b0;
-        repeat (2 * RESET_CYCLES) @(negedge clk);
-        rst_n = 1'b1;
+        reset_pulse(1, 0, RESET_CYCLES);
         cycles = 0;
-        while (!in_tready[0] && cycles < 200) begin
+        while (!in_tready[0] && cycles < RELEASE_LIMIT) begin
             @(negedge clk);
             cycles++;
         end
@@ -834,7 +834,7 @@ module feed_merger_tb;
         tready_release(1, bypassed);
         $display("ingress tready rises %0d cycles after rst_n in mission mode, %0d in test mode",
                  mission, bypassed);
-        if (mission >= 200 || bypassed != mission - 2) begin
+        if (mission >= RELEASE_LIMIT || bypassed != mission - 2) begin
             fail($sformatf("test mode releases the core's reset %0d cycles after rst_n, mission mode %0d; expected two fewer",
                            bypassed, mission));
         end
