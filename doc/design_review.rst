@@ -79,8 +79,8 @@ Plan review
        ``u_inflate3``.
      - passing: the floorplan check script (``make check-floorplan``, route-3) finds the cell
        that each of the 304 ingress ports drives in the channel beside its partition, and fails
-       when one is moved to the bay (its self-test); the top's whole sign-off (``electrical``,
-       sign-off run of the top in ``runs/README.rst``)
+       when one is moved to the bay (its self-test). The top's sign-off ``electrical`` check,
+       which judges the port buffers, was not reached in signoff-top-1
    * - R9
      - A long copy at a word distance of 1 or 2 modulo 8 (288 bytes, say) meets the write's bank
        every cycle and runs at half rate.

@@ -826,7 +826,11 @@ released for up to three cycles, because the three bay registers that carry the 
 each partition (``fm_reset``) have no reset of their own, and the partitions' assertions fire
 before the reset arrives. The change is an asynchronous clear on those registers, each from the
 register before it, so that a partition's reset asserts with ``rst_n`` and still releases three
-cycles after the core's. Freeze follows once it has passed the top's sign-off. The outlines
+cycles after the core's. Its crossing check also found ``rst_n`` structurally past the core
+synchronizer: synthesis built the synchronizer's test-mode select as one OA222 cell with a
+redundant ``rst_n`` term, which case analysis on ``test_mode`` cannot cut. The second change keeps
+that select as one cell behind a wrapper. Freeze follows once both have passed the top's
+sign-off. The outlines
 below are the ones the routed levels have (runs route-3 and route-4), and the ones that the
 outline will be held to as the figures ``die_area_um2``. Both are larger than the plan above,
 because the partition places about 87,000 cells where the plan counted 65,000, and the top's own

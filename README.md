@@ -9,7 +9,7 @@ four times, and the top, `feed_merger` (link receivers, beat-interleaved 512-bit
 descriptor after each message, an instrument table of 1,024 slots with a perfect hash, the update
 sequencer, park buffers and an AXI4-Lite register file).
 
-![Routed top (run route-2)](doc/feed_merger_layout.png)
+![Routed top (run route-4)](doc/feed_merger_layout.png)
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, the benches in
@@ -48,13 +48,13 @@ below.
 | Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44% (at most 1.0%); feed_merger not reached (its whole run was stopped first) | signoff-inflate-1 |
 | Mutants caught (26 of 30, and 14 of 20 in control logic) | inflate 28 of 30 and 18 of 20 (pass); feed_merger 25 of 30 (open, 26 needed) and 16 of 20 (pass) | signoff-inflate-1, signoff-top-1 |
 | Coverage of lines and branches at least 90% | inflate 99.1% of lines, 98.0% of branches; feed_merger 97.2% and 94.5% | signoff-inflate-1, signoff-top-1 (pass), mut-2 (figures) |
-| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs; feed_merger 11 runs, 37.9 s alone and 42 to 47 s on a loaded machine | bench runs of this session |
+| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs; feed_merger 11 runs, 37.9 s run one at a time before the test-mode check was added, 45 s in sign-off's own count on a loaded machine | mut-2 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
 size on the designed floorplan (`make flow`), with no unrouted net, router marker or negative
 slack (`make check-route`); the partition's abstract and one timing view a corner, each from its
 own session; the hand-off views of both levels (`make handoff`); the routed netlists of both
-levels proven equal to the RTL (`make eqcheck-layout-inflate eqcheck-layout-feed_merger`); our
+levels proven equal to the RTL (`make eqcheck-layout-inflate eqcheck-layout-feed_merger`, ci-1); our
 own scan shift, four-state reset and flat timing checks (`make checks`); the floorplan, scan and
 SLVT checks; the early sign-off run on both placed levels; both level benches against the
 reference model; coverage at both levels.
