@@ -28,6 +28,7 @@ rtl/feed_merger/fm_egress_slice.sv
 rtl/feed_merger/fm_ingress_slice.sv
 rtl/feed_merger/fm_link_receiver.sv
 rtl/feed_merger/fm_link_stage.sv
+rtl/feed_merger/fm_reset_sync.sv
 rtl/feed_merger/fm_reset.sv
 rtl/feed_merger/fm_round_robin.sv
 rtl/feed_merger/fm_stream.sv

@@ -6,7 +6,7 @@ out=${1:-build/rst/unit}
 mkdir -p "$out"
 failed=0
 
-sources="rtl/common/reset_sync.sv rtl/feed_merger/fm_reset.sv tests/unit/reset/tb_reset.sv"
+sources="rtl/common/reset_sync.sv rtl/feed_merger/fm_reset_sync.sv rtl/feed_merger/fm_reset.sv tests/unit/reset/tb_reset.sv"
 if ! verilator --binary --timing --assert -j 2 -Wno-fatal --top-module tb_reset \
     -Mdir "$out/tb_reset" $sources > "$out/tb_reset.build.log" 2>&1; then
     echo "FAIL tb_reset: build, see $out/tb_reset.build.log"

@@ -1,5 +1,6 @@
-// Developer test of fm_reset: release and assertion of every synchronized reset and the delay of
-// the partition resets, in steps of 1 ps
+// Developer test of fm_reset: release and assertion of every synchronized reset, the partition
+// resets (asserted with the core, released three cycles after it) and the test-mode bypass, in
+// steps of 1 ps
 
 module tb_reset;
 
@@ -9,6 +10,7 @@ module tb_reset;
     logic       axil_clk;
     logic       rst_n;
     logic       axil_rst_n;
+    logic       test_mode;
     logic       core_rst_n;
     logic [3:0] port_rst_n;
     logic       axil_slave_rst_n;
@@ -20,7 +22,7 @@ module tb_reset;
         .axil_clk         (axil_clk),
         .rst_n            (rst_n),
         .axil_rst_n       (axil_rst_n),
-        .test_mode        (1'b0),
+        .test_mode        (test_mode),
         .core_rst_n       (core_rst_n),
         .port_rst_n       (port_rst_n),
         .axil_slave_rst_n (axil_slave_rst_n),
@@ -43,7 +45,8 @@ module tb_reset;
     int cycle;
     logic [PARTITION_DELAY-1:0] core_history;
 
-    // partition resets against the core reset of three cycles before
+    // partition resets: low while the core reset is low now or was at one of the three last
+    // samples
     always @(negedge clk) begin
         cycle <= cycle + 1;
         core_history <= {core_history[PARTITION_DELAY-2:0], core_rst_n};
@@ -51,10 +54,9 @@ module tb_reset;
             $error("cycle %0d: port_rst_n %b, core_rst_n %b", cycle, port_rst_n, core_rst_n);
             errors++;
         end
-        if (cycle > PARTITION_DELAY
-                && partition_rst_n !== {4{core_history[PARTITION_DELAY-1]}}) begin
-            $error("cycle %0d: partition_rst_n %b, core_rst_n %0d cycles before %b", cycle,
-                   partition_rst_n, PARTITION_DELAY, core_history[PARTITION_DELAY-1]);
+        if (cycle > PARTITION_DELAY && partition_rst_n !== {4{&{core_history, core_rst_n}}}) begin
+            $error("cycle %0d: partition_rst_n %b, core_rst_n now and %0d cycles before %b%b",
+                   cycle, partition_rst_n, PARTITION_DELAY, core_rst_n, core_history);
             errors++;
         end
     end
@@ -79,8 +81,8 @@ module tb_reset;
         #200;
         rst_n = 1'b0;
         #10;
-        if (core_rst_n !== 1'b0 || axil_core_rst_n !== 1'b0) begin
-            $error("rst_n low did not reset core_rst_n and axil_core_rst_n at once");
+        if (core_rst_n !== 1'b0 || axil_core_rst_n !== 1'b0 || partition_rst_n !== 4'h0) begin
+            $error("rst_n low did not reset core_rst_n, axil_core_rst_n and partition_rst_n at once");
             errors++;
         end
         repeat (low_cycles) @(posedge clk);
@@ -98,6 +100,7 @@ module tb_reset;
         core_history = '0;
         rst_n = 1'b0;
         axil_rst_n = 1'b0;
+        test_mode = 1'b0;
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
 
@@ -135,6 +138,33 @@ module tb_reset;
             $error("resets still low after axil_rst_n released");
             errors++;
         end
+
+        // test mode: the synchronized resets follow the pins at once, both ways
+        test_mode = 1'b1;
+        for (int pulse = 0; pulse < 4; pulse++) begin
+            @(posedge clk);
+            #200;
+            rst_n = 1'b0;
+            axil_rst_n = 1'b0;
+            #10;
+            if (core_rst_n !== 1'b0 || port_rst_n !== 4'h0 || axil_core_rst_n !== 1'b0
+                    || axil_slave_rst_n !== 1'b0 || partition_rst_n !== 4'h0) begin
+                $error("test mode: a reset output did not fall with the pins");
+                errors++;
+            end
+            repeat (2) @(posedge clk);
+            #200;
+            rst_n = 1'b1;
+            axil_rst_n = 1'b1;
+            #10;
+            if (core_rst_n !== 1'b1 || port_rst_n !== 4'hf || axil_core_rst_n !== 1'b1
+                    || axil_slave_rst_n !== 1'b1) begin
+                $error("test mode: a synchronized reset did not rise with the pins");
+                errors++;
+            end
+            repeat (2 * PARTITION_DELAY) @(posedge clk);
+        end
+        test_mode = 1'b0;
 
         if (errors == 0) $display("tb_reset PASSED");
         else $display("tb_reset FAILED with %0d errors", errors);
