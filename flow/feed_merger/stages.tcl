@@ -1,6 +1,7 @@
 # Reset stages of the partitions, spread from the synchronizer to each partition's rst_n pin
 
-# The flops that drive a net, last stage first, looking back through inverters and buffers.
+# The flops that drive a net, last stage first, looking back through inverters and buffers, and
+# from a flop to the one before it through its data or, where it has one, its reset pin.
 proc driving_flops {net count} {
     set flops {}
     while {[llength $flops] < $count} {
@@ -14,6 +15,10 @@ proc driving_flops {net count} {
         if {[string match SDFH* $master]} {
             lappend flops $inst
             set net [[$inst findITerm D] getNet]
+        } elseif {[string match DFFASRHQN* $master]} {
+            # a stage that the one before it clears: the way goes on through its reset pin
+            lappend flops $inst
+            set net [[$inst findITerm RESETN] getNet]
         } elseif {[regexp {^(INV|BUF|HB)} $master]} {
             foreach input [$inst getITerms] {
                 if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set net [$input getNet] }
@@ -83,3 +88,19 @@ foreach k {0 1 2 3} {
             $i $k [$inst getName] $left $bottom $right $top]
     }
 }
+
+# The test-mode bypass of each reset synchronizer (fm_reset_sync.sv) stays one gate that no repair
+# merges or buffers, so that a constant test_mode cuts the reset pin off the logic behind it.
+set bypass_count 0
+foreach net [$block getNets] {
+    if {![string match {u_reset.*bypass_n} [$net getName]]} continue
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 1 }
+    }
+    incr bypass_count
+}
+if {$bypass_count != 7} {
+    error "reset stages: $bypass_count test-mode bypass nets u_reset.*bypass_n, expected 7"
+}
+puts "reset stages: $bypass_count test-mode bypass gates kept"
