@@ -382,8 +382,9 @@ streams start.
      - The partition's own streams at the top, each up to its first abort that leaves bytes on
        the egress: stored, fixed and dynamic blocks, final blocks, long copies, shaped tables,
        masked and fragmented frames and control frames. Also identifiers of 16 to 19 digits
-       that end on every lane of a copy-width word, and errors that a partition finds before a
-       message's first byte.
+       that end on every lane of a copy-width word, on connection 0 a U whose last digits come
+       as one copy that ends on each lane of the field extractor's item, and errors that a
+       partition finds before a message's first byte.
      - Inflate at the top
 
 The ``resets`` run first plays its streams while it cuts register accesses with resets, and

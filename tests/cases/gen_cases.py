@@ -1271,6 +1271,32 @@ def long_identifiers(rng):
     return cut(bytes(stream), rng, sizes=(64, 600), gaps=(0, 4), new=1)
 
 
+def identifier_lanes(rng):
+    """Updates whose U ends on each lane of the field extractor's item, with 16 or more digits
+    counted there and an 8 or 9 as the sixteenth digit from the end, which takes bit 63 of the
+    extractor's shift. The copy engine hands out a literal as an item of one byte and a copy at
+    16 bytes or more back in items of up to 16 bytes from the copy's start, so the last digits of
+    U come as one copy of the digits of E."""
+    messages = bytearray()
+    for lane in range(16):
+        copied = lane + 1 if lane >= 2 else lane + 17
+        count = max(copied, 16 + lane % 4)
+        digits = [rng.choice("123456789")] + [rng.choice("0123456789") for _ in range(count - 1)]
+        digits[count - 16] = rng.choice("89")
+        number = "".join(digits).encode()
+        name = rng.choice(SYMBOLS[7:]) + "@depth"
+        head = b'{"stream":"%s","data":{"e":"depthUpdate","E":' % name.encode()
+        middle = b',"s":"X","U":'
+        tail = b',"u":%s}}' % number
+        text = head + number + middle + number + tail
+        distance = len(number) + len(middle)
+        tokens = list(head + number + middle + number[:count - copied])
+        tokens += [(copied, distance)] + list(tail)
+        assert encode.expand(tokens) == text
+        messages += frame(TokenDeflater().message([("fixed", tokens)]), rsv1=1)
+    return cut(bytes(messages), rng, sizes=(64, 600), gaps=(0, 4), new=1)
+
+
 def merger_streams():
     rng = random.Random(211)
     # each snapshot just below the name's first update in the streams
@@ -1286,7 +1312,7 @@ def merger_streams():
     host.append({"op": "start"})
     blocks = whole_messages(inflate_blocks()["segments"])
     copies = whole_messages(inflate_copies()["segments"])
-    connections = [copies + blocks + long_identifiers(rng),
+    connections = [copies + blocks + long_identifiers(rng) + identifier_lanes(random.Random(212)),
                    blocks + whole_messages(inflate_control()["segments"]),
                    copies + early_errors(rng),
                    whole_messages(inflate_workload_codes()["segments"]
