@@ -430,6 +430,43 @@ the right value with OKAY. After ``axil_rst_n`` alone the first read must alread
 response of a dropped access that arrives later shows up as a response with no access open, or as
 wrong data in the next read.
 
+Mutants of the top
+~~~~~~~~~~~~~~~~~~
+
+Five mutants survived the last mutant check of the top, all inside one partition instance. We
+built them in a copy of the RTL, in that instance only, and ran the bench on them. The list does
+not say which lane or bank was drawn, so we tried each that can take a byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What we found
+   * - Bit 63 of the identifier shift for U stuck at 0 on one lane of the item
+       (``extract_fields``, ``u_inflate0``)
+     - On lanes 6, 8 and 13 the ``streams`` run passed. The run now sends a U whose last digits
+       come as one copy ending on each lane, and fails on every lane with a wrong U in a
+       descriptor.
+   * - The slot write of a chunk's bytes that run into the next word stuck at 0 for one bank and
+       byte lane (``inflate_copy``, ``u_inflate0``)
+     - The ``streams`` run fails on every bank for byte lanes 0 to 14. No byte of lanes 15 to 31
+       ever goes to the next word: a chunk holds at most ``COPY_BYTES`` (16) bytes, so one that
+       runs over starts on lane 17 or later and reaches lanes 0 to 14 only. The mutant on lanes
+       15 to 31 changes nothing.
+   * - Bit 21 of ``PART0`` ``BYTES`` stuck at 0
+     - It needs 2 MiB through partition 0, at least 131,072 cycles of the copy engine. A trial run
+       of 2,105,664 bytes took 41 s under Verilator, about as long as all eleven runs together,
+       and needs a store of 65,536 expected beats, so we left it out. It failed on the mutant with
+       ``PART0 BYTES`` reading 0x2140 instead of 0x202140.
+   * - A symbol table enable held at 1 (``inflate_front``, ``u_inflate3``)
+     - Changes nothing. With the write enable unchanged the memory only reads more often, and the
+       lookup takes a table's data only in the cycle after its own read of that table.
+   * - The test ``stored_remaining == 16'd0`` stuck at 0 where it sets the stored block's count
+       (``decode_control``, ``u_inflate3``)
+     - Changes nothing. With the count at zero the byte count of a step is zero as well, so the
+       count stays zero either way. Stuck at 0 as the whole condition of ``STORED_COPY``, it
+       stops every compressed message on connection 3 and the ``streams`` run fails.
+
 Figures
 -------
 
