@@ -818,20 +818,19 @@ script recomputes the notch's share from the real outline.
 RTL freeze and the as-built outlines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-RTL freeze is not declared yet. The RTL last changed at commit 8acffbf, and the partition's whole
-sign-off, the routed top's own checks and flat timing, and the early runs called for no further
-change; the top's whole sign-off did (run signoff-top-1 in ``runs/README.rst``). In its
-random-start gate simulation the partitions start from unknown state with their ``rst_n`` pins
-released for up to three cycles, because the three bay registers that carry the core's reset to
-each partition (``fm_reset``) have no reset of their own, and the partitions' assertions fire
-before the reset arrives. The change is an asynchronous clear on those registers, each from the
-register before it, so that a partition's reset asserts with ``rst_n`` and still releases three
-cycles after the core's. Its crossing check also found ``rst_n`` structurally past the core
-synchronizer: synthesis built the synchronizer's test-mode select as one OA222 cell with a
-redundant ``rst_n`` term, which case analysis on ``test_mode`` cannot cut. The second change keeps
-that select as one cell behind a wrapper. Freeze follows once both have passed the top's
-sign-off. The outlines
-below are the ones the routed levels have (runs route-3 and route-4), and the ones that the
+RTL freeze is declared at commit af852a9. The top's first whole sign-off (signoff-top-1 in
+``runs/README.rst``) called for the last two changes. In its random-start gate simulation the
+partitions' assertions fired before the core's reset reached them, because the three bay
+registers that carry that reset to each partition (``fm_reset``) had no reset of their own. Each
+is now cleared at once by the register before it, so a partition enters reset with the core and
+still leaves it three cycles after the core. Its crossing check also found ``rst_n`` past the core
+synchronizer, because synthesis had merged the synchronizer's test-mode select into the logic
+behind it. The bypass is now ``test_mode`` AND ``rst_n`` on a net of its own in each
+synchronizer (``fm_reset_sync``), which a constant ``test_mode`` holds at 0. With both changes
+the top's gate simulation and crossing checks pass (signoff-top-2), and no later run has called
+for an RTL change. Any further change needs a reason from a report, a review or a failing test.
+
+The outlines below are the ones the routed levels have (runs route-3 and route-5), and the ones that the
 outline will be held to as the figures ``die_area_um2``. Both are larger than the plan above,
 because the partition places about 87,000 cells where the plan counted 65,000, and the top's own
 logic about 86,000 where it counted 27,000 (``runs/README.rst``).

@@ -19,34 +19,34 @@ The design is described in `doc/specification.rst`, its ports and registers in
 ## Status
 
 Figures come from the runs named beside them; `runs/README.rst` gives each run's commit
-(route-3 a687aad, route-4 75ffe64, mut-2 75ffe64, signoff-inflate-1 7b4a388, signoff-top-1
-beca509).
-The design is **not signed off**. Both levels are routed to GDS at full size. RTL freeze is not
-declared yet: the top's whole sign-off called for one more change (`doc/specification.rst`, RTL
-freeze and the as-built outlines). The items still open are listed in `signoff/pending` and
+(route-3 a687aad, route-4 75ffe64, route-5 59091fe, mut-2 75ffe64, mut-3 59091fe,
+signoff-inflate-1 7b4a388, signoff-top-1 beca509, signoff-top-2 05c77d9).
+The design is **not signed off**. Both levels are routed to GDS at full size. RTL freeze is declared
+at commit af852a9, after the two reset changes that the top's first whole sign-off called for
+(`doc/specification.rst`, RTL freeze and the as-built outlines). The items still open are listed in `signoff/pending` and
 below.
 
 | Sign-off command, whole run | Verdict | Open checks (each in `signoff/pending` with its figure) | Run |
 |---|---|---|---|
 | `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable) | none | signoff-inflate-1 |
-| `signoff run signoff/feed_merger.toml` | not reached: stopped after 2 h 23 min with DRC at 84 of 878 windows | gatesim, crossings, mutants (failed or open); routing, drc, ir, electrical, parasitics, slack, corners, macros, clocks, sdc, constrained, exceptions, levels, goals not reached | signoff-top-1 |
+| `signoff run signoff/feed_merger.toml` | not reached: stopped after 3 h 15 min with DRC at 569 of its 878 windows; 13 checks passed, gatesim and crossings among them | mutants (open); ir (its VDD report reads 7.40%); drc, routing, grid, macros, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults not reached | signoff-top-2 |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.851 ns at SS with OCV, routed, at both levels | inflate +17.9 ps, feed_merger +2.3 ps (flow's timing on extracted parasitics); hold at FF +12.5 and +7.1 ps; sign-off's own: inflate setup +21.9 ps (SS), hold +12.1 ps (FF); the top's slack check was not reached | route-3, route-4, signoff-inflate-1 |
-| Flat timing across the hierarchy, every mode and corner | worst setup +1.9 ps (slow, func), worst hold +7.1 ps (fast); across the partition boundary +38.4 ps setup, +24.1 ps hold | route-4 (`make checks`) |
+| Core clock 0.851 ns at SS with OCV, routed, at both levels | inflate +17.9 ps, feed_merger +0.5 ps (flow's timing on extracted parasitics); hold at FF +12.5 and +7.4 ps; sign-off's own: inflate setup +21.9 ps (SS), hold +12.1 ps (FF); the top's slack check was not reached | route-3, route-5, signoff-inflate-1 |
+| Flat timing across the hierarchy, every mode and corner | worst setup +0.7 ps (slow, func), worst hold +7.4 ps (fast) | route-5 (`make checks`) |
 | One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle | inflate_tb workload_codes |
 | One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | inflate_tb workload_copies |
 | Descriptor within 24 cycles of the message's last byte leaving the copy engine | 24, no margin (uncompressed and control messages, drained partition; see `doc/specification.rst`) | feed_merger_tb workload |
-| SLVT at most 32% of cells per level | inflate 8.3%, feed_merger 7.3% (routed) | route-3, route-4 (`make slvt`) |
+| SLVT at most 32% of cells per level | inflate 8.3%, feed_merger 12.0% (routed) | route-3, route-5 (`make slvt`) |
 | About 65,000 placed cells per partition | 86,947 placed, 89,919 routed at COPY_BYTES 16 | route-3 |
-| About 27,000 cells of the top's own (ceiling 54,000) | 73,834 synthesized, 99,055 routed | route-4 |
+| About 27,000 cells of the top's own (ceiling 54,000) | 73,713 synthesized, 101,472 routed | route-5 |
 | Partition at 60% utilization, M1 to M6 | 60.3% at the floorplan | route-3 (`make check-floorplan`) |
-| L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-4 (`make check-floorplan`) |
-| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,282); all 16 and 88 chains shift | route-4 (`make checks`) |
-| No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-4 (`make checks`) |
-| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44% (at most 1.0%); feed_merger not reached (its whole run was stopped first) | signoff-inflate-1 |
-| Mutants caught (26 of 30, and 14 of 20 in control logic) | inflate 28 of 30 and 18 of 20 (pass); feed_merger 25 of 30 (open, 26 needed) and 16 of 20 (pass) | signoff-inflate-1, signoff-top-1 |
+| L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-5 (`make check-floorplan`) |
+| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,282); all 16 and 88 chains shift | route-5 (`make checks`) |
+| No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-5 (`make checks`) |
+| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44% (at most 1.0%); feed_merger VDD 7.40% in the IR step's report (miss; the check itself was not reached) | signoff-inflate-1, signoff-top-2 |
+| Mutants caught (26 of 30, and 14 of 20 in control logic) | inflate 28 of 30 and 18 of 20 (pass); feed_merger 25 of 30 (open, 26 needed) and 16 of 20 (pass) | signoff-inflate-1, signoff-top-2 |
 | Coverage of lines and branches at least 90% | inflate 99.1% of lines, 98.0% of branches; feed_merger 97.2% and 94.5% | signoff-inflate-1, signoff-top-1 (pass), mut-2 (figures) |
 | Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs; feed_merger 11 runs, 37.9 s run one at a time before the test-mode check was added, 45 s in sign-off's own count on a loaded machine | mut-2 |
 
@@ -61,21 +61,21 @@ reference model; coverage at both levels.
 
 Open, each with its figure:
 
-* The top's whole sign-off (signoff-top-1) did not reach its end: its DRC needs about eight
-  hours for 878 windows, and the run was stopped at 08:06 to land. Of the checks that ended, LVS,
-  power, grid, equivalence, rtl, bench, coverage, placement, structure, size and design passed;
-  three missed, each in `signoff/pending` with its figure: `gatesim` (the partitions' assertions
-  fire in the random-start gate simulation before the top's reset reaches them through the bay
-  registers, which have no reset), `crossings` (a redundant `rst_n` term in the synthesized reset
-  select; the scan-input crossings into the partitions are now listed), and `mutants`. The first two
-  need RTL changes, so RTL freeze waits for them. Routing, DRC, IR drop, timing and the rest were
-  not reached.
-* The top's mutants: 25 of 30 in the general draw, where 26 are needed (`signoff/pending`, run
-  signoff-top-1). Two survivors look equivalent by reading the RTL but were not proven so; two need
-  cases of their kind on the first connection; one needs over 2 MB of traffic.
-* The top's bench takes 45 s on a loaded machine (37.9 s alone), over the 40 s aimed at.
+* The top's whole sign-off (signoff-top-2, on the route-5 top after the reset change) did not
+  reach its end: it was stopped after 3 h 15 min to land, with DRC at 569 of 878 windows. Lock, size,
+  structure, design, bench, equivalence, coverage, gatesim, rtl, crossings, power, LVS and
+  placement passed. Routing, DRC, the grid, the macros and every timing check were not reached.
+  The whole run needs about five hours here, so the next one starts first in a session.
+* The top's IR drop: the IR step's report for VDD reads 7.40% against 3% per rail (2.0% for the
+  top), with the grid fed at one point a bump on the thin M9 straps (`signoff/pending`).
+* The top's mutants: 25 of 30 in the general draw, where 26 are needed (`signoff/pending`). The
+  streams run now catches the identifier-shift survivor on every lane in a copy of the RTL, which
+  the sign-off's mutant check has not run yet. The slot-merge survivor and the two in `u_inflate3`
+  change nothing by reading the RTL, and the BYTES bit needs 2 MiB on one connection (a 41 s run,
+  left out; `doc/verification.rst`, Mutants of the top).
+* The top's bench takes 42 s in sign-off's count (37.9 s alone), over the 40 s aimed at.
 * Sizes against the plan: the partition places 86,947 cells against about 65,000, and the top's
-  own logic 73,834 synthesized cells against about 27,000 with a ceiling of 54,000. The outlines
+  own logic 73,713 synthesized cells against about 27,000 with a ceiling of 54,000. The outlines
   were grown to fit (`doc/specification.rst`, RTL freeze and the as-built outlines).
 * The descriptor latency meets 24 cycles with no margin, and compressed messages are measured
   only as an upper bound (`doc/verification.rst`).
