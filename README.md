@@ -47,8 +47,8 @@ below.
 | No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-5 (`make checks`) |
 | Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44% (at most 1.0%); feed_merger VDD 7.40% in the IR step's report (miss; the check itself was not reached) | signoff-inflate-1, signoff-top-2 |
 | Mutants caught (26 of 30, and 14 of 20 in control logic) | inflate 28 of 30 and 18 of 20 (pass); feed_merger 25 of 30 (open, 26 needed) and 16 of 20 (pass) | signoff-inflate-1, signoff-top-2 |
-| Coverage of lines and branches at least 90% | inflate 99.1% of lines, 98.0% of branches; feed_merger 97.2% and 94.5% | signoff-inflate-1, signoff-top-1 (pass), mut-2 (figures) |
-| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs; feed_merger 11 runs, 37.9 s run one at a time before the test-mode check was added, 45 s in sign-off's own count on a loaded machine | mut-2 |
+| Coverage of lines and branches at least 90% | inflate 99.1% of lines, 98.0% of branches; feed_merger 97.2% and 94.5% | signoff-inflate-1, signoff-top-2 (pass), mut-2 (figures) |
+| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs; feed_merger 11 runs, 37.9 s run one at a time before the test-mode check was added, 42 s in sign-off's own count | mut-2, signoff-top-2 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
 size on the designed floorplan (`make flow`), with no unrouted net, router marker or negative
