@@ -859,11 +859,12 @@ Layers and power grid
 Partitions start at 60% utilization and route signals on M1 to M6, with their power pins on M6.
 The top routes signals on M1 to M7, and only on M7 over the partitions. Plain channels are at most
 12 um wide. The top's grid runs on M8 and M9 and reaches the partitions' M6 pins through stacked
-vias. The bumps stand on a 40 um square grid, VDD and VSS alternating like a checkerboard, each
-on the nearest M9 strap of its net: 90 bumps a rail over the L. Sign-off feeds the top's grid at
-those points only (``signoff/feed_merger_bumps.toml``, written by ``scripts/bump_sources.py``
-from the routed top), so that the top's drop is that of the real feed and not of straps fed over
-their whole length.
+vias. The bumps stand on a 40 um square grid, VDD and VSS alternating like a checkerboard. Each
+sits on the crossing of its net's M8 and M9 straps nearest to its grid point, and its 16 um pad
+lands on that M9 strap: 93 VDD and 92 VSS bumps over the L. Sign-off feeds the top's grid only
+along the strap under each pad (``signoff/feed_merger_bumps.toml``, written by
+``scripts/bump_sources.py`` from the routed top), so that the top's drop is that of the real feed
+and not of straps fed over their whole length.
 
 Static IR drop must stay within 3% per rail. We split it into 1.0% inside a partition and 2.0% in
 the top's grid. Sign-off uses these SRAM powers.
