@@ -80,7 +80,7 @@
   "data": [
    "tb/vectors"
   ],
-  "seconds": 40,
+  "seconds": 75,
   "plusargs": [
    "+test=workload",
    "+test=stall",
@@ -92,7 +92,8 @@
    "+test=park_full_timeout",
    "+test=books",
    "+test=races +hold_from=20000 +hold_cycles=3100",
-   "+test=streams"
+   "+test=streams",
+   "+test=long_message"
   ]
  },
  "spec": "doc/specification.rst",

@@ -85,6 +85,12 @@ polls ``OP_STATUS`` until busy is clear and done set, and reads it once more to 
 (and the slot when the result is 0). Bulk inserts check the result in the poll itself. Runs end
 with reads of the stale, unknown, duplicate and control counters.
 
+The steps ``check`` and ``poll`` read a register that the merger model does not keep, such as a
+partition's counters, for a value that the case gives: ``check`` once, ``poll`` until it holds.
+The script ends at the last message's window plus 2,000 cycles, unless the case sets
+``end_wait`` to false because its own script waits for the partitions. The windows count a copy
+at 8 bytes a cycle, so a run of long copies would otherwise wait about twice as long as it lasts.
+
 The displacement search is hash-and-displace. Buckets of more than four names are placed first
 fit, largest first, the rest by a bounded depth-first search that takes the most constrained
 bucket first, and single names fill the slots left. A failed try starts again with the slots in
@@ -179,6 +185,10 @@ Runs
    * - ``feed_merger/books``
      - The same names in both books with their own slots and identifiers, and names of book 0
        sent on book 1
+   * - ``feed_merger/long_message``
+     - 2 MiB on connection 0 in eight updates of 65,535 bytes to 341,580 bytes, each one fixed
+       block of copies of 258 bytes, and the partitions' ``MESSAGES`` and ``BYTES`` read for the
+       counts sent
 
 The inflate runs write ``NAME.in.hex`` and ``NAME.out.hex``. The top's runs write
 ``NAME.in0.hex`` to ``NAME.in3.hex``, ``NAME.axil.hex``, ``NAME.msg0.hex`` to ``NAME.msg3.hex``
@@ -197,7 +207,8 @@ the ingress against the cases, and that the generators write the committed files
 byte. Each test file was run once against a copy of the model or the vectors with one deliberate
 fault and failed.
 
-Not covered by the model or the cases: partition CSRs other than ``ID``, the counters other than
+Not covered by the model or the cases: partition CSRs other than ``ID`` (``long_message`` reads
+``MESSAGES`` and ``BYTES`` for the counts that its generator gives), the counters other than
 the four read, reset in the middle of a run, egress backpressure, 20-digit identifiers and names
 of 255 bytes or more at the link level, a second control frame inside one fragmented message,
 and the 64-bit frame length.

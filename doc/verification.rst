@@ -386,6 +386,19 @@ streams start.
        as one copy that ends on each lane of the field extractor's item, and errors that a
        partition finds before a message's first byte.
      - Inflate at the top
+   * - ``long_message``
+     - Connection 0 sends exactly 2 MiB (2,097,152 bytes) in eight updates of one armed
+       instrument: 65,535 and 65,536 bytes, the longest message whose descriptor length is exact
+       and the shortest whose length saturates, and six of 306,499 to 341,580 bytes. Each is one
+       fixed block, the head and a block of 1 to 23 levels as literals and then copies of 258
+       bytes at that block's distance, so the ingress is 2,793 beats (22,281 bytes). Connections 1
+       to 3 send one short message each. The script waits 131,072 cycles, the least time for 2 MiB
+       at one copy width (16 bytes) a cycle, polls ``PART0`` ``MESSAGES`` until it reads 8, and
+       then reads ``MESSAGES`` and ``BYTES`` of every partition against the counts that the
+       generator writes into the script. All 32,790 egress beats are compared as in the other
+       runs, for which each tid's list of data beats and message descriptors holds up to 65,536
+       beats.
+     - Counters at the top (bit 21 of ``BYTES``), messages longer than 65,535 bytes
 
 The ``resets`` run first plays its streams while it cuts register accesses with resets, and
 checks only the port rules there. Streams start again from their first beat at every
@@ -435,7 +448,9 @@ Mutants of the top
 
 Five mutants survived the last mutant check of the top, all inside one partition instance. We
 built them in a copy of the RTL, in that instance only, and ran the bench on them. The list does
-not say which lane or bank was drawn, so we tried each that can take a byte.
+not say which lane or bank was drawn, so we tried each that can take a byte. The mutated netlist
+that signoff-top-3 wrote shows the cell of each: the identifier mutant is on input A of lane 7's
+OR, and the slot mutant is on byte lane 21 (``to_next[21]``).
 
 .. list-table::
    :header-rows: 1
@@ -446,18 +461,26 @@ not say which lane or bank was drawn, so we tried each that can take a byte.
        (``extract_fields``, ``u_inflate0``)
      - On lanes 6, 8 and 13 the ``streams`` run passed. The run now sends a U whose last digits
        come as one copy ending on each lane, and fails on every lane with a wrong U in a
-       descriptor.
+       descriptor when the OR's output bit is stuck. The mutant that sign-off drew sits on the OR's
+       input A, the shift gathered from lanes 0 to 6, which the OR passes on only when lane 7
+       ends a run too. A run of digits is one unbroken group of lanes (lanes after the key, up to
+       the first non-digit, within a prefix of valid lanes), so ``run_end`` has at most one bit
+       set and input A is zero whenever lane 7 ends the run. That mutant changes nothing; this is
+       by reading the RTL, not a proof.
    * - The slot write of a chunk's bytes that run into the next word stuck at 0 for one bank and
        byte lane (``inflate_copy``, ``u_inflate0``)
      - The ``streams`` run fails on every bank for byte lanes 0 to 14. No byte of lanes 15 to 31
        ever goes to the next word: a chunk holds at most ``COPY_BYTES`` (16) bytes, so one that
        runs over starts on lane 17 or later and reaches lanes 0 to 14 only. The mutant on lanes
-       15 to 31 changes nothing.
+       15 to 31 changes nothing, and sign-off drew lane 21 (by reading the RTL, not a proof).
    * - Bit 21 of ``PART0`` ``BYTES`` stuck at 0
-     - It needs 2 MiB through partition 0, at least 131,072 cycles of the copy engine. A trial run
-       of 2,105,664 bytes took 41 s under Verilator, about as long as all eleven runs together,
-       and needs a store of 65,536 expected beats, so we left it out. It failed on the mutant with
-       ``PART0 BYTES`` reading 0x2140 instead of 0x202140.
+     - The ``long_message`` run sends 2,097,152 bytes through partition 0. The copy engine takes
+       137,048 cycles for them from the start of the streams to the last descriptor, against the
+       131,072 of one copy width a cycle; the rest is each message's block tables and literals.
+       The run takes 138,526 cycles in all and 14 to 19 s under Verilator on one thread on the
+       loaded machine. It fails on the mutant with ``PART0 BYTES`` reading 0 instead of 0x200000,
+       in the script's read against the generator's count and again in the counter check at the
+       end.
    * - A symbol table enable held at 1 (``inflate_front``, ``u_inflate3``)
      - Changes nothing. With the write enable unchanged the memory only reads more often, and the
        lookup takes a table's data only in the cycle after its own read of that table.

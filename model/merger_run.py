@@ -87,6 +87,12 @@ def host_steps(driver, steps):
             driver.write_register(step["address"], step["data"])
         elif op == "read":
             driver.check_register(step["address"])
+        elif op == "check":
+            # a register that the merger model does not keep, such as a partition's counters,
+            # read once for the value that the case gives
+            script.check(step["address"], step["data"])
+        elif op == "poll":
+            script.poll(step["address"], step["data"], 0xFFFFFFFF)
         elif op == "counters":
             for index in COUNTERS_CHECKED:
                 driver.check_register(COUNTER_BASE + 4 * index)
@@ -219,8 +225,12 @@ def run_case(case, out):
         streams.append((beats, messages))
         events += message_events(connection, beats, messages)
     events = ordered(events)
+    # The script ends after the last message's window, unless the case's own script waits for
+    # the partitions (end_wait false): the windows time copies at 8 bytes a cycle, so a run of
+    # long copies would wait about twice as long as the partitions take.
     last_high = max(e.window[1] for e in events if e.source != "host")
-    script.wait_until(max(script.nominal, last_high + END_MARGIN))
+    if case.get("end_wait", True):
+        script.wait_until(max(script.nominal, last_high + END_MARGIN))
     end = script.nominal
 
     # first pass finds the park timeouts, the second runs them as events of their own

@@ -11,10 +11,14 @@ module tb_egress_sink (
     output logic         tready
 );
 
-    tb_expected_beats messages0 ();
-    tb_expected_beats messages1 ();
-    tb_expected_beats messages2 ();
-    tb_expected_beats messages3 ();
+    // Data beats and message descriptors of a tid: 2 MiB of one connection (the long_message
+    // run) takes 32,768 data beats
+    localparam int MESSAGE_DEPTH = 1 << 16;
+
+    tb_expected_beats #(.DEPTH(MESSAGE_DEPTH)) messages0 ();
+    tb_expected_beats #(.DEPTH(MESSAGE_DEPTH)) messages1 ();
+    tb_expected_beats #(.DEPTH(MESSAGE_DEPTH)) messages2 ();
+    tb_expected_beats #(.DEPTH(MESSAGE_DEPTH)) messages3 ();
     tb_expected_beats events0 ();
     tb_expected_beats events1 ();
     tb_expected_beats events2 ();

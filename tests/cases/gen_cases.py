@@ -13,7 +13,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model import encode  # noqa: E402
-from model.driver import find_displacements, random_names, slot_in  # noqa: E402
+from model.driver import PARTITION, find_displacements, random_names, slot_in  # noqa: E402
 from model.encode import TokenDeflater, ServerDeflater, frame  # noqa: E402
 from model.deflate import (BLOCK_SETUP, DIST_BASE, FIXED_DISTANCE_LENGTHS,  # noqa: E402
                            FIXED_LITERAL_LENGTHS, inflate_message)
@@ -1458,6 +1458,113 @@ def merger_races():
             "plusargs": "+test=races +hold_from=%d +hold_cycles=%d" % RACES_HOLD}
 
 
+# The long_message run sends exactly LONG_BYTES through connection 0, so that partition 0's BYTES
+# counter ends with bit 21 set. At one copy width a cycle (COPY_BYTES = 16) the copy engine
+# needs LONG_BYTES / LONG_COPY_BYTES cycles for them, and the script waits that long before it
+# polls for the last message.
+LONG_BYTES = 1 << 21
+LONG_COPY_BYTES = 16
+PARTITION_MESSAGES = 0x03
+PARTITION_BYTES = 0x05
+
+
+def copies(count, distance):
+    """Copies of up to 258 bytes, none shorter than 3, that repeat count bytes at distance."""
+    tokens = []
+    while count:
+        length = min(258, count)
+        if count - length in (1, 2):
+            length -= 3
+        tokens.append((length, distance))
+        count -= length
+    return tokens
+
+
+def long_update(rng, name, first_id, last_id, event_time, size, levels):
+    """A depth update of exactly size bytes, and its tokens. The head and one block of levels
+    are literals, the bids then repeat the block in copies of up to 258 bytes at its distance,
+    and the asks' last quantity is padded with zeros, one literal and a copy at distance 1."""
+    symbol = name.split("@")[0].upper()
+    head = (b'{"stream":"%s","data":{"e":"depthUpdate","E":%d,"s":"%s","U":%d,"u":%d,"b":['
+            % (name.encode(), event_time, symbol.encode(), first_id, last_id))
+    block = b"".join(b'["%s","%s"],' % (price(rng, 67012.0).encode(),
+                                        ("%.3f" % rng.uniform(0, 50)).encode())
+                     for _ in range(levels))
+    last_bid = b'["%s","%s"]],"a":[["%s","1.' % (price(rng, 67000.0).encode(),
+                                                  ("%.3f" % rng.uniform(0, 50)).encode(),
+                                                  price(rng, 67024.0).encode())
+    end = b'"]]}}'
+    room = size - len(head) - len(last_bid) - len(end)
+    repeats = (room - 4) // len(block)
+    pad = room - repeats * len(block)
+    assert repeats >= 1 and 4 <= pad < len(block) + 4
+    tokens = (list(head + block) + copies((repeats - 1) * len(block), len(block))
+              + list(last_bid) + [ord("0")] + copies(pad - 1, 1) + list(end))
+    text = head + block * repeats + last_bid + b"0" * pad + end
+    assert len(text) == size and encode.expand(tokens) == text
+    json.loads(text)
+    return text, tokens
+
+
+def merger_long_message():
+    """Connection 0 sends 2 MiB in highly compressed updates of one instrument, the other three
+    connections one short message each. The script waits for the copy engine's least time, polls
+    partition 0's MESSAGES for the last message, and reads every partition's MESSAGES and BYTES
+    for the counts sent."""
+    rng = random.Random(214)
+    name = "btcusdt@depth"
+    host, snapshots = synced_setup({0: [name]}, {0: 7000})
+    host.append({"op": "start"})
+
+    # Every message costs the copy engine a few hundred cycles for its block's tables and its
+    # literals, so there are only eight: 65,535 bytes, the longest length field, 65,536, the
+    # shortest that saturates, and six of about 320 KB. Their blocks of 1 to 23 levels put the
+    # copies' distance in the forward register, in the slots and in the banks.
+    sizes = [65535, 65536]
+    rest = LONG_BYTES - sum(sizes)
+    for count in range(6, 0, -1):
+        size = rest // count + (rng.randint(-20000, 20000) if count > 1 else 0)
+        sizes.append(size)
+        rest -= size
+    levels = rng.sample([1, 2, 3, 5, 8, 11, 16, 23], len(sizes))
+    deflater = TokenDeflater()
+    stream = bytearray()
+    texts = [[] for _ in range(4)]
+    last = snapshots[(0, name)]
+    for index, size in enumerate(sizes):
+        text, tokens = long_update(rng, name, last + 1, last + 3, 1700003000000 + index, size,
+                                   levels[index])
+        stream += frame(deflater.message([("fixed", tokens)]), rsv1=1)
+        texts[0].append(text)
+        last += 3
+    senders = [Sender() for _ in range(4)]
+    senders[0].segments = cut(bytes(stream), rng, sizes=(1024, 1460), new=1)
+    texts[1].append(small_update(rng, "ethusdt@depth", 10, 12, event_clock(rng)))
+    senders[1].send(100, texts[1][-1])
+    texts[2].append(trade(rng, "solusdt@trade", event_clock(rng)))
+    senders[2].send(100, texts[2][-1], compressed=False)
+    texts[3].append(b"%d" % event_clock(rng))
+    senders[3].control(100, texts[3][-1])
+
+    counts = []
+    for connection, sender in enumerate(senders):
+        messages = InflatePartition().run(stream_beats(sender.segments))
+        assert [m.data for m in messages] == texts[connection]
+        counts.append((len(messages), sum(len(m.data) for m in messages)))
+    assert counts[0][1] == LONG_BYTES
+
+    def register(connection, word):
+        return PARTITION + 0x400 * connection + 4 * word
+
+    host.append({"op": "at", "time": LONG_BYTES // LONG_COPY_BYTES})
+    host.append({"op": "poll", "address": register(0, PARTITION_MESSAGES), "data": counts[0][0]})
+    for connection, (messages, data_bytes) in enumerate(counts):
+        host += [{"op": "check", "address": register(connection, PARTITION_MESSAGES),
+                  "data": messages},
+                 {"op": "check", "address": register(connection, PARTITION_BYTES),
+                  "data": data_bytes}]
+    return {"streams": streams(senders), "host": host, "end_wait": False}
+
 
 MERGER_RUNS = {
     "workload": merger_workload,
@@ -1470,6 +1577,7 @@ MERGER_RUNS = {
     "books": merger_books,
     "races": merger_races,
     "streams": merger_streams,
+    "long_message": merger_long_message,
 }
 
 

@@ -11,7 +11,7 @@ CASES = ROOT / "tests" / "cases"
 INFLATE_RUNS = ["workload_codes", "workload_copies", "blocks", "copies", "control", "malformed",
                 "newconn", "fragments_masked"]
 MERGER_RUNS = ["workload", "stall", "names1024", "snapshot_race", "hostops", "control",
-               "park_full_timeout", "books"]
+               "park_full_timeout", "books", "long_message"]
 
 
 def load_case(level, run):
