@@ -873,10 +873,17 @@ Two trials ran the IR step's own script from signoff-top-2 by hand on the route-
 these feed points and the straps widened in memory only (no spacing or via rule was applied, and
 nothing was written back): M8 and M9 straps of 4 um in place of 1.6 read 2.84% for VDD, and with
 M7 straps of 1.5 um in place of 0.544 as well, 2.53%. Wider straps alone therefore do not reach
-2.0% while each partition is loaded on one column. The item stays in ``signoff/pending``. The
-next step is a grid change at the top (wider M8 and M9 straps, which carry no signals) as a
-scripted stage on the routed database, with a fresh whole sign-off; whether a partition's load
-can be spread in the IR step was not found.
+2.0% while each partition is loaded on one column.
+
+A third trial, the same way, split each of the partition's 45 VDD pin straps into 17 pieces of
+10.8 um (one M7 pitch), each its own pin shape of the same metal. The IR step then loads the
+partition on 765 nodes across its area, and VDD reads 11.5 mV (1.64%) with a mean drop of 3.9 mV,
+within the top's 2.0%. So the miss comes from where the IR step puts a partition's current, not
+from the grid between the bumps and the partitions. The item stays in ``signoff/pending`` until a
+sign-off run shows it. The next step is to write the partition's abstract with each supply strap
+as pieces of one M7 pitch, rebuild the top on it (its grid's vias land inside one piece each, so
+the layout is expected to stay the same, which the rebuild must show) and run the whole sign-off
+again. VSS was not tried this way.
 
 mut-4: the top's mutants with the long_message run
 --------------------------------------------------

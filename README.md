@@ -9,7 +9,7 @@ four times, and the top, `feed_merger` (link receivers, beat-interleaved 512-bit
 descriptor after each message, an instrument table of 1,024 slots with a perfect hash, the update
 sequencer, park buffers and an AXI4-Lite register file).
 
-![Routed top (run route-4)](doc/feed_merger_layout.png)
+![Routed top (run route-5)](doc/feed_merger_layout.png)
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, the benches in
@@ -45,10 +45,10 @@ below.
 | L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-5 (`make check-floorplan`) |
 | Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,282); all 16 and 88 chains shift | route-5 (`make checks`) |
 | No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-5 (`make checks`) |
-| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44% (at most 1.0%); feed_merger VDD 7.40% in the IR step's report (miss; the check itself was not reached) | signoff-inflate-1, signoff-top-2 |
-| Mutants caught (26 of 30, and 14 of 20 in control logic) | inflate 28 of 30 and 18 of 20 (pass); feed_merger 25 of 30 (open, 26 needed) and 16 of 20 (pass) | signoff-inflate-1, signoff-top-2 |
+| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44% (at most 1.0%); feed_merger VDD 4.33%, VSS 4.42% (miss, at the partitions' nodes; the top's own cells at most 1.9%) | signoff-inflate-1, ir-1 |
+| Mutants caught (26 of 30, and 14 of 20 in control logic) | inflate 28 of 30 and 18 of 20 (pass); feed_merger 26 of 30 and 16 of 20 (pass) | signoff-inflate-1, mut-4 |
 | Coverage of lines and branches at least 90% | inflate 99.1% of lines, 98.0% of branches; feed_merger 97.2% and 94.5% | signoff-inflate-1, signoff-top-2 (pass), mut-2 (figures) |
-| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs; feed_merger 11 runs, 37.9 s run one at a time before the test-mode check was added, 42 s in sign-off's own count | mut-2, signoff-top-2 |
+| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs; feed_merger 12 runs, 51 s in sign-off's own count without `long_message` (signoff-top-3), which adds about 18 s (over the 40 s aimed at) | mut-2, signoff-top-3 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
 size on the designed floorplan (`make flow`), with no unrouted net, router marker or negative
