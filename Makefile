@@ -135,12 +135,19 @@ final-feed_merger: $(TOP)/final/feed_merger.gds
 # but its clock pin then carries the partition's whole ideal clock net.
 ABSTRACT_STAGE ?= detail_route
 
+# The partition's M6 supply pins go to the top in pieces of one M7 pitch (10.8 um), cut 9.0 um
+# past each pitch of the partition's own origin: the top's M7 straps over all four partitions lie
+# 0.2 to 7.2 um past it, so no via from M7 falls on a cut.
+SUPPLY_PIECE_PITCH := 10.8
+SUPPLY_PIECE_PHASE := 9.0
+
 $(INFLATE)/abstract/inputs.sum: $(INFLATE)/layout/$(ABSTRACT_STAGE).def FORCE
-	$(call checksum,$@,$(INFLATE)/layout/$(ABSTRACT_STAGE).def flow/abstract.tcl $(call level_flow,inflate),$(FLOW_VT) $(ABSTRACT_STAGE))
+	$(call checksum,$@,$(INFLATE)/layout/$(ABSTRACT_STAGE).def flow/abstract.tcl scripts/split_supply_pins.py $(call level_flow,inflate),$(FLOW_VT) $(ABSTRACT_STAGE) $(SUPPLY_PIECE_PITCH) $(SUPPLY_PIECE_PHASE))
 
 $(INFLATE)/abstract/inflate_slow.lib $(INFLATE)/abstract/inflate.lef &: $(INFLATE)/abstract/inputs.sum
 	$(call layout,inflate,flow/abstract.tcl,abstract_slow,FLOW_CORNERS=slow FLOW_ABSTRACT_STAGE=$(ABSTRACT_STAGE) FLOW_ABSTRACT_DIR=$(ROOT)/$(INFLATE)/abstract)
 	@test -s $(INFLATE)/abstract/inflate_slow.lib && test -s $(INFLATE)/abstract/inflate.lef
+	python3 scripts/split_supply_pins.py $(INFLATE)/abstract/inflate.lef --layer M6 --pitch $(SUPPLY_PIECE_PITCH) --phase $(SUPPLY_PIECE_PHASE)
 
 $(INFLATE)/abstract/inflate_%.lib: $(INFLATE)/abstract/inputs.sum
 	$(call layout,inflate,flow/abstract.tcl,abstract_$*,FLOW_CORNERS=$* FLOW_ABSTRACT_STAGE=$(ABSTRACT_STAGE) FLOW_ABSTRACT_DIR=$(ROOT)/$(INFLATE)/abstract)
