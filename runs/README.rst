@@ -906,3 +906,143 @@ output (``doc/verification.rst``, Mutants of the top); none was proved. The chec
 differences that no output uses did not run: its synthesis was ended by the kernel's
 out-of-memory killer while the whole top sign-off ran beside it (the note reads "yosys exited with
 -9"), so the four stay counted as survivors.
+
+signoff-top-3: whole sign-off of the top, third try
+---------------------------------------------------
+
+``signoff run signoff/feed_merger.toml --record -j 13`` from commit 0581c1e (a clean checkout
+beside the project, with the same build folder) on the route-5 top, with the route-3 partition as
+its four macros, started at 17:06 and was stopped at 00:28 the next day to land, before
+its end. Checks as they ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Ended after (s)
+   * - ``lock``, ``size``, ``design``, ``structure``
+     - PASS (2, 2, 14 and 7 items)
+     - 0 to 135
+   * - ``bench``, ``coverage``, ``equiv``
+     - PASS: 15 of 15 (the runs took 51 s in all), 3 of 3, 6 of 6
+     - 189, 344, 398
+   * - ``placement``, ``gatesim``, ``rtl``
+     - PASS: 4 of 4, 22 of 22, 7 of 7
+     - 571, 884, 1,251
+   * - ``mutants``
+     - OPEN: 25 of 30 (before the ``long_message`` run; mut-4 has 26 of 30), control 16 of 20
+     - 1,466
+   * - ``grid``, ``lvs``, ``power``
+     - PASS: 7 of 7, 7 of 7, 4 of 4
+     - 8,251, 9,052, 10,595
+   * - ``electrical``
+     - FAIL: 18 of 19, ``port_buffers``: axil_rst_n meets logic with no buffer
+     - 11,447
+   * - ``parasitics``, ``slack``, ``corners``
+     - PASS: 3 of 3, 72 of 72, 14 of 14
+     - 11,452 to 11,471
+   * - ``drc``
+     - PASS: 3 of 3, on 878 of the die's 4,386 windows
+     - 12,522
+   * - ``crossings``
+     - PASS: 7 of 7
+     - 16,695
+
+Not reached: routing, macros, ir, clocks, sdc, constrained, exceptions, levels, goals, faults and
+record. At the end the timing audit of shift mode was running, after 82 minutes for capture mode,
+with func mode still to come. Sign-off's worst slack, from the ``setup.rpt`` and ``hold.rpt`` of
+each mode and corner of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS (ns)
+     - Hold at FF (ns)
+   * - func
+     - +0.0049
+     - +0.0074
+   * - shift
+     - +1.7706
+     - +0.0074
+   * - capture
+     - +0.1704
+     - +0.0074
+
+DRC passes, with the note that 397,020 markers lie in 16 rules that stock blocks break too and
+are not judged. The raw markers that signoff-top-2 left as a lead are therefore of those rules.
+The electrical miss is in ``signoff/pending``: the port buffering step of detailed placement left
+both reset inputs unbuffered, and rst_n passes only because electrical repair buffered its loads.
+
+The run took this long because sign-off lets its OpenROAD steps run side by side only while their
+estimated memory fits, and it expects itself to grow to 60 times the routed database's size. The
+top's database (633 MB) holds 2,379,527 instances, 2,315,955 of them the kit's two filler cells
+(``FILLER`` and ``FILLERxp5``), so the estimate alone exceeds the machine and every OpenROAD step
+ran alone: nine timing runs of about 12 minutes, then a timing audit for each mode, the first of
+which took 82 minutes. Wider cells in place of most fillers (the kit's decap cells) would shrink
+the database and let these steps share the machine. That is a layout change at both levels and
+has not been made.
+
+route-6: split supply pins in the abstract, and a buffer on every input that reaches logic
+-----------------------------------------------------------------------------------------
+
+``make flow`` at commit 3297e01 in a clean checkout beside the project, with a build folder of its
+own, from synthesis. Two changes: the partition's abstract gives its M6 supply pins as pieces of
+10.8 um (``scripts/split_supply_pins.py``, after ir-1), and detailed placement puts a buffer on each
+input other than the clocks that still reaches logic after port buffering (after signoff-top-3's
+electrical miss). Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-5
+     - route-6
+   * - Partition's DEF, GDS and timing views
+     - route-3
+     - byte for byte the same as route-3's
+   * - Top's grid (supply wires and vias of the grid stage)
+     - 
+     - the same, by checksum of the DEF's special nets
+   * - Top's routed cells
+     - 101,472
+     - 101,206
+   * - Slow setup, fast hold (flow's timing on extracted parasitics)
+     - +0.5 ps, +7.4 ps
+     - +1.1 ps, +9.0 ps
+   * - Unrouted nets, wiring faults, router markers (``make check-route``)
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Routed netlist against the RTL (``make eqcheck-layout-feed_merger``)
+     - EQUIVALENT
+     - EQUIVALENT (42 s)
+   * - Floorplan and scan check, SLVT share
+     - all pass, 12.0%
+     - all pass (24 chains, longest 1,282; 304 of 304 ingress buffers in their channels), 8.5%
+   * - Scan shift, four-state reset (``make checks``)
+     - 16 and 88 chains, 3 and 14 outputs
+     - 16 and 88 chains, 3 and 14 outputs
+   * - Flat timing, worst setup and hold over func, shift and capture
+     - +0.7 ps (slow, func), +7.4 ps (fast)
+     - +1.1 ps (slow, func), +9.0 ps (fast)
+
+Port buffering gave ``axil_rst_n`` its buffer (``axil_rst_n_input``) and no other input. The
+project's ``build/`` still holds route-5, on which signoff-top-3 ran; route-6 has had no sign-off
+run of its own yet.
+
+ir-2: the IR step on route-6
+----------------------------
+
+``signoff run signoff/feed_merger.toml --only ir -j 2`` at commit 3297e01 on route-6, in its own
+checkout and build folder:
+
+.. code-block:: text
+
+   drop/VDD pass 1.5366 % (at most 2), 10.8 mV at clkbuf_leaf_7__032451_ (74.25, 96.93)
+   drop/VSS pass 1.6019 % (at most 2), 11.2 mV at clkbuf_leaf_22_clk (101.736, 114.48)
+   fail pending/*: nothing fails under the pending row feed_merger:ir: remove the row
+
+With the partition's supply pins in pieces, the worst nodes are now the top's own cells, within
+the top's 2.0%. The ``ir`` row is off ``signoff/pending``. The whole sign-off has not run on
+route-6.

@@ -19,8 +19,10 @@ The design is described in `doc/specification.rst`, its ports and registers in
 ## Status
 
 Figures come from the runs named beside them; `runs/README.rst` gives each run's commit
-(route-3 a687aad, route-4 75ffe64, route-5 59091fe, mut-2 75ffe64, mut-3 59091fe,
-signoff-inflate-1 7b4a388, signoff-top-1 beca509, signoff-top-2 05c77d9).
+(route-3 a687aad, route-4 75ffe64, route-5 59091fe, route-6 3297e01, mut-2 75ffe64, mut-3 59091fe,
+mut-4 3cea490, ir-1 c44d548, signoff-inflate-1 7b4a388, signoff-top-1 beca509, signoff-top-2
+05c77d9, signoff-top-3 0581c1e, ir-2 3297e01). The flow now builds route-6; the top's last whole sign-off ran on
+route-5.
 The design is **not signed off**. Both levels are routed to GDS at full size. RTL freeze is declared
 at commit af852a9, after the two reset changes that the top's first whole sign-off called for
 (`doc/specification.rst`, RTL freeze and the as-built outlines). The items still open are listed in `signoff/pending` and
@@ -29,23 +31,23 @@ below.
 | Sign-off command, whole run | Verdict | Open checks (each in `signoff/pending` with its figure) | Run |
 |---|---|---|---|
 | `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable) | none | signoff-inflate-1 |
-| `signoff run signoff/feed_merger.toml` | not reached: stopped after 3 h 15 min with DRC at 569 of its 878 windows; 13 checks passed, gatesim and crossings among them | mutants (open); ir (its VDD report reads 7.40%); drc, routing, grid, macros, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults not reached | signoff-top-2 |
+| `signoff run signoff/feed_merger.toml` | not reached: stopped to land after about five hours, with the timing audits of shift and func mode still to run; 18 checks passed, DRC, LVS, slack (72 of 72) and crossings among them | electrical (axil_rst_n unbuffered; buffered in route-6); mutants (25 of 30 there, 26 of 30 in mut-4 with the new run); routing, macros, ir, clocks, sdc, constrained, exceptions, levels, goals, faults, record not reached | signoff-top-3 (route-5) |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.851 ns at SS with OCV, routed, at both levels | inflate +17.9 ps, feed_merger +0.5 ps (flow's timing on extracted parasitics); hold at FF +12.5 and +7.4 ps; sign-off's own: inflate setup +21.9 ps (SS), hold +12.1 ps (FF); the top's slack check was not reached | route-3, route-5, signoff-inflate-1 |
-| Flat timing across the hierarchy, every mode and corner | worst setup +0.7 ps (slow, func), worst hold +7.4 ps (fast) | route-5 (`make checks`) |
+| Core clock 0.851 ns at SS with OCV, routed, at both levels | inflate +17.9 ps, feed_merger +1.1 ps (flow's timing on extracted parasitics); hold at FF +12.5 and +9.0 ps; sign-off's own: inflate setup +21.9 ps (SS), hold +12.1 ps (FF); feed_merger setup +4.9 ps (SS, func), hold +7.4 ps (FF), on route-5 | route-3, route-6, signoff-inflate-1, signoff-top-3 |
+| Flat timing across the hierarchy, every mode and corner | worst setup +1.1 ps (slow, func), worst hold +9.0 ps (fast) | route-6 (`make checks`) |
 | One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle | inflate_tb workload_codes |
 | One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | inflate_tb workload_copies |
 | Descriptor within 24 cycles of the message's last byte leaving the copy engine | 24, no margin (uncompressed and control messages, drained partition; see `doc/specification.rst`) | feed_merger_tb workload |
-| SLVT at most 32% of cells per level | inflate 8.3%, feed_merger 12.0% (routed) | route-3, route-5 (`make slvt`) |
+| SLVT at most 32% of cells per level | inflate 8.3%, feed_merger 8.5% (routed) | route-3, route-6 (`make slvt`) |
 | About 65,000 placed cells per partition | 86,947 placed, 89,919 routed at COPY_BYTES 16 | route-3 |
-| About 27,000 cells of the top's own (ceiling 54,000) | 73,713 synthesized, 101,472 routed | route-5 |
+| About 27,000 cells of the top's own (ceiling 54,000) | 73,713 synthesized, 101,206 routed | route-6 |
 | Partition at 60% utilization, M1 to M6 | 60.3% at the floorplan | route-3 (`make check-floorplan`) |
-| L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-5 (`make check-floorplan`) |
-| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,282); all 16 and 88 chains shift | route-5 (`make checks`) |
-| No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-5 (`make checks`) |
-| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44% (at most 1.0%); feed_merger VDD 4.33%, VSS 4.42% (miss, at the partitions' nodes; the top's own cells at most 1.9%) | signoff-inflate-1, ir-1 |
+| L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-6 (`make check-floorplan`) |
+| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,282); all 16 and 88 chains shift | route-6 (`make checks`) |
+| No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-6 (`make checks`) |
+| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44% (at most 1.0%); feed_merger VDD 1.54%, VSS 1.60% (at most 2.0%; 4.33% and 4.42% on route-5) | signoff-inflate-1, ir-1, ir-2 |
 | Mutants caught (26 of 30, and 14 of 20 in control logic) | inflate 28 of 30 and 18 of 20 (pass); feed_merger 26 of 30 and 16 of 20 (pass) | signoff-inflate-1, mut-4 |
 | Coverage of lines and branches at least 90% | inflate 99.1% of lines, 98.0% of branches; feed_merger 97.2% and 94.5% | signoff-inflate-1, signoff-top-2 (pass), mut-2 (figures) |
 | Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs; feed_merger 12 runs, 51 s in sign-off's own count without `long_message` (signoff-top-3), which adds about 18 s (over the 40 s aimed at) | mut-2, signoff-top-3 |
@@ -61,19 +63,17 @@ reference model; coverage at both levels.
 
 Open, each with its figure:
 
-* The top's whole sign-off (signoff-top-2, on the route-5 top after the reset change) did not
-  reach its end: it was stopped after 3 h 15 min to land, with DRC at 569 of 878 windows. Lock, size,
-  structure, design, bench, equivalence, coverage, gatesim, rtl, crossings, power, LVS and
-  placement passed. Routing, DRC, the grid, the macros and every timing check were not reached.
-  The whole run needs about five hours here, so the next one starts first in a session.
-* The top's IR drop: the IR step's report for VDD reads 7.40% against 3% per rail (2.0% for the
-  top), with the grid fed at one point a bump on the thin M9 straps (`signoff/pending`).
-* The top's mutants: 25 of 30 in the general draw, where 26 are needed (`signoff/pending`). The
-  streams run now catches the identifier-shift survivor on every lane in a copy of the RTL, which
-  the sign-off's mutant check has not run yet. The slot-merge survivor and the two in `u_inflate3`
-  change nothing by reading the RTL, and the BYTES bit needs 2 MiB on one connection (a 41 s run,
-  left out; `doc/verification.rst`, Mutants of the top).
-* The top's bench takes 42 s in sign-off's count (37.9 s alone), over the 40 s aimed at.
+* The top's whole sign-off (signoff-top-3, on the route-5 top) again did not reach its end: it
+  was stopped after about five hours to land, with the timing audits of two modes still to run.
+  Every OpenROAD step of sign-off runs alone at the top, because sign-off sizes its own memory
+  from the routed database, which 2.3 million filler cells make 633 MB. 18 checks passed (DRC,
+  LVS, slack, crossings, power, grid among them). Routing, macros, ir, clocks, sdc, constrained,
+  exceptions, levels, goals, faults and record were not reached. Fewer, wider filler cells at both
+  levels are the next change, so that a whole run fits in a session.
+* The top's electrical check: `axil_rst_n` met logic with no buffer (`signoff/pending`). Route-6
+  buffers it; sign-off has not run on route-6.
+* The top's bench now takes about 70 s (12 runs, the `long_message` run about 18 s of it) against
+  the 40 s aimed at, because the BYTES mutant needs 2 MiB through one partition.
 * Sizes against the plan: the partition places 86,947 cells against about 65,000, and the top's
   own logic 73,713 synthesized cells against about 27,000 with a ceiling of 54,000. The outlines
   were grown to fit (`doc/specification.rst`, RTL freeze and the as-built outlines).
