@@ -948,10 +948,13 @@ its end. Checks as they ended:
    * - ``crossings``
      - PASS: 7 of 7
      - 16,695
+   * - ``macros``
+     - PASS: 15 of 15
+     - 22,100
 
-Not reached: routing, macros, ir, clocks, sdc, constrained, exceptions, levels, goals, faults and
-record. At the end the timing audit of shift mode was running, after 82 minutes for capture mode,
-with func mode still to come. Sign-off's worst slack, from the ``setup.rpt`` and ``hold.rpt`` of
+Not reached: routing, ir, clocks, sdc, constrained, exceptions, levels, goals, faults and
+record. The timing audits took 82 minutes for capture mode and 80 for shift mode (ended 23:06),
+and func mode's audit, started at 23:16, was still running at the stop. Sign-off's worst slack, from the ``setup.rpt`` and ``hold.rpt`` of
 each mode and corner of this run:
 
 .. list-table::

@@ -31,7 +31,7 @@ below.
 | Sign-off command, whole run | Verdict | Open checks (each in `signoff/pending` with its figure) | Run |
 |---|---|---|---|
 | `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable) | none | signoff-inflate-1 |
-| `signoff run signoff/feed_merger.toml` | not reached: stopped to land after about five hours, with the timing audits of shift and func mode still to run; 18 checks passed, DRC, LVS, slack (72 of 72) and crossings among them | electrical (axil_rst_n unbuffered; buffered in route-6); mutants (25 of 30 there, 26 of 30 in mut-4 with the new run); routing, macros, ir, clocks, sdc, constrained, exceptions, levels, goals, faults, record not reached | signoff-top-3 (route-5) |
+| `signoff run signoff/feed_merger.toml` | not reached: stopped to land after about seven hours, with the timing audit of func mode still running; 19 checks passed, DRC, LVS, slack (72 of 72), crossings and macros among them | electrical (axil_rst_n unbuffered; buffered in route-6); mutants (25 of 30 there, 26 of 30 in mut-4 with the new run); routing, ir, clocks, sdc, constrained, exceptions, levels, goals, faults, record not reached | signoff-top-3 (route-5) |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
@@ -64,10 +64,10 @@ reference model; coverage at both levels.
 Open, each with its figure:
 
 * The top's whole sign-off (signoff-top-3, on the route-5 top) again did not reach its end: it
-  was stopped after about five hours to land, with the timing audits of two modes still to run.
+  was stopped after about seven hours to land, with the timing audit of func mode still running.
   Every OpenROAD step of sign-off runs alone at the top, because sign-off sizes its own memory
-  from the routed database, which 2.3 million filler cells make 633 MB. 18 checks passed (DRC,
-  LVS, slack, crossings, power, grid among them). Routing, macros, ir, clocks, sdc, constrained,
+  from the routed database, which 2.3 million filler cells make 633 MB. 19 checks passed (DRC,
+  LVS, slack, crossings, macros, power, grid among them). Routing, ir, clocks, sdc, constrained,
   exceptions, levels, goals, faults and record were not reached. Fewer, wider filler cells at both
   levels are the next change, so that a whole run fits in a session.
 * The top's electrical check: `axil_rst_n` met logic with no buffer (`signoff/pending`). Route-6
