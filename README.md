@@ -9,7 +9,7 @@ four times, and the top, `feed_merger` (link receivers, beat-interleaved 512-bit
 descriptor after each message, an instrument table of 1,024 slots with a perfect hash, the update
 sequencer, park buffers and an AXI4-Lite register file).
 
-![Routed top (run route-5)](doc/feed_merger_layout.png)
+![Routed top (run route-7)](doc/feed_merger_layout.png)
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, the benches in
@@ -21,8 +21,8 @@ The design is described in `doc/specification.rst`, its ports and registers in
 Figures come from the runs named beside them; `runs/README.rst` gives each run's commit
 (route-3 a687aad, route-4 75ffe64, route-5 59091fe, route-6 3297e01, mut-2 75ffe64, mut-3 59091fe,
 mut-4 3cea490, ir-1 c44d548, signoff-inflate-1 7b4a388, signoff-top-1 beca509, signoff-top-2
-05c77d9, signoff-top-3 0581c1e, ir-2 3297e01). The flow now builds route-6; the top's last whole sign-off ran on
-route-5.
+05c77d9, signoff-top-3 0581c1e, ir-2 3297e01, route-7 c72dfdc, signoff-inflate-2 c72dfdc,
+signoff-top-5 486a4c5). The flow now builds route-7, on which both levels' last whole sign-off ran.
 The design is **not signed off**. Both levels are routed to GDS at full size. RTL freeze is declared
 at commit af852a9, after the two reset changes that the top's first whole sign-off called for
 (`doc/specification.rst`, RTL freeze and the as-built outlines). The items still open are listed in `signoff/pending` and
@@ -30,27 +30,27 @@ below.
 
 | Sign-off command, whole run | Verdict | Open checks (each in `signoff/pending` with its figure) | Run |
 |---|---|---|---|
-| `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable) | none | signoff-inflate-1 |
-| `signoff run signoff/feed_merger.toml` | not reached: stopped to land after about seven hours, with the timing audit of func mode still running; 19 checks passed, DRC, LVS, slack (72 of 72), crossings and macros among them | electrical (axil_rst_n unbuffered; buffered in route-6); mutants (25 of 30 there, 26 of 30 in mut-4 with the new run); routing, ir, clocks, sdc, constrained, exceptions, levels, goals, faults, record not reached | signoff-top-3 (route-5) |
+| `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable) | none | signoff-inflate-1, signoff-inflate-2 (route-7) |
+| `signoff run signoff/feed_merger.toml` | **SIGNOFF FAIL** (28 passed, electrical failed, 5 not applicable): the first whole run to reach its end; the one failed item is the stale `signoff/pending` row for axil_rst_n's buffer, which route-6 and route-7 give it, and the row is now removed | none in `signoff/pending`; electrical alone again after the row's removal: see runs/README.rst | signoff-top-5 (route-7) |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.851 ns at SS with OCV, routed, at both levels | inflate +17.9 ps, feed_merger +1.1 ps (flow's timing on extracted parasitics); hold at FF +12.5 and +9.0 ps; sign-off's own: inflate setup +21.9 ps (SS), hold +12.1 ps (FF); feed_merger setup +4.9 ps (SS, func), hold +7.4 ps (FF), on route-5 | route-3, route-6, signoff-inflate-1, signoff-top-3 |
-| Flat timing across the hierarchy, every mode and corner | worst setup +1.1 ps (slow, func), worst hold +9.0 ps (fast) | route-6 (`make checks`) |
+| Core clock 0.851 ns at SS with OCV, routed, at both levels | inflate +17.9 ps, feed_merger +1.0 ps (flow's timing on extracted parasitics); hold at FF +12.5 and +9.0 ps; sign-off's own: inflate setup +21.9 ps (SS), hold +12.1 ps (FF); feed_merger setup +15.6 ps (SS, func), hold +8.7 ps (FF), 72 of 72 items | route-3, route-7, signoff-inflate-2, signoff-top-5 |
+| Flat timing across the hierarchy, every mode and corner | worst setup +1.0 ps (slow, func), worst hold +9.0 ps (fast) | route-7 (`make checks`) |
 | One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle | inflate_tb workload_codes |
 | One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | inflate_tb workload_copies |
 | Descriptor within 24 cycles of the message's last byte leaving the copy engine | 24, no margin (uncompressed and control messages, drained partition; see `doc/specification.rst`) | feed_merger_tb workload |
-| SLVT at most 32% of cells per level | inflate 8.3%, feed_merger 8.5% (routed) | route-3, route-6 (`make slvt`) |
+| SLVT at most 32% of cells per level | inflate 8.3%, feed_merger 8.5% (routed) | route-7 (`make slvt`) |
 | About 65,000 placed cells per partition | 86,947 placed, 89,919 routed at COPY_BYTES 16 | route-3 |
-| About 27,000 cells of the top's own (ceiling 54,000) | 73,713 synthesized, 101,206 routed | route-6 |
+| About 27,000 cells of the top's own (ceiling 54,000) | 73,713 synthesized, 101,206 routed | route-7 |
 | Partition at 60% utilization, M1 to M6 | 60.3% at the floorplan | route-3 (`make check-floorplan`) |
-| L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-6 (`make check-floorplan`) |
-| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,282); all 16 and 88 chains shift | route-6 (`make checks`) |
-| No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-6 (`make checks`) |
-| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44% (at most 1.0%); feed_merger VDD 1.54%, VSS 1.60% (at most 2.0%; 4.33% and 4.42% on route-5) | signoff-inflate-1, ir-1, ir-2 |
-| Mutants caught (26 of 30, and 14 of 20 in control logic) | inflate 28 of 30 and 18 of 20 (pass); feed_merger 26 of 30 and 16 of 20 (pass) | signoff-inflate-1, mut-4 |
+| L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-7 (`make check-floorplan`) |
+| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,282); all 16 and 88 chains shift | route-7 (`make checks`) |
+| No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-7 (`make checks`) |
+| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44% (at most 1.0%); feed_merger VDD 1.54%, VSS 1.61% (at most 2.0%; 4.33% and 4.42% on route-5) | signoff-inflate-2, ir-1, signoff-top-5 |
+| Mutants caught (26 of 30, and 14 of 20 in control logic) | inflate 28 of 30 and 18 of 20 (pass); feed_merger 26 of 30 and 16 of 20 (pass) | signoff-inflate-2, signoff-top-5 |
 | Coverage of lines and branches at least 90% | inflate 99.1% of lines, 98.0% of branches; feed_merger 97.2% and 94.5% | signoff-inflate-1, signoff-top-2 (pass), mut-2 (figures) |
-| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs; feed_merger 12 runs, 51 s in sign-off's own count without `long_message` (signoff-top-3), which adds about 18 s (over the 40 s aimed at) | mut-2, signoff-top-3 |
+| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs; feed_merger 12 runs, 88 s in sign-off's own count (over the 40 s aimed at) | mut-2, signoff-top-5 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
 size on the designed floorplan (`make flow`), with no unrouted net, router marker or negative
@@ -63,17 +63,15 @@ reference model; coverage at both levels.
 
 Open, each with its figure:
 
-* The top's whole sign-off (signoff-top-3, on the route-5 top) again did not reach its end: it
-  was stopped after about seven hours to land, with the timing audit of func mode still running.
-  Every OpenROAD step of sign-off runs alone at the top, because sign-off sizes its own memory
-  from the routed database, which 2.3 million filler cells make 633 MB. 19 checks passed (DRC,
-  LVS, slack, crossings, macros, power, grid among them). Routing, ir, clocks, sdc, constrained,
-  exceptions, levels, goals, faults and record were not reached. Fewer, wider filler cells at both
-  levels are the next change, so that a whole run fits in a session.
-* The top's electrical check: `axil_rst_n` met logic with no buffer (`signoff/pending`). Route-6
-  buffers it; sign-off has not run on route-6.
-* The top's bench now takes about 70 s (12 runs, the `long_message` run about 18 s of it) against
-  the 40 s aimed at, because the BYTES mutant needs 2 MiB through one partition.
+* The top is not signed off: its whole sign-off (signoff-top-5, route-7) reached its end for the
+  first time, in 3 h 23 min, and every check passed but electrical, whose one failed item was the
+  stale pending row for `axil_rst_n` (the buffer is in place). A whole run with the row removed
+  has not been made. The top's fill is now mostly the kit's decap cells (550,563 instances instead
+  of 2.4 million), so that the sign-off command's layout steps share the machine. In that run the
+  kernel's out-of-memory killer ended the mutant check's proof of the survivors, which the check
+  notes; an earlier whole run on route-7 (signoff-top-4, at 13 jobs) was ended outright by it.
+* The top's bench takes 88 s in sign-off's count (12 runs) against the 40 s aimed at, because the
+  BYTES mutant needs 2 MiB through one partition (`long_message`).
 * Sizes against the plan: the partition places 86,947 cells against about 65,000, and the top's
   own logic 73,713 synthesized cells against about 27,000 with a ceiling of 54,000. The outlines
   were grown to fit (`doc/specification.rst`, RTL freeze and the as-built outlines).
