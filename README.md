@@ -22,7 +22,7 @@ Figures come from the runs named beside them; `runs/README.rst` gives each run's
 (route-3 a687aad, route-4 75ffe64, route-5 59091fe, route-6 3297e01, mut-2 75ffe64, mut-3 59091fe,
 mut-4 3cea490, ir-1 c44d548, signoff-inflate-1 7b4a388, signoff-top-1 beca509, signoff-top-2
 05c77d9, signoff-top-3 0581c1e, ir-2 3297e01, route-7 c72dfdc, signoff-inflate-2 c72dfdc,
-signoff-top-5 486a4c5). The flow now builds route-7, on which both levels' last whole sign-off ran.
+signoff-top-5 486a4c5, electrical-1 608fb32). The flow now builds route-7, on which both levels' last whole sign-off ran.
 The design is **not signed off**. Both levels are routed to GDS at full size. RTL freeze is declared
 at commit af852a9, after the two reset changes that the top's first whole sign-off called for
 (`doc/specification.rst`, RTL freeze and the as-built outlines). The items still open are listed in `signoff/pending` and
@@ -31,7 +31,7 @@ below.
 | Sign-off command, whole run | Verdict | Open checks (each in `signoff/pending` with its figure) | Run |
 |---|---|---|---|
 | `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable) | none | signoff-inflate-1, signoff-inflate-2 (route-7) |
-| `signoff run signoff/feed_merger.toml` | **SIGNOFF FAIL** (28 passed, electrical failed, 5 not applicable): the first whole run to reach its end; the one failed item is the stale `signoff/pending` row for axil_rst_n's buffer, which route-6 and route-7 give it, and the row is now removed | none in `signoff/pending`; electrical alone again after the row's removal: see runs/README.rst | signoff-top-5 (route-7) |
+| `signoff run signoff/feed_merger.toml` | **SIGNOFF FAIL** (28 passed, electrical failed, 5 not applicable): the first whole run to reach its end; the one failed item is the stale `signoff/pending` row for axil_rst_n's buffer, which route-6 and route-7 give it, and the row is now removed | none in `signoff/pending`; electrical alone after the row's removal: PASS, 19 of 19 | signoff-top-5, electrical-1 (route-7) |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
@@ -65,8 +65,8 @@ Open, each with its figure:
 
 * The top is not signed off: its whole sign-off (signoff-top-5, route-7) reached its end for the
   first time, in 3 h 23 min, and every check passed but electrical, whose one failed item was the
-  stale pending row for `axil_rst_n` (the buffer is in place). A whole run with the row removed
-  has not been made. The top's fill is now mostly the kit's decap cells (550,563 instances instead
+  stale pending row for `axil_rst_n` (the buffer is in place); electrical alone then passed
+  (electrical-1). A whole run with the row removed has not been made. The top's fill is now mostly the kit's decap cells (550,563 instances instead
   of 2.4 million), so that the sign-off command's layout steps share the machine. In that run the
   kernel's out-of-memory killer ended the mutant check's proof of the survivors, which the check
   notes; an earlier whole run on route-7 (signoff-top-4, at 13 jobs) was ended outright by it.
