@@ -22,7 +22,8 @@ Figures come from the runs named beside them; `runs/README.rst` gives each run's
 (route-3 a687aad, route-4 75ffe64, route-5 59091fe, route-6 3297e01, mut-2 75ffe64, mut-3 59091fe,
 mut-4 3cea490, ir-1 c44d548, signoff-inflate-1 7b4a388, signoff-top-1 beca509, signoff-top-2
 05c77d9, signoff-top-3 0581c1e, ir-2 3297e01, route-7 c72dfdc, signoff-inflate-2 c72dfdc,
-signoff-top-5 486a4c5, electrical-1 608fb32). The flow now builds route-7, on which both levels' last whole sign-off ran.
+signoff-top-5 486a4c5, electrical-1 608fb32). The flow now builds route-7, on which both levels'
+last whole sign-off ran.
 The design is **not signed off**. Both levels are routed to GDS at full size. RTL freeze is declared
 at commit af852a9, after the two reset changes that the top's first whole sign-off called for
 (`doc/specification.rst`, RTL freeze and the as-built outlines). The items still open are listed in `signoff/pending` and
@@ -49,7 +50,7 @@ below.
 | No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-7 (`make checks`) |
 | Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44% (at most 1.0%); feed_merger VDD 1.54%, VSS 1.61% (at most 2.0%; 4.33% and 4.42% on route-5) | signoff-inflate-2, ir-1, signoff-top-5 |
 | Mutants caught (26 of 30, and 14 of 20 in control logic) | inflate 28 of 30 and 18 of 20 (pass); feed_merger 26 of 30 and 16 of 20 (pass) | signoff-inflate-2, signoff-top-5 |
-| Coverage of lines and branches at least 90% | inflate 99.1% of lines, 98.0% of branches; feed_merger 97.2% and 94.5% | signoff-inflate-1, signoff-top-2 (pass), mut-2 (figures) |
+| Coverage of lines and branches at least 90% | inflate 99.1% of lines, 98.0% of branches; feed_merger 97.2% and 94.6% | signoff-inflate-2, signoff-top-5 |
 | Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs; feed_merger 12 runs, 88 s in sign-off's own count (over the 40 s aimed at) | mut-2, signoff-top-5 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
@@ -66,8 +67,8 @@ Open, each with its figure:
 * The top is not signed off: its whole sign-off (signoff-top-5, route-7) reached its end for the
   first time, in 3 h 23 min, and every check passed but electrical, whose one failed item was the
   stale pending row for `axil_rst_n` (the buffer is in place); electrical alone then passed
-  (electrical-1). A whole run with the row removed has not been made. The top's fill is now mostly the kit's decap cells (550,563 instances instead
-  of 2.4 million), so that the sign-off command's layout steps share the machine. In that run the
+  (electrical-1). A whole run with the row removed has not been made. The top's fill is now
+  mostly the kit's decap cells (550,563 instances instead of 2.4 million), so that the sign-off command's layout steps share the machine. In that run the
   kernel's out-of-memory killer ended the mutant check's proof of the survivors, which the check
   notes; an earlier whole run on route-7 (signoff-top-4, at 13 jobs) was ended outright by it.
 * The top's bench takes 88 s in sign-off's count (12 runs) against the 40 s aimed at, because the
