@@ -84,3 +84,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_descriptor_latency_cycles"
 max = 24
+
+# outline fixed at RTL freeze: the L's bounding box of 424.926 x 1010.88 um, the notch of
+# 189.0 x 757.62 um at the north-east left to the offload engine
+[[goal]]
+figure = "die_area_um2"
+max = 429550

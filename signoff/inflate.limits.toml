@@ -46,3 +46,8 @@ min = 0.99
 figure = "copy_efficiency"
 value = "bench_copy_bytes_per_cycle / bench_copy_width_bytes"
 min = 0.95
+
+# outline fixed at RTL freeze: 178.20 x 241.38 um at 60% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 43014
