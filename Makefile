@@ -41,7 +41,7 @@ FEED_MERGER_PLACED_DEF := $(TOP)/placed.def
 INFLATE_PARAMETERS ?=
 
 LIBRARY_FLOW := flow/setup.tcl flow/scan.tcl flow/report.tcl
-level_flow = $(LIBRARY_FLOW) $(wildcard flow/$(1)/*.tcl) constraints/$(1).sdc tools/tools.mk
+level_flow = $(LIBRARY_FLOW) $(filter-out flow/$(1)/fill.tcl,$(wildcard flow/$(1)/*.tcl)) constraints/$(1).sdc tools/tools.mk
 
 # Synthesis ----------------------------------------------------------------------------------
 
@@ -78,7 +78,7 @@ $(eval $(call stage_rules,inflate,global_place,$(INFLATE)/layout/grid.def))
 $(eval $(call stage_rules,inflate,detail_place,$(INFLATE)/layout/global_place.def))
 $(eval $(call stage_rules,inflate,cts,$(INFLATE)/layout/detail_place.def))
 $(eval $(call stage_rules,inflate,global_route,$(INFLATE)/layout/cts.def))
-$(eval $(call stage_rules,inflate,detail_route,$(INFLATE)/layout/global_route.def))
+$(eval $(call stage_rules,inflate,detail_route,$(INFLATE)/layout/global_route.def flow/inflate/fill.tcl))
 
 TOP_ABSTRACT := $(INFLATE)/abstract/inflate.lef $(foreach corner,slow typical fast,$(INFLATE)/abstract/inflate_$(corner).lib)
 $(eval $(call stage_rules,feed_merger,floorplan,$(TOP)/synth/feed_merger.v $(TOP_ABSTRACT)))
@@ -87,7 +87,7 @@ $(eval $(call stage_rules,feed_merger,global_place,$(TOP)/layout/grid.def $(TOP_
 $(eval $(call stage_rules,feed_merger,detail_place,$(TOP)/layout/global_place.def $(TOP_ABSTRACT)))
 $(eval $(call stage_rules,feed_merger,cts,$(TOP)/layout/detail_place.def $(TOP_ABSTRACT)))
 $(eval $(call stage_rules,feed_merger,global_route,$(TOP)/layout/cts.def $(TOP_ABSTRACT)))
-$(eval $(call stage_rules,feed_merger,detail_route,$(TOP)/layout/global_route.def $(TOP_ABSTRACT)))
+$(eval $(call stage_rules,feed_merger,detail_route,$(TOP)/layout/global_route.def $(TOP_ABSTRACT) flow/feed_merger/fill.tcl))
 
 $(INFLATE_PLACED_DEF): $(INFLATE)/layout/detail_place.def
 	cp $< $@

@@ -12,9 +12,9 @@ detailed_route -output_drc $results/reports/detail_route.drc.rpt -verbose 1
 repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
-# fill: a level's settings may list wider cells first in fill_masters; the default is the kit's two
-# narrowest fillers
-if {![info exists fill_masters]} { set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} }
+# fill: each level lists its fill cells in a file that only this stage reads, so that a change of
+# fill reruns detailed routing alone
+source [file join $flow_dir $design fill.tcl]
 filler_placement $fill_masters
 global_connect
 check_placement -verbose

@@ -58,9 +58,3 @@ set hold_margin 5
 # axil_clk is delayed at its root to meet clk's registers (flow/clock.tcl, flow/README.rst)
 set clock_balance {clk axil_clk BUFx4_ASAP7_75t_L}
 set routing_adjustment 0.25
-
-# fill: the kit's decap cells, widest first, then its fillers. The top's free rows (about 50,000 um2)
-# took 2.3 million of the two narrowest fillers, and sign-off's memory estimate follows the routed
-# database's size, so that every one of its layout steps ran alone
-set fill_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
