@@ -51,9 +51,13 @@ SIGNOFF_JOBS ?= 3
 SIGNOFF_ARGS ?=
 SIGNOFF_SUMMARY := $(BUILD)/signoff-summary.txt
 
-# $(call step,NAME,COMMAND): run COMMAND, append its result to the summary, never stop make
+# $(call step,NAME,COMMAND): run COMMAND, append its result to the summary and its duration and
+# peak memory to build/signoff-memory.txt, never stop make
 define step
-	@{ $(2); } > $(BUILD)/signoff-$(1).log 2>&1; status=$$?; \
+	@{ $(2); } > $(BUILD)/signoff-$(1).log 2>&1 & pid=$$!; \
+	python3 scripts/memory_trace.py --pid $$pid -o $(BUILD)/signoff-$(1).memory.csv & \
+	wait $$pid; status=$$?; wait; \
+	tail -1 $(BUILD)/signoff-$(1).memory.csv | sed 's/^# /$(1): /' >> $(BUILD)/signoff-memory.txt; \
 	printf '%-28s %s\n' $(1) "$$([ $$status -eq 0 ] && echo 'exit 0' || echo "FAILED (exit $$status)"): $$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)' $(BUILD)/signoff-$(1).log | tail -1)" \
 	  | tee -a $(SIGNOFF_SUMMARY)
 endef
@@ -71,7 +75,7 @@ signoff-checks:
 	$(call step,eqcheck,$(MAKE) --no-print-directory eqcheck-layout-inflate eqcheck-layout-feed_merger)
 
 signoff: flow handoff
-	@rm -f $(SIGNOFF_SUMMARY)
+	@rm -f $(SIGNOFF_SUMMARY) $(BUILD)/signoff-memory.txt
 	$(MAKE) --no-print-directory signoff-inflate
 	$(MAKE) --no-print-directory signoff-feed_merger
 	$(MAKE) --no-print-directory signoff-checks
