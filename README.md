@@ -14,7 +14,8 @@ sequencer, park buffers and an AXI4-Lite register file).
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, the benches in
 `doc/verification.rst`, the layout flow in `flow/README.rst`, the constraints in
-`doc/constraints.rst`, and our own layout checks in `doc/checks.rst`.
+`doc/constraints.rst`, our own layout checks in `doc/checks.rst`, and the notes for chip
+integration in `doc/integration.rst`.
 
 ## Status
 
