@@ -254,4 +254,4 @@ clean-flow:
 	rm -rf $(INFLATE) $(TOP)
 
 -include mk/*.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk

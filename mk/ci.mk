@@ -22,7 +22,7 @@ ci-flow: flow
 
 ci-route: ci-flow
 	$(MAKE) check-route
-	$(MAKE) eqcheck-layout-inflate eqcheck-layout-feed_merger
+	$(MAKE) equiv-layout-inflate equiv-layout-feed_merger
 
 ci-early: ci-flow $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)
 	signoff run signoff/inflate.toml --early $(INFLATE_PLACED_DEF) --out $(CI_OUT)/inflate-early

@@ -68,7 +68,7 @@ signoff-checks:
 	$(call step,check-route,$(MAKE) --no-print-directory check-route)
 	$(call step,check-floorplan,$(MAKE) --no-print-directory check-floorplan slvt)
 	$(call step,checks,$(MAKE) --no-print-directory checks)
-	$(call step,eqcheck,$(MAKE) --no-print-directory eqcheck-layout-inflate eqcheck-layout-feed_merger)
+	$(call step,equivalence,$(MAKE) --no-print-directory equiv-layout-inflate equiv-layout-feed_merger)
 
 signoff: flow handoff
 	@rm -f $(SIGNOFF_SUMMARY)

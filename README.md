@@ -57,7 +57,7 @@ Closed: both levels are taken from synthesis through scan, clock trees, routing 
 size on the designed floorplan (`make flow`), with no unrouted net, router marker or negative
 slack (`make check-route`); the partition's abstract and one timing view a corner, each from its
 own session; the hand-off views of both levels (`make handoff`); the routed netlists of both
-levels proven equal to the RTL (`make eqcheck-layout-inflate eqcheck-layout-feed_merger`, ci-1); our
+levels proven equal to the RTL (`make equiv-layout-inflate equiv-layout-feed_merger`, ci-1); our
 own scan shift, four-state reset and flat timing checks (`make checks`); the floorplan, scan and
 SLVT checks; the early sign-off run on both placed levels; both level benches against the
 reference model; coverage at both levels.
@@ -80,7 +80,7 @@ Open, each with its figure:
   only as an upper bound (`doc/verification.rst`).
 * The fakerams have typical timing views only, so every slack through a macro is an estimate
   derated by 10%.
-* The equivalence self-test's `first` case ends undecided, not failed, so `make eqcheck-selftest`
+* The equivalence self-test's `first` case ends undecided, not failed, so `make equiv-selftest`
   fails (`tools/README.rst`).
 * Review finding R6 (the resend-hole stop) comes with the functional change after netlist freeze.
 
