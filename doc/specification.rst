@@ -819,7 +819,7 @@ RTL freeze and the as-built outlines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 RTL freeze is declared at commit af852a9. The top's first whole sign-off (signoff-top-1 in
-``runs/README.rst``) called for the last two changes. In its random-start gate simulation the
+``runs/signoff-top-1.rst``) called for the last two changes. In its random-start gate simulation the
 partitions' assertions fired before the core's reset reached them, because the three bay
 registers that carry that reset to each partition (``fm_reset``) had no reset of their own. Each
 is now cleared at once by the register before it, so a partition enters reset with the core and
