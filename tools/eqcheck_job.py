@@ -21,7 +21,7 @@ def main():
     parser.add_argument("--hints", action="append", default=[], help="a folder of synthesis stages")
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--budget", type=int, required=True, help="wall seconds")
-    parser.add_argument("--generator", default="tools/eqcheck.mk")
+    parser.add_argument("--generator", default="tools/equivalence.mk")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 

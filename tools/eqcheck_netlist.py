@@ -3,6 +3,7 @@
 swaps one gate for the self-test."""
 
 import argparse
+import collections
 import re
 import sys
 
@@ -48,10 +49,8 @@ def cell_pins(text):
         yield name, cell, {pin: net.strip() for pin, net in pins}
 
 
-# The first AND2 whose output reaches an output port within six cells, of which at most one is a
-# flop. A difference deep in the design can need a long trace, and the checker may give no
-# answer within its budget.
-def gate_near_output(text, top, first_and2):
+def fanout(text, top):
+    """Output ports, the cells that read each net, and every cell's type and pins."""
     start, end = module_span(text, top)
     module = text[start:end]
     outputs = set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", module, re.M))
@@ -62,6 +61,14 @@ def gate_near_output(text, top, first_and2):
         for pin, net in pins.items():
             if pin not in ("Y", "QN", "Q"):
                 readers.setdefault(net, []).append(name)
+    return outputs, readers, cells
+
+
+# The first AND2 whose output reaches an output port within six cells, of which at most one is a
+# flop. A difference deep in the design can need a long trace, and the checker may give no
+# answer within its budget.
+def gate_near_output(text, top, first_and2):
+    outputs, readers, cells = fanout(text, top)
     for name in first_and2:
         frontier = [(cells[name][1]["Y"], 0)]
         seen = set()
@@ -81,15 +88,51 @@ def gate_near_output(text, top, first_and2):
     sys.exit("eqcheck_netlist: no AND2 lies near an output")
 
 
+def registers_to_output(net, outputs, readers, cells):
+    """The fewest flops on any path from the net to an output port, or None."""
+    best = {net: 0}
+    queue = collections.deque([net])
+    while queue:
+        net = queue.popleft()
+        flops = best[net]
+        if net.split("[")[0] in outputs:
+            return flops
+        for reader in readers.get(net, []):
+            cell, pins = cells[reader]
+            step = 1 if cell.startswith(("DFF", "SDF")) else 0
+            for pin in ("Y", "QN", "Q"):
+                if pin in pins and flops + step < best.get(pins[pin], flops + step + 1):
+                    best[pins[pin]] = flops + step
+                    if step:
+                        queue.append(pins[pin])
+                    else:
+                        queue.appendleft(pins[pin])
+    return None
+
+
+# The first AND2 whose every path to an output port passes at least two flops, and one exactly
+# two, so that the checker has to carry the difference through registers to see it.
+def gate_behind_registers(text, top, first_and2):
+    outputs, readers, cells = fanout(text, top)
+    for name in first_and2:
+        if registers_to_output(cells[name][1]["Y"], outputs, readers, cells) == 2:
+            return name
+    sys.exit("eqcheck_netlist: no AND2 lies two registers from an output")
+
+
 # Swaps an AND2 instance for the OR2 of the same drive and flavour (pins A, B, Y alike).
 def swap_gate(text, top, choice):
     found = list(re.finditer(r"^(\s*)AND2x(\d+)_ASAP7_75t_(R|L|SL)(\s+)(\S+)", text, re.M))
     if not found:
         sys.exit("eqcheck_netlist: no AND2 cell")
+    names = [item.group(5) for item in found]
     if choice == "first":
         cell = found[0]
     else:
-        name = gate_near_output(text, top, [item.group(5) for item in found])
+        if choice == "near-output":
+            name = gate_near_output(text, top, names)
+        else:
+            name = gate_behind_registers(text, top, names)
         cell = next(item for item in found if item.group(5) == name)
     print(f"eqcheck_netlist: {cell.group(5)} AND2x{cell.group(2)}_ASAP7_75t_{cell.group(3)} "
           f"swapped for OR2x{cell.group(2)}_ASAP7_75t_{cell.group(3)}")
@@ -103,7 +146,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
-    parser.add_argument("--swap-and", choices=["first", "near-output"])
+    parser.add_argument("--swap-and", choices=["first", "near-output", "two-registers"])
     parser.add_argument("--note", default="", help="text of the first comment line")
     args = parser.parse_args()
 

@@ -118,12 +118,13 @@ $(foreach level,inflate feed_merger,$(eval $(call eqc_layout_rules,$(level))))
 .PHONY: equiv equiv-selftest
 equiv: equiv-synth-inflate equiv-synth-feed_merger equiv-layout-inflate equiv-layout-feed_merger
 
-# One AND2 of the top's synthesized netlist becomes an OR2, once near an output and once the
-# first in the file, which lies deep in the bucket-move logic. Only exit 1 (not equivalent)
-# passes a case, because a run without an answer shows nothing about the check.
+# One AND2 of the top's synthesized netlist becomes an OR2: near an output, the first in the
+# file, and the first whose nearest output lies behind two registers. Since the reset change the
+# first in the file is the axil_rst_n bypass gate, which near-output also takes. Only exit 1 (not
+# equivalent) passes a case, because a run without an answer shows nothing about the check.
 EQC_SELFTEST = $(EQC_DIR)/selftest
 EQC_SELFTEST_BUDGET_S ?= 900
-EQC_SELFTEST_CASES := near-output first
+EQC_SELFTEST_CASES := near-output first two-registers
 
 define eqc_selftest_case
 	@mkdir -p $(EQC_SELFTEST)/$(1)/in
