@@ -280,6 +280,7 @@ Each run has a record of its own:
 * `signoff-top-4 <signoff-top-4.rst>`__: whole sign-off of the top on route-7, ended by the out-of-memory killer
 * `signoff-top-5 <signoff-top-5.rst>`__: whole sign-off of the top on route-7
 * `electrical-1 <electrical-1.rst>`__: the top's electrical check after the pending row's removal
+* `equiv-1 <equiv-1.rst>`__: the equivalence self-test on the frozen top
 
 Copy width
 ----------
