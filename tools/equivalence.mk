@@ -1,8 +1,8 @@
 # Equivalence of each level's netlists with its RTL by eqcheck, included at the end of the Makefile
 #
-#   make eqcheck-synth-LEVEL              the synthesized netlist
-#   make eqcheck-layout-LEVEL [DB=file]   the netlist of a layout database, detail_route.odb by default
-#   make eqcheck-selftest                 the check must fail on a netlist with one gate swapped
+#   make equiv-synth-LEVEL              the synthesized netlist
+#   make equiv-layout-LEVEL [DB=file]   the netlist of a layout database, detail_route.odb by default
+#   make equiv-selftest                 the check must fail on a netlist with one gate swapped
 
 EQCHECK ?= eqcheck
 EQC_THREADS ?= 3
@@ -72,12 +72,12 @@ endef
 # answer. The flow's synthesis keeps none, so the synthesize macro runs once more here with
 # -stages added, and its netlist must equal the flow's byte for byte.
 define eqc_stages_rules
-.PHONY: eqcheck-stages-$(1)
-eqcheck-stages-$(1): export EQC_STAGES := $(EQC_DIR)/stages/$(1)/stages
-eqcheck-stages-$(1): GATESYN := $(GATESYN) $(ROOT)/tools/eqcheck_stages.tcl
-eqcheck-stages-$(1): BUILD := $(EQC_DIR)/stages
-eqcheck-stages-$(1): SYNTH_THREADS := $(EQC_THREADS)
-eqcheck-stages-$(1):
+.PHONY: equiv-stages-$(1)
+equiv-stages-$(1): export EQC_STAGES := $(EQC_DIR)/stages/$(1)/stages
+equiv-stages-$(1): GATESYN := $(GATESYN) $(ROOT)/tools/eqcheck_stages.tcl
+equiv-stages-$(1): BUILD := $(EQC_DIR)/stages
+equiv-stages-$(1): SYNTH_THREADS := $(EQC_THREADS)
+equiv-stages-$(1):
 	@test -s $(BUILD)/$(1)/synth/$(1).v || { echo "eqcheck: no netlist $(BUILD)/$(1)/synth/$(1).v"; exit 1; }
 ifeq ($(wildcard $(BUILD)/$(1)/synth/stages/hints.lec),)
 	rm -rf $(EQC_DIR)/stages/$(1)
@@ -90,8 +90,8 @@ endef
 # The synthesized netlist has no scan flops yet and ties scan_out low as the RTL does, so
 # every port is compared and scan_en is left free.
 define eqc_synth_rules
-.PHONY: eqcheck-synth-$(1)
-eqcheck-synth-$(1): eqcheck-stages-$(1)
+.PHONY: equiv-synth-$(1)
+equiv-synth-$(1): equiv-stages-$(1)
 	@test -s $(BUILD)/$(1)/synth/$(1).v || { echo "eqcheck: no netlist $(BUILD)/$(1)/synth/$(1).v"; exit 1; }
 	$$(call eqc_reference,$(1),$(EQC_DIR)/$(1)/synth)
 	cp $(BUILD)/$(1)/synth/$(1).v $(EQC_DIR)/$(1)/synth/in/net.v
@@ -102,8 +102,8 @@ endef
 
 # Behind the scan swap, scan_en is held at 0 and the stitched scan_out leaves both sides.
 define eqc_layout_rules
-.PHONY: eqcheck-layout-$(1)
-eqcheck-layout-$(1): eqcheck-stages-$(1)
+.PHONY: equiv-layout-$(1)
+equiv-layout-$(1): equiv-stages-$(1)
 	$$(call eqc_layout_netlist,$(1),$(EQC_DIR)/$(1)/$(call eqc_stage,$(1)))
 	$$(call eqc_reference,$(1),$(EQC_DIR)/$(1)/$(call eqc_stage,$(1)),scan_out)
 	$$(call eqc_job,$(1),$(EQC_DIR)/$(1)/$(call eqc_stage,$(1)),scan_en=0)
@@ -115,15 +115,16 @@ $(foreach level,inflate feed_merger,$(eval $(call eqc_stages_rules,$(level))))
 $(foreach level,inflate feed_merger,$(eval $(call eqc_synth_rules,$(level))))
 $(foreach level,inflate feed_merger,$(eval $(call eqc_layout_rules,$(level))))
 
-.PHONY: eqcheck eqcheck-selftest
-eqcheck: eqcheck-synth-inflate eqcheck-synth-feed_merger eqcheck-layout-inflate eqcheck-layout-feed_merger
+.PHONY: equiv equiv-selftest
+equiv: equiv-synth-inflate equiv-synth-feed_merger equiv-layout-inflate equiv-layout-feed_merger
 
-# One AND2 of the top's synthesized netlist becomes an OR2, once near an output and once the
-# first in the file, which lies deep in the bucket-move logic. Only exit 1 (not equivalent)
-# passes a case, because a run without an answer shows nothing about the check.
+# One AND2 of the top's synthesized netlist becomes an OR2: near an output, the first in the
+# file, and the first whose nearest output lies behind two registers. Since the reset change the
+# first in the file is the axil_rst_n bypass gate, which near-output also takes. Only exit 1 (not
+# equivalent) passes a case, because a run without an answer shows nothing about the check.
 EQC_SELFTEST = $(EQC_DIR)/selftest
 EQC_SELFTEST_BUDGET_S ?= 900
-EQC_SELFTEST_CASES := near-output first
+EQC_SELFTEST_CASES := near-output first two-registers
 
 define eqc_selftest_case
 	@mkdir -p $(EQC_SELFTEST)/$(1)/in
@@ -136,13 +137,13 @@ define eqc_selftest_case
 
 endef
 
-eqcheck-selftest: EQC_BUDGET_S = $(EQC_SELFTEST_BUDGET_S)
-eqcheck-selftest: eqcheck-stages-feed_merger
+equiv-selftest: EQC_BUDGET_S = $(EQC_SELFTEST_BUDGET_S)
+equiv-selftest: equiv-stages-feed_merger
 	@test -s $(BUILD)/feed_merger/synth/feed_merger.v || { echo "eqcheck: no netlist $(BUILD)/feed_merger/synth/feed_merger.v"; exit 1; }
 	rm -rf $(EQC_SELFTEST)
 	$(call eqc_reference,feed_merger,$(EQC_SELFTEST))
 	$(foreach case,$(EQC_SELFTEST_CASES),$(call eqc_selftest_case,$(case)))
 	@status=0; for case in $(EQC_SELFTEST_CASES); do code=$$(cat $(EQC_SELFTEST)/$$case/status); \
-	  if [ "$$code" = 1 ]; then echo "eqcheck-selftest $$case: pass, the swapped gate gives exit 1"; \
-	  else echo "eqcheck-selftest $$case: FAIL, the swapped gate gives exit $$code"; status=1; fi; \
+	  if [ "$$code" = 1 ]; then echo "equiv-selftest $$case: pass, the swapped gate gives exit 1"; \
+	  else echo "equiv-selftest $$case: FAIL, the swapped gate gives exit $$code"; status=1; fi; \
 	done; exit $$status
