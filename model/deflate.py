@@ -158,6 +158,11 @@ class InflateResult:
         self.counted = 0
         self.copy_error = False
         self.bits_left = 0
+        # Bit position at which each code of a Huffman block starts (literal, length, distance
+        # and end of block), and the copies as (index of the distance code, length)
+        self.code_starts = []
+        self.copy_codes = []
+        self.block_starts = []
 
     def cycles(self, copy_bytes=8):
         """Rough decode time: table set-up per Huffman block, one cycle per code and header
@@ -183,6 +188,7 @@ def inflate_message(payload, history_length, history):
             if reader.at_end():
                 result.complete = True
                 break
+            result.block_starts.append(reader.position)
             last = reader.bit()
             block_type = reader.bits(2)
             result.blocks.append(block_type)
@@ -205,6 +211,7 @@ def inflate_message(payload, history_length, history):
                 else:
                     literal_code, distance_code = _read_dynamic(reader, result)
                 while True:
+                    result.code_starts.append(reader.position)
                     symbol = literal_code.decode(reader)
                     if symbol < 256:
                         result.codes += 1
@@ -222,6 +229,7 @@ def inflate_message(payload, history_length, history):
                     index = symbol - 257
                     result.counted += 1
                     length = LENGTH_BASE[index] + reader.bits(LENGTH_EXTRA[index])
+                    result.code_starts.append(reader.position)
                     distance_symbol = distance_code.decode(reader)
                     if distance_symbol > 29:
                         raise DecodeError("invalid distance symbol")
@@ -233,6 +241,7 @@ def inflate_message(payload, history_length, history):
                         raise DecodeError("distance too far back")
                     result.codes += 1
                     result.copies.append((length, distance))
+                    result.copy_codes.append((len(result.code_starts) - 1, length))
                     for _ in range(length):
                         byte = window[-distance]
                         result.output.append(byte)

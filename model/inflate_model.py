@@ -12,6 +12,7 @@ from . import deflate
 from .hashes import name_tag
 
 LINK_BYTES = 32
+DECODE_BITS = 28
 SYNC_TAIL = b"\x00\x00\xff\xff"
 
 FLAG_ABORT = 1 << 0
@@ -51,6 +52,11 @@ class Message:
     partial: int = 0
     cycles: int = 0
     first_beat: int = 0
+    late_codes: int = 0
+    late_copies: tuple = ()
+    late_block: bool = False
+    # a data message of several frames, or a control frame held until such a message ended
+    fragmented: bool = False
 
     @property
     def aborted(self):
@@ -112,8 +118,28 @@ class _Frame:
 class _Open:
     compressed: bool
     first_beat: int = 0
+    before_last: int = 0
+    frames: int = 1
     payload: bytearray = field(default_factory=bytearray)
     plain: bytearray = field(default_factory=bytearray)
+
+
+def late_codes(result, received):
+    """Codes that the decode loop can take only once the message's last beat is in.
+
+    The loop decodes a code only with DECODE_BITS valid bits in its window, counted from the
+    code's first bit, and the 00 00 FF FF tail follows the last beat, so every code that starts
+    less than DECODE_BITS before the end of the bytes received before that beat waits for it.
+    received is that byte count. Returns the count (end of block included), the lengths of the
+    copies among them and whether a Huffman block's header lies in the last beat.
+    """
+    limit = 8 * received - DECODE_BITS
+    late = [index for index, start in enumerate(result.code_starts) if start > limit]
+    first = late[0] if late else len(result.code_starts)
+    copies = tuple(length for index, length in result.copy_codes if index >= first)
+    block = any(start >= 8 * received and kind != 0
+                for start, kind in zip(result.block_starts, result.blocks))
+    return len(late), copies, block
 
 
 class InflatePartition:
@@ -142,12 +168,15 @@ class InflatePartition:
 
     # message ends
 
-    def _emit(self, data, flags, codes=0, cycles=0, first_beat=None):
+    def _emit(self, data, flags, codes=0, cycles=0, first_beat=None, late=None):
         extracted_flags, tag, first_id, last_id = extract_fields(data)
         first_beat = self.beat_index if first_beat is None else first_beat
-        self.messages.append(Message(bytes(data), flags | extracted_flags, tag, first_id,
-                                     last_id, codes=codes, beat=self.beat_index,
-                                     cycles=cycles or len(data) // 8, first_beat=first_beat))
+        message = Message(bytes(data), flags | extracted_flags, tag, first_id, last_id,
+                          codes=codes, beat=self.beat_index, cycles=cycles or len(data) // 8,
+                          first_beat=first_beat)
+        if late is not None:
+            message.late_codes, message.late_copies, message.late_block = late
+        self.messages.append(message)
 
     def _count_error(self, result):
         # A copy error shows only after the copy engine has taken the token, so the loop may
@@ -214,14 +243,17 @@ class InflatePartition:
             self.codes += result.codes
             self.codes_low += result.counted
             self.codes_high += result.counted
-            self._emit(data, 0, result.codes, result.cycles(), message.first_beat)
+            self._emit(data, 0, result.codes, result.cycles(), message.first_beat,
+                       late_codes(result, message.before_last))
         else:
             self._emit(message.plain, FLAG_UNCOMPRESSED, first_beat=message.first_beat)
+        self.messages[-1].fragmented = message.frames > 1
         self.open = None
         if self.held_control is not None:
             opcode, payload = self.held_control
             self.held_control = None
             self._emit(payload, FLAG_CONTROL | FLAG_UNCOMPRESSED | CONTROL_OPCODES[opcode] << 2)
+            self.messages[-1].fragmented = True
 
     # frame parser
 
@@ -248,6 +280,8 @@ class InflatePartition:
             if rsv1 and self.final_block:
                 raise UnsupportedCase("compressed message after a final block")
             self.open = _Open(compressed=bool(rsv1), first_beat=self.beat_index)
+        elif self.open is not None:
+            self.open.frames += 1
         if length == 0:
             self._frame_done()
 
@@ -324,6 +358,8 @@ class InflatePartition:
 
     def beat(self, beat):
         self.beat_index += 1
+        if self.open is not None:
+            self.open.before_last = len(self.open.payload)
         if beat.user & 1:
             if self.open is not None and not self._check_partial_decode():
                 self._abort(0)

@@ -83,6 +83,25 @@ class Merger:
         self.events = [[] for _ in range(4)]
         self.window = (0, 0)
         self.timeouts = []
+        self._latency_notes()
+
+    def _latency_notes(self):
+        # For the latency figure: per message descriptor the park records that its verdict read
+        # and whether the instrument was ARMED, and per event the message that caused it and its
+        # place among that message's events
+        self.message_notes = [[] for _ in range(4)]
+        self.event_causes = [[] for _ in range(4)]
+        self.set_cause(None)
+
+    def set_cause(self, cause):
+        """The (connection, message number) whose verdict runs next, or None for a host
+        operation or a park timeout."""
+        self.cause = cause
+        self.cause_events = 0
+
+    def _log_event(self, connection):
+        self.cause_events += 1
+        self.event_causes[connection].append((self.cause, self.cause_events))
 
     # state copies for the order checks
 
@@ -99,6 +118,7 @@ class Merger:
         other.events = [[] for _ in range(4)]
         other.window = self.window
         other.timeouts = []
+        other._latency_notes()
         return other
 
     def signature(self):
@@ -134,6 +154,7 @@ class Merger:
                     first_id=record.first_id, last_id=record.last_id, tag=instrument.tag)
 
     def _event(self, kind, slot, instrument, record, apply_from=0):
+        self._log_event(record.connection)
         self.events[record.connection].append(descriptor(
             kind, slot=slot, apply_from=apply_from, last_applied=instrument.last,
             **self._record_fields(record, instrument)))
@@ -188,7 +209,10 @@ class Merger:
             slot, instrument = self.lookup(message.tag, book)
             if instrument is None:
                 verdict, slot = UNKNOWN, 0
+        read, armed = 0, False
         if verdict is None:
+            read = self._records_read(instrument, message.first_id, message.last_id)
+            armed = instrument.state == ARMED
             verdict, apply_from = self._update(slot, instrument, connection, sequence,
                                                message.first_id, message.last_id,
                                                len(message.data), time)
@@ -200,9 +224,26 @@ class Merger:
         value = descriptor(TYPE_MESSAGE, verdict, slot=slot, apply_from=apply_from,
                            last_applied=last_applied, **fields)
         self.messages[connection].append(value)
+        self.message_notes[connection].append((read, armed))
         if instrument is not None and verdict in (APPLY, TRIMMED):
             self._walk(slot, instrument)
         return value
+
+    @staticmethod
+    def _records_read(instrument, first_id, last_id):
+        """Park records that the verdict reads: none for a stale update or an UNSYNCED
+        instrument, up to the match for a duplicate, and all of them otherwise."""
+        records = instrument.records
+        if instrument.state == UNSYNCED:
+            return 0
+        if instrument.state == SYNCED and last_id <= instrument.last:
+            return 0
+        if instrument.state == SYNCED and first_id <= instrument.last + 1:
+            return len(records)
+        for position, record in enumerate(records, 1):
+            if record.first_id == first_id and record.last_id == last_id:
+                return position
+        return len(records)
 
     def _duplicate(self, instrument, first_id, last_id):
         return any(r.first_id == first_id and r.last_id == last_id for r in instrument.records)
@@ -266,6 +307,7 @@ class Merger:
             # A timeout's resync goes out on the book's first connection, which bits 9:8 name
             fields = self._record_fields(record, instrument)
             fields["connection"] = 2 * instrument.book
+            self._log_event(2 * instrument.book)
             self.events[2 * instrument.book].append(descriptor(
                 TYPE_RESYNC, slot=slot, last_applied=instrument.last, **fields))
             self.counters["resyncs"] += 1

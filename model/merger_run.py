@@ -9,9 +9,10 @@ final state, so that the expected output cannot depend on an order the testbench
 
 from .driver import (CONTROL, COUNTER_BASE, Driver, ID, ID_VALUE, PARTITION,
                      PARTITION_ID_VALUE, Script)
-from .inflate_model import InflatePartition
+from .inflate_model import FLAG_UNCOMPRESSED, InflatePartition
 from .merger_model import Merger
 from .streams import offer_times, stream_beats
+from .timing import COPY_BYTES, copy_exit_cycles
 
 ORDER_MARGIN = 300
 TIMEOUT_SCAN = 300
@@ -20,6 +21,7 @@ END_MARGIN = 2000
 PENDING_MARGIN = 20000
 EGRESS_BYTES = 64
 EGRESS_DIGITS = 146
+LATENCY_DIGITS = 12
 COUNTERS_CHECKED = (1, 5, 6, 7)
 
 
@@ -28,12 +30,14 @@ class OrderError(Exception):
 
 
 class Event:
-    def __init__(self, source, time, window, action, label):
+    def __init__(self, source, time, window, action, label, message=None):
         self.source = source
         self.time = time
         self.window = window
         self.action = action
         self.label = label
+        # (connection, message number) of a message event
+        self.message = message
 
 
 def close(a, b):
@@ -54,7 +58,8 @@ def message_events(connection, beats, messages):
             return merger.message(connection, message, time)
 
         events.append(Event("connection %d" % connection, low, (low, high), action,
-                            "connection %d message %d" % (connection, index)))
+                            "connection %d message %d" % (connection, index),
+                            (connection, index)))
     return events
 
 
@@ -122,6 +127,7 @@ def run_events(merger, events, expire):
         if expire:
             merger.expire(event.time)
         merger.window = event.window
+        merger.set_cause(event.message)
         results.append(event.action(merger, event.time))
     return results
 
@@ -199,6 +205,28 @@ def _closest_culprit(merger, events, i, j):
 
 def egress_word(data, keep, last, user):
     return data | keep << 512 | last << 576 | user << 577
+
+
+def end_word(message, notes):
+    """Latency data of one message: its last ingress beat, the cycles from that beat at our pin
+    to its last byte out of the copy engine, and the park records that its verdict read."""
+    compressed = not message.flags & FLAG_UNCOMPRESSED and not message.aborted
+    late = message.late_codes if compressed else 0
+    exact = not (message.aborted or message.fragmented or compressed and (
+        message.late_block or any(length > COPY_BYTES for length in message.late_copies)))
+    read, armed = notes
+    exit_cycles = copy_exit_cycles(compressed, late, at_pin=True)
+    return (message.beat | exit_cycles << 20 | int(compressed) << 32 | int(exact) << 33
+            | int(armed) << 34 | read << 36)
+
+
+def cause_word(cause):
+    """The message whose verdict made an event, and the event's place among its events."""
+    trigger, position = cause
+    if trigger is None:
+        return position << 24
+    connection, number = trigger
+    return number | connection << 20 | 1 << 22 | position << 24
 
 
 def run_case(case, out):
@@ -281,6 +309,12 @@ def run_case(case, out):
         write_hex(out / ("%s.ev%d.hex" % (name, connection)),
                   [egress_word(value, (1 << 64) - 1, 1, 1)
                    for value in second.events[connection]], EGRESS_DIGITS)
+        write_hex(out / ("%s.ends%d.hex" % (name, connection)),
+                  [end_word(message, notes) for message, notes
+                   in zip(messages, second.message_notes[connection])], LATENCY_DIGITS)
+        write_hex(out / ("%s.causes%d.hex" % (name, connection)),
+                  [cause_word(cause) for cause in second.event_causes[connection]],
+                  LATENCY_DIGITS)
     write_hex(out / ("%s.axil.hex" % name), script.words(), HOST_DIGITS)
 
     verdicts = [0] * 10

@@ -24,6 +24,10 @@ COMPRESSED_TRAILER_CYCLES = 11
 # Idle cycles before a measured message's last beat, enough for the partition to drain
 DRAIN_HOLD_CYCLES = 64
 
+# The partition's copy width. A copy longer than this among the codes of a last beat takes more
+# than one cycle in the copy engine, which copy_exit_cycles does not count.
+COPY_BYTES = 16
+
 
 def copy_exit_cycles(compressed=False, late_codes=0, at_pin=False):
     """Cycles from the accepting edge of a message's last beat to its last byte out of the copy
