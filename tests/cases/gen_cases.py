@@ -830,6 +830,144 @@ def streams(senders):
     return [sender.segments for sender in senders]
 
 
+# Directed latency traffic after the workload's busy part. A message that reads r park records
+# keeps the sequencer for about 4 cycles a record, so the next message waits that long and then
+# LATENCY_LEAD more, which lets its descriptor leave with nothing else in flight. Fill messages
+# that are not meant to be measured wait only FILL_LEAD. Instruments change connection or meet a
+# host operation only after ORDER_LEAD, beyond the vectors' ordering margin.
+LATENCY_LEAD = 150
+FILL_LEAD = 60
+ORDER_LEAD = 800
+WALK_CYCLES = 4
+
+
+def fill_update(name, first_id, last_id):
+    return b'{"stream":"%s","data":{"U":%d,"u":%d}}' % (name.encode(), first_id, last_id)
+
+
+class Directed:
+    """Messages placed one after another, each after the last one's walk has ended."""
+
+    def __init__(self, rng, senders, time):
+        self.rng = rng
+        self.senders = senders
+        self.time = time
+
+    def send(self, connection, name, first_id, last_id, compressed=False, records=0,
+             lead=LATENCY_LEAD, short=False):
+        if short:
+            text = fill_update(name, first_id, last_id)
+        else:
+            text = small_update(self.rng, name, first_id, last_id, event_clock(self.rng))
+        last = self.senders[connection].send(self.time, text, compressed)
+        self.time = last + WALK_CYCLES * records + lead
+        return last
+
+    def pause(self, cycles=ORDER_LEAD):
+        self.time += cycles
+        return self.time
+
+
+def sweep_synced(directed, connection, name, last, compressed):
+    """Walks of 0 to 4 records on a SYNCED instrument at L = last: apply, stale and trimmed
+    with no records, then for k = 1 to 4 the parking of k gaps, a duplicate of each record
+    and an apply that releases all k."""
+    send = directed.send
+    send(connection, name, last + 1, last + 10, compressed)
+    send(connection, name, last + 1, last + 10, compressed)
+    send(connection, name, last + 5, last + 20, compressed)
+    last += 20
+    for count in range(1, 5):
+        for index in range(count):
+            send(connection, name, last + 11 + 10 * index, last + 20 + 10 * index, compressed,
+                 records=index)
+        for index in range(count - 1, -1, -1):
+            send(connection, name, last + 11 + 10 * index, last + 20 + 10 * index, compressed,
+                 records=index + 1)
+        send(connection, name, last + 1, last + 10, compressed, records=count)
+        last += 10 + 10 * count
+    return last
+
+
+def latency_walks(rng, senders, host, names, time):
+    """Directed traffic for the latency of every verdict against the park records it reads,
+    in compressed and uncompressed messages; returns the cycle after the last message."""
+    directed = Directed(rng, senders, time)
+    send = directed.send
+
+    # The instrument of the specification's example: three records parked from connection 0,
+    # then a duplicate of the third and a new gap from connection 1, then an apply that
+    # releases all four
+    x = names["x"]
+    send(0, x, 1011, 1020, records=0)
+    send(0, x, 1021, 1030, records=1)
+    send(0, x, 1031, 1040, records=2)
+    directed.pause()
+    send(1, x, 1031, 1040, compressed=True, records=3)
+    send(1, x, 1041, 1050, compressed=True, records=3)
+    directed.pause()
+    send(0, x, 1001, 1010, records=4)
+    directed.pause()
+
+    # Depths 0 to 4 on SYNCED instruments, one uncompressed and one compressed
+    sweep_synced(directed, 0, names["synced_plain"], 3000, False)
+    directed.pause()
+    sweep_synced(directed, 1, names["synced_compressed"], 4000, True)
+    directed.pause()
+
+    # Unknown names and a ping
+    send(0, names["unknown"], 10, 12)
+    send(1, names["unknown"], 10, 12, compressed=True)
+    directed.time = senders[0].control(directed.time, b"%d" % event_clock(rng)) + LATENCY_LEAD
+    directed.pause()
+
+    # An ARMED instrument parks four updates, sees a duplicate of the fourth, and with the
+    # snapshot limit lowered to four resynchronizes on the fifth, dropping the four records
+    z = names["armed"]
+    for index in range(4):
+        send(2, z, 101 + 10 * index, 110 + 10 * index, compressed=index % 2 == 1, records=index)
+    send(2, z, 131, 140, records=4)
+    send(2, z, 131, 140, compressed=True, records=4)
+    host.append({"op": "at", "time": directed.pause()})
+    host.append({"op": "write", "address": 0x0010, "data": 4})
+    directed.pause()
+    send(2, z, 141, 150, records=4)
+    send(2, z, 151, 160, compressed=True)
+    host.append({"op": "at", "time": directed.pause()})
+    host.append({"op": "write", "address": 0x0010, "data": 192})
+    directed.pause()
+
+    # The most records that one instrument can hold: 192 while ARMED (the snapshot limit),
+    # then 256 once SYNCED (the whole park buffer of book 1). Only the last few fills and
+    # the walks over every record are spaced for measurement.
+    w = names["deep"]
+    limit, records = 192, 256
+
+    def fill(index):
+        measured = index in (0, 1, 2, 3, 64, 128) or index >= limit - 2 and index < limit \
+            or index >= records - 2
+        compressed = measured and index % 2 == 1
+        send(2, w, 2001 + 10 * index, 2010 + 10 * index, compressed, records=index,
+             lead=LATENCY_LEAD if measured or index + 1 in (64, 128, limit - 2, records - 2)
+             else FILL_LEAD, short=not compressed)
+
+    for index in range(limit):
+        fill(index)
+    last_record = 2001 + 10 * (limit - 1)
+    send(2, w, last_record, last_record + 9, records=limit)
+    send(2, w, last_record, last_record + 9, compressed=True, records=limit)
+    host.append({"op": "at", "time": directed.pause()})
+    host.append({"op": "snapshot", "book": 1, "name": w, "id": 1990})
+    directed.pause(WALK_CYCLES * limit + ORDER_LEAD)
+    for index in range(limit, records):
+        fill(index)
+    last_record = 2001 + 10 * (records - 1)
+    send(2, w, last_record, last_record + 9, records=records)
+    send(2, w, last_record, last_record + 9, compressed=True, records=records)
+    send(2, w, 1991, 2000, compressed=True, records=records)
+    return directed.pause()
+
+
 def merger_workload():
     rng = random.Random(201)
     all_names = random_names(rng, 20)
@@ -846,7 +984,23 @@ def merger_workload():
     noise(rng, plan, [0, 1, 2, 3], 0, end, 24, unknown)
     senders = [Sender() for _ in range(4)]
     play_with_pings(rng, senders, plan)
-    host.append({"op": "at", "time": end + 5000})
+
+    # The directed instruments are registered with the others, and set up before the start
+    extra = [n for n in random_names(random.Random(2010), 10) if n not in all_names]
+    directed = dict(zip(["x", "synced_plain", "synced_compressed", "armed", "deep"], extra))
+    directed["unknown"] = unknown[0]
+    host[1]["books"] = {"0": names[0] + extra[:3], "1": names[1] + extra[3:5]}
+    setup = [{"op": "arm", "book": 0, "name": directed["x"]},
+             {"op": "snapshot", "book": 0, "name": directed["x"], "id": 1000}]
+    for name, last in (("synced_plain", 3000), ("synced_compressed", 4000)):
+        setup += [{"op": "arm", "book": 0, "name": directed[name]},
+                  {"op": "snapshot", "book": 0, "name": directed[name], "id": last}]
+    setup += [{"op": "arm", "book": 1, "name": directed["armed"]},
+              {"op": "arm", "book": 1, "name": directed["deep"]}]
+    start = host.index({"op": "start"})
+    host[start:start] = setup
+    walks_end = latency_walks(rng, senders, host, directed, end + 6000)
+    host.append({"op": "at", "time": walks_end})
     host.append({"op": "counters"})
     return {"streams": streams(senders), "host": host}
 

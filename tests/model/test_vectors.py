@@ -12,7 +12,7 @@ from model.merger_model import decode_descriptor
 from model.streams import stream_beats
 
 VECTORS = ROOT / "tb" / "vectors"
-WIDTHS = {"in": 24, "out": 72, "axil": 24, "msg": 146, "ev": 146}
+WIDTHS = {"in": 24, "out": 72, "axil": 24, "msg": 146, "ev": 146, "ends": 12, "causes": 12}
 
 
 def read_words(path, digits):
@@ -33,7 +33,8 @@ def files(level, run):
     names = [(run + ".axil.hex", "axil")]
     for k in range(4):
         names += [("%s.in%d.hex" % (run, k), "in"), ("%s.msg%d.hex" % (run, k), "msg"),
-                  ("%s.ev%d.hex" % (run, k), "ev")]
+                  ("%s.ev%d.hex" % (run, k), "ev"), ("%s.ends%d.hex" % (run, k), "ends"),
+                  ("%s.causes%d.hex" % (run, k), "causes")]
     return names
 
 
@@ -79,6 +80,24 @@ def test_merger_egress_fields(run):
                     assert fields["connection"] == k
                 else:
                     assert k == 2 * fields["book"]
+
+
+@pytest.mark.parametrize("run", MERGER_RUNS)
+def test_latency_files_follow_the_egress(run):
+    """One message end per message descriptor and one cause per event, in the same order."""
+    for k in range(4):
+        folder = VECTORS / "feed_merger"
+        messages = [w for w in read_words(folder / ("%s.msg%d.hex" % (run, k)), 146)
+                    if w >> 577 & 1]
+        events = read_words(folder / ("%s.ev%d.hex" % (run, k)), 146)
+        ends = read_words(folder / ("%s.ends%d.hex" % (run, k)), 12)
+        causes = read_words(folder / ("%s.causes%d.hex" % (run, k)), 12)
+        assert len(ends) == len(messages) and len(causes) == len(events)
+        for word in ends:
+            assert word >> 20 & 0xFFF >= 17
+            assert word >> 36 <= 256
+        for word in causes:
+            assert word >> 24 & 0xFFF >= 1
 
 
 def test_total_size():
