@@ -190,14 +190,22 @@ module feed_merger_tb;
 
     // Printed on failures too, since a time-out may leave only a few descriptors missing
     task automatic report_latency();
-        $display("messages %0d, with contention %0d, not held %0d, compressed %0d, egress beats %0d",
-                 latency_messages, latency_contended, latency_not_held, latency_compressed, egress.all_beats);
+        $display("messages %0d, with contention %0d, not held %0d, without an exact copy exit %0d, egress beats %0d",
+                 latency_messages, latency_contended, latency_not_held, latency_inexact, egress.all_beats);
+        foreach (class_count[key]) begin
+            $display("latency verdict %0d%s depth %0d %s: %0d messages, %0d to %0d cycles", key >> 16,
+                     key[15] ? " armed" : "", key[11:0], key[14] ? "compressed" : "uncompressed",
+                     class_count[key], class_best[key], class_worst[key]);
+        end
+        foreach (release_count[key]) begin
+            $display("latency type %0d after a walk of %0d records: %0d events, %0d to %0d cycles, the last one %0d",
+                     key >> 16, key[11:0], release_count[key], release_best[key], release_worst[key],
+                     release_last[key]);
+        end
+        $display("events %0d, with contention %0d, after a host operation or a timeout %0d",
+                 releases_seen, releases_contended, releases_unowned);
         $display("latency without contention from the last byte out of the copy engine, %0d to %0d cycles",
                  latency_best, latency_worst);
-        if (latency_compressed_worst >= 0) begin
-            $display("compressed messages at most %0d cycles, less one per code in their last beat",
-                     latency_compressed_worst);
-        end
         if (latency_worst < 0) begin
             failures++;
             $display("BENCH FAIL no message without contention to measure the descriptor latency");
@@ -525,29 +533,80 @@ module feed_merger_tb;
         longint stalls;
         bit     held;
         bit     compressed;
+        bit     exact;
+        bit     armed;
+        int     exit_cycles;
+        int     depth;
     } message_end_t;
 
     frame_state_t frames [4];
     message_end_t message_ends [4][$];
+    message_end_t ended [4][$];
     bit           measuring = 0;
     int           latency_worst = -1;
     int           latency_best = -1;
     int           latency_messages = 0;
     int           latency_contended = 0;
     int           latency_not_held = 0;
-    int           latency_compressed = 0;
-    int           latency_compressed_worst = -1;
+    int           latency_inexact = 0;
 
-    // Copy engine exit of a drained message, counted from its last beat at our ingress pin (the
-    // ingress register and the partition's 16 cycles), and the hold that drains the partition.
-    // Both are model/timing.py's COPY_EXIT_CYCLES and DRAIN_HOLD_CYCLES.
-    localparam int COPY_EXIT_CYCLES  = 17;
+    // Worst and best per verdict, ARMED, compressed and park records read, and per event type
+    // and the walk's records for releases, drops and resyncs
+    int           class_count [int];
+    int           class_best [int];
+    int           class_worst [int];
+    int           release_count [int];
+    int           release_best [int];
+    int           release_worst [int];
+    int           release_last [int];
+    int           releases_seen = 0;
+    int           releases_contended = 0;
+    int           releases_unowned = 0;
+
+    // The partition's drain time before a measured message's last beat (model/timing.py)
     localparam int DRAIN_HOLD_CYCLES = 64;
+
+    // Per message of a connection, from the model: the last beat's index, the cycles from its
+    // acceptance at our pin to the last byte out of the copy engine, and the park records read.
+    // Per event of a tid, the message that caused it and its place among that message's events.
+    localparam int MODEL_DEPTH = 1 << 14;
+
+    logic [47:0]  model_ends [4][MODEL_DEPTH];
+    logic [47:0]  model_causes [4][MODEL_DEPTH];
+    int           model_end_count [4];
+    int           releases_of_tid [4] = '{default: 0};
+
+    function automatic int count_model(logic [47:0] words [MODEL_DEPTH]);
+        for (int i = 0; i < MODEL_DEPTH; i++) if (words[i] == '1) return i;
+        return -1;
+    endfunction
+
+    logic [47:0]  model_words [MODEL_DEPTH];
+
+    function automatic int read_model(string path);
+        int file;
+        for (int i = 0; i < MODEL_DEPTH; i++) model_words[i] = '0;
+        file = $fopen(path, "r");
+        if (file == 0) return -1;
+        $fclose(file);
+        $readmemh(path, model_words);
+        return count_model(model_words);
+    endfunction
+
+    function automatic bit load_model(string base);
+        for (int k = 0; k < 4; k++) begin
+            model_end_count[k] = read_model($sformatf("%s.ends%0d.hex", base, k));
+            if (model_end_count[k] < 0) return 0;
+            model_ends[k] = model_words;
+            if (read_model($sformatf("%s.causes%0d.hex", base, k)) < 0) return 0;
+            model_causes[k] = model_words;
+        end
+        return 1;
+    endfunction
 
     // Ends found ahead of the run, and whether each one is held
     bit           scanning = 0;
     int           scan_beat [4][$];
-    bit           scan_compressed [4][$];
     bit           end_held [4][$];
     int           ends_seen [4] = '{default: 0};
 
@@ -559,16 +618,22 @@ module feed_merger_tb;
         message_end_t entry;
         if (scanning) begin
             scan_beat[k].push_back(int'(at));
-            scan_compressed[k].push_back(frames[k].compressed && frames[k].opcode < 4'h8);
             return;
         end
-        entry.held       = ends_seen[k] < end_held[k].size() && end_held[k][ends_seen[k]];
-        entry.compressed = ends_seen[k] < scan_compressed[k].size() && scan_compressed[k][ends_seen[k]];
+        entry.held = ends_seen[k] < end_held[k].size() && end_held[k][ends_seen[k]];
+        if (ends_seen[k] < model_end_count[k]) begin
+            entry.exit_cycles = int'(model_ends[k][ends_seen[k]][31:20]);
+            entry.compressed  = model_ends[k][ends_seen[k]][32];
+            entry.exact       = model_ends[k][ends_seen[k]][33];
+            entry.armed       = model_ends[k][ends_seen[k]][34];
+            entry.depth       = int'(model_ends[k][ends_seen[k]][47:36]);
+        end
         ends_seen[k]++;
         entry.end_cycle   = at;
-        entry.other_beats = egress.all_beats - egress.beats[k];
+        entry.other_beats = egress.beats_but_data(k);
         entry.stalls      = egress.stall_cycles;
         message_ends[k].push_back(entry);
+        ended[k].push_back(entry);
     endfunction
 
     function automatic void frame_end(int k, longint at);
@@ -670,7 +735,7 @@ module feed_merger_tb;
         endcase
     endfunction
 
-    function automatic void hold_last_beats();
+    task automatic hold_last_beats();
         logic [95:0] beat;
         int          count;
         int          index;
@@ -683,6 +748,22 @@ module feed_merger_tb;
             for (int i = 0; i < count; i++) begin
                 beat = stored_beat(k, i);
                 frame_beat(k, beat[63:0], beat[71:64], beat[74:73], i);
+            end
+
+            // The model's messages must be the ones that the frames end, or no exit is known
+            if (scan_beat[k].size() != model_end_count[k]) begin
+                fail($sformatf("connection %0d: %0d message ends in the ingress, the model lists %0d",
+                               k, scan_beat[k].size(), model_end_count[k]));
+                finish();
+                return;
+            end
+            for (int n = 0; n < model_end_count[k]; n++) begin
+                if (scan_beat[k][n] != int'(model_ends[k][n][19:0])) begin
+                    fail($sformatf("connection %0d: message %0d ends in beat %0d, the model says %0d",
+                                   k, n, scan_beat[k][n], model_ends[k][n][19:0]));
+                    finish();
+                    return;
+                end
             end
             frames[k] = '{header_need: 2, default: 0};
             for (int n = 0; n < scan_beat[k].size(); n++) begin
@@ -703,7 +784,7 @@ module feed_merger_tb;
             end
         end
         scanning = 0;
-    endfunction
+    endtask
 
     always @(posedge clk) begin
         if (measuring) begin
@@ -711,36 +792,89 @@ module feed_merger_tb;
             if (source1.accept_event) frame_beat(1, source1.accept_data, source1.accept_keep, source1.accept_user, source1.last_accept_cycle);
             if (source2.accept_event) frame_beat(2, source2.accept_data, source2.accept_keep, source2.accept_user, source2.last_accept_cycle);
             if (source3.accept_event) frame_beat(3, source3.accept_data, source3.accept_keep, source3.accept_user, source3.last_accept_cycle);
-            if (egress.descriptor_event) begin
-                int k;
-                int latency;
-                message_end_t entry;
-                k = egress.descriptor_tid;
-                if (message_ends[k].size() == 0) begin
-                    fail($sformatf("tid %0d: message descriptor with no message end in its ingress", k));
-                end else begin
-                    entry = message_ends[k].pop_front();
-                    latency_messages++;
-                    if (egress.all_beats - egress.beats[k] != entry.other_beats
-                        || egress.stall_cycles != entry.stalls) begin
-                        latency_contended++;
-                    end else if (!entry.held) begin
-                        latency_not_held++;
-                    end else begin
-                        // Exact for messages whose last beat holds no code, an upper bound otherwise
-                        latency = int'(egress.descriptor_cycle - entry.end_cycle) - COPY_EXIT_CYCLES;
-                        if (entry.compressed) begin
-                            latency_compressed++;
-                            if (latency > latency_compressed_worst) latency_compressed_worst = latency;
-                        end else begin
-                            if (latency > latency_worst) latency_worst = latency;
-                            if (latency_best < 0 || latency < latency_best) latency_best = latency;
-                        end
-                    end
-                end
-            end
+            if (egress.descriptor_event) measure_descriptor(egress.descriptor_tid, egress.descriptor_cycle);
+            if (egress.release_event) measure_release(egress.release_tid, egress.release_type, egress.release_cycle);
         end
     end
+
+    // A message has no contention when nothing but its own data and its descriptor left the
+    // egress after its last beat, and tready stayed high whenever a beat waited
+    task automatic measure_descriptor(int k, longint at);
+        int           latency;
+        int           key;
+        message_end_t entry;
+
+        if (message_ends[k].size() == 0) begin
+            fail($sformatf("tid %0d: message descriptor with no message end in its ingress", k));
+            return;
+        end
+        entry = message_ends[k].pop_front();
+        latency_messages++;
+        if (egress.marked_but_data(k) - entry.other_beats != 1 || egress.stall_cycles != entry.stalls) begin
+            latency_contended++;
+        end else if (!entry.held) begin
+            latency_not_held++;
+        end else if (!entry.exact) begin
+            latency_inexact++;
+        end else begin
+            latency = int'(at - entry.end_cycle) - entry.exit_cycles;
+            key = int'(egress.descriptor_verdict) << 16 | int'(entry.armed) << 15
+                | int'(entry.compressed) << 14 | entry.depth;
+            if (!class_count.exists(key)) begin
+                class_count[key] = 0;
+                class_best[key] = latency;
+                class_worst[key] = latency;
+            end
+            class_count[key]++;
+            if (latency < class_best[key]) class_best[key] = latency;
+            if (latency > class_worst[key]) class_worst[key] = latency;
+            if (latency > latency_worst) latency_worst = latency;
+            if (latency_best < 0 || latency < latency_best) latency_best = latency;
+        end
+    endtask
+
+    // An event that a message's walk made counts from that message's last byte out of the copy
+    // engine. Between the two only that message's data and descriptor and the walk's earlier
+    // events may leave.
+    task automatic measure_release(int k, logic [3:0] kind, longint at);
+        logic [47:0]  cause;
+        int           trigger;
+        int           position;
+        int           latency;
+        int           key;
+        message_end_t entry;
+
+        releases_seen++;
+        cause = model_causes[k][releases_of_tid[k]];
+        releases_of_tid[k]++;
+        trigger  = int'(cause[21:20]);
+        position = int'(cause[35:24]);
+        if (!cause[22]) begin
+            releases_unowned++;
+            return;
+        end
+        if (int'(cause[19:0]) >= ended[trigger].size()) begin
+            fail($sformatf("tid %0d: an event before the end of the message that caused it", k));
+            return;
+        end
+        entry = ended[trigger][cause[19:0]];
+        if (!entry.held || !entry.exact || egress.stall_cycles != entry.stalls
+            || egress.marked_but_data(trigger) - entry.other_beats != 1 + position) begin
+            releases_contended++;
+            return;
+        end
+        latency = int'(at - entry.end_cycle) - entry.exit_cycles;
+        key = int'(kind) << 16 | entry.depth;
+        if (!release_count.exists(key)) begin
+            release_count[key] = 0;
+            release_best[key] = latency;
+            release_worst[key] = latency;
+        end
+        release_count[key]++;
+        release_last[key] = latency;
+        if (latency < release_best[key]) release_best[key] = latency;
+        if (latency > release_worst[key]) release_worst[key] = latency;
+    endtask
 
     // Reset scenarios: each reset alone and both together, cutting an access in every cycle
     int cuts_answered_error = 0;
@@ -968,7 +1102,14 @@ module feed_merger_tb;
             host.random_ready = 1;
         end
         measuring = test == "workload";
-        if (measuring) hold_last_beats();
+        if (measuring) begin
+            if (!load_model({vector_dir, "/feed_merger/", vectors})) begin
+                fail($sformatf("cannot read the model's message ends and event causes of %s", vectors));
+                finish();
+            end else begin
+                hold_last_beats();
+            end
+        end
         compared_run(limit);
 
         finish();

@@ -55,10 +55,17 @@ module tb_egress_sink (
     logic [1:0]   held_tid;
     logic         held_user;
 
-    // Message descriptors as they go out, for the latency figure
+    // Descriptors as they go out, for the latency figure
     bit     descriptor_event = 0;
     logic [1:0] descriptor_tid = '0;
+    logic [3:0] descriptor_verdict = '0;
     longint descriptor_cycle = 0;
+    longint mark_all = 0;
+    longint mark_data [4] = '{0, 0, 0, 0};
+    bit     release_event = 0;
+    logic [1:0] release_tid = '0;
+    logic [3:0] release_type = '0;
+    longint release_cycle = 0;
 
     // Sequencer order across tids: per instrument (book and name tag), each descriptor goes on
     // from the L that the one before it left. A host operation on the instrument starts its chain
@@ -179,6 +186,15 @@ module tb_egress_sink (
         order_last[instrument] = last_after;
     endfunction
 
+    // Beats that have left other than the data beats of tid k, now and with the last descriptor
+    function automatic longint beats_but_data(int k);
+        return all_beats - (beats[k] - message_descriptors[k] - event_descriptors[k]);
+    endfunction
+
+    function automatic longint marked_but_data(int k);
+        return mark_all - mark_data[k];
+    endfunction
+
     function automatic bit contiguous(logic [63:0] keep);
         return keep != 0 && ((keep + 64'd1) & keep) == 0;
     endfunction
@@ -190,6 +206,7 @@ module tb_egress_sink (
         cycle <= cycle + 1;
         reset_age <= rst_n ? 0 : reset_age + 1;
         descriptor_event <= 0;
+        release_event <= 0;
 
         if (judging && !rst_n && reset_age >= 2 && tvalid) begin
             error("tvalid high during reset");
@@ -228,14 +245,21 @@ module tb_egress_sink (
                         if (tdata[7:4] == 4'd7) control_descriptors[tid]++;
                         verdicts[tdata[7:4]]++;
                         descriptor_event <= 1;
-                        descriptor_tid   <= tid;
-                        descriptor_cycle <= cycle;
+                        descriptor_tid     <= tid;
+                        descriptor_verdict <= tdata[7:4];
+                        descriptor_cycle   <= cycle;
                     end else if (kind >= 4'd2 && kind <= 4'd4) begin
                         event_descriptors[tid]++;
+                        release_event <= 1;
+                        release_tid   <= tid;
+                        release_type  <= kind;
+                        release_cycle <= cycle;
                     end else begin
                         error($sformatf("tid %0d: descriptor of type %0d", tid, kind));
                     end
                     if (kind >= 4'd1 && kind <= 4'd4) check_order();
+                    mark_all <= all_beats;
+                    for (int k = 0; k < 4; k++) mark_data[k] <= beats[k] - message_descriptors[k] - event_descriptors[k];
                 end else begin
                     if (descriptor_due[tid]) begin
                         error($sformatf("tid %0d: data beat between a message's data and its descriptor", tid));

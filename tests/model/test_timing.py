@@ -16,7 +16,7 @@ BENCH = ROOT / "tb" / "feed_merger_tb.sv"
 def bench_constants(text):
     """The level bench's localparams that copy the model's constants."""
     values = {}
-    for name in ("COPY_EXIT_CYCLES", "DRAIN_HOLD_CYCLES"):
+    for name in ("DRAIN_HOLD_CYCLES",):
         found = re.findall(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, text)
         if len(found) != 1:
             raise ValueError("%s is defined %d times in the bench" % (name, len(found)))
@@ -44,15 +44,13 @@ def test_trailer():
 
 
 def test_bench_copies_the_model():
-    values = bench_constants(BENCH.read_text())
-    assert values == {"COPY_EXIT_CYCLES": timing.COPY_EXIT_CYCLES,
-                      "DRAIN_HOLD_CYCLES": timing.DRAIN_HOLD_CYCLES}
+    assert bench_constants(BENCH.read_text()) == {"DRAIN_HOLD_CYCLES": timing.DRAIN_HOLD_CYCLES}
 
 
 def test_bench_check_sees_a_changed_constant():
-    text = BENCH.read_text().replace("COPY_EXIT_CYCLES  = %d" % timing.COPY_EXIT_CYCLES,
-                                     "COPY_EXIT_CYCLES  = %d" % (timing.COPY_EXIT_CYCLES + 1))
-    assert bench_constants(text)["COPY_EXIT_CYCLES"] != timing.COPY_EXIT_CYCLES
+    text = BENCH.read_text().replace("DRAIN_HOLD_CYCLES = %d" % timing.DRAIN_HOLD_CYCLES,
+                                     "DRAIN_HOLD_CYCLES = %d" % (timing.DRAIN_HOLD_CYCLES + 1))
+    assert bench_constants(text)["DRAIN_HOLD_CYCLES"] != timing.DRAIN_HOLD_CYCLES
     with pytest.raises(ValueError):
         bench_constants(text.replace("DRAIN_HOLD_CYCLES", "HOLD"))
 
