@@ -87,20 +87,25 @@ module tb_latency;
     // Stream and message ends
     logic [95:0] beats [DEPTH];
     logic [31:0] ends [DEPTH];
+    logic [47:0] model_ends [DEPTH];
     longint      accepted_at [DEPTH];
     int          beat_count = 0;
     int          end_count = 0;
     int          copy_exit_expected = -1;
     int          trailer_expected = -1;
     int          compressed_trailer_expected = -1;
+    int          ingress_cycles = -1;
     string       stream_file;
     string       ends_file;
+    string       model_file;
 
     function automatic int count_until_sentinel(string kind);
         if (kind == "beats") begin
             for (int i = 0; i < DEPTH; i++) if (beats[i] == '1) return i;
-        end else begin
+        end else if (kind == "ends") begin
             for (int i = 0; i < DEPTH; i++) if (ends[i] == '1) return i;
+        end else begin
+            for (int i = 0; i < DEPTH; i++) if (model_ends[i] == '1) return i;
         end
         return -1;
     endfunction
@@ -177,6 +182,8 @@ module tb_latency;
     int trailer_high   = -1;
     int measured       = 0;
     int empty_messages = 0;
+    int model_measured = 0;
+    int model_inexact  = 0;
 
     task automatic judge();
         int copy_exit;
@@ -187,6 +194,7 @@ module tb_latency;
         int expected_trailer;
         int compressed_count;
         int late_codes;
+        int model_exit;
 
         if (data_cycles.size() != end_count || trailer_cycles.size() != end_count
             || end_codes.size() != end_count) begin
@@ -227,6 +235,30 @@ module tb_latency;
                          n, ends[n][27:0], compressed_messages[n], late_codes, copy_exit, trailer,
                          expected_exit, expected_trailer);
             end
+
+            // The exit that the vectors give the level bench, less the top's ingress register
+            if (model_file != "") begin
+                model_exit = int'(model_ends[n][31:20]) - ingress_cycles;
+                if (model_ends[n][19:0] != ends[n][19:0]) begin
+                    failures++;
+                    $display("MISMATCH message %0d ends in beat %0d, the vectors say beat %0d", n,
+                             ends[n][19:0], model_ends[n][19:0]);
+                end else if (!model_ends[n][33]) begin
+                    model_inexact++;
+                    $display("- message %0d: no exact exit in the vectors, last byte %0d cycles after the beat, %0d codes after it",
+                             n, copy_exit, late_codes);
+                end else if (copy_exit != model_exit) begin
+                    failures++;
+                    $display("MISMATCH message %0d (compressed %0d, %0d codes after the last beat): last byte %0d cycles after the beat, the vectors give %0d",
+                             n, compressed_messages[n], late_codes, copy_exit, model_exit);
+                end else begin
+                    model_measured++;
+                end
+            end
+        end
+        if (model_file != "") begin
+            $display("%0d held messages agree with the vectors' copy exit, %0d have none", model_measured,
+                     model_inexact);
         end
         $display("%0d held messages measured (%0d compressed), %0d without bytes skipped, %0d not held",
                  measured, compressed_count, empty_messages, end_count - measured - empty_messages);
@@ -260,6 +292,16 @@ module tb_latency;
         if (beat_count <= 0 || end_count <= 0) begin
             $display("FAIL %s or %s is empty or has no sentinel", stream_file, ends_file);
             $finish;
+        end
+        if ($value$plusargs("model_ends=%s", model_file)) begin
+            for (int i = 0; i < DEPTH; i++) model_ends[i] = '0;
+            $readmemh(model_file, model_ends);
+            if (count_until_sentinel("model") != end_count
+                || !$value$plusargs("ingress=%d", ingress_cycles)) begin
+                $display("FAIL %s does not list the %0d message ends, or +ingress is missing",
+                         model_file, end_count);
+                $finish;
+            end
         end
 
         repeat (4) @(negedge clk);
