@@ -190,12 +190,18 @@ module feed_merger_tb;
 
     // Printed on failures too, since a time-out may leave only a few descriptors missing
     task automatic report_latency();
+        string armed;
+        string kind;
+
         $display("messages %0d, with contention %0d, not held %0d, without an exact copy exit %0d, egress beats %0d",
                  latency_messages, latency_contended, latency_not_held, latency_inexact, egress.all_beats);
         foreach (class_count[key]) begin
+            armed = "";
+            kind  = "uncompressed";
+            if (key[15]) armed = " armed";
+            if (key[14]) kind = "compressed";
             $display("latency verdict %0d%s depth %0d %s: %0d messages, %0d to %0d cycles", key >> 16,
-                     key[15] ? " armed" : "", key[11:0], key[14] ? "compressed" : "uncompressed",
-                     class_count[key], class_best[key], class_worst[key]);
+                     armed, key[11:0], kind, class_count[key], class_best[key], class_worst[key]);
         end
         foreach (release_count[key]) begin
             $display("latency type %0d after a walk of %0d records: %0d events, %0d to %0d cycles, the last one %0d",
