@@ -166,7 +166,9 @@ Runs
        segments of 1 to 96 bytes
    * - ``feed_merger/workload``
      - Six instruments per book with partner copies, trimmed updates, gaps that the partner
-       fills, duplicates, trades, unknown names and pings
+       fills, duplicates, trades, unknown names and pings, then directed messages one at a time
+       for the latency: walks of 0 to 4 park records, an ARMED resync at a snapshot limit of 4,
+       and one instrument filled to 192 records while ARMED and 256 once SYNCED
    * - ``feed_merger/stall``
      - Connection 0 stops for 20,000 cycles inside a message while the others go on
    * - ``feed_merger/names1024``
@@ -192,7 +194,14 @@ Runs
 
 The inflate runs write ``NAME.in.hex`` and ``NAME.out.hex``. The top's runs write
 ``NAME.in0.hex`` to ``NAME.in3.hex``, ``NAME.axil.hex``, ``NAME.msg0.hex`` to ``NAME.msg3.hex``
-and ``NAME.ev0.hex`` to ``NAME.ev3.hex``.
+and ``NAME.ev0.hex`` to ``NAME.ev3.hex``, and for the latency figure ``NAME.ends0.hex`` to
+``NAME.ends3.hex`` and ``NAME.causes0.hex`` to ``NAME.causes3.hex``.
+
+For the latency the model notes, for each message, the codes that its decode can take only
+after its last beat has arrived (those that start less than 28 bits before the end of the bytes
+received before that beat), and so the cycles from that beat to its last byte out of the copy
+engine (``model/timing.py``). The merger model notes the park records that each verdict reads
+and the message whose verdict made each event. The model is not cycle-exact elsewhere.
 
 Tests of the model
 ------------------

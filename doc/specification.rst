@@ -516,59 +516,177 @@ Descriptor latency
 ------------------
 
 A descriptor must leave within 24 cycles of its message's last byte leaving the copy engine, when
-nothing else contends. The table gives our budget for each stage and what the workload run
-measured on two messages without contention, an uncompressed update and a compressed one, each
-with the partition drained. A stage is counted from the clock edge at which its input is taken to
-the edge at which its output is taken by the next stage.
+nothing else contends. The bound is taken to cover the message descriptor (type 1) of every
+verdict, compressed or not, counted from that message's own last byte. A stage is counted from the
+clock edge at which its input is taken to the edge at which its output is taken by the next stage.
+
+The table gives our budget and what run latency-1 (``runs/README.rst``) measured on messages
+without contention. The totals are the level bench's (``feed_merger_tb``, run ``workload``).
+The bench sees only the ports, so the split was not measured again in that run. The stages up to
+the sequencer and the descriptor stage are fixed when nothing contends and are taken from the
+earlier workload measurement, and stage 3 is the remainder. The margin of a stage, in
+parentheses, is its budget less the cycles taken, and a negative margin is an overrun.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Budget
-     - Uncompressed
-     - Compressed
+     - No park record, uncompressed
+     - No park record, compressed
+     - Reads k records (k of 1 or more)
    * - Field extractor finishes the trailer, and the partition output register
      - 4
-     - 5
-     - 11
+     - 5 (margin -1)
+     - 11 (margin -7)
+     - 5 or 11
    * - Link crossing from the farthest partition (two bay stages and the landing register)
      - 3
-     - 3
+     - 3 (0)
+     - 3 (0)
      - 3
    * - Link FIFO and trailer arbitration
      - 2
-     - 2
+     - 2 (0)
+     - 2 (0)
      - 2
    * - Hash, SRAM read and tag compare (stages 1 and 2)
      - 3
-     - 5
+     - 5 (-2)
+     - 5 (-2)
      - 5
    * - Forwarding, verdict and state write issue (stage 3)
      - 3
-     - 1
-     - 1
+     - 1 or 2 (+1 or +2)
+     - 1 or 2 (+1 or +2)
+     - 2 or 3 for an apply, about 2 + 4k for a duplicate of the k-th record, about 7 + 4k for a
+       park or a gap that waits
    * - Descriptor format and egress register
      - 2
-     - 2
+     - 2 (0)
+     - 2 (0)
      - 2
    * - Total
      - 17
-     - 18
-     - 24
+     - 18 or 19 (margin +5 or +6 on 24)
+     - 24 or 25 (0 or -1)
+     - 19 or 20 for an apply, about 19 + 4k for a duplicate and 24 + 4k for a park, each 6
+       more compressed
 
-Two things use up the 7 cycles we kept. A compressed message ends only after the restored
+Stage 3 reads the instrument's park records one at a time, four cycles each (read, data, compare,
+decision), so every verdict that reads a record misses the 24 cycles. The measured latency in
+cycles by verdict and by the park records that it read (uncompressed and compressed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Verdict
+     - 0 records
+     - 1
+     - 2
+     - 3
+     - 4
+     - Most records
+   * - 0 apply, releasing k records
+     - 18-19, 25
+     - 19-20, 25
+     - 20, 25
+     - 20, 25
+     - 20, 26
+     - 256: compressed 25
+   * - 1 apply trimmed
+     - 18-19, 25
+     -
+     -
+     -
+     -
+     -
+   * - 2 stale
+     - 18-19, 25
+     -
+     -
+     -
+     -
+     -
+   * - 3 wait, SYNCED, parking with k records
+     - 22-23, 28-29
+     - 28, 33-34
+     - 32, 37-38
+     - 36, 41
+     -
+     - 254: 1,040; 255: compressed 1,049
+   * - 3 park, ARMED, with k records
+     - 23, -
+     - -, 33-34
+     - 31-32, -
+     - -, 41-42
+     - 40, -
+     - 190: 784; 191: compressed 794
+   * - 4 resync, ARMED at the snapshot limit
+     -
+     -
+     -
+     -
+     - 36, -
+     -
+   * - 6 unknown
+     - 18-19, 24-25
+     -
+     -
+     -
+     -
+     -
+   * - 7 control
+     - 18, -
+     -
+     -
+     -
+     -
+     -
+   * - 8 duplicate of the k-th record
+     -
+     - 23-24, 30
+     - 27-28, 33
+     - 32, 37-38
+     - 35, 41
+     - 256: 1,043 and 1,049; ARMED 192: compressed 793
+   * - 9 not synchronized
+     - -, 24
+     -
+     -
+     -
+     -
+     -
+
+Every depth from 4 to 190 (ARMED) and from 192 to 254 (SYNCED) was measured as well, at 24 + 4k
+cycles for an uncompressed park. The example of the specification falls in the same rows: with
+[1011,1020], [1021,1030] and [1031,1040] parked at L = 1000, connection 1's compressed [1031,1040]
+is a duplicate of the third record (37 to 38 cycles for the run's three such messages), and its
+compressed [1041,1050] walks the three records and waits (41 cycles for both such messages).
+``descriptor_latency_cycles`` is therefore 1,049, and the bench fails its goal of 24 cycles.
+
+A released parked update (type 2), and a record that a walk drops (type 3), is counted from the
+last byte out of the copy engine of the message whose verdict started the walk, the same instant as
+that message's own descriptor, because the host can apply the update only from then. The apply's
+descriptor leaves first and each released record four cycles after the one before it, so the
+k-th release of a walk leaves about 19 + 4k cycles after the last byte of an uncompressed apply
+and 25 + 4k after a compressed one. latency-1 measured the releases after walks of 1 to 4 records
+at 23 to 42 cycles, the 256 releases of the deepest walk at 29 to 1,049 cycles, and the four drops
+of the ARMED resync at 40 to 52 cycles. This draft leaves these events outside the 24 cycles and
+gives their time instead. Releases after a snapshot and the resync of a park timeout are made by
+the host or a timer, have no message of their own, and were not measured.
+
+The 24 cycles hold with a margin of 5 or 6 for uncompressed messages whose verdict reads no park
+record, and compressed ones take 24 or 25 cycles. A compressed message ends only after the restored
 ``00 00 FF FF`` tail has been read as an empty stored block, so its END reaches the extractor six
-cycles after the last byte. The top's table read also takes five cycles where we planned three,
-and stage 3 gives the fast verdicts in one. A verdict that reads a park record takes longer in
-stage 3 (six cycles for a duplicate that matches the first record, and the workload's one such
-message took 24 cycles in all), and so do longer walks, parking and a bank stall. The margin is therefore zero for compressed messages, and a fourth
-link stage for ``u_inflate0`` would break the requirement unless the top gains a cycle.
+cycles after the last byte, and the top's table read takes five cycles where we planned three. A
+fourth link stage for ``u_inflate0`` would add a cycle to every figure.
 
-The level bench cannot see the copy engine, so it counts from the acceptance of the message's
-last ingress beat at our pin plus the fixed latency of a drained partition, and holds that beat
-back by ``DRAIN_HOLD_CYCLES`` so that the partition is drained when it arrives. The constants are
-in ``model/timing.py`` and are measured on the RTL by ``tests/unit/latency``.
+The level bench cannot see the copy engine. The model gives, for every message, the cycles from
+the acceptance of its last ingress beat at our pin to its last byte out of the copy engine, and the
+bench holds that beat back by ``DRAIN_HOLD_CYCLES`` so that the partition is drained when it
+arrives (:doc:`verification`). The constants are in ``model/timing.py``, and ``tests/unit/latency``
+checks them and the model's exit of every held message of its sets on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -596,11 +714,12 @@ in ``model/timing.py`` and are measured on the RTL by ``tests/unit/latency``.
      - 64
      - Idle cycles added before a measured message's last beat
 
-The bench cannot count the codes in a last beat, so ``descriptor_latency_cycles`` is exact only
-for uncompressed and control messages and is taken over those. For compressed messages it prints
-an upper bound, which exceeds the latency by the codes before end of block in the last beat. For
-example, a compressed message whose last beat held two codes and end of block printed 26 and
-took 24 cycles from its last byte.
+The decode loop takes a code only with 28 valid bits in its window, and the tail follows the last
+beat, so the codes decoded from the last beat are those that start less than 28 bits before the
+end of the bytes received before it. For example, a message of 26 literals in a fixed block, of 8
+bits each, whose last beat holds its final four bytes decodes its last five literals and end of
+block after that beat, and its last byte leaves the copy engine 17 + 5 = 22 cycles after the beat
+at our pin.
 
 Clocks, modes and scan
 ----------------------
@@ -1028,8 +1147,8 @@ These figures rest on runs not yet made, and are replaced as the runs come in.
      - about 600 ps
      - Fakeram typical-only view
    * - Descriptor latency
-     - 17 of 24 cycles
-     - Stage count above
+     - 17 of 24 cycles without a park record
+     - Stage count above, measured at 18 to 25 (latency-1)
    * - Merger macros in its region
      - 44%
      - Outline above

@@ -78,6 +78,17 @@ All files are hex, one value per line with the most significant digit first, rea
    * - ``feed_merger/NAME.ev0.hex`` to ``ev3``
      - 584
      - Release, drop and resync descriptors (types 2 to 4) of tid k, same fields
+   * - ``feed_merger/NAME.ends0.hex`` to ``ends3``
+     - 48
+     - One word per message of connection k, in the order of its descriptors: [19:0] index of
+       the message's last ingress beat, [31:20] cycles from that beat at our pin to the last byte
+       out of the copy engine, [32] compressed, [33] that exit is exact, [34] the instrument was
+       ARMED, [47:36] park records that the verdict read
+   * - ``feed_merger/NAME.causes0.hex`` to ``causes3``
+     - 48
+     - One word per event descriptor of tid k: [19:0] number of the message whose verdict made
+       it, on connection [21:20], [22] made by a message (0 for a host operation or a park
+       timeout), [35:24] its place among that verdict's events, from 1
    * - ``feed_merger/NAME.axil.hex``
      - 96
      - [15:0] address, [47:16] data, [79:48] mask, [83:80] op
@@ -341,7 +352,14 @@ streams start.
      - Stimulus and added checks
      - Covers
    * - ``workload``
-     - Four busy connections. Gives ``descriptor_latency_cycles``.
+     - Four busy connections, then directed traffic without contention, uncompressed and
+       compressed: the specification's three records parked from connection 0 with a duplicate
+       of the third and a new gap from connection 1, walks of 0 to 4 records on two SYNCED
+       instruments (parking, duplicates and applies that release every record), an ARMED
+       instrument that parks four records and resynchronizes under a snapshot limit of 4, and
+       one instrument taken to the most records it can hold: 192 while ARMED, then 256 once
+       SYNCED, with a duplicate of the last record and an apply that releases all 256. Gives
+       ``descriptor_latency_cycles``.
      - R1, M1
    * - ``stall``
      - Connection 0 stalls mid-message for thousands of cycles while the others stream and the
@@ -514,8 +532,9 @@ Figures
      - ``COPY_WIDTH``
    * - ``descriptor_latency_cycles``
      - ``feed_merger_tb`` ``workload``
-     - The largest over uncompressed and control messages without contention of the cycles from
-       the last byte leaving the copy engine to the message's descriptor on the egress
+     - The largest over every message without contention, of every verdict and compressed or
+       not, of the cycles from the last byte leaving the copy engine to the message's
+       descriptor on the egress
 
 The bench cannot see the copy engine. Before the run it walks the WebSocket frames of each
 connection's vectors and finds the beat that ends each message: the last payload byte of a final
@@ -523,18 +542,42 @@ data frame or of a control frame, and a control frame between fragments counts a
 data message. That beat is held back by ``DRAIN_HOLD_CYCLES`` (64) and the beat after it moved
 forward by as much, so the rest of the stream keeps its schedule and the partition has drained
 when the last beat arrives. A message is measured only where the next beat's gap leaves room for
-this and no other message ends in the same beat. The last byte then leaves the copy engine
-``COPY_EXIT_CYCLES`` (17) after the beat's acceptance at our pin, the constant of
-``model/timing.py`` that ``tests/unit/latency`` measures on the RTL, and the bench subtracts it.
-The n-th message descriptor of a tid is paired with the n-th message end of its connection. A
-message has contention when a beat of another tid left the egress, or ``tready`` was low with a
-beat waiting, between those two instants.
+this and no other message ends in the same beat.
 
-For a compressed message the codes in its last beat are decoded after the beat arrives, one a
-cycle, so the same count exceeds its latency by those codes: the bench prints it as an upper bound
-on its own line and leaves it out of the figure. The run prints how many messages had contention,
-were not held, and were compressed. The figure is printed even when the run fails, because a few
-missing descriptors at the end do not change it.
+The model writes, for every message, the cycles from the acceptance of its last beat at our pin to
+its last byte out of the copy engine (``NAME.endsK.hex``). That is ``COPY_EXIT_CYCLES`` (17) of
+``model/timing.py`` for an uncompressed or control message. A compressed message adds one cycle for
+each code before end of block that the decode loop can take only after the last beat. The loop
+decodes a code only with 28 valid bits in its window and the restored ``00 00 FF FF`` tail comes
+after the last beat, so these are the codes that start less than 28 bits before the end of the bytes
+received before that beat. ``tests/unit/latency`` checks the exit of every held message of the
+``workload`` set and two more against the partition's RTL. The bench fails the run when the model's
+message ends are not the beats that its own walk finds, and otherwise subtracts the model's exit
+from the descriptor's cycle. The model gives no exact exit for a message of several frames or a
+control frame held inside one, for a Huffman block header in the last beat, or for a copy longer
+than the copy width among the late codes. Such messages are counted and left out, and the
+``workload`` set has none.
+
+The n-th message descriptor of a tid is paired with the n-th message end of its connection. A
+message has contention when anything other than its own data beats and its descriptor left the
+egress between those two instants, or ``tready`` was low with a beat waiting. A descriptor held up
+by another message, an event or a walk is therefore left out.
+
+The run prints one line for each verdict, ARMED instrument or not, compressed or not, and count of
+park records that the verdict read, with the number of messages and their least and greatest
+latency. The count is the model's: none for a stale update or an UNSYNCED instrument, the records
+up to the match for a duplicate, and every record of the instrument for an apply, a gap, a park or
+a resync. ``descriptor_latency_cycles`` is the greatest over all of these lines. The run also
+prints how many messages had contention, were not held or had no exact exit.
+
+Release, drop and resync descriptors (types 2 to 4) that a message's verdict makes are counted from
+that message's last byte leaving the copy engine, the instant from which its own descriptor is
+counted. The model names the message and the event's place among its events
+(``NAME.causesK.hex``). An event is measured when only that message's data and descriptor and the
+walk's earlier events left the egress in between. These events are printed on lines of their own,
+by type and by the records of the walk, and are not part of ``descriptor_latency_cycles``. Events
+of host operations and park timeouts are counted but not measured. The figure is printed even when
+the run fails, because a few missing descriptors at the end do not change it.
 
 Open readings of the interface
 ------------------------------
@@ -571,6 +614,11 @@ What is not checked
   verdict is plain.
 * Strobes other than 4'hF on registers other than ``CONTROL``.
 * Unknown values: Verilator simulates two states.
+* The split of the descriptor latency over its stages. The bench sees only the ports, and gives
+  the total from the last byte out of the copy engine.
+* The latency of events that a host operation or a park timeout makes (releases after a
+  snapshot, resyncs), and of aborted messages and messages of several frames, which have no
+  exact copy-engine exit in the model.
 * The rate of the copies at distances 288 and 320 on their own. The ``copies`` run prints the
   busiest window of the run, which need not hold those copies.
 
@@ -640,7 +688,11 @@ made its run fail on the check named.
      - Counters
 
 The first-cycle access after reset and the time-out failed on an early revision of the RTL, and
-the ``codes_per_cycle`` measurement fails on the stand-in, whose ``CODES`` does not rise.
+the ``codes_per_cycle`` measurement fails on the stand-in, whose ``CODES`` does not rise. The
+latency's checks of the model's files failed the ``workload`` run on copies of its vectors with one
+message end moved by a beat, with a causes file missing, and with an event's cause pointing past
+the messages that had ended. ``tests/unit/latency`` rejects vectors whose copy exits are one
+cycle too long.
 
 These checks have not been seen to fail yet: the descriptor type, response codes other than OKAY
 and SLVERR, ``ABORTS`` and ``CONTROLS`` of the partition, ``CODES``
