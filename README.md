@@ -22,8 +22,8 @@ Figures come from the runs named beside them; `runs/README.rst` gives each run's
 (route-3 a687aad, route-4 75ffe64, route-5 59091fe, route-6 3297e01, mut-2 75ffe64, mut-3 59091fe,
 mut-4 3cea490, ir-1 c44d548, signoff-inflate-1 7b4a388, signoff-top-1 beca509, signoff-top-2
 05c77d9, signoff-top-3 0581c1e, ir-2 3297e01, route-7 c72dfdc, signoff-inflate-2 c72dfdc,
-signoff-top-5 486a4c5, electrical-1 608fb32). The flow now builds route-7, on which both levels'
-last whole sign-off ran.
+signoff-top-5 486a4c5, electrical-1 608fb32, latency-1 3ab457e). The flow now builds route-7, on
+which both levels' last whole sign-off ran.
 The design is **not signed off**. Both levels are routed to GDS at full size. RTL freeze is declared
 at commit af852a9, after the two reset changes that the top's first whole sign-off called for
 (`doc/specification.rst`, RTL freeze and the as-built outlines). The items still open are listed in `signoff/pending` and
@@ -40,7 +40,7 @@ below.
 | Flat timing across the hierarchy, every mode and corner | worst setup +1.0 ps (slow, func), worst hold +9.0 ps (fast) | route-7 (`make checks`) |
 | One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle | inflate_tb workload_codes |
 | One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | inflate_tb workload_copies |
-| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 24, no margin (uncompressed and control messages, drained partition; see `doc/specification.rst`) | feed_merger_tb workload |
+| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 1,049 (fails): 18 to 20 uncompressed and 24 to 26 compressed without a park record, and 4 more a record read, up to 256 records (`doc/specification.rst`) | latency-1 |
 | SLVT at most 32% of cells per level | inflate 8.3%, feed_merger 8.5% (routed) | route-7 (`make slvt`) |
 | About 65,000 placed cells per partition | 86,947 placed, 89,919 routed at COPY_BYTES 16 | route-3 |
 | About 27,000 cells of the top's own (ceiling 54,000) | 73,713 synthesized, 101,206 routed | route-7 |
@@ -76,8 +76,10 @@ Open, each with its figure:
 * Sizes against the plan: the partition places 86,947 cells against about 65,000, and the top's
   own logic 73,713 synthesized cells against about 27,000 with a ceiling of 54,000. The outlines
   were grown to fit (`doc/specification.rst`, RTL freeze and the as-built outlines).
-* The descriptor latency meets 24 cycles with no margin, and compressed messages are measured
-  only as an upper bound (`doc/verification.rst`).
+* The descriptor latency fails its 24 cycles wherever a verdict reads park records (four cycles
+  a record, 1,049 at 256), and compressed messages take 24 to 26 cycles without one (latency-1).
+  The top's `workload` run, which now fills one instrument to 256 records, takes about 30 s more
+  in Verilator.
 * The fakerams have typical timing views only, so every slack through a macro is an estimate
   derated by 10%.
 * The equivalence self-test's `first` case ends undecided, not failed, so `make eqcheck-selftest`
