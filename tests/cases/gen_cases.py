@@ -832,9 +832,10 @@ def streams(senders):
 
 # Directed latency traffic after the workload's busy part. A message that reads r park records
 # keeps the sequencer for about 4 cycles a record, so the next message waits that long and then
-# LATENCY_LEAD more, which lets its descriptor leave with nothing else in flight. Fill messages
-# that are not meant to be measured wait only FILL_LEAD. Instruments change connection or meet a
-# host operation only after ORDER_LEAD, beyond the vectors' ordering margin.
+# LATENCY_LEAD more, which lets its descriptor leave with nothing else in flight. Most fill
+# messages wait only FILL_LEAD, which still clears the descriptor before the next last beat.
+# Instruments change connection or meet a host operation only after ORDER_LEAD, beyond the
+# vectors' ordering margin.
 LATENCY_LEAD = 150
 FILL_LEAD = 60
 ORDER_LEAD = 800
@@ -938,8 +939,8 @@ def latency_walks(rng, senders, host, names, time):
     directed.pause()
 
     # The most records that one instrument can hold: 192 while ARMED (the snapshot limit),
-    # then 256 once SYNCED (the whole park buffer of book 1). Only the last few fills and
-    # the walks over every record are spaced for measurement.
+    # then 256 once SYNCED (the whole park buffer of book 1). A few fills, compressed ones
+    # among them, and the walks over every record wait LATENCY_LEAD.
     w = names["deep"]
     limit, records = 192, 256
 
