@@ -281,6 +281,7 @@ Each run has a record of its own:
 * `signoff-top-5 <signoff-top-5.rst>`__: whole sign-off of the top on route-7
 * `electrical-1 <electrical-1.rst>`__: the top's electrical check after the pending row's removal
 * `equiv-1 <equiv-1.rst>`__: the equivalence self-test on the frozen top
+* `latency-1 <latency-1.rst>`__: descriptor latency over every verdict and park walk
 
 Copy width
 ----------
