@@ -672,8 +672,8 @@ descriptor leaves first and each released record four cycles after the one befor
 k-th release of a walk leaves about 19 + 4k cycles after the last byte of an uncompressed apply
 and 25 + 4k after a compressed one. latency-1 measured the releases after walks of 1 to 4 records
 at 23 to 42 cycles, the 256 releases of the deepest walk at 29 to 1,049 cycles, and the four drops
-of the ARMED resync at 40 to 52 cycles. This draft leaves these events outside the 24 cycles and
-gives their time instead. Releases after a snapshot and the resync of a park timeout are made by
+of the ARMED resync at 40 to 52 cycles. These events are outside the 24 cycles, and their time is
+given instead. Releases after a snapshot and the resync of a park timeout are made by
 the host or a timer, have no message of their own, and were not measured.
 
 The 24 cycles hold with a margin of 5 or 6 for uncompressed messages whose verdict reads no park
@@ -681,6 +681,21 @@ record, and compressed ones take 24 or 25 cycles. A compressed message ends only
 ``00 00 FF FF`` tail has been read as an empty stored block, so its END reaches the extractor six
 cycles after the last byte, and the top's table read takes five cycles where we planned three. A
 fourth link stage for ``u_inflate0`` would add a cycle to every figure.
+
+Meeting the bound takes two changes, which are planned and not built. In the partition, the END of
+a compressed message can be given as soon as the decoder reaches a stored block header whose
+padding ends exactly at the end of the message's own bytes. The four bytes that follow are then
+the restored tail, so that block is always empty, and reading it only costs time. This takes the
+six cycles of the tail off every compressed message (24 to 26 cycles become 18 to 20). At the top,
+a verdict must read at most one park record, and in the cycles that the table read takes already.
+We plan to keep each record at a home row given by a hash of its slot and U whenever that row is
+free, to read the home row in stage 1 beside the table words, and to compare it in stage 3, so
+that a duplicate costs no cycle. Stage 3 then sends the descriptor first and writes the record, the
+old tail's link and the state word after it. A record that finds its home row taken parks in any
+free row, and a partner's copy of it is not recognized. That copy parks too, and the walk drops it
+(type 3) when L passes it, because a walk goes in arrival order and the first copy is released
+ahead of it. Both changes alter RTL after netlist freeze and the partition's layout, so both levels
+are built again and the change after netlist freeze is applied to the new base.
 
 The level bench cannot see the copy engine. The model gives, for every message, the cycles from
 the acceptance of its last ingress beat at our pin to its last byte out of the copy engine, and the
