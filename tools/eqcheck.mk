@@ -3,6 +3,7 @@
 #   make eqcheck-synth-LEVEL              the synthesized netlist
 #   make eqcheck-layout-LEVEL [DB=file]   the netlist of a layout database, detail_route.odb by default
 #   make eqcheck-selftest                 the check must fail on a netlist with one gate swapped
+#   make eqcheck-scan-selftest            and on the routed top with one scan enable tied high
 
 EQCHECK ?= eqcheck
 EQC_THREADS ?= 3
@@ -146,3 +147,26 @@ eqcheck-selftest: eqcheck-stages-feed_merger
 	  if [ "$$code" = 1 ]; then echo "eqcheck-selftest $$case: pass, the swapped gate gives exit 1"; \
 	  else echo "eqcheck-selftest $$case: FAIL, the swapped gate gives exit $$code"; status=1; fi; \
 	done; exit $$status
+
+# The scan inputs' false paths in the func and capture modes rest on the layout proof: with
+# scan_en held at 0, no register of the routed top takes a scan input. This case ties SE high on
+# the first flop of one of the top's own chains, whose value leaves at an egress output, and
+# passes only on exit 1.
+EQC_SCAN_SELFTEST = $(EQC_DIR)/scan-selftest
+EQC_SCAN_SELFTEST_CHAIN ?= 75
+
+.PHONY: eqcheck-scan-selftest
+eqcheck-scan-selftest: EQC_BUDGET_S = $(EQC_SELFTEST_BUDGET_S)
+eqcheck-scan-selftest: eqcheck-stages-feed_merger
+	rm -rf $(EQC_SCAN_SELFTEST)
+	$(call eqc_layout_netlist,feed_merger,$(EQC_SCAN_SELFTEST))
+	python3 tools/eqcheck_netlist.py $(EQC_SCAN_SELFTEST)/in/layout.v $(EQC_SCAN_SELFTEST)/in/net.v \
+	  --top feed_merger --remove-port scan_out --tie-scan-enable $(EQC_SCAN_SELFTEST_CHAIN) \
+	  --note "Written by tools/eqcheck_netlist.py with one scan enable tied high" \
+	  | tee $(EQC_SCAN_SELFTEST)/tie.txt
+	$(call eqc_reference,feed_merger,$(EQC_SCAN_SELFTEST),scan_out)
+	$(call eqc_job,feed_merger,$(EQC_SCAN_SELFTEST),scan_en=0)
+	$(call eqc_run,feed_merger,scan-selftest,$(EQC_SCAN_SELFTEST))
+	@code=$$(cat $(EQC_SCAN_SELFTEST)/status); \
+	  if [ "$$code" = 1 ]; then echo "eqcheck-scan-selftest: pass, the tied scan enable gives exit 1"; \
+	  else echo "eqcheck-scan-selftest: FAIL, the tied scan enable gives exit $$code"; exit 1; fi

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Edits a copy of a gate netlist for the equivalence check: drops output ports of the top, or
-swaps one gate for the self-test."""
+swaps one gate or ties one scan enable high for the self-tests."""
 
 import argparse
 import re
@@ -97,6 +97,37 @@ def swap_gate(text, top, choice):
     return text[:cell.start()] + new + text[cell.end():]
 
 
+# Ties the scan enable of the first flop of a chain high, so that it takes scan_in in every mode.
+# The scan input then reaches a register with scan_en held at 0, which the proof must find.
+def tie_scan_enable(text, top, chain):
+    start, end = module_span(text, top)
+    module = text[start:end]
+    readers = {}
+    for name, cell, pins in cell_pins(module):
+        for pin, net in pins.items():
+            readers.setdefault(net, []).append((name, cell, pin, pins))
+    net = f"scan_in[{chain}]"
+    for _ in range(20):
+        following = None
+        for name, cell, pin, pins in readers.get(net, []):
+            if pin == "SI":
+                instance = re.compile(
+                    r"(^\s*" + re.escape(cell) + r"\s+" + re.escape(name) + r"\s*\(.*?\.SE\()([^)]*)(\))",
+                    re.M | re.S)
+                module, count = instance.subn(
+                    lambda match: match.group(1) + "1'b1" + match.group(3), module, count=1)
+                if count != 1:
+                    sys.exit(f"eqcheck_netlist: no SE pin on {name}")
+                print(f"eqcheck_netlist: {name} ({cell}) takes scan_in[{chain}] with its SE tied high")
+                return text[:start] + module + text[end:]
+            if pin == "A" and "Y" in pins and cell.startswith(("BUF", "HB")):
+                following = pins["Y"]
+        if following is None:
+            break
+        net = following
+    sys.exit(f"eqcheck_netlist: no scan flop behind scan_in[{chain}]")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -104,6 +135,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--swap-and", choices=["first", "near-output"])
+    parser.add_argument("--tie-scan-enable", type=int, metavar="CHAIN",
+                        help="tie SE high on the first flop of this chain")
     parser.add_argument("--note", default="", help="text of the first comment line")
     args = parser.parse_args()
 
@@ -113,6 +146,8 @@ def main():
         text = remove_ports(text, args.top, args.remove_port)
     if args.swap_and is not None:
         text = swap_gate(text, args.top, args.swap_and)
+    if args.tie_scan_enable is not None:
+        text = tie_scan_enable(text, args.top, args.tie_scan_enable)
     with open(args.output, "w") as target:
         if args.note:
             target.write(f"// {args.note}\n")
