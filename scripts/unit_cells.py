@@ -2,6 +2,7 @@
 """Cells of each unit of a synthesized netlist whose modules were kept."""
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter
@@ -14,6 +15,8 @@ REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 
 
 def read_modules(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"unit_cells: can't read {path}")
     modules = {}
     current = None
     with open(path) as netlist:
@@ -96,6 +99,7 @@ def report(members, depth, out, level=0, label=None, small=100):
     if level >= depth or len(members) > 1:
         return
     rest = Counter(first.own)
+    shown = 0
     for (module, path), group_members in group(first.children):
         if max(member.total("cells") for member in group_members) < small:
             for member in group_members:
@@ -103,7 +107,8 @@ def report(members, depth, out, level=0, label=None, small=100):
                     rest[kind] += member.total(kind)
             continue
         report(group_members, depth, out, level + 1, path if len(group_members) > 1 else None, small)
-    if first.children and (rest["cells"] or rest["macros"]):
+        shown += 1
+    if shown and (rest["cells"] or rest["macros"]):
         out.write(f"{'  ' * (level + 1)}{'(own logic and small units)':<{44 - 2 * level}} {'':<20} {'':>3} "
                   f"{rest['cells']:>11} {rest['cells']:>7} {rest['registers']:>11} {rest['macros']:>4}\n")
 
