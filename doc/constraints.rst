@@ -173,6 +173,179 @@ Reset, scan and test pins take the top's rule for other ports, 40% of the period
 Each entry has ``driver = "BUFx4_ASAP7_75t_R"`` and ``load_ff = 5.0``. With these entries the
 partition's early sign-off run passes on the placed layout.
 
+Exceptions
+----------
+
+The top's SDC holds 15 exception lines and the partition's 10, each read in some modes only. The
+tables give, for every line and mode, the endpoints that it covers on the routed netlists of
+route-7. We count them with ``make exception-endpoints`` (``scripts/exception_endpoints.tcl``,
+run exc-1). It reads each netlist into OpenSTA with the slow-corner Liberty (the partition's own
+timing view under the top) and sources the SDC in one mode at a time. For a path exception it
+follows the timing graph forward from the exception's start pins, through every arc that the
+mode's constants leave enabled, and counts the endpoints reached. An exception given with ``-to``
+alone counts its pins that some path reaches. A case analysis counts the endpoints behind the held
+pin, with that constant lifted for the count. The script counts and judges nothing.
+
+.. list-table:: Exceptions of the top, endpoints covered (run exc-1, route-7)
+   :header-rows: 1
+
+   * - Line
+     - Exception
+     - func
+     - shift
+     - capture
+     - flow
+   * - 42, 46, 51
+     - ``set_case_analysis`` on ``scan_en`` (0, 1, 0)
+     - 29,571
+     - 29,571
+     - 29,571
+     -
+   * - 43, 47, 52
+     - ``set_case_analysis`` on ``test_mode`` (0, 1, 1)
+     - 5,602
+     - 5,602
+     - 5,602
+     -
+   * - 48
+     - ``set_case_analysis 1`` on ``rst_n`` and ``axil_rst_n``
+     -
+     - 5,289
+     -
+     -
+   * - 107
+     - ``set_max_delay -ignore_clock_latency 851 -from`` both resets
+     - 21
+     - 0
+     - 5,289
+     - 5,289
+   * - 108
+     - ``set_false_path -hold -from`` both resets
+     - 21
+     - 0
+     - 5,289
+     - 5,289
+   * - 114
+     - ``set_false_path -from scan_in*``
+     - 88
+     -
+     - 88
+     -
+   * - 115
+     - ``set_false_path -to scan_out*``
+     - 88
+     -
+     - 88
+     -
+   * - 123, 124
+     - ``set_multicycle_path`` 5 for setup and 4 for hold from ``scan_en``, ``test_mode`` and
+       ``scan_in*``
+     -
+     -
+     -
+     - 35,261
+   * - 125, 126
+     - the same to ``scan_out*``
+     -
+     -
+     -
+     - 88
+
+The scan enable reaches the SE pin of each of the top's 29,567 scan flops and the four
+partitions' ``scan_en`` pins, and ``test_mode`` reaches the clock gates' test enables and the
+reset synchronizers' bypass gates. In the func mode the resets reach only the seven
+synchronizers (their 14 reset pins and the reset input of each bypass gate). In the capture mode
+``test_mode`` opens every bypass, so the resets reach each register that the core reset clears:
+5,015 data pins, the enables of the 256 displacement entries' clock gates and 18 reset pins. In
+the shift mode they are held released and cover nothing.
+
+In the three sign-off modes the top has 11 exceptions (seven case analyses and four path
+exceptions), and the path exceptions cover 10,972 endpoints when each one's count is added up
+over the modes (218 in func, 10,754 in capture, none in shift). These are the two figures that
+signoff-top-5 recorded in ``runs/signoff.csv``. OpenSTA finds 92,383 timed endpoints at the top
+in each mode and 50,707 in the partition. The sign-off command recorded 186,447 for the top by a
+count of its own, which we have not reproduced.
+
+.. list-table:: Exceptions of the partition, endpoints covered (run exc-1, route-7)
+   :header-rows: 1
+
+   * - Line
+     - Exception
+     - func
+     - shift
+     - flow
+   * - 39, 43
+     - ``set_case_analysis`` on ``scan_en`` (0, 1)
+     - 16,059
+     - 16,059
+     -
+   * - 40, 44
+     - ``set_case_analysis`` on ``test_mode`` (0, 1)
+     - 0
+     - 0
+     -
+   * - 95, 96
+     - ``set_multicycle_path`` 5 for setup and 4 for hold from ``scan_en``, ``test_mode`` and
+       ``scan_in*``
+     -
+     -
+     - 16,075
+   * - 97, 98
+     - the same to ``scan_out*``
+     -
+     -
+     - 16
+
+The partition's four sign-off exceptions cover no path, as recorded for it in
+``runs/signoff.csv``. Its ``test_mode`` is unread, and lines 47 and 48 (capture) are never read,
+because the partition is signed off in func and shift only.
+
+Why each exception is there
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case analyses set the modes of the specification's table: func holds the scan and test
+logic off, shift holds both test pins at 1 with the resets released as the tester holds them,
+and capture opens the clock gates with the scan muxes on their functional input.
+
+The two reset lines are not paths inside a clock. ``rst_n`` and ``axil_rst_n`` assert
+asynchronously, so they have no input delay. The maximum delay keeps a bound of one core period on
+every path from them, through the synchronizers in func and straight through the bypass in
+capture. The hold false path leaves out the hold check that an asynchronous assertion has no use
+for.
+
+The other false paths and multicycle paths lie inside one clock (``clk``, and ``axil_clk`` for
+chain 87), and each must be proved or asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Why
+     - Proof or assertion
+   * - ``set_false_path -from scan_in*`` (func, capture)
+     - With ``scan_en`` at 0 every scan flop takes D, so nothing at a scan input is captured.
+     - Proof: ``make eqcheck-layout-feed_merger`` and ``make eqcheck-layout-inflate`` hold
+       ``scan_en`` at 0, leave ``test_mode`` free and prove the routed netlists equal to the
+       RTL, which reads no scan input. So no register or output but ``scan_out`` depends on
+       a scan input in either mode. The proof was seen to fail once (run scan-selftest-1):
+       ``make eqcheck-scan-selftest`` ties SE high on the first flop of chain 75
+       (``u_egress.u_slice.m_axis_tkeep[0]``), and the check finds the routed top not
+       equivalent at ``m_axis_dma_tkeep[0]``.
+   * - ``set_false_path -to scan_out*`` (func, capture)
+     - The tester reads ``scan_out`` only while it shifts, so the ports carry no data of these
+       modes.
+     - Missing. The rule belongs to the tester and the chip, outside the design, so no proof
+       or assertion of ours can cover it. In capture the shift mode times the same paths at
+       the same 5.0 ns clock and 40% budget, so only the func mode leaves them untimed.
+   * - ``set_multicycle_path`` on the test pins (flow)
+     - Layout only: the test pins switch under the tester's 5.0 ns clock, and five core cycles
+       give repair the same room.
+     - Missing. Sign-off never reads the flow mode. It times the scan input and output paths
+       in shift at the tester's clock, but it holds ``scan_en`` and ``test_mode`` constant in
+       every mode, so the paths from those two pins (35,173 endpoints at the top, 16,059 in the
+       partition) are timed only here, at five core cycles (4,255 ps) against the tester's
+       5,000 ps, in the flow's own reports.
+
 Timing views
 ------------
 

@@ -853,6 +853,224 @@ logic about 86,000 where it counted 27,000 (``runs/README.rst``).
      - The partitions and plain channels of at most 12 um set it; the merger region holds the
        rest
 
+Sizes against the plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The plan sizes each level by its total alone: about 65,000 placed cells per partition and 27,000
+cells of the top's own, and the top's limits (``signoff/feed_merger.limits.toml``) set a ceiling
+of 54,000 synthesized cells, twice the plan. It gives no split by unit, so the tables below set
+each unit's count against the level's total and give, from the unit's RTL, what makes it as large
+as it is.
+
+.. list-table:: Levels against the plan (synthesis of the flow, placement and routing of route-7)
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Placed
+     - Routed
+     - Corrected plan
+   * - ``inflate``, each of four
+     - 65,000 placed
+     - 79,529
+     - 86,947
+     - 89,919
+     - 86,947 placed at ``COPY_BYTES`` = 16
+   * - ``feed_merger``, the top's own
+     - 27,000, at most 54,000
+     - 73,699 (73,713 with the 10 macros and 4 partitions)
+     - 85,510
+     - 101,206
+     - 73,699 synthesized, 85,510 placed
+   * - Block
+     - about 290,000 placed, 50 macros
+     - 391,815
+     - 433,298
+     - 460,882
+     - 433,298 placed, 50 macros
+
+The top's 73,713 synthesized cells are over its ceiling of 54,000, by 19,713 cells. The sign-off
+command's size check still passes them, because it allows 1.5 times the setting (81,000). The
+partition lies 34% over its plan once placed. ``COPY_BYTES`` is already at 16, the bottom of its range, and
+a partition of 79,529 cells is below the 110,000 at which the parameter may go lower, so the plan
+is corrected to the as-built counts rather than the design cut to fit. Placed and routed counts
+leave out taps, fillers, decaps and macros, and the block's are four partitions and the top.
+
+The unit counts come from run units-1 (``make unit-cells``): the flow's own synthesis script and
+settings with every module kept, so that each cell belongs to exactly one unit. A module built on
+its own shares no logic with its neighbors, so the totals lie a little above the flow's flat
+netlists, 79,584 against 79,529 in the partition (+0.07%) and 74,567 against 73,699 at the top
+(+1.2%). Macros and the partitions are left out of the counts. Registers are flops, the
+synchronizer stages included.
+
+.. list-table:: Units of the partition (run units-1)
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Registers
+     - What makes it large
+   * - Decode loop
+     - ``u_front.u_loop``
+     - 16,001
+     - 3,445
+     - The boundary table is registers: 47 literal/length and 32 distance entries, each with its
+       left-aligned start code, symbol base, advance, extra-bit count and length. All 79 are
+       compared with the window in parallel every cycle, and none of it shrinks with the copy
+       width.
+   * - Table builder
+     - ``u_front.u_build``
+     - 9,342
+     - 1,650
+     - The 320 code lengths of a block are 1,280 register bits, and the priority encoder that
+       picks the next symbol of a length looks at all 288 literal/length lengths each cycle.
+   * - Frame unwrapper
+     - ``u_front.u_frame``
+     - 5,684
+     - 1,363
+     - The 16-word buffer (1,024 bits) that holds a control frame arriving inside a fragmented
+       message, besides the 16-byte ingress buffer and the unmasking.
+   * - Token and item queues
+     - ``u_front.u_token_queue``, ``u_front.u_item_queue``
+     - 2,344 and 1,175
+     - 612 and 303
+     -
+   * - Code-length decoder, decoder output and control, and the front's own logic
+     - ``u_front.u_lengths``, ``u_front.u_output``, ``u_front.u_control``, ``u_front``
+     - 1,924, 1,198, 433 and 89
+     - 357, 295, 25 and 7
+     -
+   * - Copy engine
+     - ``u_copy``
+     - 25,345
+     - 5,106
+     - The eight slots of 32 bytes (2,048 bits), the output FIFO (840 bits) and the merge, order
+       and last-chunk registers of a whole 32-byte word, with the byte-lane muxes that gather a
+       chunk and merge it into a word. Only the chunk is ``COPY_BYTES`` wide: the slots and
+       words keep the bank's 32 bytes, so going from 32 to 16 saved about a fifth of the copy
+       engine and the extractor, not the third that the plan expected (``runs/README.rst``,
+       Copy width).
+   * - Field extractor
+     - ``u_extract``
+     - 10,514
+     - 1,773
+     - Every cycle it matches the three keys at all 16 lanes against the item and the nine bytes
+       before it, works out both outcomes of every field, and keeps the digits of U and u as BCD
+       (320 bits of digit scan, 256 of name lanes, 384 of partial sums).
+   * - Link transmitter
+     - ``u_link``
+     - 3,699
+     - 548
+     - The 256-bit link data register and the 248-bit gather register.
+   * - Register block
+     - ``u_regs``
+     - 929
+     - 200
+     -
+   * - Ingress FIFO and the rest of ``inflate``
+     - ``inflate``
+     - 907
+     - 375
+     -
+   * - Partition
+     -
+     - 79,584
+     - 16,059
+     -
+
+At the top the registers alone hold 29,593 flops, more than the 27,000 cells that the plan gave
+the whole level. Two groups carry most of them: the link path from the partitions to the egress
+(15,664 flops in the receivers, bay stages and streams) and the merger core (10,771). Of the three
+units we looked at first, the displacement registers and the bay stages are large because the
+specification itself asks for their storage, and the tag hash is not a cause.
+
+.. list-table:: Units of the top (run units-1)
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+     - Registers
+     - What makes it large
+   * - Link receivers
+     - ``g_connection[0..3].u_receiver``
+     - 4 x 4,645 to 4,655 (18,603)
+     - 4 x 2,922
+     - The 10-beat FIFO of the specification holds 263 bits an entry (the 32-byte beat with its
+       kind and side bits), 2,630 bits, beside the 256-bit landing register. The head is an
+       AND-OR over the ten entries.
+   * - Sequencer pipeline and move engine
+     - ``u_merger``, its own logic
+     - 22,332
+     - 6,136
+     - Every stage register carries the whole operation: ``r1_op`` to ``r4_op`` and ``rc_op``
+       hold 322 bits each (with the 128-bit tag and both 64-bit identifiers), the event register
+       572, and the input register with its spare 592. The tag compare checks the 128-bit tag
+       against five forwarding sources, and the park walk keeps a record and the one before it
+       (512 bits).
+   * - Displacement registers
+     - ``u_merger.u_displacement``
+     - 5,622
+     - 3,072
+     - 256 entries of 12 bits, as the specification places them in registers, each behind a
+       clock gate of its own, and a 256-way AND-OR read in sixteen parts.
+   * - Park buffer control
+     - ``u_merger.u_park``
+     - 4,801
+     - 795
+     - The 512-bit record bitmap, the first-free search over it and the deadline scanner.
+   * - Merger registers
+     - ``u_merger.u_regs``
+     - 3,130
+     - 768
+     - 256 bits of counters, the operation's 128-bit tag and 64-bit identifier, and the read
+       mux over them.
+   * - Tag hash
+     - ``u_merger.u_hash``
+     - 1,297
+     - 0
+     - Not a cause: 48 parities over the 129-bit key (the 8 bits of h1 and four h2 functions
+       of 10 bits).
+   * - Egress
+     - ``u_egress``
+     - 6,185
+     - 1,996
+     - The port register and skid entry of a 512-bit beat with its keep bits (1,105 bits) and
+       the two 442-bit descriptor entries.
+   * - Bay link stages
+     - ``u_link0_stage1`` to ``u_link3_stage2``
+     - 8 x 700 (5,600)
+     - 8 x 348
+     - Each stage registers the 256-bit link beat with its side bits, the CSR request and its
+       response. The specification gives every link two stages.
+   * - Streams
+     - ``g_connection[0..3].u_stream``
+     - 4 x 729 to 739 (2,938)
+     - 4 x 298
+     - The 256-bit low register that pairs two link beats into an egress beat.
+   * - Ingress slices
+     - ``u_ingress0`` to ``u_ingress3``
+     - 4 x 463 (1,852)
+     - 4 x 153
+     -
+   * - Trailer arbiter
+     - ``u_trailer_arbiter``
+     - 1,222
+     - 299
+     - One 297-bit trailer register toward the merger.
+   * - CSR bridge, AXI4-Lite slave, resets and the top's glue
+     - ``u_csr_bridge``, ``u_axil_slave``, ``u_reset``
+     - 522, 335 and 128
+     - 132, 93 and 26
+     -
+   * - Top
+     -
+     - 74,567
+     - 29,593
+     -
+
 Layers and power grid
 ---------------------
 
@@ -1017,7 +1235,7 @@ These figures rest on runs not yet made, and are replaced as the runs come in.
      - Basis
    * - Placed cells per partition and the copy width
      - 65,000 at ``COPY_BYTES`` = 32
-     - Plan, to be set from the first synthesis and placement
+     - Plan, replaced by 86,947 at 16 (Sizes against the plan)
    * - Partition size
      - 118 x 195 um
      - 0.09 um2 per cell, fakeram sizes, 60% utilization

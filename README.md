@@ -22,7 +22,8 @@ Figures come from the runs named beside them; `runs/README.rst` gives each run's
 (route-3 a687aad, route-4 75ffe64, route-5 59091fe, route-6 3297e01, mut-2 75ffe64, mut-3 59091fe,
 mut-4 3cea490, ir-1 c44d548, signoff-inflate-1 7b4a388, signoff-top-1 beca509, signoff-top-2
 05c77d9, signoff-top-3 0581c1e, ir-2 3297e01, route-7 c72dfdc, signoff-inflate-2 c72dfdc,
-signoff-top-5 486a4c5, electrical-1 608fb32). The flow now builds route-7, on which both levels'
+signoff-top-5 486a4c5, electrical-1 608fb32, units-1 3f0ab67, exc-1 3f0ab67, scan-selftest-1
+e236bc7). The flow now builds route-7, on which both levels'
 last whole sign-off ran.
 The design is **not signed off**. Both levels are routed to GDS at full size. RTL freeze is declared
 at commit af852a9, after the two reset changes that the top's first whole sign-off called for
@@ -42,8 +43,9 @@ below.
 | One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | inflate_tb workload_copies |
 | Descriptor within 24 cycles of the message's last byte leaving the copy engine | 24, no margin (uncompressed and control messages, drained partition; see `doc/specification.rst`) | feed_merger_tb workload |
 | SLVT at most 32% of cells per level | inflate 8.3%, feed_merger 8.5% (routed) | route-7 (`make slvt`) |
+| About 290,000 placed cells and 50 SRAM macros in the block | 433,298 placed and 460,882 routed (four partitions and the top), 50 macros | route-7 |
 | About 65,000 placed cells per partition | 86,947 placed, 89,919 routed at COPY_BYTES 16 | route-3 |
-| About 27,000 cells of the top's own (ceiling 54,000) | 73,713 synthesized, 101,206 routed | route-7 |
+| About 27,000 cells of the top's own (ceiling 54,000) | 73,713 synthesized, over the ceiling; 85,510 placed, 101,206 routed | route-7 |
 | Partition at 60% utilization, M1 to M6 | 60.3% at the floorplan | route-3 (`make check-floorplan`) |
 | L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-7 (`make check-floorplan`) |
 | Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,282); all 16 and 88 chains shift | route-7 (`make checks`) |
@@ -74,8 +76,14 @@ Open, each with its figure:
 * The top's bench takes 88 s in sign-off's count (12 runs) against the 40 s aimed at, because the
   BYTES mutant needs 2 MiB through one partition (`long_message`).
 * Sizes against the plan: the partition places 86,947 cells against about 65,000, and the top's
-  own logic 73,713 synthesized cells against about 27,000 with a ceiling of 54,000. The outlines
-  were grown to fit (`doc/specification.rst`, RTL freeze and the as-built outlines).
+  own logic 73,713 synthesized cells against about 27,000, over its ceiling of 54,000. The block
+  places 433,298 cells against about 290,000. The outlines were grown to fit, and the count of
+  each unit with its reason is in `doc/specification.rst` (Sizes against the plan, run units-1).
+* Timing exceptions (`doc/constraints.rst`, Exceptions): the false paths to `scan_out` in the func
+  and capture modes and the flow mode's multicycle paths on the test pins have neither a proof nor
+  an assertion, and the paths from `scan_en` and `test_mode` are timed in the flow mode alone.
+  The false paths from `scan_in` rest on the routed netlists' equivalence proof, which was seen
+  to fail on a copy with one scan enable tied high (scan-selftest-1).
 * The descriptor latency meets 24 cycles with no margin, and compressed messages are measured
   only as an upper bound (`doc/verification.rst`).
 * The fakerams have typical timing views only, so every slack through a macro is an estimate
