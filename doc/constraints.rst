@@ -252,8 +252,9 @@ pin, with that constant lifted for the count. The script counts and judges nothi
      - 88
 
 The scan enable reaches the SE pin of each of the top's 29,567 scan flops and the four
-partitions' ``scan_en`` pins, and ``test_mode`` reaches the clock gates' test enables and the
-reset synchronizers' bypass gates. In the func mode the resets reach only the seven
+partitions' ``scan_en`` pins. ``test_mode`` reaches the test enables of the 323 clock gates, the
+partitions' ``test_mode`` pins and, through the synchronizers' bypass gates, 5,275 endpoints that
+the core reset clears. In the func mode the resets reach only the seven
 synchronizers (their 14 reset pins and the reset input of each bypass gate). In the capture mode
 ``test_mode`` opens every bypass, so the resets reach each register that the core reset clears:
 5,015 data pins, the enables of the 256 displacement entries' clock gates and 18 reset pins. In
