@@ -251,14 +251,14 @@ pin, with that constant lifted for the count. The script counts and judges nothi
      -
      - 88
 
-The scan enable reaches the SE pin of each of the top's 29,567 scan flops and the four
-partitions' ``scan_en`` pins. ``test_mode`` reaches the test enables of the 323 clock gates, the
-partitions' ``test_mode`` pins and, through the synchronizers' bypass gates, 5,275 endpoints that
-the core reset clears. In the func mode the resets reach only the seven
-synchronizers (their 14 reset pins and the reset input of each bypass gate). In the capture mode
-``test_mode`` opens every bypass, so the resets reach each register that the core reset clears:
-5,015 data pins, the enables of the 256 displacement entries' clock gates and 18 reset pins. In
-the shift mode they are held released and cover nothing.
+The scan enable reaches the SE pin of each of the top's 29,567 scan flops and the four partitions'
+``scan_en`` pins. ``test_mode`` reaches the test enables of the 323 clock gates, the partitions'
+``test_mode`` pins and, through the synchronizers' bypass gates, 5,275 endpoints that the core
+reset clears. In the func mode the resets reach only the seven synchronizers (their 14 reset pins
+and the reset input of each bypass gate). In the capture mode ``test_mode`` opens every bypass, so
+the resets reach each register that the core reset clears: 5,015 data pins, the enables of the 256
+displacement entries' clock gates and 18 reset pins. In the shift mode they are held released and
+cover nothing.
 
 In the three sign-off modes the top has 11 exceptions (seven case analyses and four path
 exceptions), and the path exceptions cover 10,972 endpoints when each one's count is added up
