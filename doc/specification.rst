@@ -979,6 +979,11 @@ synchronizer stages included.
      - 79,584
      - 16,059
      -
+   * - Plan of the partition, with no split by unit
+     -
+     - 65,000 placed
+     -
+     -
 
 At the top the registers alone hold 29,593 flops, more than the 27,000 cells that the plan gave
 the whole level. Two groups carry most of them: the link path from the partitions to the egress
@@ -1069,6 +1074,11 @@ specification itself asks for their storage, and the tag hash is not a cause.
      -
      - 74,567
      - 29,593
+     -
+   * - Plan of the top, with no split by unit
+     -
+     - 27,000, at most 54,000
+     -
      -
 
 Layers and power grid
