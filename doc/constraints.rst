@@ -261,11 +261,14 @@ displacement entries' clock gates and 18 reset pins. In the shift mode they are 
 cover nothing.
 
 In the three sign-off modes the top has 11 exceptions (seven case analyses and four path
-exceptions), and the path exceptions cover 10,972 endpoints when each one's count is added up
-over the modes (218 in func, 10,754 in capture, none in shift). These are the two figures that
-signoff-top-5 recorded in ``runs/signoff.csv``. OpenSTA finds 92,383 timed endpoints at the top
-in each mode and 50,707 in the partition. The sign-off command recorded 186,447 for the top by a
-count of its own, which we have not reproduced.
+exceptions), and the path exceptions cover 10,972 endpoints when each one's count is added up over
+the modes (218 in func, 10,754 in capture, none in shift). These are the two figures that
+signoff-top-5 recorded in ``runs/signoff.csv``, and the top's next whole sign-off (logged as
+signoff-top-6, on route-7, not yet recorded in ``runs/README.rst``) gave the same count for every
+line in every mode when its exceptions check ended. OpenSTA finds 92,383 endpoints at the top in
+each mode and 50,707 in the partition. The sign-off command counts timed endpoints per mode by a
+rule of its own (62,101 in func, 62,252 in shift and 67,369 in capture in signoff-top-6), and its
+figure for the whole top, 186,447 in signoff-top-5, was not reproduced.
 
 .. list-table:: Exceptions of the partition, endpoints covered (run exc-1, route-7)
    :header-rows: 1
