@@ -282,6 +282,9 @@ Each run has a record of its own:
 * `electrical-1 <electrical-1.rst>`__: the top's electrical check after the pending row's removal
 * `equiv-1 <equiv-1.rst>`__: the equivalence self-test on the frozen top
 * `latency-1 <latency-1.rst>`__: descriptor latency over every verdict and park walk
+* `units-1 <units-1.rst>`__: cell count of each unit
+* `exc-1 <exc-1.rst>`__: endpoints of each timing exception
+* `scan-selftest-1 <scan-selftest-1.rst>`__: the scan inputs' proof on a damaged copy
 
 Copy width
 ----------
