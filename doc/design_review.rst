@@ -206,3 +206,70 @@ models' small identifiers, and a bench may scale them.
      - The move returns result 3 and nothing moves.
      - ``make model``, passing; ``feed_merger_tb:races``, passing, with the move about 600
        cycles after the park, the closest that the vectors' ordering rule allows
+
+Closure review
+--------------
+
+A read of the routed design at commit b9398bf (documents, constraints, flow and sign-off
+configuration, with no flow run for the read) found the following, each with the run that
+answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 28 22
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The descriptor latency was taken over uncompressed and control messages only. Book 0,
+       instrument X SYNCED at L = 1000 with [1011,1020], [1021,1030] and [1031,1040] parked from
+       connection 0; connection 1 delivers a compressed [1031,1040] and a compressed [1041,1050].
+       Each park record that a verdict reads costs four cycles, so these take 37 to 38 and 41
+       cycles, a gap that walks 255 records takes 1,049, and a compressed message that reads no
+       record takes 24 to 26.
+     - serious
+     - The figure is now exact for compressed messages and taken over every verdict and walk depth.
+       The design change is planned, not built: a compressed message's END at the restored tail's
+       header, and a home row for each park record, read beside the table words
+       (:doc:`specification`, Descriptor latency). Listed in ``signoff/pending`` with its figure.
+     - failing: ``feed_merger_tb:workload``, run latency-1 (1,049 cycles against 24)
+   * - C2
+     - One ``make signoff`` does not end within a session: the top's whole run took 3 h 23 min and
+       the partition's 63 minutes, and with the second revision the four runs take about 9.5 hours
+       one after another.
+     - serious
+     - Each step of ``make signoff`` now records its duration and its process tree's peak memory
+       (``scripts/memory_trace.py``). The fill list is an input of detailed routing alone. The
+       measured peaks allow no two whole runs side by side but in the top's last hour (see the
+       runs' record signoff-top-6), so the 6 hours are not met. The bench's time follows C1.
+     - not met: signoff-top-6 and signoff-inflate-3
+   * - C3
+     - The sizes stood against the plan without a reason per unit: 86,947 placed cells per
+       partition against about 65,000, and 73,713 synthesized top cells against about 27,000.
+     - minor
+     - A table of synthesized cells per unit at both levels, with the reason for each unit that
+       is over, and the block's row in the README (:doc:`specification`, Sizes against the plan).
+     - run units-1
+   * - C4
+     - The sign-off run counts 11 exceptions over 10,972 of 186,447 endpoints, and the documents
+       gave neither the count of each nor its proof.
+     - minor
+     - Each exception's endpoints per mode and its reason (``doc/constraints.rst``, Exceptions).
+       The false paths to ``scan_out`` and the flow mode's multicycle paths on the test pins have
+       neither a proof nor an assertion, and are listed.
+     - run exc-1; the scan inputs' proof seen to fail on a damaged copy, run scan-selftest-1
+   * - C5
+     - Make targets outside ``tools/`` carried a tool's name, and the equivalence self-test's
+       ``first`` case ended undecided.
+     - minor
+     - Neutral target names defined in ``tools/``. The ``first`` case is decided since the reset
+       change, and a case two registers from an output was added.
+     - run equiv-1, 3 of 3 cases found not equivalent
+   * - C6
+     - The runs' records had grown to 1,230 lines in one file.
+     - minor
+     - One file a record, with the table in ``runs/README.rst``.
+     - checked line for line when the file was split
