@@ -917,6 +917,77 @@ input buffer, the marked beat fills it, decode stops, nothing drains the buffer,
 beat that should restart decode can never be accepted. A test with a nearly empty buffer does not
 show this.
 
+As built (``eco/10-rtl.patch``), the stop is two registers, both cleared by ``rst_n``.
+``hole_marked`` in ``inflate`` is set and cleared by the pins as above, and ``hole_stop`` in
+``decode_loop`` is a copy of it one cycle later, beside the loop. ``decode_enable`` is ANDed with
+``!hole_stop``, so a stop holds the loop exactly as a full token queue does: the window, the
+refill, the boundary tables, ``active`` and ``distance_due`` keep their values, and the header
+logic and table builder are not affected. ``tready`` does not depend on either register.
+
+Cycles are counted by the rising edge that ends them, and every cycle with ``decode_enable`` high
+decodes one code, so each edge between two such cycles is a code boundary. If the beat accepted in
+cycle t has ``tuser[1]`` high, ``hole_marked`` is 1 from cycle t + 1 and ``decode_enable`` is 0
+from cycle t + 2. The code decoded in cycle t + 1, if any, is the last one, so the stop lands on
+the code boundary at the end of cycle t + 1. If the first unmarked beat offered after it comes in
+cycle u (u is at least t + 1, and ``tready`` may be high or low), ``hole_marked`` is 0 from cycle
+u + 1, and from cycle u + 2 ``decode_enable`` again follows ``active``, ``room``, ``window_bits``
+and ``flush`` as in the base. Decode is therefore stopped in cycles t + 2 to u + 1, which is one
+cycle when the beat after the hole is offered at once. A marked beat that is offered but not
+accepted, and a cycle without ``tvalid``, change nothing.
+
+The example comes from a trial by hand, not one of the bench's runs: run ``workload_codes`` on
+the patched partition, with ``tuser[1]`` set on every 37th beat of a copy of its vectors (cycles
+counted from the bench's start).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``tvalid``
+     - ``tready``
+     - ``tuser[1]``
+     - ``hole_marked``
+     - ``hole_stop``
+     - ``decode_enable``
+   * - 747
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0
+     - 1
+   * - 748
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+   * - 749
+     - 1
+     - 0
+     - 0
+     - 1
+     - 0
+     - 1
+   * - 750
+     - 1
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+   * - 751
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+
+In that run the 27 marks take the rate from 1.0000 to 0.9984 codes per cycle, and the link output
+is unchanged.
+
 Frozen for the change are the floorplan, pins, macros and clock tree. At most 150 cells may be added
 and 2% of cells moved per partition, and the new flops join existing clock leaves and scan chains.
 The change is a script on the routed database, proved equivalent to the changed RTL and signed off
