@@ -146,3 +146,37 @@ eqcheck-selftest: eqcheck-stages-feed_merger
 	  if [ "$$code" = 1 ]; then echo "eqcheck-selftest $$case: pass, the swapped gate gives exit 1"; \
 	  else echo "eqcheck-selftest $$case: FAIL, the swapped gate gives exit $$code"; status=1; fi; \
 	done; exit $$status
+
+# The ECO's routed partition (mk/eco.mk) against the patched RTL. The proof is guided by the stages
+# of a synthesis of the patched RTL: the stages of the base synthesis lead to the base RTL and
+# gave no answer (exit 2 after 1,351 s). That synthesis runs once more with -stages added, and
+# its netlist must equal the flow's synthesis of the patched RTL byte for byte. The final run
+# reads the patched design files.
+EQC_ECO := $(EQC_DIR)/inflate-eco/detail_route
+EQC_ECO_STAGES := $(EQC_DIR)/stages/eco
+
+.PHONY: eqcheck-stages-inflate-eco equiv-layout-inflate-eco equiv-layout-inflate-eco-run
+eqcheck-stages-inflate-eco: export EQC_STAGES := $(EQC_ECO_STAGES)/inflate/stages
+eqcheck-stages-inflate-eco: GATESYN := $(GATESYN) $(ROOT)/tools/eqcheck_stages.tcl
+eqcheck-stages-inflate-eco: BUILD := $(EQC_ECO_STAGES)
+eqcheck-stages-inflate-eco: DESIGNS := $(ECO_DESIGNS)
+eqcheck-stages-inflate-eco: SYNTH_THREADS := $(EQC_THREADS)
+eqcheck-stages-inflate-eco:
+	@test -s $(ECO_SYNTH) || { echo "eqcheck: no netlist $(ECO_SYNTH)"; exit 1; }
+	rm -rf $(EQC_ECO_STAGES)
+	$(call synthesize,inflate,$(call design_field,inflate,top),$(call design_field,inflate,files),constraints/inflate.sdc,$(EQC_MACROS_inflate),,$(EQC_PARAMETERS_inflate),$(EQC_ECO_STAGES)/inflate/synth/inflate.v)
+	@cmp -s $(EQC_ECO_STAGES)/inflate/synth/inflate.v $(ECO_SYNTH) || \
+	  { echo "eqcheck: the netlist of the stages' run differs from $(ECO_SYNTH); synthesize again"; exit 1; }
+
+equiv-layout-inflate-eco: synth-inflate-eco $(INFLATE_ECO)/layout/detail_route.def
+	@$(MAKE) --no-print-directory eqcheck-stages-inflate-eco BASE_DESIGNS=$(BASE_DESIGNS)
+	@$(MAKE) --no-print-directory equiv-layout-inflate-eco-run DESIGNS=$(ECO_DESIGNS) \
+	  BASE_DESIGNS=$(BASE_DESIGNS) DB=$(INFLATE_ECO)/layout/detail_route.odb \
+	  'eqc_hints=$(EQC_ECO_STAGES)/inflate/stages'
+
+equiv-layout-inflate-eco-run:
+	$(call eqc_layout_netlist,inflate,$(EQC_ECO))
+	$(call eqc_reference,inflate,$(EQC_ECO),scan_out)
+	$(call eqc_job,inflate,$(EQC_ECO),scan_en=0)
+	$(call eqc_run,inflate,layout inflate-eco,$(EQC_ECO))
+	@exit $$(cat $(EQC_ECO)/status)
