@@ -92,7 +92,7 @@ proc eco_gate {name master location pins} {
     set inst [eco_cell $name $master $location]
     foreach {pin net} $pins { eco_connect [$inst findITerm $pin] $net }
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} { eco_connect $iterm [eco_net $name] }
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} { eco_connect $iterm [eco_net ${name}_out] }
     }
     return $inst
 }
