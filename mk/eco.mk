@@ -24,7 +24,7 @@ eco-src: $(ECO_SRC)/patched
 
 # The design's file lists, pointed at the patched copy
 ECO_DESIGNS := $(ECO)/designs
-BASE_DESIGNS := $(DESIGNS)
+BASE_DESIGNS ?= $(DESIGNS)
 
 $(ECO_DESIGNS)/inflate.json: $(ECO_SRC)/patched $(BASE_DESIGNS)/inflate.json
 	@mkdir -p $(dir $@)
