@@ -97,6 +97,7 @@ package) runs the protocol models.
 | `make flow` | both levels from synthesis to routed DEF, netlist, SPEF, SDC and GDS (`build/LEVEL/final/`), and the partition's abstract and timing views |
 | `make check-route check-floorplan slvt` | the routed levels against unrouted nets, router markers and slack, and the floorplan, scan and SLVT checks |
 | `make checks` | our own scan shift, four-state reset and flat timing checks (`doc/checks.rst`) |
+| `make eco-src eco-inflate equiv-layout-inflate-eco` | the resend-hole change: the patched copy of RTL, bench and model in `build/eco/src/`, the ECO of the routed partition in `build/inflate-eco/`, and its equivalence with the patched RTL (`flow/README.rst`, Change after netlist freeze) |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) in `build/handoff/` |
 | `make signoff` | everything from a clean checkout: both levels to GDS and hand-off views, the sign-off command on the partition and then the top, and our own checks; it fails at the end if any step failed (`build/signoff-summary.txt`) |
 | `make early` | the sign-off command's early checks on both placed layouts |
