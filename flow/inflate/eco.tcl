@@ -1,6 +1,6 @@
 # Resend-hole stop on the routed partition (eco/10-rtl.patch)
 #
-# hole_marked stands by the ingress pins on the clock leaf of s_axis_tready's register, and
+# hole_marked stands by the ingress registers on the clock leaf of s_axis_tready's register, and
 # hole_stop beside the loop's active register on that register's leaf. The base netlist has no
 # single decode_enable net, because synthesis spread the enable over several gates. The one gate
 # that forms active AND room for all of them is the AND3 behind active's inverter, so its input
