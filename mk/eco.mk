@@ -39,7 +39,7 @@ $(ECO_DESIGNS)/inflate.json: $(ECO_SRC)/patched $(BASE_DESIGNS)/inflate.json
 ECO_SYNTH := $(ECO)/inflate/synth/inflate.v
 
 $(ECO)/inflate/synth/inputs.sum: $(ECO_DESIGNS)/inflate.json FORCE
-	$(call checksum,$@,$(ECO_DESIGNS)/inflate.json $(ECO_SRC)/patched constraints/inflate.sdc tools/synth.tcl tools/tools.mk,$(FLOW_VT) $(INFLATE_PARAMETERS))
+	$(call checksum,$@,$(ECO_DESIGNS)/inflate.json $(ECO_SRC)/inputs.sum constraints/inflate.sdc tools/synth.tcl tools/tools.mk,$(FLOW_VT) $(INFLATE_PARAMETERS))
 
 $(ECO_SYNTH): BUILD := $(ECO)
 $(ECO_SYNTH): DESIGNS := $(ECO_DESIGNS)
