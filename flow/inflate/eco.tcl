@@ -6,15 +6,15 @@
 # that forms active AND room for all of them is the AND3 behind active's inverter, so its input
 # from active becomes NOR2(active's QN, hole_stop), which leaves the loop's depth as it was.
 
-set tvalid_buffer [eco_find_inst input9913]
+set tvalid_loads [[port_net s_axis_tvalid] getITerms]
+if {[llength $tvalid_loads] != 1} { error "eco: s_axis_tvalid has [llength $tvalid_loads] loads, not its port buffer alone" }
+set tvalid_buffer [[lindex $tvalid_loads 0] getInst]
+if {![string match BUF* [[$tvalid_buffer getMaster] getName]]} { error "eco: s_axis_tvalid drives no buffer" }
 set tready_register [eco_find_inst {s_axis_tready$_SDFF_PP0_}]
 set active_register [eco_find_inst {u_front.u_loop.active$_SDFFE_PP0P_}]
 set enable_gate [eco_find_inst _123694_]
 
 set tvalid [[$tvalid_buffer findITerm Y] getNet]
-if {[[$tvalid_buffer findITerm A] getNet] ne [port_net s_axis_tvalid]} {
-    error "eco: [$tvalid_buffer getName] is not the buffer of s_axis_tvalid"
-}
 set tready_n [[$tready_register findITerm QN] getNet]
 set active_n [[$active_register findITerm QN] getNet]
 set active_inverter [[lindex [eco_drivers [[$enable_gate findITerm A] getNet]] 0] getInst]
