@@ -85,8 +85,9 @@ Open, each with its figure:
 * Review finding R6 (the resend-hole stop) comes with the functional change after netlist freeze.
   The change is built as a patch of the RTL (`eco/`) and an ECO of the routed partition (eco-1): 14
   cells added, none moved, slack as at the start, proved equal to the patched RTL. It is not signed
-  off: its configuration `signoff/inflate-eco.toml` has passed frozen, placement, macros and grid
-  in runs of their own, and no whole run has been made.
+  off: its configuration `signoff/inflate-eco.toml` has passed frozen, placement, macros, grid and
+  slack in runs of their own, its routing check could not run within 6.5 GB, and no whole run has
+  been made.
 
 ## Use
 
