@@ -285,6 +285,7 @@ Each run has a record of its own:
 * `units-1 <units-1.rst>`__: cell count of each unit
 * `exc-1 <exc-1.rst>`__: endpoints of each timing exception
 * `scan-selftest-1 <scan-selftest-1.rst>`__: the scan inputs' proof on a damaged copy
+* `eco-1 <eco-1.rst>`__: the resend-hole ECO on the route-7 partition (eco-2, from a clean build folder, at its end)
 
 Copy width
 ----------
