@@ -72,7 +72,8 @@ Top level ``feed_merger``
      - 2
      - ``clk``
      - Bit 0: first beat of a new TCP connection. Bit 1: resend-hole mark, carried to the
-       partition and unused in the base revision.
+       partition. The base revision ignores it, and in the changed revision it stops decode
+       (Resend holes, below).
    * - ``s_axis_in<k>_tvalid`` / ``_tready``
      - in / out
      - 1
@@ -457,6 +458,46 @@ Registers of the partition
      - ``COPY_WIDTH``
      - RO
      - The copy width in bytes (the build's ``COPY_BYTES``).
+
+Resend holes (changed revision)
+-------------------------------
+
+This section belongs to the changed revision, which ``eco/`` builds from the frozen RTL. The
+offload engine marks each resend hole with ``tuser[1]`` on exactly one beat, and never marks two
+beats in a row. The partition stops decoding after the marked beat until the next beat is
+offered, and then resumes with its window and tables as they were.
+
+Cycles are named by the rising edge that ends them. If a beat with ``tuser[1]`` is accepted in
+cycle t and the next beat is offered in cycle u (``tvalid`` without ``tuser[1]``, whether
+``tready`` is high or not), no Huffman code is decoded in cycles t + 2 to u + 1. A marked beat
+that is offered but not taken changes nothing, and ``rst_n`` ends a stop. The exact rule is in
+the specification, section Change after netlist freeze.
+
+.. list-table:: What a stop changes at the partition's ports
+   :header-rows: 1
+
+   * - Port
+     - Changed revision
+   * - ``s_axis_tready``
+     - Unchanged, and it never waits on the stop. A marked beat may take the input buffer's
+       last entry, and the beat after the hole then ends the stop while ``tready`` is low.
+   * - ``link_*``
+     - The same beats in the same order as without marks. A beat that needs a code from after
+       the stop leaves later.
+   * - ``CODES``
+     - A read counts the codes decoded up to two cycles before its request, so all reads taken
+       in cycles t + 3 to u + 3 return the same count.
+
+For example, in the bench's ``holes_workload`` run on the changed revision, a marked beat is
+accepted in cycle 5031 and the next beat offered in cycle 5190. Decode stops in cycles 5033 to
+5191, and ``CODES`` reads the same from cycle 5034 to 5193. When the beat after the hole is
+offered at once (u = t + 1), decode loses one cycle.
+
+A compressed message whose last beat is marked leaves the copy engine later by the part of the
+stop that falls after its first code could have been decoded. With the partition drained, that
+code is decoded five cycles after its beat is accepted, so the last byte is max(0, u - t - 3)
+cycles later than without the mark. An uncompressed message or a control frame does not pass
+the decode loop and is not delayed.
 
 Hash of the instrument table
 ----------------------------
