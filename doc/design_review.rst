@@ -62,7 +62,9 @@ Plan review
        ``tready`` low stops decode, and ``tready`` never rises.
      - serious
      - The mark counts only on an accepted beat, and ``tready`` never waits on the stop.
-     - planned: the change's bench run, a marked beat under sustained backpressure
+     - passing on the changed revision (eco-bench-1): ``inflate_tb:holes_workload``, whose
+       marked beats wait with ``tready`` low while the ingress waits on the decoder. The run
+       fails on a stop that follows the level of ``tuser[1]`` (``make eco-bench-selftest``)
    * - R7
      - No rule between ``axil_rst_n`` and ``rst_n``. ``rst_n`` alone mid-read hangs the host bus,
        the slave accepts while the logic behind it is in reset, and ``axil_rst_n`` alone lets a
@@ -146,8 +148,10 @@ Second review
      - serious
      - The stop is cleared when an unmarked beat is offered, whatever ``tready`` is. The offload
        engine marks one beat per hole and never two consecutive beats. This belongs to the
-       change after netlist freeze and is not built yet.
-     - planned: the change's bench run with one free buffer entry
+       change after netlist freeze.
+     - passing on the changed revision (eco-bench-1): ``inflate_tb:holes_workload``, in which 13
+       marked beats take the input buffer's last entry, and ``inflate_tb:holes``. Both runs fail
+       on a stop cleared by an accepted beat (``make eco-bench-selftest``)
    * - S5
      - The key ignored the book. ``btcusdt@depth`` on both books shared one entry, so book 1's
        update 5001 to 5010 was discarded as stale against book 0's L = 9000.

@@ -604,7 +604,8 @@ What is not checked
   vectors' ordering rule refuses two events of different sources whose outcome depends on their
   order and whose windows come within 300 cycles, so in ``races`` the bucket move follows the
   parked message by about 600 cycles and the other host operations come later still.
-* ``tuser[1]`` and the resend-hole stop (R6, S4), which are not built yet.
+* ``tuser[1]`` and the resend-hole stop (R6, S4), which belong to the changed revision and are
+  checked by its own bench (below).
 * Scan, ``test_mode`` and ``scan_out``. Both are held at 0.
 * The data bytes of a message that ends in an abort at the partition, and the link lanes above a
   beat's byte count.
@@ -704,3 +705,170 @@ the last one was masked by the partition's own reset gating.
 The partition's ``STATUS`` checks (set after reset, decode bit without a decode error, clear
 after writing 1) failed on a mutant of the RTL that inverts the copy error where it sets the
 decode error bit.
+
+Bench of the changed revision
+-----------------------------
+
+The changed revision adds the resend-hole stop (:doc:`interface`, Resend holes). It is built from
+the frozen RTL, bench and model by the patches in ``eco/``, applied in name order to a copy in
+``build/eco/src``. ``eco/30-bench.patch`` gives ``inflate_tb`` two more runs, 12 in all, and
+``eco/20-model.patch`` gives the model the stop's cycles. ``make eco-sim-inflate`` writes the
+vectors of the two runs with the patched model from the cases in ``tests/cases/eco/``
+(``make eco-cases`` writes those with ``tests/cases/gen_hole_cases.py``), builds the patched
+bench in Verilator as above and plays all 12 runs, each judged as in ``make sim``.
+
+A mark changes no byte on the link, so the marked runs compare the link output with the model's
+vectors like every other run. The stop itself is checked at the ports. ``CODES`` is read every 16
+cycles, and the bench keeps each stop as the cycles from t + 2 to u + 1, from the acceptance of
+the marked beat in cycle t and the offer of the next beat in cycle u.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails on
+   * - Two ``CODES`` reads whose codes all fall in one stop (reads in cycles t + 3 to u + 3) return
+       the same count
+     - Decode that goes on during a stop
+   * - The beat after a mark that found the partition drained (1,000 idle cycles before the
+       marked beat) finds ``tready`` high
+     - A ``tready`` that waits on the stop
+   * - No two marked beats in a row
+     - Vectors that break the offload engine's rule (the patched model refuses them as well)
+   * - The run's time-outs, as in every run
+     - A stop that is never cleared, which leaves the ingress stuck
+   * - At least one pair of reads inside a stop, in both marked runs
+     - A run whose marks the check cannot see
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus and added checks
+     - Covers
+   * - ``holes``
+     - A connection of our own messages with 14 marks and holes of 120 or 300 cycles after them,
+       then a second connection that starts, marked, inside an open message and carries three
+       more (the table below). In the first stop after half of the stream, once it has lasted
+       20 cycles, ``rst_n`` falls for its minimum length. The rest of the stream is discarded as
+       in the ``reset`` run, and the whole stream is then played again and compared.
+     - R6, resets
+   * - ``holes_workload``
+     - The ``workload_codes`` stream beat for beat, with a mark on its first beat (with
+       ``tuser[0]``) and 13 in the long block, where the ingress waits on the decoder. Every other
+       one has the next beat offered at once, the rest holes of 60 to 250 cycles. At least one
+       marked beat must take the input buffer's last entry: it waited for ``tready`` and the next
+       beat finds ``tready`` low. Gives ``codes_per_cycle_marked``, which must be at least 0.99.
+     - R6, S4, one code per cycle
+
+``codes_per_cycle_marked`` is measured as ``codes_per_cycle`` is, over the cycles when decode is
+not stopped by a mark. The series of samples may run through a stop, and the stopped cycles
+between its second and its second-to-last sample are taken out of the count.
+
+Where the marks of ``holes`` land was seen in a trace of the decoder's state on the patched RTL
+(by hand, not a check of the bench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marked beat
+     - Decoder when the stop starts
+   * - The connection's first beat, with ``tuser[0]``
+     - Building the fixed tables of the first message
+   * - 300 bytes into a stored block of 700
+     - Copying the stored block
+   * - 600 bytes into a fixed block of 900 literals
+     - Decoding literals
+   * - 100 bytes into 60 copies of 258 bytes
+     - Decoding copies, with the copy engine busy
+   * - After a drain, a dynamic block's header and three beats at once, and the marked beat 200
+       cycles later
+     - Building the block's tables
+   * - After a drain, the beat that leaves the end-of-block code as the loop's next code
+     - At the end of the block, waiting for the marked beat's bits
+   * - The last beat of a compressed message, after a drain
+     - Waiting for the message's last codes. ``rst_n`` falls in this stop.
+   * - The last beat of an uncompressed message
+     - Passing raw bytes, which the stop does not hold
+   * - 40 bytes into each of six messages from zlib
+     - Reading the code lengths of the first one's header, then decoding
+   * - A new connection's first beat (``tuser[0]`` and ``tuser[1]``) inside an open message
+     - Decoding the open message, which the new connection aborts
+   * - 16 bytes into each of the new connection's three messages
+     - Decoding, and reading code lengths
+
+Marks on both connections of a book belong to the top's bench, which has no marked run yet. At
+the partition, ``holes_workload`` plays the stream of ``workload_codes`` beat for beat with marks
+added, and must give exactly the link beats of the unmarked run. That is what the top needs of a
+book whose two connections see their holes in different places.
+
+Run eco-bench-1 is ``make eco-sim-inflate`` at commit 241421b, with ``mk/eco.mk`` and
+``eco/10-rtl.patch`` of commit 1506e43, on the loaded machine (wall time of each run on one
+thread):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Seconds
+     - Figures and counts
+   * - The ten runs of the frozen bench
+     - pass
+     - 5.3 together
+     - ``codes_per_cycle`` 1.0000, ``copy_bytes_per_cycle`` 16.0000
+   * - ``holes``
+     - pass
+     - 0.76
+     - 36 stops, 258 pairs of reads inside them, 8 marks into a full buffer, ``rst_n`` in the
+       stop from cycle 8958
+   * - ``holes_workload``
+     - pass
+     - 0.46
+     - ``codes_per_cycle_marked`` 1.0000 (14,608 codes over 15,568 cycles, 960 of them stopped
+       and left out), 14 stops, 62 pairs, 13 marks into a full buffer
+
+The 12 runs took 6.6 s together. The same 12 runs also pass in the simulator, run by hand on
+the same copy, with the same figures.
+
+``make eco-bench-selftest`` builds four damaged copies of the patched RTL and fails unless each
+fails a marked run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - ``holes``
+     - ``holes_workload``
+   * - The frozen RTL, which ignores ``tuser[1]``
+     - ``CODES`` rose from 780 to 796 in a stop
+     - ``CODES`` rose from 3789 to 3805 in a stop
+   * - The stop set by a marked beat on offer, accepted or not, so that it follows the level of
+       ``tuser[1]`` (R6)
+     - No transfer on any port for 20,000 cycles
+     - No transfer on any port for 20,000 cycles
+   * - The stop cleared by an accepted unmarked beat instead of an offered one (S4)
+     - No transfer on any port for 20,000 cycles
+     - No transfer on any port for 20,000 cycles
+   * - ``tready`` held low while the stop is set
+     - ``tready`` low for the beat after a mark on a drained partition
+     - passes
+
+The run-level checks were also seen to fail on other vectors: ``holes_workload`` on the
+``copies`` set (0.3500 codes per cycle, no pair of reads in a stop, no mark into a full buffer),
+and ``holes`` on the ``blocks`` set (no stop to reset in). ``scripts/eco_bench_constants.py``,
+which ``make eco-sim-inflate`` runs first, fails on a bench whose ``HOLE_RESUME_CYCLES`` is 3, and
+``scripts/eco_model_check.py`` fails on the frozen model, which takes two marked beats in a row.
+
+Not checked in the changed revision:
+
+* Marks on both connections of a book at the top (above).
+* Where each stop lands inside the partition, beyond the trace above.
+* ``rst_n`` clearing the stop. A stop that a reset left set is ended by the next beat on offer, so
+  at the ports it looks the same.
+* The copy exit of a marked last beat (:doc:`interface`, Resend holes) was compared by hand with
+  the unmarked run on one message, 298 cycles later for u - t = 301. ``tests/unit/latency`` does
+  not measure it.
+* Coverage and mutants of the changed revision, for which there is no sign-off configuration
+  yet.
+* Unknown values: Verilator simulates two states.

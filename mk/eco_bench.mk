@@ -64,17 +64,22 @@ eco-sim-inflate: eco-model-check eco-bench-constants $(ECO_VECTORS) $(ECO_BENCH)
 	$(call eco_bench_runs,$(ECO_BENCH)/obj,$(ECO_SRC)/tb/vectors,$(eco_base_runs) $(ECO_HOLE_RUNS),$(ECO_BENCH)/logs) \
 	  | tee $(ECO_BENCH)/summary.txt; exit $${PIPESTATUS[0]}
 
-# The marked runs must fail on the frozen RTL, on a stop cleared by an accepted beat instead of an
-# offered one (finding S4), and on a tready that waits on the stop
+# The marked runs must fail on the frozen RTL, on a stop that follows the level of tuser[1]
+# (finding R6), on a stop cleared by an accepted beat instead of an offered one (S4), and on a
+# tready that waits on the stop
 ECO_SELFTEST := $(ECO)/bench_selftest
 ECO_RTL_STOP := $(ECO_SRC)/rtl/inflate/inflate.sv
+ECO_SELFTEST_CASES := frozen level accepted_clear tready_waits
 
 eco-bench-selftest: $(ECO_VECTORS)
-	@for case in frozen accepted_clear tready_waits; do \
+	@for case in $(ECO_SELFTEST_CASES); do \
 	  rm -rf $(ECO_SELFTEST)/$$case/src; mkdir -p $(ECO_SELFTEST)/$$case/src; \
 	  cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SELFTEST)/$$case/src/; \
 	done
 	cp -r rtl $(ECO_SELFTEST)/frozen/src/
+	grep -qF 'end else if (s_axis_tvalid && s_axis_tready && s_axis_tuser[1]) begin' $(ECO_RTL_STOP)
+	sed -i 's/end else if (s_axis_tvalid && s_axis_tready && s_axis_tuser\[1\]) begin/end else if (s_axis_tvalid \&\& s_axis_tuser[1]) begin/' \
+	  $(ECO_SELFTEST)/level/src/rtl/inflate/inflate.sv
 	grep -qF 'end else if (s_axis_tvalid && !s_axis_tuser[1]) begin' $(ECO_RTL_STOP)
 	sed -i 's/end else if (s_axis_tvalid && !s_axis_tuser\[1\]) begin/end else if (s_axis_tvalid \&\& s_axis_tready \&\& !s_axis_tuser[1]) begin/' \
 	  $(ECO_SELFTEST)/accepted_clear/src/rtl/inflate/inflate.sv
@@ -82,14 +87,15 @@ eco-bench-selftest: $(ECO_VECTORS)
 	grep -qx '            s_axis_tready <= enable' $(ECO_RTL_STOP)
 	sed -i -e '/^    logic hole_marked;$$/d' -e 's/^    logic       front_take;$$/&\n    logic       hole_marked;/' \
 	  -e 's/^            s_axis_tready <= enable$$/& \&\& !hole_marked/' $(ECO_SELFTEST)/tready_waits/src/rtl/inflate/inflate.sv
-	@for case in accepted_clear tready_waits; do \
+	@for case in level accepted_clear tready_waits; do \
 	  if cmp -s $(ECO_RTL_STOP) $(ECO_SELFTEST)/$$case/src/rtl/inflate/inflate.sv; then \
 	    echo "the $$case copy is unchanged"; exit 1; fi; \
 	done
 	$(call eco_bench_build,$(ECO_SELFTEST)/frozen/src,$(ECO_SELFTEST)/frozen/obj)
+	$(call eco_bench_build,$(ECO_SELFTEST)/level/src,$(ECO_SELFTEST)/level/obj)
 	$(call eco_bench_build,$(ECO_SELFTEST)/accepted_clear/src,$(ECO_SELFTEST)/accepted_clear/obj)
 	$(call eco_bench_build,$(ECO_SELFTEST)/tready_waits/src,$(ECO_SELFTEST)/tready_waits/obj)
-	@status=0; for case in frozen accepted_clear tready_waits; do \
+	@status=0; for case in $(ECO_SELFTEST_CASES); do \
 	  echo "== $$case"; \
 	  if $(MAKE) --no-print-directory -s eco-bench-selftest-run ECO_SELFTEST_CASE=$$case; then \
 	    echo "the marked runs passed the $$case copy"; status=1; fi; \
