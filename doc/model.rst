@@ -53,6 +53,17 @@ The model refuses two inputs that the specification leaves open, so that no case
 them: a final block (BFINAL) inside a message, and a payload that does not end on a block
 boundary after the tail is appended.
 
+In the changed revision a beat with ``tuser[1]`` marks a resend hole and stops decode until the
+next beat is offered (:doc:`interface`, Resend holes). A mark changes when codes are decoded,
+never which bytes leave, so the model's link beats and ``CODES`` bounds are the same with and
+without marks. ``eco/20-model.patch`` adds what the mark does change: ``model/timing.py`` gets the
+stop's cycles at the port (``HOLE_STOP_CYCLES``, ``HOLE_RESUME_CYCLES``, ``CODES_READ_CYCLES``) and
+the later copy exit of a compressed message whose last beat is marked, and the partition model
+refuses two marked beats in a row, which the offload engine never sends. The resend-hole cases
+are written by ``tests/cases/gen_hole_cases.py`` into ``tests/cases/eco/`` (``make eco-cases``),
+and ``make eco-vectors`` turns them into vectors with the patched model, in the patched copy
+only.
+
 Merger model
 ------------
 

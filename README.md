@@ -105,6 +105,7 @@ package) runs the protocol models.
 | `make early` | the sign-off command's early checks on both placed layouts |
 | `signoff run signoff/inflate.toml`, then `signoff/feed_merger.toml` | the whole sign-off of each level, partition first |
 | `make sim` | every bench run in the simulator |
+| `make eco-sim-inflate eco-bench-selftest` | the partition bench of the changed revision (the resend-hole stop, `eco/`) in Verilator, and its marked runs on damaged copies of the stop |
 | `make cases vectors` | the test cases and the bench vectors from the reference model |
 | `make model` | the two Murphi models (outside CI) |
 | `make pictures` | the placement and layout pictures in `doc/` |
