@@ -41,10 +41,11 @@ define eco_bench_build
 	  > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
 endef
 
-# $(call eco_bench_runs,OBJECT,VECTORS,RUNS,LOGS): every run, with its verdict and wall time
+# $(call eco_bench_runs,OBJECT,VECTORS,RUNS,LOGS): every run, with its verdict and wall time, also
+# in LOGS/summary.txt
 define eco_bench_runs
 	@mkdir -p $(4)
-	@status=0; total=0; for run in $(3); do \
+	@set -o pipefail; ( status=0; total=0; for run in $(3); do \
 	  args="$${run//@/ }"; log=$(4)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
 	  start=$$(date +%s.%N); \
 	  $(1)/inflate_tb $$args +period_ns=0.851 +vector_dir=$(2) > $$log 2>&1; code=$$?; \
@@ -52,7 +53,7 @@ define eco_bench_runs
 	  if [ $$code -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    printf 'pass %-40s %6.2f s %s\n' "$$args" $$seconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	  else printf 'FAIL %-40s %6.2f s %s\n' "$$args" $$seconds "$$(grep -m1 'BENCH FAIL' $$log)"; status=1; fi; \
-	done; echo "total $$total s"; exit $$status
+	done; echo "total $$total s"; exit $$status ) | tee $(4)/summary.txt
 endef
 
 eco_base_runs = $(call bench_runs,inflate)
@@ -61,8 +62,7 @@ $(ECO_BENCH)/obj/inflate_tb: $(ECO_SRC)/patched
 	$(call eco_bench_build,$(ECO_SRC),$(ECO_BENCH)/obj)
 
 eco-sim-inflate: eco-model-check eco-bench-constants $(ECO_VECTORS) $(ECO_BENCH)/obj/inflate_tb
-	$(call eco_bench_runs,$(ECO_BENCH)/obj,$(ECO_SRC)/tb/vectors,$(eco_base_runs) $(ECO_HOLE_RUNS),$(ECO_BENCH)/logs) \
-	  | tee $(ECO_BENCH)/summary.txt; exit $${PIPESTATUS[0]}
+	$(call eco_bench_runs,$(ECO_BENCH)/obj,$(ECO_SRC)/tb/vectors,$(eco_base_runs) $(ECO_HOLE_RUNS),$(ECO_BENCH)/logs)
 
 # The marked runs must fail on the frozen RTL, on a stop that follows the level of tuser[1]
 # (finding R6), on a stop cleared by an accepted beat instead of an offered one (S4), and on a
