@@ -854,6 +854,10 @@ fails a marked run:
      - ``tready`` low for the beat after a mark on a drained partition
      - passes
 
+By hand, a copy whose stop takes effect one cycle late (decode stopped from t + 3) failed both
+marked runs on the ``CODES`` check (in ``holes_workload`` the count rose from 11485 to 11486 in a
+stop).
+
 The run-level checks were also seen to fail on other vectors: ``holes_workload`` on the
 ``copies`` set (0.3500 codes per cycle, no pair of reads in a stop, no mark into a full buffer),
 and ``holes`` on the ``blocks`` set (no stop to reset in). ``scripts/eco_bench_constants.py``,
@@ -864,6 +868,8 @@ Not checked in the changed revision:
 
 * Marks on both connections of a book at the top (above).
 * Where each stop lands inside the partition, beyond the trace above.
+* A stop that ends later than cycle u + 1. It costs a cycle or so a stop, which shows only in
+  ``codes_per_cycle_marked`` and does not take it below 0.99.
 * ``rst_n`` clearing the stop. A stop that a reset left set is ended by the next beat on offer, so
   at the ports it looks the same.
 * The copy exit of a marked last beat (:doc:`interface`, Resend holes) was compared by hand with
