@@ -863,6 +863,9 @@ The run-level checks were also seen to fail on other vectors: ``holes_workload``
 and ``holes`` on the ``blocks`` set (no stop to reset in). ``scripts/eco_bench_constants.py``,
 which ``make eco-sim-inflate`` runs first, fails on a bench whose ``HOLE_RESUME_CYCLES`` is 3, and
 ``scripts/eco_model_check.py`` fails on the frozen model, which takes two marked beats in a row.
+``make eco-model-check`` also writes the vectors of every frozen run of both levels with the
+patched model and compares them with ``tb/vectors``. They were the same byte for byte, and the
+comparison fails on a copy with one line added to a file.
 
 Not checked in the changed revision:
 

@@ -19,7 +19,7 @@ ECO_VECTORS := $(ECO_SRC)/tb/vectors/inflate/holes.out.hex
 
 $(ECO_VECTORS): $(ECO_SRC)/patched $(wildcard $(ECO_CASES)/inflate/*.json)
 	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 -m model.vectors --level inflate \
-	  --cases $(ROOT)/$(ECO_CASES) --out tb/vectors --summary $(ROOT)/$(ECO_BENCH)/vectors_summary.txt
+	  --cases $(abspath $(ECO_CASES)) --out tb/vectors --summary $(abspath $(ECO_BENCH))/vectors_summary.txt
 
 eco-vectors: $(ECO_VECTORS)
 
@@ -27,9 +27,16 @@ eco-vectors: $(ECO_VECTORS)
 eco-bench-constants: $(ECO_SRC)/patched
 	python3 scripts/eco_bench_constants.py $(ECO_SRC)/model/timing.py $(ECO_SRC)/tb/inflate_tb.sv
 
-# The patched model must refuse two marked beats in a row, which the offload engine never sends
+# The patched model must refuse two marked beats in a row, which the offload engine never sends,
+# and write the frozen runs' vectors of both levels byte for byte as the frozen model does
+ECO_MODEL_VECTORS := $(ECO)/model_vectors
+
 eco-model-check: $(ECO_SRC)/patched
 	PYTHONDONTWRITEBYTECODE=1 python3 scripts/eco_model_check.py $(ECO_SRC)
+	rm -rf $(ECO_MODEL_VECTORS)
+	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 -m model.vectors --cases $(abspath tests/cases) \
+	  --out $(abspath $(ECO_MODEL_VECTORS)) > $(abspath $(ECO))/model_vectors.log
+	diff -r -x README.rst tb/vectors $(ECO_MODEL_VECTORS)
 
 # $(call eco_bench_build,SOURCE,OBJECT): the partition bench of a patched copy, with the memory
 # models of the checkout
