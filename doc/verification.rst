@@ -880,4 +880,4 @@ Not checked in the changed revision:
   not measure it.
 * Coverage and mutants of the changed revision, for which there is no sign-off configuration
   yet.
-* Unknown values: Verilator simulates two states.
+* Unknown values, other than in the simulator's four-state runs by hand, which passed.
