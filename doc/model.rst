@@ -62,7 +62,10 @@ the later copy exit of a compressed message whose last beat is marked, and the p
 refuses two marked beats in a row, which the offload engine never sends. The resend-hole cases
 are written by ``tests/cases/gen_hole_cases.py`` into ``tests/cases/eco/`` (``make eco-cases``),
 and ``make eco-vectors`` turns them into vectors with the patched model, in the patched copy
-only.
+only. ``tests/model/test_hole_cases.py`` checks that the generator writes the committed cases
+again, that no two marked beats are adjacent, and that the marked ``holes_workload`` stream is
+``workload_codes`` beat for beat with the same link beats (it failed on a case with one gap
+changed).
 
 Merger model
 ------------
