@@ -867,6 +867,28 @@ which ``make eco-sim-inflate`` runs first, fails on a bench whose ``HOLE_RESUME_
 patched model and compares them with ``tb/vectors``. They were the same byte for byte, and the
 comparison fails on a copy with one line added to a file.
 
+Run eco-mut-1 is the sign-off command's bench and mutant checks on the changed revision,
+``signoff run signoff/inflate-eco.toml --only bench,mutants -j 4``, with the sources of eco-bench-1.
+The design file that ``mk/eco.mk`` writes (``build/eco/designs/inflate.json``) lists the ten
+frozen runs only, so for this run the two marked runs were added to it by hand, each with
+``+vector_dir=build/eco/src/tb/vectors`` because sign-off runs the bench from the project's root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - pass, 12 runs, 4.9 s of simulation in sign-off's count (40.9 s with the build),
+       ``bench_codes_per_cycle_marked`` 1
+   * - mutants
+     - pass, 28 of 30 over all modules and 18 of 20 in control logic, 13 set aside by rule
+
+The four survivors are the frozen partition's four (above). No mutant of this draw fell in the
+stop's two registers or their logic, so the draw says nothing about the stop itself; the damaged
+copies above stand for that. The mutant step's two proof processes took about 4 GB each for
+about five minutes.
+
 Not checked in the changed revision:
 
 * Marks on both connections of a book at the top (above).
@@ -878,6 +900,5 @@ Not checked in the changed revision:
 * The copy exit of a marked last beat (:doc:`interface`, Resend holes) was compared by hand with
   the unmarked run on one message, 298 cycles later for u - t = 301. ``tests/unit/latency`` does
   not measure it.
-* Coverage and mutants of the changed revision, for which there is no sign-off configuration
-  yet.
+* Coverage of the changed revision, which was not run.
 * Unknown values, other than in the simulator's four-state runs by hand, which passed.
