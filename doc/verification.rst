@@ -882,7 +882,12 @@ frozen runs only, so for this run the two marked runs were added to it by hand, 
      - pass, 12 runs, 4.9 s of simulation in sign-off's count (40.9 s with the build),
        ``bench_codes_per_cycle_marked`` 1
    * - mutants
-     - pass, 28 of 30 over all modules and 18 of 20 in control logic, 13 set aside by rule
+     - pass, 28 of 30 over all modules and 18 of 20 in control logic (13 drawn mutants set aside
+       by rule and drawn again)
+   * - coverage (run eco-cov-1, ``--only coverage`` on the same design file)
+     - pass, 99.1% of lines (1,815 of 1,832) and 98.0% of branches (788 of 804). The 12 lines and
+       6 branches that the change adds are all reached, and the points not reached are the
+       frozen partition's.
 
 The four survivors are the frozen partition's four (above). No mutant of this draw fell in the
 stop's two registers or their logic, so the draw says nothing about the stop itself; the damaged
@@ -900,5 +905,4 @@ Not checked in the changed revision:
 * The copy exit of a marked last beat (:doc:`interface`, Resend holes) was compared by hand with
   the unmarked run on one message, 298 cycles later for u - t = 301. ``tests/unit/latency`` does
   not measure it.
-* Coverage of the changed revision, which was not run.
 * Unknown values, other than in the simulator's four-state runs by hand, which passed.
