@@ -890,7 +890,7 @@ frozen runs only, so for this run the two marked runs were added to it by hand, 
        frozen partition's.
 
 The four survivors are the frozen partition's four (above). No mutant of this draw fell in the
-stop's two registers or their logic, so the draw says nothing about the stop itself; the damaged
+stop's two registers or their logic, so the draw says nothing about the stop itself. The damaged
 copies above stand for that. The mutant step's two proof processes took about 4 GB each for
 about five minutes.
 
