@@ -11,7 +11,7 @@
  """
  
  from dataclasses import dataclass, field
-@@ -126,6 +130,7 @@
+@@ -152,6 +156,7 @@
          # had any part of its codes decoded
          self.codes_low = 0
          self.codes_high = 0
@@ -19,7 +19,7 @@
          self._new_connection()
  
      def _new_connection(self):
-@@ -324,6 +329,11 @@
+@@ -358,6 +363,11 @@
  
      def beat(self, beat):
          self.beat_index += 1
@@ -28,9 +28,9 @@
 +        if beat.user & 2 and self.marked:
 +            raise UnsupportedCase("two consecutive beats marked as resend holes")
 +        self.marked = bool(beat.user & 2)
+         if self.open is not None:
+             self.open.before_last = len(self.open.payload)
          if beat.user & 1:
-             if self.open is not None and not self._check_partial_decode():
-                 self._abort(0)
 --- a/model/timing.py
 +++ b/model/timing.py
 @@ -2,7 +2,7 @@
@@ -42,11 +42,10 @@
  """
  
  # Ingress register of the top, between our pin and the partition's port
-@@ -25,13 +25,33 @@
- DRAIN_HOLD_CYCLES = 64
+@@ -28,14 +28,33 @@
+ # than one cycle in the copy engine, which copy_exit_cycles does not count.
+ COPY_BYTES = 16
  
- 
--def copy_exit_cycles(compressed=False, late_codes=0, at_pin=False):
 +# Resend-hole stop of the changed revision, in cycles at the partition's port, each cycle named
 +# by the rising edge that ends it. A marked beat accepted in cycle t stops decode from cycle
 +# t + HOLE_STOP_CYCLES. The first unmarked beat offered after it, in cycle u, lets decode run
@@ -61,7 +60,8 @@
 +# t + 5, so a stop delays a drained message only when the next beat comes more than three
 +# cycles after its marked last beat
 +BEAT_DECODE_CYCLES = 5
-+
+ 
+-def copy_exit_cycles(compressed=False, late_codes=0, at_pin=False):
 +
 +def copy_exit_cycles(compressed=False, late_codes=0, at_pin=False, hole_wait=None):
      """Cycles from the accepting edge of a message's last beat to its last byte out of the copy
