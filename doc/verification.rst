@@ -802,9 +802,9 @@ the partition, ``holes_workload`` plays the stream of ``workload_codes`` beat fo
 added, and must give exactly the link beats of the unmarked run. That is what the top needs of a
 book whose two connections see their holes in different places.
 
-Run eco-bench-1 is ``make eco-sim-inflate`` at commit 241421b, with ``mk/eco.mk`` and
-``eco/10-rtl.patch`` of commit 1506e43, on the loaded machine (wall time of each run on one
-thread):
+Run eco-bench-1 is ``make eco-sim-inflate`` at commit ba5e516, with ``eco/10-rtl.patch`` of
+commit 1506e43 and ``mk/eco.mk`` of commit e4fe9ca, on the loaded machine (wall time of each run
+on one thread):
 
 .. list-table::
    :header-rows: 1
@@ -815,20 +815,20 @@ thread):
      - Figures and counts
    * - The ten runs of the frozen bench
      - pass
-     - 5.3 together
+     - 3.9 together
      - ``codes_per_cycle`` 1.0000, ``copy_bytes_per_cycle`` 16.0000
    * - ``holes``
      - pass
-     - 0.76
+     - 0.57
      - 36 stops, 258 pairs of reads inside them, 8 marks into a full buffer, ``rst_n`` in the
        stop from cycle 8958
    * - ``holes_workload``
      - pass
-     - 0.46
+     - 0.31
      - ``codes_per_cycle_marked`` 1.0000 (14,608 codes over 15,568 cycles, 960 of them stopped
        and left out), 14 stops, 62 pairs, 13 marks into a full buffer
 
-The 12 runs took 6.6 s together. The same 12 runs also pass in the simulator, run by hand on
+The 12 runs took 4.8 s together. The same 12 runs also pass in the simulator, run by hand on
 the same copy, with the same figures.
 
 ``make eco-bench-selftest`` builds four damaged copies of the patched RTL and fails unless each
@@ -868,7 +868,8 @@ patched model and compares them with ``tb/vectors``. They were the same byte for
 comparison fails on a copy with one line added to a file.
 
 Run eco-mut-1 is the sign-off command's bench and mutant checks on the changed revision,
-``signoff run signoff/inflate-eco.toml --only bench,mutants -j 4``, with the sources of eco-bench-1.
+``signoff run signoff/inflate-eco.toml --only bench,mutants -j 4``, on RTL, bench and vectors
+equal to those of eco-bench-1.
 The design file that ``mk/eco.mk`` writes (``build/eco/designs/inflate.json``) lists the ten
 frozen runs only, so for this run the two marked runs were added to it by hand, each with
 ``+vector_dir=build/eco/src/tb/vectors`` because sign-off runs the bench from the project's root.
