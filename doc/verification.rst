@@ -604,7 +604,8 @@ What is not checked
   vectors' ordering rule refuses two events of different sources whose outcome depends on their
   order and whose windows come within 300 cycles, so in ``races`` the bucket move follows the
   parked message by about 600 cycles and the other host operations come later still.
-* ``tuser[1]`` and the resend-hole stop (R6, S4), which are not built yet.
+* ``tuser[1]`` and the resend-hole stop (R6, S4), which belong to the changed revision and are
+  checked by its own bench (below).
 * Scan, ``test_mode`` and ``scan_out``. Both are held at 0.
 * The data bytes of a message that ends in an abort at the partition, and the link lanes above a
   beat's byte count.
@@ -704,3 +705,205 @@ the last one was masked by the partition's own reset gating.
 The partition's ``STATUS`` checks (set after reset, decode bit without a decode error, clear
 after writing 1) failed on a mutant of the RTL that inverts the copy error where it sets the
 decode error bit.
+
+Bench of the changed revision
+-----------------------------
+
+The changed revision adds the resend-hole stop (:doc:`interface`, Resend holes). It is built from
+the frozen RTL, bench and model by the patches in ``eco/``, applied in name order to a copy in
+``build/eco/src``. ``eco/30-bench.patch`` gives ``inflate_tb`` two more runs, 12 in all, and
+``eco/20-model.patch`` gives the model the stop's cycles. ``make eco-sim-inflate`` writes the
+vectors of the two runs with the patched model from the cases in ``tests/cases/eco/``
+(``make eco-cases`` writes those with ``tests/cases/gen_hole_cases.py``), builds the patched
+bench in Verilator as above and plays all 12 runs, each judged as in ``make sim``.
+
+A mark changes no byte on the link, so the marked runs compare the link output with the model's
+vectors like every other run. The stop itself is checked at the ports. ``CODES`` is read every 16
+cycles, and the bench keeps each stop as the cycles from t + 2 to u + 1, from the acceptance of
+the marked beat in cycle t and the offer of the next beat in cycle u.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails on
+   * - Two ``CODES`` reads whose codes all fall in one stop (reads in cycles t + 3 to u + 3) return
+       the same count
+     - Decode that goes on during a stop
+   * - The beat after a mark that found the partition drained (1,000 idle cycles before the
+       marked beat) finds ``tready`` high
+     - A ``tready`` that waits on the stop
+   * - No two marked beats in a row
+     - Vectors that break the offload engine's rule (the patched model refuses them as well)
+   * - The run's time-outs, as in every run
+     - A stop that is never cleared, which leaves the ingress stuck
+   * - At least one pair of reads inside a stop, in both marked runs
+     - A run whose marks the check cannot see
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus and added checks
+     - Covers
+   * - ``holes``
+     - A connection of our own messages with 14 marks and holes of 120 or 300 cycles after them,
+       then a second connection that starts, marked, inside an open message and carries three
+       more (the table below). In the first stop after half of the stream, once it has lasted
+       20 cycles, ``rst_n`` falls for its minimum length. The rest of the stream is discarded as
+       in the ``reset`` run, and the whole stream is then played again and compared.
+     - R6, resets
+   * - ``holes_workload``
+     - The ``workload_codes`` stream beat for beat, with a mark on its first beat (with
+       ``tuser[0]``) and 13 in the long block, where the ingress waits on the decoder. Every other
+       one has the next beat offered at once, the rest holes of 60 to 250 cycles. At least one
+       marked beat must take the input buffer's last entry: it waited for ``tready`` and the next
+       beat finds ``tready`` low. Gives ``codes_per_cycle_marked``, which must be at least 0.99.
+     - R6, S4, one code per cycle
+
+``codes_per_cycle_marked`` is measured as ``codes_per_cycle`` is, over the cycles when decode is
+not stopped by a mark. The series of samples may run through a stop, and the stopped cycles
+between its second and its second-to-last sample are taken out of the count.
+
+Where the marks of ``holes`` land was seen in a trace of the decoder's state on the patched RTL
+(by hand, not a check of the bench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marked beat
+     - Decoder when the stop starts
+   * - The connection's first beat, with ``tuser[0]``
+     - Building the fixed tables of the first message
+   * - 300 bytes into a stored block of 700
+     - Copying the stored block
+   * - 600 bytes into a fixed block of 900 literals
+     - Decoding literals
+   * - 100 bytes into 60 copies of 258 bytes
+     - Decoding copies, with the copy engine busy
+   * - After a drain, a dynamic block's header and three beats at once, and the marked beat 200
+       cycles later
+     - Building the block's tables
+   * - After a drain, the beat that leaves the end-of-block code as the loop's next code
+     - At the end of the block, waiting for the marked beat's bits
+   * - The last beat of a compressed message, after a drain
+     - Waiting for the message's last codes. ``rst_n`` falls in this stop.
+   * - The last beat of an uncompressed message
+     - Passing raw bytes, which the stop does not hold
+   * - 40 bytes into each of six messages from zlib
+     - Reading the code lengths of the first one's header, then decoding
+   * - A new connection's first beat (``tuser[0]`` and ``tuser[1]``) inside an open message
+     - Decoding the open message, which the new connection aborts
+   * - 16 bytes into each of the new connection's three messages
+     - Decoding, and reading code lengths
+
+Marks on both connections of a book belong to the top's bench, which has no marked run yet. At
+the partition, ``holes_workload`` plays the stream of ``workload_codes`` beat for beat with marks
+added, and must give exactly the link beats of the unmarked run. That is what the top needs of a
+book whose two connections see their holes in different places.
+
+Run eco-bench-1 is ``make eco-sim-inflate`` at commit ba5e516, with ``eco/10-rtl.patch`` of
+commit 1506e43 and ``mk/eco.mk`` of commit e4fe9ca, on the loaded machine (wall time of each run
+on one thread):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Seconds
+     - Figures and counts
+   * - The ten runs of the frozen bench
+     - pass
+     - 3.9 together
+     - ``codes_per_cycle`` 1.0000, ``copy_bytes_per_cycle`` 16.0000
+   * - ``holes``
+     - pass
+     - 0.57
+     - 36 stops, 258 pairs of reads inside them, 8 marks into a full buffer, ``rst_n`` in the
+       stop from cycle 8958
+   * - ``holes_workload``
+     - pass
+     - 0.31
+     - ``codes_per_cycle_marked`` 1.0000 (14,608 codes over 15,568 cycles, 960 of them stopped
+       and left out), 14 stops, 62 pairs, 13 marks into a full buffer
+
+The 12 runs took 4.8 s together. The same 12 runs also pass in the simulator, run by hand on
+the same copy, with the same figures.
+
+``make eco-bench-selftest`` builds four damaged copies of the patched RTL and fails unless each
+fails a marked run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - ``holes``
+     - ``holes_workload``
+   * - The frozen RTL, which ignores ``tuser[1]``
+     - ``CODES`` rose from 780 to 796 in a stop
+     - ``CODES`` rose from 3789 to 3805 in a stop
+   * - The stop set by a marked beat on offer, accepted or not, so that it follows the level of
+       ``tuser[1]`` (R6)
+     - No transfer on any port for 20,000 cycles
+     - No transfer on any port for 20,000 cycles
+   * - The stop cleared by an accepted unmarked beat instead of an offered one (S4)
+     - No transfer on any port for 20,000 cycles
+     - No transfer on any port for 20,000 cycles
+   * - ``tready`` held low while the stop is set
+     - ``tready`` low for the beat after a mark on a drained partition
+     - passes
+
+By hand, a copy whose stop takes effect one cycle late (decode stopped from t + 3) failed both
+marked runs on the ``CODES`` check (in ``holes_workload`` the count rose from 11485 to 11486 in a
+stop).
+
+The run-level checks were also seen to fail on other vectors: ``holes_workload`` on the
+``copies`` set (0.3500 codes per cycle, no pair of reads in a stop, no mark into a full buffer),
+and ``holes`` on the ``blocks`` set (no stop to reset in). ``scripts/eco_bench_constants.py``,
+which ``make eco-sim-inflate`` runs first, fails on a bench whose ``HOLE_RESUME_CYCLES`` is 3, and
+``scripts/eco_model_check.py`` fails on the frozen model, which takes two marked beats in a row.
+``make eco-model-check`` also writes the vectors of every frozen run of both levels with the
+patched model and compares them with ``tb/vectors``. They were the same byte for byte, and the
+comparison fails on a copy with one line added to a file.
+
+Run eco-mut-1 is the sign-off command's bench and mutant checks on the changed revision,
+``signoff run signoff/inflate-eco.toml --only bench,mutants -j 4``, on RTL, bench and vectors
+equal to those of eco-bench-1. The design file that ``mk/eco.mk`` writes
+(``build/eco/designs/inflate.json``) lists the ten frozen runs only, so for this run the two
+marked runs were added to it by hand, each with ``+vector_dir=build/eco/src/tb/vectors``
+because sign-off runs the bench from the project's root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - pass, 12 runs, 4.9 s of simulation in sign-off's count (40.9 s with the build),
+       ``bench_codes_per_cycle_marked`` 1
+   * - mutants
+     - pass, 28 of 30 over all modules and 18 of 20 in control logic (13 drawn mutants set aside
+       by rule and drawn again)
+   * - coverage (run eco-cov-1, ``--only coverage`` on the same design file)
+     - pass, 99.1% of lines (1,815 of 1,832) and 98.0% of branches (788 of 804). The 12 lines and
+       6 branches that the change adds are all reached, and the points not reached are the
+       frozen partition's.
+
+The four survivors are the frozen partition's four (above). No mutant of this draw fell in the
+stop's two registers or their logic, so the draw says nothing about the stop itself. The damaged
+copies above stand for that. The mutant step's two proof processes took about 4 GB each for
+about five minutes.
+
+Not checked in the changed revision:
+
+* Marks on both connections of a book at the top (above).
+* Where each stop lands inside the partition, beyond the trace above.
+* A stop that ends later than cycle u + 1. It costs a cycle or so a stop, which shows only in
+  ``codes_per_cycle_marked`` and does not take it below 0.99.
+* ``rst_n`` clearing the stop. A stop that a reset left set is ended by the next beat on offer, so
+  at the ports it looks the same.
+* The copy exit of a marked last beat (:doc:`interface`, Resend holes) was compared by hand with
+  the unmarked run on one message, 298 cycles later for u - t = 301. ``tests/unit/latency`` does
+  not measure it.
+* Unknown values, other than in the simulator's four-state runs by hand, which passed.
