@@ -40,7 +40,7 @@ FEED_MERGER_PLACED_DEF := $(TOP)/placed.def
 # Parameters for trials only: the hardened partition uses the RTL's own defaults.
 INFLATE_PARAMETERS ?=
 
-LIBRARY_FLOW := flow/setup.tcl flow/scan.tcl flow/report.tcl
+LIBRARY_FLOW := flow/setup.tcl flow/scan.tcl flow/report.tcl tools/layout_hooks.tcl
 level_flow = $(LIBRARY_FLOW) $(filter-out flow/$(1)/fill.tcl,$(wildcard flow/$(1)/*.tcl)) constraints/$(1).sdc tools/tools.mk
 
 # Synthesis ----------------------------------------------------------------------------------

@@ -6,11 +6,10 @@ load_stage global_route
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_guides $results/global_route.guide
-set_extraction_rules_file $platform/rcx_patterns.rules
+set_layout_extraction_rules $platform/rcx_patterns.rules
 
 detailed_route -output_drc $results/reports/detail_route.drc.rpt -verbose 1
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_routed_paths 0 $hold_margin $platform/rcx_patterns.rules
 
 # fill: each level lists its fill cells in a file that only this stage reads, so that a change of
 # fill reruns detailed routing alone
@@ -18,8 +17,8 @@ source [file join $flow_dir $design fill.tcl]
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
-set wiring_faults [check_wiring]
-set router_markers [finish_route]
+set wiring_faults [count_wiring_faults]
+set router_markers [close_routing]
 
 # signal nets with two pins or more and no wire at all
 set unrouted 0

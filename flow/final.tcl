@@ -27,6 +27,6 @@ foreach {block views} $block_views {
 }
 
 # the fakerams have no layout of their own, only their LEF's outline and pins
-write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_gds -allow_empty {^fakeram.*} \
+write_level_gds -tech $platform/KLayout/asap7.lyt -cells $cell_gds -allow_empty {^fakeram.*} \
     {*}[expr {[llength $block_names] ? [list -blocks $block_names] : {}}] \
     $final_dir/$design.gds

@@ -12,7 +12,7 @@ estimate_parasitics -global_routing
 stage_reports global_route_before_repair
 
 # the tree is evened out again on routed clock wires, which are slower than the estimates
-repair_clock_tree -max_skew $clock_max_skew
+repair_routed_clocks $clock_max_skew
 estimate_parasitics -global_routing
 if {[info exists clock_balance]} {
     source $flow_dir/clock.tcl

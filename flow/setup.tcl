@@ -12,6 +12,7 @@ proc env_or {name default} {
 }
 
 source [file join $flow_dir $design settings.tcl]
+source [file join $repo_root tools layout_hooks.tcl]
 
 set corners [env_or FLOW_CORNERS {slow fast}]
 set threshold_flavors [env_or FLOW_VT {RVT LVT}]
