@@ -22,7 +22,7 @@ $(ECO_SRC)/patched: $(ECO_SRC)/inputs.sum
 
 eco-src: $(ECO_SRC)/patched
 
-# The design's file lists, pointed at the patched copy
+# The design's file lists, pointed at the patched copy, with the two marked runs added to the bench's
 ECO_DESIGNS := $(ECO)/designs
 BASE_DESIGNS ?= $(DESIGNS)
 
@@ -32,6 +32,7 @@ $(ECO_DESIGNS)/inflate.json: $(ECO_SRC)/patched $(BASE_DESIGNS)/inflate.json
 	  move=lambda p: f"{src}/{p}" if p.split("/")[0] in ("rtl","tb","model") else p; \
 	  d["files"]=[move(p) for p in d["files"]]; d["bench"]["files"]=[move(p) for p in d["bench"]["files"]]; \
 	  d["bench"]["data"]=[move(p) for p in d["bench"]["data"]]; d["model"]=move(d["model"]); \
+	  d["bench"]["plusargs"]+=[f"+test={run} +vector_dir={src}/tb/vectors" for run in ("holes", "holes_workload")]; \
 	  json.dump(d, open(sys.argv[3], "w"), indent=1)' $(BASE_DESIGNS)/inflate.json $(ECO_SRC) $@
 
 # Synthesis of the patched partition, with the flow's own settings. The ECO takes the names of
