@@ -10,7 +10,7 @@ HANDOFF_CORNERS := slow typical fast
 TOP_VIEWS := $(TOP)/abstract/feed_merger.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/feed_merger_$(corner).lib)
 
 .PHONY: abstract-feed_merger handoff handoff-inflate handoff-feed_merger signoff signoff-inflate \
-	signoff-feed_merger signoff-checks
+	signoff-feed_merger signoff-inflate-eco signoff-checks
 
 $(TOP)/abstract/inputs.sum: $(TOP)/layout/detail_route.def $(TOP_ABSTRACT) FORCE
 	$(call checksum,$@,$(TOP)/layout/detail_route.def $(TOP_ABSTRACT) flow/abstract.tcl $(call level_flow,feed_merger),$(FLOW_VT))
@@ -43,11 +43,13 @@ handoff-feed_merger: $(TOP)/final/feed_merger.gds $(TOP_VIEWS)
 
 handoff: handoff-inflate handoff-feed_merger
 
-# Whole sign-off: both levels to GDS, the sign-off command on the partition and then the top (one
-# at a time, since each takes most of the machine's memory), and our own checks. Every step runs,
-# whatever an earlier one gave; the target fails at the end if any step failed, and the steps'
-# results are listed in build/signoff-summary.txt. SIGNOFF_ARGS adds options such as --record.
-SIGNOFF_JOBS ?= 3
+# Whole sign-off: both levels to GDS and the changed partition by its ECO, the sign-off command on
+# the partition, the top and the changed partition (one at a time, since each takes most of the
+# machine's memory, runs/schedule-1.rst), and our own checks. Every step runs, whatever an earlier
+# one gave; the target fails at the end if any step failed, and the steps' results are listed in
+# build/signoff-summary.txt. SIGNOFF_ARGS adds options such as --record.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_SUMMARY := $(BUILD)/signoff-summary.txt
 
@@ -66,17 +68,22 @@ signoff-inflate:
 	$(call step,signoff-inflate,signoff run signoff/inflate.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
 
 signoff-feed_merger:
-	$(call step,signoff-feed_merger,signoff run signoff/feed_merger.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
+	$(call step,signoff-feed_merger,signoff run signoff/feed_merger.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS))
+
+signoff-inflate-eco:
+	$(call step,signoff-inflate-eco,signoff run signoff/inflate-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
 
 signoff-checks:
 	$(call step,check-route,$(MAKE) --no-print-directory check-route)
 	$(call step,check-floorplan,$(MAKE) --no-print-directory check-floorplan slvt)
 	$(call step,checks,$(MAKE) --no-print-directory checks)
 	$(call step,equivalence,$(MAKE) --no-print-directory equiv-layout-inflate equiv-layout-feed_merger)
+	$(call step,equivalence-eco,$(MAKE) --no-print-directory equiv-layout-inflate-eco)
 
-signoff: flow handoff
+signoff: flow handoff eco-inflate
 	@rm -f $(SIGNOFF_SUMMARY) $(BUILD)/signoff-memory.txt
 	$(MAKE) --no-print-directory signoff-inflate
 	$(MAKE) --no-print-directory signoff-feed_merger
+	$(MAKE) --no-print-directory signoff-inflate-eco
 	$(MAKE) --no-print-directory signoff-checks
 	@echo "summary: $(SIGNOFF_SUMMARY)"; ! grep -q FAILED $(SIGNOFF_SUMMARY)
