@@ -286,6 +286,9 @@ Each run has a record of its own:
 * `exc-1 <exc-1.rst>`__: endpoints of each timing exception
 * `scan-selftest-1 <scan-selftest-1.rst>`__: the scan inputs' proof on a damaged copy
 * `eco-1 <eco-1.rst>`__: the resend-hole ECO on the route-7 partition (eco-2, from a clean build folder, at its end)
+* `signoff-top-6 <signoff-top-6.rst>`__: whole sign-off of the top on route-7, signed off
+* `signoff-inflate-3 <signoff-inflate-3.rst>`__: whole sign-off of the partition under the outline's goal
+* `schedule-1 <schedule-1.rst>`__: measured durations and memory of the whole sign-off runs
 
 Copy width
 ----------

@@ -1,0 +1,53 @@
+schedule-1: measured durations and memory of the whole sign-off runs
+====================================================================
+
+Figures of the day's whole runs on this machine (15 cores, 47 GB, no swap), each process tree
+sampled every 5 s by ``scripts/memory_trace.py``, which ``make signoff`` now runs for every step
+(``build/signoff-memory.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Jobs
+     - Duration
+     - Tree peak
+     - Command's own process
+     - Where the peak lies
+   * - signoff-top-5 (alone)
+     - 8
+     - 3 h 23 min
+     - not sampled
+     - 13 to 17 GB
+     - DRC windows were the last 1 h 8 min
+   * - signoff-top-6 (beside other work)
+     - 8
+     - 3 h 56 min
+     - 42.0 GB
+     - 23.6 GB
+     - mutant proofs (15.8 GB) with the timing runs in the first hour; a routing-check process of
+       17.0 GB near 1 h 50 min; about 17 GB in the DRC windows, from 2 h 35 min to the end
+   * - signoff-inflate-2 (alone)
+     - 6
+     - 63 min
+     - not sampled
+     - not sampled
+     -
+   * - signoff-inflate-3 (beside the top's DRC windows)
+     - 5
+     - 72 min
+     - 30.5 GB
+     - 21.1 GB
+     - at 41 min
+
+``make signoff`` with both revisions needs four whole runs: a partition and a top for each. One
+after another they take about 1 h + 3 h 30 min + 1 h + 3 h 30 min, and the flows and the ECO
+about 30 minutes more, so about 9.5 hours. The measured peaks allow only one pairing: a partition
+beside a top's DRC windows (30.5 + 17 GB, which signoff-inflate-3 did, with 1 to 3 GB left). Two
+tops never fit side by side (42 GB early in each), and a partition beside a top's first two
+hours was ended by the out-of-memory killer (signoff-inflate-3's first try). The best schedule
+is therefore: flow and ECO (30 min), base partition (1 h), base top (3 h 30 min) with the changed
+partition started in its DRC windows, then the changed top (3 h 30 min): about 8 h 30 min. The
+target of about 6 hours is not met. The two tops' run time is the sign-off command's own (mutant
+proofs, routing check, timing audits and DRC windows), and the project has found no lever on it
+but the layout's size, which the decap fill already cut (route-7).
