@@ -869,10 +869,11 @@ comparison fails on a copy with one line added to a file.
 
 Run eco-mut-1 is the sign-off command's bench and mutant checks on the changed revision,
 ``signoff run signoff/inflate-eco.toml --only bench,mutants -j 4``, on RTL, bench and vectors
-equal to those of eco-bench-1. The design file that ``mk/eco.mk`` writes
-(``build/eco/designs/inflate.json``) lists the ten frozen runs only, so for this run the two
-marked runs were added to it by hand, each with ``+vector_dir=build/eco/src/tb/vectors``
-because sign-off runs the bench from the project's root.
+equal to those of eco-bench-1. For this run the two marked runs were added by
+hand to the design file that ``mk/eco.mk`` writes (``build/eco/designs/inflate.json``), each with
+``+vector_dir=build/eco/src/tb/vectors`` because sign-off runs the bench from the project's root.
+``mk/eco.mk`` now adds them itself, and ``signoff run signoff/inflate-eco.toml --only
+lock,design,bench`` then passed its 12 runs at commit 1152915.
 
 .. list-table::
    :header-rows: 1

@@ -19,86 +19,86 @@ integration in `doc/integration.rst`.
 
 ## Status
 
-Figures come from the runs named beside them; `runs/README.rst` gives each run's commit
-(route-3 a687aad, route-4 75ffe64, route-5 59091fe, route-6 3297e01, mut-2 75ffe64, mut-3 59091fe,
-mut-4 3cea490, ir-1 c44d548, signoff-inflate-1 7b4a388, signoff-top-1 beca509, signoff-top-2
-05c77d9, signoff-top-3 0581c1e, ir-2 3297e01, route-7 c72dfdc, signoff-inflate-2 c72dfdc,
-signoff-top-5 486a4c5, electrical-1 608fb32, latency-1 3ab457e, units-1 3f0ab67, exc-1 3f0ab67,
-scan-selftest-1 e236bc7). The flow now builds route-7, on which both levels' last whole sign-off
-ran.
-The design is **not signed off**. Both levels are routed to GDS at full size. RTL freeze is declared
-at commit af852a9, after the two reset changes that the top's first whole sign-off called for
-(`doc/specification.rst`, RTL freeze and the as-built outlines). The items still open are listed in `signoff/pending` and
-below.
+Figures come from the runs named beside them. `runs/README.rst` lists every run with its record
+and commit (route-3 a687aad, route-7 c72dfdc, signoff-inflate-2 c72dfdc, signoff-top-6 and
+signoff-inflate-3 806d402, latency-1 3ab457e, units-1 and exc-1 3f0ab67, scan-selftest-1 e236bc7,
+equiv-1 4092443, eco-1 e4fe9ca). The changed revision's bench runs eco-bench-1 and eco-mut-1 are
+recorded in `doc/verification.rst` (Bench of the changed revision).
 
-| Sign-off command, whole run | Verdict | Open checks (each in `signoff/pending` with its figure) | Run |
+The base revision was **signed off on route-7 at commit 806d402**: one whole run of each level
+gave SIGNOFF PASS (signoff-inflate-3 and signoff-top-6). Since then the bench measures the
+descriptor latency exactly over every verdict, and that figure (1,049 cycles against 24) fails its
+goal. The goal is listed in `signoff/pending`, so a whole run of today's main gives SIGNOFF OPEN at
+the top, and **the design is not signed off** until the merger core is changed (planned in
+`doc/specification.rst`, Descriptor latency). The second revision, with the resend-hole change
+after netlist freeze, is built as an ECO of the routed partition and is not signed off. RTL freeze
+is declared at commit af852a9 (`doc/specification.rst`, RTL freeze and the as-built outlines).
+
+| Sign-off command, whole run | Verdict | Open items (`signoff/pending`) | Run |
 |---|---|---|---|
-| `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable) | none | signoff-inflate-1, signoff-inflate-2 (route-7) |
-| `signoff run signoff/feed_merger.toml` | **SIGNOFF FAIL** (28 passed, electrical failed, 5 not applicable): the first whole run to reach its end; the one failed item is the stale `signoff/pending` row for axil_rst_n's buffer, which route-6 and route-7 give it, and the row is now removed | none in `signoff/pending`; electrical alone after the row's removal: PASS, 19 of 19 | signoff-top-5, electrical-1 (route-7) |
+| `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable), 72 min | none | signoff-inflate-3 (route-7, 806d402) |
+| `signoff run signoff/feed_merger.toml` | **SIGNOFF PASS** (29 passed, 5 not applicable), 3 h 56 min, on the bench of 806d402 | `goals:bench_descriptor_latency_cycles` since latency-1: 1,049 cycles, at most 24 | signoff-top-6 (route-7, 806d402) |
+| `signoff run signoff/inflate-eco.toml` (changed partition) | no whole run; frozen, placement, macros, grid, slack and the bench (12 runs) passed alone | the whole run | eco-1 |
+| changed top | no configuration yet | | |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.851 ns at SS with OCV, routed, at both levels | inflate +17.9 ps, feed_merger +1.0 ps (flow's timing on extracted parasitics); hold at FF +12.5 and +9.0 ps; sign-off's own: inflate setup +21.9 ps (SS), hold +12.1 ps (FF); feed_merger setup +15.6 ps (SS, func), hold +8.7 ps (FF), 72 of 72 items | route-3, route-7, signoff-inflate-2, signoff-top-5 |
+| Core clock 0.851 ns at SS with OCV, routed, at both levels | sign-off's own: inflate setup +21.9 ps (SS), hold +12.1 ps (FF); feed_merger setup +15.6 ps (SS, func), hold +8.7 ps (FF), 72 of 72 items; flow's timing: inflate +17.9 ps, feed_merger +1.0 ps, hold +12.5 and +9.0 ps | signoff-inflate-3, signoff-top-6, route-7 |
 | Flat timing across the hierarchy, every mode and corner | worst setup +1.0 ps (slow, func), worst hold +9.0 ps (fast) | route-7 (`make checks`) |
-| One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle | inflate_tb workload_codes |
-| One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | inflate_tb workload_copies |
-| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 1,049 (fails): 18 to 20 uncompressed and 24 to 26 compressed without a park record, and 4 more a record read, up to 256 records (`doc/specification.rst`) | latency-1 |
+| One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle; 1.000 with resend holes marked (changed revision) | signoff-inflate-3, eco-bench-1 |
+| One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | signoff-inflate-3 |
+| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 1,049 (fails): 18 to 20 uncompressed and 24 to 26 compressed without a park record, and 4 more a record read, up to 256 records | latency-1 |
 | SLVT at most 32% of cells per level | inflate 8.3%, feed_merger 8.5% (routed) | route-7 (`make slvt`) |
 | About 290,000 placed cells and 50 SRAM macros in the block | 433,298 placed and 460,882 routed (four partitions and the top), 50 macros | route-7 |
 | About 65,000 placed cells per partition | 86,947 placed, 89,919 routed at COPY_BYTES 16 | route-3 |
-| About 27,000 cells of the top's own (ceiling 54,000) | 73,713 synthesized, over the ceiling; 85,510 placed, 101,206 routed | route-7 |
+| About 27,000 cells of the top's own (ceiling 54,000) | 73,699 synthesized, over the ceiling (the size check passes it within its own margin of 1.5 times); 85,510 placed, 101,206 routed | signoff-top-6, route-7 |
+| Outline fixed at RTL freeze | inflate 43,014 um2 (at most 43,014); feed_merger 429,550 um2, the L's bounding box (at most 429,550) | signoff-inflate-3, signoff-top-6 |
 | Partition at 60% utilization, M1 to M6 | 60.3% at the floorplan | route-3 (`make check-floorplan`) |
 | L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-7 (`make check-floorplan`) |
-| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,282); all 16 and 88 chains shift | route-7 (`make checks`) |
+| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004; 1,005 after the ECO), top 24 of its own (longest 1,282); all 16 and 88 chains shift | route-7, eco-1 |
 | No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-7 (`make checks`) |
-| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44% (at most 1.0%); feed_merger VDD 1.54%, VSS 1.61% (at most 2.0%; 4.33% and 4.42% on route-5) | signoff-inflate-2, ir-1, signoff-top-5 |
-| Mutants caught (26 of 30, and 14 of 20 in control logic) | inflate 28 of 30 and 18 of 20 (pass); feed_merger 26 of 30 and 16 of 20 (pass) | signoff-inflate-2, signoff-top-5 |
-| Coverage of lines and branches at least 90% | inflate 99.1% of lines, 98.0% of branches; feed_merger 97.2% and 94.6% | signoff-inflate-2, signoff-top-5 |
-| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs; feed_merger 12 runs, 88 s in sign-off's own count (over the 40 s aimed at) | mut-2, signoff-top-5 |
+| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44%; feed_merger VDD 1.54%, VSS 1.61% | signoff-inflate-3, signoff-top-6 |
+| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; feed_merger 26 of 30 and 16 of 20; changed partition 28 of 30 and 18 of 20 | signoff-inflate-3, signoff-top-6, eco-mut-1 |
+| Coverage of lines and branches at least 90% | inflate 99.1% and 98.0%; feed_merger 97.2% and 94.6% | signoff-inflate-3, signoff-top-6 |
+| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision, 4.9 s); feed_merger 12 runs, 79 s in sign-off's count at 806d402, and about 30 s more since latency-1 | signoff-top-6, latency-1 |
+| ECO: at most 150 cells added and 2% moved per partition | 14 added, 0 moved, slack unchanged, proved equal to the patched RTL | eco-1 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
 size on the designed floorplan (`make flow`), with no unrouted net, router marker or negative
-slack (`make check-route`); the partition's abstract and one timing view a corner, each from its
-own session; the hand-off views of both levels (`make handoff`); the routed netlists of both
-levels proven equal to the RTL (`make equiv-layout-inflate equiv-layout-feed_merger`, ci-1); our
-own scan shift, four-state reset and flat timing checks (`make checks`); the floorplan, scan and
-SLVT checks; the early sign-off run on both placed levels; both level benches against the
-reference model; coverage at both levels.
+slack (`make check-route`); each level's whole sign-off passed on route-7 at 806d402; the
+partition's abstract and one timing view a corner, each from its own session; the routed netlists
+of both levels proven equal to the RTL (`make equiv-layout-inflate equiv-layout-feed_merger`);
+the equivalence self-tests (3 of 3 cases and the scan case found not equivalent, equiv-1 and
+scan-selftest-1); our own scan shift, four-state reset and flat timing checks (`make checks`);
+the floorplan, scan and SLVT checks; the resend-hole change as an RTL patch, model, bench runs and
+ECO of the routed partition.
 
 Open, each with its figure:
 
-* The top is not signed off: its whole sign-off (signoff-top-5, route-7) reached its end for the
-  first time, in 3 h 23 min, and every check passed but electrical, whose one failed item was the
-  stale pending row for `axil_rst_n` (the buffer is in place); electrical alone then passed
-  (electrical-1). A whole run with the row removed has not been made. The top's fill is now
-  mostly the kit's decap cells (550,563 instances instead of 2.4 million), so that the sign-off command's layout steps share the machine. In that run the
-  kernel's out-of-memory killer ended the mutant check's proof of the survivors, which the check
-  notes; an earlier whole run on route-7 (signoff-top-4, at 13 jobs) was ended outright by it.
-* The top's bench takes 88 s in sign-off's count (12 runs) against the 40 s aimed at, because the
-  BYTES mutant needs 2 MiB through one partition (`long_message`).
-* Sizes against the plan: the partition places 86,947 cells against about 65,000, and the top's
-  own logic 73,713 synthesized cells against about 27,000, over its ceiling of 54,000. The block
-  places 433,298 cells against about 290,000. The outlines were grown to fit, and the count of
-  each unit with its reason is in `doc/specification.rst` (Sizes against the plan, run units-1).
+* The descriptor latency fails its 24 cycles wherever a verdict reads park records (four cycles a
+  record, 1,049 at 256), and compressed messages take 24 to 26 cycles without one (latency-1). The
+  fix changes the partition and the merger core after netlist freeze and is planned, not built.
+* One `make signoff` does not fit a session: with both revisions it needs about 8 h 30 min on this
+  machine at best, against about 6 hours aimed at (schedule-1). It has not been run from a clean
+  checkout.
+* The top's bench takes 79 s in sign-off's count (signoff-top-6) and about 30 s more since
+  latency-1, against the 40 s aimed at: `long_message` (2 MiB through one partition for the BYTES
+  mutant) and the fill of one instrument to 256 park records, which the planned merger change
+  shortens.
+* The second revision: the changed partition has no whole sign-off run (its routing check could
+  not run in the memory left beside other runs), the changed top has no configuration, bench run
+  with marks on both connections of a book or flat timing run, and `make handoff` does not yet
+  build views named by revision or an SDC for each mode (the func SDC only).
+* Sizes against the plan: 86,947 placed cells per partition against about 65,000, the top's own
+  73,699 synthesized cells over its ceiling of 54,000, and 433,298 placed cells in the block
+  against about 290,000 (`doc/specification.rst`, Sizes against the plan, run units-1).
 * Timing exceptions (`doc/constraints.rst`, Exceptions): the false paths to `scan_out` in the func
   and capture modes and the flow mode's multicycle paths on the test pins have neither a proof nor
   an assertion, and the paths from `scan_en` and `test_mode` are timed in the flow mode alone.
-  The false paths from `scan_in` rest on the routed netlists' equivalence proof, which was seen
-  to fail on a copy with one scan enable tied high (scan-selftest-1).
-* The descriptor latency fails its 24 cycles wherever a verdict reads park records (four cycles
-  a record, 1,049 at 256), and compressed messages take 24 to 26 cycles without one (latency-1).
-  The top's `workload` run, which now fills one instrument to 256 records, takes about 30 s more
-  in Verilator.
 * The fakerams have typical timing views only, so every slack through a macro is an estimate
   derated by 10%.
-* The equivalence self-test's `first` case ends undecided, not failed, so `make equiv-selftest`
-  fails (`tools/README.rst`).
-* Review finding R6 (the resend-hole stop) comes with the functional change after netlist freeze.
-  The change is built as a patch of the RTL (`eco/`) and an ECO of the routed partition (eco-1): 14
-  cells added, none moved, slack as at the start, proved equal to the patched RTL. It is not signed
-  off: its configuration `signoff/inflate-eco.toml` has passed frozen, placement, macros, grid and
-  slack in runs of their own, its routing check could not run within 6.5 GB, and no whole run has
-  been made.
+* The mutant check's proof of the survivors was ended by the out-of-memory killer in both of the
+  top's last whole runs, and the check notes it (signoff-top-5, signoff-top-6).
 
 ## Use
 
