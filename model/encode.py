@@ -173,9 +173,8 @@ def _run_length(lengths):
     return items
 
 
-def write_dynamic_block(writer, tokens, last=0, literal_lengths=None, distance_lengths=None,
-                        code_count=None):
-    """Dynamic block; the code lengths and HCLEN can be given to shape the tables."""
+def block_code_lengths(tokens):
+    """Code lengths of a dynamic block's two alphabets, from its tokens' frequencies."""
     literal_frequencies = [0] * 286
     distance_frequencies = [0] * 30
     for literal, distance in _symbols(tokens):
@@ -185,12 +184,22 @@ def write_dynamic_block(writer, tokens, last=0, literal_lengths=None, distance_l
             literal_frequencies[literal[0]] += 1
             distance_frequencies[distance[0]] += 1
     literal_frequencies[256] += 1
-    if literal_lengths is None:
-        literal_lengths = huffman_lengths(literal_frequencies, 15)
-    if distance_lengths is None:
-        distance_lengths = huffman_lengths(distance_frequencies, 15)
-        if not any(distance_lengths):
-            distance_lengths[0] = 1
+    literal_lengths = huffman_lengths(literal_frequencies, 15)
+    distance_lengths = huffman_lengths(distance_frequencies, 15)
+    if not any(distance_lengths):
+        distance_lengths[0] = 1
+    return literal_lengths, distance_lengths
+
+
+def write_dynamic_block(writer, tokens, last=0, literal_lengths=None, distance_lengths=None,
+                        code_count=None):
+    """Dynamic block; the code lengths and HCLEN can be given to shape the tables."""
+    if literal_lengths is None or distance_lengths is None:
+        own_literal_lengths, own_distance_lengths = block_code_lengths(tokens)
+        if literal_lengths is None:
+            literal_lengths = own_literal_lengths
+        if distance_lengths is None:
+            distance_lengths = own_distance_lengths
     literal_count = max(257, max(i for i, n in enumerate(literal_lengths) if n) + 1)
     distance_count = max([1] + [i + 1 for i, n in enumerate(distance_lengths) if n])
     items = _run_length(list(literal_lengths[:literal_count])

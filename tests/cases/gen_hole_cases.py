@@ -174,26 +174,9 @@ def dynamic_header_bytes(tokens):
     encode.write_dynamic_block(header, tokens)
     whole = bit_offset(header)
     body = encode.BitWriter()
-    literal_lengths, distance_lengths = block_lengths(tokens)
+    literal_lengths, distance_lengths = encode.block_code_lengths(tokens)
     encode._write_tokens(body, tokens, literal_lengths, distance_lengths)
     return (whole - bit_offset(body)) // 8
-
-
-def block_lengths(tokens):
-    literal_frequencies = [0] * 286
-    distance_frequencies = [0] * 30
-    for literal, distance in encode._symbols(tokens):
-        if distance is None:
-            literal_frequencies[literal] += 1
-        else:
-            literal_frequencies[literal[0]] += 1
-            distance_frequencies[distance[0]] += 1
-    literal_frequencies[256] += 1
-    literal_lengths = encode.huffman_lengths(literal_frequencies, 15)
-    distance_lengths = encode.huffman_lengths(distance_frequencies, 15)
-    if not any(distance_lengths):
-        distance_lengths[0] = 1
-    return literal_lengths, distance_lengths
 
 
 def holes_workload():
