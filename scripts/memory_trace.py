@@ -9,6 +9,8 @@ import argparse
 import os
 import time
 
+PAGE_MIB = os.sysconf("SC_PAGE_SIZE") / (1024 * 1024)
+
 
 def read_tree():
     parent = {}
@@ -28,7 +30,7 @@ def read_tree():
         close = stat.rfind(")")
         name[pid] = stat[stat.find("(") + 1:close]
         parent[pid] = int(stat[close + 2:].split()[1])
-        rss[pid] = pages * os.sysconf("SC_PAGE_SIZE") // (1024 * 1024)
+        rss[pid] = int(pages * PAGE_MIB)
     return parent, rss, name
 
 
