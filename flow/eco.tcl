@@ -97,48 +97,6 @@ proc eco_gate {name master location pins} {
     return $inst
 }
 
-# The next scan flop or scan output along a chain. Timing repair put inverter pairs as well as
-# buffers on some scan paths, so the search passes through both.
-proc eco_next_on_chain {net {depth 8}} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-            return [list port [$bterm getName]]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-            return [list flop $inst]
-        }
-    }
-    if {$depth == 0} { return "" }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
-        set found [eco_next_on_chain [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
-        if {$found ne ""} { return $found }
-    }
-    return ""
-}
-
-proc eco_chain {chain} {
-    set flops {}
-    set net [port_net "scan_in\[$chain\]"]
-    while {1} {
-        lassign [eco_next_on_chain $net] kind item
-        if {$kind eq "flop"} {
-            lappend flops $item
-            set net [[$item findITerm QN] getNet]
-        } elseif {$kind eq "port" && $item eq "scan_out\[$chain\]"} {
-            return $flops
-        } else {
-            error "eco: chain $chain breaks after [llength $flops] flops"
-        }
-    }
-}
-
 # A scan flop named as synthesis names the register, on the clock leaf and scan enable of an
 # existing flop, and stitched into that flop's chain right behind it.
 proc eco_register {name neighbour location} {
@@ -151,7 +109,7 @@ proc eco_register {name neighbour location} {
     set output [eco_net ${net_name}_q]
     eco_connect [$inst findITerm QN] $output
 
-    lassign [eco_next_on_chain [[$neighbour findITerm QN] getNet]] kind next
+    lassign [next_on_chain [[$neighbour findITerm QN] getNet]] kind next
     if {$kind eq "flop"} {
         set si [$next findITerm SI]
         set chain_net [$si getNet]
@@ -403,7 +361,7 @@ if {[llength $faults]} { error "eco: [join $faults {, }]" }
 # chains as they stand now, for the scan shift check
 set out [open $results/scan_chains_cts.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set flops [eco_chain $chain]
+    set flops [chain_members $chain]
     puts $out "chain $chain flops [llength $flops] first [[lindex $flops 0] getName] last [[lindex $flops end] getName]"
 }
 close $out

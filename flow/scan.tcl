@@ -156,8 +156,10 @@ proc scan_stitch {flops first count limit report} {
     close $out
 }
 
-# The scan flop that a net feeds at SI, looking forward through buffers; or the scan output port.
-proc next_on_chain {net} {
+# The scan flop that a net feeds at SI, or the scan output port, looking forward through buffers.
+# Timing repair after routing also puts inverter pairs on some scan paths, so the search passes
+# through inverters too, to a bounded depth.
+proc next_on_chain {net {depth 8}} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
             return [list port [$bterm getName]]
@@ -166,14 +168,17 @@ proc next_on_chain {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
             return [list flop $inst]
         }
-        if {[regexp {^(BUF|HB)} $master]} {
-            set found [next_on_chain [[$inst findITerm Y] getNet]]
-            if {$found ne ""} { return $found }
-        }
+    }
+    if {$depth == 0} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+        set found [next_on_chain [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+        if {$found ne ""} { return $found }
     }
     return ""
 }
