@@ -27,42 +27,45 @@ describe a block that is not signed off.
 Delivered views
 ---------------
 
-``make handoff`` builds the views of both levels from the routed layouts and gathers them in
-``build/handoff/feed_merger/`` and ``build/handoff/inflate/`` (``mk/handoff.mk``). The chip places
-the top. The partition's views come along because the top's layout and timing views are built on
-them, and a flat analysis of the chip needs them under each of the four copies.
+``make handoff`` builds the views of both levels of both revisions from the routed layouts and
+gathers them in ``build/handoff/REVISION/LEVEL/``, where REVISION is ``base`` or ``resend-hole``
+and LEVEL is ``feed_merger`` or ``inflate`` (``mk/handoff.mk``). The chip places the top. The
+partition's views come along because the top's layout and timing views are built on them, and a
+flat analysis of the chip needs them under each of the four copies. The file names are the same
+in both revisions, since the cell names inside them must be.
 
 .. list-table::
    :header-rows: 1
 
-   * - File (LEVEL is ``feed_merger`` or ``inflate``)
+   * - File
      - Content
    * - ``LEVEL.gds``
-     - Merged layout with the kit's cells and, at the top, the partition's layout. The fakerams
-       are empty cells, because the kit gives them as a LEF outline and pins only.
+     - Merged layout with the kit's cells and, at the top, the partition's layout of the same
+       revision. The fakerams are empty cells, because the kit gives them as a LEF outline and
+       pins only.
    * - ``LEVEL.lef``
      - Abstract with the outline, the pins and every layer the level uses blocked. The
        partition's M6 supply pins are cut into pieces of 10.8 um (one M7 pitch).
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - One timing view a corner (slow is SS, 0.63 V, 100 C), each written in a session of its
        own from the routed level on extracted parasitics, with the SDC's driving cells left out.
+       The top's views are written over the partition's views of the same revision.
    * - ``LEVEL.v``
      - Routed netlist.
    * - ``LEVEL.spef``
      - Parasitics extracted from the routed wires.
-   * - ``LEVEL.sdc``
-     - Mission-mode (func) constraints, written on the built clock tree.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
+     - Constraints of each mode, written on the built clock tree in a session of their own
+       (``flow/sdc.tcl``), so that the mean clock arrival of the port budgets is a number.
    * - ``SHA256SUMS``
      - Checksums of the files above.
 
-The test modes have no written SDC of their own. ``constraints/feed_merger.sdc`` and
-``constraints/inflate.sdc`` give them when ``SIGNOFF_MODE`` is ``shift`` or ``capture``, and take
-the mean clock arrival from the sign-off command's ``sdc.tcl``, so they need that command
-installed.
+The resend-hole revision's top is the base top's routed layout unchanged, over the changed
+partition (``make eco-feed_merger``). Its GDS is merged again and its timing views are written
+again, because both include the partition.
 
 No run in ``runs/README.rst`` records ``make handoff`` itself. The make rule checks only that each
-view is written, and the views described here are those of the route-7 layouts, which the flow
-builds now.
+view is written.
 
 Revisions
 ---------
@@ -81,23 +84,24 @@ the approval of the neighbouring offload engine, whose next stepping marks resen
    * - Base
      - Carried to each partition's pin and ignored there, so the netlist lists it as an unread
        input.
-     - The route-7 layouts, which ``make handoff`` delivers today under the names above.
+     - The layouts that ``make flow`` builds, in ``build/handoff/base/``.
      - None beyond this hand-off.
    * - Resend-hole
      - Decode stops at the next code boundary after an accepted marked beat, and resumes with its
        window and tables intact once an unmarked beat is offered. ``tready`` never waits on the
        stop.
-     - An ECO on the routed partition, being built now. Its views will be the same kinds of
-       file, and their names will carry the revision.
+     - An ECO on the routed partition (``make eco-inflate``) under the base top's layout
+       (``make eco-feed_merger``), in ``build/handoff/resend-hole/``.
      - The offload engine's. The change relies on exactly one marked beat per hole and never two
        marked beats in a row.
 
-The ECO adds about 40 gates and two flops to each partition, within the limits of at most 150 cells
-added and 2% of cells moved. The floorplan, pins, macros and clock tree are frozen for it, and the
-new flops join existing clock leaves and scan chains. Both revisions therefore have the same
-outline, pins, port budgets, power hookup and chain count. The revised partition is to be proved
-equivalent to the changed RTL and the block signed off again. None of that has run yet, and the
-change's bench run (review finding R6 in :doc:`design_review`) is still planned.
+The ECO adds 14 cells to each partition, two of them flops, and moves none (run eco-1), within the
+limits of at most 150 cells added and 2% of cells moved. The floorplan, pins, macros and clock tree
+are frozen for it, and the new flops join existing clock leaves and scan chains. Both revisions
+therefore have the same outline, pins, port budgets, power hookup and chain count. The changed
+partition's routed netlist was proved equivalent to the changed RTL (eco-1), and the change's
+bench runs and mutants pass (eco-bench-1 and eco-mut-1 in :doc:`verification`). Neither level of
+the resend-hole revision has had a whole sign-off run.
 
 Outline and partitions
 ----------------------

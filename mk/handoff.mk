@@ -9,8 +9,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 TOP_VIEWS := $(TOP)/abstract/feed_merger.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/feed_merger_$(corner).lib)
 
-.PHONY: abstract-feed_merger handoff handoff-inflate handoff-feed_merger signoff signoff-inflate \
-	signoff-feed_merger signoff-inflate-eco signoff-checks
+.PHONY: abstract-feed_merger handoff handoff-inflate handoff-feed_merger handoff-inflate-eco \
+	handoff-feed_merger-eco signoff signoff-inflate \
+	signoff-feed_merger signoff-inflate-eco signoff-feed_merger-eco signoff-checks
 
 $(TOP)/abstract/inputs.sum: $(TOP)/layout/detail_route.def $(TOP_ABSTRACT) FORCE
 	$(call checksum,$@,$(TOP)/layout/detail_route.def $(TOP_ABSTRACT) flow/abstract.tcl $(call level_flow,feed_merger),$(FLOW_VT))
@@ -25,26 +26,50 @@ $(TOP)/abstract/feed_merger_%.lib: $(TOP)/abstract/inputs.sum
 
 abstract-feed_merger: $(TOP_VIEWS)
 
-# $(call gather,LEVEL,ABSTRACT_FOLDER): copy one level's views into build/handoff/LEVEL
+# Written SDC of each mode, one session a mode, on the routed level
+HANDOFF_MODES := func shift capture
+
+$(INFLATE)/final/sdc.sum: $(INFLATE)/layout/detail_route.def FORCE
+	$(call checksum,$@,$(INFLATE)/layout/detail_route.def flow/sdc.tcl $(call level_flow,inflate),$(FLOW_VT))
+
+$(INFLATE)/final/inflate_%.sdc: $(INFLATE)/final/sdc.sum
+	$(call layout,inflate,flow/sdc.tcl,sdc_$*,FLOW_SDC_MODE=$* FLOW_FINAL_DIR=$(ROOT)/$(INFLATE)/final)
+	@test -s $@
+
+$(TOP)/final/sdc.sum: $(TOP)/layout/detail_route.def $(TOP_ABSTRACT) FORCE
+	$(call checksum,$@,$(TOP)/layout/detail_route.def $(TOP_ABSTRACT) flow/sdc.tcl $(call level_flow,feed_merger),$(FLOW_VT))
+
+$(TOP)/final/feed_merger_%.sdc: $(TOP)/final/sdc.sum
+	$(call layout,feed_merger,flow/sdc.tcl,sdc_$*,FLOW_SDC_MODE=$* FLOW_FINAL_DIR=$(ROOT)/$(TOP)/final)
+	@test -s $@
+
+# $(call gather,REVISION,DESIGN,FINAL_FOLDER,ABSTRACT_FOLDER): copy one level's views of one
+# revision into build/handoff/REVISION/DESIGN
 define gather
-	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef \
-	  $(BUILD)/$(1)/final/$(1).sdc $(HANDOFF)/$(1)/
-	cp $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
-	@echo "hand-off views of $(1) in $(HANDOFF)/$(1): $$(ls $(HANDOFF)/$(1) | tr '\n' ' ')"
+	@rm -rf $(HANDOFF)/$(1)/$(2) && mkdir -p $(HANDOFF)/$(1)/$(2)
+	cp $(3)/$(2).gds $(3)/$(2).v $(3)/$(2).spef $(foreach mode,$(HANDOFF_MODES),$(3)/$(2)_$(mode).sdc) \
+	  $(HANDOFF)/$(1)/$(2)/
+	cp $(4)/$(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(4)/$(2)_$(corner).lib) $(HANDOFF)/$(1)/$(2)/
+	cd $(HANDOFF)/$(1)/$(2) && sha256sum * > SHA256SUMS
+	@echo "hand-off views of $(2), revision $(1), in $(HANDOFF)/$(1)/$(2): $$(ls $(HANDOFF)/$(1)/$(2) | tr '\n' ' ')"
 endef
 
-handoff-inflate: $(INFLATE)/final/inflate.gds $(TOP_ABSTRACT)
-	$(call gather,inflate,$(INFLATE)/abstract)
+handoff-inflate: $(INFLATE)/final/inflate.gds $(TOP_ABSTRACT) $(foreach mode,$(HANDOFF_MODES),$(INFLATE)/final/inflate_$(mode).sdc)
+	$(call gather,base,inflate,$(INFLATE)/final,$(INFLATE)/abstract)
 
-handoff-feed_merger: $(TOP)/final/feed_merger.gds $(TOP_VIEWS)
-	$(call gather,feed_merger,$(TOP)/abstract)
+handoff-feed_merger: $(TOP)/final/feed_merger.gds $(TOP_VIEWS) $(foreach mode,$(HANDOFF_MODES),$(TOP)/final/feed_merger_$(mode).sdc)
+	$(call gather,base,feed_merger,$(TOP)/final,$(TOP)/abstract)
 
-handoff: handoff-inflate handoff-feed_merger
+handoff-inflate-eco: $(INFLATE_ECO)/final/inflate.gds $(INFLATE_ECO_VIEWS) $(foreach mode,$(HANDOFF_MODES),$(INFLATE_ECO)/final/inflate_$(mode).sdc)
+	$(call gather,resend-hole,inflate,$(INFLATE_ECO)/final,$(INFLATE_ECO)/abstract)
 
-# Whole sign-off: both levels to GDS and the changed partition by its ECO, the sign-off command on
-# the partition, the top and the changed partition (one at a time, since each takes most of the
+handoff-feed_merger-eco: $(TOP_ECO)/final/feed_merger.gds $(TOP_ECO_VIEWS) $(foreach mode,$(HANDOFF_MODES),$(TOP_ECO)/final/feed_merger_$(mode).sdc)
+	$(call gather,resend-hole,feed_merger,$(TOP_ECO)/final,$(TOP_ECO)/abstract)
+
+handoff: handoff-inflate handoff-feed_merger handoff-inflate-eco handoff-feed_merger-eco
+
+# Whole sign-off: both levels to GDS and the changed revision by its ECO, the sign-off command on
+# the partition and the top of each revision (one at a time, since each takes most of the
 # machine's memory, runs/schedule-1.rst), and our own checks. Every step runs, whatever an earlier
 # one gave; the target fails at the end if any step failed, and the steps' results are listed in
 # build/signoff-summary.txt. SIGNOFF_ARGS adds options such as --record.
@@ -73,17 +98,22 @@ signoff-feed_merger:
 signoff-inflate-eco:
 	$(call step,signoff-inflate-eco,signoff run signoff/inflate-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
 
+signoff-feed_merger-eco:
+	$(call step,signoff-feed_merger-eco,signoff run signoff/feed_merger-eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS))
+
 signoff-checks:
 	$(call step,check-route,$(MAKE) --no-print-directory check-route)
 	$(call step,check-floorplan,$(MAKE) --no-print-directory check-floorplan slvt)
 	$(call step,checks,$(MAKE) --no-print-directory checks)
 	$(call step,equivalence,$(MAKE) --no-print-directory equiv-layout-inflate equiv-layout-feed_merger)
 	$(call step,equivalence-eco,$(MAKE) --no-print-directory equiv-layout-inflate-eco)
+	$(call step,checks-eco,$(MAKE) --no-print-directory checks-eco)
 
-signoff: flow handoff eco-inflate
+signoff: flow handoff eco-inflate eco-feed_merger eco-designs
 	@rm -f $(SIGNOFF_SUMMARY) $(BUILD)/signoff-memory.txt
 	$(MAKE) --no-print-directory signoff-inflate
 	$(MAKE) --no-print-directory signoff-feed_merger
 	$(MAKE) --no-print-directory signoff-inflate-eco
+	$(MAKE) --no-print-directory signoff-feed_merger-eco
 	$(MAKE) --no-print-directory signoff-checks
 	@echo "summary: $(SIGNOFF_SUMMARY)"; ! grep -q FAILED $(SIGNOFF_SUMMARY)

@@ -290,6 +290,7 @@ Each run has a record of its own:
 * `signoff-inflate-3 <signoff-inflate-3.rst>`__: whole sign-off of the partition under the outline's goal
 * `schedule-1 <schedule-1.rst>`__: measured durations and memory of the whole sign-off runs
 * `route-7-rebuilt <route-7-rebuilt.rst>`__: the flow after the fill list and the router's hooks moved, byte for byte as route-7
+* `eco-top-1 <eco-top-1.rst>`__: the changed revision's top, its own checks and the hand-off of both revisions
 
 Copy width
 ----------

@@ -85,10 +85,11 @@ Open, each with its figure:
   latency-1, against the 40 s aimed at: `long_message` (2 MiB through one partition for the BYTES
   mutant) and the fill of one instrument to 256 park records, which the planned merger change
   shortens.
-* The second revision: the changed partition has no whole sign-off run (its routing check could
-  not run in the memory left beside other runs), the changed top has no configuration, bench run
-  with marks on both connections of a book or flat timing run, and `make handoff` does not yet
-  build views named by revision or an SDC for each mode (the func SDC only).
+* The second revision: neither level has a whole sign-off run, and the top's bench has no run
+  with resend holes marked on both connections of a book. The changed top
+  (`signoff/feed_merger-eco.toml`) is the base top's layout byte for byte, and the sign-off command
+  refuses a `frozen` table whose start is the final layout, so that table and its two goals are
+  `tool:` rows in `signoff/pending`, with `make top-eco-unchanged` standing in (eco-top-1).
 * Sizes against the plan: 86,947 placed cells per partition against about 65,000, the top's own
   73,699 synthesized cells over its ceiling of 54,000, and 433,298 placed cells in the block
   against about 290,000 (`doc/specification.rst`, Sizes against the plan, run units-1).
@@ -114,8 +115,9 @@ package) runs the protocol models.
 | `make check-route check-floorplan slvt` | the routed levels against unrouted nets, router markers and slack, and the floorplan, scan and SLVT checks |
 | `make checks` | our own scan shift, four-state reset and flat timing checks (`doc/checks.rst`) |
 | `make eco-src eco-inflate equiv-layout-inflate-eco` | the resend-hole change: the patched copy of RTL, bench and model in `build/eco/src/`, the ECO of the routed partition in `build/inflate-eco/`, and its equivalence with the patched RTL (`flow/README.rst`, Change after netlist freeze) |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty a corner, netlist, SPEF, SDC) in `build/handoff/` |
-| `make signoff` | everything from a clean checkout: both levels to GDS and hand-off views, the sign-off command on the partition and then the top, and our own checks; it fails at the end if any step failed (`build/signoff-summary.txt`) |
+| `make eco-feed_merger checks-eco` | the changed revision's top on the base top's layout (`build/feed_merger-eco/`), and our own checks of the changed revision, flat timing included |
+| `make handoff` | the hand-off views of both levels of both revisions (GDS, LEF, Liberty a corner, netlist, SPEF, an SDC a mode) in `build/handoff/base/` and `build/handoff/resend-hole/` |
+| `make signoff` | everything from a clean checkout: both levels of both revisions to GDS and hand-off views, the sign-off command on each partition and top, one at a time, and our own checks; it fails at the end if any step failed (`build/signoff-summary.txt`) |
 | `make early` | the sign-off command's early checks on both placed layouts |
 | `signoff run signoff/inflate.toml`, then `signoff/feed_merger.toml` | the whole sign-off of each level, partition first |
 | `make sim` | every bench run in the simulator |
