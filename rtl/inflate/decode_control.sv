@@ -3,8 +3,11 @@
 // Items from the frame unwrapper arrive in stream order. Outside a compressed message they are
 // passed on as tokens. Inside one, DATA items refill the bit window while this state machine reads
 // block headers, copies stored blocks as RAW tokens, has the code lengths and tables built, and
-// starts the decode loop for each Huffman block. A compressed message ends normally only right
-// after a stored block (the restored sync-flush block) with no bits left, or after a final block.
+// starts the decode loop for each Huffman block. A compressed message ends normally after a final
+// block, or at the header of a stored block whose padding ends exactly where the message's own
+// bytes end. The restored 00 00 FF FF tail follows such a header, so that block is always empty,
+// and we end the message there and drop the tail unread. Otherwise the tail is read like any other
+// bits, and the message ends right after a stored block with no bits left.
 module decode_control (
     input  logic        clk,
     input  logic        rst_n,
@@ -17,6 +20,7 @@ module decode_control (
     input  logic [3:0]  item_flags,
     output logic        item_pop,
     output logic        refill_enable,
+    input  logic        refill_ready,
 
     // bit window and decode loop
     input  logic [63:0] window,
@@ -56,6 +60,7 @@ module decode_control (
     output logic [3:0]  emit_count,
     output logic        emit_history,
     output logic [3:0]  emit_flags,
+    output logic        emit_ahead,
 
     input  logic        copy_drop,
     output logic        decode_error_pulse,
@@ -85,6 +90,7 @@ module decode_control (
         BUILD,
         DECODE,
         SKIP,
+        TAIL,
         ERROR,
         DROP
     } state_t;
@@ -109,6 +115,33 @@ module decode_control (
     assign head_data  = item_valid && (item_kind == ITEM_DATA);
     assign head_tail  = item_valid && (item_kind == ITEM_TAIL);
     assign head_abort = item_valid && (item_kind == ITEM_ABORT);
+
+    // Restored tail. The tail's DATA item carries flag 0. Once it is in the window, the message's
+    // own bits are the window's bits less 32, and until then all of them, provided the tail is
+    // next in the queue.
+    logic tail_in_window;
+    logic tail_next;
+    logic own_bits_header;
+    logic tail_header;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || loop_flush || state == IDLE) begin
+            tail_in_window <= 1'b0;
+        end else if (refill_enable && head_data && item_flags[0] && refill_ready) begin
+            tail_in_window <= 1'b1;
+        end
+    end
+
+    // Header and padding fill the own bits exactly when 3 to 10 of them are left
+    always_comb begin
+        tail_next = tail_in_window || (head_data && item_flags[0]);
+        if (tail_in_window) begin
+            own_bits_header = (window_bits >= 8'd35) && (window_bits <= 8'd42);
+        end else begin
+            own_bits_header = (window_bits >= 8'd3) && (window_bits <= 8'd10);
+        end
+        tail_header = tail_next && own_bits_header && (window[2:0] == 3'b000);
+    end
 
     assign literal_count  = window[4:0];
     assign distance_count = window[9:5];
@@ -149,6 +182,7 @@ module decode_control (
         emit_count            = item_count;
         emit_history          = 1'b0;
         emit_flags            = item_flags;
+        emit_ahead            = 1'b0;
         message_set           = 1'b0;
         message_clear         = 1'b0;
         message_abort         = 1'b0;
@@ -177,7 +211,16 @@ module decode_control (
 
             HEADER: begin
                 refill_enable = 1'b1;
-                if (window_bits >= 8'd3) begin
+                if (tail_header) begin
+                    if (room) begin
+                        emit_valid    = 1'b1;
+                        emit_kind     = ITEM_END;
+                        emit_flags    = 4'd0;
+                        emit_ahead    = 1'b1;
+                        message_clear = 1'b1;
+                        state_next    = TAIL;
+                    end
+                end else if (window_bits >= 8'd3) begin
                     consume          = 6'd3;
                     final_block_next = window[0];
                     case (window[2:1])
@@ -301,6 +344,17 @@ module decode_control (
                 end
             end
 
+            // The message has ended; the tail and its TAIL item go
+            TAIL: begin
+                loop_flush = 1'b1;
+                if (head_data || head_tail) begin
+                    item_pop = 1'b1;
+                end
+                if (head_tail) begin
+                    state_next = IDLE;
+                end
+            end
+
             ERROR: begin
                 loop_flush    = 1'b1;
                 lengths_abort = 1'b1;
@@ -331,7 +385,8 @@ module decode_control (
         endcase
 
         // An abort from the unwrapper ends a compressed message in any state
-        if (state != IDLE && state != ERROR && state != DROP && state != SKIP && head_abort) begin
+        if (state != IDLE && state != ERROR && state != DROP && state != SKIP && state != TAIL
+            && head_abort) begin
             state_next    = state;
             consume       = '0;
             loop_start    = 1'b0;
@@ -341,6 +396,7 @@ module decode_control (
             table_toggle  = 1'b0;
             refill_enable = 1'b0;
             emit_valid    = 1'b0;
+            emit_ahead    = 1'b0;
             loop_flush    = 1'b1;
             lengths_abort = 1'b1;
             build_abort   = 1'b1;
@@ -366,6 +422,7 @@ module decode_control (
             build_start   = 1'b0;
             table_toggle  = 1'b0;
             emit_valid    = 1'b0;
+            emit_ahead    = 1'b0;
             loop_flush    = 1'b1;
             lengths_abort = 1'b1;
             build_abort   = 1'b1;

@@ -4,7 +4,9 @@
 // loop. The next cycle adds number and bias into the rank and reads that from the block's symbol
 // table, and the table value (literal, length base or distance base) plus the extra bits makes
 // the token. A length waits for its distance to form a COPY. Tokens from the header logic travel
-// down the same stages, so every token keeps its order.
+// down the same stages, so every token keeps its order. The END of a message at the restored
+// tail's header enters the first stage behind the tokens in flight instead, so that it follows the
+// block's last code without the two empty stages of its end-of-block code.
 module decode_output (
     input  logic        clk,
     input  logic        rst_n,
@@ -26,6 +28,7 @@ module decode_output (
     input  logic [3:0]  emit_count,
     input  logic        emit_history,
     input  logic [3:0]  emit_flags,
+    input  logic        emit_ahead,
 
     // symbol table reads
     output logic [1:0]  read_enable,
@@ -51,8 +54,17 @@ module decode_output (
 
     assign code_pulse = code_valid && (code_kind != KIND_INVALID);
 
+    // A token sent ahead goes to the first stage behind every token in flight, stage 3 at most
+    logic token1_valid;
+    logic lookup2_valid;
+    logic token2_valid;
+    logic ahead_to_2;
+    logic ahead_to_3;
+
+    assign ahead_to_3 = emit_ahead && !code_valid && !token1_valid && !lookup2_valid && !token2_valid;
+    assign ahead_to_2 = emit_ahead && !code_valid && !token1_valid && !ahead_to_3;
+
     // Stage 1: header tokens
-    logic        token1_valid;
     logic [2:0]  token1_kind;
     logic [63:0] token1_data;
     logic [3:0]  token1_count;
@@ -63,7 +75,7 @@ module decode_output (
         if (!rst_n) begin
             token1_valid <= 1'b0;
         end else begin
-            token1_valid <= emit_valid;
+            token1_valid <= emit_valid && !ahead_to_2 && !ahead_to_3;
         end
     end
 
@@ -91,7 +103,6 @@ module decode_output (
     end
 
     // Stage 2: table read
-    logic        lookup2_valid;
     logic        lookup2_distance;
     logic [1:0]  lookup2_kind;
     logic [8:0]  lookup2_number;
@@ -99,7 +110,6 @@ module decode_output (
     logic [8:0]  lookup2_rank;
     logic [12:0] lookup2_extra;
     logic        lookup2_table;
-    logic        token2_valid;
     logic [2:0]  token2_kind;
     logic [63:0] token2_data;
     logic [3:0]  token2_count;
@@ -112,7 +122,7 @@ module decode_output (
             token2_valid  <= 1'b0;
         end else begin
             lookup2_valid <= code_valid && !code_kind[1];
-            token2_valid  <= token1_valid;
+            token2_valid  <= token1_valid || ahead_to_2;
         end
     end
 
@@ -126,11 +136,20 @@ module decode_output (
             lookup2_table    <= code_table;
         end
         if (token1_valid) begin
-            token2_kind    <= token1_kind;
             token2_data    <= token1_data;
             token2_count   <= token1_count;
             token2_history <= token1_history;
-            token2_flags   <= token1_flags;
+        end
+    end
+
+    // A token sent ahead is an END, which needs only its kind and flags
+    always_ff @(posedge clk) begin
+        if (ahead_to_2) begin
+            token2_kind  <= emit_kind;
+            token2_flags <= emit_flags;
+        end else if (token1_valid) begin
+            token2_kind  <= token1_kind;
+            token2_flags <= token1_flags;
         end
     end
 
@@ -162,7 +181,7 @@ module decode_output (
             token3_valid  <= 1'b0;
         end else begin
             lookup3_valid <= lookup2_valid;
-            token3_valid  <= token2_valid;
+            token3_valid  <= token2_valid || ahead_to_3;
         end
     end
 
@@ -175,11 +194,19 @@ module decode_output (
             lookup3_table    <= lookup2_table;
         end
         if (token2_valid) begin
-            token3_kind    <= token2_kind;
             token3_data    <= token2_data;
             token3_count   <= token2_count;
             token3_history <= token2_history;
-            token3_flags   <= token2_flags;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (ahead_to_3) begin
+            token3_kind  <= emit_kind;
+            token3_flags <= emit_flags;
+        end else if (token2_valid) begin
+            token3_kind  <= token2_kind;
+            token3_flags <= token2_flags;
         end
     end
 

@@ -2,7 +2,8 @@
 //
 // Ingress bytes collect in a 16-byte buffer. A frame header is taken whole once all its bytes are
 // there, and the payload then leaves up to eight bytes a cycle, unmasked, as DATA items for a
-// compressed message or RAW items otherwise. A compressed message gets the 00 00 FF FF tail and a
+// compressed message or RAW items otherwise. A compressed message gets the 00 00 FF FF tail, as a
+// DATA item with flag 0 set so that the inflater knows where the message's own bytes end, and a
 // TAIL item at its end. A control frame inside a fragmented data message is held in a 16-word
 // buffer and sent as its own message after that data message ends.
 module frame_unwrap (
@@ -288,6 +289,7 @@ module frame_unwrap (
             item_kind  = ITEM_DATA;
             item_data  = 64'h0000_0000_FFFF_0000;
             item_count = 4'd4;
+            item_flags = 4'b0001;
         end else if (pending_tail_end) begin
             item_valid = 1'b1;
             item_kind  = ITEM_TAIL;

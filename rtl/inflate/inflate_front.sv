@@ -152,6 +152,7 @@ module inflate_front (
     logic [3:0]  emit_count;
     logic        emit_history;
     logic [3:0]  emit_flags;
+    logic        emit_ahead;
 
     assign item_read = item_pop || (refill_enable && head_valid && head_kind == 3'd0 && refill_ready);
 
@@ -165,6 +166,7 @@ module inflate_front (
         .item_flags         (head_flags),
         .item_pop           (item_pop),
         .refill_enable      (refill_enable),
+        .refill_ready       (refill_ready),
         .window             (window),
         .window_bits        (window_bits),
         .consume            (control_consume),
@@ -194,6 +196,7 @@ module inflate_front (
         .emit_count         (emit_count),
         .emit_history       (emit_history),
         .emit_flags         (emit_flags),
+        .emit_ahead         (emit_ahead),
         .copy_drop          (copy_drop),
         .decode_error_pulse (decode_error_pulse),
         .in_message         (in_message)
@@ -339,6 +342,7 @@ module inflate_front (
         .emit_count    (emit_count),
         .emit_history  (emit_history),
         .emit_flags    (emit_flags),
+        .emit_ahead    (emit_ahead),
         .read_enable   (read_enable),
         .read_address  (read_address),
         .read_data_0   (read_data[0]),
