@@ -16,10 +16,10 @@ PARTITION_COPY_EXIT_CYCLES = 16
 COPY_EXIT_CYCLES = INGRESS_REGISTER_CYCLES + PARTITION_COPY_EXIT_CYCLES
 
 # Last byte out of the copy engine to the trailer at the partition's link port. A compressed
-# message ends only after the restored sync-flush tail has been read as an empty stored block,
-# six cycles after its last byte.
+# message that ends on the stored block header before its restored sync-flush tail ends there,
+# and its END follows the block's last code at once, so it takes as long as an uncompressed one.
 TRAILER_CYCLES = 5
-COMPRESSED_TRAILER_CYCLES = 11
+COMPRESSED_TRAILER_CYCLES = TRAILER_CYCLES
 
 # Idle cycles before a measured message's last beat, enough for the partition to drain
 DRAIN_HOLD_CYCLES = 64

@@ -40,7 +40,7 @@ def test_codes_of_the_last_beat():
 
 def test_trailer():
     assert timing.trailer_cycles() == 5
-    assert timing.trailer_cycles(compressed=True) == 11
+    assert timing.trailer_cycles(compressed=True) == 5
 
 
 def test_bench_copies_the_model():

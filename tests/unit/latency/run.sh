@@ -73,6 +73,16 @@ else
     echo "rejected: $(grep MISMATCH "$out/wrong.txt" | head -1)"
 fi
 
+# and a compressed message's trailer one cycle off, on a set whose held messages are compressed
+echo "== books.in0 against a compressed trailer one cycle longer"
+if play "$vectors_dir/feed_merger/books.in0.hex" "$hold" "$copy_exit" "$trailer" \
+        $((compressed_trailer + 1)) > "$out/wrong_compressed.txt"; then
+    echo "FAIL a wrong compressed trailer was accepted"
+    status=1
+else
+    echo "rejected: $(grep MISMATCH "$out/wrong_compressed.txt" | head -1)"
+fi
+
 # and the vectors' exits must be rejected one cycle off
 echo "== workload.in0 against vectors whose copy exits are one cycle longer"
 mkdir -p "$out/off"
