@@ -247,6 +247,98 @@ def bad_codes(rng):
     return segments
 
 
+def tail_padding(payload, history):
+    """Padding bits of the stored block header that ends a payload, or None if the payload does
+    not end on such a header."""
+    result = inflate_message(payload + encode.SYNC_TAIL, len(history), history)
+    if result.error or not result.blocks or result.blocks[-1] != 0:
+        return None
+    padding = 8 * len(payload) - result.block_starts[-1] - 3
+    return padding if 0 <= padding <= 7 else None
+
+
+def tail_headers(rng):
+    """Compressed messages that end on the header of the stored block that the restored tail
+    completes, with every padding from 0 to 7 bits, and messages that end elsewhere: a stored
+    block with bytes just before the end, empty stored blocks in the middle, a stored block that
+    ends in the tail, an empty message, and final blocks. Each connection cuts its messages at
+    other places."""
+    high = bytes(range(0xA0, 0xB0))
+
+    def padded(sender, name, first_id, padding, kinds):
+        """A message of the given block kinds whose last block, all literals, gets bytes of 9-bit
+        fixed codes until the sync-flush header ends on the wanted padding."""
+        text = depth_update(rng, name, first_id, first_id + 1, 1700000009000 + first_id)
+        head, rest = text[:len(text) // 2], text[len(text) // 2:-2]
+        found = []
+        for count in range(len(high)):
+            blocks = [(kind, head) for kind in kinds[:-1]]
+            blocks.append((kinds[-1], list(rest + b',"x":"' + high[:count] + b'"}}')))
+            trial = TokenDeflater()
+            trial.history = bytearray(sender.history)
+            found.append(tail_padding(trial.message(blocks), bytes(sender.history)))
+            if found[-1] == padding:
+                return frame(sender.message(blocks), rsv1=1)
+        raise ValueError("no message with a padding of %d bits: %s" % (padding, found))
+
+    segments = []
+    for connection in range(2):
+        sender = TokenDeflater()
+        name = ["trxusdt@depth", "linkusdt@depth"][connection]
+        base = 81000 + 1000 * connection
+        stream = bytearray()
+        shapes = [["fixed"], ["dynamic", "fixed"], ["stored", "fixed"], ["fixed", "fixed"]]
+        for padding in range(8):
+            stream += padded(sender, name, base + 10 * padding, padding, shapes[padding % 4])
+        stream += frame(ServerDeflater().message(b""), rsv1=1)
+
+        # a stored block with bytes just before the end, one to twenty bytes long
+        for length in (1, 7, 8, 20):
+            text = depth_update(rng, name, base + 100 + length, base + 101 + length,
+                                1700000009100)
+            stream += frame(sender.message([("fixed", text[:-length]), ("stored", text[-length:])]),
+                            rsv1=1)
+
+        # empty stored blocks in the middle of a message, and at its start
+        text = depth_update(rng, name, base + 200, base + 201, 1700000009200)
+        stream += frame(sender.message([("fixed", text[:30]), ("stored", b""),
+                                        ("fixed", text[30:])]), rsv1=1)
+        text = depth_update(rng, name, base + 202, base + 203, 1700000009201)
+        stream += frame(sender.message([("stored", b""), ("dynamic", text[:40]), ("stored", b""),
+                                        ("stored", b""), ("stored", text[40:])]), rsv1=1)
+        # a stored block whose last four bytes are the restored tail, which ends the message as
+        # data and not as a header
+        text = depth_update(rng, name, base + 204, base + 205, 1700000009202)
+        writer = encode.BitWriter()
+        encode.write_fixed_block(writer, encode.tokenize(text, bytes(sender.history)))
+        encode.write_stored_block(writer, b"ok" + encode.SYNC_TAIL)
+        stream += frame(writer.getvalue()[:-4], rsv1=1)
+        sender.history += text + b"ok" + encode.SYNC_TAIL
+        stream += frame(depth_update(rng, name, base + 206, base + 207, 1700000009203))
+        stream += frame(b"1700000009204", opcode=0x9)
+        text = depth_update(rng, name, base + 208, base + 209, 1700000009205)
+        stream += frame(sender.message([("fixed", text)]), rsv1=1)
+
+        # the connection's last compressed message ends in a final block: a fixed one, and a
+        # stored one that is empty and whose header, with BFINAL set, ends on the tail
+        text = depth_update(rng, name, base + 300, base + 301, 1700000009300)
+        writer = encode.BitWriter()
+        if connection == 0:
+            encode.write_fixed_block(writer, list(text), last=1)
+        else:
+            encode.write_fixed_block(writer, list(text))
+            writer.bits(1, 1)
+            writer.bits(0, 2)
+            writer.align()
+        stream += frame(writer.getvalue(), rsv1=1)
+        stream += frame(depth_update(rng, name, base + 302, base + 303, 1700000009301))
+        if connection == 0:
+            segments += cut(bytes(stream), rng, sizes=(1, 24), gaps=(0, 6), new=1)
+        else:
+            segments += cut(bytes(stream), rng, sizes=(200, 1460), new=1)
+    return segments
+
+
 # inflate runs
 
 def inflate_workload_codes():
@@ -375,7 +467,7 @@ def inflate_blocks():
     stream += frame(b"1700000002022", opcode=0x9)
     slow = cut(bytes(stream), rng, sizes=(1, 2), gaps=(3, 9), new=1)
     return {"segments": first + second + shaped_tables(random.Random(113)) + slow
-            + bad_codes(random.Random(114))}
+            + bad_codes(random.Random(114)) + tail_headers(random.Random(115))}
 
 
 def inflate_copies():
