@@ -55,6 +55,10 @@ class Message:
     late_codes: int = 0
     late_copies: tuple = ()
     late_block: bool = False
+    # a compressed message that ends on the header of the stored block that its restored tail
+    # completes, and whose decoder has nothing but late codes of one block to do after its last beat
+    tail_header: bool = False
+    late_codes_only: bool = False
     # a data message of several frames, or a control frame held until such a message ended
     fragmented: bool = False
 
@@ -122,6 +126,25 @@ class _Open:
     frames: int = 1
     payload: bytearray = field(default_factory=bytearray)
     plain: bytearray = field(default_factory=bytearray)
+
+
+def ends_on_tail_header(result, size):
+    """True when a payload of size bytes, decoded with its tail as result, ends on the header of
+    a stored block (BFINAL 0) whose padding ends exactly at the payload's last bit. The partition
+    ends such a message at that header and drops the tail unread."""
+    if not result.blocks or result.blocks[-1] != 0 or result.final_seen:
+        return False
+    return 0 <= 8 * size - (result.block_starts[-1] + 3) <= 7
+
+
+def only_late_codes(result, received, size):
+    """True when a message's decoder has late codes to do after its last beat, no block but the
+    last starts after the first of them, and the first finds its DECODE_BITS in the message's own
+    size bytes. No table build or stored copy then comes after the last beat, and the first late
+    code does not wait a cycle for the tail's bits."""
+    late = [start for start in result.code_starts if start > 8 * received - DECODE_BITS]
+    return (bool(late) and late[0] + DECODE_BITS <= 8 * size
+            and not any(start > late[0] for start in result.block_starts[:-1]))
 
 
 def late_codes(result, received):
@@ -245,6 +268,9 @@ class InflatePartition:
             self.codes_high += result.counted
             self._emit(data, 0, result.codes, result.cycles(), message.first_beat,
                        late_codes(result, message.before_last))
+            self.messages[-1].tail_header = ends_on_tail_header(result, len(message.payload))
+            self.messages[-1].late_codes_only = only_late_codes(result, message.before_last,
+                                                                len(message.payload))
         else:
             self._emit(message.plain, FLAG_UNCOMPRESSED, first_beat=message.first_beat)
         self.messages[-1].fragmented = message.frames > 1

@@ -24,6 +24,10 @@ COMPRESSED_TRAILER_CYCLES = TRAILER_CYCLES
 # Idle cycles before a measured message's last beat, enough for the partition to drain
 DRAIN_HOLD_CYCLES = 64
 
+# Idle cycles before a message's last beat from which the partition bench times its trailer,
+# enough for the partition to build two blocks' tables and drain a short message
+PARTITION_HOLD_CYCLES = 2000
+
 # The partition's copy width. A copy longer than this among the codes of a last beat takes more
 # than one cycle in the copy engine, which copy_exit_cycles does not count.
 COPY_BYTES = 16
@@ -42,5 +46,6 @@ def copy_exit_cycles(compressed=False, late_codes=0, at_pin=False):
 
 
 def trailer_cycles(compressed=False):
-    """Cycles from a message's last byte out of the copy engine to its trailer at the link port."""
+    """Cycles from a message's last byte out of the copy engine to its trailer at the link port.
+    A compressed message must end on its restored tail's header."""
     return COMPRESSED_TRAILER_CYCLES if compressed else TRAILER_CYCLES

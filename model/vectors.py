@@ -7,8 +7,9 @@ import argparse
 import json
 from pathlib import Path
 
-from .inflate_model import InflatePartition, link_beats
+from .inflate_model import FLAG_UNCOMPRESSED, InflatePartition, link_beats
 from .streams import stream_beats
+from .timing import COPY_BYTES, PARTITION_HOLD_CYCLES, copy_exit_cycles, trailer_cycles
 
 ROOT = Path(__file__).resolve().parents[1]
 
@@ -17,6 +18,7 @@ LINK_DIGITS = 72
 EGRESS_DIGITS = 146
 HOST_DIGITS = 24
 CODES_DIGITS = 16
+ENDS_DIGITS = 12
 
 
 def ingress_word(beat):
@@ -28,6 +30,22 @@ def ingress_word(beat):
 def link_word(beat):
     data, count, kind, flags, skip = beat
     return data | count << 256 | kind << 262 | flags << 263 | skip << 287
+
+
+def trailer_word(message, beats, shared):
+    """Timing of one message's trailer at the partition's ports: its last ingress beat, the
+    cycles from that beat's acceptance to the trailer, and whether the bench times it. It does
+    when the beat waited PARTITION_HOLD_CYCLES, so that the partition has drained, and the model
+    knows the exit exactly."""
+    compressed = not message.flags & FLAG_UNCOMPRESSED
+    late = message.late_codes if compressed else 0
+    timed = (beats[message.beat].gap >= PARTITION_HOLD_CYCLES and not shared
+             and not message.aborted and not message.fragmented and len(message.data) > 0
+             and not (compressed and (not message.tail_header or not message.late_codes_only
+                                      or any(length > COPY_BYTES
+                                             for length in message.late_copies))))
+    cycles = copy_exit_cycles(compressed, late) + trailer_cycles(compressed)
+    return message.beat | cycles << 20 | int(timed) << 32
 
 
 def write_hex(path, words, digits):
@@ -49,11 +67,15 @@ def inflate_run(case, out):
     write_hex(out / (name + ".codes.hex"), [partition.codes_low | high << 32], CODES_DIGITS)
     link = link_beats(messages)
     write_hex(out / (name + ".out.hex"), [link_word(beat) for beat in link], LINK_DIGITS)
+    last_beats = [message.beat for message in messages]
+    words = [trailer_word(message, beats, last_beats.count(message.beat) > 1)
+             for message in messages]
+    write_hex(out / (name + ".ends.hex"), words, ENDS_DIGITS)
     return {"beats in": len(beats), "messages": len(messages),
             "aborts": sum(m.aborted for m in messages),
             "bytes": sum(len(m.data) for m in messages), "codes": partition.codes,
             "counted": "%d to %d" % (partition.codes_low, partition.codes_high),
-            "link beats": len(link)}
+            "link beats": len(link), "timed": sum(word >> 32 & 1 for word in words)}
 
 
 def merger_run(case, out):

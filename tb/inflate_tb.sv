@@ -305,6 +305,73 @@ module inflate_tb;
         csr_expect(CSR_STATUS, 32'h3, 32'h0, "STATUS after clearing");
     endtask
 
+    // Trailer times from the vectors: [19:0] the message's last ingress beat, [31:20] cycles from
+    // that beat's acceptance to the trailer at the link port, [32] timed
+    localparam int MESSAGES = 1 << 14;
+
+    logic [47:0] ends_expected [MESSAGES];
+    int          ends_count = 0;
+    longint      accepted_at [1 << 17];
+    int          beats_accepted = 0;
+    longint      trailer_at [$];
+
+    task automatic load_ends(string path);
+        int file;
+
+        file = $fopen(path, "r");
+        if (file == 0) begin
+            fail($sformatf("cannot read %s", path));
+            finish();
+        end
+        $fclose(file);
+        for (int i = 0; i < MESSAGES; i++) ends_expected[i] = '0;
+        $readmemh(path, ends_expected);
+        ends_count = -1;
+        for (int i = 0; i < MESSAGES; i++) begin
+            if (ends_expected[i] == '1) begin
+                ends_count = i;
+                break;
+            end
+        end
+        if (ends_count < 0) begin
+            fail($sformatf("%s has no sentinel", path));
+            finish();
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (rst_n && s_axis_tvalid && s_axis_tready) begin
+            accepted_at[beats_accepted] = cycle;
+            beats_accepted++;
+        end
+        if (rst_n && link_valid && link_kind) trailer_at.push_back(cycle);
+    end
+
+    // Only a run that plays its own set once, with credits returned at once, keeps the times
+    task automatic check_trailer_times();
+        int     timed = 0;
+        int     beat;
+        longint measured;
+        longint expected;
+
+        for (int n = 0; n < ends_count; n++) begin
+            if (!ends_expected[n][32]) continue;
+            beat     = int'(ends_expected[n][19:0]);
+            expected = longint'(ends_expected[n][31:20]);
+            if (n >= trailer_at.size() || beat >= beats_accepted) begin
+                fail($sformatf("trailer %0d or its last beat %0d never came", n, beat));
+                continue;
+            end
+            measured = trailer_at[n] - accepted_at[beat];
+            if (measured != expected) begin
+                fail($sformatf("trailer %0d leaves %0d cycles after its last beat %0d, expected %0d",
+                               n, measured, beat, expected));
+            end
+            timed++;
+        end
+        $display("%0d trailers timed against the vectors", timed);
+    endtask
+
     // Codes decoded, sampled while the ingress plays
     longint code_cycles [$];
     longint code_counts [$];
@@ -383,6 +450,7 @@ module inflate_tb;
             finish();
         end
         load_codes({base, ".codes.hex"});
+        load_ends({base, ".ends.hex"});
         $display("run %s on %s: %0d ingress beats, %0d link beats", test, vectors, source.count, sink.count);
     endtask
 
@@ -463,6 +531,7 @@ module inflate_tb;
         endcase
 
         check_counters();
+        if (test == vectors) check_trailer_times();
 
         if (test == "workload_copies") begin
             if (sink.best_cycles <= 0) begin

@@ -19,6 +19,7 @@ from model.deflate import (BLOCK_SETUP, DIST_BASE, FIXED_DISTANCE_LENGTHS,  # no
                            FIXED_LITERAL_LENGTHS, inflate_message)
 from model.hashes import h1, key, name_tag  # noqa: E402
 from model.inflate_model import InflatePartition  # noqa: E402
+from model.timing import PARTITION_HOLD_CYCLES  # noqa: E402
 from model.merger_run import message_events  # noqa: E402
 from model.streams import stream_beats  # noqa: E402
 
@@ -261,8 +262,9 @@ def tail_headers(rng):
     """Compressed messages that end on the header of the stored block that the restored tail
     completes, with every padding from 0 to 7 bits, and messages that end elsewhere: a stored
     block with bytes just before the end, empty stored blocks in the middle, a stored block that
-    ends in the tail, an empty message, and final blocks. Each connection cuts its messages at
-    other places."""
+    ends in the tail, an empty message, and final blocks. The last one to eight bytes of every
+    frame come alone after PARTITION_HOLD_CYCLES, so that the bench times its trailer. Each
+    connection cuts its frames at other places."""
     high = bytes(range(0xA0, 0xB0))
 
     def padded(sender, name, first_id, padding, kinds):
@@ -286,38 +288,40 @@ def tail_headers(rng):
         sender = TokenDeflater()
         name = ["trxusdt@depth", "linkusdt@depth"][connection]
         base = 81000 + 1000 * connection
-        stream = bytearray()
+        frames = []
         shapes = [["fixed"], ["dynamic", "fixed"], ["stored", "fixed"], ["fixed", "fixed"]]
         for padding in range(8):
-            stream += padded(sender, name, base + 10 * padding, padding, shapes[padding % 4])
-        stream += frame(ServerDeflater().message(b""), rsv1=1)
+            frames.append(padded(sender, name, base + 10 * padding, padding, shapes[padding % 4]))
+        frames.append(frame(ServerDeflater().message(b""), rsv1=1))
 
         # a stored block with bytes just before the end, one to twenty bytes long
         for length in (1, 7, 8, 20):
             text = depth_update(rng, name, base + 100 + length, base + 101 + length,
                                 1700000009100)
-            stream += frame(sender.message([("fixed", text[:-length]), ("stored", text[-length:])]),
-                            rsv1=1)
+            blocks = [("fixed", text[:-length]), ("stored", text[-length:])]
+            frames.append(frame(sender.message(blocks), rsv1=1))
 
         # empty stored blocks in the middle of a message, and at its start
         text = depth_update(rng, name, base + 200, base + 201, 1700000009200)
-        stream += frame(sender.message([("fixed", text[:30]), ("stored", b""),
-                                        ("fixed", text[30:])]), rsv1=1)
+        blocks = [("fixed", text[:30]), ("stored", b""), ("fixed", text[30:])]
+        frames.append(frame(sender.message(blocks), rsv1=1))
         text = depth_update(rng, name, base + 202, base + 203, 1700000009201)
-        stream += frame(sender.message([("stored", b""), ("dynamic", text[:40]), ("stored", b""),
-                                        ("stored", b""), ("stored", text[40:])]), rsv1=1)
+        blocks = [("stored", b""), ("dynamic", text[:40]), ("stored", b""), ("stored", b""),
+                  ("stored", text[40:])]
+        frames.append(frame(sender.message(blocks), rsv1=1))
+
         # a stored block whose last four bytes are the restored tail, which ends the message as
         # data and not as a header
         text = depth_update(rng, name, base + 204, base + 205, 1700000009202)
         writer = encode.BitWriter()
         encode.write_fixed_block(writer, encode.tokenize(text, bytes(sender.history)))
         encode.write_stored_block(writer, b"ok" + encode.SYNC_TAIL)
-        stream += frame(writer.getvalue()[:-4], rsv1=1)
+        frames.append(frame(writer.getvalue()[:-4], rsv1=1))
         sender.history += text + b"ok" + encode.SYNC_TAIL
-        stream += frame(depth_update(rng, name, base + 206, base + 207, 1700000009203))
-        stream += frame(b"1700000009204", opcode=0x9)
+        frames.append(frame(depth_update(rng, name, base + 206, base + 207, 1700000009203)))
+        frames.append(frame(b"1700000009204", opcode=0x9))
         text = depth_update(rng, name, base + 208, base + 209, 1700000009205)
-        stream += frame(sender.message([("fixed", text)]), rsv1=1)
+        frames.append(frame(sender.message([("fixed", text)]), rsv1=1))
 
         # the connection's last compressed message ends in a final block: a fixed one, and a
         # stored one that is empty and whose header, with BFINAL set, ends on the tail
@@ -330,14 +334,17 @@ def tail_headers(rng):
             writer.bits(1, 1)
             writer.bits(0, 2)
             writer.align()
-        stream += frame(writer.getvalue(), rsv1=1)
-        stream += frame(depth_update(rng, name, base + 302, base + 303, 1700000009301))
-        if connection == 0:
-            segments += cut(bytes(stream), rng, sizes=(1, 24), gaps=(0, 6), new=1)
-        else:
-            segments += cut(bytes(stream), rng, sizes=(200, 1460), new=1)
-    return segments
+        frames.append(frame(writer.getvalue(), rsv1=1))
+        frames.append(frame(depth_update(rng, name, base + 302, base + 303, 1700000009301)))
 
+        sizes = [(1, 24), (200, 1460)][connection]
+        first = len(segments)
+        for data in frames:
+            last = rng.randint(1, min(8, len(data)))
+            segments += cut(data[:-last], rng, sizes=sizes, gaps=(0, 6))
+            segments.append(segment(data[-last:], gap=PARTITION_HOLD_CYCLES))
+        segments[first]["new"] = 1
+    return segments
 
 # inflate runs
 

@@ -7,7 +7,8 @@ import pytest
 
 from conftest import ROOT
 from model import encode, timing
-from model.inflate_model import DECODE_BITS, Beat, InflatePartition
+from model.inflate_model import DECODE_BITS, Beat, InflatePartition, ends_on_tail_header
+from model.deflate import inflate_message
 from model.merger_run import end_word
 
 BENCH = ROOT / "tb" / "feed_merger_tb.sv"
@@ -81,3 +82,40 @@ def test_end_word_gives_the_exit_from_the_pin():
     word = end_word(message, (3, False))
     assert word >> 20 & 0xFFF == timing.copy_exit_cycles(True, message.late_codes, at_pin=True)
     assert word >> 32 & 1 == 1 and word >> 33 & 1 == 1 and word >> 36 == 3
+
+
+@pytest.mark.parametrize("count", range(8))
+def test_tail_header_at_every_padding(count):
+    # Each 9-bit literal moves the sync-flush header on by one bit
+    text = b"ab" + bytes(range(0xA0, 0xA0 + count))
+    payload = encode.TokenDeflater().message([("fixed", list(text))])
+    result = inflate_message(payload + encode.SYNC_TAIL, 0, b"")
+    padding = 8 * len(payload) - result.block_starts[-1] - 3
+    assert ends_on_tail_header(result, len(payload))
+    assert padding == (5 - (3 + 8 * 2 + 9 * count + 7)) % 8
+
+
+def test_tail_header_not_after_a_final_block_or_inside_a_stored_one():
+    writer = encode.BitWriter()
+    encode.write_fixed_block(writer, list(b"abc"))
+    writer.bits(1, 1)
+    writer.bits(0, 2)
+    writer.align()
+    final = writer.getvalue()
+    writer = encode.BitWriter()
+    encode.write_fixed_block(writer, list(b"abc"))
+    encode.write_stored_block(writer, b"ok" + encode.SYNC_TAIL)
+    inside = writer.getvalue()[:-4]
+    for payload in (final, inside):
+        result = inflate_message(payload + encode.SYNC_TAIL, 0, b"")
+        assert result.error is None and result.complete
+        assert not ends_on_tail_header(result, len(payload))
+
+
+@pytest.mark.parametrize("last_beat_bytes,only", [(1, False), (2, True), (4, True), (8, True)])
+def test_late_codes_only_with_the_first_code_in_own_bytes(last_beat_bytes, only):
+    # Two 9-bit literals put the first late code so far on that a last beat of one byte does not
+    # hold its DECODE_BITS, and the code waits for the tail
+    message, _ = compressed_message(b"abcdefghijklmnop\xa0\xa1}}", last_beat_bytes)
+    assert message.tail_header and message.late_codes >= 1
+    assert message.late_codes_only == only

@@ -29,7 +29,7 @@ def read_words(path, digits):
 
 def files(level, run):
     if level == "inflate":
-        return [(run + ".in.hex", "in"), (run + ".out.hex", "out")]
+        return [(run + ".in.hex", "in"), (run + ".out.hex", "out"), (run + ".ends.hex", "ends")]
     names = [(run + ".axil.hex", "axil")]
     for k in range(4):
         names += [("%s.in%d.hex" % (run, k), "in"), ("%s.msg%d.hex" % (run, k), "msg"),
@@ -98,6 +98,19 @@ def test_latency_files_follow_the_egress(run):
             assert word >> 36 <= 256
         for word in causes:
             assert word >> 24 & 0xFFF >= 1
+
+
+@pytest.mark.parametrize("run", INFLATE_RUNS)
+def test_trailer_times_follow_the_link(run):
+    """One word per trailer, on that message's last beat, and the blocks run times some."""
+    folder = VECTORS / "inflate"
+    trailers = [w for w in read_words(folder / (run + ".out.hex"), 72) if w >> 262 & 1]
+    ends = read_words(folder / (run + ".ends.hex"), 12)
+    beats = len(read_words(folder / (run + ".in.hex"), 24))
+    assert len(ends) == len(trailers)
+    assert all(w & 0xFFFFF < beats and w >> 20 & 0xFFF >= 21 and w >> 33 == 0 for w in ends)
+    timed = sum(w >> 32 & 1 for w in ends)
+    assert timed >= 16 if run == "blocks" else timed == 0
 
 
 def test_total_size():
