@@ -88,7 +88,7 @@
      logic unused_inputs;
  
      assign unused_inputs = s_axis_tlast ^ s_axis_tuser[1] ^ test_mode;
-@@ -266,6 +267,7 @@
+@@ -269,6 +270,7 @@
          .start          (loop_start),
          .flush          (loop_flush),
          .room           (room),

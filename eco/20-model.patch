@@ -11,7 +11,7 @@
  """
  
  from dataclasses import dataclass, field
-@@ -152,6 +156,7 @@
+@@ -175,6 +179,7 @@
          # had any part of its codes decoded
          self.codes_low = 0
          self.codes_high = 0
@@ -19,7 +19,7 @@
          self._new_connection()
  
      def _new_connection(self):
-@@ -358,6 +363,11 @@
+@@ -384,6 +389,11 @@
  
      def beat(self, beat):
          self.beat_index += 1
@@ -42,7 +42,7 @@
  """
  
  # Ingress register of the top, between our pin and the partition's port
-@@ -28,14 +28,33 @@
+@@ -32,14 +32,33 @@
  # than one cycle in the copy engine, which copy_exit_cycles does not count.
  COPY_BYTES = 16
  

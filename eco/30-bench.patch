@@ -79,7 +79,7 @@
      // Outputs while in reset, once the synchronous reset has taken one edge
      always @(posedge clk) begin
          if (!rst_n && reset_age >= 2) begin
-@@ -318,11 +383,76 @@
+@@ -385,11 +450,76 @@
          if (code_counts.size() > 0 && longint'(codes) < code_counts[$]) begin
              fail($sformatf("CODES fell from %0d to %0d", code_counts[$], codes));
          end
@@ -156,7 +156,7 @@
      // Rate between the second and the second-to-last sample of the longest rise
      task automatic report_codes_per_cycle();
          int best_first = 0;
-@@ -369,6 +499,53 @@
+@@ -436,6 +566,53 @@
          csr_write(CSR_CONTROL, 32'h1);
      endtask
  
@@ -210,7 +210,7 @@
      // The reset and backpressure runs replay the blocks vectors unless told otherwise
      task automatic load_vectors();
          string base;
-@@ -425,6 +602,10 @@
+@@ -493,6 +670,10 @@
                  report_codes_per_cycle();
              end
  
