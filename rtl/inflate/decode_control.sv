@@ -344,13 +344,12 @@ module decode_control (
                 end
             end
 
-            // The message has ended; the tail and its TAIL item go
+            // The message has ended. The tail's DATA item went into the window with the header
+            // cycle's refill at the latest, so only its TAIL item is left to drop.
             TAIL: begin
                 loop_flush = 1'b1;
-                if (head_data || head_tail) begin
-                    item_pop = 1'b1;
-                end
                 if (head_tail) begin
+                    item_pop   = 1'b1;
                     state_next = IDLE;
                 end
             end
