@@ -236,9 +236,10 @@ answers it.
        record takes 24 to 26.
      - serious
      - The figure is now exact for compressed messages and taken over every verdict and walk depth.
-       The design change is planned, not built: a compressed message's END at the restored tail's
-       header, and a home row for each park record, read beside the table words
-       (:doc:`specification`, Descriptor latency). Listed in ``signoff/pending`` with its figure.
+       The partition now gives a compressed message's END at the restored tail's header, so its
+       trailer leaves as soon as an uncompressed one's. A home row for each park record, read
+       beside the table words, is planned, not built (:doc:`specification`, Descriptor latency).
+       Listed in ``signoff/pending`` with its figure.
      - failing: ``feed_merger_tb:workload``, run latency-1 (1,049 cycles against 24)
    * - C2
      - One ``make signoff`` does not end within a session: the top's whole run took 3 h 23 min and

@@ -233,6 +233,13 @@ reset and spends one per beat. The top adds three register stages from the parti
 receiver FIFO (two repeater stages in the bay and the landing register) and two stages on the
 credit return. The receiver FIFO holds 10 beats, the credits plus two.
 
+A message's trailer leaves ``TRAILER_CYCLES`` (``model/timing.py``) after its last byte leaves the
+copy engine when nothing stalls the link. That holds for an uncompressed or control message, and
+for a compressed message that ends on the header of the stored block that its restored tail
+completes, which is where a sync flush with the tail stripped leaves it. The partition ends such a
+message at that header and does not read the tail. A compressed message that ends in a final
+block, or whose tail is read as data, ends later.
+
 .. list-table:: Trailer fields in ``link_data``
    :header-rows: 1
 

@@ -63,7 +63,8 @@ order.
    * - Frame unwrapper
      - ``inflate_front``
      - Parses WebSocket frames at 8 bytes a cycle and unmasks them if needed. The payload of a
-       compressed message (RSV1 set) goes to the inflater with the ``00 00 FF FF`` tail restored.
+       compressed message (RSV1 set) goes to the inflater with the ``00 00 FF FF`` tail restored
+       and marked, so that the inflater knows where the message's own bytes end.
        Uncompressed messages pass as raw bytes. Ping, pong and close frames (at most 125 bytes)
        pass as control messages, so that the host can answer pings.
    * - Header decoder and table builder
@@ -676,26 +677,36 @@ of the ARMED resync at 40 to 52 cycles. These events are outside the 24 cycles, 
 given instead. Releases after a snapshot and the resync of a park timeout are made by
 the host or a timer, have no message of their own, and were not measured.
 
-The 24 cycles hold with a margin of 5 or 6 for uncompressed messages whose verdict reads no park
-record, and compressed ones take 24 or 25 cycles. A compressed message ends only after the restored
-``00 00 FF FF`` tail has been read as an empty stored block, so its END reaches the extractor six
-cycles after the last byte, and the top's table read takes five cycles where we planned three. A
-fourth link stage for ``u_inflate0`` would add a cycle to every figure.
+The 24 cycles held in latency-1 with a margin of 5 or 6 for uncompressed messages whose verdict
+reads no park record, and compressed ones took 24 or 25 cycles. A compressed message then ended only
+after the restored ``00 00 FF FF`` tail had been read as an empty stored block, so its END reached
+the extractor six cycles after the last byte. The top's table read takes five cycles where we
+planned three. A fourth link stage for ``u_inflate0`` would add a cycle to every figure.
 
-Meeting the bound takes two changes, which are planned and not built. In the partition, the END of
-a compressed message can be given as soon as the decoder reaches a stored block header whose
-padding ends exactly at the end of the message's own bytes. The four bytes that follow are then
-the restored tail, so that block is always empty, and reading it only costs time. This takes the
-six cycles of the tail off every compressed message (24 to 26 cycles become 18 to 20). At the top,
-a verdict must read at most one park record, and in the cycles that the table read takes already.
-We plan to keep each record at a home row given by a hash of its slot and U whenever that row is
-free, to read the home row in stage 1 beside the table words, and to compare it in stage 3, so
-that a duplicate costs no cycle. Stage 3 then sends the descriptor first and writes the record, the
-old tail's link and the state word after it. A record that finds its home row taken parks in any
-free row, and a partner's copy of it is not recognized. That copy parks too, and the walk drops it
-(type 3) when L passes it, because a walk goes in arrival order and the first copy is released
-ahead of it. Both changes alter RTL after netlist freeze and the partition's layout, so both levels
-are built again and the change after netlist freeze is applied to the new base.
+Meeting the bound takes two changes after netlist freeze. The partition's is built. The frame
+unwrapper marks the item that carries the restored tail, so the inflater knows where a message's
+own bytes end. When the inflater reads a stored block header (BFINAL 0) whose padding ends exactly
+there, the four bytes that follow are the tail, that block is always empty, and reading it would
+only cost time. The inflater then sends END at once and drops the tail and its TAIL item unread.
+The END enters the first stage of the token pipeline behind the tokens in flight, so that it
+follows the block's last code without the two empty stages of the end-of-block code. Any other
+payload reads the tail as before: a final block, a stored block whose bytes run into the tail, a
+sender that kept the tail, or a corrupt stream, with the same errors, aborts and window. On the
+partition alone (``tests/unit/latency/run.sh``) the trailer of every held compressed message now
+leaves 5 cycles after its last byte leaves the copy engine, as that of an uncompressed message
+does, where it took 11. A compressed message that ends in a final block still skips the tail before
+its END and takes longer.
+
+At the top, a verdict must read at most one park record, and in the cycles that the table read
+takes already. This change is planned and not built. We plan to keep each record at a home row
+given by a hash of its slot and U whenever that row is free, to read the home row in stage 1
+beside the table words, and to compare it in stage 3, so that a duplicate costs no cycle. Stage 3
+then sends the descriptor first and writes the record, the old tail's link and the state word
+after it. A record that finds its home row taken parks in any free row, and a partner's copy of it
+is not recognized. That copy parks too, and the walk drops it (type 3) when L passes it, because a
+walk goes in arrival order and the first copy is released ahead of it. Both changes alter RTL after
+netlist freeze and the partition's layout, so both levels are built again and the change after
+netlist freeze is applied to the new base.
 
 The level bench cannot see the copy engine. The model gives, for every message, the cycles from
 the acceptance of its last ingress beat at our pin to its last byte out of the copy engine, and the
@@ -723,11 +734,14 @@ checks them and the model's exit of every held message of its sets on the RTL.
      - 5
      - Last byte to the trailer at the link port, uncompressed and control messages
    * - ``COMPRESSED_TRAILER_CYCLES``
-     - 11
-     - The same for compressed messages
+     - 5
+     - The same for a compressed message that ends on its restored tail's header
    * - ``DRAIN_HOLD_CYCLES``
      - 64
      - Idle cycles added before a measured message's last beat
+   * - ``PARTITION_HOLD_CYCLES``
+     - 2,000
+     - Idle cycles before a message's last beat from which the partition bench times its trailer
 
 The decode loop takes a code only with 28 valid bits in its window, and the tail follows the last
 beat, so the codes decoded from the last beat are those that start less than 28 bits before the

@@ -71,6 +71,11 @@ All files are hex, one value per line with the most significant digit first, rea
    * - ``inflate/NAME.codes.hex``
      - 64
      - [31:0] lowest and [63:32] highest ``CODES`` count at the end of the run
+   * - ``inflate/NAME.ends.hex``
+     - 48
+     - One word per trailer, in link order: [19:0] index of the message's last ingress beat,
+       [31:20] cycles from that beat's acceptance to the trailer at the link port, [32] the run
+       checks that time
    * - ``feed_merger/NAME.msg0.hex`` to ``msg3``
      - 584
      - Data beats and message descriptors (type 1) of tid k: [511:0] tdata, [575:512] tkeep,
@@ -245,7 +250,14 @@ Every run checks its whole link output against the vectors. The table gives what
        one connection for each decode error inside a block: literal/length symbol 286, distance
        symbol 30, a distance code outside a single one-bit code and in a block without one, two
        incomplete distance codes, and a stored block whose NLEN is not the complement of LEN.
-       ``CODES`` has exact bounds in this run, so an invalid code that is counted fails it.
+       Then two connections of messages that end on the header of the stored block that the
+       restored tail completes, at each padding of 0 to 7 bits, and of messages that end
+       elsewhere: a stored block of 1 to 20 bytes just before the end, empty stored blocks in the
+       middle and at the start, a stored block whose last four bytes are the tail, an empty
+       message, a final fixed block and a final empty stored block whose header ends on the
+       tail, among uncompressed and ping frames. The last bytes of each frame wait
+       ``PARTITION_HOLD_CYCLES``, and the run checks those trailers' times (below). ``CODES``
+       has exact bounds in this run, so an invalid code that is counted fails it.
      - Inflate
    * - ``copies``
      - Long copies, among them distances 288 and 320. Prints the busiest 256-cycle window as
@@ -284,12 +296,26 @@ Every run checks its whole link output against the vectors. The table gives what
 Every other run starts with ``ID``, ``CONTROL`` = 1, ``STATUS`` = 0x4 (discarding after reset),
 ``MESSAGES`` = 0 and a ``COPY_WIDTH`` of 1 to 32.
 
+Trailer times. A run that plays its own set takes the cycle of every accepted ingress beat and of
+every trailer at the link port, and checks each trailer that ``NAME.ends.hex`` marks against the
+cycles given there. The model marks a trailer when its message's last beat waited
+``PARTITION_HOLD_CYCLES`` (2,000) in the vectors, so that the partition has drained, when the
+message has bytes and is neither aborted nor fragmented, and when no other message ends in that
+beat. A compressed message must also end on its restored tail's header, and the decoder must have
+only late codes of the last block to do after the last beat, the first of them inside the
+message's own bytes. The cycles are ``PARTITION_COPY_EXIT_CYCLES`` plus the late codes before end
+of block, and ``TRAILER_CYCLES``. Only ``blocks`` has such trailers, 25 of them, all 16 of its
+messages that end at the tail's header among them. On the RTL before the partition ended
+compressed messages at that header (commit 6718c58), every compressed one of them left 6 cycles
+late and the run failed.
+
 Coverage and mutants of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off's coverage check runs all ten runs on the RTL and needs 90% of its lines and of its
-branches. The last run reached 99.1% of the lines (1,803 of 1,820) and 98.0% of the branches
-(782 of 798). Five of the points that no run reaches cannot be reached by any input: the default
+branches. The last run (``signoff run signoff/inflate.toml --only lock,design,bench,coverage,mutants``
+at commit 6006855) reached 99.1% of the lines (1,843 of 1,860) and 97.8% of the branches (797 of
+815). Five of the points that no run reaches cannot be reached by any input: the default
 arms of the state cases in ``decode_control`` and ``header_lengths``, of ``length_base`` in
 ``header_build`` (called only for symbols 257 to 285) and of the token kinds in ``inflate_copy``
 (kind 7 is never sent), and the invalid arm for a distance with no table hit in ``decode_loop``,
@@ -299,8 +325,13 @@ The rest stays open:
 
 * ``decode_control`` in ``IDLE`` with a DATA or TAIL item. We found no input that brings one
   there, because the message states and ``DROP`` take every item of a compressed message.
-* A message whose tail arrives inside a stored block's LEN, its data, a dynamic header or a
-  Huffman block, or with bits left over. The model refuses such payloads, so no case has one.
+* A message whose tail arrives inside a stored block's LEN, a dynamic header or a Huffman block,
+  or with bits left over. The model refuses such payloads, so no case has one. A stored block
+  whose last bytes are the tail is in ``blocks``, and it is now the only payload that ends right
+  after a stored block with no bits left. That end waiting for room in the token queue is not
+  reached.
+* ``decode_control`` in its tail state without the TAIL item at the head of the queue. The
+  unwrapper sends that item right behind the tail's DATA item, so it is always there.
 * ``decode_control`` waiting for room in the token queue while it ends a message after a final
   block, after an error, at a new connection in ``DROP`` and on an abort from the unwrapper.
   These need a full queue at that moment, which the ``backpressure`` run's random credits did
@@ -309,7 +340,7 @@ The rest stays open:
   behind long copies were tried without reaching it.
 
 The mutant check draws 30 mutants over the whole partition and 20 in its control logic, and the
-last run caught 28 of 30 and 18 of 20. Four survived:
+run above caught 28 of 30 and 18 of 20. The same four as before survived:
 
 .. list-table::
    :header-rows: 1
