@@ -240,7 +240,8 @@ answers it.
        trailer leaves as soon as an uncompressed one's. A home row for each park record, read
        beside the table words, is planned, not built (:doc:`specification`, Descriptor latency).
        Listed in ``signoff/pending`` with its figure.
-     - failing: ``feed_merger_tb:workload``, run latency-1 (1,049 cycles against 24)
+     - failing: ``feed_merger_tb:workload``, run latency-1 (1,049 cycles against 24), 1,043 on
+       the bench at 6006855
    * - C2
      - One ``make signoff`` does not end within a session: the top's whole run took 3 h 23 min and
        the partition's 63 minutes, and with the second revision the four runs take about 9.5 hours

@@ -521,12 +521,14 @@ nothing else contends. The bound is taken to cover the message descriptor (type 
 verdict, compressed or not, counted from that message's own last byte. A stage is counted from the
 clock edge at which its input is taken to the edge at which its output is taken by the next stage.
 
-The table gives our budget and what run latency-1 (``runs/README.rst``) measured on messages
-without contention. The totals are the level bench's (``feed_merger_tb``, run ``workload``).
-The bench sees only the ports, so the split was not measured again in that run. The stages up to
-the sequencer and the descriptor stage are fixed when nothing contends and are taken from the
-earlier workload measurement, and stage 3 is the remainder. The margin of a stage, in
-parentheses, is its budget less the cycles taken, and a negative margin is an overrun.
+The table gives our budget and what the level bench (``feed_merger_tb``, run ``workload``) measured
+on messages without contention at commit 6006855, with ``signoff run signoff/feed_merger.toml --only
+lock,design,bench``. Its uncompressed figures equal those of run latency-1 (``runs/README.rst``).
+The bench sees only the ports, so the split was not measured in these runs, except the partition's
+first stage, which ``tests/unit/latency`` measures. The stages up to the sequencer and the
+descriptor stage are fixed when nothing contends and are taken from the earlier workload
+measurement, and stage 3 is the remainder. The margin of a stage, in parentheses, is its budget less
+the cycles taken, and a negative margin is an overrun.
 
 .. list-table::
    :header-rows: 1
@@ -539,8 +541,8 @@ parentheses, is its budget less the cycles taken, and a negative margin is an ov
    * - Field extractor finishes the trailer, and the partition output register
      - 4
      - 5 (margin -1)
-     - 11 (margin -7)
-     - 5 or 11
+     - 5 (margin -1)
+     - 5
    * - Link crossing from the farthest partition (two bay stages and the landing register)
      - 3
      - 3 (0)
@@ -570,13 +572,14 @@ parentheses, is its budget less the cycles taken, and a negative margin is an ov
    * - Total
      - 17
      - 18 or 19 (margin +5 or +6 on 24)
-     - 24 or 25 (0 or -1)
-     - 19 or 20 for an apply, about 19 + 4k for a duplicate and 24 + 4k for a park, each 6
-       more compressed
+     - 18 or 19 (+5 or +6)
+     - 19 or 20 for an apply, about 19 + 4k for a duplicate and 24 + 4k for a park, compressed
+       or not
 
 Stage 3 reads the instrument's park records one at a time, four cycles each (read, data, compare,
 decision), so every verdict that reads a record misses the 24 cycles. The measured latency in
-cycles by verdict and by the park records that it read (uncompressed and compressed):
+cycles by verdict and by the park records that it read (uncompressed and compressed), in the run
+at 6006855:
 
 .. list-table::
    :header-rows: 1
@@ -589,40 +592,40 @@ cycles by verdict and by the park records that it read (uncompressed and compres
      - 4
      - Most records
    * - 0 apply, releasing k records
-     - 18-19, 25
-     - 19-20, 25
-     - 20, 25
-     - 20, 25
-     - 20, 26
-     - 256: compressed 25
+     - 18-19, 19
+     - 19-20, 19
+     - 20, 19
+     - 20, 19
+     - 20, 20
+     - 256: compressed 19
    * - 1 apply trimmed
-     - 18-19, 25
+     - 18-19, 19
      -
      -
      -
      -
      -
    * - 2 stale
-     - 18-19, 25
+     - 18-19, 19
      -
      -
      -
      -
      -
    * - 3 wait, SYNCED, parking with k records
-     - 22-23, 28-29
-     - 28, 33-34
-     - 32, 37-38
-     - 36, 41
+     - 22-23, 22-23
+     - 28, 27-28
+     - 32, 31-32
+     - 36, 35
      -
-     - 254: 1,040; 255: compressed 1,049
+     - 254: 1,040; 255: compressed 1,043
    * - 3 park, ARMED, with k records
      - 23, -
-     - -, 33-34
+     - -, 27-28
      - 31-32, -
-     - -, 41-42
+     - -, 35-36
      - 40, -
-     - 190: 784; 191: compressed 794
+     - 190: 784; 191: compressed 788
    * - 4 resync, ARMED at the snapshot limit
      -
      -
@@ -631,7 +634,7 @@ cycles by verdict and by the park records that it read (uncompressed and compres
      - 36, -
      -
    * - 6 unknown
-     - 18-19, 24-25
+     - 18-19, 18-19
      -
      -
      -
@@ -646,13 +649,13 @@ cycles by verdict and by the park records that it read (uncompressed and compres
      -
    * - 8 duplicate of the k-th record
      -
-     - 23-24, 30
-     - 27-28, 33
-     - 32, 37-38
-     - 35, 41
-     - 256: 1,043 and 1,049; ARMED 192: compressed 793
+     - 23-24, 24
+     - 27-28, 27
+     - 32, 31-32
+     - 35, 35
+     - 256: 1,043 and 1,043; ARMED 192: 787 and 787
    * - 9 not synchronized
-     - -, 24
+     - -, 18
      -
      -
      -
@@ -662,26 +665,27 @@ cycles by verdict and by the park records that it read (uncompressed and compres
 Every depth from 4 to 190 (ARMED) and from 192 to 254 (SYNCED) was measured as well, at 24 + 4k
 cycles for an uncompressed park. The example of the specification falls in the same rows: with
 [1011,1020], [1021,1030] and [1031,1040] parked at L = 1000, connection 1's compressed [1031,1040]
-is a duplicate of the third record (37 to 38 cycles for the run's three such messages), and its
-compressed [1041,1050] walks the three records and waits (41 cycles for both such messages).
-``descriptor_latency_cycles`` is therefore 1,049, and the bench fails its goal of 24 cycles.
+is a duplicate of the third record (31 to 32 cycles for the run's three such messages), and its
+compressed [1041,1050] walks the three records and waits (35 cycles for both such messages).
+``descriptor_latency_cycles`` is therefore 1,043, and the bench fails its goal of 24 cycles.
 
 A released parked update (type 2), and a record that a walk drops (type 3), is counted from the
 last byte out of the copy engine of the message whose verdict started the walk, the same instant as
 that message's own descriptor, because the host can apply the update only from then. The apply's
 descriptor leaves first and each released record four cycles after the one before it, so the
-k-th release of a walk leaves about 19 + 4k cycles after the last byte of an uncompressed apply
-and 25 + 4k after a compressed one. latency-1 measured the releases after walks of 1 to 4 records
-at 23 to 42 cycles, the 256 releases of the deepest walk at 29 to 1,049 cycles, and the four drops
-of the ARMED resync at 40 to 52 cycles. These events are outside the 24 cycles, and their time is
-given instead. Releases after a snapshot and the resync of a park timeout are made by
-the host or a timer, have no message of their own, and were not measured.
+k-th release of a walk leaves about 19 + 4k cycles after the last byte of an apply, compressed or
+not. The run measured the releases after walks of 1 to 4 records at 23 to 36 cycles, the 256
+releases of the deepest walk at 23 to 1,043 cycles, and the four drops of the ARMED resync at 40
+to 52 cycles. These events are outside the 24 cycles, and their time is given instead. Releases
+after a snapshot and the resync of a park timeout are made by the host or a timer, have no message
+of their own, and were not measured.
 
-The 24 cycles held in latency-1 with a margin of 5 or 6 for uncompressed messages whose verdict
-reads no park record, and compressed ones took 24 or 25 cycles. A compressed message then ended only
-after the restored ``00 00 FF FF`` tail had been read as an empty stored block, so its END reached
-the extractor six cycles after the last byte. The top's table read takes five cycles where we
-planned three. A fourth link stage for ``u_inflate0`` would add a cycle to every figure.
+Where a verdict reads no park record, the 24 cycles now hold with a margin of 5 or 6 for every
+message, compressed or not. In latency-1 compressed ones took 24 or 25 cycles, because a compressed
+message ended only after the restored ``00 00 FF FF`` tail had been read as an empty stored block,
+and its END reached the extractor six cycles after the last byte. The top's table read takes five
+cycles where we planned three. A fourth link stage for ``u_inflate0`` would add a cycle to every
+figure.
 
 Meeting the bound takes two changes after netlist freeze. The partition's is built. The frame
 unwrapper marks the item that carries the restored tail, so the inflater knows where a message's
@@ -1476,7 +1480,7 @@ These figures rest on runs not yet made, and are replaced as the runs come in.
      - Fakeram typical-only view
    * - Descriptor latency
      - 17 of 24 cycles without a park record
-     - Stage count above, measured at 18 to 25 (latency-1)
+     - Stage count above, measured at 18 to 19, compressed or not (bench at 6006855)
    * - Merger macros in its region
      - 44%
      - Outline above

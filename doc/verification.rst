@@ -313,9 +313,9 @@ Coverage and mutants of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off's coverage check runs all ten runs on the RTL and needs 90% of its lines and of its
-branches. The last run (``signoff run signoff/inflate.toml --only lock,design,bench,coverage,mutants``
-at commit 6006855) reached 99.1% of the lines (1,843 of 1,860) and 97.8% of the branches (797 of
-815). Five of the points that no run reaches cannot be reached by any input: the default
+branches. The last run, ``signoff run signoff/inflate.toml --only
+lock,design,bench,coverage,mutants`` at commit 6006855, reached 99.1% of the lines (1,843 of 1,860)
+and 97.8% of the branches (797 of 815). Five of the points that no run reaches cannot be reached by any input: the default
 arms of the state cases in ``decode_control`` and ``header_lengths``, of ``length_base`` in
 ``header_build`` (called only for symbols 257 to 285) and of the token kinds in ``inflate_copy``
 (kind 7 is never sent), and the invalid arm for a distance with no table hit in ``decode_loop``,

@@ -27,9 +27,10 @@ recorded in `doc/verification.rst` (Bench of the changed revision).
 
 The base revision was **signed off on route-7 at commit 806d402**: one whole run of each level
 gave SIGNOFF PASS (signoff-inflate-3 and signoff-top-6). Since then the bench measures the
-descriptor latency exactly over every verdict, and that figure (1,049 cycles against 24) fails its
-goal. The goal is listed in `signoff/pending`, so a whole run of today's main gives SIGNOFF OPEN at
-the top, and **the design is not signed off** until the merger core is changed (planned in
+descriptor latency exactly over every verdict, and that figure (1,049 cycles against 24 in
+latency-1, 1,043 since the partition ends compressed messages at the restored tail's header) fails
+its goal. The goal is listed in `signoff/pending`, so a whole run of today's main gives SIGNOFF
+OPEN at the top, and **the design is not signed off** until the merger core is changed (planned in
 `doc/specification.rst`, Descriptor latency). The second revision, with the resend-hole change
 after netlist freeze, is built as an ECO of the routed partition and is not signed off. RTL freeze
 is declared at commit af852a9 (`doc/specification.rst`, RTL freeze and the as-built outlines).
@@ -47,7 +48,7 @@ is declared at commit af852a9 (`doc/specification.rst`, RTL freeze and the as-bu
 | Flat timing across the hierarchy, every mode and corner | worst setup +1.0 ps (slow, func), worst hold +9.0 ps (fast) | route-7 (`make checks`) |
 | One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle; 1.000 with resend holes marked (changed revision) | signoff-inflate-3, eco-bench-1 |
 | One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | signoff-inflate-3 |
-| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 1,049 (fails): 18 to 20 uncompressed and 24 to 26 compressed without a park record, and 4 more a record read, up to 256 records | latency-1 |
+| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 1,043 (fails): 18 to 20 without a park record, compressed or not, and 4 more a record read, up to 256 records | bench at 6006855 (`signoff run signoff/feed_merger.toml --only lock,design,bench`); latency-1 had 24 to 26 compressed |
 | SLVT at most 32% of cells per level | inflate 8.3%, feed_merger 8.5% (routed) | route-7 (`make slvt`) |
 | About 290,000 placed cells and 50 SRAM macros in the block | 433,298 placed and 460,882 routed (four partitions and the top), 50 macros | route-7 |
 | About 65,000 placed cells per partition | 86,947 placed, 89,919 routed at COPY_BYTES 16 | route-3 |
@@ -60,7 +61,7 @@ is declared at commit af852a9 (`doc/specification.rst`, RTL freeze and the as-bu
 | Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44%; feed_merger VDD 1.54%, VSS 1.61% | signoff-inflate-3, signoff-top-6 |
 | Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; feed_merger 26 of 30 and 16 of 20; changed partition 28 of 30 and 18 of 20 | signoff-inflate-3, signoff-top-6, eco-mut-1 |
 | Coverage of lines and branches at least 90% | inflate 99.1% and 98.0%; feed_merger 97.2% and 94.6% | signoff-inflate-3, signoff-top-6 |
-| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision, 4.9 s); feed_merger 12 runs, 79 s in sign-off's count at 806d402, and about 30 s more since latency-1 | signoff-top-6, latency-1 |
+| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.4 s at 6006855; feed_merger 12 runs, 79 s in sign-off's count at 806d402, and about 30 s more since latency-1 | signoff-top-6, latency-1 |
 | ECO: at most 150 cells added and 2% moved per partition | 14 added, 0 moved, slack unchanged, proved equal to the patched RTL | eco-1 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
@@ -76,8 +77,9 @@ ECO of the routed partition.
 Open, each with its figure:
 
 * The descriptor latency fails its 24 cycles wherever a verdict reads park records (four cycles a
-  record, 1,049 at 256), and compressed messages take 24 to 26 cycles without one (latency-1). The
-  fix changes the partition and the merger core after netlist freeze and is planned, not built.
+  record, 1,043 at 256). Without one every message takes 18 to 20 cycles, compressed or not, since
+  the partition ends a compressed message at its restored tail's header (built after netlist
+  freeze, not laid out). The merger core's change is planned, not built.
 * One `make signoff` does not fit a session: with both revisions it needs about 8 h 30 min on this
   machine at best, against about 6 hours aimed at (schedule-1). It has not been run from a clean
   checkout.
