@@ -53,6 +53,14 @@ The model refuses two inputs that the specification leaves open, so that no case
 them: a final block (BFINAL) inside a message, and a payload that does not end on a block
 boundary after the tail is appended.
 
+The model is not cycle-exact, but it marks two things about each compressed message for the
+benches' times. ``tail_header`` is set when the payload ends on the header of a stored block
+(BFINAL 0) whose padding ends at its last bit, where the partition ends the message without reading
+the tail. ``late_codes_only`` is set when the decoder has late codes of one block to do after the
+last beat and nothing else, the first of them inside the message's own bytes. ``model/vectors.py``
+times a partition set's trailer from these and the constants of ``model/timing.py``
+(:doc:`verification`, Runs of the partition).
+
 In the changed revision a beat with ``tuser[1]`` marks a resend hole and stops decode until the
 next beat is offered (:doc:`interface`, Resend holes). A mark changes when codes are decoded,
 never which bytes leave, so the model's link beats and ``CODES`` bounds are the same with and
