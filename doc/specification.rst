@@ -63,7 +63,8 @@ order.
    * - Frame unwrapper
      - ``inflate_front``
      - Parses WebSocket frames at 8 bytes a cycle and unmasks them if needed. The payload of a
-       compressed message (RSV1 set) goes to the inflater with the ``00 00 FF FF`` tail restored.
+       compressed message (RSV1 set) goes to the inflater with the ``00 00 FF FF`` tail restored
+       and marked, so that the inflater knows where the message's own bytes end.
        Uncompressed messages pass as raw bytes. Ping, pong and close frames (at most 125 bytes)
        pass as control messages, so that the host can answer pings.
    * - Header decoder and table builder
@@ -520,12 +521,14 @@ nothing else contends. The bound is taken to cover the message descriptor (type 
 verdict, compressed or not, counted from that message's own last byte. A stage is counted from the
 clock edge at which its input is taken to the edge at which its output is taken by the next stage.
 
-The table gives our budget and what run latency-1 (``runs/README.rst``) measured on messages
-without contention. The totals are the level bench's (``feed_merger_tb``, run ``workload``).
-The bench sees only the ports, so the split was not measured again in that run. The stages up to
-the sequencer and the descriptor stage are fixed when nothing contends and are taken from the
-earlier workload measurement, and stage 3 is the remainder. The margin of a stage, in
-parentheses, is its budget less the cycles taken, and a negative margin is an overrun.
+The table gives our budget and what the level bench (``feed_merger_tb``, run ``workload``) measured
+on messages without contention at commit 6006855, with ``signoff run signoff/feed_merger.toml --only
+lock,design,bench``. Its uncompressed figures equal those of run latency-1 (``runs/README.rst``).
+The bench sees only the ports, so the split was not measured in these runs, except the partition's
+first stage, which ``tests/unit/latency`` measures. The stages up to the sequencer and the
+descriptor stage are fixed when nothing contends and are taken from the earlier workload
+measurement, and stage 3 is the remainder. The margin of a stage, in parentheses, is its budget less
+the cycles taken, and a negative margin is an overrun.
 
 .. list-table::
    :header-rows: 1
@@ -538,8 +541,8 @@ parentheses, is its budget less the cycles taken, and a negative margin is an ov
    * - Field extractor finishes the trailer, and the partition output register
      - 4
      - 5 (margin -1)
-     - 11 (margin -7)
-     - 5 or 11
+     - 5 (margin -1)
+     - 5
    * - Link crossing from the farthest partition (two bay stages and the landing register)
      - 3
      - 3 (0)
@@ -569,13 +572,14 @@ parentheses, is its budget less the cycles taken, and a negative margin is an ov
    * - Total
      - 17
      - 18 or 19 (margin +5 or +6 on 24)
-     - 24 or 25 (0 or -1)
-     - 19 or 20 for an apply, about 19 + 4k for a duplicate and 24 + 4k for a park, each 6
-       more compressed
+     - 18 or 19 (+5 or +6)
+     - 19 or 20 for an apply, about 19 + 4k for a duplicate and 24 + 4k for a park, compressed
+       or not
 
 Stage 3 reads the instrument's park records one at a time, four cycles each (read, data, compare,
 decision), so every verdict that reads a record misses the 24 cycles. The measured latency in
-cycles by verdict and by the park records that it read (uncompressed and compressed):
+cycles by verdict and by the park records that it read (uncompressed and compressed), in the run
+at 6006855:
 
 .. list-table::
    :header-rows: 1
@@ -588,40 +592,40 @@ cycles by verdict and by the park records that it read (uncompressed and compres
      - 4
      - Most records
    * - 0 apply, releasing k records
-     - 18-19, 25
-     - 19-20, 25
-     - 20, 25
-     - 20, 25
-     - 20, 26
-     - 256: compressed 25
+     - 18-19, 19
+     - 19-20, 19
+     - 20, 19
+     - 20, 19
+     - 20, 20
+     - 256: compressed 19
    * - 1 apply trimmed
-     - 18-19, 25
+     - 18-19, 19
      -
      -
      -
      -
      -
    * - 2 stale
-     - 18-19, 25
+     - 18-19, 19
      -
      -
      -
      -
      -
    * - 3 wait, SYNCED, parking with k records
-     - 22-23, 28-29
-     - 28, 33-34
-     - 32, 37-38
-     - 36, 41
+     - 22-23, 22-23
+     - 28, 27-28
+     - 32, 31-32
+     - 36, 35
      -
-     - 254: 1,040; 255: compressed 1,049
+     - 254: 1,040; 255: compressed 1,043
    * - 3 park, ARMED, with k records
      - 23, -
-     - -, 33-34
+     - -, 27-28
      - 31-32, -
-     - -, 41-42
+     - -, 35-36
      - 40, -
-     - 190: 784; 191: compressed 794
+     - 190: 784; 191: compressed 788
    * - 4 resync, ARMED at the snapshot limit
      -
      -
@@ -630,7 +634,7 @@ cycles by verdict and by the park records that it read (uncompressed and compres
      - 36, -
      -
    * - 6 unknown
-     - 18-19, 24-25
+     - 18-19, 18-19
      -
      -
      -
@@ -645,13 +649,13 @@ cycles by verdict and by the park records that it read (uncompressed and compres
      -
    * - 8 duplicate of the k-th record
      -
-     - 23-24, 30
-     - 27-28, 33
-     - 32, 37-38
-     - 35, 41
-     - 256: 1,043 and 1,049; ARMED 192: compressed 793
+     - 23-24, 24
+     - 27-28, 27
+     - 32, 31-32
+     - 35, 35
+     - 256: 1,043 and 1,043; ARMED 192: 787 and 787
    * - 9 not synchronized
-     - -, 24
+     - -, 18
      -
      -
      -
@@ -661,41 +665,52 @@ cycles by verdict and by the park records that it read (uncompressed and compres
 Every depth from 4 to 190 (ARMED) and from 192 to 254 (SYNCED) was measured as well, at 24 + 4k
 cycles for an uncompressed park. The example of the specification falls in the same rows: with
 [1011,1020], [1021,1030] and [1031,1040] parked at L = 1000, connection 1's compressed [1031,1040]
-is a duplicate of the third record (37 to 38 cycles for the run's three such messages), and its
-compressed [1041,1050] walks the three records and waits (41 cycles for both such messages).
-``descriptor_latency_cycles`` is therefore 1,049, and the bench fails its goal of 24 cycles.
+is a duplicate of the third record (31 to 32 cycles for the run's three such messages), and its
+compressed [1041,1050] walks the three records and waits (35 cycles for both such messages).
+``descriptor_latency_cycles`` is therefore 1,043, and the bench fails its goal of 24 cycles.
 
 A released parked update (type 2), and a record that a walk drops (type 3), is counted from the
 last byte out of the copy engine of the message whose verdict started the walk, the same instant as
 that message's own descriptor, because the host can apply the update only from then. The apply's
 descriptor leaves first and each released record four cycles after the one before it, so the
-k-th release of a walk leaves about 19 + 4k cycles after the last byte of an uncompressed apply
-and 25 + 4k after a compressed one. latency-1 measured the releases after walks of 1 to 4 records
-at 23 to 42 cycles, the 256 releases of the deepest walk at 29 to 1,049 cycles, and the four drops
-of the ARMED resync at 40 to 52 cycles. These events are outside the 24 cycles, and their time is
-given instead. Releases after a snapshot and the resync of a park timeout are made by
-the host or a timer, have no message of their own, and were not measured.
+k-th release of a walk leaves about 19 + 4k cycles after the last byte of an apply, compressed or
+not. The run measured the releases after walks of 1 to 4 records at 23 to 36 cycles, the 256
+releases of the deepest walk at 23 to 1,043 cycles, and the four drops of the ARMED resync at 40
+to 52 cycles. These events are outside the 24 cycles, and their time is given instead. Releases
+after a snapshot and the resync of a park timeout are made by the host or a timer, have no message
+of their own, and were not measured.
 
-The 24 cycles hold with a margin of 5 or 6 for uncompressed messages whose verdict reads no park
-record, and compressed ones take 24 or 25 cycles. A compressed message ends only after the restored
-``00 00 FF FF`` tail has been read as an empty stored block, so its END reaches the extractor six
-cycles after the last byte, and the top's table read takes five cycles where we planned three. A
-fourth link stage for ``u_inflate0`` would add a cycle to every figure.
+Where a verdict reads no park record, the 24 cycles now hold with a margin of 5 or 6 for every
+message, compressed or not. In latency-1 compressed ones took 24 or 25 cycles, because a compressed
+message ended only after the restored ``00 00 FF FF`` tail had been read as an empty stored block,
+and its END reached the extractor six cycles after the last byte. The top's table read takes five
+cycles where we planned three. A fourth link stage for ``u_inflate0`` would add a cycle to every
+figure.
 
-Meeting the bound takes two changes, which are planned and not built. In the partition, the END of
-a compressed message can be given as soon as the decoder reaches a stored block header whose
-padding ends exactly at the end of the message's own bytes. The four bytes that follow are then
-the restored tail, so that block is always empty, and reading it only costs time. This takes the
-six cycles of the tail off every compressed message (24 to 26 cycles become 18 to 20). At the top,
-a verdict must read at most one park record, and in the cycles that the table read takes already.
-We plan to keep each record at a home row given by a hash of its slot and U whenever that row is
-free, to read the home row in stage 1 beside the table words, and to compare it in stage 3, so
-that a duplicate costs no cycle. Stage 3 then sends the descriptor first and writes the record, the
-old tail's link and the state word after it. A record that finds its home row taken parks in any
-free row, and a partner's copy of it is not recognized. That copy parks too, and the walk drops it
-(type 3) when L passes it, because a walk goes in arrival order and the first copy is released
-ahead of it. Both changes alter RTL after netlist freeze and the partition's layout, so both levels
-are built again and the change after netlist freeze is applied to the new base.
+Meeting the bound takes two changes after netlist freeze. The partition's is built. The frame
+unwrapper marks the item that carries the restored tail, so the inflater knows where a message's
+own bytes end. When the inflater reads a stored block header (BFINAL 0) whose padding ends exactly
+there, the four bytes that follow are the tail, that block is always empty, and reading it would
+only cost time. The inflater then sends END at once and drops the tail and its TAIL item unread.
+The END enters the first stage of the token pipeline behind the tokens in flight, so that it
+follows the block's last code without the two empty stages of the end-of-block code. Any other
+payload reads the tail as before: a final block, a stored block whose bytes run into the tail, a
+sender that kept the tail, or a corrupt stream, with the same errors, aborts and window. On the
+partition alone (``tests/unit/latency/run.sh``) the trailer of every held compressed message now
+leaves 5 cycles after its last byte leaves the copy engine, as that of an uncompressed message
+does, where it took 11. A compressed message that ends in a final block still skips the tail before
+its END and takes longer.
+
+At the top, a verdict must read at most one park record, and in the cycles that the table read
+takes already. This change is planned and not built. We plan to keep each record at a home row
+given by a hash of its slot and U whenever that row is free, to read the home row in stage 1
+beside the table words, and to compare it in stage 3, so that a duplicate costs no cycle. Stage 3
+then sends the descriptor first and writes the record, the old tail's link and the state word
+after it. A record that finds its home row taken parks in any free row, and a partner's copy of it
+is not recognized. That copy parks too, and the walk drops it (type 3) when L passes it, because a
+walk goes in arrival order and the first copy is released ahead of it. Both changes alter RTL after
+netlist freeze and the partition's layout, so both levels are built again and the change after
+netlist freeze is applied to the new base.
 
 The level bench cannot see the copy engine. The model gives, for every message, the cycles from
 the acceptance of its last ingress beat at our pin to its last byte out of the copy engine, and the
@@ -723,11 +738,14 @@ checks them and the model's exit of every held message of its sets on the RTL.
      - 5
      - Last byte to the trailer at the link port, uncompressed and control messages
    * - ``COMPRESSED_TRAILER_CYCLES``
-     - 11
-     - The same for compressed messages
+     - 5
+     - The same for a compressed message that ends on its restored tail's header
    * - ``DRAIN_HOLD_CYCLES``
      - 64
      - Idle cycles added before a measured message's last beat
+   * - ``PARTITION_HOLD_CYCLES``
+     - 2,000
+     - Idle cycles before a message's last beat from which the partition bench times its trailer
 
 The decode loop takes a code only with 28 valid bits in its window, and the tail follows the last
 beat, so the codes decoded from the last beat are those that start less than 28 bits before the
@@ -1462,7 +1480,7 @@ These figures rest on runs not yet made, and are replaced as the runs come in.
      - Fakeram typical-only view
    * - Descriptor latency
      - 17 of 24 cycles without a park record
-     - Stage count above, measured at 18 to 25 (latency-1)
+     - Stage count above, measured at 18 to 19, compressed or not (bench at 6006855)
    * - Merger macros in its region
      - 44%
      - Outline above
