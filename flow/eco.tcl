@@ -35,10 +35,6 @@ proc eco_find_inst {name} {
     return $inst
 }
 
-proc eco_drivers {net} {
-    lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }
-}
-
 proc eco_touch {net} {
     global eco_nets
     if {$net ni $eco_nets} { lappend eco_nets $net }

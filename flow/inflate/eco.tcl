@@ -12,16 +12,26 @@ set tvalid_buffer [[lindex $tvalid_loads 0] getInst]
 if {![string match BUF* [[$tvalid_buffer getMaster] getName]]} { error "eco: s_axis_tvalid drives no buffer" }
 set tready_register [eco_find_inst {s_axis_tready$_SDFF_PP0_}]
 set active_register [eco_find_inst {u_front.u_loop.active$_SDFFE_PP0P_}]
-set enable_gate [eco_find_inst _123694_]
-
 set tvalid [[$tvalid_buffer findITerm Y] getNet]
 set tready_n [[$tready_register findITerm QN] getNet]
 set active_n [[$active_register findITerm QN] getNet]
-set active_inverter [[lindex [eco_drivers [[$enable_gate findITerm A] getNet]] 0] getInst]
-if {![string match INV* [[$active_inverter getMaster] getName]]
-    || [[$active_inverter findITerm A] getNet] ne $active_n} {
-    error "eco: input A of [$enable_gate getName] is not active through one inverter"
+
+# the enable gate: the AND3 that takes active through one inverter at its input A
+set enable_gates {}
+foreach load [$active_n getITerms] {
+    set inverter [$load getInst]
+    if {[$load isOutputSignal] || ![string match INV* [[$inverter getMaster] getName]]} continue
+    foreach gate_pin [[[$inverter findITerm Y] getNet] getITerms] {
+        set gate [$gate_pin getInst]
+        if {[string match AND3* [[$gate getMaster] getName]] && [[$gate_pin getMTerm] getName] eq "A"} {
+            lappend enable_gates $gate
+        }
+    }
 }
+if {[llength $enable_gates] != 1} {
+    error "eco: [llength $enable_gates] AND3 gates take active through an inverter, not one"
+}
+set enable_gate [lindex $enable_gates 0]
 
 # tuser[1] gets its port buffer
 set user [port_net {s_axis_tuser[1]}]
