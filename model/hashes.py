@@ -58,6 +58,16 @@ def h2(function, k):
     return _linear(H2_MASKS[function], k)
 
 
+def home_row(k, first_id):
+    """Park buffer row where an update of key k with first identifier U is kept when free: the
+    low byte of h2 function 0 of the key, XOR each byte of U rotated left by its place."""
+    row = h2(0, k) & 0xFF
+    for place in range(8):
+        byte = first_id >> 8 * place & 0xFF
+        row ^= (byte << place | byte >> (8 - place)) & 0xFF
+    return row
+
+
 def slot_of(k, displacement_table):
     entry = displacement_table[h1(k)]
     return h2(entry >> 10 & 3, k) ^ (entry & 0x3FF)

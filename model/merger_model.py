@@ -6,7 +6,7 @@ Every event acts on the state left by the one before, as the sequencer's forward
 guarantees. Time is only used for park deadlines; the caller decides the order of events.
 """
 
-from .hashes import h1, key, slot_of
+from .hashes import h1, home_row, key, slot_of
 from .inflate_model import (FLAG_ABORT, FLAG_CONTROL, FLAG_IDS_VALID, FLAG_NAME_VALID)
 
 SLOTS = 1024
@@ -39,20 +39,23 @@ def descriptor(kind, verdict=0, connection=0, book=0, ids_valid=0, name_valid=0,
 class Record:
     """One parked update."""
 
-    __slots__ = ("connection", "sequence", "first_id", "last_id", "length", "deadline", "window")
+    __slots__ = ("connection", "sequence", "first_id", "last_id", "length", "deadline", "row",
+                 "window")
 
-    def __init__(self, connection, sequence, first_id, last_id, length, deadline, window=None):
+    def __init__(self, connection, sequence, first_id, last_id, length, deadline, row,
+                 window=None):
         self.connection = connection
         self.sequence = sequence
         self.first_id = first_id
         self.last_id = last_id
         self.length = length
         self.deadline = deadline
+        self.row = row
         self.window = window
 
     def fields(self):
         return (self.connection, self.sequence, self.first_id, self.last_id, self.length,
-                self.deadline)
+                self.deadline, self.row)
 
 
 class Instrument:
@@ -86,8 +89,8 @@ class Merger:
         self._latency_notes()
 
     def _latency_notes(self):
-        # For the latency figure: per message descriptor the park records that its verdict read
-        # and whether the instrument was ARMED, and per event the message that caused it and its
+        # For the latency figure: per message descriptor the park records that its instrument
+        # held when the verdict was given (the walk depth) and whether the instrument was ARMED, and per event the message that caused it and its
         # place among that message's events
         self.message_notes = [[] for _ in range(4)]
         self.event_causes = [[] for _ in range(4)]
@@ -136,9 +139,19 @@ class Merger:
             return slot, None
         return slot, entry
 
+    def used_rows(self, book):
+        return {r.row for s in self.slots if s is not None and s.book == book
+                for r in s.records}
+
     def free_records(self, book):
-        used = sum(len(s.records) for s in self.slots if s is not None and s.book == book)
-        return RECORDS_PER_BOOK - used
+        return RECORDS_PER_BOOK - len(self.used_rows(book))
+
+    def park_row(self, book, home):
+        """The home row if it is free, or else the lowest free row of the book's buffer."""
+        used = self.used_rows(book)
+        if home not in used:
+            return home
+        return min(set(range(RECORDS_PER_BOOK)) - used)
 
     def armed_records(self, book):
         return sum(len(s.records) for s in self.slots
@@ -209,9 +222,9 @@ class Merger:
             slot, instrument = self.lookup(message.tag, book)
             if instrument is None:
                 verdict, slot = UNKNOWN, 0
-        read, armed = 0, False
+        held, armed = 0, False
         if verdict is None:
-            read = self._records_read(instrument, message.first_id, message.last_id)
+            held = len(instrument.records)
             armed = instrument.state == ARMED
             verdict, apply_from = self._update(slot, instrument, connection, sequence,
                                                message.first_id, message.last_id,
@@ -224,32 +237,21 @@ class Merger:
         value = descriptor(TYPE_MESSAGE, verdict, slot=slot, apply_from=apply_from,
                            last_applied=last_applied, **fields)
         self.messages[connection].append(value)
-        self.message_notes[connection].append((read, armed))
+        self.message_notes[connection].append((held, armed))
         if instrument is not None and verdict in (APPLY, TRIMMED):
             self._walk(slot, instrument)
         return value
 
     @staticmethod
-    def _records_read(instrument, first_id, last_id):
-        """Park records that the verdict reads: none for a stale update or an UNSYNCED
-        instrument, up to the match for a duplicate, and all of them otherwise."""
-        records = instrument.records
-        if instrument.state == UNSYNCED:
-            return 0
-        if instrument.state == SYNCED and last_id <= instrument.last:
-            return 0
-        if instrument.state == SYNCED and first_id <= instrument.last + 1:
-            return len(records)
-        for position, record in enumerate(records, 1):
-            if record.first_id == first_id and record.last_id == last_id:
-                return position
-        return len(records)
-
-    def _duplicate(self, instrument, first_id, last_id):
-        return any(r.first_id == first_id and r.last_id == last_id for r in instrument.records)
+    def _duplicate(instrument, home, first_id, last_id):
+        """Only the record at the update's home row is compared. A partner copy that parked
+        elsewhere, because its home row was taken, is not recognized."""
+        return any(r.row == home and r.first_id == first_id and r.last_id == last_id
+                   for r in instrument.records)
 
     def _update(self, slot, instrument, connection, sequence, first_id, last_id, length, time):
         book = instrument.book
+        home = home_row(key(instrument.tag, book), first_id)
         if instrument.state == UNSYNCED:
             return NOT_SYNCED, 0
         if instrument.state == SYNCED:
@@ -261,23 +263,24 @@ class Merger:
                 instrument.last = last_id
                 self.counters["applied"] += 1
                 return (APPLY if first_id == last + 1 else TRIMMED), max(first_id, last + 1)
-            if self._duplicate(instrument, first_id, last_id):
+            if self._duplicate(instrument, home, first_id, last_id):
                 self.counters["duplicates"] += 1
                 return DUPLICATE, 0
             if self.free_records(book) > 0:
                 instrument.records.append(Record(connection, sequence, first_id, last_id,
                                                  length, time + self.park_timeout,
+                                                 self.park_row(book, home),
                                                  self._deadline_window()))
                 self.counters["parked"] += 1
                 return WAIT, 0
         else:
-            if self._duplicate(instrument, first_id, last_id):
+            if self._duplicate(instrument, home, first_id, last_id):
                 self.counters["duplicates"] += 1
                 return DUPLICATE, 0
             if (self.armed_records(book) < self.snapshot_limit
                     and self.free_records(book) > 0):
                 instrument.records.append(Record(connection, sequence, first_id, last_id,
-                                                 length, None))
+                                                 length, None, self.park_row(book, home)))
                 self.counters["parked"] += 1
                 return WAIT, 0
         self.counters["resyncs"] += 1

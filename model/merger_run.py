@@ -209,15 +209,15 @@ def egress_word(data, keep, last, user):
 
 def end_word(message, notes):
     """Latency data of one message: its last ingress beat, the cycles from that beat at our pin
-    to its last byte out of the copy engine, and the park records that its verdict read."""
+    to its last byte out of the copy engine, and the park records that its instrument held."""
     compressed = not message.flags & FLAG_UNCOMPRESSED and not message.aborted
     late = message.late_codes if compressed else 0
     exact = not (message.aborted or message.fragmented or compressed and (
         message.late_block or any(length > COPY_BYTES for length in message.late_copies)))
-    read, armed = notes
+    held, armed = notes
     exit_cycles = copy_exit_cycles(compressed, late, at_pin=True)
     return (message.beat | exit_cycles << 20 | int(compressed) << 32 | int(exact) << 33
-            | int(armed) << 34 | read << 36)
+            | int(armed) << 34 | held << 36)
 
 
 def cause_word(cause):

@@ -17,7 +17,7 @@ from model.driver import PARTITION, find_displacements, random_names, slot_in  #
 from model.encode import TokenDeflater, ServerDeflater, frame  # noqa: E402
 from model.deflate import (BLOCK_SETUP, DIST_BASE, FIXED_DISTANCE_LENGTHS,  # noqa: E402
                            FIXED_LITERAL_LENGTHS, inflate_message)
-from model.hashes import h1, key, name_tag  # noqa: E402
+from model.hashes import h1, home_row, key, name_tag  # noqa: E402
 from model.inflate_model import InflatePartition  # noqa: E402
 from model.merger_run import message_events  # noqa: E402
 from model.streams import stream_beats  # noqa: E402
@@ -830,8 +830,8 @@ def streams(senders):
     return [sender.segments for sender in senders]
 
 
-# Directed latency traffic after the workload's busy part. A message that reads r park records
-# keeps the sequencer for about 4 cycles a record, so the next message waits that long and then
+# Directed latency traffic after the workload's busy part. A walk over r park records keeps the
+# sequencer for about 4 cycles a record, so the next message waits that long and then
 # LATENCY_LEAD more, which lets its descriptor leave with nothing else in flight. Most fill
 # messages wait only FILL_LEAD, which still clears the descriptor before the next last beat.
 # Instruments change connection or meet a host operation only after ORDER_LEAD, beyond the
@@ -854,14 +854,14 @@ class Directed:
         self.senders = senders
         self.time = time
 
-    def send(self, connection, name, first_id, last_id, compressed=False, records=0,
+    def send(self, connection, name, first_id, last_id, compressed=False, walk=0,
              lead=LATENCY_LEAD, short=False):
         if short:
             text = fill_update(name, first_id, last_id)
         else:
             text = small_update(self.rng, name, first_id, last_id, event_clock(self.rng))
         last = self.senders[connection].send(self.time, text, compressed)
-        self.time = last + WALK_CYCLES * records + lead
+        self.time = last + WALK_CYCLES * walk + lead
         return last
 
     def pause(self, cycles=ORDER_LEAD):
@@ -880,18 +880,34 @@ def sweep_synced(directed, connection, name, last, compressed):
     last += 20
     for count in range(1, 5):
         for index in range(count):
-            send(connection, name, last + 11 + 10 * index, last + 20 + 10 * index, compressed,
-                 records=index)
+            send(connection, name, last + 11 + 10 * index, last + 20 + 10 * index, compressed)
         for index in range(count - 1, -1, -1):
-            send(connection, name, last + 11 + 10 * index, last + 20 + 10 * index, compressed,
-                 records=index + 1)
-        send(connection, name, last + 1, last + 10, compressed, records=count)
+            send(connection, name, last + 11 + 10 * index, last + 20 + 10 * index, compressed)
+        send(connection, name, last + 1, last + 10, compressed, walk=count)
         last += 10 + 10 * count
     return last
 
 
+def home_collision(directed, name, last):
+    """A SYNCED instrument at L = last parks A, then B whose home row is A's, so B parks in
+    another row. The partner's copy of B finds A at its home row and parks too. The apply of
+    L+1 then releases A and B and drops the copy."""
+    tag = key(name_tag(name), 0)
+    first = last + 2
+    split = next(v for v in range(first + 1, first + 4096)
+                 if home_row(tag, v + 1) == home_row(tag, first))
+    send = directed.send
+    send(0, name, first, split)
+    send(0, name, split + 1, split + 10)
+    directed.pause()
+    send(1, name, split + 1, split + 10)
+    send(1, name, split + 1, split + 10, compressed=True)
+    directed.pause()
+    send(0, name, last + 1, last + 1, walk=4)
+
+
 def latency_walks(rng, senders, host, names, time):
-    """Directed traffic for the latency of every verdict against the park records it reads,
+    """Directed traffic for the latency of every verdict against the records its instrument holds,
     in compressed and uncompressed messages; returns the cycle after the last message."""
     directed = Directed(rng, senders, time)
     send = directed.send
@@ -900,18 +916,20 @@ def latency_walks(rng, senders, host, names, time):
     # then a duplicate of the third and a new gap from connection 1, then an apply that
     # releases all four
     x = names["x"]
-    send(0, x, 1011, 1020, records=0)
-    send(0, x, 1021, 1030, records=1)
-    send(0, x, 1031, 1040, records=2)
+    send(0, x, 1011, 1020)
+    send(0, x, 1021, 1030)
+    send(0, x, 1031, 1040)
     directed.pause()
-    send(1, x, 1031, 1040, compressed=True, records=3)
-    send(1, x, 1041, 1050, compressed=True, records=3)
+    send(1, x, 1031, 1040, compressed=True)
+    send(1, x, 1041, 1050, compressed=True)
     directed.pause()
-    send(0, x, 1001, 1010, records=4)
+    send(0, x, 1001, 1010, walk=4)
     directed.pause()
 
     # Depths 0 to 4 on SYNCED instruments, one uncompressed and one compressed
-    sweep_synced(directed, 0, names["synced_plain"], 3000, False)
+    last = sweep_synced(directed, 0, names["synced_plain"], 3000, False)
+    directed.pause()
+    home_collision(directed, names["synced_plain"], last)
     directed.pause()
     sweep_synced(directed, 1, names["synced_compressed"], 4000, True)
     directed.pause()
@@ -926,13 +944,13 @@ def latency_walks(rng, senders, host, names, time):
     # snapshot limit lowered to four resynchronizes on the fifth, dropping the four records
     z = names["armed"]
     for index in range(4):
-        send(2, z, 101 + 10 * index, 110 + 10 * index, compressed=index % 2 == 1, records=index)
-    send(2, z, 131, 140, records=4)
-    send(2, z, 131, 140, compressed=True, records=4)
+        send(2, z, 101 + 10 * index, 110 + 10 * index, compressed=index % 2 == 1)
+    send(2, z, 131, 140)
+    send(2, z, 131, 140, compressed=True)
     host.append({"op": "at", "time": directed.pause()})
     host.append({"op": "write", "address": 0x0010, "data": 4})
     directed.pause()
-    send(2, z, 141, 150, records=4)
+    send(2, z, 141, 150, walk=4)
     send(2, z, 151, 160, compressed=True)
     host.append({"op": "at", "time": directed.pause()})
     host.append({"op": "write", "address": 0x0010, "data": 192})
@@ -940,32 +958,34 @@ def latency_walks(rng, senders, host, names, time):
 
     # The most records that one instrument can hold: 192 while ARMED (the snapshot limit),
     # then 256 once SYNCED (the whole park buffer of book 1). A few fills, compressed ones
-    # among them, and the walks over every record wait LATENCY_LEAD.
+    # among them, and the walks over every record wait LATENCY_LEAD. Each fill is one
+    # identifier from a multiple of 256, so that every record has a home row of its own and
+    # the duplicates of the last one are recognized.
     w = names["deep"]
-    limit, records = 192, 256
+    limit, records, base = 192, 256, 2048
 
     def fill(index):
         measured = index in (0, 1, 2, 3, 64, 128) or index >= limit - 2 and index < limit \
             or index >= records - 2
         compressed = measured and index % 2 == 1
-        send(2, w, 2001 + 10 * index, 2010 + 10 * index, compressed, records=index,
+        send(2, w, base + index, base + index, compressed,
              lead=LATENCY_LEAD if measured or index + 1 in (64, 128, limit - 2, records - 2)
              else FILL_LEAD, short=not compressed)
 
     for index in range(limit):
         fill(index)
-    last_record = 2001 + 10 * (limit - 1)
-    send(2, w, last_record, last_record + 9, records=limit)
-    send(2, w, last_record, last_record + 9, compressed=True, records=limit)
+    last_record = base + limit - 1
+    send(2, w, last_record, last_record)
+    send(2, w, last_record, last_record, compressed=True)
     host.append({"op": "at", "time": directed.pause()})
-    host.append({"op": "snapshot", "book": 1, "name": w, "id": 1990})
+    host.append({"op": "snapshot", "book": 1, "name": w, "id": base - 11})
     directed.pause(WALK_CYCLES * limit + ORDER_LEAD)
     for index in range(limit, records):
         fill(index)
-    last_record = 2001 + 10 * (records - 1)
-    send(2, w, last_record, last_record + 9, records=records)
-    send(2, w, last_record, last_record + 9, compressed=True, records=records)
-    send(2, w, 1991, 2000, compressed=True, records=records)
+    last_record = base + records - 1
+    send(2, w, last_record, last_record)
+    send(2, w, last_record, last_record, compressed=True)
+    send(2, w, base - 10, base - 1, compressed=True, walk=records)
     return directed.pause()
 
 
@@ -1305,13 +1325,16 @@ def merger_park_full_timeout():
     # gapped updates that time out one by one
     host += [{"op": "at", "time": release_end + 600},
              {"op": "write", "address": 0x000C, "data": 3000}]
+    # A partner copy whose home row is taken parks as well, so the spacing keeps every
+    # deadline at least 900 cycles from every arrival.
     start = release_end + 2000
+    spacing, partner = 3900, 1800
     for index, name in enumerate(timed):
-        senders[index & 1].send(start + 1500 * index, small_update(rng, name, 105, 106,
-                                                                  event_clock(rng)))
-        senders[1 - (index & 1)].send(start + 1500 * index + 900,
+        senders[index & 1].send(start + spacing * index, small_update(rng, name, 105, 106,
+                                                                     event_clock(rng)))
+        senders[1 - (index & 1)].send(start + spacing * index + partner,
                                       small_update(rng, name, 105, 106, event_clock(rng)))
-    after = start + 4 * 1500 + 3000 + 1500
+    after = start + 4 * spacing + 3000 + 1500
     for index, name in enumerate(timed):
         senders[0].send(after + 700 * index, small_update(rng, name, 101, 104,
                                                           event_clock(rng)))

@@ -3,7 +3,7 @@
 import pytest
 
 from model.driver import find_displacements
-from model.hashes import h1, key, name_tag, slot_of
+from model.hashes import h1, home_row, key, name_tag, slot_of
 from model.inflate_model import (FLAG_ABORT, FLAG_CONTROL, FLAG_IDS_VALID, FLAG_NAME_VALID,
                                  Message)
 from model.merger_model import (ARMED, Merger, SYNCED, UNSYNCED, decode_descriptor)
@@ -83,6 +83,57 @@ def test_armed_limit():
     assert verdict(merger.message(2, update(10, 10, names[1]), 0))[0] == 3
     assert verdict(merger.message(2, update(11, 11, names[1]), 0))[0] == 4
     assert [t for t, *_ in events(merger, 2)] == [3]
+
+
+def rows(merger, name=NAME, book=0):
+    return [r.row for r in merger.lookup(name_tag(name), book)[1].records]
+
+
+def colliding(first_id, name=NAME, book=0):
+    """The first identifier above first_id whose home row is that of first_id."""
+    home = home_row(key(name_tag(name), book), first_id)
+    return next(v for v in range(first_id + 1, first_id + 1 << 16)
+                if home_row(key(name_tag(name), book), v) == home)
+
+
+def test_duplicate_found_at_home_row():
+    merger = merger_with([NAME])
+    for first_id in (111, 121, 131):
+        assert verdict(merger.message(0, update(first_id, first_id + 9), 0))[0] == 3
+    tag = key(name_tag(NAME), 0)
+    assert rows(merger) == [home_row(tag, v) for v in (111, 121, 131)]
+    assert verdict(merger.message(1, update(131, 140), 0))[0] == 8
+    assert verdict(merger.message(1, update(131, 139), 0))[0] == 3
+    assert merger.counters["duplicates"] == 1
+
+
+def test_duplicate_home_row_taken_parks_and_is_dropped():
+    merger = merger_with([NAME])
+    split = colliding(102) - 1
+    assert verdict(merger.message(0, update(102, split), 0))[0] == 3
+    assert verdict(merger.message(0, update(split + 1, split + 5), 0))[0] == 3
+    home = home_row(key(name_tag(NAME), 0), 102)
+    assert rows(merger) == [home, 0 if home else 1]
+    assert verdict(merger.message(1, update(split + 1, split + 5), 0))[0] == 3
+    assert len(rows(merger)) == 3
+    assert verdict(merger.message(0, update(101, 101), 0))[0] == 0
+    assert events(merger, 0) == [(2, 102, split, 102, split),
+                                 (2, split + 1, split + 5, split + 1, split + 5)]
+    assert events(merger, 1) == [(3, split + 1, split + 5, 0, split + 5)]
+    assert merger.lookup(name_tag(NAME), 0)[1].records == []
+
+
+def test_resync_descriptor_before_drops():
+    merger = merger_with([NAME], state=ARMED)
+    merger.snapshot_limit = 2
+    for first_id in (11, 21):
+        merger.set_cause((0, len(merger.messages[0])))
+        assert verdict(merger.message(0, update(first_id, first_id + 9), 0))[0] == 3
+    merger.set_cause((1, 0))
+    assert verdict(merger.message(1, update(31, 40), 0))[0] == 4
+    assert [t for t, *_ in events(merger, 0)] == [3, 3]
+    assert merger.event_causes[0] == [((1, 0), 1), ((1, 0), 2)]
+    assert merger.message_notes[1] == [(2, True)]
 
 
 def test_snapshot_race():
