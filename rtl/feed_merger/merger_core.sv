@@ -1,9 +1,10 @@
 // Merger core of the feed merger: instrument table, update sequencer, host operations and park
 // buffers. Trailers and host operations enter one lookup pipeline (hash, slot and table read,
-// tag compare with state forwarding) and reach the sequencer stage, which gives the verdict and
-// issues the state write. Anything that touches park records (parking, the release walk, drops,
-// park timeouts, bucket moves) holds the sequencer for a few cycles per record while its events
-// leave through the output register in the order they are made.
+// tag compare with state forwarding), which also reads a message's home row in the park buffer,
+// and reach the sequencer stage, which gives the verdict and issues the state write. A message's
+// verdict and descriptor come in the sequencer's first cycle, and we write a parked record and
+// its link after that. Walks over park records (releases, drops, park timeouts) and bucket moves
+// hold the sequencer for a few cycles per record while their events leave in the order made.
 module merger_core
     import merger_pkg::*;
     import merger_hash_pkg::*;
@@ -46,14 +47,12 @@ module merger_core
 
     typedef enum logic [4:0] {
         F_IDLE,
-        F_HEAD,
         F_WALK_READ,
         F_WALK_WAIT,
         F_WALK_CHECK,
         F_WALK_PROC,
         F_PASS_END,
-        F_PARK_DECIDE,
-        F_PARK_ALLOC,
+        F_TAIL_READ,
         F_PARK_WRITE,
         F_PARK_TAIL,
         F_FINAL,
@@ -76,8 +75,7 @@ module merger_core
         F_MOVE_DONE
     } fsm_e;
 
-    typedef enum logic [1:0] {
-        W_DUP,
+    typedef enum logic {
         W_DROP,
         W_RELEASE
     } walk_e;
@@ -504,8 +502,22 @@ module merger_core
     logic                                   r2_hashed;
     logic [9:0]                             r2_slot;
 
+    // Home row of a message in its book's park buffer, carried in the record field
+    logic [7:0] home_row;
+
+    always_comb begin
+        home_row = r1_h2[0][7:0];
+        for (int place = 0; place < 8; place++) begin
+            home_row = home_row ^ 8'({r1_op.first_id[8*place +: 8], r1_op.first_id[8*place +: 8]}
+                                     >> (8 - place));
+        end
+    end
+
     always_ff @(posedge r2_clk) begin
         r2_op <= r1_op;
+        if (r1_op.kind == OP_MESSAGE) begin
+            r2_op.record <= home_row;
+        end
         r2_entry_parts <= lookup_parts;
         r2_h2 <= r1_h2;
         r2_hashed <= r1_op.kind != OP_TIMEOUT;
@@ -519,26 +531,37 @@ module merger_core
     end
     assign r2_slot = r2_hashed ? r2_h2[r2_entry[11:10]] ^ r2_entry[9:0] : r2_op.slot;
 
-    // Table read, unless the output stage writes the same bank in this cycle
+    // Table read, unless the output stage writes the same bank in this cycle. A message reads
+    // its home row beside it, unless the sequencer holds the park buffers' port.
     logic       r5_write_now;
     logic       r2_read;
+    logic       r2_home;
     logic       r2_blocked;
+    logic       home_read;
+    logic       park_access;
 
     assign r5_write_now = r5_valid && r5_ev.write && !r5_written;
-    assign r2_blocked = r2_op.lookup && r5_write_now && r5_ev.slot[9:8] == r2_slot[9:8];
+    assign r2_home = r2_op.lookup && r2_op.kind == OP_MESSAGE;
+    assign r2_blocked = (r2_op.lookup && r5_write_now && r5_ev.slot[9:8] == r2_slot[9:8])
+                        || (r2_home && park_access);
     assign r3_accept = !r3_valid || r3_advance;
     assign r2_advance = r2_valid && r3_accept && !r2_blocked;
     assign r2_read = r2_advance && r2_op.lookup;
+    assign home_read = r2_advance && r2_home;
+
+    logic           r3_home_fresh;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             r3_valid <= 1'b0;
             r3_fresh <= 1'b0;
+            r3_home_fresh <= 1'b0;
         end else begin
             if (r3_accept) begin
                 r3_valid <= r2_advance;
             end
             r3_fresh <= r2_read || (move_ce && !move_we);
+            r3_home_fresh <= home_read;
         end
     end
 
@@ -584,6 +607,23 @@ module merger_core
         r3_hold_tag <= read_tag;
     end
 
+    // Home record compare, straight from the park buffer's read data in the cycle after the
+    // read. Only the result is held, as the data is lost once the port reads again.
+    park_record_t   park_rdata;
+    logic           r3_home_same;
+    logic           r3_home_hold;
+    logic           rc_home_same;
+
+    assign r3_home_same = park_rdata.first_id == r3_op.first_id
+                          && park_rdata.last_id == r3_op.last_id
+                          && park_rdata.slot == r3_op.slot;
+
+    always_ff @(posedge clk) begin
+        if (r3_home_fresh) begin
+            r3_home_hold <= r3_home_same;
+        end
+    end
+
     assign rc_accept = !rc_valid || rc_advance;
     assign r3_advance = r3_valid && rc_accept;
 
@@ -606,6 +646,7 @@ module merger_core
         rc_op <= r3_op;
         rc_word <= r3_fresh ? read_word : r3_hold_word;
         rc_tag <= r3_fresh ? read_tag : r3_hold_tag;
+        rc_home_same <= r3_home_fresh ? r3_home_same : r3_home_hold;
     end
 
     // Tag compare with state forwarding. A later operation on the same slot takes the newest
@@ -657,6 +698,41 @@ module merger_core
         forward_match = |(source_pick & source_tag);
     end
 
+    // Home record forwarding. A message's home row may be written by the two operations ahead
+    // of it after its read, so the last two new records are compared as well, newest first. The
+    // bitmap is read here too, since nothing sets or clears a record while an operation enters
+    // the sequencer.
+    logic           record_written [2];
+    logic           record_written_book [2];
+    logic [7:0]     record_written_row [2];
+    logic [9:0]     record_written_slot [2];
+    logic [63:0]    record_written_first [2];
+    logic [63:0]    record_written_last [2];
+    logic [1:0]     forward_row;
+    logic [1:0]     forward_same;
+    logic           home_same;
+    logic           home_used;
+    logic           home_taken;
+    logic           home_match;
+
+    always_comb begin
+        for (int source = 0; source < 2; source++) begin
+            forward_row[source] = record_written[source]
+                                  && record_written_book[source] == rc_op.book
+                                  && record_written_row[source] == rc_op.record;
+            forward_same[source] = record_written_first[source] == rc_op.first_id
+                                   && record_written_last[source] == rc_op.last_id
+                                   && record_written_slot[source] == rc_op.slot;
+        end
+        if (forward_row[0]) begin
+            home_same = forward_same[0];
+        end else if (forward_row[1]) begin
+            home_same = forward_same[1];
+        end else begin
+            home_same = rc_home_same;
+        end
+    end
+
     assign r4_accept = !r4_valid || r4_retire;
     assign rc_advance = rc_valid && r4_accept;
 
@@ -682,6 +758,8 @@ module merger_core
         cur_tag <= forward_tag;
         cur_key_match <= forward_match;
         r4_write_tag <= rc_op.kind == OP_INSERT ? rc_op.tag : forward_tag;
+        home_taken <= home_used;
+        home_match <= home_used && home_same;
     end
 
     // Sequencer: verdict of the operation in its first cycle
@@ -696,8 +774,10 @@ module merger_core
     logic [3:0]     fast_result;
     state_word_t    fast_word;
     logic           fast_walk;
-    logic           fast_head;
-    logic [3:0]     fast_verdict;
+    logic           fast_lead;
+    logic           fast_park;
+    logic           fast_resync;
+    logic           can_park;
     event_t         message_ev;
 
     assign found = cur_key_match && cur.state != ST_FREE && cur.book == r4_op.book;
@@ -723,8 +803,9 @@ module merger_core
     always_comb begin
         fast = 1'b1;
         fast_walk = 1'b0;
-        fast_head = 1'b0;
-        fast_verdict = V_UNKNOWN;
+        fast_lead = 1'b0;
+        fast_park = 1'b0;
+        fast_resync = 1'b0;
         fast_result = RES_OK;
         fast_word = cur;
         fast_ev = message_ev;
@@ -744,20 +825,26 @@ module merger_core
                     end else if (cur.state == ST_SYNCED && stale) begin
                         fast_ev.verdict = V_STALE;
                     end else if (cur.state == ST_SYNCED && in_order) begin
-                        fast_verdict = exact ? V_APPLY : V_TRIMMED;
-                        fast_ev.verdict = fast_verdict;
+                        fast_ev.verdict = exact ? V_APPLY : V_TRIMMED;
                         fast_ev.apply_from = cur_next;
                         fast_ev.last_after = r4_op.last_id;
                         fast_word.last = r4_op.last_id;
-                        fast_ev.write = 1'b1;
                         fast_ev.word = fast_word;
                         if (cur.count != '0) begin
                             fast = 1'b0;
                             fast_walk = 1'b1;
-                            fast_head = 1'b1;
+                            fast_lead = 1'b1;
+                        end else begin
+                            fast_ev.write = 1'b1;
                         end
+                    end else if (home_match) begin
+                        fast_ev.verdict = V_DUPLICATE;
                     end else begin
                         fast = 1'b0;
+                        fast_lead = 1'b1;
+                        fast_park = can_park;
+                        fast_resync = !can_park;
+                        fast_ev.verdict = can_park ? V_WAIT : V_RESYNC;
                     end
                 end
             end
@@ -825,20 +912,17 @@ module merger_core
     park_record_t   record;
     park_record_t   record_kept;
     state_word_t    work;
-    logic [3:0]     head_verdict;
-    logic           final_desc;
-    logic           final_write;
-    logic [3:0]     final_verdict;
     logic [3:0]     fsm_result;
     logic [7:0]     alloc_slot;
+    logic [7:0]     park_row;
     logic [8:0]     armed_count [2];
+    logic [8:0]     armed_update;
+    logic           armed_change;
     logic [1:0]     armed_below;
 
-    logic           park_access;
     logic           park_write;
     logic [7:0]     park_index;
     park_record_t   park_wdata;
-    park_record_t   park_rdata;
     logic [7:0]     alloc_index;
     logic           alloc_available;
     logic           park_set;
@@ -849,11 +933,9 @@ module merger_core
 
     logic           walk_drop;
     logic           walk_release;
-    logic           walk_duplicate;
     logic           walk_removal;
     logic           walk_link;
     logic           walk_last_record;
-    logic           can_park;
     logic           timeout_live;
     logic [DEADLINE_BITS-1:0] overdue;
     event_t         record_ev;
@@ -865,8 +947,6 @@ module merger_core
     logic [3:0]     last_equal;
     logic [3:0]     first_less;
     logic [3:0]     first_equal;
-    logic [3:0]     same_first;
-    logic [3:0]     same_last;
     logic           last_not_above;
     logic           first_not_above;
 
@@ -885,12 +965,20 @@ module merger_core
     assign walk_last_record = walk_remaining == 9'd1;
     assign can_park = alloc_available && (cur.state != ST_ARMED || armed_below[r4_op.book]);
 
-    // The limit compare is registered. A park decision comes at least one cycle after the
-    // count register last changed, so the registered result is never stale.
+    // The limit compare is registered, with the count that the retiring operation leaves, so
+    // that the next operation's park decision in its first cycle sees it.
+    assign armed_change = r4_retire && r4_ev_valid && r4_ev.write;
+    assign armed_update = armed_count[r4_op.book]
+                          + ((r4_ev.word.state == ST_ARMED) ? r4_ev.word.count : 9'd0)
+                          - ((cur.state == ST_ARMED) ? cur.count : 9'd0);
 
     always_ff @(posedge clk) begin
         for (int book = 0; book < 2; book++) begin
-            armed_below[book] <= {23'd0, armed_count[book]} < snapshot_limit;
+            if (armed_change && r4_op.book == 1'(book)) begin
+                armed_below[book] <= {23'd0, armed_update} < snapshot_limit;
+            end else begin
+                armed_below[book] <= {23'd0, armed_count[book]} < snapshot_limit;
+            end
         end
     end
     assign overdue = now - record.deadline;
@@ -938,18 +1026,7 @@ module merger_core
         r4_ev = fast_ev;
         case (fsm)
             F_IDLE: begin
-                r4_ev_valid = r4_valid && fast && fast_ev_valid;
-            end
-            F_HEAD: begin
-                r4_ev = message_ev;
-                r4_ev.slot = r4_op.slot;
-                r4_ev.verdict = head_verdict;
-                r4_ev.last_after = cur.last;
-                if (head_verdict != V_RESYNC) begin
-                    r4_ev.apply_from = cur_next;
-                    r4_ev.last_after = r4_op.last_id;
-                end
-                r4_ev_valid = 1'b1;
+                r4_ev_valid = r4_valid && ((fast && fast_ev_valid) || fast_lead);
             end
             F_WALK_PROC: begin
                 r4_ev = record_ev;
@@ -960,17 +1037,12 @@ module merger_core
                 r4_ev_valid = timeout_live;
             end
             F_FINAL: begin
-                r4_ev = message_ev;
-                r4_ev.desc = final_desc;
-                r4_ev.verdict = final_verdict;
+                r4_ev = '0;
                 r4_ev.slot = r4_op.slot;
-                r4_ev.last_after = work.last;
-                r4_ev.write = final_write;
+                r4_ev.tag = cur_tag;
+                r4_ev.write = 1'b1;
                 r4_ev.word = work;
-                if (r4_op.kind != OP_MESSAGE) begin
-                    r4_ev.tag = cur_tag;
-                end
-                r4_ev_valid = final_desc || final_write;
+                r4_ev_valid = 1'b1;
             end
             default: ;
         endcase
@@ -980,13 +1052,15 @@ module merger_core
         r4_retire = 1'b0;
         case (fsm)
             F_IDLE:  r4_retire = r4_valid && fast && (!fast_ev_valid || r5_accept);
-            F_FINAL: r4_retire = !r4_ev_valid || r5_accept;
+            F_FINAL: r4_retire = r5_accept;
             F_QUIET: r4_retire = 1'b1;
             default: ;
         endcase
     end
 
     // Park buffer port
+    assign park_row = home_taken ? alloc_index : r4_op.record;
+
     always_comb begin
         park_access = 1'b0;
         park_write = 1'b0;
@@ -1014,14 +1088,16 @@ module merger_core
                 park_write = 1'b1;
                 park_index = prev_index;
             end
-            F_PARK_ALLOC: begin
-                park_set = 1'b1;
-                park_mark_index = alloc_index;
+            F_TAIL_READ: begin
+                park_access = 1'b1;
+                park_index = cur.tail;
             end
             F_PARK_WRITE: begin
                 park_access = 1'b1;
                 park_write = 1'b1;
-                park_index = alloc_slot;
+                park_set = 1'b1;
+                park_mark_index = park_row;
+                park_index = park_row;
                 park_wdata = '0;
                 park_wdata.first_id = r4_op.first_id;
                 park_wdata.last_id = r4_op.last_id;
@@ -1057,6 +1133,12 @@ module merger_core
         .access_index    (park_index),
         .access_wdata    (park_wdata),
         .access_rdata    (park_rdata),
+        .home_valid      (home_read),
+        .home_book       (r2_op.book),
+        .home_index      (r2_op.record),
+        .home_query_book (rc_op.book),
+        .home_query_index(rc_op.record),
+        .home_used       (home_used),
         .alloc_book      (r4_op.book),
         .alloc_index     (alloc_index),
         .alloc_available (alloc_available),
@@ -1351,26 +1433,24 @@ module merger_core
             armed_count[0] <= '0;
             armed_count[1] <= '0;
         end else begin
-            if (r4_retire && r4_ev_valid && r4_ev.write) begin
-                armed_count[r4_op.book] <= armed_count[r4_op.book]
-                    + ((r4_ev.word.state == ST_ARMED) ? r4_ev.word.count : 9'd0)
-                    - ((cur.state == ST_ARMED) ? cur.count : 9'd0);
+            if (armed_change) begin
+                armed_count[r4_op.book] <= armed_update;
             end
             case (fsm)
                 F_IDLE: begin
                     if (r4_valid && !fast) begin
                         case (r4_op.kind)
-                            OP_MESSAGE: fsm <= fast_head ? F_HEAD
-                                             : (cur.count != '0 ? F_WALK_READ : F_PARK_DECIDE);
+                            OP_MESSAGE: begin
+                                if (r5_accept && fast_park) begin
+                                    fsm <= cur.count != '0 ? F_TAIL_READ : F_PARK_WRITE;
+                                end else if (r5_accept) begin
+                                    fsm <= cur.count != '0 ? F_WALK_READ : F_FINAL;
+                                end
+                            end
                             OP_MOVE:    fsm <= F_MOVE_DRAIN;
                             OP_TIMEOUT: fsm <= F_TIMEOUT_READ;
                             default:    fsm <= F_WALK_READ;
                         endcase
-                    end
-                end
-                F_HEAD: begin
-                    if (r5_accept) begin
-                        fsm <= F_WALK_READ;
                     end
                 end
                 F_WALK_READ: begin
@@ -1383,15 +1463,7 @@ module merger_core
                     fsm <= F_WALK_PROC;
                 end
                 F_WALK_PROC: begin
-                    if (walk_mode == W_DUP) begin
-                        if (walk_duplicate) begin
-                            fsm <= F_FINAL;
-                        end else if (walk_last_record) begin
-                            fsm <= F_PARK_DECIDE;
-                        end else begin
-                            fsm <= F_WALK_READ;
-                        end
-                    end else if (!r4_ev_valid || r5_accept) begin
+                    if (!r4_ev_valid || r5_accept) begin
                         if (walk_last_record) begin
                             fsm <= walk_mode == W_DROP ? F_FINAL : F_PASS_END;
                         end else begin
@@ -1406,16 +1478,7 @@ module merger_core
                         fsm <= F_FINAL;
                     end
                 end
-                F_PARK_DECIDE: begin
-                    if (can_park) begin
-                        fsm <= F_PARK_ALLOC;
-                    end else if (cur.count != '0) begin
-                        fsm <= F_HEAD;
-                    end else begin
-                        fsm <= F_FINAL;
-                    end
-                end
-                F_PARK_ALLOC: begin
+                F_TAIL_READ: begin
                     fsm <= F_PARK_WRITE;
                 end
                 F_PARK_WRITE: begin
@@ -1514,7 +1577,7 @@ module merger_core
         if (fsm == F_IDLE) begin
             if (r4_op.kind == OP_SNAPSHOT) begin
                 walk_next_source = r4_op.first_id;
-            end else if (fast_head) begin
+            end else if (fast_walk && r4_op.kind == OP_MESSAGE) begin
                 walk_next_source = r4_op.last_id;
             end else begin
                 walk_next_source = cur.last;
@@ -1527,12 +1590,8 @@ module merger_core
             F_IDLE: begin
                 work <= fast_word;
                 fsm_result <= RES_OK;
-                final_desc <= 1'b0;
-                final_write <= 1'b1;
-                final_verdict <= V_APPLY;
-                head_verdict <= fast_verdict;
                 snapshot_mode <= r4_op.kind == OP_SNAPSHOT;
-                walk_mode <= fast_walk ? (r4_op.kind == OP_REMOVE ? W_DROP : W_RELEASE) : W_DUP;
+                walk_mode <= fast_walk && r4_op.kind != OP_REMOVE ? W_RELEASE : W_DROP;
                 walk_index <= cur.head;
                 walk_remaining <= cur.count;
                 walk_last <= walk_next_source;
@@ -1547,7 +1606,7 @@ module merger_core
                 move_parked <= 1'b0;
                 move_index <= '0;
                 move_done <= '0;
-                if (r4_op.kind == OP_TIMEOUT) begin
+                if (r4_op.kind == OP_TIMEOUT || fast_resync) begin
                     work.state <= ST_UNSYNCED;
                     work.count <= '0;
                 end
@@ -1563,31 +1622,17 @@ module merger_core
                                         < walk_next[part*16 +: 16];
                     first_equal[part] <= park_rdata.first_id[part*16 +: 16]
                                          == walk_next[part*16 +: 16];
-                    same_first[part] <= park_rdata.first_id[part*16 +: 16]
-                                        == r4_op.first_id[part*16 +: 16];
-                    same_last[part] <= park_rdata.last_id[part*16 +: 16]
-                                       == r4_op.last_id[part*16 +: 16];
                 end
             end
             F_WALK_CHECK: begin
                 walk_drop <= last_not_above;
                 walk_release <= !last_not_above && first_not_above;
-                walk_duplicate <= &same_first && &same_last;
             end
             F_TIMEOUT_WAIT: begin
                 record <= park_rdata;
             end
             F_WALK_PROC: begin
-                if (walk_mode == W_DUP) begin
-                    if (walk_duplicate) begin
-                        final_desc <= 1'b1;
-                        final_write <= 1'b0;
-                        final_verdict <= V_DUPLICATE;
-                    end else begin
-                        walk_index <= record.next;
-                        walk_remaining <= walk_remaining - 9'd1;
-                    end
-                end else if (walk_mode == W_DROP) begin
+                if (walk_mode == W_DROP) begin
                     if (r5_accept) begin
                         walk_index <= record.next;
                         walk_remaining <= walk_remaining - 9'd1;
@@ -1631,29 +1676,13 @@ module merger_core
                     work.tail <= prev_index;
                 end
             end
-            F_PARK_DECIDE: begin
-                final_desc <= 1'b1;
-                if (can_park) begin
-                    final_verdict <= V_WAIT;
-                end else begin
-                    final_verdict <= V_RESYNC;
-                    head_verdict <= V_RESYNC;
-                    work.state <= ST_UNSYNCED;
-                    work.count <= '0;
-                    walk_mode <= W_DROP;
-                    walk_index <= cur.head;
-                    walk_remaining <= cur.count;
-                    if (cur.count != '0) begin
-                        final_desc <= 1'b0;
-                    end
-                end
-            end
-            F_PARK_ALLOC: begin
-                alloc_slot <= alloc_index;
+            F_PARK_WRITE: begin
+                record <= park_rdata;
+                alloc_slot <= park_row;
                 work.count <= cur.count + 9'd1;
-                work.tail <= alloc_index;
+                work.tail <= park_row;
                 if (cur.count == '0) begin
-                    work.head <= alloc_index;
+                    work.head <= park_row;
                 end
             end
             F_TIMEOUT_CHECK: begin
@@ -1705,6 +1734,32 @@ module merger_core
             end
             default: ;
         endcase
+    end
+
+    // Forwarding sources of the last two new park records
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            record_written[0] <= 1'b0;
+            record_written[1] <= 1'b0;
+        end else if (fsm == F_PARK_WRITE) begin
+            record_written[0] <= 1'b1;
+            record_written[1] <= record_written[0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fsm == F_PARK_WRITE) begin
+            record_written_book[1] <= record_written_book[0];
+            record_written_row[1] <= record_written_row[0];
+            record_written_slot[1] <= record_written_slot[0];
+            record_written_first[1] <= record_written_first[0];
+            record_written_last[1] <= record_written_last[0];
+            record_written_book[0] <= r4_op.book;
+            record_written_row[0] <= park_row;
+            record_written_slot[0] <= r4_op.slot;
+            record_written_first[0] <= r4_op.first_id;
+            record_written_last[0] <= r4_op.last_id;
+        end
     end
 
     // Forwarding sources of the last two table writes

@@ -1,6 +1,7 @@
 // Park buffers of both books with their record bitmaps and the deadline scanner.
-// The sequencer owns the buffers' port whenever it asks for it. In the other cycles the
-// scanner reads the records in use one by one and reports the first whose deadline has passed.
+// The sequencer owns the buffers' port whenever it asks for it, and the lookup pipeline takes it
+// next for the home row of a message. In the other cycles the scanner reads the records in use
+// one by one and reports the first whose deadline has passed.
 // The scanner registers each record's deadline and then subtracts it from the time in two
 // registered halves, so a timeout is reported five cycles after the record's read.
 module merger_park
@@ -16,6 +17,14 @@ module merger_park
     input  logic [7:0]                  access_index,
     input  park_record_t                access_wdata,
     output park_record_t                access_rdata,
+
+    input  logic                        home_valid,
+    input  logic                        home_book,
+    input  logic [7:0]                  home_index,
+
+    input  logic                        home_query_book,
+    input  logic [7:0]                  home_query_index,
+    output logic                        home_used,
 
     input  logic                        alloc_book,
     output logic [7:0]                  alloc_index,
@@ -75,14 +84,16 @@ module merger_park
     logic           overdue;
 
     // Buffers
-    assign scan_step = scan_enable && !access_valid && !timeout_valid;
+    assign scan_step = scan_enable && !access_valid && !home_valid && !timeout_valid;
     assign scan_read = scan_step && used[scan_pointer[8]][scan_pointer[7:0]];
 
     for (genvar book = 0; book < 2; book++) begin : g_buffer
         assign ce[book] = (access_valid && access_book == book)
+                          || (home_valid && home_book == book)
                           || (scan_read && scan_pointer[8] == book);
         assign we[book] = access_valid && access_write && access_book == book;
-        assign addr[book] = access_valid ? access_index : scan_pointer[7:0];
+        assign addr[book] = access_valid ? access_index
+                            : home_valid ? home_index : scan_pointer[7:0];
 
         sram_256x256 u_records (
             .clk   (clk),
@@ -99,6 +110,8 @@ module merger_park
             read_book <= 1'b0;
         end else if (access_valid) begin
             read_book <= access_book;
+        end else if (home_valid) begin
+            read_book <= home_book;
         end else if (scan_read) begin
             read_book <= scan_pointer[8];
         end
@@ -124,10 +137,11 @@ module merger_park
 
     assign alloc_available = !used_count[alloc_book][8];
     assign query_used = used[query_book][query_index];
+    assign home_used = used[home_query_book][home_query_index];
 
     // Lowest free record of each book, in two levels of sixteen. It is registered to keep the
-    // search out of the sequencer's cycle: the sequencer allocates one cycle after its park
-    // decision, and nothing sets or clears a record in that cycle.
+    // search out of the sequencer's cycle: the sequencer allocates at least one cycle after its
+    // park decision, and nothing sets or clears a record in the cycle of the decision.
     logic [7:0] first_free [2];
 
     for (genvar book = 0; book < 2; book++) begin : g_search

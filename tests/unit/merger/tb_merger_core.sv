@@ -578,9 +578,12 @@ module tb;
 
         // Park timeout
         $display("park timeout");
-        reg_write_word(12'h00C, 32'd200);
+        // The scanner reports the first overdue record that it meets, and the rows follow no
+        // order, so the second deadline is a whole scan of both buffers after the first.
+        reg_write_word(12'h00C, 32'd1000);
         update(2'd1, "BTCUSDT", 300, 310, 4'd3, 0, 225);
         seq_first = seq_of[1] - 16'd1;
+        repeat (600) @(negedge clk);
         update(2'd0, "BTCUSDT", 320, 330, 4'd3, 0, 225);
         seq_second = seq_of[0] - 16'd1;
         expect_event(T_RESYNC, 2'd0, seq_first, tag_a, 300, 310, slot_a, 0, 225);
