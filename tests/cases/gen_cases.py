@@ -833,11 +833,12 @@ def streams(senders):
 # Directed latency traffic after the workload's busy part. A walk over r park records keeps the
 # sequencer for about 4 cycles a record, so the next message waits that long and then
 # LATENCY_LEAD more, which lets its descriptor leave with nothing else in flight. Most fill
-# messages wait only FILL_LEAD, which still clears the descriptor before the next last beat.
+# messages wait only FILL_LEAD, which still clears the descriptor before the next last beat and
+# is longer than the bench's hold of a last beat, so that every fill is measured.
 # Instruments change connection or meet a host operation only after ORDER_LEAD, beyond the
 # vectors' ordering margin.
 LATENCY_LEAD = 150
-FILL_LEAD = 60
+FILL_LEAD = 100
 ORDER_LEAD = 800
 WALK_CYCLES = 4
 
