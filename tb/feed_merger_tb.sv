@@ -556,7 +556,7 @@ module feed_merger_tb;
     int           latency_not_held = 0;
     int           latency_inexact = 0;
 
-    // Worst and best per verdict, ARMED, compressed and park records read, and per event type
+    // Worst and best per verdict, ARMED, compressed and walk depth, and per event type
     // and the walk's records for releases, drops and resyncs
     int           class_count [int];
     int           class_best [int];
@@ -573,8 +573,9 @@ module feed_merger_tb;
     localparam int DRAIN_HOLD_CYCLES = 64;
 
     // Per message of a connection, from the model: the last beat's index, the cycles from its
-    // acceptance at our pin to the last byte out of the copy engine, and the park records read.
-    // Per event of a tid, the message that caused it and its place among that message's events.
+    // acceptance at our pin to the last byte out of the copy engine, and the park records that
+    // its instrument held. Per event of a tid, the message that caused it and its place among
+    // that message's events.
     localparam int MODEL_DEPTH = 1 << 14;
 
     logic [47:0]  model_ends [4][MODEL_DEPTH];
