@@ -1,7 +1,9 @@
 -- Messages of one book: two redundant connections, the sequencer's verdicts and park records for
 -- one instrument, the descriptor stream and the host's driver. Update k carries identifiers 2k-1
 -- and 2k, so a snapshot can fall inside an update. The sequencer acts atomically here, and the
--- host may see OP_STATUS done before older descriptors reach it.
+-- host may see OP_STATUS done before older descriptors reach it. A partner's copy is a duplicate
+-- only when the parked update sits at its home row, which the model leaves open, so a copy may
+-- also park beside it.
 
 const
   -- Seeded faults for make model-faults: 1 descriptors keep order only within a tid, 2 the
@@ -157,6 +159,12 @@ begin
   return exists i: RecordIndex do i < park_count & park[i].update = k endexists;
 end;
 
+-- A parked update is found only at its home row
+function duplicate(k: Update; home: boolean): boolean;
+begin
+  return home & partner_parked(k);
+end;
+
 procedure drop_all();
 begin
   while park_count > 0 do
@@ -204,7 +212,7 @@ begin
 end;
 
 -- verdict of one message
-procedure sequence_message(conn: Conn; k: Update);
+procedure sequence_message(conn: Conn; k: Update; home: boolean);
 var u_first: Ident;
 var u_last: Ident;
 var first: Ident;
@@ -217,7 +225,7 @@ begin
   case UNSYNCED:
     emit(MESSAGE, 9, conn, k, 0);
   case ARMED:
-    if partner_parked(k) then
+    if duplicate(k, home) then
       emit(MESSAGE, 8, conn, k, 0);
     elsif park_count < PARK_SNAPSHOT_LIMIT & park_count < PARK_RECORDS then
       add_record(conn, k, false);
@@ -239,7 +247,7 @@ begin
         emit(MESSAGE, 1, conn, k, first);
       endif;
       process_parked();
-    elsif partner_parked(k) then
+    elsif duplicate(k, home) then
       emit(MESSAGE, 8, conn, k, 0);
     elsif park_count < PARK_RECORDS then
       add_record(conn, k, true);
@@ -260,7 +268,16 @@ ruleset c: Conn do
     next_update[c] <= UPDATES & queue_count + QUEUE_ROOM <= QUEUE_DEPTH
   ==>
   begin
-    sequence_message(c, next_update[c]);
+    sequence_message(c, next_update[c], true);
+    next_update[c] := next_update[c] + 1;
+  end;
+
+  rule "deliver a copy whose partner is away from its home row"
+    next_update[c] <= UPDATES & queue_count + QUEUE_ROOM <= QUEUE_DEPTH
+    & partner_parked(next_update[c])
+  ==>
+  begin
+    sequence_message(c, next_update[c], false);
     next_update[c] := next_update[c] + 1;
   end;
 
