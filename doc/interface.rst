@@ -302,7 +302,9 @@ connections interleave freely, and the arbiter takes the connections round robin
    * - 7:4
      - Verdict (type 1): 0 apply, 1 apply trimmed, 2 stale, 3 wait (parked), 4 resync,
        5 aborted, 6 unknown (no fields, or a name that is not registered), 7 control,
-       8 duplicate of a parked update, 9 not synchronized (instrument not armed).
+       8 duplicate of a parked update, 9 not synchronized (instrument not armed). A
+       partner's copy of a parked update may also be given 3 and later come back as type 3
+       (below).
    * - 9:8
      - Connection of the message.
    * - 10
@@ -339,6 +341,12 @@ connections interleave freely, and the arbiter takes the connections round robin
 Release, drop and resync descriptors fill the fields of the parked message that they name
 (connection, sequence number, U, u) and go out on that message's ``tid``. A resync that no parked
 message names (a park timeout finds the instrument) goes out on ``tid`` = 2 x book.
+
+The host does not always see a partner's copy as a duplicate. The sequencer compares a copy only
+with the parked record at its home row, so a copy whose twin found that row taken and parked
+elsewhere gets verdict 3 and parks too. The first walk that takes L past the copy drops it with a
+type 3 descriptor on the copy's ``tid``, and the twin, which arrived first, has been released or
+dropped by then. The driver treats the copy as any other parked update that is dropped.
 
 Registers of the top
 --------------------

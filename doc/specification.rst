@@ -316,7 +316,8 @@ Top ``feed_merger``
      - Reads the instrument's state, decides the verdict, writes the state back and forwards it
        to the next operation on the same slot. Host operations run through the same pipeline.
    * - Park buffers
-     - One 256x256 SRAM per book with one record per waiting update, linked per instrument.
+     - One 256x256 SRAM per book with one record per waiting update, linked per instrument and
+       kept at its home row when that row is free.
    * - Register file
      - The AXI4-Lite slave on ``axil_clk``, the register bridge and the CSR bus to the partitions
        on ``clk``.
@@ -374,13 +375,15 @@ timeout or a host operation. It runs them through three stages.
    * - Stage
      - Work
    * - 1. Hash and read issue
-     - Hashes the key, reads the displacement register and issues the tag and state reads.
+     - Hashes the key, reads the displacement register and issues the tag and state reads, and
+       for a message the read of its home row in the park buffer.
    * - 2. Read data and tag compare
-     - Takes the macros' data one cycle after the read, merges the forwarded words and compares
-       the tag and the book.
+     - Takes the macros' data one cycle after the read, compares the home record with the
+       message, merges the forwarded words and compares the tag and the book.
    * - 3. Verdict and write issue
      - Decides the verdict or result and issues the state write (and the tag write of INSERT and
-       REMOVE). The macro stores the word at the end of this cycle.
+       REMOVE). The macro stores the word at the end of this cycle. A message's descriptor leaves
+       in this cycle, and a park, a resync or an apply that walks writes its records after it.
 
 Two rules keep every operation looking at the state that all earlier operations left. Both came
 out of the pipeline model (below).
@@ -391,6 +394,13 @@ out of the pipeline model (below).
 * The macros have a single port, so stage 1 waits while stage 3 writes the bank that it wants to
   read. A bubble then enters stage 2. Two operations on one bank issued exactly one cycle apart
   therefore lose one cycle, and other spacings lose nothing.
+
+The home row follows the same two rules. Stage 1 of a message waits while the sequencer holds the
+park buffers' port, and the deadline scanner reads only when neither does. A record written after
+a message's home read belongs to one of the two operations ahead of it, each of which parks at
+most one record, so stage 2 compares the last two new records as well when their book and row are
+the message's, the newer first. The record bitmap is read in stage 2 too, because nothing sets or
+clears a record in the cycle in which an operation enters stage 3.
 
 A move of a bucket runs alone. The sequencer stops taking operations, lets those ahead of it
 leave, reads the bucket's names and the words at their new slots, decides, writes the new slots
@@ -412,10 +422,19 @@ For a SYNCED instrument:
 * u at or below L is stale (2).
 * Otherwise U at or below L+1 is applied (0 if U = L+1, 1 if U < L+1), from first = max(U, L+1),
   and L becomes u. Then the instrument's park records are processed (below).
-* Otherwise the update leaves a gap. If a park record of the instrument has the same U and u (the
-  partner connection's copy), the message is a duplicate (8). Otherwise, if the book's park
-  buffer has a free record, it waits (3) with a deadline of now plus ``PARK_TIMEOUT``. If not, the
-  instrument is resynchronized (4): it becomes UNSYNCED and its records are dropped.
+* Otherwise the update leaves a gap. If the park record at the update's home row is the
+  instrument's and has the same U and u (the partner connection's copy), the message is a
+  duplicate (8). Otherwise, if the book's park buffer has a free record, it waits (3) with a
+  deadline of now plus ``PARK_TIMEOUT``. If not, the instrument is resynchronized (4): it becomes
+  UNSYNCED and its records are dropped.
+
+An update's home row in its book's park buffer is the low byte of ``h2`` function 0 of the key,
+XOR the eight bytes of U, byte i rotated left by i bits. A record is written at its home row when
+that row is free, and otherwise at the lowest free row. Only the home row is compared, so a
+partner's copy is not recognized when its twin found the home row taken. The copy then waits as
+well, and a later walk drops it (type 3) once L has passed it, because walks go in arrival order
+and the twin is released or dropped first. The row is taken from the key and U rather than the
+slot, so stage 1 forms it from the registered hashes and the park read does not wait for the slot.
 
 For an ARMED instrument a duplicate also gives 8. Otherwise the update parks without a deadline
 (3) if the book's records held by ARMED instruments number fewer than ``PARK_SNAPSHOT_LIMIT`` and
@@ -520,182 +539,139 @@ nothing else contends. The bound is taken to cover the message descriptor (type 
 verdict, compressed or not, counted from that message's own last byte. A stage is counted from the
 clock edge at which its input is taken to the edge at which its output is taken by the next stage.
 
-The table gives our budget and what run latency-1 (``runs/README.rst``) measured on messages
-without contention. The totals are the level bench's (``feed_merger_tb``, run ``workload``).
-The bench sees only the ports, so the split was not measured again in that run. The stages up to
-the sequencer and the descriptor stage are fixed when nothing contends and are taken from the
-earlier workload measurement, and stage 3 is the remainder. The margin of a stage, in
-parentheses, is its budget less the cycles taken, and a negative margin is an overrun.
+The table gives our budget and what run latency-2 (``runs/README.rst``) measured on messages
+without contention. The totals are the level bench's (``feed_merger_tb``, run ``workload``), and
+they do not change with the walk depth. The bench sees only the ports, so the split was not
+measured again in that run. The stages up to the sequencer and the descriptor stage are fixed when
+nothing contends and are taken from the earlier workload measurement, and stage 3 is the
+remainder. The margin of a stage, in parentheses, is its budget less the cycles taken, and a
+negative margin is an overrun.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Budget
-     - No park record, uncompressed
-     - No park record, compressed
-     - Reads k records (k of 1 or more)
+     - Uncompressed
+     - Compressed
    * - Field extractor finishes the trailer, and the partition output register
      - 4
      - 5 (margin -1)
      - 11 (margin -7)
-     - 5 or 11
    * - Link crossing from the farthest partition (two bay stages and the landing register)
      - 3
      - 3 (0)
      - 3 (0)
-     - 3
    * - Link FIFO and trailer arbitration
      - 2
      - 2 (0)
      - 2 (0)
-     - 2
-   * - Hash, SRAM read and tag compare (stages 1 and 2)
+   * - Hash, table and home row read, tag and home record compare (stages 1 and 2)
      - 3
      - 5 (-2)
      - 5 (-2)
-     - 5
    * - Forwarding, verdict and state write issue (stage 3)
      - 3
      - 1 or 2 (+1 or +2)
      - 1 or 2 (+1 or +2)
-     - 2 or 3 for an apply, about 2 + 4k for a duplicate of the k-th record, about 7 + 4k for a
-       park or a gap that waits
    * - Descriptor format and egress register
      - 2
      - 2 (0)
      - 2 (0)
-     - 2
    * - Total
      - 17
      - 18 or 19 (margin +5 or +6 on 24)
      - 24 or 25 (0 or -1)
-     - 19 or 20 for an apply, about 19 + 4k for a duplicate and 24 + 4k for a park, each 6
-       more compressed
 
-Stage 3 reads the instrument's park records one at a time, four cycles each (read, data, compare,
-decision), so every verdict that reads a record misses the 24 cycles. The measured latency in
-cycles by verdict and by the park records that it read (uncompressed and compressed):
+Stage 3 gives every verdict in its first cycle. The home record has been compared beside the table
+words, so a duplicate costs no cycle, and the descriptor of a wait, a resync or an apply that walks
+leaves before any record is written. A wait then writes its record, reads the old tail and writes
+its link, and writes the state word. That holds the next operation for two more cycles, or four
+with an old tail, but not the descriptor. The latency measured in run latency-2, in cycles, by verdict and walk
+depth (the park records that the instrument held), uncompressed and compressed:
 
 .. list-table::
    :header-rows: 1
 
    * - Verdict
      - 0 records
-     - 1
-     - 2
-     - 3
-     - 4
+     - 1 to 4 records
      - Most records
    * - 0 apply, releasing k records
-     - 18-19, 25
-     - 19-20, 25
-     - 20, 25
-     - 20, 25
-     - 20, 26
+     - 18-19, 24
+     - 18-19, 24
      - 256: compressed 25
    * - 1 apply trimmed
-     - 18-19, 25
-     -
-     -
-     -
+     - 18-19, 24
      -
      -
    * - 2 stale
-     - 18-19, 25
+     - 18-19, 24
      -
      -
-     -
-     -
-     -
-   * - 3 wait, SYNCED, parking with k records
-     - 22-23, 28-29
-     - 28, 33-34
-     - 32, 37-38
-     - 36, 41
-     -
-     - 254: 1,040; 255: compressed 1,049
-   * - 3 park, ARMED, with k records
-     - 23, -
-     - -, 33-34
-     - 31-32, -
-     - -, 41-42
-     - 40, -
-     - 190: 784; 191: compressed 794
+   * - 3 wait, SYNCED
+     - 18-19, 24-25
+     - 19, 24-25
+     - 192 to 254: 19; 255: compressed 24
+   * - 3 park, ARMED
+     - 18-19, -
+     - 18-19, 24-25
+     - 4 to 190: 19; 191: compressed 24
    * - 4 resync, ARMED at the snapshot limit
      -
-     -
-     -
-     -
-     - 36, -
+     - 4: 18, -
      -
    * - 6 unknown
      - 18-19, 24-25
-     -
-     -
-     -
      -
      -
    * - 7 control
      - 18, -
      -
      -
+   * - 8 duplicate
      -
-     -
-     -
-   * - 8 duplicate of the k-th record
-     -
-     - 23-24, 30
-     - 27-28, 33
-     - 32, 37-38
-     - 35, 41
-     - 256: 1,043 and 1,049; ARMED 192: compressed 793
+     - 18-19, 24-25
+     - 256: 19 and 24; ARMED 192: 18 and 25
    * - 9 not synchronized
      - -, 24
      -
      -
-     -
-     -
-     -
 
-Every depth from 4 to 190 (ARMED) and from 192 to 254 (SYNCED) was measured as well, at 24 + 4k
-cycles for an uncompressed park. The example of the specification falls in the same rows: with
-[1011,1020], [1021,1030] and [1031,1040] parked at L = 1000, connection 1's compressed [1031,1040]
-is a duplicate of the third record (37 to 38 cycles for the run's three such messages), and its
-compressed [1041,1050] walks the three records and waits (41 cycles for both such messages).
-``descriptor_latency_cycles`` is therefore 1,049, and the bench fails its goal of 24 cycles.
+Every depth from 4 to 190 (ARMED) and from 192 to 254 (SYNCED) was measured, each at 19 cycles for
+an uncompressed park. The example of the specification falls in the compressed rows of depth 3:
+with [1011,1020], [1021,1030] and [1031,1040] parked at L = 1000, connection 1's compressed
+[1031,1040] is a duplicate of the third record, found at its home row, and its compressed
+[1041,1050] waits, each in 24 to 25 cycles. ``descriptor_latency_cycles`` is therefore 25, set by
+compressed messages alone, and the bench fails its goal of 24 cycles by one cycle.
 
 A released parked update (type 2), and a record that a walk drops (type 3), is counted from the
 last byte out of the copy engine of the message whose verdict started the walk, the same instant as
 that message's own descriptor, because the host can apply the update only from then. The apply's
 descriptor leaves first and each released record four cycles after the one before it, so the
-k-th release of a walk leaves about 19 + 4k cycles after the last byte of an uncompressed apply
-and 25 + 4k after a compressed one. latency-1 measured the releases after walks of 1 to 4 records
-at 23 to 42 cycles, the 256 releases of the deepest walk at 29 to 1,049 cycles, and the four drops
-of the ARMED resync at 40 to 52 cycles. These events are outside the 24 cycles, and their time is
-given instead. Releases after a snapshot and the resync of a park timeout are made by
-the host or a timer, have no message of their own, and were not measured.
+k-th release of a walk leaves about 18 + 4k cycles after the last byte of an uncompressed apply
+and 24 + 4k after a compressed one. latency-2 measured the releases after walks of 1 to 4 records
+at 22 to 40 cycles, the 256 releases of the deepest walk at 29 to 1,049 cycles, and the six drops
+after walks of 4 records (the four of the ARMED resync and the two partner copies whose home row
+was taken) at 22 to 35 cycles. These events are outside the 24 cycles, and their time is given
+instead. Releases after a snapshot and the resync of a park timeout are made by the host or a
+timer, have no message of their own, and were not measured.
 
-The 24 cycles hold with a margin of 5 or 6 for uncompressed messages whose verdict reads no park
-record, and compressed ones take 24 or 25 cycles. A compressed message ends only after the restored
+The 24 cycles hold with a margin of 5 or 6 for uncompressed messages of every verdict and walk
+depth, and compressed ones take 24 or 25 cycles. A compressed message ends only after the restored
 ``00 00 FF FF`` tail has been read as an empty stored block, so its END reaches the extractor six
 cycles after the last byte, and the top's table read takes five cycles where we planned three. A
 fourth link stage for ``u_inflate0`` would add a cycle to every figure.
 
-Meeting the bound takes two changes, which are planned and not built. In the partition, the END of
-a compressed message can be given as soon as the decoder reaches a stored block header whose
-padding ends exactly at the end of the message's own bytes. The four bytes that follow are then
-the restored tail, so that block is always empty, and reading it only costs time. This takes the
-six cycles of the tail off every compressed message (24 to 26 cycles become 18 to 20). At the top,
-a verdict must read at most one park record, and in the cycles that the table read takes already.
-We plan to keep each record at a home row given by a hash of its slot and U whenever that row is
-free, to read the home row in stage 1 beside the table words, and to compare it in stage 3, so
-that a duplicate costs no cycle. Stage 3 then sends the descriptor first and writes the record, the
-old tail's link and the state word after it. A record that finds its home row taken parks in any
-free row, and a partner's copy of it is not recognized. That copy parks too, and the walk drops it
-(type 3) when L passes it, because a walk goes in arrival order and the first copy is released
-ahead of it. Both changes alter RTL after netlist freeze and the partition's layout, so both levels
-are built again and the change after netlist freeze is applied to the new base.
+The top's part of meeting the bound is built: a verdict reads at most one park record, its home
+row, in the cycles that the table read takes already (Update sequencer and Verdicts above). The
+partition's part is planned and not built. The END of a compressed message can be given as soon as
+the decoder reaches a stored block header whose padding ends exactly at the end of the message's
+own bytes. The four bytes that follow are then the restored tail, so that block is always empty,
+and reading it only costs time. This takes the six cycles of the tail off every compressed message
+(24 to 25 cycles become 18 to 19). Both changes alter RTL after netlist freeze, and the partition's
+change its layout, so both levels are built again and the change after netlist freeze is applied
+to the new base.
 
 The level bench cannot see the copy engine. The model gives, for every message, the cycles from
 the acceptance of its last ingress beat at our pin to its last byte out of the copy engine, and the
@@ -1374,7 +1350,8 @@ runs each model with a seeded fault and fails unless every fault is caught.
      - One book with two connections and one instrument. Four updates of two identifiers each,
        up to two lost, three park records with a snapshot limit of two, a descriptor queue of
        five, one REMOVE and INSERT. The host arms, writes S from a snapshot fetched after its ARM,
-       and re-arms after any resync.
+       and re-arms after any resync. A partner's copy of a parked update is a duplicate only if
+       the model chooses that its twin sits at its home row, and otherwise parks as well.
      - The host applies every identifier at most once and in order, and after a snapshot from
        S+1. The host and the table agree on L and on the parked updates. No record is lost, and
        from every state the book can settle with the host synchronized and nothing parked.
@@ -1394,6 +1371,8 @@ sharing of a book's park buffer between instruments is left to the bench run
 ``park_full_timeout``. The pipeline model abstracts L to two bits and the park list to one flag,
 reads a move's rows in one step and leaves out the park buffer's port, egress backpressure (which
 freezes the whole pipeline and so cannot reorder anything) and the limit of 8 names of a move.
+The home row's read in stage 1 and the forwarding of new records are therefore checked by the
+benches alone.
 
 What the models found and what we decided:
 
@@ -1461,8 +1440,9 @@ These figures rest on runs not yet made, and are replaced as the runs come in.
      - about 600 ps
      - Fakeram typical-only view
    * - Descriptor latency
-     - 17 of 24 cycles without a park record
-     - Stage count above, measured at 18 to 25 (latency-1)
+     - 17 of 24 cycles
+     - Stage count above, measured at 18 to 19 uncompressed and 24 to 25 compressed at every
+       walk depth (latency-2)
    * - Merger macros in its region
      - 44%
      - Outline above

@@ -83,7 +83,7 @@ All files are hex, one value per line with the most significant digit first, rea
      - One word per message of connection k, in the order of its descriptors: [19:0] index of
        the message's last ingress beat, [31:20] cycles from that beat at our pin to the last byte
        out of the copy engine, [32] compressed, [33] that exit is exact, [34] the instrument was
-       ARMED, [47:36] park records that the verdict read
+       ARMED, [47:36] park records that the instrument held (the walk depth)
    * - ``feed_merger/NAME.causes0.hex`` to ``causes3``
      - 48
      - One word per event descriptor of tid k: [19:0] number of the message whose verdict made
@@ -355,7 +355,9 @@ streams start.
      - Four busy connections, then directed traffic without contention, uncompressed and
        compressed: the specification's three records parked from connection 0 with a duplicate
        of the third and a new gap from connection 1, walks of 0 to 4 records on two SYNCED
-       instruments (parking, duplicates and applies that release every record), an ARMED
+       instruments (parking, duplicates and applies that release every record), a record whose
+       home row is taken, so that both of the partner's copies park and the apply's walk drops
+       them, an ARMED
        instrument that parks four records and resynchronizes under a snapshot limit of 4, and
        one instrument taken to the most records it can hold: 192 while ARMED, then 256 once
        SYNCED, with a duplicate of the last record and an apply that releases all 256. Gives
@@ -563,11 +565,10 @@ message has contention when anything other than its own data beats and its descr
 egress between those two instants, or ``tready`` was low with a beat waiting. A descriptor held up
 by another message, an event or a walk is therefore left out.
 
-The run prints one line for each verdict, ARMED instrument or not, compressed or not, and count of
-park records that the verdict read, with the number of messages and their least and greatest
-latency. The count is the model's: none for a stale update or an UNSYNCED instrument, the records
-up to the match for a duplicate, and every record of the instrument for an apply, a gap, a park or
-a resync. ``descriptor_latency_cycles`` is the greatest over all of these lines. The run also
+The run prints one line for each verdict, ARMED instrument or not, compressed or not, and walk
+depth, with the number of messages and their least and greatest latency. The walk depth is the
+model's count of park records that the message's instrument held when the verdict was given, and
+0 without an instrument. ``descriptor_latency_cycles`` is the greatest over all of these lines. The run also
 prints how many messages had contention, were not held or had no exact exit.
 
 Release, drop and resync descriptors (types 2 to 4) that a message's verdict makes are counted from

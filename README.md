@@ -21,23 +21,24 @@ integration in `doc/integration.rst`.
 
 Figures come from the runs named beside them. `runs/README.rst` lists every run with its record
 and commit (route-3 a687aad, route-7 c72dfdc, signoff-inflate-2 c72dfdc, signoff-top-6 and
-signoff-inflate-3 806d402, latency-1 3ab457e, units-1 and exc-1 3f0ab67, scan-selftest-1 e236bc7,
+signoff-inflate-3 806d402, latency-1 3ab457e, latency-2 08aad54, units-1 and exc-1 3f0ab67, scan-selftest-1 e236bc7,
 equiv-1 4092443, eco-1 e4fe9ca). The changed revision's bench runs eco-bench-1 and eco-mut-1 are
 recorded in `doc/verification.rst` (Bench of the changed revision).
 
 The base revision was **signed off on route-7 at commit 806d402**: one whole run of each level
 gave SIGNOFF PASS (signoff-inflate-3 and signoff-top-6). Since then the bench measures the
-descriptor latency exactly over every verdict, and that figure (1,049 cycles against 24) fails its
-goal. The goal is listed in `signoff/pending`, so a whole run of today's main gives SIGNOFF OPEN at
-the top, and **the design is not signed off** until the merger core is changed (planned in
-`doc/specification.rst`, Descriptor latency). The second revision, with the resend-hole change
+descriptor latency exactly over every verdict, and that figure fails its goal of 24 cycles: 1,049
+in latency-1, and 25 in latency-2 once the merger core reads at most one park record a verdict.
+Compressed messages keep the partition's six tail cycles until its planned change. The goal is
+listed in `signoff/pending`, so a whole run gives SIGNOFF OPEN at the top, and **the design is not
+signed off** (`doc/specification.rst`, Descriptor latency). The second revision, with the resend-hole change
 after netlist freeze, is built as an ECO of the routed partition and is not signed off. RTL freeze
 is declared at commit af852a9 (`doc/specification.rst`, RTL freeze and the as-built outlines).
 
 | Sign-off command, whole run | Verdict | Open items (`signoff/pending`) | Run |
 |---|---|---|---|
 | `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable), 72 min | none | signoff-inflate-3 (route-7, 806d402) |
-| `signoff run signoff/feed_merger.toml` | **SIGNOFF PASS** (29 passed, 5 not applicable), 3 h 56 min, on the bench of 806d402 | `goals:bench_descriptor_latency_cycles` since latency-1: 1,049 cycles, at most 24 | signoff-top-6 (route-7, 806d402) |
+| `signoff run signoff/feed_merger.toml` | **SIGNOFF PASS** (29 passed, 5 not applicable), 3 h 56 min, on the bench of 806d402 | `goals:bench_descriptor_latency_cycles` since latency-1: 25 cycles in latency-2 (1,049 in latency-1), at most 24 | signoff-top-6 (route-7, 806d402) |
 | `signoff run signoff/inflate-eco.toml` (changed partition) | no whole run; frozen, placement, macros, grid, slack and the bench (12 runs) passed alone | the whole run | eco-1 |
 | changed top | no configuration yet | | |
 
@@ -47,7 +48,7 @@ is declared at commit af852a9 (`doc/specification.rst`, RTL freeze and the as-bu
 | Flat timing across the hierarchy, every mode and corner | worst setup +1.0 ps (slow, func), worst hold +9.0 ps (fast) | route-7 (`make checks`) |
 | One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle; 1.000 with resend holes marked (changed revision) | signoff-inflate-3, eco-bench-1 |
 | One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | signoff-inflate-3 |
-| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 1,049 (fails): 18 to 20 uncompressed and 24 to 26 compressed without a park record, and 4 more a record read, up to 256 records | latency-1 |
+| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 25 (fails): 18 to 19 uncompressed and 24 to 25 compressed at every walk depth up to 256 records (1,049 in latency-1) | latency-2 |
 | SLVT at most 32% of cells per level | inflate 8.3%, feed_merger 8.5% (routed) | route-7 (`make slvt`) |
 | About 290,000 placed cells and 50 SRAM macros in the block | 433,298 placed and 460,882 routed (four partitions and the top), 50 macros | route-7 |
 | About 65,000 placed cells per partition | 86,947 placed, 89,919 routed at COPY_BYTES 16 | route-3 |
@@ -75,16 +76,17 @@ ECO of the routed partition.
 
 Open, each with its figure:
 
-* The descriptor latency fails its 24 cycles wherever a verdict reads park records (four cycles a
-  record, 1,049 at 256), and compressed messages take 24 to 26 cycles without one (latency-1). The
-  fix changes the partition and the merger core after netlist freeze and is planned, not built.
+* The descriptor latency fails its 24 cycles by one cycle on compressed messages (24 to 25), and
+  uncompressed ones take 18 to 19 at every walk depth (latency-2). The merger core's change (a
+  home row for each park record) is built in RTL but not through layout or sign-off, and the
+  partition's change for the restored tail is planned, not built.
 * One `make signoff` does not fit a session: with both revisions it needs about 8 h 30 min on this
   machine at best, against about 6 hours aimed at (schedule-1). It has not been run from a clean
   checkout.
-* The top's bench takes 79 s in sign-off's count (signoff-top-6) and about 30 s more since
-  latency-1, against the 40 s aimed at: `long_message` (2 MiB through one partition for the BYTES
-  mutant) and the fill of one instrument to 256 park records, which the planned merger change
-  shortens.
+* The top's bench takes 91 s in sign-off's count (latency-2), against the 40 s aimed at:
+  `long_message` (2 MiB through one partition for the BYTES mutant) and the fill of one instrument
+  to 256 park records, whose parks no longer walk, so `workload` ends at cycle 100,671 instead of
+  221,684.
 * The second revision: the changed partition has no whole sign-off run (its routing check could
   not run in the memory left beside other runs), the changed top has no configuration, bench run
   with marks on both connections of a book or flat timing run, and `make handoff` does not yet
