@@ -290,6 +290,7 @@ Each run has a record of its own:
 * `signoff-inflate-3 <signoff-inflate-3.rst>`__: whole sign-off of the partition under the outline's goal
 * `schedule-1 <schedule-1.rst>`__: measured durations and memory of the whole sign-off runs
 * `route-7-rebuilt <route-7-rebuilt.rst>`__: the flow after the fill list and the router's hooks moved, byte for byte as route-7
+* `latency-2 <latency-2.rst>`__: descriptor latency with a home row for each park record
 
 Copy width
 ----------

@@ -614,6 +614,10 @@ module tb;
         update(2'd1, "ADAUSDT", 61, 70, 4'd3, 0, 0);
         seq_second = seq_of[1] - 16'd1;
         drain("armed again");
+        host_op(4'd1, 1'b0, tag_f, '0, 4'd0, "insert F");
+        host_op(4'd3, 1'b0, tag_f, '0, 4'd0, "arm F");
+        update(2'd0, "DOGEUSDT", 10, 20, 4'd4, 0, 0);
+        drain("armed limit without records");
         // Remove with parked records drops them
         expect_event(T_DROP, 2'd1, seq_first, tag_e, 51, 60, slot_of(1'b0, tag_e), 0, 0);
         expect_event(T_DROP, 2'd1, seq_second, tag_e, 61, 70, slot_of(1'b0, tag_e), 0, 0);
@@ -626,7 +630,6 @@ module tb;
 
         // Park buffer full
         $display("park buffer full");
-        host_op(4'd1, 1'b0, tag_f, '0, 4'd0, "insert F");
         host_op(4'd3, 1'b0, tag_f, '0, 4'd0, "arm F");
         host_op(4'd4, 1'b0, tag_f, 64'd1000, 4'd0, "snapshot F");
         for (int record = 0; record < 256; record++) begin
