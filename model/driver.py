@@ -6,7 +6,7 @@ takes the first h2 function and displacement that puts all its names on free slo
 
 import random
 
-from .hashes import h1, h2, key, name_tag
+from .hashes import H2_FUNCTIONS, h1, h2, key, name_tag
 
 SLOTS = 1024
 BUCKETS = 256
@@ -370,6 +370,29 @@ class Driver:
                 if (hits > 0) == refuse:
                     return entry
         raise RuntimeError("no entry found for bucket %d" % bucket)
+
+    def move_slots(self, bucket, entry):
+        """The new slots of a bucket's names under entry, in the order in which a move collects
+        them (the order of their slots)."""
+        table = self.shadow if self.script.started else self.merger
+        return [h2(entry >> 10 & 3, key(table.slots[s].tag, table.slots[s].book)) ^ (entry & 0x3FF)
+                for s in table.bucket_members(bucket)]
+
+    def move_onto(self, bucket, target):
+        """A new entry for a bucket that puts its first name on slot target and every other
+        name on a free slot of its own."""
+        table = self.shadow if self.script.started else self.merger
+        members = table.bucket_members(bucket)
+        keys = [key(table.slots[s].tag, table.slots[s].book) for s in members]
+        occupied = {s for s, item in enumerate(table.slots) if item is not None} - set(members)
+        for function in range(H2_FUNCTIONS):
+            displacement = h2(function, keys[0]) ^ target
+            slots = [h2(function, k) ^ displacement for k in keys]
+            entry = displacement | function << 10
+            if (len(set(slots)) == len(slots) and not set(slots) & occupied
+                    and entry != table.displacement[bucket]):
+                return entry
+        raise RuntimeError("no entry puts bucket %d on slot %d" % (bucket, target))
 
 
 def main():

@@ -65,6 +65,7 @@ def message_events(connection, beats, messages):
 
 def host_steps(driver, steps):
     script = driver.script
+    proposed = []
     for step in steps:
         op = step["op"]
         if op == "start":
@@ -83,10 +84,14 @@ def host_steps(driver, steps):
             opcode = {"insert": 1, "remove": 2, "arm": 3, "snapshot": 4}[op]
             driver.operation(opcode, step["book"], step["name"], step.get("id", 0))
         elif op == "move":
+            # With onto, the bucket's first name goes to the onto-th new slot of the move before
             bucket = step["bucket"]
             entry = step.get("entry")
-            if entry is None:
+            if "onto" in step:
+                entry = driver.move_onto(bucket, proposed[step["onto"]])
+            elif entry is None:
                 entry = driver.move_entry(bucket, refuse=step.get("refuse", False))
+            proposed = driver.move_slots(bucket, entry)
             driver.operation(5, 0, None, entry, bucket)
         elif op == "write":
             driver.write_register(step["address"], step["data"])

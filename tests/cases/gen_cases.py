@@ -1235,9 +1235,13 @@ def merger_hostops():
     update(33000, 1, mover, 104, 105)
     update(33900, 0, mover, 104, 105)
 
-    # nine names in one bucket refuse the move
+    # nine names in one bucket refuse the move, and the mover's bucket then moves onto the slot
+    # that the refused move gave its fifth name
     host += [{"op": "at", "time": 28000},
-             {"op": "move", "bucket": h1(key(name_tag(crowd[0]), 0))}]
+             {"op": "move", "bucket": h1(key(name_tag(crowd[0]), 0))},
+             {"op": "at", "time": 29000},
+             {"op": "move", "bucket": h1(key(name_tag(mover), 0)), "onto": 4},
+             {"op": "read", "address": 0x0400 + 4 * h1(key(name_tag(mover), 0))}]
     for index, name in enumerate(crowd):
         plan.append((2000 + 97 * index, index & 1, small_update(rng, name, 7, 9, event_clock(rng)),
                      False))
