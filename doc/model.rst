@@ -86,6 +86,10 @@ host operations). The choices where the interface is open are these:
 * A deadline is fixed when the record parks or a snapshot processes it. A later write of
   ``PARK_TIMEOUT`` does not move it.
 * Sequence numbers count every message of the connection from 0, control and aborted ones too.
+* Each record keeps the row that it parked in, its home row if free and otherwise the lowest free
+  row, and only the record at a message's home row is compared for a duplicate. Row numbers are
+  part of the state that the ordering check compares, so two events that may meet in either
+  order must leave every record in the same row.
 * A bucket move checks parked records (result 3), then more than eight names (result 4), then
   taken slots (result 2). Two names of the bucket that would share a new slot also give result 2.
 
@@ -192,7 +196,8 @@ Runs
        and three variants of snapshot order in both books
    * - ``feed_merger/hostops``
      - Insert, remove, arm, snapshot and move with every result, merger disabled and enabled,
-       a bucket move under traffic
+       a bucket move under traffic, and a move onto the slot that a refused move of nine names
+       gave its fifth name
    * - ``feed_merger/control``
      - Control frames, trades, aborted messages without bytes, a ping inside a fragmented message
    * - ``feed_merger/park_full_timeout``

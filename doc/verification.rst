@@ -375,7 +375,8 @@ streams start.
      - A snapshot that arrives after the spanning update
      - R3, S3
    * - ``hostops``
-     - Writing S and moving a bucket under traffic to the same instruments
+     - Writing S and moving a bucket under traffic to the same instruments, and a move onto the
+       slot that a refused move had proposed for its fifth name
      - R4
    * - ``control``
      - Ping and close byte for byte at the egress. ``m_axis_dma_tready``, ``bready`` and
