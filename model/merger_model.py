@@ -90,8 +90,8 @@ class Merger:
 
     def _latency_notes(self):
         # For the latency figure: per message descriptor the park records that its instrument
-        # held when the verdict was given (the walk depth) and whether the instrument was ARMED, and per event the message that caused it and its
-        # place among that message's events
+        # held when the verdict was given (the walk depth) and whether the instrument was ARMED,
+        # and per event the message that caused it and its place among that message's events
         self.message_notes = [[] for _ in range(4)]
         self.event_causes = [[] for _ in range(4)]
         self.set_cause(None)
