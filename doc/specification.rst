@@ -1192,9 +1192,9 @@ specification itself asks for their storage, and the tag hash is not a cause.
      -
 
 With the home row of each park record (run latency-2) the flow's synthesis gives the top 75,289
-cells, 281 of them more registers, against 73,713 for the same tools on the frozen RTL. The
-merger core's home record compare, the two new records that it forwards and the park port's
-second reader account for the 1,576 cells, and the units were not counted again.
+cells with 29,874 registers, against 73,713 cells with 29,593 registers for the same tools on the
+frozen RTL. The merger core's home record compare, the two new records that it forwards and the
+park port's second reader account for the 1,576 cells. The units were not counted again.
 
 Layers and power grid
 ---------------------
