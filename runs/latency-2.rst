@@ -61,13 +61,18 @@ so that each one is measured, and it holds one identifier from 2048 on, so that 
 home row of its own. A new case parks a record whose home row is taken, and both of the partner's
 copies park and are dropped by the apply's walk.
 
-Of the eight survivors, one is in the merger core: entry 4 of a move's collected names held
-live in the pair clash test of ``move_pair_clash``, which no run exercises after a move of five or
-more names. The other seven are in the partitions.
+Of the eight survivors, one was in the merger core: entry 4 of a move's collected names held
+live in the pair clash test of ``move_pair_clash``, which no run exercised after a move of five or
+more names. ``hostops`` now moves a bucket onto the slot that the refused move of nine names gave
+its fifth name, and fails with result 2 instead of 0 on that mutant built by hand. The same
+command at commit a4b6f13 (``--out build/sig-top-function-2``) passed lock (2 of 2), design,
+bench, coverage and mutants (2,890 s) with ``descriptor_latency_cycles`` 25, and caught that
+mutant: 26 of 30 and 17 of 20 in control logic (85%). The seven survivors left are in the
+partitions.
 
 ``tests/unit/merger/run.sh merger_core placement`` and ``tests/unit/latency/run.sh`` passed, and
-the unit bench failed, with the partner's copy parked and released twice, once the forwarding of
-new records was cut off. The message model (``make -f mk/model.mk model``, one thread) passed with 1,921,546 states for
+the unit bench failed once the forwarding of new records was cut off: a partner's copy that
+follows its twin at once parked instead of being found as a duplicate. The message model (``make -f mk/model.mk model``, one thread) passed with 1,921,546 states for
 ``book_messages`` (1,445,538 before the partner copy that parks) and 2,406,950 for
 ``sequencer_pipeline``, and ``model-faults`` caught the four faults of ``book_messages``.
 Synthesis of the top (``make synth-feed_merger``) gave 75,289 cells, against 73,713 for commit
