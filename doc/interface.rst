@@ -346,7 +346,8 @@ The host does not always see a partner's copy as a duplicate. The sequencer comp
 with the parked record at its home row, so a copy whose twin found that row taken and parked
 elsewhere gets verdict 3 and parks too. The first walk that takes L past the copy drops it with a
 type 3 descriptor on the copy's ``tid``, and the twin, which arrived first, has been released or
-dropped by then. The driver treats the copy as any other parked update that is dropped.
+dropped by then. The driver treats the copy as any other parked update that is dropped. When no
+record is free for it, the copy gets verdict 4 instead, as any gap would.
 
 Registers of the top
 --------------------
