@@ -435,8 +435,8 @@ partner's copy is not recognized when its twin found the home row taken. The cop
 well, and a later walk drops it (type 3) once L has passed it, because walks go in arrival order
 and the twin is released or dropped first. Such a copy needs a free record like any gap, so with
 the buffer full, or an ARMED instrument at the snapshot limit, it resynchronizes the instrument
-(4). The row is taken from the key and U rather than the
-slot, so stage 1 forms it from the registered hashes and the park read does not wait for the slot.
+(4). The row is taken from the key and U rather than the slot, so stage 1 forms it from the
+registered hashes and the park read does not wait for the slot.
 
 For an ARMED instrument a duplicate also gives 8. Otherwise the update parks without a deadline
 (3) if the book's records held by ARMED instruments number fewer than ``PARK_SNAPSHOT_LIMIT`` and
