@@ -65,6 +65,7 @@ def message_events(connection, beats, messages):
 
 def host_steps(driver, steps):
     script = driver.script
+    proposed = []
     for step in steps:
         op = step["op"]
         if op == "start":
@@ -83,10 +84,14 @@ def host_steps(driver, steps):
             opcode = {"insert": 1, "remove": 2, "arm": 3, "snapshot": 4}[op]
             driver.operation(opcode, step["book"], step["name"], step.get("id", 0))
         elif op == "move":
+            # With onto, the bucket's first name goes to the onto-th new slot of the move before
             bucket = step["bucket"]
             entry = step.get("entry")
-            if entry is None:
+            if "onto" in step:
+                entry = driver.move_onto(bucket, proposed[step["onto"]])
+            elif entry is None:
                 entry = driver.move_entry(bucket, refuse=step.get("refuse", False))
+            proposed = driver.move_slots(bucket, entry)
             driver.operation(5, 0, None, entry, bucket)
         elif op == "write":
             driver.write_register(step["address"], step["data"])
@@ -209,15 +214,15 @@ def egress_word(data, keep, last, user):
 
 def end_word(message, notes):
     """Latency data of one message: its last ingress beat, the cycles from that beat at our pin
-    to its last byte out of the copy engine, and the park records that its verdict read."""
+    to its last byte out of the copy engine, and the park records that its instrument held."""
     compressed = not message.flags & FLAG_UNCOMPRESSED and not message.aborted
     late = message.late_codes if compressed else 0
     exact = not (message.aborted or message.fragmented or compressed and (
         message.late_block or any(length > COPY_BYTES for length in message.late_copies)))
-    read, armed = notes
+    held, armed = notes
     exit_cycles = copy_exit_cycles(compressed, late, at_pin=True)
     return (message.beat | exit_cycles << 20 | int(compressed) << 32 | int(exact) << 33
-            | int(armed) << 34 | read << 36)
+            | int(armed) << 34 | held << 36)
 
 
 def cause_word(cause):

@@ -578,9 +578,12 @@ module tb;
 
         // Park timeout
         $display("park timeout");
-        reg_write_word(12'h00C, 32'd200);
+        // The scanner reports the first overdue record that it meets, and the rows follow no
+        // order, so the second deadline is a whole scan of both buffers after the first.
+        reg_write_word(12'h00C, 32'd1000);
         update(2'd1, "BTCUSDT", 300, 310, 4'd3, 0, 225);
         seq_first = seq_of[1] - 16'd1;
+        repeat (600) @(negedge clk);
         update(2'd0, "BTCUSDT", 320, 330, 4'd3, 0, 225);
         seq_second = seq_of[0] - 16'd1;
         expect_event(T_RESYNC, 2'd0, seq_first, tag_a, 300, 310, slot_a, 0, 225);
@@ -611,6 +614,10 @@ module tb;
         update(2'd1, "ADAUSDT", 61, 70, 4'd3, 0, 0);
         seq_second = seq_of[1] - 16'd1;
         drain("armed again");
+        host_op(4'd1, 1'b0, tag_f, '0, 4'd0, "insert F");
+        host_op(4'd3, 1'b0, tag_f, '0, 4'd0, "arm F");
+        update(2'd0, "DOGEUSDT", 10, 20, 4'd4, 0, 0);
+        drain("armed limit without records");
         // Remove with parked records drops them
         expect_event(T_DROP, 2'd1, seq_first, tag_e, 51, 60, slot_of(1'b0, tag_e), 0, 0);
         expect_event(T_DROP, 2'd1, seq_second, tag_e, 61, 70, slot_of(1'b0, tag_e), 0, 0);
@@ -623,7 +630,6 @@ module tb;
 
         // Park buffer full
         $display("park buffer full");
-        host_op(4'd1, 1'b0, tag_f, '0, 4'd0, "insert F");
         host_op(4'd3, 1'b0, tag_f, '0, 4'd0, "arm F");
         host_op(4'd4, 1'b0, tag_f, 64'd1000, 4'd0, "snapshot F");
         for (int record = 0; record < 256; record++) begin
