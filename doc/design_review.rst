@@ -236,13 +236,13 @@ answers it.
        record takes 24 to 26.
      - serious
      - The figure is now exact for compressed messages and taken over every verdict and walk depth.
-       The top's change is built: each park record has a home row, read beside the table words,
-       so no verdict reads more than one record (18 to 19 cycles uncompressed and 24 to 25
-       compressed at every depth). The partition's change, a compressed message's END at the
-       restored tail's header, is planned, not built (:doc:`specification`, Descriptor latency).
-       Listed in ``signoff/pending`` with its figure.
-     - failing: ``feed_merger_tb:workload``, run latency-2 (25 cycles against 24, compressed
-       messages only; 1,049 in latency-1)
+       Both changes are built after netlist freeze (:doc:`specification`, Descriptor latency). The
+       partition ends a compressed message at the header of the stored block that its restored
+       tail completes, and each park record has a home row, read beside the table words, so that
+       no verdict reads more than one record. Every message now takes 18 to 19 cycles at every
+       walk depth, compressed or not.
+     - ``feed_merger_tb:workload``, run latency-3 (19 cycles against 24; 1,049 in latency-1,
+       25 in latency-2 with the top's change alone)
    * - C2
      - One ``make signoff`` does not end within a session: the top's whole run took 3 h 23 min and
        the partition's 63 minutes, and with the second revision the four runs take about 9.5 hours

@@ -542,56 +542,64 @@ nothing else contends. The bound is taken to cover the message descriptor (type 
 verdict, compressed or not, counted from that message's own last byte. A stage is counted from the
 clock edge at which its input is taken to the edge at which its output is taken by the next stage.
 
-The table gives our budget and what run latency-2 (``runs/README.rst``) measured on messages
-without contention. The totals are the level bench's (``feed_merger_tb``, run ``workload``), and
-they do not change with the walk depth. The bench sees only the ports, so the split was not
-measured again in that run. The stages up to the sequencer and the descriptor stage are fixed when
-nothing contends and are taken from the earlier workload measurement, and stage 3 is the
-remainder. The margin of a stage, in parentheses, is its budget less the cycles taken, and a
-negative margin is an overrun.
+Both changes that the bound needed are built, after netlist freeze. In the partition, a compressed
+message ends at the header of the stored block that its restored tail completes. The frame
+unwrapper marks the item that carries the restored tail, so the inflater knows where a message's
+own bytes end. When the inflater reads a stored block header (BFINAL 0) whose padding ends exactly
+there, the four bytes that follow are the tail, that block is always empty, and reading it would
+only cost time. The inflater then sends END at once and drops the tail and its TAIL item unread.
+The END enters the first stage of the token pipeline behind the tokens in flight, so that it
+follows the block's last code without the two empty stages of the end-of-block code. Any other
+payload reads the tail as before: a final block, a stored block whose bytes run into the tail, a
+sender that kept the tail, or a corrupt stream, with the same errors, aborts and window. A
+compressed message that ends in a final block still skips the tail before its END and takes
+longer. At the top, a verdict reads at most one park record, its home row, in the cycles that the
+table read takes already (Update sequencer and Verdicts above).
+
+The table gives our budget and what run latency-3 (``runs/README.rst``) measured on messages
+without contention, with both changes in. The totals are the level bench's (``feed_merger_tb``,
+run ``workload``), and they do not change with the walk depth or with compression. The bench sees
+only the ports, so the split was not measured in that run, except the partition's first stage,
+which ``tests/unit/latency`` measures (5 cycles for both kinds, where a compressed message took 11
+before). The other stages up to the sequencer and the descriptor stage are fixed when nothing
+contends and are taken from the earlier workload measurement, and stage 3 is the remainder. The
+margin of a stage, in parentheses, is its budget less the cycles taken, and a negative margin is an
+overrun.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Budget
-     - Uncompressed
-     - Compressed
+     - Every message, compressed or not
    * - Field extractor finishes the trailer, and the partition output register
      - 4
      - 5 (margin -1)
-     - 11 (margin -7)
    * - Link crossing from the farthest partition (two bay stages and the landing register)
      - 3
-     - 3 (0)
      - 3 (0)
    * - Link FIFO and trailer arbitration
      - 2
      - 2 (0)
-     - 2 (0)
    * - Hash, table and home row read, tag and home record compare (stages 1 and 2)
      - 3
-     - 5 (-2)
      - 5 (-2)
    * - Forwarding, verdict and state write issue (stage 3)
      - 3
      - 1 or 2 (+1 or +2)
-     - 1 or 2 (+1 or +2)
    * - Descriptor format and egress register
      - 2
-     - 2 (0)
      - 2 (0)
    * - Total
      - 17
      - 18 or 19 (margin +5 or +6 on 24)
-     - 24 or 25 (0 or -1)
 
 Stage 3 gives every verdict in its first cycle. The home record has been compared beside the table
 words, so a duplicate costs no cycle, and the descriptor of a wait, a resync or an apply that walks
 leaves before any record is written. A wait then writes its record, reads the old tail and writes
 its link, and writes the state word. That holds the next operation for two more cycles, or four
-with an old tail, but not the descriptor. The latency measured in run latency-2, in cycles, by verdict and walk
-depth (the park records that the instrument held), uncompressed and compressed:
+with an old tail, but not the descriptor. The latency measured in run latency-3, in cycles, by
+verdict and walk depth (the park records that the instrument held), uncompressed and compressed:
 
 .. list-table::
    :header-rows: 1
@@ -601,25 +609,25 @@ depth (the park records that the instrument held), uncompressed and compressed:
      - 1 to 4 records
      - Most records
    * - 0 apply, releasing k records
-     - 18-19, 24
-     - 18-19, 24
-     - 256: compressed 25
+     - 18-19, 18
+     - 18-19, 18
+     - 256: compressed 19
    * - 1 apply trimmed
-     - 18-19, 24
+     - 18-19, 18
      -
      -
    * - 2 stale
-     - 18-19, 24
+     - 18-19, 18
      -
      -
    * - 3 wait, SYNCED
-     - 18-19, 24-25
-     - 19, 24-25
-     - 192 to 254: 19; 255: compressed 24
+     - 18-19, 18-19
+     - 19, 18-19
+     - 192 to 254: 19; 255: compressed 18
    * - 3 park, ARMED
      - 18-19, -
-     - 18-19, 24-25
-     - 4 to 190: 19; 191: compressed 24
+     - 18-19, 18-19
+     - 4 to 190: 19; 191: compressed 18
    * - 4 resync, ARMED at the snapshot limit
      -
      - 4: 18, -
@@ -634,8 +642,8 @@ depth (the park records that the instrument held), uncompressed and compressed:
      -
    * - 8 duplicate
      -
-     - 18-19, 24-25
-     - 256: 19 and 24; ARMED 192: 18 and 25
+     - 18-19, 18-19
+     - 256: 19 and 18; ARMED 192: 18 and 19
    * - 9 not synchronized
      - -, 18
      -
@@ -645,36 +653,24 @@ Every depth from 4 to 190 (ARMED) and from 192 to 254 (SYNCED) was measured, eac
 an uncompressed park. The example of the specification falls in the compressed rows of depth 3:
 with [1011,1020], [1021,1030] and [1031,1040] parked at L = 1000, connection 1's compressed
 [1031,1040] is a duplicate of the third record, found at its home row, and its compressed
-[1041,1050] waits, each in 24 to 25 cycles. ``descriptor_latency_cycles`` is therefore 25, set by
-compressed messages alone, and the bench fails its goal of 24 cycles by one cycle.
+[1041,1050] waits, each in 18 to 19 cycles. ``descriptor_latency_cycles`` is therefore 19, and the
+bound holds with a margin of 5 cycles. A fourth link stage for ``u_inflate0`` would add a cycle to
+every figure.
 
 A released parked update (type 2), and a record that a walk drops (type 3), is counted from the
 last byte out of the copy engine of the message whose verdict started the walk, the same instant as
 that message's own descriptor, because the host can apply the update only from then. The apply's
 descriptor leaves first and each released record four cycles after the one before it, so the
-k-th release of a walk leaves about 18 + 4k cycles after the last byte of an uncompressed apply
-and 24 + 4k after a compressed one. latency-2 measured the releases after walks of 1 to 4 records
-at 22 to 40 cycles, the 256 releases of the deepest walk at 29 to 1,049 cycles, and the six drops
-after walks of 4 records (the four of the ARMED resync and the two partner copies whose home row
-was taken) at 22 to 35 cycles. These events are outside the 24 cycles, and their time is given
-instead. Releases after a snapshot and the resync of a park timeout are made by the host or a
-timer, have no message of their own, and were not measured.
+k-th release of a walk leaves about 18 + 4k cycles after the last byte of an apply, compressed or
+not. latency-3 measured the releases after walks of 1 to 4 records at 22 to 35 cycles, the 256
+releases of the deepest walk at 23 to 1,043 cycles, and the six drops after walks of 4 records
+(the four of the ARMED resync and the two partner copies whose home row was taken) at 22 to 35
+cycles. These events are outside the 24 cycles, and their time is given instead. Releases after a
+snapshot and the resync of a park timeout are made by the host or a timer, have no message of
+their own, and were not measured.
 
-The 24 cycles hold with a margin of 5 or 6 for uncompressed messages of every verdict and walk
-depth, and compressed ones take 24 or 25 cycles. A compressed message ends only after the restored
-``00 00 FF FF`` tail has been read as an empty stored block, so its END reaches the extractor six
-cycles after the last byte, and the top's table read takes five cycles where we planned three. A
-fourth link stage for ``u_inflate0`` would add a cycle to every figure.
-
-The top's part of meeting the bound is built: a verdict reads at most one park record, its home
-row, in the cycles that the table read takes already (Update sequencer and Verdicts above). The
-partition's part is planned and not built. The END of a compressed message can be given as soon as
-the decoder reaches a stored block header whose padding ends exactly at the end of the message's
-own bytes. The four bytes that follow are then the restored tail, so that block is always empty,
-and reading it only costs time. This takes the six cycles of the tail off every compressed message
-(24 to 25 cycles become 18 to 19). Both changes alter RTL after netlist freeze, and the partition's
-change its layout, so both levels are built again and the change after netlist freeze is applied
-to the new base.
+Both changes alter RTL after netlist freeze, and the partition's change its layout, so both levels
+are built again and the change after netlist freeze is applied to the new base.
 
 The level bench cannot see the copy engine. The model gives, for every message, the cycles from
 the acceptance of its last ingress beat at our pin to its last byte out of the copy engine, and the
@@ -1452,8 +1448,8 @@ These figures rest on runs not yet made, and are replaced as the runs come in.
      - Fakeram typical-only view
    * - Descriptor latency
      - 17 of 24 cycles
-     - Stage count above, measured at 18 to 19 uncompressed and 24 to 25 compressed at every
-       walk depth (latency-2)
+     - Stage count above, measured at 18 to 19 at every walk depth, compressed or not
+       (latency-3)
    * - Merger macros in its region
      - 44%
      - Outline above

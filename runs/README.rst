@@ -292,6 +292,7 @@ Each run has a record of its own:
 * `route-7-rebuilt <route-7-rebuilt.rst>`__: the flow after the fill list and the router's hooks moved, byte for byte as route-7
 * `eco-top-1 <eco-top-1.rst>`__: the changed revision's top, its own checks and the hand-off of both revisions
 * `latency-2 <latency-2.rst>`__: descriptor latency with a home row for each park record
+* `latency-3 <latency-3.rst>`__: descriptor latency with both changes after netlist freeze
 
 Copy width
 ----------

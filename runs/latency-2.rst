@@ -17,7 +17,7 @@ coverage and mutant checks::
      - Result
      - Seconds
    * - ``lock``
-     - not applicable (no shared lock to compare)
+     - not applicable (the locked limits were not beside the checkout)
      -
    * - ``design``
      - PASS: 14 of 14
