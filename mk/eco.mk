@@ -25,7 +25,8 @@ eco-src: $(ECO_SRC)/patched
 # The designs' file lists, pointed at the patched copy. The partition's bench gets the two marked
 # runs as well.
 ECO_DESIGNS := $(ECO)/designs
-BASE_DESIGNS ?= $(DESIGNS)
+# the base file lists, also when a sub-make points DESIGNS at the patched ones
+BASE_DESIGNS ?= designs
 
 # $(call eco_design,BASE_JSON,OUTPUT,EXTRA_RUNS)
 define eco_design
