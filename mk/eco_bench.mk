@@ -23,6 +23,9 @@ $(ECO_VECTORS): $(ECO_SRC)/patched $(wildcard $(ECO_CASES)/inflate/*.json)
 
 eco-vectors: $(ECO_VECTORS)
 
+# the changed partition's file lists name the marked runs, so their vectors come with them
+$(ECO_DESIGNS)/inflate.json: $(ECO_VECTORS)
+
 # The bench's copies of the stop's cycles must equal the patched model's
 eco-bench-constants: $(ECO_SRC)/patched
 	python3 scripts/eco_bench_constants.py $(ECO_SRC)/model/timing.py $(ECO_SRC)/tb/inflate_tb.sv
