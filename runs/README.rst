@@ -244,8 +244,30 @@ figures are in the records.
      - 0
      - 0
      - cells 17,707
+   * - `route-8 <route-8.rst>`__
+     - 3bc814c
+     - inflate
+     - detailed routing
+     - 79,597 / 86,073
+     - +38.2
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - die 43,014
+   * - `route-8 <route-8.rst>`__
+     - 3bc814c
+     - feed_merger
+     - detailed routing
+     - 75,289 / 88,175
+     - +2.6
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - die 429,550
 
-The run names are ours; each is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8.
+Routes 6 and 7 are in their records only. The run names are ours; each is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
 
 Records
@@ -293,6 +315,7 @@ Each run has a record of its own:
 * `eco-top-1 <eco-top-1.rst>`__: the changed revision's top, its own checks and the hand-off of both revisions
 * `latency-2 <latency-2.rst>`__: descriptor latency with a home row for each park record
 * `latency-3 <latency-3.rst>`__: descriptor latency with both changes after netlist freeze
+* `route-8 <route-8.rst>`__: both levels with the descriptor-latency changes after netlist freeze
 
 Copy width
 ----------
