@@ -9,7 +9,7 @@ four times, and the top, `feed_merger` (link receivers, beat-interleaved 512-bit
 descriptor after each message, an instrument table of 1,024 slots with a perfect hash, the update
 sequencer, park buffers and an AXI4-Lite register file).
 
-![Routed top (run route-7)](doc/feed_merger_layout.png)
+![Routed top (run route-8)](doc/feed_merger_layout.png)
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, the benches in
@@ -20,81 +20,84 @@ integration in `doc/integration.rst`.
 ## Status
 
 Figures come from the runs named beside them. `runs/README.rst` lists every run with its record
-and commit (route-3 a687aad, route-7 c72dfdc, signoff-inflate-2 c72dfdc, signoff-top-6 and
-signoff-inflate-3 806d402, latency-1 3ab457e, units-1 and exc-1 3f0ab67, scan-selftest-1 e236bc7,
-equiv-1 4092443, eco-1 e4fe9ca). The changed revision's bench runs eco-bench-1 and eco-mut-1 are
-recorded in `doc/verification.rst` (Bench of the changed revision).
+and commit (route-3 a687aad, route-7 c72dfdc, signoff-top-6 and signoff-inflate-3 806d402,
+latency-3 and route-8 3bc814c, eco-1 e4fe9ca, eco-top-1 b2394c0, units-1 and exc-1 3f0ab67,
+scan-selftest-1 e236bc7, equiv-1 4092443). The changed revision's bench runs eco-bench-1 and
+eco-mut-1 are recorded in `doc/verification.rst` (Bench of the changed revision).
 
-The base revision was **signed off on route-7 at commit 806d402**: one whole run of each level
-gave SIGNOFF PASS (signoff-inflate-3 and signoff-top-6). Since then the bench measures the
-descriptor latency exactly over every verdict, and that figure (1,049 cycles against 24 in
-latency-1, 1,043 since the partition ends compressed messages at the restored tail's header) fails
-its goal. The goal is listed in `signoff/pending`, so a whole run of today's main gives SIGNOFF
-OPEN at the top, and **the design is not signed off** until the merger core is changed (planned in
-`doc/specification.rst`, Descriptor latency). The second revision, with the resend-hole change
-after netlist freeze, is built as an ECO of the routed partition and is not signed off. RTL freeze
-is declared at commit af852a9 (`doc/specification.rst`, RTL freeze and the as-built outlines).
+**The design is not signed off.** The base revision had SIGNOFF PASS at both levels on route-7 at
+commit 806d402 (signoff-inflate-3 and signoff-top-6), but its descriptor latency, once measured
+exactly, was 1,049 cycles against 24 (latency-1). Two changes after netlist freeze mend it: the
+partition ends a compressed message at the header of the stored block that its restored tail
+completes, and the merger core keeps each park record at a home row that is read beside the table,
+so that no verdict reads more than one record (`doc/specification.rst`, Descriptor latency). Every
+message now takes 18 to 19 cycles at every walk depth, compressed or not (latency-3). Both levels
+were laid out again with them (route-8), with timing met and the routed netlists proved equal to
+the RTL, but neither level has had a whole sign-off run since, and the resend-hole revision has
+had none at all.
 
 | Sign-off command, whole run | Verdict | Open items (`signoff/pending`) | Run |
 |---|---|---|---|
-| `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable), 72 min | none | signoff-inflate-3 (route-7, 806d402) |
-| `signoff run signoff/feed_merger.toml` | **SIGNOFF PASS** (29 passed, 5 not applicable), 3 h 56 min, on the bench of 806d402 | `goals:bench_descriptor_latency_cycles` since latency-1: 1,049 cycles, at most 24 | signoff-top-6 (route-7, 806d402) |
-| `signoff run signoff/inflate-eco.toml` (changed partition) | no whole run; frozen, placement, macros, grid, slack and the bench (12 runs) passed alone | the whole run | eco-1 |
-| changed top | no configuration yet | | |
+| `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable), 72 min, on the RTL of 806d402 | none | signoff-inflate-3 (route-7) |
+| `signoff run signoff/feed_merger.toml` | **SIGNOFF PASS** (29 passed, 5 not applicable), 3 h 56 min, on the RTL of 806d402 | none now; the latency goal's row was removed after latency-3 | signoff-top-6 (route-7) |
+| the same two on route-8 (the RTL of today) | no whole run; lock, design and bench pass at both levels | | latency-3 |
+| `signoff run signoff/inflate-eco.toml` (changed partition) | no whole run | | eco-1 (route-7), route-8 |
+| `signoff run signoff/feed_merger-eco.toml` (changed top) | no whole run; lock, design and macros pass | `frozen` and the goals `cells_added` and `cells_moved`: `tool:` rows, the command refuses a start equal to the final layout | eco-top-1 |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.851 ns at SS with OCV, routed, at both levels | sign-off's own: inflate setup +21.9 ps (SS), hold +12.1 ps (FF); feed_merger setup +15.6 ps (SS, func), hold +8.7 ps (FF), 72 of 72 items; flow's timing: inflate +17.9 ps, feed_merger +1.0 ps, hold +12.5 and +9.0 ps | signoff-inflate-3, signoff-top-6, route-7 |
-| Flat timing across the hierarchy, every mode and corner | worst setup +1.0 ps (slow, func), worst hold +9.0 ps (fast) | route-7 (`make checks`) |
-| One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle; 1.000 with resend holes marked (changed revision) | signoff-inflate-3, eco-bench-1 |
-| One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | signoff-inflate-3 |
-| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 1,043 (fails): 18 to 20 without a park record, compressed or not, and 4 more a record read, up to 256 records | bench at 6006855 (`signoff run signoff/feed_merger.toml --only lock,design,bench`); latency-1 had 24 to 26 compressed |
-| SLVT at most 32% of cells per level | inflate 8.3%, feed_merger 8.5% (routed) | route-7 (`make slvt`) |
-| About 290,000 placed cells and 50 SRAM macros in the block | 433,298 placed and 460,882 routed (four partitions and the top), 50 macros | route-7 |
-| About 65,000 placed cells per partition | 86,947 placed, 89,919 routed at COPY_BYTES 16 | route-3 |
-| About 27,000 cells of the top's own (ceiling 54,000) | 73,699 synthesized, over the ceiling (the size check passes it within its own margin of 1.5 times); 85,510 placed, 101,206 routed | signoff-top-6, route-7 |
-| Outline fixed at RTL freeze | inflate 43,014 um2 (at most 43,014); feed_merger 429,550 um2, the L's bounding box (at most 429,550) | signoff-inflate-3, signoff-top-6 |
-| Partition at 60% utilization, M1 to M6 | 60.3% at the floorplan | route-3 (`make check-floorplan`) |
-| L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-7 (`make check-floorplan`) |
-| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004; 1,005 after the ECO), top 24 of its own (longest 1,282); all 16 and 88 chains shift | route-7, eco-1 |
-| No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-7 (`make checks`) |
-| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44%; feed_merger VDD 1.54%, VSS 1.61% | signoff-inflate-3, signoff-top-6 |
-| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; feed_merger 26 of 30 and 16 of 20; changed partition 28 of 30 and 18 of 20 | signoff-inflate-3, signoff-top-6, eco-mut-1 |
-| Coverage of lines and branches at least 90% | inflate 99.1% and 98.0%; feed_merger 97.2% and 94.6% | signoff-inflate-3, signoff-top-6 |
-| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.4 s at 6006855; feed_merger 12 runs, 79 s in sign-off's count at 806d402, and about 30 s more since latency-1 | signoff-top-6, latency-1 |
-| ECO: at most 150 cells added and 2% moved per partition | 14 added, 0 moved, slack unchanged, proved equal to the patched RTL | eco-1 |
+| Core clock 0.851 ns at SS with OCV, routed, at both levels | flow's timing on route-8: inflate setup +38.2 ps, hold +12.3 ps; feed_merger setup +2.6 ps, hold +7.2 ps. Sign-off's own on route-7: inflate +21.9 and +12.1 ps, feed_merger +15.6 and +8.7 ps | route-8, signoff-inflate-3, signoff-top-6 |
+| Flat timing across the hierarchy, every mode and corner | worst setup +2.6 ps (slow, func), worst hold +7.2 ps (fast); the same over the changed partition on route-7 (+1.0 and +9.0 ps) | route-8, eco-top-1 (`make checks`, `make checks-eco`) |
+| One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle; 1.000 with resend holes marked (changed revision) | latency-3 (partition bench), eco-bench-1 |
+| One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | latency-3 (partition bench) |
+| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 19: 18 to 19 for every verdict and walk depth up to 256 records, compressed or not (1,049 in latency-1) | latency-3 |
+| SLVT at most 32% of cells per level | inflate 11.6%, feed_merger 9.3% (routed) | route-8 (`make slvt`) |
+| About 290,000 placed cells and 50 SRAM macros in the block | 432,467 placed and 459,582 routed (four partitions and the top), 50 macros | route-8 |
+| About 65,000 placed cells per partition | 86,073 placed, 88,981 routed at COPY_BYTES 16 | route-8 |
+| About 27,000 cells of the top's own (ceiling 54,000) | 75,289 synthesized, over the ceiling (the size check passed 73,699 within its own margin of 1.5 times in signoff-top-6); 88,175 placed, 103,658 routed | route-8 |
+| Outline fixed at RTL freeze | inflate 43,014 um2 (at most 43,014); feed_merger 429,550 um2, the L's bounding box (at most 429,550) | signoff-inflate-3, signoff-top-6; the same floorplan in route-8 |
+| Partition at 60% utilization, M1 to M6 | 60.3% at the floorplan | route-8 (`make check-floorplan`) |
+| L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-8 (`make check-floorplan`) |
+| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,294); all 16 and 88 chains shift, and with the changed partition too | route-8, eco-top-1 |
+| No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-8 (`make checks`) |
+| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44%; feed_merger VDD 1.54%, VSS 1.61% | signoff-inflate-3, signoff-top-6 (route-7) |
+| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20 (`doc/verification.rst`, at 6006855); feed_merger 26 of 30 and 17 of 20 (latency-2, before the merge); changed partition 28 of 30 and 18 of 20 (eco-mut-1) | see the cells |
+| Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; feed_merger 97.2% and 94.6% (route-7's RTL) | `doc/verification.rst`, signoff-top-6 |
+| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.4 s; feed_merger 12 runs, 96 s in sign-off's count | latency-3 |
+| ECO: at most 150 cells added and 2% moved per partition | route-8's partition: 11 added, 0 moved, no repair; route-7's: 14 added, 0 moved, proved equal to the patched RTL | route-8, eco-1 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
 size on the designed floorplan (`make flow`), with no unrouted net, router marker or negative
-slack (`make check-route`); each level's whole sign-off passed on route-7 at 806d402; the
-partition's abstract and one timing view a corner, each from its own session; the routed netlists
-of both levels proven equal to the RTL (`make equiv-layout-inflate equiv-layout-feed_merger`);
-the equivalence self-tests (3 of 3 cases and the scan case found not equivalent, equiv-1 and
-scan-selftest-1); our own scan shift, four-state reset and flat timing checks (`make checks`);
-the floorplan, scan and SLVT checks; the resend-hole change as an RTL patch, model, bench runs and
-ECO of the routed partition.
+slack (`make check-route`); the descriptor latency within its 24 cycles at every verdict and walk
+depth; the partition's abstract and one timing view a corner, each from its own session; the
+routed netlists of both levels proven equal to the RTL (`make equiv-layout-inflate
+equiv-layout-feed_merger`); the equivalence self-tests (equiv-1, scan-selftest-1); our own scan
+shift, four-state reset and flat timing checks on both revisions (`make checks`, `make
+checks-eco`); the floorplan, scan and SLVT checks; the resend-hole change as an RTL patch, model,
+bench runs and ECO of the routed partition under the base top's layout; the hand-off views of both
+revisions with an SDC for each mode (`make handoff`).
 
 Open, each with its figure:
 
-* The descriptor latency fails its 24 cycles wherever a verdict reads park records (four cycles a
-  record, 1,043 at 256). Without one every message takes 18 to 20 cycles, compressed or not, since
-  the partition ends a compressed message at its restored tail's header (built after netlist
-  freeze, not laid out). The merger core's change is planned, not built.
-* One `make signoff` does not fit a session: with both revisions it needs about 8 h 30 min on this
-  machine at best, against about 6 hours aimed at (schedule-1). It has not been run from a clean
+* No whole sign-off run of today's RTL at either level, and none of the resend-hole revision. The
+  four whole runs take about 8 h 30 min on this machine at best, against about 6 hours aimed at
+  (schedule-1), so one `make signoff` does not fit a session and has not been run from a clean
   checkout.
-* The top's bench takes 79 s in sign-off's count (signoff-top-6) and about 30 s more since
-  latency-1, against the 40 s aimed at: `long_message` (2 MiB through one partition for the BYTES
-  mutant) and the fill of one instrument to 256 park records, which the planned merger change
-  shortens.
-* The second revision: neither level has a whole sign-off run, and the top's bench has no run
-  with resend holes marked on both connections of a book. The changed top
-  (`signoff/feed_merger-eco.toml`) is the base top's layout byte for byte, and the sign-off command
-  refuses a `frozen` table whose start is the final layout, so that table and its two goals are
-  `tool:` rows in `signoff/pending`, with `make top-eco-unchanged` standing in (eco-top-1).
-* Sizes against the plan: 86,947 placed cells per partition against about 65,000, the top's own
-  73,699 synthesized cells over its ceiling of 54,000, and 433,298 placed cells in the block
+* The ECO's routed netlist on route-8's partition was not proved equal to the patched RTL: the
+  check ended INCONCLUSIVE after 1,384 s (route-8), where the same change on route-7's partition
+  was proved in 58 s (eco-1).
+* The changed top's `frozen` table and its two goals cannot run (the `tool:` rows above); `make
+  top-eco-unchanged` holds its layout to the base's byte for byte instead. The top's bench has no
+  run with resend holes marked on both connections of a book.
+* The top's bench takes 96 s in sign-off's count against the 40 s aimed at: `long_message` (2 MiB
+  through one partition for the BYTES mutant) and the fills of one instrument to 190 and 256 park
+  records.
+* Sizes against the plan: 86,073 placed cells per partition against about 65,000, the top's own
+  75,289 synthesized cells over its ceiling of 54,000, and 432,467 placed cells in the block
   against about 290,000 (`doc/specification.rst`, Sizes against the plan, run units-1).
+* A partner's copy whose twin could not park at its home row is not recognized as a duplicate: it
+  parks and is dropped by the walk, and with no free record it resynchronizes the instrument where
+  it would have been a duplicate (`doc/specification.rst`, Verdicts).
 * Timing exceptions (`doc/constraints.rst`, Exceptions): the false paths to `scan_out` in the func
   and capture modes and the flow mode's multicycle paths on the test pins have neither a proof nor
   an assertion, and the paths from `scan_en` and `test_mode` are timed in the flow mode alone.
