@@ -15,14 +15,14 @@ and record. Positions are in um from the south-west corner of the level's die.
 Status
 ------
 
-The block is **not signed off**. The partition is signed off, with SIGNOFF PASS and 28 checks passed
-in its whole sign-off (signoff-inflate-2, on the route-7 layout). The top's last whole sign-off
-(signoff-top-5, on route-7) ended in SIGNOFF FAIL with 28 checks passed and the electrical check
-failed. Its one failed item was a row of ``signoff/pending`` that no longer applied, and the
-electrical check passed on its own once the row was removed (electrical-1). A whole run of the top
-has not been made since. The open items are listed in ``signoff/pending`` and in the Status section
-of the README. The views can be built and used for the chip's floorplan and timing now, but they
-describe a block that is not signed off.
+The block is **not signed off**. Both levels passed their whole sign-off on the route-7 layouts
+(signoff-inflate-3 and signoff-top-6). The RTL has changed since, after netlist freeze, to bring
+the descriptor latency within its 24 cycles (``doc/specification.rst``, Descriptor latency), and
+the layouts that ``make flow`` builds now are route-8's, with timing met and the routed netlists
+proved equal to the RTL, but without a whole sign-off run at either level. Neither level of the
+resend-hole revision has had one either. The open items are listed in ``signoff/pending`` and in
+the Status section of the README. The views can be built and used for the chip's floorplan and
+timing now, but they describe a block that is not signed off.
 
 Delivered views
 ---------------
