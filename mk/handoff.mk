@@ -11,7 +11,7 @@ TOP_VIEWS := $(TOP)/abstract/feed_merger.lef $(foreach corner,$(HANDOFF_CORNERS)
 
 .PHONY: abstract-feed_merger handoff handoff-inflate handoff-feed_merger handoff-inflate-eco \
 	handoff-feed_merger-eco signoff signoff-inflate \
-	signoff-feed_merger signoff-inflate-eco signoff-feed_merger-eco signoff-checks
+	signoff-feed_merger signoff-eco-build signoff-inflate-eco signoff-feed_merger-eco signoff-checks
 
 $(TOP)/abstract/inputs.sum: $(TOP)/layout/detail_route.def $(TOP_ABSTRACT) FORCE
 	$(call checksum,$@,$(TOP)/layout/detail_route.def $(TOP_ABSTRACT) flow/abstract.tcl $(call level_flow,feed_merger),$(FLOW_VT))
@@ -109,10 +109,16 @@ signoff-checks:
 	$(call step,equivalence-eco,$(MAKE) --no-print-directory equiv-layout-inflate-eco)
 	$(call step,checks-eco,$(MAKE) --no-print-directory checks-eco)
 
-signoff: flow handoff eco-inflate eco-feed_merger eco-designs
+# The changed revision is built as a step of its own, so that a failed ECO stage leaves the base
+# revision's runs standing
+signoff-eco-build:
+	$(call step,eco-build,$(MAKE) --no-print-directory eco-inflate eco-feed_merger eco-designs handoff-inflate-eco handoff-feed_merger-eco)
+
+signoff: flow handoff-inflate handoff-feed_merger
 	@rm -f $(SIGNOFF_SUMMARY) $(BUILD)/signoff-memory.txt
 	$(MAKE) --no-print-directory signoff-inflate
 	$(MAKE) --no-print-directory signoff-feed_merger
+	$(MAKE) --no-print-directory signoff-eco-build
 	$(MAKE) --no-print-directory signoff-inflate-eco
 	$(MAKE) --no-print-directory signoff-feed_merger-eco
 	$(MAKE) --no-print-directory signoff-checks

@@ -33,6 +33,20 @@ if {[llength $enable_gates] != 1} {
 }
 set enable_gate [lindex $enable_gates 0]
 
+# Where synthesis also takes active's QN straight into other gates, part of the decode enable may
+# bypass the AND3, and a stop on its input would not hold the loop. The gate-level bench showed
+# exactly that on one synthesis, so such a netlist is refused.
+set other_loads {}
+foreach load [$active_n getITerms] {
+    set cell [$load getInst]
+    if {[$load isOutputSignal] || $cell eq $active_register} continue
+    if {[string match INV* [[$cell getMaster] getName]] || [[$load getMTerm] getName] eq "SI"} continue
+    lappend other_loads "[$cell getName] ([[$cell getMaster] getName])"
+}
+if {[llength $other_loads]} {
+    error "eco: active's QN also feeds [join $other_loads {, }], so the decode enable is not formed by the AND3 alone"
+}
+
 # tuser[1] gets its port buffer
 set user [port_net {s_axis_tuser[1]}]
 if {[llength [$user getITerms]] != 0} { error "eco: s_axis_tuser\[1\] already has loads" }
