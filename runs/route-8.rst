@@ -54,9 +54,25 @@ loop 45.0% against 53.2% in route-7). The top's worst hold, +7.2 ps at the fast 
 below route-7's and inside the 10 ps that the flow's repair aims at.
 
 The resend-hole ECO on this partition (``make eco-inflate``, after the decode enable gate was found
-by its structure, commit 76fcf42) added 11 cells and moved none, with no repair round. Its routed
-netlist against the patched RTL came out INCONCLUSIVE (exit 2, 1,384 s): the check found no
-relation between the registers and asked for the reset to be named. That is not a pass. Eco-1 had
-proved the same change on route-7's partition in 58 s.
+by its structure, commit 76fcf42) added 11 cells and moved none, with no repair round, but its
+result is wrong. Its routed netlist against the patched RTL came out INCONCLUSIVE (exit 2, 1,384 s),
+where eco-1 had proved the same change on route-7's partition in 58 s. The gate-level bench then
+showed the fault (``signoff run signoff/inflate-eco.toml --only lock,design,bench,gatesim -j 3``):
+the bench passed on the patched RTL (15 of 15) and every run passed on the patched synthesized
+netlist, but both marked runs failed on the ECO's netlist from every start::
+
+    fail final/test=holes,vector_dir=vectors: fails from seed1, seed2, seed3, ones: BENCH FAIL
+      CODES rose from 786 to 802 between reads in cycles 1779 and 1795, in a resend-hole stop
+      from cycle 1767
+
+Synthesis of the changed partition takes ``active``'s QN straight into two OR3 gates
+(``_111280_`` and ``remap13359``) as well as into the inverter in front of the AND3 that the ECO
+stops, so part of the decode enable bypasses the stop. The ECO stage now refuses such a netlist
+(commit b3866fd)::
+
+    eco: active's QN also feeds _111280_ (OR3x1_ASAP7_75t_SL), remap13359 (OR3x2_ASAP7_75t_SL),
+    so the decode enable is not formed by the AND3 alone
+
+so the resend-hole revision has no layout on route-8 until the ECO gates every part of the enable.
 
 Not run on route-8: the sign-off command's whole run at either level.

@@ -41,7 +41,7 @@ had none at all.
 | `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable), 72 min, on the RTL of 806d402 | none | signoff-inflate-3 (route-7) |
 | `signoff run signoff/feed_merger.toml` | **SIGNOFF PASS** (29 passed, 5 not applicable), 3 h 56 min, on the RTL of 806d402 | none now; the latency goal's row was removed after latency-3 | signoff-top-6 (route-7) |
 | the same two on route-8 (the RTL of today) | no whole run; lock, design and bench pass at both levels | | latency-3 |
-| `signoff run signoff/inflate-eco.toml` (changed partition) | no whole run | | eco-1 (route-7), route-8 |
+| `signoff run signoff/inflate-eco.toml` (changed partition) | no whole run; on route-8 the gate-level bench failed both marked runs, and the ECO stage now refuses that netlist | | eco-1 (route-7), route-8 |
 | `signoff run signoff/feed_merger-eco.toml` (changed top) | no whole run; lock, design and macros pass | `frozen` and the goals `cells_added` and `cells_moved`: `tool:` rows, the command refuses a start equal to the final layout | eco-top-1 |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
@@ -64,7 +64,7 @@ had none at all.
 | Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20 (`doc/verification.rst`, at 6006855); feed_merger 26 of 30 and 17 of 20 (latency-2, before the merge); changed partition 28 of 30 and 18 of 20 (eco-mut-1) | see the cells |
 | Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; feed_merger 97.2% and 94.6% (route-7's RTL) | `doc/verification.rst`, signoff-top-6 |
 | Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.4 s; feed_merger 12 runs, 96 s in sign-off's count | latency-3 |
-| ECO: at most 150 cells added and 2% moved per partition | route-8's partition: 11 added, 0 moved, no repair; route-7's: 14 added, 0 moved, proved equal to the patched RTL | route-8, eco-1 |
+| ECO: at most 150 cells added and 2% moved per partition | route-7's partition: 14 added, 0 moved, proved equal to the patched RTL; route-8's: refused, the enable is spread beyond the stopped gate | eco-1, route-8 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
 size on the designed floorplan (`make flow`), with no unrouted net, router marker or negative
@@ -74,8 +74,8 @@ routed netlists of both levels proven equal to the RTL (`make equiv-layout-infla
 equiv-layout-feed_merger`); the equivalence self-tests (equiv-1, scan-selftest-1); our own scan
 shift, four-state reset and flat timing checks on both revisions (`make checks`, `make
 checks-eco`); the floorplan, scan and SLVT checks; the resend-hole change as an RTL patch, model,
-bench runs and ECO of the routed partition under the base top's layout; the hand-off views of both
-revisions with an SDC for each mode (`make handoff`).
+bench runs, and ECO of route-7's partition under the base top's layout; the hand-off views of
+both revisions with an SDC for each mode (`make handoff`, eco-top-1 on route-7).
 
 Open, each with its figure:
 
@@ -83,9 +83,11 @@ Open, each with its figure:
   four whole runs take about 8 h 30 min on this machine at best, against about 6 hours aimed at
   (schedule-1), so one `make signoff` does not fit a session and has not been run from a clean
   checkout.
-* The ECO's routed netlist on route-8's partition was not proved equal to the patched RTL: the
-  check ended INCONCLUSIVE after 1,384 s (route-8), where the same change on route-7's partition
-  was proved in 58 s (eco-1).
+* The resend-hole ECO does not fit route-8's partition. Its synthesis spreads the decode enable
+  over two OR3 gates that bypass the gate the ECO stops, so the ECO's netlist kept decoding in a
+  stop (16 codes, gate-level bench of the marked runs) and its equivalence check was inconclusive.
+  The ECO stage now refuses that netlist, so the resend-hole revision has no layout on today's RTL
+  (route-8). On route-7's partition the same ECO was proved equal to the patched RTL (eco-1).
 * The changed top's `frozen` table and its two goals cannot run (the `tool:` rows above); `make
   top-eco-unchanged` holds its layout to the base's byte for byte instead. The top's bench has no
   run with resend holes marked on both connections of a book.
