@@ -19,8 +19,10 @@ The block is **not signed off**. Both levels passed their whole sign-off on the 
 (signoff-inflate-3 and signoff-top-6). The RTL has changed since, after netlist freeze, to bring
 the descriptor latency within its 24 cycles (``doc/specification.rst``, Descriptor latency), and
 the layouts that ``make flow`` builds now are route-8's, with timing met and the routed netlists
-proved equal to the RTL, but without a whole sign-off run at either level. Neither level of the
-resend-hole revision has had one either. The open items are listed in ``signoff/pending`` and in
+proved equal to the RTL, but without a whole sign-off run at either level. The resend-hole
+revision has no layout on route-8: its ECO stops only one gate of the decode enable, which that
+partition's synthesis spreads over more gates, so the stage refuses it (run route-8). Its views
+below were built and checked on route-7's partition (eco-top-1). The open items are listed in ``signoff/pending`` and in
 the Status section of the README. The views can be built and used for the chip's floorplan and
 timing now, but they describe a block that is not signed off.
 
