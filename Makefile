@@ -41,7 +41,7 @@ FEED_MERGER_PLACED_DEF := $(TOP)/placed.def
 INFLATE_PARAMETERS ?=
 
 LIBRARY_FLOW := flow/setup.tcl flow/scan.tcl flow/report.tcl tools/layout_hooks.tcl
-level_flow = $(LIBRARY_FLOW) $(filter-out flow/$(1)/fill.tcl,$(wildcard flow/$(1)/*.tcl)) constraints/$(1).sdc tools/tools.mk
+level_flow = $(LIBRARY_FLOW) $(filter-out flow/$(1)/fill.tcl flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl)) constraints/$(1).sdc tools/tools.mk
 
 # Synthesis ----------------------------------------------------------------------------------
 

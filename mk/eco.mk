@@ -71,7 +71,7 @@ INFLATE_ECO := $(BUILD)/inflate-eco
 ECO_START ?= $(INFLATE)/layout
 
 $(INFLATE_ECO)/layout/eco.sum: $(ECO_START)/detail_route.def FORCE
-	$(call checksum,$@,$(ECO_START)/detail_route.odb flow/eco.tcl flow/inflate/fill.tcl $(call level_flow,inflate),$(FLOW_VT) $(LAYOUT_THREADS))
+	$(call checksum,$@,$(ECO_START)/detail_route.odb flow/eco.tcl flow/inflate/eco.tcl flow/inflate/fill.tcl $(call level_flow,inflate),$(FLOW_VT) $(LAYOUT_THREADS))
 
 $(INFLATE_ECO)/layout/detail_route.def: $(INFLATE_ECO)/layout/eco.sum
 	$(call layout,inflate-eco,flow/eco.tcl,eco,FLOW_DESIGN=inflate FLOW_ECO_START=$(abspath $(ECO_START)))
