@@ -316,6 +316,7 @@ Each run has a record of its own:
 * `latency-2 <latency-2.rst>`__: descriptor latency with a home row for each park record
 * `latency-3 <latency-3.rst>`__: descriptor latency with both changes after netlist freeze
 * `route-8 <route-8.rst>`__: both levels with the descriptor-latency changes after netlist freeze
+* `ci-2 <ci-2.rst>`__: continuous integration from a clean clone, with the latency changes
 
 Copy width
 ----------

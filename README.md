@@ -61,8 +61,8 @@ had none at all.
 | Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,294); all 16 and 88 chains shift, and with the changed partition too | route-8, eco-top-1 |
 | No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-8 (`make checks`) |
 | Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44%; feed_merger VDD 1.54%, VSS 1.61% | signoff-inflate-3, signoff-top-6 (route-7) |
-| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20 (`doc/verification.rst`, at 6006855); feed_merger 26 of 30 and 17 of 20 (latency-2, before the merge); changed partition 28 of 30 and 18 of 20 (eco-mut-1) | see the cells |
-| Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; feed_merger 97.2% and 94.6% (route-7's RTL) | `doc/verification.rst`, signoff-top-6 |
+| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; feed_merger 26 of 30 and 16 of 20; changed partition 28 of 30 and 18 of 20 (route-7's RTL) | ci-2 (the function checks of `make ci` at 0b9725d), eco-mut-1 |
+| Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; feed_merger 97.3% and 94.6% | ci-2 |
 | Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.4 s; feed_merger 12 runs, 96 s in sign-off's count | latency-3 |
 | ECO: at most 150 cells added and 2% moved per partition | route-7's partition: 14 added, 0 moved, proved equal to the patched RTL; route-8's: refused, the enable is spread beyond the stopped gate | eco-1, route-8 |
 
