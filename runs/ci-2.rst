@@ -29,5 +29,7 @@ sign-off). It passed in 92 min 43 s::
      - PASS (SIGNOFF PARTIAL, 5 passed at each level)
 
 The commits after 0b9725d change documents, pictures, the ECO's scripts and the make rules of the
-ECO and of ``make signoff``, none of which ``make ci`` runs except that it reads the make files.
-``make -n ci`` was run on the later commits and parses.
+ECO and of ``make signoff``, which ``make ci`` does not run, and the list of files whose checksum
+each layout stage keeps (the ECO script left out), which changes no command of a build from an
+empty folder. ``make -n ci`` was run on the later commits and parses. The last line of the log
+above is printed by the wrapper that started the run.
