@@ -317,6 +317,7 @@ Each run has a record of its own:
 * `latency-3 <latency-3.rst>`__: descriptor latency with both changes after netlist freeze
 * `route-8 <route-8.rst>`__: both levels with the descriptor-latency changes after netlist freeze
 * `ci-2 <ci-2.rst>`__: continuous integration from a clean clone, with the latency changes
+* `signoff-inflate-4 <signoff-inflate-4.rst>`__: whole sign-off of the partition on route-8, every check passed but the figures' record
 
 Copy width
 ----------

@@ -22,10 +22,10 @@ inflate,core_area_um2,42561.9
 inflate,die_area_um2,43013.9
 inflate,excepted_endpoints,0
 inflate,exceptions,4
-inflate,hold_slack_ns,0.012146
+inflate,hold_slack_ns,0.012114
 inflate,period_ns,0.851
 inflate,power_mw,92.0229
-inflate,setup_slack_ns,0.02192
+inflate,setup_slack_ns,0.042822
 inflate,synth_cells,79529
 inflate,timed_endpoints,69094
 inflate,wire_length_um,806141
