@@ -2,9 +2,14 @@
 #
 # hole_marked stands by the ingress registers on the clock leaf of s_axis_tready's register, and
 # hole_stop beside the loop's active register on that register's leaf. The base netlist has no
-# single decode_enable net, because synthesis spread the enable over several gates. The one gate
-# that forms active AND room for all of them is the AND3 behind active's inverter, so its input
-# from active becomes NOR2(active's QN, hole_stop), which leaves the loop's depth as it was.
+# single decode_enable net, because synthesis spreads the enable over several gates. In RTL, active
+# is read by the decode enable, by its own hold and by decode_control's check for a stream that ends
+# inside a code (decode_loop.sv, decode_control.sv). Synthesis forms the enable from active's QN
+# directly (an OR of active's QN with the room and window terms, which repair may clone), and the
+# hold and the end check from active through an inverter. So every gate that takes active's QN
+# directly is moved to active's QN OR hole_stop, and the inverter's loads keep active as it is.
+# The equivalence check of the ECO netlist against the changed RTL decides whether this reading of
+# the netlist holds; the gate-level bench of the marked runs checks it in simulation.
 
 set tvalid_loads [[port_net s_axis_tvalid] getITerms]
 if {[llength $tvalid_loads] != 1} { error "eco: s_axis_tvalid has [llength $tvalid_loads] loads, not its port buffer alone" }
@@ -16,36 +21,19 @@ set tvalid [[$tvalid_buffer findITerm Y] getNet]
 set tready_n [[$tready_register findITerm QN] getNet]
 set active_n [[$active_register findITerm QN] getNet]
 
-# the enable gate: the AND3 that takes active through one inverter at its input A
-set enable_gates {}
-foreach load [$active_n getITerms] {
-    set inverter [$load getInst]
-    if {[$load isOutputSignal] || ![string match INV* [[$inverter getMaster] getName]]} continue
-    foreach gate_pin [[[$inverter findITerm Y] getNet] getITerms] {
-        set gate [$gate_pin getInst]
-        if {[string match AND3* [[$gate getMaster] getName]] && [[$gate_pin getMTerm] getName] eq "A"} {
-            lappend enable_gates $gate
-        }
-    }
-}
-if {[llength $enable_gates] != 1} {
-    error "eco: [llength $enable_gates] AND3 gates take active through an inverter, not one"
-}
-set enable_gate [lindex $enable_gates 0]
-
-# Where synthesis also takes active's QN straight into other gates, part of the decode enable may
-# bypass the AND3, and a stop on its input would not hold the loop. The gate-level bench showed
-# exactly that on one synthesis, so such a netlist is refused.
-set other_loads {}
+# the enable's pins: every input that takes active's QN straight, but the inverters, the scan input
+# of the next flop on the chain and the register's own pins
+set enable_pins {}
+set enable_names {}
 foreach load [$active_n getITerms] {
     set cell [$load getInst]
     if {[$load isOutputSignal] || $cell eq $active_register} continue
     if {[string match INV* [[$cell getMaster] getName]] || [[$load getMTerm] getName] eq "SI"} continue
-    lappend other_loads "[$cell getName] ([[$cell getMaster] getName])"
+    lappend enable_pins $load
+    lappend enable_names "[$cell getName]/[[$load getMTerm] getName] ([[$cell getMaster] getName])"
 }
-if {[llength $other_loads]} {
-    error "eco: active's QN also feeds [join $other_loads {, }], so the decode enable is not formed by the AND3 alone"
-}
+if {![llength $enable_pins]} { error "eco: no gate takes active's QN directly, so the decode enable was not found" }
+puts "eco: decode enable pins on active's QN: [join $enable_names {, }]"
 
 # tuser[1] gets its port buffer
 set user [port_net {s_axis_tuser[1]}]
@@ -78,8 +66,11 @@ set stop [eco_register {u_front.u_loop.hole_stop$_SDFF_PP0_} $active_register $n
 eco_gate hole_stop_next AND2x2_ASAP7_75t_R $near_loop \
     [list A [[$marked_q findITerm Y] getNet] B [eco_reset_net $near_loop] Y [[$stop findITerm D] getNet]]
 
-# decode_enable: active AND NOT hole_stop into the enable gate
+# decode_enable: each of its pins on active's QN now reads active's QN OR hole_stop
 set stop_q [eco_gate hole_stop_drive INVx1_ASAP7_75t_R $near_loop [list A [[$stop findITerm QN] getNet]]]
-set gate [eco_gate hole_enable NOR2x1_ASAP7_75t_R [inst_center $enable_gate] \
+lassign [inst_center [[lindex $enable_pins 0] getInst]] enable_x enable_y
+set gate [eco_gate hole_enable OR2x2_ASAP7_75t_R [list $enable_x $enable_y] \
     [list A $active_n B [[$stop_q findITerm Y] getNet]]]
-eco_reconnect [$enable_gate findITerm A] [[$gate findITerm Y] getNet]
+foreach pin $enable_pins {
+    eco_reconnect $pin [[$gate findITerm Y] getNet]
+}
