@@ -20,9 +20,9 @@ The block is **not signed off**. Both levels passed their whole sign-off on the 
 the descriptor latency within its 24 cycles (``doc/specification.rst``, Descriptor latency), and
 the layouts that ``make flow`` builds now are route-8's, with timing met and the routed netlists
 proved equal to the RTL, but without a whole sign-off run at either level. The resend-hole
-revision has no layout on route-8: its ECO stops only one gate of the decode enable, which that
-partition's synthesis spreads over more gates, so the stage refuses it (run route-8). Its views
-below were built and checked on route-7's partition (eco-top-1). The open items are listed in ``signoff/pending`` and in
+revision is built on route-8 by its ECO (11 cells added, none moved, proved equal to the patched
+RTL, run eco-3), and its views below come from that build, but neither of its levels has had a
+whole sign-off run. The open items are listed in ``signoff/pending`` and in
 the Status section of the README. The views can be built and used for the chip's floorplan and
 timing now, but they describe a block that is not signed off.
 

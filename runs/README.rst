@@ -318,6 +318,7 @@ Each run has a record of its own:
 * `route-8 <route-8.rst>`__: both levels with the descriptor-latency changes after netlist freeze
 * `ci-2 <ci-2.rst>`__: continuous integration from a clean clone, with the latency changes
 * `signoff-inflate-4 <signoff-inflate-4.rst>`__: whole sign-off of the partition on route-8, every check passed but the figures' record
+* `eco-3 <eco-3.rst>`__: the resend-hole ECO on the route-8 partition, with the enable found where route-8's synthesis forms it
 
 Copy width
 ----------

@@ -43,8 +43,8 @@ since; the resend-hole revision has had none at all.
 | `signoff run signoff/feed_merger.toml` | **SIGNOFF PASS** (29 passed, 5 not applicable), 3 h 56 min, on the RTL of 806d402 | none now; the latency goal's row was removed after latency-3 | signoff-top-6 (route-7) |
 | `signoff run signoff/inflate.toml` on route-8 (the RTL of today) | SIGNOFF FAIL, 28 passed, only `record` failed: setup slack +42.8 ps against +21.9 ps recorded; the record was renewed with `--only slack --record`, and no whole run followed | none | signoff-inflate-4 |
 | `signoff run signoff/feed_merger.toml` on route-8 | no whole run; lock, design and bench pass | | latency-3 |
-| `signoff run signoff/inflate-eco.toml` (changed partition) | no whole run; on route-8 the gate-level bench failed both marked runs, and the ECO stage now refuses that netlist | | eco-1 (route-7), route-8 |
-| `signoff run signoff/feed_merger-eco.toml` (changed top) | no whole run; lock, design and macros pass | `frozen` and the goals `cells_added` and `cells_moved`: `tool:` rows, the command refuses a start equal to the final layout | eco-top-1 |
+| `signoff run signoff/inflate-eco.toml` (changed partition) | no whole run; on route-8's ECO `gatesim` passed 24 of 24 (the marked runs included) and `frozen` 6 of 6 with `--only` | | eco-3 |
+| `signoff run signoff/feed_merger-eco.toml` (changed top) | no whole run; lock, design and macros pass | `frozen` and the goals `cells_added` and `cells_moved`: `tool:` rows, the command refuses a start equal to the final layout (again under version 1.6d) | eco-top-1, eco-3 |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
@@ -66,7 +66,7 @@ since; the resend-hole revision has had none at all.
 | Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; feed_merger 26 of 30 and 16 of 20; changed partition 28 of 30 and 18 of 20 (route-7's RTL) | ci-2 (the function checks of `make ci` at 0b9725d), eco-mut-1 |
 | Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; feed_merger 97.3% and 94.6% | ci-2 |
 | Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.4 s; feed_merger 12 runs, 96 s in sign-off's count | latency-3 |
-| ECO: at most 150 cells added and 2% moved per partition | route-7's partition: 14 added, 0 moved, proved equal to the patched RTL; route-8's: refused, the enable is spread beyond the stopped gate | eco-1, route-8 |
+| ECO: at most 150 cells added and 2% moved per partition | route-8's partition: 11 added, 0 moved (sign-off's `frozen` check with `--only`), proved equal to the patched RTL; route-7's: 14 and 0 | eco-3, eco-1 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
 size on the designed floorplan (`make flow`), with no unrouted net, router marker or negative
@@ -85,13 +85,13 @@ Open, each with its figure:
   four whole runs take about 8 h 30 min on this machine at best, against about 6 hours aimed at
   (schedule-1), so one `make signoff` does not fit a session and has not been run from a clean
   checkout.
-* The resend-hole ECO does not fit route-8's partition. Its synthesis spreads the decode enable
-  over two OR3 gates that bypass the gate the ECO stops, so the ECO's netlist kept decoding in a
-  stop (16 codes, gate-level bench of the marked runs) and its equivalence check was inconclusive.
-  The ECO stage now refuses that netlist, so the resend-hole revision has no layout on today's RTL
-  (route-8). On route-7's partition the same ECO was proved equal to the patched RTL (eco-1).
-* The changed top's `frozen` table and its two goals cannot run (the `tool:` rows above); `make
-  top-eco-unchanged` holds its layout to the base's byte for byte instead. The top's bench has no
+* The resend-hole ECO reads route-8's synthesis: it moves the gates that take the loop's `active`
+  straight from its register, where that synthesis forms the decode enable. Another synthesis
+  may form it elsewhere (route-7's did), and then the stage finds nothing to move and stops, and a
+  new reading is needed. Only the equivalence check and the marked gate-level runs show that the
+  reading holds (eco-3).
+* The changed top's `frozen` table and its two goals cannot run (the `tool:` rows above, tried again
+  with sign-off 1.6d in eco-3); `make top-eco-unchanged` holds its layout to the base's byte for byte instead. The top's bench has no
   run with resend holes marked on both connections of a book.
 * The top's bench takes 96 s in sign-off's count against the 40 s aimed at: `long_message` (2 MiB
   through one partition for the BYTES mutant) and the fills of one instrument to 190 and 256 park
