@@ -221,3 +221,94 @@
              "backpressure": begin
                  while (source.accepted < source.count / 2) @(negedge clk);
                  check_disable();
+--- a/tb/feed_merger_tb.sv
++++ b/tb/feed_merger_tb.sv
+@@ -1037,6 +1037,80 @@
+         $display("reset scenarios done at cycle %0d", cycle);
+     endtask
+ 
++    // Resend holes at each partition's port: decode stops from HOLE_STOP_CYCLES after an
++    // accepted marked beat until HOLE_RESUME_CYCLES after the next beat on offer (copied from
++    // model/timing.py of the changed revision)
++    localparam int HOLE_STOP_CYCLES   = 2;
++    localparam int HOLE_RESUME_CYCLES = 2;
++
++`ifdef HOLE_STOP_PROBES
++    // The stop is judged on each partition's own port and decode enable. Sign-off's bench must
++    // not reach inside dut, so these probes are built only by make eco-sim-feed_merger.
++    logic [3:0] decode_enable;
++
++    assign decode_enable = {dut.u_inflate3.u_front.decode_enable, dut.u_inflate2.u_front.decode_enable,
++                            dut.u_inflate1.u_front.decode_enable, dut.u_inflate0.u_front.decode_enable};
++
++    // Each connection's latest stop is the cycles [hole_start, hole_end), with hole_end unknown
++    // while the next beat has not been offered. A partition reset ends it.
++    longint hole_start [4] = '{default: -1};
++    longint hole_end [4] = '{default: -1};
++    bit     hole_open [4] = '{default: 0};
++    int     hole_stops [4] = '{default: 0};
++    int     hole_resumed [4] = '{default: 0};
++    longint book_stopped = 0;
++
++    function automatic bit in_stop(int k);
++        return hole_start[k] >= 0 && cycle >= hole_start[k] && (hole_open[k] || cycle < hole_end[k]);
++    endfunction
++
++    always @(posedge clk) begin
++        if (in_stop(0) && in_stop(1)) book_stopped++;
++        for (int k = 0; k < 4; k++) begin
++            if (!dut.partition_rst_n[k]) begin
++                if (hole_open[k] || hole_end[k] > cycle) hole_end[k] = cycle;
++                hole_open[k] = 0;
++            end else begin
++                if (in_stop(k) && decode_enable[k]) begin
++                    fail($sformatf("connection %0d: decode in cycle %0d, inside the resend-hole stop from cycle %0d",
++                                   k, cycle, hole_start[k]));
++                end
++
++                // Decode in the stop's first cycle after means that the stop held codes
++                if (!hole_open[k] && hole_start[k] >= 0 && cycle == hole_end[k] && decode_enable[k]) begin
++                    hole_resumed[k]++;
++                end
++                if (hole_open[k] && dut.in_tvalid[k] && !dut.in_tuser[k][1]) begin
++                    hole_end[k]  = cycle + HOLE_RESUME_CYCLES;
++                    hole_open[k] = 0;
++                end
++                if (dut.in_tvalid[k] && dut.in_tready[k] && dut.in_tuser[k][1]) begin
++                    if (hole_open[k]) fail($sformatf("connection %0d: two marked beats in a row (cycle %0d)", k, cycle));
++                    hole_start[k] = cycle + HOLE_STOP_CYCLES;
++                    hole_end[k]   = -1;
++                    hole_open[k]  = 1;
++                    hole_stops[k]++;
++                end
++            end
++        end
++    end
++
++    // Both connections of book 0 must have a stop that held codes, and stops at the same time
++    task automatic report_holes();
++        for (int k = 0; k < 4; k++) begin
++            $display("connection %0d: %0d resend-hole stops, %0d of them with decode resuming in their first cycle after",
++                     k, hole_stops[k], hole_resumed[k]);
++        end
++        $display("connections 0 and 1 stopped together for %0d cycles", book_stopped);
++        if (hole_resumed[0] == 0 || hole_resumed[1] == 0) fail("no stop on connection 0 or 1 held codes ready to decode");
++        if (book_stopped == 0) fail("the stops of connections 0 and 1 never overlap");
++    endtask
++`else
++    task automatic report_holes();
++        fail("the resend-hole run needs the bench built with HOLE_STOP_PROBES");
++    endtask
++`endif
++
+     // Sequence of one run
+     // Once the script and the streams are done, the egress may stay silent this long
+     localparam int IDLE_LIMIT = 10000;
+@@ -1118,6 +1192,7 @@
+             end
+         end
+         compared_run(limit);
++        if (test == "book_holes") report_holes();
+ 
+         finish();
+     end

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the resend-hole constants of a model's timing.py with the partition bench's copies."""
+"""Compare the resend-hole constants of a model's timing.py with a bench's copies."""
 
 import argparse
 import re
@@ -9,9 +9,9 @@ import sys
 NAMES = ("HOLE_STOP_CYCLES", "HOLE_RESUME_CYCLES", "CODES_READ_CYCLES")
 
 
-def bench_values(text):
+def bench_values(text, names):
     values = {}
-    for name in NAMES:
+    for name in names:
         found = re.findall(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, text)
         if len(found) != 1:
             raise ValueError("%s is defined %d times in the bench" % (name, len(found)))
@@ -22,16 +22,18 @@ def bench_values(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("timing", help="the model's timing.py")
-    parser.add_argument("bench", help="the partition bench")
+    parser.add_argument("bench", help="the bench")
+    parser.add_argument("--names", nargs="+", choices=NAMES, default=list(NAMES),
+                        help="the constants that the bench must copy (all by default)")
     arguments = parser.parse_args()
     model = runpy.run_path(arguments.timing)
     try:
-        bench = bench_values(open(arguments.bench).read())
+        bench = bench_values(open(arguments.bench).read(), arguments.names)
     except ValueError as error:
         print("FAIL %s" % error)
         return 1
     status = 0
-    for name in NAMES:
+    for name in arguments.names:
         if name not in model:
             print("FAIL %s is missing from %s" % (name, arguments.timing))
             status = 1
