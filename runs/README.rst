@@ -266,8 +266,19 @@ figures are in the records.
      - 0
      - 0
      - die 429,550
+   * - `eco-bench-top-1 <eco-bench-top-1.rst>`__
+     - 51dda99
+     - feed_merger, changed revision
+     - RTL bench in Verilator, 13 runs with ``book_holes``: pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
-Routes 6 and 7 are in their records only. The run names are ours; each is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8.
+Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, and eco-bench-top-1 is ``make eco-sim-feed_merger``.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
 
 Records
@@ -318,6 +329,7 @@ Each run has a record of its own:
 * `route-8 <route-8.rst>`__: both levels with the descriptor-latency changes after netlist freeze
 * `ci-2 <ci-2.rst>`__: continuous integration from a clean clone, with the latency changes
 * `signoff-inflate-4 <signoff-inflate-4.rst>`__: whole sign-off of the partition on route-8, every check passed but the figures' record
+* `eco-bench-top-1 <eco-bench-top-1.rst>`__: the changed top's bench with resend holes marked on both connections of book 0
 
 Copy width
 ----------
