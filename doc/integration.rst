@@ -102,8 +102,9 @@ limits of at most 150 cells added and 2% of cells moved. The floorplan, pins, ma
 are frozen for it, and the new flops join existing clock leaves and scan chains. Both revisions
 therefore have the same outline, pins, port budgets, power hookup and chain count. The changed
 partition's routed netlist was proved equivalent to the changed RTL (eco-1), and the change's
-bench runs and mutants pass (eco-bench-1 and eco-mut-1 in :doc:`verification`). Neither level of
-the resend-hole revision has had a whole sign-off run.
+bench runs and mutants pass (eco-bench-1, eco-mut-1 and, with marks on both connections of a book
+at the top, eco-bench-top-1 in :doc:`verification`). Neither level of the resend-hole revision has
+had a whole sign-off run.
 
 Outline and partitions
 ----------------------

@@ -68,12 +68,15 @@ without marks. ``eco/20-model.patch`` adds what the mark does change: ``model/ti
 stop's cycles at the port (``HOLE_STOP_CYCLES``, ``HOLE_RESUME_CYCLES``, ``CODES_READ_CYCLES``) and
 the later copy exit of a compressed message whose last beat is marked, and the partition model
 refuses two marked beats in a row, which the offload engine never sends. The resend-hole cases
-are written by ``tests/cases/gen_hole_cases.py`` into ``tests/cases/eco/`` (``make eco-cases``),
-and ``make eco-vectors`` turns them into vectors with the patched model, in the patched copy
-only. ``tests/model/test_hole_cases.py`` checks that the generator writes the committed cases
-again, that no two marked beats are adjacent, and that the marked ``holes_workload`` stream is
-``workload_codes`` beat for beat with the same link beats (it failed on a case with one gap
-changed).
+are written by ``tests/cases/gen_hole_cases.py`` into ``tests/cases/eco/`` (``make eco-cases``):
+``holes`` and ``holes_workload`` for the partition and ``book_holes`` for the top. ``make
+eco-vectors`` and ``make eco-sim-feed_merger`` turn them into vectors with the patched model, in
+the patched copy only. The merger model takes ``book_holes`` as any other top case, since a mark
+changes no byte. ``tests/model/test_hole_cases.py`` checks that the generator writes the
+committed cases again, that no two marked beats are adjacent, that the marked
+``holes_workload`` stream is ``workload_codes`` beat for beat with the same link beats (it failed
+on a case with one gap changed), and that ``book_holes`` marks connections 0 and 1 only, with at
+least two marks on connection 1 two cycles after one on connection 0.
 
 Merger model
 ------------

@@ -6,7 +6,9 @@ and ``feed_merger_tb`` the whole top with its four partitions. Both play the ref
 vectors into the ingress, compare what leaves with the model's expected output, and check the
 port rules of :doc:`interface` in every cycle where they fix an output. The benches were written
 from the specification and the interface, and look at the design only through its ports, where
-it stands once as ``dut``.
+it stands once as ``dut``. The one exception is the resend-hole check of the changed revision's top
+bench (Bench of the changed revision, Resend holes at the top), which is built only outside
+sign-off.
 
 Each bench is built once with Verilator (``--binary --timing``) from its file list and run from
 the project's root, once per run::
@@ -830,10 +832,8 @@ Where the marks of ``holes`` land was seen in a trace of the decoder's state on 
    * - 16 bytes into each of the new connection's three messages
      - Decoding, and reading code lengths
 
-Marks on both connections of a book belong to the top's bench, which has no marked run yet. At
-the partition, ``holes_workload`` plays the stream of ``workload_codes`` beat for beat with marks
-added, and must give exactly the link beats of the unmarked run. That is what the top needs of a
-book whose two connections see their holes in different places.
+Marks on both connections of a book are played at the top by ``book_holes`` (Resend holes at the
+top, below).
 
 Run eco-bench-1 is ``make eco-sim-inflate`` at commit ba5e516, with ``eco/10-rtl.patch`` of
 commit 1506e43 and ``mk/eco.mk`` of commit e4fe9ca, on the loaded machine (wall time of each run
@@ -929,9 +929,152 @@ stop's two registers or their logic, so the draw says nothing about the stop its
 copies above stand for that. The mutant step's two proof processes took about 4 GB each for
 about five minutes.
 
+Resend holes at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/30-bench.patch`` also gives ``feed_merger_tb`` a check of the stop on every connection and
+one more run, ``book_holes``. ``make eco-sim-feed_merger`` writes that run's vectors with the
+patched model from ``tests/cases/eco/feed_merger/`` (also written by
+``tests/cases/gen_hole_cases.py``), builds the patched top bench in Verilator and plays the 12
+runs of the changed revision's design file (``build/eco/designs/feed_merger.json``) and then
+``book_holes``, each judged as in ``make sim``. A mark changes no byte, so every run compares the
+egress with the model's vectors as before.
+
+The partition bench sees a stop in ``CODES`` reads at its own CSR port. At the top those reads
+cross the AXI4-Lite bridge, and each beat passes the skid register of ``fm_ingress_slice`` before
+the partition's port, so neither the read nor the stop can be placed to the cycle from our pins.
+The top bench therefore reads each partition's port inside the top (``in_tvalid``, ``in_tready``
+and ``in_tuser`` of connection k, and ``partition_rst_n``) and the decode enable of its loop
+(``u_inflate<k>.u_front.decode_enable``). It keeps each stop as the partition bench does, from
+t + 2 to u + 1 with t and u counted at the partition's port, and a partition reset ends it.
+Sign-off's bench must not reach inside ``dut``, and it also runs on netlists where these names are
+gone. The probes are therefore built only with the define ``HOLE_STOP_PROBES``, which ``make
+eco-sim-feed_merger`` gives Verilator. Without it the bench reads nothing inside ``dut`` and
+``book_holes`` fails with a line that names the define.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails on
+   * - No decode enable in any cycle of a stop, on every connection and in every run
+     - Decode that goes on during a stop, or a stop that starts late
+   * - No two marked beats in a row at a partition's port
+     - Vectors that break the offload engine's rule
+   * - In ``book_holes``, at least one stop on connection 0 and one on connection 1 after which
+       decode runs in the first cycle allowed (u + 2)
+     - Marks that find the decoder with no code to hold, where the first check proves nothing
+   * - In ``book_holes``, at least one cycle in which connections 0 and 1 are both stopped
+     - Vectors that have lost the close pairs of marks
+
+Connections 0 and 1 of ``book_holes`` carry updates of two instruments of book 0 (A and B), each
+sent on both connections 1,200 cycles apart (``PARTNER_DELAY`` of the top's cases) and compressed
+as one fixed block: literal price levels, then copies of them. Before most marks three beats come
+back to back, so that the decoder still has codes of earlier beats in hand when the stop starts.
+Connections 2 and 3 carry 26 unmarked updates of three instruments of book 1 over the whole run.
+Cycles are offer cycles at our pins from the start of the streams.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Connection
+     - Cycle
+     - Marked beat
+     - Idle cycles after it
+   * - 0
+     - 1,341
+     - 300 literals into A's first update
+     - 150
+   * - 1
+     - 3,005
+     - The partner copy of that update, at its fourth copy of 258 bytes
+     - 200
+   * - 0
+     - 6,117
+     - 12 copies of one level into A's second update
+     - 120
+   * - 1
+     - 6,119
+     - 400 literals into B's first update
+     - 100
+   * - 0
+     - 9,344
+     - The partner copy of B's update, 490 literals in, with the beats paced so that the decoder
+       waits for the marked beat's bits
+     - 120
+   * - 0
+     - 11,942
+     - 200 literals into an update of A that leaves a gap and parks
+     - 120
+   * - 1
+     - 13,064
+     - 150 literals into the update that fills the gap and releases the parked one
+     - 120
+   * - 0
+     - 20,038
+     - The last beat of A's fourth update
+     - 60, then a ping
+   * - 1
+     - 20,040
+     - The last beat of B's second update
+     - 60, then a ping
+
+The model gives 42 message descriptors (18 applied, 19 stale, 2 parked, 1 duplicate and 2 pings)
+and 2 releases. Its ordering windows come from the offer times, which hold the idle cycles after
+each mark, but not the decode that a stop holds back. The holes are at most 200 cycles, against
+the 1,200 between the two copies of an update, and the model's order check passed 31 pairs.
+
+Run eco-bench-top-1 is ``make eco-sim-feed_merger`` at commit 51dda99, from an empty
+``build/eco``, beside a sign-off run on the same machine (record ``runs/eco-bench-top-1.rst``).
+The bench took 133 s to build on 4 threads, and the whole target 283 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Seconds
+     - Figures and counts
+   * - The 12 runs of the top's design file
+     - pass
+     - 114.6 together
+     - ``descriptor_latency_cycles`` 19, as on the frozen RTL
+   * - ``book_holes``
+     - pass
+     - 5.91
+     - 1,489 ingress and 458 egress beats. 5 stops on connection 0 and 4 on connection 1, after
+       every one of which decode ran at u + 2. Connections 0 and 1 stopped together for 160
+       cycles. No ingress lag, 37 descriptors checked for order across tids.
+
+``make eco-bench-selftest-feed_merger`` builds three damaged copies and fails unless
+``book_holes`` fails on each. It passed at the same commit in 384 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - ``book_holes``
+   * - The frozen RTL, which ignores ``tuser[1]``
+     - ``connection 0: decode in cycle 2564, inside the resend-hole stop from cycle 2564``, and
+       nine more cycles of that stop, which end the run
+   * - The patched RTL with ``decode_enable`` no longer gated by ``hole_stop``
+     - The same
+   * - The patched RTL with ``hole_stop`` taken through one more register, so that the stop
+       starts and ends a cycle late
+     - Decode in the first cycle of 8 of the 9 stops. The ninth is the one where the decoder
+       waits for the marked beat's bits. No stop is followed by decode at u + 2, so the run-level
+       check fails as well.
+
+By hand, the patched top bench built without ``HOLE_STOP_PROBES``, as sign-off builds it, passed
+``control`` and failed ``book_holes`` on the missing define. Its preprocessed text has no
+reference inside ``dut``, and with the define it has five.
+
 Not checked in the changed revision:
 
-* Marks on both connections of a book at the top (above).
+* ``book_holes`` in sign-off. The changed top's design file keeps its 12 runs, the most that
+  sign-off's bench takes, and sign-off would refuse the probes.
+* ``book_holes`` on a netlist, where the probes' names are gone.
+* At the top, a reset inside a stop and marks while the egress holds ``tready`` low.
 * Where each stop lands inside the partition, beyond the trace above.
 * A stop that ends later than cycle u + 1. It costs a cycle or so a stop, which shows only in
   ``codes_per_cycle_marked`` and does not take it below 0.99.

@@ -22,8 +22,9 @@ integration in `doc/integration.rst`.
 Figures come from the runs named beside them. `runs/README.rst` lists every run with its record
 and commit (route-3 a687aad, route-7 c72dfdc, signoff-top-6 and signoff-inflate-3 806d402,
 latency-3 and route-8 3bc814c, eco-1 e4fe9ca, eco-top-1 b2394c0, units-1 and exc-1 3f0ab67,
-scan-selftest-1 e236bc7, equiv-1 4092443). The changed revision's bench runs eco-bench-1 and
-eco-mut-1 are recorded in `doc/verification.rst` (Bench of the changed revision).
+scan-selftest-1 e236bc7, equiv-1 4092443, eco-bench-top-1 51dda99). The changed revision's bench
+runs eco-bench-1, eco-mut-1 and eco-bench-top-1 are described in `doc/verification.rst` (Bench of
+the changed revision).
 
 **The design is not signed off.** The base revision had SIGNOFF PASS at both levels on route-7 at
 commit 806d402 (signoff-inflate-3 and signoff-top-6), but its descriptor latency, once measured
@@ -91,8 +92,11 @@ Open, each with its figure:
   The ECO stage now refuses that netlist, so the resend-hole revision has no layout on today's RTL
   (route-8). On route-7's partition the same ECO was proved equal to the patched RTL (eco-1).
 * The changed top's `frozen` table and its two goals cannot run (the `tool:` rows above); `make
-  top-eco-unchanged` holds its layout to the base's byte for byte instead. The top's bench has no
-  run with resend holes marked on both connections of a book.
+  top-eco-unchanged` holds its layout to the base's byte for byte instead.
+* The top's run with resend holes marked on both connections of a book, `book_holes`, passes in
+  `make eco-sim-feed_merger` only (eco-bench-top-1). The changed top's design file keeps the 12
+  runs that sign-off's bench allows, and the run's check reads each partition's decode enable
+  inside `dut`, which sign-off refuses, so no sign-off or gate-level run covers it.
 * The top's bench takes 96 s in sign-off's count against the 40 s aimed at: `long_message` (2 MiB
   through one partition for the BYTES mutant) and the fills of one instrument to 190 and 256 park
   records.
@@ -131,6 +135,7 @@ package) runs the protocol models.
 | `signoff run signoff/inflate.toml`, then `signoff/feed_merger.toml` | the whole sign-off of each level, partition first |
 | `make sim` | every bench run in the simulator |
 | `make eco-sim-inflate eco-bench-selftest` | the partition bench of the changed revision (the resend-hole stop, `eco/`) in Verilator, and its marked runs on damaged copies of the stop |
+| `make eco-sim-feed_merger eco-bench-selftest-feed_merger` | the top bench of the changed revision in Verilator with `book_holes`, marks on both connections of book 0, and that run on damaged copies of the stop |
 | `make cases vectors` | the test cases and the bench vectors from the reference model |
 | `make model` | the two Murphi models (outside CI) |
 | `make pictures` | the placement and layout pictures in `doc/` |
