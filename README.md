@@ -34,15 +34,15 @@ completes, and the merger core keeps each park record at a home row that is read
 so that no verdict reads more than one record (`doc/specification.rst`, Descriptor latency). Every
 message now takes 18 to 19 cycles at every walk depth, compressed or not (latency-3). Both levels
 were laid out again with them (route-8), with timing met and the routed netlists proved equal to
-the RTL. The partition's whole run on route-8 passed every check but the record of its main
-figures, which its better slack had moved (signoff-inflate-4), and the top has had no whole run
-since; the resend-hole revision has had none at all.
+the RTL. The partition's whole run on route-8 gave SIGNOFF PASS (signoff-inflate-5, after
+signoff-inflate-4 had failed only the record of its moved slack). The top's whole run on route-8
+is signoff-top-7, and the resend-hole revision has had no whole run.
 
 | Sign-off command, whole run | Verdict | Open items (`signoff/pending`) | Run |
 |---|---|---|---|
 | `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable), 72 min, on the RTL of 806d402 | none | signoff-inflate-3 (route-7) |
 | `signoff run signoff/feed_merger.toml` | **SIGNOFF PASS** (29 passed, 5 not applicable), 3 h 56 min, on the RTL of 806d402 | none now; the latency goal's row was removed after latency-3 | signoff-top-6 (route-7) |
-| `signoff run signoff/inflate.toml` on route-8 (the RTL of today) | SIGNOFF FAIL, 28 passed, only `record` failed: setup slack +42.8 ps against +21.9 ps recorded; the record was renewed with `--only slack --record`, and no whole run followed | none | signoff-inflate-4 |
+| `signoff run signoff/inflate.toml` on route-8 (the RTL of today) | **SIGNOFF PASS** (29 passed, 5 not applicable), 48 min, at 192e405 | none | signoff-inflate-5 |
 | `signoff run signoff/feed_merger.toml` on route-8 | no whole run; lock, design and bench pass | | latency-3 |
 | `signoff run signoff/inflate-eco.toml` (changed partition) | no whole run; on route-8's ECO `gatesim` passed 24 of 24 (the marked runs included) and `frozen` 6 of 6 with `--only` | | eco-3 |
 | `signoff run signoff/feed_merger-eco.toml` (changed top) | no whole run; lock, design and macros pass | `frozen` and the goals `cells_added` and `cells_moved`: `tool:` rows, the command refuses a start equal to the final layout (again under version 1.6d) | eco-top-1, eco-3 |
