@@ -155,6 +155,32 @@ $(INFLATE)/abstract/inflate_%.lib: $(INFLATE)/abstract/inputs.sum
 
 abstract-inflate: $(TOP_ABSTRACT)
 
+# $(call sdc_rules,FOLDER,DESIGN,RUN,INPUTS,ENV): the written SDC of each mode of a routed level,
+# one session a mode
+define sdc_rules
+$(1)/final/sdc.sum: $(4) FORCE
+	$$(call checksum,$$@,$(4) flow/sdc.tcl $$(call level_flow,$(2)),$$(FLOW_VT))
+
+$(1)/final/$(2)_%.sdc: $(1)/final/sdc.sum
+	$$(call layout,$(3),flow/sdc.tcl,sdc_$$*,$(5) FLOW_SDC_MODE=$$* FLOW_FINAL_DIR=$$(ROOT)/$(1)/final)
+	@test -s $$@
+endef
+
+# $(call top_abstract_rules,FOLDER,RUN,INPUTS,ENV): the routed top's LEF and its timing view of
+# each corner, one corner a session as for the partition
+define top_abstract_rules
+$(1)/abstract/inputs.sum: $(3) FORCE
+	$$(call checksum,$$@,$(3) flow/abstract.tcl $$(call level_flow,feed_merger),$$(FLOW_VT))
+
+$(1)/abstract/feed_merger_slow.lib $(1)/abstract/feed_merger.lef &: $(1)/abstract/inputs.sum
+	$$(call layout,$(2),flow/abstract.tcl,abstract_slow,$(4) FLOW_CORNERS=slow FLOW_ABSTRACT_STAGE=detail_route FLOW_ABSTRACT_DIR=$$(ROOT)/$(1)/abstract)
+	@test -s $(1)/abstract/feed_merger_slow.lib && test -s $(1)/abstract/feed_merger.lef
+
+$(1)/abstract/feed_merger_%.lib: $(1)/abstract/inputs.sum
+	$$(call layout,$(2),flow/abstract.tcl,abstract_$$*,$(4) FLOW_CORNERS=$$* FLOW_ABSTRACT_STAGE=detail_route FLOW_ABSTRACT_DIR=$$(ROOT)/$(1)/abstract)
+	@test -s $$@
+endef
+
 # Checks -------------------------------------------------------------------------------------
 
 check-floorplan: $(INFLATE_PLACED_DEF) $(FEED_MERGER_PLACED_DEF)

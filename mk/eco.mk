@@ -98,12 +98,7 @@ $(INFLATE_ECO)/abstract/inflate_%.lib: $(INFLATE_ECO)/abstract/inputs.sum
 
 INFLATE_ECO_VIEWS := $(INFLATE_ECO)/abstract/inflate.lef $(foreach corner,slow typical fast,$(INFLATE_ECO)/abstract/inflate_$(corner).lib)
 
-$(INFLATE_ECO)/final/sdc.sum: $(INFLATE_ECO)/layout/detail_route.def FORCE
-	$(call checksum,$@,$(INFLATE_ECO)/layout/detail_route.def flow/sdc.tcl $(call level_flow,inflate),$(FLOW_VT))
-
-$(INFLATE_ECO)/final/inflate_%.sdc: $(INFLATE_ECO)/final/sdc.sum
-	$(call layout,inflate-eco,flow/sdc.tcl,sdc_$*,FLOW_DESIGN=inflate FLOW_SDC_MODE=$* FLOW_FINAL_DIR=$(ROOT)/$(INFLATE_ECO)/final)
-	@test -s $@
+$(eval $(call sdc_rules,$(INFLATE_ECO),inflate,inflate-eco,$(INFLATE_ECO)/layout/detail_route.def,FLOW_DESIGN=inflate))
 
 .PHONY: eco-inflate route-inflate-eco
 route-inflate-eco: $(INFLATE_ECO)/layout/detail_route.def
@@ -135,23 +130,8 @@ top-eco-unchanged:
 	  echo "changed top: layout equal to the base top's routed layout"; \
 	else echo "changed top: FAIL, $(TOP_ECO)/final/feed_merger.def differs from $(TOP)/layout/detail_route.def"; exit 1; fi
 
-$(TOP_ECO)/final/sdc.sum: $(TOP_ECO_INPUTS) FORCE
-	$(call checksum,$@,$(TOP_ECO_INPUTS) flow/sdc.tcl $(call level_flow,feed_merger),$(FLOW_VT))
-
-$(TOP_ECO)/final/feed_merger_%.sdc: $(TOP_ECO)/final/sdc.sum
-	$(call layout,feed_merger-eco,flow/sdc.tcl,sdc_$*,$(TOP_ECO_ENV) FLOW_SDC_MODE=$* FLOW_FINAL_DIR=$(ROOT)/$(TOP_ECO)/final)
-	@test -s $@
-
-$(TOP_ECO)/abstract/inputs.sum: $(TOP_ECO_INPUTS) FORCE
-	$(call checksum,$@,$(TOP_ECO_INPUTS) flow/abstract.tcl $(call level_flow,feed_merger),$(FLOW_VT))
-
-$(TOP_ECO)/abstract/feed_merger_slow.lib $(TOP_ECO)/abstract/feed_merger.lef &: $(TOP_ECO)/abstract/inputs.sum
-	$(call layout,feed_merger-eco,flow/abstract.tcl,abstract_slow,$(TOP_ECO_ENV) FLOW_CORNERS=slow FLOW_ABSTRACT_STAGE=detail_route FLOW_ABSTRACT_DIR=$(ROOT)/$(TOP_ECO)/abstract)
-	@test -s $(TOP_ECO)/abstract/feed_merger_slow.lib && test -s $(TOP_ECO)/abstract/feed_merger.lef
-
-$(TOP_ECO)/abstract/feed_merger_%.lib: $(TOP_ECO)/abstract/inputs.sum
-	$(call layout,feed_merger-eco,flow/abstract.tcl,abstract_$*,$(TOP_ECO_ENV) FLOW_CORNERS=$* FLOW_ABSTRACT_STAGE=detail_route FLOW_ABSTRACT_DIR=$(ROOT)/$(TOP_ECO)/abstract)
-	@test -s $@
+$(eval $(call sdc_rules,$(TOP_ECO),feed_merger,feed_merger-eco,$(TOP_ECO_INPUTS),$(TOP_ECO_ENV)))
+$(eval $(call top_abstract_rules,$(TOP_ECO),feed_merger-eco,$(TOP_ECO_INPUTS),$(TOP_ECO_ENV)))
 
 .PHONY: eco-feed_merger
 eco-feed_merger: $(TOP_ECO)/final/feed_merger.gds $(TOP_ECO_VIEWS)

@@ -13,35 +13,15 @@ TOP_VIEWS := $(TOP)/abstract/feed_merger.lef $(foreach corner,$(HANDOFF_CORNERS)
 	handoff-feed_merger-eco signoff signoff-inflate \
 	signoff-feed_merger signoff-eco-build signoff-inflate-eco signoff-feed_merger-eco signoff-checks
 
-$(TOP)/abstract/inputs.sum: $(TOP)/layout/detail_route.def $(TOP_ABSTRACT) FORCE
-	$(call checksum,$@,$(TOP)/layout/detail_route.def $(TOP_ABSTRACT) flow/abstract.tcl $(call level_flow,feed_merger),$(FLOW_VT))
-
-$(TOP)/abstract/feed_merger_slow.lib $(TOP)/abstract/feed_merger.lef &: $(TOP)/abstract/inputs.sum
-	$(call layout,feed_merger,flow/abstract.tcl,abstract_slow,FLOW_CORNERS=slow FLOW_ABSTRACT_STAGE=detail_route FLOW_ABSTRACT_DIR=$(ROOT)/$(TOP)/abstract)
-	@test -s $(TOP)/abstract/feed_merger_slow.lib && test -s $(TOP)/abstract/feed_merger.lef
-
-$(TOP)/abstract/feed_merger_%.lib: $(TOP)/abstract/inputs.sum
-	$(call layout,feed_merger,flow/abstract.tcl,abstract_$*,FLOW_CORNERS=$* FLOW_ABSTRACT_STAGE=detail_route FLOW_ABSTRACT_DIR=$(ROOT)/$(TOP)/abstract)
-	@test -s $@
+$(eval $(call top_abstract_rules,$(TOP),feed_merger,$(TOP)/layout/detail_route.def $(TOP_ABSTRACT)))
 
 abstract-feed_merger: $(TOP_VIEWS)
 
 # Written SDC of each mode, one session a mode, on the routed level
 HANDOFF_MODES := func shift capture
 
-$(INFLATE)/final/sdc.sum: $(INFLATE)/layout/detail_route.def FORCE
-	$(call checksum,$@,$(INFLATE)/layout/detail_route.def flow/sdc.tcl $(call level_flow,inflate),$(FLOW_VT))
-
-$(INFLATE)/final/inflate_%.sdc: $(INFLATE)/final/sdc.sum
-	$(call layout,inflate,flow/sdc.tcl,sdc_$*,FLOW_SDC_MODE=$* FLOW_FINAL_DIR=$(ROOT)/$(INFLATE)/final)
-	@test -s $@
-
-$(TOP)/final/sdc.sum: $(TOP)/layout/detail_route.def $(TOP_ABSTRACT) FORCE
-	$(call checksum,$@,$(TOP)/layout/detail_route.def $(TOP_ABSTRACT) flow/sdc.tcl $(call level_flow,feed_merger),$(FLOW_VT))
-
-$(TOP)/final/feed_merger_%.sdc: $(TOP)/final/sdc.sum
-	$(call layout,feed_merger,flow/sdc.tcl,sdc_$*,FLOW_SDC_MODE=$* FLOW_FINAL_DIR=$(ROOT)/$(TOP)/final)
-	@test -s $@
+$(eval $(call sdc_rules,$(INFLATE),inflate,inflate,$(INFLATE)/layout/detail_route.def))
+$(eval $(call sdc_rules,$(TOP),feed_merger,feed_merger,$(TOP)/layout/detail_route.def $(TOP_ABSTRACT)))
 
 # $(call gather,REVISION,DESIGN,FINAL_FOLDER,ABSTRACT_FOLDER): copy one level's views of one
 # revision into build/handoff/REVISION/DESIGN
