@@ -1,7 +1,7 @@
 """Fixed latencies of model/timing.py, the copy of the drain hold in the level bench, and the
 codes that a message's last beat holds."""
 
-import re
+import sys
 
 import pytest
 
@@ -13,16 +13,13 @@ from model.merger_run import end_word
 
 BENCH = ROOT / "tb" / "feed_merger_tb.sv"
 
+sys.path.insert(0, str(ROOT / "scripts"))
+from eco_bench_constants import bench_values  # noqa: E402
+
 
 def bench_constants(text):
     """The level bench's localparams that copy the model's constants."""
-    values = {}
-    for name in ("DRAIN_HOLD_CYCLES",):
-        found = re.findall(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, text)
-        if len(found) != 1:
-            raise ValueError("%s is defined %d times in the bench" % (name, len(found)))
-        values[name] = int(found[0])
-    return values
+    return bench_values(text, ("DRAIN_HOLD_CYCLES",))
 
 
 def test_copy_exit_from_the_pin():
