@@ -20,36 +20,38 @@ integration in `doc/integration.rst`.
 ## Status
 
 Figures come from the runs named beside them. `runs/README.rst` lists every run with its record
-and commit (route-3 a687aad, route-7 c72dfdc, signoff-top-6 and signoff-inflate-3 806d402,
+and commit (signoff-inflate-5 192e405, signoff-top-7 2076d67, eco-3 f2998bb, route-3 a687aad, route-7 c72dfdc, signoff-top-6 and signoff-inflate-3 806d402,
 latency-3 and route-8 3bc814c, eco-1 e4fe9ca, eco-top-1 b2394c0, units-1 and exc-1 3f0ab67,
 scan-selftest-1 e236bc7, equiv-1 4092443, eco-bench-top-1 51dda99). The changed revision's bench
 runs eco-bench-1, eco-mut-1 and eco-bench-top-1 are described in `doc/verification.rst` (Bench of
 the changed revision).
 
-**The design is not signed off.** The base revision had SIGNOFF PASS at both levels on route-7 at
-commit 806d402 (signoff-inflate-3 and signoff-top-6), but its descriptor latency, once measured
-exactly, was 1,049 cycles against 24 (latency-1). Two changes after netlist freeze mend it: the
-partition ends a compressed message at the header of the stored block that its restored tail
-completes, and the merger core keeps each park record at a home row that is read beside the table,
-so that no verdict reads more than one record (`doc/specification.rst`, Descriptor latency). Every
-message now takes 18 to 19 cycles at every walk depth, compressed or not (latency-3). Both levels
-were laid out again with them (route-8), with timing met and the routed netlists proved equal to
-the RTL. The partition's whole run on route-8 gave SIGNOFF PASS (signoff-inflate-5, after
-signoff-inflate-4 had failed only the record of its moved slack). The top's whole run on route-8
-is signoff-top-7, and the resend-hole revision has had no whole run.
+**The base revision is signed off at both levels on route-8, the resend-hole revision is not, and
+one `make signoff` of a clean checkout has not been run.** The base revision had SIGNOFF PASS at
+both levels on route-7 at commit 806d402 (signoff-inflate-3 and signoff-top-6), but its
+descriptor latency, once measured exactly, was 1,049 cycles against 24 (latency-1). Two changes
+after netlist freeze mend it: the partition ends a compressed message at the header of the stored
+block that its restored tail completes, and the merger core keeps each park record at a home row
+that is read beside the table, so that no verdict reads more than one record
+(`doc/specification.rst`, Descriptor latency). Every message now takes 18 to 19 cycles at every
+walk depth, compressed or not (latency-3). Both levels were laid out again with them (route-8),
+and each then passed its whole sign-off, run by hand one after the other: the partition in 48
+minutes (signoff-inflate-5, at 192e405) and the top in 3 h 37 min (signoff-top-7, at 2076d67). The
+resend-hole revision is built on route-8 by its ECO (eco-3), and neither of its levels has had a
+whole run that ended.
 
 | Sign-off command, whole run | Verdict | Open items (`signoff/pending`) | Run |
 |---|---|---|---|
 | `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable), 72 min, on the RTL of 806d402 | none | signoff-inflate-3 (route-7) |
 | `signoff run signoff/feed_merger.toml` | **SIGNOFF PASS** (29 passed, 5 not applicable), 3 h 56 min, on the RTL of 806d402 | none now; the latency goal's row was removed after latency-3 | signoff-top-6 (route-7) |
 | `signoff run signoff/inflate.toml` on route-8 (the RTL of today) | **SIGNOFF PASS** (29 passed, 5 not applicable), 48 min, at 192e405 | none | signoff-inflate-5 |
-| `signoff run signoff/feed_merger.toml` on route-8 | no whole run; lock, design and bench pass | | latency-3 |
+| `signoff run signoff/feed_merger.toml` on route-8 | **SIGNOFF PASS** (29 passed, 5 not applicable), 3 h 37 min, at 2076d67 | none | signoff-top-7 |
 | `signoff run signoff/inflate-eco.toml` (changed partition) | no whole run; on route-8's ECO `gatesim` passed 24 of 24 (the marked runs included) and `frozen` 6 of 6 with `--only` | | eco-3 |
 | `signoff run signoff/feed_merger-eco.toml` (changed top) | no whole run; lock, design and macros pass | `frozen` and the goals `cells_added` and `cells_moved`: `tool:` rows, the command refuses a start equal to the final layout (again under version 1.6d) | eco-top-1, eco-3 |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.851 ns at SS with OCV, routed, at both levels | flow's timing on route-8: inflate setup +38.2 ps, hold +12.3 ps; feed_merger setup +2.6 ps, hold +7.2 ps. Sign-off's own on route-7: inflate +21.9 and +12.1 ps, feed_merger +15.6 and +8.7 ps | route-8, signoff-inflate-3, signoff-top-6 |
+| Core clock 0.851 ns at SS with OCV, routed, at both levels | sign-off's own on route-8: inflate setup +42.8 ps, hold +12.1 ps; feed_merger setup +9.0 ps, hold +7.2 ps (flow's timing: +38.2 and +12.3 ps, +2.6 and +7.2 ps) | signoff-inflate-5, signoff-top-7, route-8 |
 | Flat timing across the hierarchy, every mode and corner | worst setup +2.6 ps (slow, func), worst hold +7.2 ps (fast); the same over the changed partition on route-7 (+1.0 and +9.0 ps) | route-8, eco-top-1 (`make checks`, `make checks-eco`) |
 | One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle; 1.000 with resend holes marked (changed revision) | latency-3 (partition bench), eco-bench-1 |
 | One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | latency-3 (partition bench) |
@@ -63,10 +65,10 @@ is signoff-top-7, and the resend-hole revision has had no whole run.
 | L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-8 (`make check-floorplan`) |
 | Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,294); all 16 and 88 chains shift, and with the changed partition too | route-8, eco-top-1 |
 | No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-8 (`make checks`) |
-| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.47%, VSS 0.44%; feed_merger VDD 1.54%, VSS 1.61% | signoff-inflate-3, signoff-top-6 (route-7) |
-| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; feed_merger 26 of 30 and 16 of 20; changed partition 28 of 30 and 18 of 20 (route-7's RTL) | ci-2 (the function checks of `make ci` at 0b9725d), eco-mut-1 |
+| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.61%, VSS 0.59%; feed_merger VDD 1.70%, VSS 1.66% | signoff-inflate-5, signoff-top-7 (route-8) |
+| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; feed_merger 26 of 30 and 16 of 20, at its bar with no margin; changed partition 28 of 30 and 18 of 20 (route-7's RTL) | signoff-inflate-5, signoff-top-7, eco-mut-1 |
 | Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; feed_merger 97.3% and 94.6% | ci-2 |
-| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.4 s; feed_merger 12 runs, 96 s in sign-off's count | latency-3 |
+| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.4 s; feed_merger 12 runs, 88 s in sign-off's count | latency-3, signoff-top-7 |
 | ECO: at most 150 cells added and 2% moved per partition | route-8's partition: 11 added, 0 moved (sign-off's `frozen` check with `--only`), proved equal to the patched RTL; route-7's: 14 and 0 | eco-3, eco-1 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
@@ -77,15 +79,18 @@ routed netlists of both levels proven equal to the RTL (`make equiv-layout-infla
 equiv-layout-feed_merger`); the equivalence self-tests (equiv-1, scan-selftest-1); our own scan
 shift, four-state reset and flat timing checks on both revisions (`make checks`, `make
 checks-eco`); the floorplan, scan and SLVT checks; the resend-hole change as an RTL patch, model,
-bench runs, and ECO of route-7's partition under the base top's layout; the hand-off views of
-both revisions with an SDC for each mode (`make handoff`, eco-top-1 on route-7).
+bench runs, and ECO of route-8's partition under the base top's layout (eco-3); the hand-off
+views of both revisions with an SDC for each mode (`make handoff`); SIGNOFF PASS of the base
+revision at both levels on route-8 (signoff-inflate-5, signoff-top-7).
 
 Open, each with its figure:
 
-* No whole sign-off run of today's RTL at either level, and none of the resend-hole revision. The
-  four whole runs take about 8 h 30 min on this machine at best, against about 6 hours aimed at
-  (schedule-1), so one `make signoff` does not fit a session and has not been run from a clean
-  checkout.
+* The resend-hole revision has no whole sign-off run that ended, and one `make signoff` of a
+  clean checkout (both revisions, four whole runs) has not been run. Measured today, the partition
+  takes 48 minutes and the top 3 h 37 min, so the four runs one after another take about 9 hours,
+  against about 6 hours aimed at. A partition's run beside a top's DRC windows was ended by the
+  out-of-memory killer at 32 GB (signoff-top-7), so the runs can't yet be overlapped either
+  (schedule-1).
 * The resend-hole ECO reads route-8's synthesis: it moves the gates that take the loop's `active`
   straight from its register, where that synthesis forms the decode enable. Another synthesis
   may form it elsewhere (route-7's did), and then the stage finds nothing to move and stops, and a
@@ -98,9 +103,13 @@ Open, each with its figure:
   `make eco-sim-feed_merger` only (eco-bench-top-1). The changed top's design file keeps the 12
   runs that sign-off's bench allows, and the run's check reads each partition's decode enable
   inside `dut`, which sign-off refuses, so no sign-off or gate-level run covers it.
-* The top's bench takes 96 s in sign-off's count against the 40 s aimed at: `long_message` (2 MiB
-  through one partition for the BYTES mutant) and the fills of one instrument to 190 and 256 park
-  records.
+* The top's bench takes 88 to 96 s in sign-off's count against the 40 s aimed at (signoff-top-7,
+  latency-3). The simulator steps the top at about 6,700 cycles a second whatever the traffic, so
+  a run's time is its length in cycles, and `long_message` alone needs 131,072 cycles (2 MiB
+  through one partition for the BYTES mutant), about 20 s. Shorter cases for seven runs (546 us
+  simulated down to 444 us, about 78 s) are on the branch `top-bench-speed` and not merged: the
+  top's mutant score is at its bar with no margin, and the sign-off command's mutant check has not
+  judged the shorter runs.
 * Sizes against the plan: 86,073 placed cells per partition against about 65,000, the top's own
   75,289 synthesized cells over its ceiling of 54,000, and 432,467 placed cells in the block
   against about 290,000 (`doc/specification.rst`, Sizes against the plan, run units-1).
