@@ -15,16 +15,14 @@ and record. Positions are in um from the south-west corner of the level's die.
 Status
 ------
 
-The block is **not signed off**. Both levels passed their whole sign-off on the route-7 layouts
-(signoff-inflate-3 and signoff-top-6). The RTL has changed since, after netlist freeze, to bring
-the descriptor latency within its 24 cycles (``doc/specification.rst``, Descriptor latency), and
-the layouts that ``make flow`` builds now are route-8's, with timing met and the routed netlists
-proved equal to the RTL, but without a whole sign-off run at either level. The resend-hole
-revision is built on route-8 by its ECO (11 cells added, none moved, proved equal to the patched
-RTL, run eco-3), and its views below come from that build, but neither of its levels has had a
-whole sign-off run. The open items are listed in ``signoff/pending`` and in
-the Status section of the README. The views can be built and used for the chip's floorplan and
-timing now, but they describe a block that is not signed off.
+The base revision is **signed off** at both levels on route-8: the partition passed its whole
+sign-off in signoff-inflate-5 and the top, with that run as its ``levels`` input, in
+signoff-top-7. The resend-hole revision is built on route-8 by its ECO (11 cells added, none
+moved, proved equal to the patched RTL, run eco-3), and its views below come from that build, but
+neither of its levels has passed a whole sign-off, so it is **not signed off** and needs the
+neighbor's approval besides. The open items are listed in ``signoff/pending`` and in
+the Status section of the README. The base revision's views can be used for the chip as
+they are, and the resend-hole revision's for floorplan and timing until its own runs pass.
 
 Delivered views
 ---------------

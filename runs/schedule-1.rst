@@ -1,7 +1,7 @@
 schedule-1: measured durations and memory of the whole sign-off runs
 ====================================================================
 
-Figures of the day's whole runs on this machine (15 cores, 47 GB, no swap), each process tree
+Figures of the whole runs on this machine (15 cores, 47 GB, no swap), each process tree
 sampled every 5 s by ``scripts/memory_trace.py``, which ``make signoff`` now runs for every step
 (``build/signoff-memory.txt``).
 
@@ -33,6 +33,25 @@ sampled every 5 s by ``scripts/memory_trace.py``, which ``make signoff`` now run
      - not sampled
      - not sampled
      -
+   * - signoff-top-7 (first, beside light work)
+     - 8
+     - 3 h 37 min
+     - 47.7 GB
+     - 23.7 GB
+     - at 810 s, with side jobs at 1 to 2 GB; the killer ended the mutant proof of the survivors
+       (11.8 GB); about 16 GB in the DRC windows, from 2 h 21 min
+   * - signoff-inflate-5 (first, beside the ECO's runs)
+     - 8
+     - 48 min
+     - 32.5 GB
+     - 17.7 GB
+     - at 377 s, in the mutant check
+   * - signoff-inflate-eco, first try (beside signoff-top-7's DRC windows)
+     - 4
+     - ended after 32 min
+     - 32.0 GB
+     - 19.6 GB
+     - the killer ended the command itself (score 1,000) with the tree at 32 GB
    * - signoff-inflate-3 (beside the top's DRC windows)
      - 5
      - 72 min
@@ -51,3 +70,9 @@ partition started in its DRC windows, then the changed top (3 h 30 min): about 8
 target of about 6 hours is not met. The two tops' run time is the sign-off command's own (mutant
 proofs, routing check, timing audits and DRC windows), and the project has found no lever on it
 but the layout's size, which the decap fill already cut (route-7).
+
+On 2026-12-25 the partition and the top of the base revision took 48 minutes and 3 h 37 min, so
+the four whole runs one after another need about 9 hours with the ECO's build. The pairing that
+signoff-inflate-3 survived (a partition beside a top's DRC windows, 30.5 + 17 GB) did not hold for
+the changed partition at 4 jobs, whose tree stayed at 21 to 28 GB for half an hour and then reached
+32 GB. The target of about 6 hours stays unmet.
