@@ -331,6 +331,7 @@ Each run has a record of its own:
 * `signoff-inflate-4 <signoff-inflate-4.rst>`__: whole sign-off of the partition on route-8, every check passed but the figures' record
 * `signoff-inflate-5 <signoff-inflate-5.rst>`__: whole sign-off of the partition on route-8, signed off
 * `signoff-top-7 <signoff-top-7.rst>`__: whole sign-off of the top on route-8, signed off
+* `signoff-inflate-eco-1 <signoff-inflate-eco-1.rst>`__: whole sign-off of the changed partition on route-8, signed off
 * `eco-3 <eco-3.rst>`__: the resend-hole ECO on the route-8 partition, with the enable found where route-8's synthesis forms it
 * `eco-bench-top-1 <eco-bench-top-1.rst>`__: the changed top's bench with resend holes marked on both connections of book 0
 

@@ -29,3 +29,20 @@ inflate,setup_slack_ns,0.042822
 inflate,synth_cells,79529
 inflate,timed_endpoints,69094
 inflate,wire_length_um,806141
+inflate-eco,bench_codes_per_cycle,1
+inflate-eco,bench_codes_per_cycle_marked,1
+inflate-eco,bench_copy_bytes_per_cycle,16
+inflate-eco,bench_copy_width_bytes,16
+inflate-eco,cell_area_um2,12904.7
+inflate-eco,copy_efficiency,1
+inflate-eco,core_area_um2,42561.9
+inflate-eco,die_area_um2,43013.9
+inflate-eco,excepted_endpoints,0
+inflate-eco,exceptions,4
+inflate-eco,hold_slack_ns,0.012114
+inflate-eco,period_ns,0.851
+inflate-eco,power_mw,92.2982
+inflate-eco,setup_slack_ns,0.042668
+inflate-eco,synth_cells,80183
+inflate-eco,timed_endpoints,69106
+inflate-eco,wire_length_um,791452

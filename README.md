@@ -20,14 +20,14 @@ integration in `doc/integration.rst`.
 ## Status
 
 Figures come from the runs named beside them. `runs/README.rst` lists every run with its record
-and commit (signoff-inflate-5 192e405, signoff-top-7 2076d67, eco-3 f2998bb, route-3 a687aad, route-7 c72dfdc, signoff-top-6 and signoff-inflate-3 806d402,
+and commit (signoff-inflate-eco-1 66d73e5, signoff-inflate-5 192e405, signoff-top-7 2076d67, eco-3 f2998bb, route-3 a687aad, route-7 c72dfdc, signoff-top-6 and signoff-inflate-3 806d402,
 latency-3 and route-8 3bc814c, eco-1 e4fe9ca, eco-top-1 b2394c0, units-1 and exc-1 3f0ab67,
 scan-selftest-1 e236bc7, equiv-1 4092443, eco-bench-top-1 51dda99). The changed revision's bench
 runs eco-bench-1, eco-mut-1 and eco-bench-top-1 are described in `doc/verification.rst` (Bench of
 the changed revision).
 
-**The base revision is signed off at both levels on route-8, the resend-hole revision is not, and
-one `make signoff` of a clean checkout has not been run.** The base revision had SIGNOFF PASS at
+**The base revision is signed off at both levels on route-8. The resend-hole revision is signed off
+at the partition only, and one `make signoff` of a clean checkout has not been run.** The base revision had SIGNOFF PASS at
 both levels on route-7 at commit 806d402 (signoff-inflate-3 and signoff-top-6), but its
 descriptor latency, once measured exactly, was 1,049 cycles against 24 (latency-1). Two changes
 after netlist freeze mend it: the partition ends a compressed message at the header of the stored
@@ -37,8 +37,8 @@ that is read beside the table, so that no verdict reads more than one record
 walk depth, compressed or not (latency-3). Both levels were laid out again with them (route-8),
 and each then passed its whole sign-off, run by hand one after the other: the partition in 48
 minutes (signoff-inflate-5, at 192e405) and the top in 3 h 37 min (signoff-top-7, at 2076d67). The
-resend-hole revision is built on route-8 by its ECO (eco-3), and neither of its levels has had a
-whole run that ended.
+resend-hole revision is built on route-8 by its ECO (eco-3). Its partition passed its whole
+sign-off (signoff-inflate-eco-1), and its top has had no whole run.
 
 | Sign-off command, whole run | Verdict | Open items (`signoff/pending`) | Run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ whole run that ended.
 | `signoff run signoff/feed_merger.toml` | **SIGNOFF PASS** (29 passed, 5 not applicable), 3 h 56 min, on the RTL of 806d402 | none now; the latency goal's row was removed after latency-3 | signoff-top-6 (route-7) |
 | `signoff run signoff/inflate.toml` on route-8 (the RTL of today) | **SIGNOFF PASS** (29 passed, 5 not applicable), 48 min, at 192e405 | none | signoff-inflate-5 |
 | `signoff run signoff/feed_merger.toml` on route-8 | **SIGNOFF PASS** (29 passed, 5 not applicable), 3 h 37 min, at 2076d67 | none | signoff-top-7 |
-| `signoff run signoff/inflate-eco.toml` (changed partition) | no whole run; on route-8's ECO `gatesim` passed 24 of 24 (the marked runs included) and `frozen` 6 of 6 with `--only` | | eco-3 |
+| `signoff run signoff/inflate-eco.toml` (changed partition) | **SIGNOFF PASS** (29 passed, 4 not applicable), 73.5 min, at 66d73e5; 11 cells added and none moved | none | signoff-inflate-eco-1 |
 | `signoff run signoff/feed_merger-eco.toml` (changed top) | no whole run; lock, design and macros pass | `frozen` and the goals `cells_added` and `cells_moved`: `tool:` rows, the command refuses a start equal to the final layout (again under version 1.6d) | eco-top-1, eco-3 |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
@@ -69,7 +69,7 @@ whole run that ended.
 | Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; feed_merger 26 of 30 and 16 of 20, at its bar with no margin; changed partition 28 of 30 and 18 of 20 (route-7's RTL) | signoff-inflate-5, signoff-top-7, eco-mut-1 |
 | Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; feed_merger 97.3% and 94.6% | ci-2 |
 | Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.4 s; feed_merger 12 runs, 88 s in sign-off's count | latency-3, signoff-top-7 |
-| ECO: at most 150 cells added and 2% moved per partition | route-8's partition: 11 added, 0 moved (sign-off's `frozen` check with `--only`), proved equal to the patched RTL; route-7's: 14 and 0 | eco-3, eco-1 |
+| ECO: at most 150 cells added and 2% moved per partition | route-8's partition: 11 added, 0 moved (sign-off's goals, whole run), proved equal to the patched RTL; route-7's: 14 and 0 | signoff-inflate-eco-1, eco-3, eco-1 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
 size on the designed floorplan (`make flow`), with no unrouted net, router marker or negative
@@ -85,7 +85,7 @@ revision at both levels on route-8 (signoff-inflate-5, signoff-top-7).
 
 Open, each with its figure:
 
-* The resend-hole revision has no whole sign-off run that ended, and one `make signoff` of a
+* The resend-hole revision's top has no whole sign-off run, and one `make signoff` of a
   clean checkout (both revisions, four whole runs) has not been run. Measured today, the partition
   takes 48 minutes and the top 3 h 37 min, so the four runs one after another take about 9 hours,
   against about 6 hours aimed at. A partition's run beside a top's DRC windows was ended by the
