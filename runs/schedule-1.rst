@@ -46,6 +46,12 @@ sampled every 5 s by ``scripts/memory_trace.py``, which ``make signoff`` now run
      - 32.5 GB
      - 17.7 GB
      - at 377 s, in the mutant check
+   * - signoff-inflate-eco-1 (beside the last 20 minutes of signoff-top-7)
+     - 4
+     - 73.5 min
+     - 30.7 GB
+     - 18.9 GB
+     - at 3,157 s, after the top had ended
    * - signoff-inflate-eco, first try (beside signoff-top-7's DRC windows)
      - 4
      - ended after 32 min
