@@ -18,10 +18,10 @@ Status
 The base revision is **signed off** at both levels on route-8: the partition passed its whole
 sign-off in signoff-inflate-5 and the top, with that run as its ``levels`` input, in
 signoff-top-7. The resend-hole revision is built on route-8 by its ECO (11 cells added, none
-moved, proved equal to the patched RTL, run eco-3), and its views below come from that build, and
-its partition passed its whole sign-off (signoff-inflate-eco-1), but its top has had no whole run,
-so the revision is **not signed off** and needs the neighbor's approval besides. The open items are listed in ``signoff/pending`` and in
-the Status section of the README. The base revision's views can be used for the chip as
+moved, proved equal to the patched RTL, run eco-3), and its views below come from that build. Its
+partition passed its whole sign-off (signoff-inflate-eco-1), but its top has had no whole run, so
+the revision is **not signed off** and needs the neighbor's approval besides. The open items are
+listed in ``signoff/pending`` and in the Status section of the README. The base revision's views can be used for the chip as
 they are, and the resend-hole revision's for floorplan and timing until its own runs pass.
 
 Delivered views

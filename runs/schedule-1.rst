@@ -78,7 +78,8 @@ proofs, routing check, timing audits and DRC windows), and the project has found
 but the layout's size, which the decap fill already cut (route-7).
 
 On 2026-12-25 the partition and the top of the base revision took 48 minutes and 3 h 37 min, so
-the four whole runs one after another need about 9 hours with the ECO's build. The pairing that
+the four whole runs one after another need about 9 hours with the ECO's build, if the changed
+top takes as long as the base top (it has not been run). The pairing that
 signoff-inflate-3 survived (a partition beside a top's DRC windows, 30.5 + 17 GB) did not hold for
 the changed partition at 4 jobs, whose tree stayed at 21 to 28 GB for half an hour and then reached
 32 GB. The target of about 6 hours stays unmet.

@@ -20,15 +20,16 @@ integration in `doc/integration.rst`.
 ## Status
 
 Figures come from the runs named beside them. `runs/README.rst` lists every run with its record
-and commit (signoff-inflate-eco-1 66d73e5, signoff-inflate-5 192e405, signoff-top-7 2076d67, eco-3 f2998bb, route-3 a687aad, route-7 c72dfdc, signoff-top-6 and signoff-inflate-3 806d402,
+and commit (signoff-inflate-5 192e405, signoff-top-7 2076d67, signoff-inflate-eco-1 66d73e5,
+eco-3 f2998bb, route-3 a687aad, route-7 c72dfdc, signoff-top-6 and signoff-inflate-3 806d402,
 latency-3 and route-8 3bc814c, eco-1 e4fe9ca, eco-top-1 b2394c0, units-1 and exc-1 3f0ab67,
 scan-selftest-1 e236bc7, equiv-1 4092443, eco-bench-top-1 51dda99). The changed revision's bench
 runs eco-bench-1, eco-mut-1 and eco-bench-top-1 are described in `doc/verification.rst` (Bench of
 the changed revision).
 
-**The base revision is signed off at both levels on route-8. The resend-hole revision is signed off
-at the partition only, and one `make signoff` of a clean checkout has not been run.** The base revision had SIGNOFF PASS at
-both levels on route-7 at commit 806d402 (signoff-inflate-3 and signoff-top-6), but its
+**The base revision is signed off at both levels on route-8. The resend-hole revision is signed
+off at the partition only, and one `make signoff` of a clean checkout has not been run.** The
+base revision had SIGNOFF PASS at both levels on route-7 at commit 806d402 (signoff-inflate-3 and signoff-top-6), but its
 descriptor latency, once measured exactly, was 1,049 cycles against 24 (latency-1). Two changes
 after netlist freeze mend it: the partition ends a compressed message at the header of the stored
 block that its restored tail completes, and the merger core keeps each park record at a home row
@@ -52,7 +53,7 @@ sign-off (signoff-inflate-eco-1), and its top has had no whole run.
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
 | Core clock 0.851 ns at SS with OCV, routed, at both levels | sign-off's own on route-8: inflate setup +42.8 ps, hold +12.1 ps; feed_merger setup +9.0 ps, hold +7.2 ps (flow's timing: +38.2 and +12.3 ps, +2.6 and +7.2 ps) | signoff-inflate-5, signoff-top-7, route-8 |
-| Flat timing across the hierarchy, every mode and corner | worst setup +2.6 ps (slow, func), worst hold +7.2 ps (fast); the same over the changed partition on route-7 (+1.0 and +9.0 ps) | route-8, eco-top-1 (`make checks`, `make checks-eco`) |
+| Flat timing across the hierarchy, every mode and corner | worst setup +2.6 ps (slow, func), worst hold +7.2 ps (fast); the same over the changed partition on route-8 | route-8, eco-3 (`make checks`, `make checks-eco`) |
 | One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle; 1.000 with resend holes marked (changed revision) | latency-3 (partition bench), eco-bench-1 |
 | One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | latency-3 (partition bench) |
 | Descriptor within 24 cycles of the message's last byte leaving the copy engine | 19: 18 to 19 for every verdict and walk depth up to 256 records, compressed or not (1,049 in latency-1) | latency-3 |
@@ -63,11 +64,11 @@ sign-off (signoff-inflate-eco-1), and its top has had no whole run.
 | Outline fixed at RTL freeze | inflate 43,014 um2 (at most 43,014); feed_merger 429,550 um2, the L's bounding box (at most 429,550) | signoff-inflate-3, signoff-top-6; the same floorplan in route-8 |
 | Partition at 60% utilization, M1 to M6 | 60.3% at the floorplan | route-8 (`make check-floorplan`) |
 | L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-8 (`make check-floorplan`) |
-| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,294); all 16 and 88 chains shift, and with the changed partition too | route-8, eco-top-1 |
+| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,294); all 16 and 88 chains shift, and with the changed partition too (its chains at most 1,005) | route-8, eco-3 |
 | No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-8 (`make checks`) |
 | Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.61%, VSS 0.59%; feed_merger VDD 1.70%, VSS 1.66% | signoff-inflate-5, signoff-top-7 (route-8) |
-| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; feed_merger 26 of 30 and 16 of 20, at its bar with no margin; changed partition 28 of 30 and 18 of 20 (route-7's RTL) | signoff-inflate-5, signoff-top-7, eco-mut-1 |
-| Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; feed_merger 97.3% and 94.6% | ci-2 |
+| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; feed_merger 26 of 30 and 16 of 20, at its bar with no margin; changed partition 28 of 30 and 18 of 20 | signoff-inflate-5, signoff-top-7, signoff-inflate-eco-1 |
+| Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; feed_merger 97.3% and 94.6%; changed partition 99.1% and 97.8% | signoff-inflate-5, signoff-top-7, signoff-inflate-eco-1 |
 | Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.4 s; feed_merger 12 runs, 88 s in sign-off's count | latency-3, signoff-top-7 |
 | ECO: at most 150 cells added and 2% moved per partition | route-8's partition: 11 added, 0 moved (sign-off's goals, whole run), proved equal to the patched RTL; route-7's: 14 and 0 | signoff-inflate-eco-1, eco-3, eco-1 |
 
@@ -88,9 +89,10 @@ Open, each with its figure:
 * The resend-hole revision's top has no whole sign-off run, and one `make signoff` of a
   clean checkout (both revisions, four whole runs) has not been run. Measured today, the partition
   takes 48 minutes and the top 3 h 37 min, so the four runs one after another take about 9 hours,
-  against about 6 hours aimed at. A partition's run beside a top's DRC windows was ended by the
-  out-of-memory killer at 32 GB (signoff-top-7), so the runs can't yet be overlapped either
-  (schedule-1).
+  against about 6 hours aimed at, if the changed top takes as long as the base top. The changed
+  partition's first run beside the top's DRC windows was ended by the out-of-memory killer at
+  32 GB, and its second passed only because the top ended 20 minutes in, so the runs can't yet be
+  overlapped safely either (schedule-1).
 * The resend-hole ECO reads route-8's synthesis: it moves the gates that take the loop's `active`
   straight from its register, where that synthesis forms the decode enable. Another synthesis
   may form it elsewhere (route-7's did), and then the stage finds nothing to move and stops, and a
