@@ -52,34 +52,45 @@ handoff: handoff-inflate handoff-feed_merger handoff-inflate-eco handoff-feed_me
 # the partition and the top of each revision (one at a time, since each takes most of the
 # machine's memory, runs/schedule-1.rst), and our own checks. Every step runs, whatever an earlier
 # one gave; the target fails at the end if any step failed, and the steps' results are listed in
-# build/signoff-summary.txt. SIGNOFF_ARGS adds options such as --record.
+# build/signoff-summary.txt. A sign-off step fails unless its verdict is SIGNOFF PASS, and the
+# summary then names the level's rows in signoff/pending. SIGNOFF_ARGS adds options such as
+# --record.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_SUMMARY := $(BUILD)/signoff-summary.txt
 
-# $(call step,NAME,COMMAND): run COMMAND, append its result to the summary and its duration and
-# peak memory to build/signoff-memory.txt, never stop make
+# $(call step,NAME,COMMAND[,LEVEL]): run COMMAND, append its result to the summary and its
+# duration and peak memory to build/signoff-memory.txt, never stop make. With LEVEL, the step is
+# the sign-off command on that level: it exits 0 on SIGNOFF OPEN too, so only a last verdict line
+# of SIGNOFF PASS passes, and any other verdict lists the level's pending rows.
 define step
 	@{ $(2); } > $(BUILD)/signoff-$(1).log 2>&1 & pid=$$!; \
 	python3 scripts/memory_trace.py --pid $$pid -o $(BUILD)/signoff-$(1).memory.csv & \
 	wait $$pid; status=$$?; wait; \
 	tail -1 $(BUILD)/signoff-$(1).memory.csv | sed 's/^# /$(1): /' >> $(BUILD)/signoff-memory.txt; \
-	printf '%-28s %s\n' $(1) "$$([ $$status -eq 0 ] && echo 'exit 0' || echo "FAILED (exit $$status)"): $$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)' $(BUILD)/signoff-$(1).log | tail -1)" \
-	  | tee -a $(SIGNOFF_SUMMARY)
+	verdict="$$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)' $(BUILD)/signoff-$(1).log | tail -1)"; \
+	result="$$([ $$status -eq 0 ] && echo 'exit 0' || echo "FAILED (exit $$status)")"; \
+	if [ -n "$(3)" ] && [ $$status -eq 0 ]; then \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS"*) ;; \
+	    *) result="FAILED (not SIGNOFF PASS; pending: $$(grep -E '^$(3):' signoff/pending | cut -d' ' -f1 | paste -sd' '))";; \
+	  esac; \
+	fi; \
+	printf '%-28s %s\n' $(1) "$$result: $$verdict" | tee -a $(SIGNOFF_SUMMARY)
 endef
 
 signoff-inflate:
-	$(call step,signoff-inflate,signoff run signoff/inflate.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
+	$(call step,signoff-inflate,signoff run signoff/inflate.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),inflate)
 
 signoff-feed_merger:
-	$(call step,signoff-feed_merger,signoff run signoff/feed_merger.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS))
+	$(call step,signoff-feed_merger,signoff run signoff/feed_merger.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS),feed_merger)
 
 signoff-inflate-eco:
-	$(call step,signoff-inflate-eco,signoff run signoff/inflate-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS))
+	$(call step,signoff-inflate-eco,signoff run signoff/inflate-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),inflate-eco)
 
 signoff-feed_merger-eco:
-	$(call step,signoff-feed_merger-eco,signoff run signoff/feed_merger-eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS))
+	$(call step,signoff-feed_merger-eco,signoff run signoff/feed_merger-eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS),feed_merger-eco)
 
 signoff-checks:
 	$(call step,check-route,$(MAKE) --no-print-directory check-route)

@@ -142,7 +142,7 @@ package) runs the protocol models.
 | `make eco-src eco-inflate equiv-layout-inflate-eco` | the resend-hole change: the patched copy of RTL, bench and model in `build/eco/src/`, the ECO of the routed partition in `build/inflate-eco/`, and its equivalence with the patched RTL (`flow/README.rst`, Change after netlist freeze) |
 | `make eco-feed_merger checks-eco` | the changed revision's top on the base top's layout (`build/feed_merger-eco/`), and our own checks of the changed revision, flat timing included |
 | `make handoff` | the hand-off views of both levels of both revisions (GDS, LEF, Liberty a corner, netlist, SPEF, an SDC a mode) in `build/handoff/base/` and `build/handoff/resend-hole/` |
-| `make signoff` | everything from a clean checkout: both levels of both revisions to GDS and hand-off views, the sign-off command on each partition and top, one at a time, and our own checks; it fails at the end if any step failed (`build/signoff-summary.txt`) |
+| `make signoff` | everything from a clean checkout: both levels of both revisions to GDS and hand-off views, the sign-off command on each partition and top, one at a time, and our own checks; it fails at the end if any step failed or any level's verdict is not SIGNOFF PASS, and the summary names each such level's rows in `signoff/pending` (`build/signoff-summary.txt`) |
 | `make early` | the sign-off command's early checks on both placed layouts |
 | `signoff run signoff/inflate.toml`, then `signoff/feed_merger.toml` | the whole sign-off of each level, partition first |
 | `make sim` | every bench run in the simulator |
