@@ -71,10 +71,10 @@ proc port_delays {direction max ports} {
     set_${direction}_delay {*}$outside -min 0 $ports
 }
 
-# ingress from the top's notch ports: the top's 340 ps plus 30 ps for its port buffer and
-# channel wire
-port_delays input 370 [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* s_axis_tvalid}]
-port_delays output 370 [get_ports s_axis_tready]
+# ingress from the top's ingress slice: its output registers drive our inputs (20%), and our
+# tready reaches the slice's load enable of 75 word flops, its skid entry and its tready (40%)
+port_delays input 170 [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* s_axis_tvalid}]
+port_delays output 340 [get_ports s_axis_tready]
 
 # message link: registered at both ends, the top's first bay stage gets 60% of the period
 port_delays output 510 [get_ports {link_valid link_kind link_bytes* link_flags* link_data* csr_rsp_*}]

@@ -123,11 +123,22 @@ The partition's budgets follow from the top's budgets and from where the top put
 stages. The top places the partitions as hard macros and has no horizontal layer over them, so
 every wire between a partition pin and a top register runs in a channel or the bay.
 
-Ingress passes the top without a register: the top port sits on the notch edge next to the
-partition's ingress pins, with one port buffer and at most a 12 um channel between them. We allow
-30 ps for that buffer and wire at the slow corner, so the partition sees the top's 340 ps plus 30:
+Ingress passes the top through a registered slice with a skid entry (``fm_ingress_slice``), one
+in front of each partition. The top port sits on the notch edge next to the partition's ingress
+pins, with at most a 12 um channel between them, and the slice's output registers drive the
+partition's ``s_axis_*`` inputs. The top's side of those paths is a clock-to-output (about 80 ps
+for a scan flop at the slow corner) and that channel wire with one buffer (30 ps), with room for
+skew between the two trees, so it gets 20% of the period:
 
-    partition ingress input = 340 + 30 = 370 ps, and the same for ``s_axis_tready`` out.
+    ``s_axis_*`` input = 0.2 x 851 = 170 ps.
+
+The partition's ``s_axis_tready`` goes the other way into logic. In the slice it forms the load
+enable (``!m_axis_tvalid || m_axis_tready``) of the 75 flops of the output word, and it also
+reaches the skid entry and the slice's own ``tready`` register. That is a gate, a buffer tree of
+about 78 loads and the flops' enable muxes, about 240 ps at the slow corner with the channel
+wire, so the top keeps its rule for other ports, 40%:
+
+    ``s_axis_tready`` output = 0.4 x 851 = 340 ps.
 
 The message link leaves the partition from registers and enters the first of the top's two bay
 repeater stages. That stage is placed in the bay beside the partition's west edge, but the wire
@@ -155,8 +166,8 @@ Reset, scan and test pins take the top's rule for other ports, 40% of the period
      - Output
    * - ``s_axis_*``
      - func
-     - [0, 0.370] ns
-     - [0, 0.370] ns
+     - [0, 0.170] ns
+     - [0, 0.340] ns
    * - ``link_*``, ``csr_rsp_*``
      - func
      - [0, 0.510] ns

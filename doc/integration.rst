@@ -351,9 +351,9 @@ with the partitions' netlists meets in every mode and corner, with a worst setup
    * - Ports
      - Input delay
      - Output delay
-   * - ``s_axis_*`` (the top's 340 ps plus 30 ps for its port buffer and channel)
-     - 370 ps
-     - 370 ps
+   * - ``s_axis_*`` (from and to the top's ingress slice)
+     - 170 ps
+     - 340 ps
    * - ``link_*``, ``csr_rsp_*``
      - 510 ps
      - 510 ps

@@ -13,8 +13,8 @@ model = ["models/fakeram7_256x32.sv"]
 [[timing.port]]
 name = ["s_axis_*"]
 modes = ["func"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.370]
+input_ns = [0.0, 0.170]
+output_ns = [0.0, 0.340]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
