@@ -197,7 +197,8 @@ Partition ``inflate``
    * - ``csr_req_valid``, ``csr_req_write``
      - in
      - 1
-     - CSR request. The top keeps at most one request in flight per partition.
+     - CSR request. The top keeps at most one request in flight per partition. A request may
+       come in every cycle.
    * - ``csr_req_addr``
      - in
      - 8
@@ -267,7 +268,8 @@ block, or whose tail is read as data, ends later.
    * - 4
      - Identifiers valid: both ``"U":`` and ``"u":`` were found with 1 to 19 digits each.
    * - 5
-     - Name valid: ``"stream":"`` was found and its closing quote seen within 255 bytes.
+     - Name valid: ``"stream":"`` was found and its closing quote seen within the 255 bytes
+       after the key (a name of at most 254 bytes).
    * - 6
      - Name folded (longer than 16 bytes).
    * - 7
@@ -287,8 +289,8 @@ tag never equals an exact one.
 Field extraction. The extractor looks at the message's bytes after inflation. The name is the
 bytes after the first ``"stream":"`` up to the next ``"``. U is the decimal number right after the
 first ``"U":`` and u the one after the first ``"u":``. No white space is allowed between key,
-colon and value. A number ends at the first byte that is not a digit; 20 or more digits make the
-identifiers invalid.
+colon and value. A number ends at the first byte that is not a digit, or at the message's end,
+and 20 or more digits make the identifiers invalid.
 
 Egress and descriptors
 ----------------------
@@ -339,7 +341,8 @@ connections interleave freely, and the arbiter takes the connections round robin
    * - 255:192
      - First identifier to apply (apply, apply trimmed and release): max(U, L+1).
    * - 319:256
-     - The instrument's L after this event.
+     - The instrument's L after this event (for an apply, its own u; each release carries its
+       own).
    * - 447:320
      - Name tag.
    * - 511:448
@@ -392,37 +395,42 @@ Byte addresses on the AXI4-Lite port. Unlisted addresses read 0 and ignore write
    * - 0x0020 to 0x003C
      - Counters
      - RO
-     - Applied, stale, parked, resyncs, park full, unknown, duplicates, control messages.
+     - What each counts (reset 0): applied (verdicts 0 and 1, and releases), stale (2), parked
+       (3), resyncs (4, and park timeouts), park full (every 4), unknown (6), duplicates (8),
+       control messages (7).
    * - 0x0100 to 0x010C
      - ``OP_TAG0`` to ``OP_TAG3``
      - RW
-     - Name tag of a host operation, bits 31:0 at 0x0100.
+     - Name tag of a host operation, bits 31:0 at 0x0100 (reset 0).
    * - 0x0110 / 0x0114
      - ``OP_ID_LO`` / ``OP_ID_HI``
      - RW
-     - Snapshot identifier S.
+     - Snapshot identifier S (reset 0).
    * - 0x0118
      - ``OP_ARG``
      - RW
-     - Bits 9:0: slot or bucket argument.
+     - Bits 9:0: slot or bucket argument (reset 0).
    * - 0x011C
      - ``OP_START``
      - WO
      - Bits 3:0 opcode (1 insert, 2 remove, 3 arm, 4 snapshot, 5 move bucket), bit 8 book.
-       Ignored while an operation is busy.
+       Ignored while an operation is busy. Other opcodes are ignored.
    * - 0x0120
      - ``OP_STATUS``
      - RO
      - Bit 0 busy, bit 1 done, bits 7:4 result (0 ok, 1 not found, 2 slot taken, 3 refused
-       because of parked updates, 4 refused because the bucket holds more than 8 names), bits 25:16 slot.
+       because of parked updates, 4 refused because the bucket holds more than 8 names), bits 25:16 slot
+       (reset 0). Where several results apply, the result is 3, else 4, else 2.
    * - 0x0400 to 0x07FC
      - ``DISPLACEMENT[0..255]``
      - RW
-     - Entry h1 at 0x0400 + 4 h1. Bits 9:0 displacement, bits 11:10 the h2 function.
+     - Entry h1 at 0x0400 + 4 h1. Bits 9:0 displacement, bits 11:10 the h2 function (reset 0).
    * - 0x1000 + 0x400 k
      - ``PART<k>`` CSRs
      - RW
-     - The 256 word registers of partition k, word address (addr >> 2) mod 256.
+     - The 256 word registers of partition k, word address (addr >> 2) mod 256. With a
+       partition's CONTROL bit 0 at 0, the top's ingress register in front of it may still take
+       two beats.
 
 The slave answers SLVERR to an access that ``rst_n`` cut or that arrives while ``rst_n`` is
 asserted. It holds ``awready``, ``wready`` and ``arready`` low while either reset is asserted.

@@ -70,8 +70,9 @@ order.
    * - Header decoder and table builder
      - ``inflate_front``
      - Reads each DEFLATE block header, decodes the code-length code and the literal/length and
-       distance code lengths, and builds the next block's tables into one of the two symbol
-       tables while the other one serves decode.
+       distance code lengths, and builds the block's tables into one of the two symbol tables.
+       Building a block's tables takes about 210 to 360 cycles (360 for a fixed block), and no
+       code is decoded meanwhile (run tables-1).
    * - Code decoder
      - ``inflate_front``
      - Decodes one Huffman code per cycle, with its extra bits, into literal, length and
@@ -415,8 +416,9 @@ Verdicts
 The verdict of a message follows the book's last applied identifier L for the instrument, where U
 is the message's first update identifier and u its last. The sequencer decides without reading
 the table when the trailer says abort (verdict 5), when it is a control message (verdict 7), and
-when identifiers or name are not valid or CONTROL bit 0 is 0 (verdict 6). A lookup that finds a
-FREE slot or another book's or another name's tag also gives verdict 6.
+when identifiers or name are not valid or CONTROL bit 0 is 0 (verdict 6). With CONTROL bit 0 at
+0 every message gets 6, aborted and control ones included. A lookup that finds a FREE slot or
+another book's or another name's tag also gives verdict 6.
 
 For a SYNCED instrument:
 
@@ -449,7 +451,9 @@ waiting cannot fill the buffer.
 Processing park records after L advances walks the instrument's records in arrival order. A record
 with u at or below L is dropped (descriptor type 3). A record with U at or below L+1 is released
 (type 2, first = max(U, L+1)) and L becomes its u. Walks repeat until one changes nothing, and the
-remaining records keep waiting.
+remaining records keep waiting. Each pass reads the instrument's records in arrival order at four
+cycles a record, and the sequencer takes no other operation until the walk ends, so records parked
+in falling order take a pass each.
 
 A record whose deadline passes sends its instrument to UNSYNCED. One resync descriptor (type 4) is
 sent on ``tid`` = 2 x book with that record's fields, and then each of the instrument's records is
@@ -470,7 +474,8 @@ Host operations
 The host stages an operation in the ``OP_*`` registers and starts it with ``OP_START``. The
 sequencer runs it as one operation through the same pipeline and forwarding as messages, so a
 write of S can never be lost between the read and the write of a message's state. ``OP_STATUS``
-gives the result and, for every operation except MOVE, the slot in bits 25:16.
+gives the result and, for every operation except MOVE, the slot in bits 25:16. An operation uses
+the ``OP_*`` registers as they stood at its ``OP_START``.
 
 .. list-table::
    :header-rows: 1
@@ -495,8 +500,8 @@ gives the result and, for every operation except MOVE, the slot in bits 25:16.
      - Moves the names of bucket ``OP_ARG[7:0]`` to the new displacement entry
        ``OP_ID_LO[11:0]``. Lookups after the operation find them.
      - 0 ok, 2 a new slot belongs to a name outside the bucket, 3 an instrument of the bucket
-       has park records, 4 the bucket holds more than 8 names. Nothing changes unless the
-       result is 0.
+       has park records, 4 the bucket holds more than 8 names. Where several apply, the result
+       is 3, else 4, else 2. Nothing changes unless the result is 0.
 
 The driver writes ``DISPLACEMENT`` entries directly only for buckets that hold no names. A move is
 refused while one of its instruments has park records, because the records name the old slot.
@@ -690,7 +695,12 @@ checks them and the model's exit of every held message of its sets on the RTL.
    * - ``PARTITION_COPY_EXIT_CYCLES``
      - 16
      - Last beat at the partition's port to the last byte out of the copy engine, plus one for
-       each code before end of block that a compressed message decodes from its last beat
+       each code before end of block that a compressed message decodes from its last beat. It
+       is 17 when the last beat holds its frame's header, and 19 when that beat also carries
+       ``tuser[0]``. A compressed message takes one cycle more when even its first late code
+       needs bits of the restored ``00 00 FF FF`` tail. No exact figure is given for a message
+       with a Huffman block header in its last beat, or with a copy longer than the copy width
+       among its late codes
    * - ``COPY_EXIT_CYCLES``
      - 17
      - The same from our pin, as the level bench counts
@@ -763,7 +773,8 @@ Setup is timed at SS, 0.63 V, 100 C with OCV and 25 ps of uncertainty, and hold 
 
 Every flop except the synchronizer stages is a scan flop. Chains are stitched by location at each
 level and hold at most 1,500 flops. Each partition has 16 chains on its own pins, which come out on
-top-level chains 16k to 16k+15, and the top's own flops use chains 64 to 71. At 200 MHz a chain of
+top-level chains 16k to 16k+15, and the top's own flops use chains 64 to 86 on ``clk`` and 87 on
+``axil_clk``. At 200 MHz a chain of
 1,500 flops shifts in 7.5 us. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with
 their test enable on ``test_mode``. In test mode the reset synchronizers pass their pin straight
 through, so the tester drives ``rst_n`` and ``axil_rst_n`` past the two synchronizer stages, and

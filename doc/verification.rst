@@ -590,8 +590,8 @@ received before that beat. ``tests/unit/latency`` checks the exit of every held 
 ``workload`` set and two more against the partition's RTL. The bench fails the run when the model's
 message ends are not the beats that its own walk finds, and otherwise subtracts the model's exit
 from the descriptor's cycle. The model gives no exact exit for a message of several frames or a
-control frame held inside one, for a Huffman block header in the last beat, or for a copy longer
-than the copy width among the late codes. Such messages are counted and left out, and the
+control frame held inside one, nor for the cases that the constants table of the specification
+(Descriptor latency) gives without an exact figure. Such messages are counted and left out, and the
 ``workload`` set has none.
 
 The n-th message descriptor of a tid is paired with the n-th message end of its connection. A

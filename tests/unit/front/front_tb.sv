@@ -106,6 +106,7 @@ module front_tb;
     int          last_activity;
     bit          in_block;
     int          block_start;
+    int          last_end_of_block = -1;
     int          block_codes;
     int          long_blocks;
     int          worst_rate;
@@ -316,12 +317,16 @@ module front_tb;
                 if (!in_block) begin
                     in_block    = 1'b1;
                     block_start = cycle;
+                    if (last_end_of_block >= 0) begin
+                        $display("next block's first code %0d cycles after end of block", cycle - last_end_of_block);
+                    end
                     block_codes = 0;
                 end
                 block_codes++;
             end
             if (u_front.u_loop.code_valid && !u_front.u_loop.code_distance && u_front.u_loop.code_kind == 2'd2) begin
                 in_block = 1'b0;
+                last_end_of_block = cycle;
                 if (block_codes >= LONG_BLOCK) begin
                     long_blocks++;
                     $display("block of %0d codes in %0d cycles", block_codes, cycle - block_start + 1);
