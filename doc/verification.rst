@@ -420,7 +420,9 @@ streams start.
        compared
      - R7
    * - ``park_full_timeout``
-     - A full park buffer and a park timeout
+     - A full park buffer and park timeouts in both books. Two of book 0's timed-out records
+       came from connection 1 and book 1's from connection 3, so their resyncs name a connection
+       other than the ``tid`` (0 or 2) that they leave on.
      - R3, S3
    * - ``books``
      - Equal names in both books

@@ -307,12 +307,12 @@ class Merger:
             instrument = self.slots[slot]
             record = next(r for r in instrument.records if r.deadline == deadline)
             self.timeouts.append((deadline, record.window))
-            # A timeout's resync goes out on the book's first connection, which bits 9:8 name
-            fields = self._record_fields(record, instrument)
-            fields["connection"] = 2 * instrument.book
-            self._log_event(2 * instrument.book)
-            self.events[2 * instrument.book].append(descriptor(
-                TYPE_RESYNC, slot=slot, last_applied=instrument.last, **fields))
+            # The resync names the record, its connection included, but leaves on tid 2 x book
+            tid = 2 * instrument.book
+            self._log_event(tid)
+            self.events[tid].append(descriptor(
+                TYPE_RESYNC, slot=slot, last_applied=instrument.last,
+                **self._record_fields(record, instrument)))
             self.counters["resyncs"] += 1
             self._resync(slot, instrument)
 

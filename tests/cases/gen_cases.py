@@ -1442,6 +1442,15 @@ def merger_park_full_timeout():
     for index, name in enumerate(timed):
         senders[0].send(after + 700 * index, small_update(rng, name, 101, 104,
                                                           event_clock(rng)))
+
+    # book 1: two gaps park on connection 3 and time out, so the resync names connection 3's
+    # record on tid 2 and the drops follow on tid 3
+    host += [{"op": "at", "time": after},
+             {"op": "arm", "book": 1, "name": armed[0]},
+             {"op": "snapshot", "book": 1, "name": armed[0], "id": 100}]
+    senders[3].send(after + 1200, fill_update(armed[0], 103, 104), compressed=False)
+    senders[3].send(after + 1800, fill_update(armed[0], 106, 109), compressed=False)
+
     # one of them is armed again, parks and is released by a snapshot
     rearm = after + 4 * 700 + 800
     host += [{"op": "at", "time": rearm}, {"op": "arm", "book": 0, "name": timed[0]}]

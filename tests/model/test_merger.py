@@ -154,7 +154,8 @@ def test_timeout():
     assert merger.events[0] == []
     merger.expire(61)
     resync = decode_descriptor(merger.events[0][0])
-    assert (resync["type"], resync["connection"], resync["first_id"]) == (4, 0, 105)
+    assert (resync["type"], resync["connection"], resync["sequence"], resync["first_id"]) \
+        == (4, 1, 0, 105)
     assert [t for t, *_ in events(merger, 1)] == [3, 3]
     assert verdict(merger.message(0, update(101, 101), 70))[0] == 9
 
