@@ -346,8 +346,10 @@ connections interleave freely, and the arbiter takes the connections round robin
      - 0.
 
 Release, drop and resync descriptors fill the fields of the parked message that they name
-(connection, sequence number, U, u) and go out on that message's ``tid``. A resync that no parked
-message names (a park timeout finds the instrument) goes out on ``tid`` = 2 x book.
+(connection, sequence number, U, u). Releases and drops go out on that message's ``tid``. A resync
+names the record whose park timeout has passed but goes out on ``tid`` = 2 x book, so its
+connection field can differ from its ``tid``. For example, a record parked from connection 1 that
+times out gives a resync with connection 1 on ``tid`` 0.
 
 The host does not always see a partner's copy as a duplicate. The sequencer compares a copy only
 with the parked record at its home row, so a copy whose twin found that row taken and parked

@@ -170,6 +170,7 @@ module feed_merger (
     logic              dsc_ready;
     logic [511:0]      dsc_beat;
     logic              dsc_message;
+    logic [1:0]        dsc_tid;
     logic              reg_valid;
     logic              reg_write;
     logic [11:0]       reg_addr;
@@ -739,6 +740,7 @@ module feed_merger (
         .dsc_ready    (dsc_ready),
         .dsc_beat     (dsc_beat),
         .dsc_message  (dsc_message),
+        .dsc_tid      (dsc_tid),
         .reg_valid    (reg_valid),
         .reg_write    (reg_write),
         .reg_addr     (reg_addr),
@@ -762,6 +764,7 @@ module feed_merger (
         .dsc_ready                  (dsc_ready),
         .dsc_beat                   (dsc_beat),
         .dsc_message                (dsc_message),
+        .dsc_tid                    (dsc_tid),
         .m_axis_dma_tdata           (m_axis_dma_tdata),
         .m_axis_dma_tkeep           (m_axis_dma_tkeep),
         .m_axis_dma_tlast           (m_axis_dma_tlast),

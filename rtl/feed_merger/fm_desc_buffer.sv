@@ -10,16 +10,18 @@ module fm_desc_buffer (
     output logic         dsc_ready,
     input  logic [511:0] dsc_beat,
     input  logic         dsc_message,
+    input  logic [1:0]   dsc_tid,
 
     output logic         head_valid,
     output logic         head_message,
-    output logic [1:0]   head_connection,
+    output logic [1:0]   head_tid,
     output logic [511:0] head_beat,
     input  logic         pop
 );
 
     logic         spare_valid;
     logic         spare_message;
+    logic [1:0]   spare_tid;
     logic [441:0] spare_word;
     logic [441:0] head_word;
     logic [441:0] push_word;
@@ -65,16 +67,17 @@ module fm_desc_buffer (
 
     always_ff @(posedge head_clk) begin
         head_message <= (pop && spare_valid) ? spare_message : dsc_message;
+        head_tid <= (pop && spare_valid) ? spare_tid : dsc_tid;
         head_word <= (pop && spare_valid) ? spare_word : push_word;
     end
 
     always_ff @(posedge spare_clk) begin
         spare_message <= dsc_message;
+        spare_tid <= dsc_tid;
         spare_word <= push_word;
     end
 
     assign head_beat = {64'b0, head_word[441:42], 6'b0, head_word[41:0]};
-    assign head_connection = head_word[9:8];
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !spare_valid);

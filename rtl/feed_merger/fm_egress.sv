@@ -22,6 +22,7 @@ module fm_egress (
     output logic              dsc_ready,
     input  logic [511:0]      dsc_beat,
     input  logic              dsc_message,
+    input  logic [1:0]        dsc_tid,
 
     // port
     output logic [511:0]      m_axis_dma_tdata,
@@ -35,7 +36,7 @@ module fm_egress (
 
     logic         head_valid;
     logic         head_message;
-    logic [1:0]   head_connection;
+    logic [1:0]   head_tid;
     logic [511:0] head_beat;
 
     logic [3:0]   head_owner;
@@ -60,15 +61,16 @@ module fm_egress (
         .dsc_ready       (dsc_ready),
         .dsc_beat        (dsc_beat),
         .dsc_message     (dsc_message),
+        .dsc_tid         (dsc_tid),
         .head_valid      (head_valid),
         .head_message    (head_message),
-        .head_connection (head_connection),
+        .head_tid        (head_tid),
         .head_beat       (head_beat),
         .pop             (send_descriptor)
     );
 
     // requests
-    assign head_owner = 4'b0001 << head_connection;
+    assign head_owner = 4'b0001 << head_tid;
     assign descriptor_eligible = head_valid && (!head_message || |(message_descriptor_allowed & head_owner));
     assign descriptor_request = descriptor_eligible ? head_owner : 4'b0;
     assign request = descriptor_request | beat_ready;

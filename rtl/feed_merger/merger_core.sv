@@ -27,6 +27,7 @@ module merger_core
     input  logic            dsc_ready,
     output logic [511:0]    dsc_beat,
     output logic            dsc_message,
+    output logic [1:0]      dsc_tid,
 
     input  logic            reg_valid,
     input  logic            reg_write,
@@ -792,6 +793,7 @@ module merger_core
         message_ev.message = 1'b1;
         message_ev.dtype = DT_MESSAGE;
         message_ev.conn = r4_op.conn;
+        message_ev.tid = r4_op.conn;
         message_ev.flags = r4_op.flags;
         message_ev.seq = r4_op.seq;
         message_ev.length = r4_op.length;
@@ -1000,6 +1002,7 @@ module merger_core
         record_ev.desc = 1'b1;
         record_ev.dtype = DT_DROP;
         record_ev.conn = record.conn;
+        record_ev.tid = record.conn;
         record_ev.flags = '{control_opcode: 2'd0, aborted: 1'b0, name_valid: 1'b1,
                             ids_valid: 1'b1};
         record_ev.seq = record.seq;
@@ -1010,8 +1013,9 @@ module merger_core
         record_ev.tag = cur_tag;
         record_ev.slot = r4_op.slot;
         if (fsm == F_TIMEOUT_CHECK) begin
+            // The resync keeps the record's connection but leaves on the book's first tid
             record_ev.dtype = DT_RESYNC;
-            record_ev.conn = {r4_op.book, 1'b0};
+            record_ev.tid = {r4_op.book, 1'b0};
             record_ev.last_after = cur.last;
         end else if (walk_mode == W_RELEASE && walk_release) begin
             record_ev.dtype = DT_RELEASE;
@@ -1830,6 +1834,7 @@ module merger_core
 
     assign dsc_valid = r5_valid && r5_ev.desc;
     assign dsc_message = r5_ev.message;
+    assign dsc_tid = r5_ev.tid;
     assign dsc_beat = {
         64'd0,
         r5_ev.tag,

@@ -104,6 +104,7 @@ package merger_pkg;
         logic [3:0]     dtype;
         logic [3:0]     verdict;
         logic [1:0]     conn;
+        logic [1:0]     tid;
         dsc_flags_t     flags;
         logic [15:0]    seq;
         logic [15:0]    length;

@@ -22,6 +22,7 @@ module tb;
     logic           dsc_ready = 1'b1;
     logic [511:0]   dsc_beat;
     logic           dsc_message;
+    logic [1:0]     dsc_tid;
     logic           reg_valid = 1'b0;
     logic           reg_write = 1'b0;
     logic [11:0]    reg_addr = '0;
@@ -45,6 +46,7 @@ module tb;
         .dsc_ready    (dsc_ready),
         .dsc_beat     (dsc_beat),
         .dsc_message  (dsc_message),
+        .dsc_tid      (dsc_tid),
         .reg_valid    (reg_valid),
         .reg_write    (reg_write),
         .reg_addr     (reg_addr),
@@ -137,6 +139,7 @@ module tb;
 
     expect_t        want;
     logic [511:0]   beat;
+    logic [1:0]     want_tid;
 
     always @(negedge clk) begin
         if (rst_n && dsc_valid && dsc_ready) begin
@@ -148,19 +151,21 @@ module tb;
             end else begin
                 want = expected.pop_front();
                 beat = dsc_beat;
+                // a timeout's resync leaves on the book's first tid
+                want_tid = want.dtype == T_RESYNC ? {want.conn[1], 1'b0} : want.conn;
                 if (beat[3:0] != want.dtype || beat[7:4] != want.verdict
                     || beat[9:8] != want.conn || beat[10] != want.conn[1]
                     || beat[31:16] != want.seq || beat[41:32] != want.slot
                     || beat[127:64] != want.first_id || beat[191:128] != want.last_id
                     || beat[255:192] != want.apply_from || beat[319:256] != want.last_after
                     || beat[447:320] != want.tag || beat[511:448] != '0 || beat[47:42] != '0
-                    || dsc_message != (want.dtype == T_MSG)) begin
-                    fail($sformatf("descriptor mismatch: got type %0d verdict %0d conn %0d seq %0d slot %0d U %0d u %0d first %0d L %0d; want type %0d verdict %0d conn %0d seq %0d slot %0d U %0d u %0d first %0d L %0d",
-                                   beat[3:0], beat[7:4], beat[9:8], beat[31:16], beat[41:32],
-                                   beat[127:64], beat[191:128], beat[255:192], beat[319:256],
-                                   want.dtype, want.verdict, want.conn, want.seq, want.slot,
-                                   want.first_id, want.last_id, want.apply_from,
-                                   want.last_after));
+                    || dsc_message != (want.dtype == T_MSG) || dsc_tid != want_tid) begin
+                    fail($sformatf("descriptor mismatch: got type %0d verdict %0d conn %0d tid %0d seq %0d slot %0d U %0d u %0d first %0d L %0d; want type %0d verdict %0d conn %0d tid %0d seq %0d slot %0d U %0d u %0d first %0d L %0d",
+                                   beat[3:0], beat[7:4], beat[9:8], dsc_tid, beat[31:16],
+                                   beat[41:32], beat[127:64], beat[191:128], beat[255:192],
+                                   beat[319:256], want.dtype, want.verdict, want.conn, want_tid,
+                                   want.seq, want.slot, want.first_id, want.last_id,
+                                   want.apply_from, want.last_after));
                 end
             end
         end
@@ -586,7 +591,7 @@ module tb;
         repeat (600) @(negedge clk);
         update(2'd0, "BTCUSDT", 320, 330, 4'd3, 0, 225);
         seq_second = seq_of[0] - 16'd1;
-        expect_event(T_RESYNC, 2'd0, seq_first, tag_a, 300, 310, slot_a, 0, 225);
+        expect_event(T_RESYNC, 2'd1, seq_first, tag_a, 300, 310, slot_a, 0, 225);
         expect_event(T_DROP, 2'd1, seq_first, tag_a, 300, 310, slot_a, 0, 225);
         expect_event(T_DROP, 2'd0, seq_second, tag_a, 320, 330, slot_a, 0, 225);
         drain("timeout", 3000);

@@ -11,6 +11,7 @@ module tb;
     logic           dsc_valid;
     logic [511:0]   dsc_beat;
     logic           dsc_message;
+    logic [1:0]     dsc_tid;
     logic           reg_valid = 1'b0;
     logic           reg_write = 1'b0;
     logic [11:0]    reg_addr = '0;
@@ -34,6 +35,7 @@ module tb;
         .dsc_ready    (1'b1),
         .dsc_beat     (dsc_beat),
         .dsc_message  (dsc_message),
+        .dsc_tid      (dsc_tid),
         .reg_valid    (reg_valid),
         .reg_write    (reg_write),
         .reg_addr     (reg_addr),
