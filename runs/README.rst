@@ -278,7 +278,19 @@ figures are in the records.
      - n/a
      - n/a
 
-Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, and eco-bench-top-1 is ``make eco-sim-feed_merger``.
+   * - `timeout-conn-1 <timeout-conn-1.rst>`__
+     - 6b46876
+     - feed_merger
+     - RTL bench, 12 runs: pass (``park_full_timeout`` fails before the mend)
+     - 75,542 / n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, eco-bench-top-1 is ``make eco-sim-feed_merger``, and timeout-conn-1 is ``make sim-feed_merger`` with the top's synthesis.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
 
 Records
@@ -334,6 +346,7 @@ Each run has a record of its own:
 * `signoff-inflate-eco-1 <signoff-inflate-eco-1.rst>`__: whole sign-off of the changed partition on route-8, signed off
 * `eco-3 <eco-3.rst>`__: the resend-hole ECO on the route-8 partition, with the enable found where route-8's synthesis forms it
 * `eco-bench-top-1 <eco-bench-top-1.rst>`__: the changed top's bench with resend holes marked on both connections of book 0
+* `timeout-conn-1 <timeout-conn-1.rst>`__: a park timeout's resync names its record's own connection
 
 Copy width
 ----------
