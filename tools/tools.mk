@@ -60,20 +60,31 @@ POPPY ?= poppy
 SIM_SEED ?= 1
 bench_runs = $(shell python3 -c 'import json,sys; [print(p.replace(" ", "@")) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(DESIGNS)/$(1).json)
 
+# $(call bench_passed,LOG): the verdict of the run just ended, as a shell condition
+bench_passed = [ $$? -eq 0 ] && grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
 # $(call simulate,LEVEL)
 define simulate
 	@mkdir -p $(BUILD)/sim/$(1)
 	@cd $(ROOT) && status=0; for run in $(call bench_runs,$(1)); do \
 	  args="$${run//@/ }"; log=$(BUILD)/sim/$(1)/$$(echo $$run | tr -c 'a-zA-Z0-9_=\n' '_').log; \
 	  $(POPPY) sim -f tb/$(1).f --top $(1)_tb --seed $(SIM_SEED) $$args +period_ns=0.851 > $$log 2>&1; \
-	  if [ $$? -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass $(1) $$args"; \
+	  if $(call bench_passed,$$log); then echo "pass $(1) $$args"; \
 	  else echo "FAIL $(1) $$args (see $$log)"; status=1; fi; \
 	done; exit $$status
 endef
 
-.PHONY: sim sim-inflate sim-feed_merger
-sim: sim-inflate sim-feed_merger
+.PHONY: sim sim-inflate sim-feed_merger sim-axil_reset
+sim: sim-inflate sim-feed_merger sim-axil_reset
 sim-inflate:
 	$(call simulate,inflate)
 sim-feed_merger:
 	$(call simulate,feed_merger)
+
+# The register path under resets that fall anywhere in a cycle, one run of its own bench
+sim-axil_reset:
+	@mkdir -p $(BUILD)/sim/axil_reset
+	@cd $(ROOT) && log=$(BUILD)/sim/axil_reset/run.log; \
+	  $(POPPY) sim -f tb/axil_reset.f --top axil_reset_tb --seed $(SIM_SEED) > $$log 2>&1; \
+	  if $(call bench_passed,$$log); then echo "pass axil_reset"; \
+	  else echo "FAIL axil_reset (see $$log)"; exit 1; fi
