@@ -17,6 +17,7 @@ ci-model: model-test
 ci-function:
 	signoff run signoff/inflate.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/inflate-function
 	signoff run signoff/feed_merger.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/feed_merger-function
+	$(MAKE) sim-axil_reset
 
 ci-flow: flow
 
