@@ -153,7 +153,7 @@ checks-selftest: $(CHECK_CELLS)
 	python3 scripts/xcheck_damage.py $(SELF)/inflate.v $(SELF)/inflate_no_reset.v \
 	  --flop 'u_regs.enable$$_SDFFE_PP1P_' --reset-net rst_n
 	python3 scripts/xcheck_damage.py $(SELF)/feed_merger.v $(SELF)/feed_merger_no_reset.v \
-	  --flop 'u_axil_slave.s_axil_bvalid$$_DFFE_PP_' --reset-flop 'u_reset.u_axil_sync.u_sync.stage2_n$$_DFF_PN0_' --through 2
+	  --flop 'u_axil_slave.s_axil_bvalid$$_DFFE_PP_' --reset-flop 'u_reset.u_axil_sync.registered_n$$_DFF_P_' --through 2
 	echo 'module unrelated; endmodule' > $(SELF)/not_a_partition.v
 	awk '/^\*D_NET/ && ++nets > 1000 {exit} {print}' $(SELF)/feed_merger.spef > $(SELF)/feed_merger_cut.spef
 	$(call expect_failure,scan_shift_short_chain,scan-shift-inflate NETLIST=$(SELF)/inflate_short_chain.v \

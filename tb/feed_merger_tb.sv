@@ -965,9 +965,9 @@ module feed_merger_tb;
         repeat (2) @(negedge clk);
     endtask
 
-    // In test mode the tester drives the resets directly, past the two stages of the core's reset
-    // synchronizer (doc/specification.rst, Clocks, modes and scan), so the core leaves reset two
-    // cycles sooner than in mission mode
+    // In test mode the tester drives the resets directly, past the core's reset synchronizer and
+    // its output register (doc/specification.rst, Clocks, modes and scan), so the core leaves reset
+    // three cycles sooner than in mission mode
     task automatic test_mode_reset();
         int mission;
         int bypassed;
@@ -975,8 +975,8 @@ module feed_merger_tb;
         tready_release(1, bypassed);
         $display("ingress tready rises %0d cycles after rst_n in mission mode, %0d in test mode",
                  mission, bypassed);
-        if (mission >= RELEASE_LIMIT || bypassed != mission - 2) begin
-            fail($sformatf("test mode releases the core's reset %0d cycles after rst_n, mission mode %0d; expected two fewer",
+        if (mission >= RELEASE_LIMIT || bypassed != mission - 3) begin
+            fail($sformatf("test mode releases the core's reset %0d cycles after rst_n, mission mode %0d; expected three fewer",
                            bypassed, mission));
         end
     endtask

@@ -92,13 +92,13 @@ module tb_axil_master (
             if (awready != wready) begin
                 error($sformatf("awready %0d and wready %0d differ", awready, wready));
             end
-            if ((awready || wready) && !(awvalid && wvalid)) begin
+            if (axil_rst_n && (awready || wready) && !(awvalid && wvalid)) begin
                 error("awready or wready high before both address and data are valid");
             end
-            if ((core_reset_age >= 1 || axil_reset_age >= 1) && (awready || wready || arready)) begin
+            if ((core_reset_age >= 2 || axil_reset_age >= 2) && (awready || wready || arready)) begin
                 error("a ready is high while a reset is asserted");
             end
-            if (axil_reset_age >= 1 && (bvalid || rvalid)) begin
+            if (axil_reset_age >= 2 && (bvalid || rvalid)) begin
                 error("a response is valid while axil_rst_n is asserted");
             end
 

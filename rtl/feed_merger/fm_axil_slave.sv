@@ -54,9 +54,10 @@ module fm_axil_slave (
     logic        write_mapped;
     logic        unused_address_bits;
 
-    // Every output is a register. Both resets reach us through synchronizers that assert with
-    // the pin, so the readies and valids fall at the first axil_clk edge after a reset asserts.
-    // An access that still completes at that edge under rst_n is answered SLVERR.
+    // Every output is a register. Both resets reach us from registers on axil_clk, so they change
+    // only at our own edges. The readies fall at the second axil_clk edge after either reset pin
+    // falls, and the valids with them under axil_rst_n. An access that still completes at that
+    // edge under rst_n is answered SLVERR.
     assign resets_released = axil_rst_n && core_rst_n;
     assign read_accepted = s_axil_arvalid && s_axil_arready;
     assign write_accepted = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready;

@@ -1,7 +1,8 @@
 // Ingress port register with a skid entry, so that tready leaves the block straight from a
-// register. The slice is reset with its partition, one cycle after the core. tready is also
-// cleared by port_rst_n, a synchronizer output that asserts with rst_n, so it falls at the first
-// clk edge after rst_n asserts. A beat taken at that edge is dropped with the rest of the stream.
+// register. The slice is reset with its partition, which leaves reset three clk edges after the
+// core. tready is also cleared by port_rst_n, the port's own copy of the core reset, so it falls at
+// the second clk edge after rst_n falls, with the partition. A beat taken at that edge is dropped
+// with the rest of the stream.
 module fm_ingress_slice (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,14 +1,10 @@
 // Reset synchronizers of both clocks and the per-partition reset registers.
 //
-// Minimum reset lengths. Both resets must stay low for at least one axil_clk cycle (1.702 ns,
-// two clk cycles), so that the pulse spans a rising edge of every clock that samples it (rst_n is
-// synchronized on clk and on axil_clk). The synchronizers assert at once and then hold their
-// domain for two more edges after release: the core sees at least two clk edges of reset; each
-// partition sees those and three more, since its three registers assert with the core and release
-// three cycles after it; and the AXI4-Lite slave sees at least two axil_clk edges. The slave drops
-// a request in flight at the first of those edges, and after axil_rst_n its request stays low for
-// at least three axil_clk cycles, so the bridge on clk always sees a request withdrawn before a
-// new one rises.
+// Every output asserts and releases on an edge of its own clock, through the output register of
+// its synchronizer: the logic takes a fall of the pin at the second edge of its clock and a rise
+// at the fourth. The partitions follow the core reset through three registers that it clears at
+// once, so a partition enters reset with the core and leaves it three clk edges after the core.
+// The minimum low times of the pins are derived in doc/specification.rst (Resets).
 module fm_reset (
     input  logic       clk,
     input  logic       axil_clk,
@@ -59,24 +55,26 @@ module fm_reset (
     // Three registers per partition, which the floorplan spreads along the way from the
     // synchronizer to the partition's rst_n pin. The arm's tip is too far for one register. Each
     // register is cleared at once by the one before it, so a partition enters reset with the core,
-    // and leaves it three clk edges after the core.
+    // and leaves it three clk edges after the core. Each takes the value of the one before rather
+    // than a constant 1, so an unknown core reset at the start of a four-state simulation leaves
+    // the partitions unknown instead of releasing them.
     logic [3:0] partition_near_n;
     logic [3:0] partition_mid_n;
 
     for (genvar k = 0; k < 4; k++) begin : g_partition
         always_ff @(posedge clk or negedge core_rst_n) begin
             if (!core_rst_n) partition_near_n[k] <= 1'b0;
-            else partition_near_n[k] <= 1'b1;
+            else partition_near_n[k] <= core_rst_n;
         end
 
         always_ff @(posedge clk or negedge partition_near_n[k]) begin
             if (!partition_near_n[k]) partition_mid_n[k] <= 1'b0;
-            else partition_mid_n[k] <= 1'b1;
+            else partition_mid_n[k] <= partition_near_n[k];
         end
 
         always_ff @(posedge clk or negedge partition_mid_n[k]) begin
             if (!partition_mid_n[k]) partition_rst_n[k] <= 1'b0;
-            else partition_rst_n[k] <= 1'b1;
+            else partition_rst_n[k] <= partition_mid_n[k];
         end
     end
 

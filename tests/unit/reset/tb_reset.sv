@@ -1,6 +1,6 @@
-// Developer test of fm_reset: release and assertion of every synchronized reset, the partition
-// resets (asserted with the core, released three cycles after it) and the test-mode bypass, in
-// steps of 1 ps
+// Developer test of fm_reset: release and assertion of every synchronized reset (each on an edge
+// of its own clock), the partition resets (asserted with the core, released three cycles after
+// it) and the test-mode bypass, in steps of 1 ps
 
 module tb_reset;
 
@@ -76,19 +76,37 @@ module tb_reset;
         end
     endtask
 
+    // Counts the rising edges of a clock from an assertion until the reset output falls.
+    task automatic check_assertion(input string name, ref logic out, ref logic clock);
+        int seen = 0;
+        while (out !== 1'b0 && seen <= 2) begin
+            @(posedge clock);
+            #1;
+            seen++;
+        end
+        if (seen != 1) begin
+            $error("%s fell %0d clock edges after assertion, expected 1", name, seen);
+            errors++;
+        end
+    endtask
+
     task automatic pulse_core(input int low_cycles);
+        while (axil_core_rst_n !== 1'b1) @(posedge clk);
         @(posedge clk);
         #200;
         rst_n = 1'b0;
-        #10;
-        if (core_rst_n !== 1'b0 || axil_core_rst_n !== 1'b0 || partition_rst_n !== 4'h0) begin
-            $error("rst_n low did not reset core_rst_n, axil_core_rst_n and partition_rst_n at once");
+        fork
+            check_assertion("core_rst_n", core_rst_n, clk);
+            check_assertion("axil_core_rst_n", axil_core_rst_n, axil_clk);
+        join
+        if (partition_rst_n !== 4'h0) begin
+            $error("partition_rst_n %b did not fall with core_rst_n", partition_rst_n);
             errors++;
         end
         repeat (low_cycles) @(posedge clk);
         #200;
         rst_n = 1'b1;
-        check_release("core_rst_n", core_rst_n, clk, 2);
+        check_release("core_rst_n", core_rst_n, clk, 3);
     endtask
 
     int seed = 1;
@@ -110,8 +128,8 @@ module tb_reset;
         rst_n = 1'b1;
         axil_rst_n = 1'b1;
         fork
-            check_release("core_rst_n", core_rst_n, clk, 2);
-            check_release("axil_slave_rst_n", axil_slave_rst_n, axil_clk, 2);
+            check_release("core_rst_n", core_rst_n, clk, 3);
+            check_release("axil_slave_rst_n", axil_slave_rst_n, axil_clk, 3);
         join
         repeat (8) @(posedge clk);
 
@@ -126,8 +144,8 @@ module tb_reset;
         @(posedge axil_clk);
         #200;
         axil_rst_n = 1'b0;
-        #10;
-        if (axil_slave_rst_n !== 1'b0 || axil_core_rst_n !== 1'b1 || core_rst_n !== 1'b1) begin
+        check_assertion("axil_slave_rst_n", axil_slave_rst_n, axil_clk);
+        if (axil_core_rst_n !== 1'b1 || core_rst_n !== 1'b1) begin
             $error("axil_rst_n reached more than the AXI4-Lite slave");
             errors++;
         end

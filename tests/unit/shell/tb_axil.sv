@@ -1,8 +1,8 @@
 // AXI4-Lite slave and register bridge on the top with the stand-ins of the partition and the
 // merger core: normal accesses, then each reset alone and both together at minimum length, in
 // the middle of a read and of a write, each followed by an access in the first axil_clk cycle
-// after the reset input rises. The ports must be quiet from the first edge of their clock after a
-// reset asserts. +phase=1 or +phase=3 picks which clk edges axil_clk rises with.
+// after the reset input rises. A reset must clear the ports at the second edge of their clock
+// after it asserts. +phase=1 or +phase=3 picks which clk edges axil_clk rises with.
 `timescale 1ns / 1ps
 
 module tb_axil;
@@ -93,33 +93,34 @@ module tb_axil;
         end
     end
 
-    // Every output is a register, cleared at the first edge of its clock after a reset asserts.
-    // From that edge until release the readies and valids must stay low.
-    bit core_reset_on_clk;
-    bit core_reset_on_axil_clk;
-    bit axil_reset_on_axil_clk;
+    // Every output is a register. Each reset reaches it through a register of its clock, so it is
+    // cleared at the second edge of that clock after the reset asserts. From then until release
+    // the readies and valids must stay low.
+    logic [1:0] core_reset_on_clk = '0;
+    logic [1:0] core_reset_on_axil_clk = '0;
+    logic [1:0] axil_reset_on_axil_clk = '0;
     bit valid_at_axil_reset;
 
     always @(posedge clk) begin
-        core_reset_on_clk <= !rst_n;
+        core_reset_on_clk <= {core_reset_on_clk[0], !rst_n};
     end
 
     always @(posedge axil_clk) begin
-        core_reset_on_axil_clk <= !rst_n;
-        axil_reset_on_axil_clk <= !axil_rst_n;
+        core_reset_on_axil_clk <= {core_reset_on_axil_clk[0], !rst_n};
+        axil_reset_on_axil_clk <= {axil_reset_on_axil_clk[0], !axil_rst_n};
     end
 
     always @(posedge clk or negedge clk) begin
-        if (((core_reset_on_axil_clk && !rst_n) || (axil_reset_on_axil_clk && !axil_rst_n))
+        if (((core_reset_on_axil_clk[1] && !rst_n) || (axil_reset_on_axil_clk[1] && !axil_rst_n))
             && (awready || wready || arready)) begin
             $display("ERROR: %0t: a ready is high during reset", $time);
             errors++;
         end
-        if (core_reset_on_clk && !rst_n && ((in_tready != 4'b0) || dma_tvalid)) begin
+        if (core_reset_on_clk[1] && !rst_n && ((in_tready != 4'b0) || dma_tvalid)) begin
             $display("ERROR: %0t: a stream port is active during reset", $time);
             errors++;
         end
-        if (axil_reset_on_axil_clk && !axil_rst_n && (bvalid || rvalid)) begin
+        if (axil_reset_on_axil_clk[1] && !axil_rst_n && (bvalid || rvalid)) begin
             $display("ERROR: %0t: a response is valid during the AXI reset", $time);
             errors++;
         end
