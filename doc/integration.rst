@@ -401,10 +401,12 @@ with the partitions' netlists meets in every mode and corner, with a worst setup
 Resets
 ------
 
-Both resets are active low, asserted asynchronously at the pin and released through a two-stage
-synchronizer. They are independent of each other, so either may be asserted alone and no order is
-required between them. While either is asserted the AXI4-Lite slave holds ``awready``, ``wready``
-and ``arready`` low.
+Both resets are active low and asserted asynchronously at the pin. The logic takes each through a
+two-stage synchronizer and an output register of its clock, so a reset reaches the logic at the
+second edge after the pin falls and is released at the fourth edge after it rises. They are
+independent of each other, so either may be asserted alone and no order is required between them.
+From the second ``axil_clk`` edge of either reset until release the AXI4-Lite slave holds
+``awready``, ``wready`` and ``arready`` low.
 
 .. list-table::
    :header-rows: 1
@@ -430,9 +432,11 @@ and ``arready`` low.
      - A partition's response to a request that the reset cut is dropped by its tag.
 
 In test mode (``test_mode`` at 1) each synchronizer passes its pin straight through, so the tester
-drives the flops' resets from ``rst_n`` and ``axil_rst_n`` directly, and the logic leaves reset two
-``clk`` cycles sooner than in mission mode. The tester must hold both resets released while it
-shifts, as the shift mode's constraints assume.
+drives the flops' resets from ``rst_n`` and ``axil_rst_n`` directly, and the logic leaves reset
+three ``clk`` cycles sooner than in mission mode. The tester must hold both resets released while it
+shifts, as the shift mode's constraints assume. A change of ``test_mode`` switches each synchronized
+reset between the pin and the output register, and may pulse it low for a moment, so mission mode
+starts with a reset after test mode.
 
 Power
 -----

@@ -28,11 +28,13 @@ Clocks and resets
        related clocks of fixed phase.
    * - ``rst_n``
      - top
-     - Active low, asserted asynchronously, released through a two-stage synchronizer on ``clk``.
+     - Active low, asserted asynchronously. The logic takes it through a two-stage synchronizer
+       and an output register on ``clk`` (and on ``axil_clk`` for the AXI4-Lite slave), so it
+       asserts at the second edge after the pin falls and releases at the fourth after it rises.
    * - ``axil_rst_n``
      - top
-     - Active low, asserted asynchronously, released through a two-stage synchronizer on
-       ``axil_clk``. It clears the AXI4-Lite slave and its request and response registers only.
+     - Active low, asserted asynchronously, taken in the same way on ``axil_clk``. It clears the
+       AXI4-Lite slave and its request and response registers only.
    * - ``rst_n``
      - partition
      - Synchronous, active low. The top drives each partition from its own register on ``clk``,
@@ -425,7 +427,8 @@ Byte addresses on the AXI4-Lite port. Unlisted addresses read 0 and ignore write
      - The 256 word registers of partition k, word address (addr >> 2) mod 256.
 
 The slave answers SLVERR to an access that ``rst_n`` cut or that arrives while ``rst_n`` is
-asserted. It holds ``awready``, ``wready`` and ``arready`` low while either reset is asserted.
+asserted. It clears ``awready``, ``wready`` and ``arready`` at the second ``axil_clk`` edge after
+either reset falls and holds them low until release.
 
 Registers of the partition
 --------------------------
@@ -549,9 +552,11 @@ Reset rules
      - The AXI4-Lite slave and its request and response registers.
      - A partition response to a request that the reset cut is dropped by its tag.
 
-While a reset is asserted no port accepts a transfer: ingress ``tready`` and egress ``tvalid`` are
-low during ``rst_n``, the link transmitter holds its credits only after release, and ``awready``,
-``wready`` and ``arready`` are low during either reset.
+A reset reaches the ports at the second edge of their clock after the pin falls. From then until
+release no port accepts a transfer: ingress ``tready`` and egress ``tvalid`` are low in ``rst_n``,
+the link transmitter holds its credits only after release, and ``awready``, ``wready`` and
+``arready`` are low in either reset. ``bvalid`` and ``rvalid`` are low in ``axil_rst_n`` from that
+edge on, so the pin must stay low past it (the minimum low times above).
 
 Outcomes where requests meet
 ----------------------------

@@ -766,8 +766,9 @@ level and hold at most 1,500 flops. Each partition has 16 chains on its own pins
 top-level chains 16k to 16k+15, and the top's own flops use chains 64 to 71. At 200 MHz a chain of
 1,500 flops shifts in 7.5 us. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with
 their test enable on ``test_mode``. In test mode the reset synchronizers pass their pin straight
-through, so the tester drives ``rst_n`` and ``axil_rst_n`` past the two synchronizer stages, and
-the logic behind them leaves reset two ``clk`` cycles sooner than in mission mode.
+through, so the tester drives ``rst_n`` and ``axil_rst_n`` past the two synchronizer stages and the
+output register, and the logic behind them leaves reset three ``clk`` cycles sooner than in mission
+mode.
 
 Resets
 ------
@@ -775,19 +776,30 @@ Resets
 ASAP7 scan flops have no asynchronous reset, so every functional register uses a synchronous
 reset. Only the synchronizer stages use reset flops.
 
-``rst_n`` is asserted asynchronously at the top pin and released through a two-stage synchronizer
-on ``clk``. It is also synchronized on ``axil_clk`` for the AXI4-Lite slave. Each partition gets its
-own registered copy of the core reset, one ``clk`` cycle behind it. ``rst_n`` alone clears the
-partitions, the link pipelines and credits, the sequencer, the park buffers' control and the egress.
-After release the sequencer writes every slot FREE, one row of the four banks per cycle for 256
-cycles, and takes no trailer meanwhile. The driver must then insert its names again. After
-release every partition discards ingress until a beat with ``tuser[0]``, and the slave ends any
-transfer that ``rst_n`` cut with SLVERR.
+Both pins are asserted asynchronously. Each has a synchronizer for every clock that reads it: two
+stages that the pin clears at once and that follow its release two edges later, and an output
+register. The stages clear at any point of a cycle, and the logic behind them reads the reset at its
+registers' data inputs, so a fall shortly before an edge would reach some of those registers in
+time and miss others. The slave could then, for example, leave a read waiting with no response
+ever to come, or hand the bridge a request whose data the reset had already cleared. The output
+register moves the fall to an edge, so each reset asserts and releases on an edge of its own
+clock. The logic takes a fall at the second edge of its clock after the pin falls (a fall within
+the setup time of the first edge is taken one edge later) and a release at the fourth edge after
+the pin rises.
 
-``axil_rst_n`` is asserted asynchronously and released through a two-stage synchronizer on
-``axil_clk``. Alone it clears only the AXI4-Lite slave and its request and response registers. A
-CSR request that it cut may still be answered by a partition, and the bridge drops that response
-because its tag no longer matches.
+``rst_n`` is synchronized on ``clk`` for the core and once more for each ingress port's ``tready``
+register, and on ``axil_clk`` for the AXI4-Lite slave. Each partition gets the core reset through
+three registers that the core reset clears at once and that release the partition three ``clk``
+cycles after the core.
+``rst_n`` alone clears the partitions, the link pipelines and credits, the sequencer, the park
+buffers' control, the egress and the register bridge. After release the sequencer writes every slot
+FREE, one row of the four banks per cycle for 256 cycles, and takes no trailer meanwhile. The
+driver must then insert its names again. After release every partition discards ingress until a
+beat with ``tuser[0]``, and the slave ends any transfer that ``rst_n`` cut with SLVERR.
+
+``axil_rst_n`` is synchronized on ``axil_clk``. Alone it clears only the AXI4-Lite slave and its
+request and response registers. A CSR request that it cut may still be answered by a partition,
+and the bridge drops that response because its tag no longer matches.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -797,19 +809,27 @@ because its tag no longer matches.
      - Derivation
    * - ``rst_n``
      - 4 ``clk`` cycles (3.4 ns)
-     - Two synchronizer stages on ``axil_clk`` (the slower clock that samples it, two ``clk``
-       cycles each) cover the partition reset register one cycle behind, and the bridge's
-       handshake, which must see the slave's request low before a new one is raised.
+     - The bridge must stay in reset until the slave has withdrawn the request of an access that
+       the reset cut. The slave withdraws it at the second ``axil_clk`` edge after the fall, at
+       most 3.4 ns later, and the bridge leaves reset at the fourth ``clk`` edge after the rise,
+       at least 2.55 ns later. The logic needs a little more than one ``clk`` cycle (0.851 ns and
+       the setup time of the slave's output register). We keep the 3.4 ns of ``axil_rst_n``, so
+       that one pulse of both pins meets both.
    * - ``axil_rst_n``
      - 2 ``axil_clk`` cycles (3.4 ns)
-     - Two synchronizer stages on ``axil_clk``. One ``clk`` cycle of the bridge's response and
-       the one-cycle CSR response of a partition both end inside that time.
+     - The slave takes the reset at the second ``axil_clk`` edge after the fall, at most 3.4 ns
+       later. The pin must still be low at that edge, or the slave may answer, after the release,
+       an access that the host saw cut. A fall within the setup time of the first edge is taken
+       one edge later, which two whole cycles still cover when the pin is released on a rising
+       edge of ``axil_clk``, as AXI4 releases ARESETn.
 
 Synchronous clearing takes a single edge, so every pipeline, link stage and credit counter is
 cleared within these times. No port accepts a transfer while the logic behind it is in reset.
-Ingress ``tready`` is low while the partition is in reset, the egress holds ``tvalid`` low, the link
-transmitter starts with its credits only after release, and the AXI4-Lite slave holds ``awready``,
-``wready`` and ``arready`` low while either reset is asserted.
+Ingress ``tready`` is low while the partition is in reset, the egress holds ``tvalid`` low, and the
+link transmitter starts with its credits only after release. The AXI4-Lite slave clears
+``awready``, ``wready`` and ``arready`` at the second ``axil_clk`` edge after either reset falls
+and holds them low until release. A transfer that it still takes at that edge is answered SLVERR
+under ``rst_n`` and dropped under ``axil_rst_n``.
 
 Floorplan
 ---------

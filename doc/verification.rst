@@ -8,7 +8,8 @@ port rules of :doc:`interface` in every cycle where they fix an output. The benc
 from the specification and the interface, and look at the design only through its ports, where
 it stands once as ``dut``. The one exception is the resend-hole check of the changed revision's top
 bench (Bench of the changed revision, Resend holes at the top), which is built only outside
-sign-off.
+sign-off. A third bench, ``axil_reset_tb``, holds only the top's register path and sets registers
+inside it (Resets that fall at any time, below).
 
 Each bench is built once with Verilator (``--binary --timing``) from its file list and run from
 the project's root, once per run::
@@ -215,11 +216,11 @@ Checks in every cycle
        their tid: an apply, apply trimmed or release applies from the L that the instrument's
        previous descriptor left plus one, and every other descriptor of it leaves that L as it was
      - ``feed_merger_tb``
-   * - ``awready`` equals ``wready``, and neither is high unless both ``awvalid`` and
-       ``wvalid`` are
+   * - ``awready`` equals ``wready``, and outside ``axil_rst_n`` neither is high unless both
+       ``awvalid`` and ``wvalid`` are
      - ``feed_merger_tb``
-   * - ``awready``, ``wready`` and ``arready`` low from the second ``axil_clk`` edge in either
-       reset, and ``bvalid`` and ``rvalid`` low in ``axil_rst_n``
+   * - ``awready``, ``wready`` and ``arready`` low from the third ``axil_clk`` edge in either
+       reset, and ``bvalid`` and ``rvalid`` low from the third edge in ``axil_rst_n``
      - ``feed_merger_tb``
    * - A response only to an open access, with ``bresp`` or ``rresp`` OKAY or SLVERR
      - ``feed_merger_tb``
@@ -463,10 +464,10 @@ access's address handshake, so that the reset meets each cycle of the transfer b
 clocks.
 
 After the cases, with the streams stopped, the run releases ``rst_n`` once in mission mode and
-once with ``test_mode`` high, and counts the cycles until ``s_axis_in0_tready`` rises (6 and 4 on
-the RTL). Test mode must be exactly two cycles sooner, the synchronizer stages that it bypasses.
-The check was seen to fail on a copy of the RTL whose core reset synchronizer ignores
-``test_mode`` (6 and 6), the top's surviving mutant in mut-2.
+once with ``test_mode`` high, and counts the cycles until ``s_axis_in0_tready`` rises (7 and 4 on
+the RTL). Test mode must be exactly three cycles sooner, the synchronizer stages and output
+register that it bypasses. The check was seen to fail on a copy of the RTL whose core reset
+synchronizer ignores ``test_mode``, the top's surviving mutant in mut-2.
 
 .. list-table::
    :header-rows: 1
@@ -544,6 +545,43 @@ OR, and the slot mutant is on byte lane 21 (``to_next[21]``).
        count stays zero either way. Stuck at 0 as the whole condition of ``STORED_COPY``, it
        stops every compressed message on connection 3 and the ``streams`` run fails.
 
+Resets that fall at any time
+----------------------------
+
+The level benches assert every reset on a falling edge of ``clk``, and in a simulation without
+delays every register sees a reset that falls before an edge. In silicon a reset reaches the
+registers of one block over paths of different lengths, so a fall within that spread before an
+edge reaches some of them and misses others. ``axil_reset_tb`` checks the top's register path for
+this. It holds ``fm_reset``, the AXI4-Lite slave, the bridge and the merger's registers
+(``tb/tb_axil_path.sv``) twice, as ``dut`` and a twin with the same inputs, under the host of
+``tb_axil_master``. A reset falls 150 ps before a chosen edge of ``clk`` in ``dut`` and 1 ps after
+it in the twin. Wherever a reset input of the slave, or the core reset of the bridge and the
+registers, moved less than 200 ps before that block's edge, each register bit of ``dut`` is set
+just after the edge to its own value or to the twin's by a random mask, that is to its value with
+the reset or without it. The merger's registers are split only in ``read_data`` and the
+displacement parts that the bridge reads. A reset that moves only on edges of its reader's clock
+is never split, so on the RTL of today the bench finds no late edge.
+
+Each case cuts one access with one reset at its minimum length:
+
+* a read of ``STATUS`` (0x0008) or ``ID``, or a write of 1 to ``CONTROL`` or of a random value to
+  ``PARK_TIMEOUT``,
+* by ``rst_n`` alone or ``axil_rst_n`` alone,
+* 0 to 19 cycles of ``clk`` after the access's address is first valid,
+* falling 150 ps before or 1 ps after an edge of ``axil_clk`` or the ``clk`` edge between two,
+* with up to four masks when the case split any register.
+
+That makes 640 cases when no register is split. The cut access must end: under ``rst_n`` with
+SLVERR, or with OKAY and the right data if it was answered before the reset, and under
+``axil_rst_n`` dropped or answered OKAY. An access that is still open after 100 cycles of
+``axil_clk`` fails and is ended with ``axil_rst_n``. A write answered SLVERR must not reach the
+merger's registers after their reset, and every write that they take out of reset must be the
+host's own address and data. After each case ``CONTROL`` must read 1, and ``PARK_TIMEOUT`` must
+take a write and read it back.
+
+``make sim-axil_reset`` runs the bench in about a second, and continuous integration runs it in
+its function step. ``+cut=rst_n`` or ``+cut=axil_rst_n`` keeps the cases of one reset.
+
 Figures
 -------
 
@@ -619,12 +657,13 @@ Open readings of the interface
 
 The benches take these readings where the interface leaves room:
 
-* The slave holds its ready signals low while a reset is asserted, and also answers SLVERR to
-  accesses while ``rst_n`` is asserted. An access raised during a reset waits for its address
-  handshake, and may then be answered SLVERR or OKAY with the right data. The access after it
-  must succeed.
+* The slave holds its ready signals low from the second ``axil_clk`` edge of a reset, and also
+  answers SLVERR to accesses while ``rst_n`` is asserted. An access raised during a reset waits
+  for its address handshake, and may then be answered SLVERR or OKAY with the right data. The
+  access after it must succeed.
 * ``awready`` and ``wready`` rise together once both address and data are valid. The bench
-  fails either one high without both valid signals.
+  fails either one high without both valid signals, except in ``axil_rst_n``, where the host
+  drops its valid signals while the slave's readies fall only at the second edge.
 * The rule on the partition's ``tready`` during reset is taken from the specification's section
   Resets, which states it for the top.
 * Release, drop and resync descriptors are compared in all 512 bits, with the fields that the
@@ -650,6 +689,8 @@ What is not checked
   verdict is plain.
 * Strobes other than 4'hF on registers other than ``CONTROL``.
 * Unknown values: Verilator simulates two states.
+* A reset that reaches the registers of a partition at different edges. ``axil_reset_tb`` splits
+  only the top's register path.
 * The split of the descriptor latency over its stages. The bench sees only the ports, and gives
   the total from the last byte out of the copy engine.
 * The latency of events that a host operation or a park timeout makes (releases after a
