@@ -334,6 +334,7 @@ Each run has a record of its own:
 * `signoff-inflate-eco-1 <signoff-inflate-eco-1.rst>`__: whole sign-off of the changed partition on route-8, signed off
 * `eco-3 <eco-3.rst>`__: the resend-hole ECO on the route-8 partition, with the enable found where route-8's synthesis forms it
 * `eco-bench-top-1 <eco-bench-top-1.rst>`__: the changed top's bench with resend holes marked on both connections of book 0
+* `reset-data-1 <reset-data-1.rst>`__: resets that fall shortly before an edge, split in the register path's bench, and the synchronizers' output registers
 
 Copy width
 ----------
