@@ -348,6 +348,7 @@ Each run has a record of its own:
 * `eco-bench-top-1 <eco-bench-top-1.rst>`__: the changed top's bench with resend holes marked on both connections of book 0
 * `tables-1 <tables-1.rst>`__: cycles from a block's end to the next block's first code in the decode front's unit bench
 * `timeout-conn-1 <timeout-conn-1.rst>`__: a park timeout's resync names its record's own connection
+* `reset-data-1 <reset-data-1.rst>`__: resets that fall shortly before an edge, split in the register path's bench, and the synchronizers' output registers
 
 Copy width
 ----------
