@@ -436,9 +436,10 @@ Byte addresses on the AXI4-Lite port. Unlisted addresses read 0 and ignore write
        partition's CONTROL bit 0 at 0, the top's ingress register in front of it may still take
        two beats.
 
-The slave answers SLVERR to an access that ``rst_n`` cut or that arrives while ``rst_n`` is
-asserted. It clears ``awready``, ``wready`` and ``arready`` at the second ``axil_clk`` edge after
-either reset falls and holds them low until release.
+The slave answers SLVERR to an access that ``rst_n`` cut, or that it takes after ``rst_n`` falls
+and before its readies fall. It clears ``awready``, ``wready`` and ``arready`` at the second
+``axil_clk`` edge after either reset falls and holds them low until release. An access raised
+while a reset is asserted waits for its ready and is served after release.
 
 Registers of the partition
 --------------------------
@@ -553,8 +554,9 @@ Reset rules
    * - ``rst_n``
      - 4 cycles of ``clk`` (3.4 ns)
      - Partitions, message links and credits, the sequencer, the park buffers' control, the
-       egress and the register bridge. After release the sequencer writes every slot FREE over
-       256 cycles, so every name must be inserted again.
+       egress, the register bridge and every register of the top, which returns to its reset
+       value. After release the sequencer writes every slot FREE over 256 cycles, so every name
+       must be inserted again.
      - Each partition discards ingress (``tready`` high) until a beat with ``tuser[0]``. The
        AXI4-Lite slave answers SLVERR to a transfer that the reset cut.
    * - ``axil_rst_n``
@@ -562,8 +564,11 @@ Reset rules
      - The AXI4-Lite slave and its request and response registers.
      - A partition response to a request that the reset cut is dropped by its tag.
 
-A reset reaches the ports at the second edge of their clock after the pin falls. From then until
-release no port accepts a transfer: ingress ``tready`` and egress ``tvalid`` are low in ``rst_n``,
+A reset reaches the ports at the second edge of their clock after the pin falls. Ingress
+``tready`` and egress ``tvalid`` are registers, low from the second ``clk`` edge after ``rst_n``
+falls, so a transfer can still complete at the edges before it. An ingress beat taken then is
+discarded with the rest of its connection. From then until release no port accepts a transfer:
+ingress ``tready`` and egress ``tvalid`` are low in ``rst_n``,
 the link transmitter holds its credits only after release, and ``awready``, ``wready`` and
 ``arready`` are low in either reset. ``bvalid`` and ``rvalid`` are low in ``axil_rst_n`` from that
 edge on, so the pin must stay low past it (the minimum low times above).

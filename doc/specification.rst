@@ -803,7 +803,7 @@ register, and on ``axil_clk`` for the AXI4-Lite slave. Each partition gets the c
 three registers that the core reset clears at once and that release the partition three ``clk``
 cycles after the core.
 ``rst_n`` alone clears the partitions, the link pipelines and credits, the sequencer, the park
-buffers' control, the egress and the register bridge. After release the sequencer writes every slot
+buffers' control, the egress, the register bridge and the top's registers. After release the sequencer writes every slot
 FREE, one row of the four banks per cycle for 256 cycles, and takes no trailer meanwhile. The
 driver must then insert its names again. After release every partition discards ingress until a
 beat with ``tuser[0]``, and the slave ends any transfer that ``rst_n`` cut with SLVERR.
@@ -836,7 +836,10 @@ and the bridge drops that response because its tag no longer matches.
 
 Synchronous clearing takes a single edge, so every pipeline, link stage and credit counter is
 cleared within these times. No port accepts a transfer while the logic behind it is in reset.
-Ingress ``tready`` is low while the partition is in reset, the egress holds ``tvalid`` low, and the
+Ingress ``tready`` and egress ``tvalid`` are low from the second ``clk`` edge after ``rst_n``
+falls, and an ingress beat taken at an edge before it is discarded with the rest of its
+connection. Ingress ``tready`` stays low while the partition is in reset, the egress holds
+``tvalid`` low, and the
 link transmitter starts with its credits only after release. The AXI4-Lite slave clears
 ``awready``, ``wready`` and ``arready`` at the second ``axil_clk`` edge after either reset falls
 and holds them low until release. A transfer that it still takes at that edge is answered SLVERR
