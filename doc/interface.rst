@@ -273,7 +273,7 @@ block, or whose tail is read as data, ends later.
    * - 7
      - Decode error (DEFLATE).
    * - 8
-     - Stream error (WebSocket framing).
+     - Stream error (WebSocket framing, :doc:`specification`, Frame unwrapper).
    * - 9
      - Uncompressed message (RSV1 clear).
    * - 15:10

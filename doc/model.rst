@@ -186,7 +186,8 @@ Runs
        pong of 125 bytes inside a fragmented uncompressed one
    * - ``inflate/malformed``
      - Bad block type, over-subscribed code, a copy from before the connection, a copy 16,385
-       back, RSV2 on a continuation, a data frame inside a fragmented message, a 126-byte ping
+       back, RSV2 on a continuation, a data frame inside a fragmented message, a 126-byte ping,
+       RSV1 on a ping and on a continuation
    * - ``inflate/newconn``
      - Bytes before the first ``tuser[0]``, new connections inside a compressed and an
        uncompressed message and between messages, ``tuser[1]`` marks

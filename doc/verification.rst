@@ -273,7 +273,8 @@ Every run checks its whole link output against the vectors. The table gives what
      - R5
    * - ``malformed``
      - Errors, the abort trailer, and the ingress discarded until ``tuser[0]``, a reserved
-       opcode between messages. Sticky ``STATUS`` bits.
+       opcode between messages, RSV1 on a ping between messages and on the continuation of a
+       compressed message. Sticky ``STATUS`` bits.
      - R1, S2
    * - ``newconn``
      - ``tuser[0]`` in the middle of a message

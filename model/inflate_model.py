@@ -326,6 +326,8 @@ class InflatePartition:
         fin = byte0 >> 7
         if byte0 & 0x30:
             return True
+        if byte0 & 0x40 and opcode not in (1, 2):
+            return True
         if opcode not in (0, 1, 2, 8, 9, 10):
             return True
         if opcode == 0 and self.open is None:

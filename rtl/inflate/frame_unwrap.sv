@@ -155,6 +155,7 @@ module frame_unwrap (
         endcase
 
         header_error = header_reserved
+                       || (header_rsv1 && !header_data)
                        || !(header_data || header_continuation || header_control)
                        || (header_continuation && !message_open)
                        || (header_data && message_open)

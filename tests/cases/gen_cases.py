@@ -643,6 +643,18 @@ def inflate_malformed():
     stream += frame(b'{"id":6}', opcode=0x3) + garbage
     connection(stream)
 
+    # RSV1 on a ping between messages, and on the continuation of a compressed message
+    server = ServerDeflater()
+    stream = frame(server.message(depth_update(rng, "ltcusdt@depth", 322, 323, 1700000005011)),
+                   rsv1=1)
+    stream += frame(b"1700000005012", opcode=0x9, rsv1=1) + garbage
+    connection(stream)
+    server = ServerDeflater()
+    payload = server.message(depth_update(rng, "ltcusdt@depth", 324, 325, 1700000005013))
+    stream = frame(payload[:20], opcode=1, fin=0, rsv1=1)
+    stream += frame(payload[20:], opcode=0, fin=1, rsv1=1) + garbage
+    connection(stream)
+
     # recovery
     server = ServerDeflater()
     stream = frame(server.message(depth_update(rng, "ltcusdt@depth", 310, 312, 1700000005004)),

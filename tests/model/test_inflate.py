@@ -63,6 +63,7 @@ def read_connection(stream, followed):
         byte0, byte1 = stream[position], stream[position + 1]
         fin, rsv1, opcode = byte0 >> 7, byte0 >> 6 & 1, byte0 & 0xF
         error = (byte0 & 0x30 or opcode not in (0, 1, 2, 8, 9, 10)
+                 or (rsv1 and opcode not in (1, 2))
                  or (opcode == 0 and message is None)
                  or (opcode in (1, 2) and message is not None)
                  or (opcode >= 8 and (not fin or (byte1 & 0x7F) > 125
@@ -163,7 +164,7 @@ def test_malformed_run_has_every_error():
     expected = reference(load_case("inflate", "malformed"))
     kinds = [detail for kind, detail, _ in expected if kind == "abort"]
     assert kinds.count("decode") == 4
-    assert kinds.count("stream") == 3
+    assert kinds.count("stream") == 4
 
 
 def test_newconn_run_aborts_open_messages():
