@@ -183,7 +183,8 @@ Runs
        each distance, 288 and 320 among them
    * - ``inflate/control``
      - Ping, empty ping, pong, close, a masked ping inside a fragmented compressed message and a
-       pong of 125 bytes inside a fragmented uncompressed one
+       pong of 125 bytes inside a fragmented uncompressed one, and two or three control frames
+       inside one fragmented message
    * - ``inflate/malformed``
      - Bad block type, over-subscribed code, a copy from before the connection, a copy 16,385
        back, RSV2 on a continuation, a data frame inside a fragmented message, a 126-byte ping,
@@ -250,5 +251,4 @@ fault and failed.
 Not covered by the model or the cases: partition CSRs other than ``ID`` (``long_message`` reads
 ``MESSAGES`` and ``BYTES`` for the counts that its generator gives), the counters other than
 the four read, reset in the middle of a run, egress backpressure, 20-digit identifiers and names
-of 255 bytes or more at the link level, a second control frame inside one fragmented message,
-and the 64-bit frame length.
+of 255 bytes or more at the link level, and the 64-bit frame length.

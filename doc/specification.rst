@@ -66,10 +66,14 @@ order.
        compressed message (RSV1 set) goes to the inflater with the ``00 00 FF FF`` tail restored
        and marked, so that the inflater knows where the message's own bytes end.
        Uncompressed messages pass as raw bytes. Ping, pong and close frames (at most 125 bytes)
-       pass as control messages, so that the host can answer pings. A stream error is a reserved
-       opcode, RSV2 or RSV3 set, RSV1 on a control frame or a continuation (RFC 7692, section
-       6.1), a continuation outside a message, a data frame inside one, a control frame that is
-       fragmented or longer than 125 bytes, or a 64-bit length with its top bit set.
+       pass as control messages, so that the host can answer pings. A control frame inside a
+       fragmented message is held and passes after that message. One frame is held: a later ping
+       or close replaces a held ping or pong, and any other later frame is dropped. The host thus
+       gets the close if one came, else the latest ping, which RFC 6455 (section 5.5.3) lets it
+       answer alone, else the first pong. A stream error is a reserved opcode, RSV2 or RSV3 set,
+       RSV1 on a control frame or a continuation (RFC 7692, section 6.1), a continuation outside
+       a message, a data frame inside one, a control frame that is fragmented or longer than 125
+       bytes, or a 64-bit length with its top bit set.
    * - Header decoder and table builder
      - ``inflate_front``
      - Reads each DEFLATE block header, decodes the code-length code and the literal/length and

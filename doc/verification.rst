@@ -269,7 +269,9 @@ Every run checks its whole link output against the vectors. The table gives what
      - R9
    * - ``control``
      - Ping and close frames mid-stream, byte for byte, and held control frames of 0 and 16
-       bytes inside fragmented messages
+       bytes inside fragmented messages. Then several control frames inside one fragmented
+       message, in a row and with a fragment between them: two pings, a ping, a pong and a ping,
+       and a pong, a close and a ping.
      - R5
    * - ``malformed``
      - Errors, the abort trailer, and the ingress discarded until ``tuser[0]``, a reserved
@@ -436,10 +438,11 @@ streams start.
    * - ``streams``
      - The partition's own streams at the top, each up to its first abort that leaves bytes on
        the egress: stored, fixed and dynamic blocks, final blocks, long copies, shaped tables,
-       masked and fragmented frames and control frames. Also identifiers of 16 to 19 digits
-       that end on every lane of a copy-width word, on connection 0 a U whose last digits come
-       as one copy that ends on each lane of the field extractor's item, and errors that a
-       partition finds before a message's first byte.
+       masked and fragmented frames and control frames, without the last part of ``control``
+       (several control frames in a message). Also identifiers of 16 to 19 digits that end on
+       every lane of a copy-width word, on connection 0 a U whose last digits come as one copy
+       that ends on each lane of the field extractor's item, and errors that a partition finds
+       before a message's first byte.
      - Inflate at the top
    * - ``long_message``
      - Connection 0 sends exactly 2 MiB (2,097,152 bytes) in eight updates of one armed

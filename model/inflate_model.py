@@ -337,8 +337,6 @@ class InflatePartition:
         if opcode >= 8:
             if not fin:
                 return True
-            if self.open is not None and self.held_control is not None:
-                return True
             if len(self.header) >= 2 and (self.header[1] & 0x7F) > 125:
                 return True
         return False
@@ -350,7 +348,10 @@ class InflatePartition:
         if frame.opcode >= 8:
             payload = bytes(self.control_payload)
             if self.open is not None:
-                self.held_control = (frame.opcode, payload)
+                # one frame is held: a later ping or close replaces a ping or pong, the rest drop
+                held = self.held_control
+                if held is None or (frame.opcode != 0xA and held[0] != 0x8):
+                    self.held_control = (frame.opcode, payload)
             else:
                 self._emit(payload, FLAG_CONTROL | FLAG_UNCOMPRESSED
                            | CONTROL_OPCODES[frame.opcode] << 2)

@@ -5,7 +5,8 @@
 // compressed message or RAW items otherwise. A compressed message gets the 00 00 FF FF tail, as a
 // DATA item with flag 0 set so that the inflater knows where the message's own bytes end, and a
 // TAIL item at its end. A control frame inside a fragmented data message is held in a 16-word
-// buffer and sent as its own message after that data message ends.
+// buffer and sent as its own message after that data message ends. Only one is held: a later ping
+// or close replaces a held ping or pong, and any other later control frame is dropped.
 module frame_unwrap (
     input  logic        clk,
     input  logic        rst_n,
@@ -44,6 +45,10 @@ module frame_unwrap (
     localparam logic [1:0] TO_CONTROL = 2'd2;
     localparam logic [1:0] TO_HOLD    = 2'd3;
 
+    // Control opcodes in START flags
+    localparam logic [1:0] CONTROL_PONG  = 2'd1;
+    localparam logic [1:0] CONTROL_CLOSE = 2'd2;
+
     // Steps of sending a held control frame
     localparam logic [1:0] HOLD_START = 2'd0;
     localparam logic [1:0] HOLD_BYTES = 2'd1;
@@ -69,6 +74,7 @@ module frame_unwrap (
     // Held control frame
     logic        hold_active;
     logic        hold_complete;
+    logic        hold_write;
     logic [1:0]  hold_opcode;
     logic [6:0]  hold_length;
     logic [63:0] hold_words [16];
@@ -114,6 +120,7 @@ module frame_unwrap (
     logic        header_control;
     logic [1:0]  header_control_opcode;
     logic        header_error;
+    logic        hold_replace;
 
     always_comb begin
         header_final        = buffer[7];
@@ -160,8 +167,10 @@ module frame_unwrap (
                        || (header_continuation && !message_open)
                        || (header_data && message_open)
                        || (header_control && (!header_final || header_short_length > 7'd125))
-                       || (header_control && message_open && hold_active)
                        || header_length[63];
+
+        hold_replace = !hold_active
+                       || (header_control_opcode != CONTROL_PONG && hold_opcode != CONTROL_CLOSE);
     end
 
     // Payload chunk
@@ -525,15 +534,17 @@ module frame_unwrap (
         end
     end
 
-    // Held control frame payload, whole words but for the last
+    // Held control frame payload, whole words but for the last. A dropped frame passes with
+    // hold_write low.
     always_ff @(posedge clk) begin
         if (parse_header) begin
             hold_write_word <= '0;
-            if (header_control && message_open) begin
+            hold_write      <= hold_replace;
+            if (header_control && message_open && hold_replace) begin
                 hold_opcode <= header_control_opcode;
                 hold_length <= header_short_length;
             end
-        end else if (parse_payload && target == TO_HOLD) begin
+        end else if (parse_payload && target == TO_HOLD && hold_write) begin
             hold_words[hold_write_word] <= chunk_data;
             hold_write_word             <= hold_write_word + 4'd1;
         end

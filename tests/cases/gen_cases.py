@@ -524,7 +524,38 @@ def inflate_copies():
     return {"segments": segments}
 
 
-def inflate_control():
+def control_bursts():
+    """Several control frames inside one fragmented message, on a new connection."""
+    text = b'{"stream":"abc","data":{"U":1,"u":2}}'
+    stream = bytearray()
+
+    # two pings in a row, the second kept
+    stream += frame(text[:10], opcode=1, fin=0)
+    stream += frame(b"one", opcode=0x9)
+    stream += frame(b"four", opcode=0x9)
+    stream += frame(text[10:], opcode=0, fin=1)
+
+    # ping, a fragment, then a pong that is dropped and a ping that replaces the first
+    server = ServerDeflater()
+    payload = server.message(b'{"stream":"abc","data":{"U":3,"u":4}}')
+    stream += frame(payload[:6], opcode=1, fin=0, rsv1=1)
+    stream += frame(b"first", opcode=0x9, mask=b"\x0f\x1e\x2d\x3c")
+    stream += frame(payload[6:12], opcode=0, fin=0)
+    stream += frame(b"", opcode=0xA)
+    stream += frame(b"latest", opcode=0x9)
+    stream += frame(payload[12:], opcode=0, fin=1)
+
+    # a pong that a close replaces, and a ping after the close that is dropped
+    stream += frame(text[:4], opcode=1, fin=0)
+    stream += frame(b"beat", opcode=0xA)
+    stream += frame(b"\x03\xe8", opcode=0x8)
+    stream += frame(text[4:20], opcode=0, fin=0)
+    stream += frame(b"late", opcode=0x9)
+    stream += frame(text[20:], opcode=0, fin=1)
+    return [segment(stream, new=1)]
+
+
+def inflate_control(bursts=True):
     rng = random.Random(105)
     server = ServerDeflater()
     stream = bytearray()
@@ -564,6 +595,8 @@ def inflate_control():
                     rsv1=1)
     stream += frame(b"\x03\xe8normal closure", opcode=0x8)
     segments = cut(bytes(stream), rng, sizes=(8, 200), gaps=(0, 5), new=1)
+    if bursts:
+        segments += control_bursts()
     return {"segments": segments}
 
 
@@ -1606,8 +1639,10 @@ def merger_streams():
     host.append({"op": "start"})
     blocks = whole_messages(inflate_blocks()["segments"])
     copies = whole_messages(inflate_copies()["segments"])
+    # without the partition's framing series: the top's frames pass the same unwrapper, and its
+    # bench is over its time already
     connections = [copies + blocks + long_identifiers(rng) + identifier_lanes(random.Random(212)),
-                   blocks + whole_messages(inflate_control()["segments"]),
+                   blocks + whole_messages(inflate_control(bursts=False)["segments"]),
                    copies + early_errors(rng),
                    whole_messages(inflate_workload_codes()["segments"]
                                   + inflate_fragments_masked()["segments"])]

@@ -66,8 +66,7 @@ def read_connection(stream, followed):
                  or (rsv1 and opcode not in (1, 2))
                  or (opcode == 0 and message is None)
                  or (opcode in (1, 2) and message is not None)
-                 or (opcode >= 8 and (not fin or (byte1 & 0x7F) > 125
-                                      or (message is not None and held is not None))))
+                 or (opcode >= 8 and (not fin or (byte1 & 0x7F) > 125)))
         if error:
             if message is not None:
                 abort("stream")
@@ -95,7 +94,9 @@ def read_connection(stream, followed):
             if not complete:
                 break
             if message is not None:
-                held = (opcode, payload)
+                # a close is kept, a pong only fills an empty place
+                if held is None or (opcode != 0xA and held[0] != 0x8):
+                    held = (opcode, payload)
             else:
                 out.append(("control", CONTROL_CODES[opcode], payload))
             continue
