@@ -194,7 +194,7 @@ Runs
        uncompressed message and between messages, ``tuser[1]`` marks
    * - ``inflate/fragments_masked``
      - Fragmented and masked compressed messages, an empty continuation, 16-bit lengths,
-       segments of 1 to 96 bytes
+       segments of 1 to 96 bytes, and ten uncompressed frames of 65,536 bytes with 64-bit lengths
    * - ``feed_merger/workload``
      - Six instruments per book with partner copies, trimmed updates, gaps that the partner
        fills, duplicates, trades, unknown names and pings, then directed messages one at a time
@@ -250,5 +250,5 @@ fault and failed.
 
 Not covered by the model or the cases: partition CSRs other than ``ID`` (``long_message`` reads
 ``MESSAGES`` and ``BYTES`` for the counts that its generator gives), the counters other than
-the four read, reset in the middle of a run, egress backpressure, 20-digit identifiers and names
-of 255 bytes or more at the link level, and the 64-bit frame length.
+the four read, reset in the middle of a run, egress backpressure, and 20-digit identifiers and
+names of 255 bytes or more at the link level.

@@ -70,10 +70,11 @@ order.
        fragmented message is held and passes after that message. One frame is held: a later ping
        or close replaces a held ping or pong, and any other later frame is dropped. The host thus
        gets the close if one came, else the latest ping, which RFC 6455 (section 5.5.3) lets it
-       answer alone, else the first pong. A stream error is a reserved opcode, RSV2 or RSV3 set,
-       RSV1 on a control frame or a continuation (RFC 7692, section 6.1), a continuation outside
-       a message, a data frame inside one, a control frame that is fragmented or longer than 125
-       bytes, or a 64-bit length with its top bit set.
+       answer alone, else the first pong. A header of up to 14 bytes is taken whole, in any
+       alignment and over any number of beats. A stream error is a reserved opcode, RSV2 or RSV3
+       set, RSV1 on a control frame or a continuation (RFC 7692, section 6.1), a continuation
+       outside a message, a data frame inside one, a control frame that is fragmented or longer
+       than 125 bytes, or a 64-bit length with its top bit set.
    * - Header decoder and table builder
      - ``inflate_front``
      - Reads each DEFLATE block header, decodes the code-length code and the literal/length and
@@ -1050,7 +1051,7 @@ synchronizer stages included.
      - 5,684
      - 1,363
      - The 16-word buffer (1,024 bits) that holds a control frame arriving inside a fragmented
-       message, besides the 16-byte ingress buffer and the unmasking.
+       message, besides the ingress buffer and the unmasking.
    * - Token and item queues
      - ``u_front.u_token_queue``, ``u_front.u_item_queue``
      - 2,344 and 1,175

@@ -284,6 +284,9 @@ Every run checks its whole link output against the vectors. The table gives what
    * - ``fragments_masked``
      - Fragmented and masked frames. Names of 254, 255 and 300 bytes and identifiers of 19 and
        20 digits, and messages that start with the rest of a key after one that ends in a quote.
+       Last, frames of 65,536 bytes, whose 64-bit lengths make headers of 10 and 14 bytes that
+       end in a third beat: unmasked from byte 7 of a beat, masked from bytes 3 to 7, and masked
+       in segments of 1 byte, then 1 to 4 bytes, then the rest.
      - Framing, fields
    * - ``reset``
      - An access in the first cycle after the initial reset (``ID``).
@@ -438,11 +441,11 @@ streams start.
    * - ``streams``
      - The partition's own streams at the top, each up to its first abort that leaves bytes on
        the egress: stored, fixed and dynamic blocks, final blocks, long copies, shaped tables,
-       masked and fragmented frames and control frames, without the last part of ``control``
-       (several control frames in a message). Also identifiers of 16 to 19 digits that end on
-       every lane of a copy-width word, on connection 0 a U whose last digits come as one copy
-       that ends on each lane of the field extractor's item, and errors that a partition finds
-       before a message's first byte.
+       masked and fragmented frames and control frames, without the last parts of ``control``
+       and ``fragments_masked`` (several control frames in a message, 65,536-byte frames). Also
+       identifiers of 16 to 19 digits that end on every lane of a copy-width word, on connection
+       0 a U whose last digits come as one copy that ends on each lane of the field extractor's
+       item, and errors that a partition finds before a message's first byte.
      - Inflate at the top
    * - ``long_message``
      - Connection 0 sends exactly 2 MiB (2,097,152 bytes) in eight updates of one armed

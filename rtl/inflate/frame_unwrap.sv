@@ -1,6 +1,6 @@
 // WebSocket frame unwrapper (RFC 6455, permessage-deflate of RFC 7692)
 //
-// Ingress bytes collect in a 16-byte buffer. A frame header is taken whole once all its bytes are
+// Ingress bytes collect in a 21-byte buffer. A frame header is taken whole once all its bytes are
 // there, and the payload then leaves up to eight bytes a cycle, unmasked, as DATA items for a
 // compressed message or RAW items otherwise. A compressed message gets the 00 00 FF FF tail, as a
 // DATA item with flag 0 set so that the inflater knows where the message's own bytes end, and a
@@ -55,8 +55,10 @@ module frame_unwrap (
     localparam logic [1:0] HOLD_END   = 2'd2;
 
     // Ingress buffer
-    logic [127:0] buffer;
-    logic [4:0]   buffer_count;
+    localparam int BUFFER_BYTES = 21;
+
+    logic [8*BUFFER_BYTES-1:0] buffer;
+    logic [4:0]                buffer_count;
 
     // Frame and message state
     logic        discard;
@@ -250,7 +252,8 @@ module frame_unwrap (
     end
 
     // Ingress handshake. A beat that starts a new connection waits in its own register until the
-    // bytes before it are parsed as far as they go.
+    // bytes before it are parsed as far as they go. Between payloads a beat is taken with up to 13
+    // bytes held, because a 10- or 14-byte header is parsed only once it is all in the buffer.
     logic [4:0]  count_after;
     logic        accept;
     logic        next_valid;
@@ -259,7 +262,8 @@ module frame_unwrap (
     logic        new_connection;
 
     assign count_after    = buffer_count - take;
-    assign s_axis_tready  = enable && !next_valid && (discard || buffer_count <= 5'd8);
+    assign s_axis_tready  = enable && !next_valid
+                            && (discard || buffer_count <= (in_payload ? 5'd8 : 5'd13));
     assign accept         = s_axis_tvalid && s_axis_tready;
     assign new_connection = next_valid && (discard || (stuck && !busy));
 
@@ -342,13 +346,13 @@ module frame_unwrap (
             buffer       <= '0;
             buffer_count <= '0;
         end else if (new_connection) begin
-            buffer       <= {64'd0, next_data};
+            buffer       <= (8*BUFFER_BYTES)'(next_data);
             buffer_count <= {1'b0, next_count};
         end else if (restart || parse_error || discard) begin
             buffer       <= '0;
             buffer_count <= '0;
         end else if (accept && !s_axis_tuser) begin
-            buffer       <= (buffer >> {take, 3'd0}) | ({64'd0, beat_data} << {count_after, 3'd0});
+            buffer       <= (buffer >> {take, 3'd0}) | ((8*BUFFER_BYTES)'(beat_data) << {count_after, 3'd0});
             buffer_count <= count_after + {1'b0, beat_count};
         end else begin
             buffer       <= buffer >> {take, 3'd0};

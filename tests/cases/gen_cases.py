@@ -743,7 +743,28 @@ def inflate_newconn():
     return {"segments": segments}
 
 
-def inflate_fragments_masked():
+def long_headers():
+    """Frames of 65,536 bytes, the least with a 64-bit length, whose headers end in a third beat:
+    an unmasked header from byte 7 of a beat, masked ones from bytes 3 to 7, and masked ones that
+    start a segment of 1 byte followed by one of 1 to 4 bytes. A short frame follows each."""
+    rng = random.Random(109)
+    segments = []
+    key = b"\x6b\x21\xd4\x90"
+
+    def long_frame(mask=None):
+        return frame(random_text(rng, 65536), mask=mask)
+
+    segments.append(segment(frame(b"short") + long_frame() + frame(b"end")))
+    for start in range(3, 8):
+        segments.append(segment(frame(bytes(start - 2)) + long_frame(key) + frame(b"end")))
+    for second in range(1, 5):
+        stream = long_frame(key) + frame(b"end")
+        segments += [segment(stream[:1]), segment(stream[1:1 + second]),
+                     segment(stream[1 + second:])]
+    return segments
+
+
+def inflate_fragments_masked(long_frames=True):
     rng = random.Random(108)
     server = ServerDeflater()
     stream = bytearray()
@@ -787,6 +808,8 @@ def inflate_fragments_masked():
     segments = cut(bytes(stream), rng, sizes=(1, 96), gaps=(0, 2), new=1)
     for item in segments[1::5]:
         item["beat_gap"] = 1
+    if long_frames:
+        segments += long_headers()
     return {"segments": segments}
 
 
@@ -1645,7 +1668,7 @@ def merger_streams():
                    blocks + whole_messages(inflate_control(bursts=False)["segments"]),
                    copies + early_errors(rng),
                    whole_messages(inflate_workload_codes()["segments"]
-                                  + inflate_fragments_masked()["segments"])]
+                                  + inflate_fragments_masked(long_frames=False)["segments"])]
     end = 0
     for connection, segments in enumerate(connections):
         beats = stream_beats(segments)
