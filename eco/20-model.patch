@@ -19,7 +19,7 @@
          self._new_connection()
  
      def _new_connection(self):
-@@ -384,6 +389,11 @@
+@@ -387,6 +392,11 @@
  
      def beat(self, beat):
          self.beat_index += 1
