@@ -277,6 +277,17 @@ figures are in the records.
      - n/a
      - n/a
      - n/a
+   * - `frame-fixes-1 <frame-fixes-1.rst>`__
+     - b4f1abe
+     - inflate
+     - RTL bench, 10 runs with the framing cases: pass; synthesis only
+     - 80,004 / n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, and eco-bench-top-1 is ``make eco-sim-feed_merger``.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -334,6 +345,7 @@ Each run has a record of its own:
 * `signoff-inflate-eco-1 <signoff-inflate-eco-1.rst>`__: whole sign-off of the changed partition on route-8, signed off
 * `eco-3 <eco-3.rst>`__: the resend-hole ECO on the route-8 partition, with the enable found where route-8's synthesis forms it
 * `eco-bench-top-1 <eco-bench-top-1.rst>`__: the changed top's bench with resend holes marked on both connections of book 0
+* `frame-fixes-1 <frame-fixes-1.rst>`__: RSV1 on control frames and continuations, several control frames inside a message, and 10- and 14-byte headers that hung the ingress
 
 Copy width
 ----------
