@@ -183,16 +183,18 @@ Runs
        each distance, 288 and 320 among them
    * - ``inflate/control``
      - Ping, empty ping, pong, close, a masked ping inside a fragmented compressed message and a
-       pong of 125 bytes inside a fragmented uncompressed one
+       pong of 125 bytes inside a fragmented uncompressed one, and two or three control frames
+       inside one fragmented message
    * - ``inflate/malformed``
      - Bad block type, over-subscribed code, a copy from before the connection, a copy 16,385
-       back, RSV2 on a continuation, a data frame inside a fragmented message, a 126-byte ping
+       back, RSV2 on a continuation, a data frame inside a fragmented message, a 126-byte ping,
+       RSV1 on a ping and on a continuation
    * - ``inflate/newconn``
      - Bytes before the first ``tuser[0]``, new connections inside a compressed and an
        uncompressed message and between messages, ``tuser[1]`` marks
    * - ``inflate/fragments_masked``
      - Fragmented and masked compressed messages, an empty continuation, 16-bit lengths,
-       segments of 1 to 96 bytes
+       segments of 1 to 96 bytes, and ten uncompressed frames of 65,536 bytes with 64-bit lengths
    * - ``feed_merger/workload``
      - Six instruments per book with partner copies, trimmed updates, gaps that the partner
        fills, duplicates, trades, unknown names and pings, then directed messages one at a time
@@ -248,6 +250,5 @@ fault and failed.
 
 Not covered by the model or the cases: partition CSRs other than ``ID`` (``long_message`` reads
 ``MESSAGES`` and ``BYTES`` for the counts that its generator gives), the counters other than
-the four read, reset in the middle of a run, egress backpressure, 20-digit identifiers and names
-of 255 bytes or more at the link level, a second control frame inside one fragmented message,
-and the 64-bit frame length.
+the four read, reset in the middle of a run, egress backpressure, and 20-digit identifiers and
+names of 255 bytes or more at the link level.

@@ -277,6 +277,17 @@ figures are in the records.
      - n/a
      - n/a
      - n/a
+   * - `frame-fixes-1 <frame-fixes-1.rst>`__
+     - b4f1abe
+     - inflate
+     - RTL bench, 10 runs with the framing cases: pass; synthesis only
+     - 80,004 / n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
    * - `timeout-conn-1 <timeout-conn-1.rst>`__
      - 6b46876
@@ -349,6 +360,7 @@ Each run has a record of its own:
 * `tables-1 <tables-1.rst>`__: cycles from a block's end to the next block's first code in the decode front's unit bench
 * `timeout-conn-1 <timeout-conn-1.rst>`__: a park timeout's resync names its record's own connection
 * `reset-data-1 <reset-data-1.rst>`__: resets that fall shortly before an edge, split in the register path's bench, and the synchronizers' output registers
+* `frame-fixes-1 <frame-fixes-1.rst>`__: RSV1 on control frames and continuations, several control frames inside a message, and 10- and 14-byte headers that hung the ingress
 
 Copy width
 ----------

@@ -1,11 +1,12 @@
 // WebSocket frame unwrapper (RFC 6455, permessage-deflate of RFC 7692)
 //
-// Ingress bytes collect in a 16-byte buffer. A frame header is taken whole once all its bytes are
+// Ingress bytes collect in a 21-byte buffer. A frame header is taken whole once all its bytes are
 // there, and the payload then leaves up to eight bytes a cycle, unmasked, as DATA items for a
 // compressed message or RAW items otherwise. A compressed message gets the 00 00 FF FF tail, as a
 // DATA item with flag 0 set so that the inflater knows where the message's own bytes end, and a
 // TAIL item at its end. A control frame inside a fragmented data message is held in a 16-word
-// buffer and sent as its own message after that data message ends.
+// buffer and sent as its own message after that data message ends. Only one is held: a later ping
+// or close replaces a held ping or pong, and any other later control frame is dropped.
 module frame_unwrap (
     input  logic        clk,
     input  logic        rst_n,
@@ -44,14 +45,20 @@ module frame_unwrap (
     localparam logic [1:0] TO_CONTROL = 2'd2;
     localparam logic [1:0] TO_HOLD    = 2'd3;
 
+    // Control opcodes in START flags
+    localparam logic [1:0] CONTROL_PONG  = 2'd1;
+    localparam logic [1:0] CONTROL_CLOSE = 2'd2;
+
     // Steps of sending a held control frame
     localparam logic [1:0] HOLD_START = 2'd0;
     localparam logic [1:0] HOLD_BYTES = 2'd1;
     localparam logic [1:0] HOLD_END   = 2'd2;
 
     // Ingress buffer
-    logic [127:0] buffer;
-    logic [4:0]   buffer_count;
+    localparam int BUFFER_BYTES = 21;
+
+    logic [8*BUFFER_BYTES-1:0] buffer;
+    logic [4:0]                buffer_count;
 
     // Frame and message state
     logic        discard;
@@ -69,6 +76,7 @@ module frame_unwrap (
     // Held control frame
     logic        hold_active;
     logic        hold_complete;
+    logic        hold_write;
     logic [1:0]  hold_opcode;
     logic [6:0]  hold_length;
     logic [63:0] hold_words [16];
@@ -114,6 +122,7 @@ module frame_unwrap (
     logic        header_control;
     logic [1:0]  header_control_opcode;
     logic        header_error;
+    logic        hold_replace;
 
     always_comb begin
         header_final        = buffer[7];
@@ -155,12 +164,15 @@ module frame_unwrap (
         endcase
 
         header_error = header_reserved
+                       || (header_rsv1 && !header_data)
                        || !(header_data || header_continuation || header_control)
                        || (header_continuation && !message_open)
                        || (header_data && message_open)
                        || (header_control && (!header_final || header_short_length > 7'd125))
-                       || (header_control && message_open && hold_active)
                        || header_length[63];
+
+        hold_replace = !hold_active
+                       || (header_control_opcode != CONTROL_PONG && hold_opcode != CONTROL_CLOSE);
     end
 
     // Payload chunk
@@ -240,7 +252,8 @@ module frame_unwrap (
     end
 
     // Ingress handshake. A beat that starts a new connection waits in its own register until the
-    // bytes before it are parsed as far as they go.
+    // bytes before it are parsed as far as they go. Between payloads a beat is taken with up to 13
+    // bytes held, because a 10- or 14-byte header is parsed only once it is all in the buffer.
     logic [4:0]  count_after;
     logic        accept;
     logic        next_valid;
@@ -249,7 +262,8 @@ module frame_unwrap (
     logic        new_connection;
 
     assign count_after    = buffer_count - take;
-    assign s_axis_tready  = enable && !next_valid && (discard || buffer_count <= 5'd8);
+    assign s_axis_tready  = enable && !next_valid
+                            && (discard || buffer_count <= (in_payload ? 5'd8 : 5'd13));
     assign accept         = s_axis_tvalid && s_axis_tready;
     assign new_connection = next_valid && (discard || (stuck && !busy));
 
@@ -332,13 +346,13 @@ module frame_unwrap (
             buffer       <= '0;
             buffer_count <= '0;
         end else if (new_connection) begin
-            buffer       <= {64'd0, next_data};
+            buffer       <= (8*BUFFER_BYTES)'(next_data);
             buffer_count <= {1'b0, next_count};
         end else if (restart || parse_error || discard) begin
             buffer       <= '0;
             buffer_count <= '0;
         end else if (accept && !s_axis_tuser) begin
-            buffer       <= (buffer >> {take, 3'd0}) | ({64'd0, beat_data} << {count_after, 3'd0});
+            buffer       <= (buffer >> {take, 3'd0}) | ((8*BUFFER_BYTES)'(beat_data) << {count_after, 3'd0});
             buffer_count <= count_after + {1'b0, beat_count};
         end else begin
             buffer       <= buffer >> {take, 3'd0};
@@ -524,15 +538,17 @@ module frame_unwrap (
         end
     end
 
-    // Held control frame payload, whole words but for the last
+    // Held control frame payload, whole words but for the last. A dropped frame passes with
+    // hold_write low.
     always_ff @(posedge clk) begin
         if (parse_header) begin
             hold_write_word <= '0;
-            if (header_control && message_open) begin
+            hold_write      <= hold_replace;
+            if (header_control && message_open && hold_replace) begin
                 hold_opcode <= header_control_opcode;
                 hold_length <= header_short_length;
             end
-        end else if (parse_payload && target == TO_HOLD) begin
+        end else if (parse_payload && target == TO_HOLD && hold_write) begin
             hold_words[hold_write_word] <= chunk_data;
             hold_write_word             <= hold_write_word + 4'd1;
         end

@@ -524,7 +524,38 @@ def inflate_copies():
     return {"segments": segments}
 
 
-def inflate_control():
+def control_bursts():
+    """Several control frames inside one fragmented message, on a new connection."""
+    text = b'{"stream":"abc","data":{"U":1,"u":2}}'
+    stream = bytearray()
+
+    # two pings in a row, the second kept
+    stream += frame(text[:10], opcode=1, fin=0)
+    stream += frame(b"one", opcode=0x9)
+    stream += frame(b"four", opcode=0x9)
+    stream += frame(text[10:], opcode=0, fin=1)
+
+    # ping, a fragment, then a pong that is dropped and a ping that replaces the first
+    server = ServerDeflater()
+    payload = server.message(b'{"stream":"abc","data":{"U":3,"u":4}}')
+    stream += frame(payload[:6], opcode=1, fin=0, rsv1=1)
+    stream += frame(b"first", opcode=0x9, mask=b"\x0f\x1e\x2d\x3c")
+    stream += frame(payload[6:12], opcode=0, fin=0)
+    stream += frame(b"", opcode=0xA)
+    stream += frame(b"latest", opcode=0x9)
+    stream += frame(payload[12:], opcode=0, fin=1)
+
+    # a pong that a close replaces, and a ping after the close that is dropped
+    stream += frame(text[:4], opcode=1, fin=0)
+    stream += frame(b"beat", opcode=0xA)
+    stream += frame(b"\x03\xe8", opcode=0x8)
+    stream += frame(text[4:20], opcode=0, fin=0)
+    stream += frame(b"late", opcode=0x9)
+    stream += frame(text[20:], opcode=0, fin=1)
+    return [segment(stream, new=1)]
+
+
+def inflate_control(bursts=True):
     rng = random.Random(105)
     server = ServerDeflater()
     stream = bytearray()
@@ -564,6 +595,8 @@ def inflate_control():
                     rsv1=1)
     stream += frame(b"\x03\xe8normal closure", opcode=0x8)
     segments = cut(bytes(stream), rng, sizes=(8, 200), gaps=(0, 5), new=1)
+    if bursts:
+        segments += control_bursts()
     return {"segments": segments}
 
 
@@ -643,6 +676,18 @@ def inflate_malformed():
     stream += frame(b'{"id":6}', opcode=0x3) + garbage
     connection(stream)
 
+    # RSV1 on a ping between messages, and on the continuation of a compressed message
+    server = ServerDeflater()
+    stream = frame(server.message(depth_update(rng, "ltcusdt@depth", 322, 323, 1700000005011)),
+                   rsv1=1)
+    stream += frame(b"1700000005012", opcode=0x9, rsv1=1) + garbage
+    connection(stream)
+    server = ServerDeflater()
+    payload = server.message(depth_update(rng, "ltcusdt@depth", 324, 325, 1700000005013))
+    stream = frame(payload[:20], opcode=1, fin=0, rsv1=1)
+    stream += frame(payload[20:], opcode=0, fin=1, rsv1=1) + garbage
+    connection(stream)
+
     # recovery
     server = ServerDeflater()
     stream = frame(server.message(depth_update(rng, "ltcusdt@depth", 310, 312, 1700000005004)),
@@ -698,7 +743,28 @@ def inflate_newconn():
     return {"segments": segments}
 
 
-def inflate_fragments_masked():
+def long_headers():
+    """Frames of 65,536 bytes, the least with a 64-bit length, whose headers end in a third beat:
+    an unmasked header from byte 7 of a beat, masked ones from bytes 3 to 7, and masked ones that
+    start a segment of 1 byte followed by one of 1 to 4 bytes. A short frame follows each."""
+    rng = random.Random(109)
+    segments = []
+    key = b"\x6b\x21\xd4\x90"
+
+    def long_frame(mask=None):
+        return frame(random_text(rng, 65536), mask=mask)
+
+    segments.append(segment(frame(b"short") + long_frame() + frame(b"end")))
+    for start in range(3, 8):
+        segments.append(segment(frame(bytes(start - 2)) + long_frame(key) + frame(b"end")))
+    for second in range(1, 5):
+        stream = long_frame(key) + frame(b"end")
+        segments += [segment(stream[:1]), segment(stream[1:1 + second]),
+                     segment(stream[1 + second:])]
+    return segments
+
+
+def inflate_fragments_masked(long_frames=True):
     rng = random.Random(108)
     server = ServerDeflater()
     stream = bytearray()
@@ -742,6 +808,8 @@ def inflate_fragments_masked():
     segments = cut(bytes(stream), rng, sizes=(1, 96), gaps=(0, 2), new=1)
     for item in segments[1::5]:
         item["beat_gap"] = 1
+    if long_frames:
+        segments += long_headers()
     return {"segments": segments}
 
 
@@ -1603,11 +1671,13 @@ def merger_streams():
     host.append({"op": "start"})
     blocks = whole_messages(inflate_blocks()["segments"])
     copies = whole_messages(inflate_copies()["segments"])
+    # without the partition's framing series: the top's frames pass the same unwrapper, and its
+    # bench is over its time already
     connections = [copies + blocks + long_identifiers(rng) + identifier_lanes(random.Random(212)),
-                   blocks + whole_messages(inflate_control()["segments"]),
+                   blocks + whole_messages(inflate_control(bursts=False)["segments"]),
                    copies + early_errors(rng),
                    whole_messages(inflate_workload_codes()["segments"]
-                                  + inflate_fragments_masked()["segments"])]
+                                  + inflate_fragments_masked(long_frames=False)["segments"])]
     end = 0
     for connection, segments in enumerate(connections):
         beats = stream_beats(segments)

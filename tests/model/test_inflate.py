@@ -63,10 +63,10 @@ def read_connection(stream, followed):
         byte0, byte1 = stream[position], stream[position + 1]
         fin, rsv1, opcode = byte0 >> 7, byte0 >> 6 & 1, byte0 & 0xF
         error = (byte0 & 0x30 or opcode not in (0, 1, 2, 8, 9, 10)
+                 or (rsv1 and opcode not in (1, 2))
                  or (opcode == 0 and message is None)
                  or (opcode in (1, 2) and message is not None)
-                 or (opcode >= 8 and (not fin or (byte1 & 0x7F) > 125
-                                      or (message is not None and held is not None))))
+                 or (opcode >= 8 and (not fin or (byte1 & 0x7F) > 125)))
         if error:
             if message is not None:
                 abort("stream")
@@ -94,7 +94,9 @@ def read_connection(stream, followed):
             if not complete:
                 break
             if message is not None:
-                held = (opcode, payload)
+                # a close is kept, a pong only fills an empty place
+                if held is None or (opcode != 0xA and held[0] != 0x8):
+                    held = (opcode, payload)
             else:
                 out.append(("control", CONTROL_CODES[opcode], payload))
             continue
@@ -163,7 +165,7 @@ def test_malformed_run_has_every_error():
     expected = reference(load_case("inflate", "malformed"))
     kinds = [detail for kind, detail, _ in expected if kind == "abort"]
     assert kinds.count("decode") == 4
-    assert kinds.count("stream") == 3
+    assert kinds.count("stream") == 4
 
 
 def test_newconn_run_aborts_open_messages():
