@@ -4,12 +4,15 @@
 # hole_stop beside the loop's active register on that register's leaf. The base netlist has no
 # single decode_enable net, because synthesis spreads the enable over several gates. In RTL, active
 # is read by the decode enable, by its own hold and by decode_control's check for a stream that ends
-# inside a code (decode_loop.sv, decode_control.sv). Synthesis forms the enable from active's QN
-# directly (an OR of active's QN with the room and window terms, which repair may clone), and the
-# hold and the end check from active through an inverter. So every gate that takes active's QN
-# directly is moved to active's QN OR hole_stop, and the inverter's loads keep active as it is.
-# The equivalence check of the ECO netlist against the changed RTL decides whether this reading of
-# the netlist holds; the gate-level bench of the marked runs checks it in simulation.
+# inside a code (decode_loop.sv, decode_control.sv). Which gate on active's QN serves which of these
+# differs from one synthesis to the next (an inverter in front of the hold and the end check in one,
+# the end check straight from QN in another), so each load is judged by the registers that its
+# logic reaches. A gate whose logic reaches only decode_control's registers and active itself keeps
+# active. One whose logic reaches other registers (the decode enable also ends active, at the end
+# of a block) is part of the enable and moves to active's QN OR hole_stop. A gate that reaches both
+# decode_control and other registers stops the stage. The equivalence check of the ECO netlist
+# against the changed RTL decides whether this reading of the netlist holds; the gate-level bench of
+# the marked runs checks it in simulation.
 
 set tvalid_loads [[port_net s_axis_tvalid] getITerms]
 if {[llength $tvalid_loads] != 1} { error "eco: s_axis_tvalid has [llength $tvalid_loads] loads, not its port buffer alone" }
@@ -21,19 +24,66 @@ set tvalid [[$tvalid_buffer findITerm Y] getNet]
 set tready_n [[$tready_register findITerm QN] getNet]
 set active_n [[$active_register findITerm QN] getNet]
 
-# the enable's pins: every input that takes active's QN straight, but the inverters, the scan input
-# of the next flop on the chain and the register's own pins
+# registers and macros that a cell's logic reaches, through every gate up to the first register
+proc registers_reached {start} {
+    set seen [dict create]
+    set queue [list $start]
+    set found {}
+    while {[llength $queue]} {
+        set queue [lassign $queue inst]
+        foreach out [$inst getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+            foreach load [[$out getNet] getITerms] {
+                if {[$load isOutputSignal]} continue
+                set cell [$load getInst]
+                if {[dict exists $seen $cell]} continue
+                dict set seen $cell 1
+                if {[regexp {^(SDF|DFF|ICG|fakeram)} [[$cell getMaster] getName]]} {
+                    lappend found $cell
+                } else {
+                    lappend queue $cell
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# the enable's pins: every load of active's QN whose logic reaches registers other than
+# decode_control's and active, but the scan input of the next flop on the chain
 set enable_pins {}
 set enable_names {}
+set kept_names {}
 foreach load [$active_n getITerms] {
     set cell [$load getInst]
-    if {[$load isOutputSignal] || $cell eq $active_register} continue
-    if {[string match INV* [[$cell getMaster] getName]] || [[$load getMTerm] getName] eq "SI"} continue
-    lappend enable_pins $load
-    lappend enable_names "[$cell getName]/[[$load getMTerm] getName] ([[$cell getMaster] getName])"
+    if {[$load isOutputSignal] || $cell eq $active_register || [[$load getMTerm] getName] eq "SI"} continue
+    set name "[$cell getName]/[[$load getMTerm] getName] ([[$cell getMaster] getName])"
+    set enable_side 0
+    set active_side 0
+    set control_side 0
+    foreach register [registers_reached $cell] {
+        if {$register eq $active_register} {
+            incr active_side
+        } elseif {[string match {u_front.u_control.*} [$register getName]]} {
+            incr control_side
+        } else {
+            incr enable_side
+        }
+    }
+    if {$enable_side && $control_side} {
+        error "eco: $name reaches $enable_side registers of the decode enable and $control_side of decode_control"
+    }
+    incr active_side $control_side
+    if {$enable_side} {
+        lappend enable_pins $load
+        lappend enable_names "$name, $enable_side registers"
+    } else {
+        lappend kept_names "$name, $active_side registers"
+    }
 }
-if {![llength $enable_pins]} { error "eco: no gate takes active's QN directly, so the decode enable was not found" }
-puts "eco: decode enable pins on active's QN: [join $enable_names {, }]"
+if {![llength $enable_pins]} { error "eco: no load of active's QN reaches the decode enable's registers alone" }
+puts "eco: decode enable pins on active's QN: [join $enable_names {; }]"
+puts "eco: loads that keep active: [join $kept_names {; }]"
 
 # tuser[1] gets its port buffer
 set user [port_net {s_axis_tuser[1]}]
