@@ -948,36 +948,79 @@ module feed_merger_tb;
         expect_read(address, '1, expected, "a register after reset");
     endtask
 
-    // Cycles of clk from the release of rst_n to the first cycle with s_axis_in0_tready high, in
-    // mission mode or in test mode, with the streams stopped and axil_rst_n high
+    // One pulse of rst_n in mission mode or in test mode, with the streams stopped and axil_rst_n
+    // high. The pin falls while the slave holds arready for a read of an unlisted address, and we
+    // count the clk edges until every ingress tready is low and the cycles of clk from the release
+    // to the first cycle with s_axis_in0_tready high.
     localparam int RELEASE_LIMIT = 200;
+    localparam logic [15:0] REG_OUTSIDE = 16'h2000;
 
-    task automatic tready_release(input bit test, output int cycles);
+    task automatic test_mode_pulse(input bit test, output int fall, output int cycles,
+                                   output logic [1:0] response);
+        logic [31:0] rdata;
+        bit          dropped;
+
         test_mode = test;
         repeat (2) @(negedge clk);
-        reset_pulse(1, 0, RESET_CYCLES);
-        cycles = 0;
-        while (!in_tready[0] && cycles < RELEASE_LIMIT) begin
-            @(negedge clk);
-            cycles++;
-        end
+        fork
+            host.read(REG_OUTSIDE, rdata, response, dropped);
+            begin
+                do @(negedge clk); while (!axil_arready);
+                if (!(in_tready[0] && in_tready[1] && in_tready[2] && in_tready[3])) begin
+                    fail("an ingress tready is low before rst_n falls");
+                end
+                fork
+                    reset_pulse(1, 0, RESET_CYCLES);
+                    begin
+                        fall = 0;
+                        do begin
+                            @(negedge clk);
+                            fall++;
+                        end while ((in_tready[0] || in_tready[1] || in_tready[2] || in_tready[3])
+                                   && fall < 2 * RESET_CYCLES);
+                    end
+                join
+                cycles = 0;
+                while (!in_tready[0] && cycles < RELEASE_LIMIT) begin
+                    @(negedge clk);
+                    cycles++;
+                end
+            end
+        join
         test_mode = 1'b0;
         repeat (2) @(negedge clk);
     endtask
 
-    // In test mode the tester drives the resets directly, past the core's reset synchronizer and
-    // its output register (doc/specification.rst, Clocks, modes and scan), so the core leaves reset
-    // three cycles sooner than in mission mode
+    // In test mode the tester drives the resets directly, past the reset synchronizers and their
+    // output registers (doc/specification.rst, Clocks, modes and scan). The logic then takes a fall
+    // of rst_n at the first edge of its clock, where mission mode takes it at the second, and
+    // leaves reset three cycles sooner. The read is taken at the next axil_clk edge after the
+    // fall, which the slave answers OKAY in mission mode and SLVERR in test mode.
     task automatic test_mode_reset();
-        int mission;
-        int bypassed;
-        tready_release(0, mission);
-        tready_release(1, bypassed);
-        $display("ingress tready rises %0d cycles after rst_n in mission mode, %0d in test mode",
-                 mission, bypassed);
+        int         mission_fall;
+        int         mission;
+        logic [1:0] mission_response;
+        int         bypassed_fall;
+        int         bypassed;
+        logic [1:0] bypassed_response;
+
+        test_mode_pulse(0, mission_fall, mission, mission_response);
+        test_mode_pulse(1, bypassed_fall, bypassed, bypassed_response);
+        $display("ingress tready falls %0d edges and rises %0d cycles after rst_n in mission mode, %0d and %0d in test mode",
+                 mission_fall, mission, bypassed_fall, bypassed);
+        $display("read taken after the fall of rst_n answered %0d in mission mode, %0d in test mode",
+                 mission_response, bypassed_response);
         if (mission >= RELEASE_LIMIT || bypassed != mission - 3) begin
             fail($sformatf("test mode releases the core's reset %0d cycles after rst_n, mission mode %0d; expected three fewer",
                            bypassed, mission));
+        end
+        if (mission_fall != 2 || bypassed_fall != 1) begin
+            fail($sformatf("ingress tready falls %0d edges after rst_n in mission mode and %0d in test mode; expected 2 and 1",
+                           mission_fall, bypassed_fall));
+        end
+        if (mission_response != OKAY || bypassed_response != SLVERR) begin
+            fail($sformatf("read taken after the fall of rst_n answered %0d in mission mode and %0d in test mode; expected OKAY and SLVERR",
+                           mission_response, bypassed_response));
         end
     endtask
 
