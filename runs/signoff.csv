@@ -16,19 +16,19 @@ feed_merger,wire_length_um,1.49219e+06
 inflate,bench_codes_per_cycle,1
 inflate,bench_copy_bytes_per_cycle,16
 inflate,bench_copy_width_bytes,16
-inflate,cell_area_um2,12884.3
+inflate,cell_area_um2,13001.6
 inflate,copy_efficiency,1
 inflate,core_area_um2,42561.9
 inflate,die_area_um2,43013.9
 inflate,excepted_endpoints,0
 inflate,exceptions,4
-inflate,hold_slack_ns,0.012114
+inflate,hold_slack_ns,0.009909
 inflate,period_ns,0.851
-inflate,power_mw,92.0229
-inflate,setup_slack_ns,0.042822
-inflate,synth_cells,79529
-inflate,timed_endpoints,69094
-inflate,wire_length_um,806141
+inflate,power_mw,92.1558
+inflate,setup_slack_ns,0.035416
+inflate,synth_cells,80115
+inflate,timed_endpoints,69262
+inflate,wire_length_um,792110
 inflate-eco,bench_codes_per_cycle,1
 inflate-eco,bench_codes_per_cycle_marked,1
 inflate-eco,bench_copy_bytes_per_cycle,16
