@@ -300,6 +300,39 @@ figures are in the records.
      - n/a
      - n/a
      - n/a
+   * - `route-9 <route-9.rst>`__
+     - 056ab5f
+     - inflate
+     - detailed routing
+     - 80,125 / 87,720
+     - +22.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - die 43,014
+   * - `route-9 <route-9.rst>`__
+     - 056ab5f
+     - feed_merger
+     - detailed routing
+     - 75,479 / 87,485
+     - +5.6
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - die 429,550
+   * - `eco-4 <eco-4.rst>`__
+     - 102df78
+     - inflate (resend-hole)
+     - ECO on route-9, detailed routing
+     - 18 added, 0 moved
+     - +22.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - die 43,014
 
 Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, eco-bench-top-1 is ``make eco-sim-feed_merger``, and timeout-conn-1 is ``make sim-feed_merger`` with the top's synthesis.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -361,6 +394,9 @@ Each run has a record of its own:
 * `timeout-conn-1 <timeout-conn-1.rst>`__: a park timeout's resync names its record's own connection
 * `reset-data-1 <reset-data-1.rst>`__: resets that fall shortly before an edge, split in the register path's bench, and the synchronizers' output registers
 * `frame-fixes-1 <frame-fixes-1.rst>`__: RSV1 on control frames and continuations, several control frames inside a message, and 10- and 14-byte headers that hung the ingress
+* `route-9 <route-9.rst>`__: both levels with the framing, reset, resync and ingress-budget mends
+* `eco-4 <eco-4.rst>`__: the resend-hole ECO on the route-9 partition, each load of active's QN judged by the registers it reaches
+* `signoff-inflate-6 <signoff-inflate-6.rst>`__: whole sign-off of the partition on route-9, signed off
 
 Copy width
 ----------
