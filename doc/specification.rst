@@ -706,9 +706,10 @@ checks them and the model's exit of every held message of its sets on the RTL.
        each code before end of block that a compressed message decodes from its last beat. It
        is 17 when the last beat holds its frame's header, and 19 when that beat also carries
        ``tuser[0]``. A compressed message takes one cycle more when even its first late code
-       needs bits of the restored ``00 00 FF FF`` tail. No exact figure is given for a message
-       with a Huffman block header in its last beat, or with a copy longer than the copy width
-       among its late codes
+       needs bits of the restored ``00 00 FF FF`` tail (it starts 27 bits or fewer before the end
+       of the message's own bytes). No exact figure is given for a message with a Huffman block
+       header in its last beat, or with a copy among its late codes that is longer than the copy
+       width or whose distance is less than its length (run copy-exit-1)
    * - ``COPY_EXIT_CYCLES``
      - 17
      - The same from our pin, as the level bench counts

@@ -397,6 +397,7 @@ Each run has a record of its own:
 * `route-9 <route-9.rst>`__: both levels with the framing, reset, resync and ingress-budget mends
 * `eco-4 <eco-4.rst>`__: the resend-hole ECO on the route-9 partition, each load of active's QN judged by the registers it reaches
 * `signoff-inflate-6 <signoff-inflate-6.rst>`__: whole sign-off of the partition on route-9, signed off
+* `copy-exit-1 <copy-exit-1.rst>`__: the partition's copy exit measured on today's frame unwrapper
 
 Copy width
 ----------
