@@ -643,9 +643,11 @@ received before that beat. ``tests/unit/latency`` checks the exit of every held 
 ``workload`` set and two more against the partition's RTL. The bench fails the run when the model's
 message ends are not the beats that its own walk finds, and otherwise subtracts the model's exit
 from the descriptor's cycle. The model gives no exact exit for a message of several frames or a
-control frame held inside one, nor for the cases that the constants table of the specification
-(Descriptor latency) gives without an exact figure. Such messages are counted and left out, and the
-``workload`` set has none.
+control frame held inside one, for a Huffman block header in the last beat, or for a copy longer
+than the copy width among the late codes. Such messages are counted and left out, and the
+``workload`` set has none. A short copy among the late codes whose distance is less than its length
+also takes one to three cycles more (run copy-exit-1), and the model does not leave such messages
+out, so a measured message with one would read up to three cycles too short.
 
 The n-th message descriptor of a tid is paired with the n-th message end of its connection. A
 message has contention when anything other than its own data beats and its descriptor left the
