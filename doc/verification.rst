@@ -647,7 +647,7 @@ control frame held inside one, for a Huffman block header in the last beat, or f
 than the copy width among the late codes. Such messages are counted and left out, and the
 ``workload`` set has none. A short copy among the late codes whose distance is less than its length
 also takes one to three cycles more (run copy-exit-1), and the model does not leave such messages
-out, so a measured message with one would read up to three cycles too short.
+out, so a measured message with one would read up to three cycles too long.
 
 The n-th message descriptor of a tid is paired with the n-th message end of its connection. A
 message has contention when anything other than its own data beats and its descriptor left the
