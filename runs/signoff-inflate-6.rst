@@ -2,7 +2,7 @@ signoff-inflate-6: whole sign-off of the partition on route-9, signed off
 ==========================================================================
 
 ``make signoff-inflate SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` (``signoff run signoff/inflate.toml -j
-8 --record``) at commit 102df78, with sign-off 1.6d, on route-9's partition. It started at 20:14
+8 --record``) at commit 056ab5f, with sign-off 1.6d, on route-9's partition. It started at 20:14
 beside the top's function checks (top-func-2) and our own checks and ECO runs, and ended after
 48 min (2,900 s). The process tree's peak was 33.3 GB at 1,961 s (the command's own process
 20.1 GB, the timing tool 9.8 GB).
