@@ -994,8 +994,10 @@ module feed_merger_tb;
     // In test mode the tester drives the resets directly, past the reset synchronizers and their
     // output registers (doc/specification.rst, Clocks, modes and scan). The logic then takes a fall
     // of rst_n at the first edge of its clock, where mission mode takes it at the second, and
-    // leaves reset three cycles sooner. The read is taken at the next axil_clk edge after the
-    // fall, which the slave answers OKAY in mission mode and SLVERR in test mode.
+    // leaves reset three cycles sooner. The ingress slices are reset with their partitions, which
+    // enter reset when the pin falls in both modes, so every ingress tready is low at the first
+    // edge. The read is taken at the next axil_clk edge after the fall, which the slave answers
+    // OKAY in mission mode and SLVERR in test mode.
     task automatic test_mode_reset();
         int         mission_fall;
         int         mission;
@@ -1014,8 +1016,8 @@ module feed_merger_tb;
             fail($sformatf("test mode releases the core's reset %0d cycles after rst_n, mission mode %0d; expected three fewer",
                            bypassed, mission));
         end
-        if (mission_fall != 2 || bypassed_fall != 1) begin
-            fail($sformatf("ingress tready falls %0d edges after rst_n in mission mode and %0d in test mode; expected 2 and 1",
+        if (mission_fall != 1 || bypassed_fall != 1) begin
+            fail($sformatf("ingress tready falls %0d edges after rst_n in mission mode and %0d in test mode; expected 1 and 1",
                            mission_fall, bypassed_fall));
         end
         if (mission_response != OKAY || bypassed_response != SLVERR) begin

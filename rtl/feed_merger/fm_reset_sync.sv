@@ -4,7 +4,9 @@
 // The stages clear at once when the pin falls, at any point of a cycle. The logic behind reads
 // the reset at its registers' data inputs, so a fall shortly before an edge would reach some of
 // them in time and miss others. The output register moves the fall to a clock edge, so the reset
-// both asserts and releases on an edge of its own clock.
+// both asserts and releases on an edge of its own clock. clear_n is the reset before that
+// register, for asynchronous clear pins alone: it asserts with the pin and releases one edge
+// before rst_out_n.
 //
 // In test mode the tester drives the reset pin directly, so that capture and shift see it. The
 // bypass is the AND of test_mode and the pin, a net of its own in each synchronizer (dont_touch)
@@ -16,7 +18,8 @@ module fm_reset_sync (
     input  logic clk,
     input  logic rst_in_n,
     input  logic test_mode,
-    output logic rst_out_n
+    output logic rst_out_n,
+    output logic clear_n
 );
 
     logic synchronized_n;
@@ -39,5 +42,6 @@ module fm_reset_sync (
     assign bypass_n  = test_mode & rst_in_n;
     assign mission_n = !test_mode & registered_n;
     assign rst_out_n = bypass_n | mission_n;
+    assign clear_n   = bypass_n | (!test_mode & synchronized_n);
 
 endmodule
