@@ -1,6 +1,6 @@
 // Developer test of fm_reset: release and assertion of every synchronized reset (each on an edge
-// of its own clock), the partition resets (asserted with the core, released three cycles after
-// it) and the test-mode bypass, in steps of 1 ps
+// of its own clock), the partition resets (asserted with the pin, released three cycles after the
+// core) and the test-mode bypass, in steps of 1 ps
 
 module tb_reset;
 
@@ -45,8 +45,8 @@ module tb_reset;
     int cycle;
     logic [PARTITION_DELAY-1:0] core_history;
 
-    // partition resets: low while the core reset is low now or was at one of the three last
-    // samples
+    // partition resets: low while the core synchronizer's clear is low, or the core reset is low
+    // now or was at one of the three last samples
     always @(negedge clk) begin
         cycle <= cycle + 1;
         core_history <= {core_history[PARTITION_DELAY-2:0], core_rst_n};
@@ -54,9 +54,10 @@ module tb_reset;
             $error("cycle %0d: port_rst_n %b, core_rst_n %b", cycle, port_rst_n, core_rst_n);
             errors++;
         end
-        if (cycle > PARTITION_DELAY && partition_rst_n !== {4{&{core_history, core_rst_n}}}) begin
-            $error("cycle %0d: partition_rst_n %b, core_rst_n now and %0d cycles before %b%b",
-                   cycle, partition_rst_n, PARTITION_DELAY, core_rst_n, core_history);
+        if (cycle > PARTITION_DELAY
+                && partition_rst_n !== {4{&{core_history, core_rst_n, dut.core_clear_n}}}) begin
+            $error("cycle %0d: partition_rst_n %b, clear %b, core_rst_n now and %0d cycles before %b%b",
+                   cycle, partition_rst_n, dut.core_clear_n, PARTITION_DELAY, core_rst_n, core_history);
             errors++;
         end
     end
@@ -95,14 +96,15 @@ module tb_reset;
         @(posedge clk);
         #200;
         rst_n = 1'b0;
+        #1;
+        if (partition_rst_n !== 4'h0) begin
+            $error("partition_rst_n %b did not fall with the pin", partition_rst_n);
+            errors++;
+        end
         fork
             check_assertion("core_rst_n", core_rst_n, clk);
             check_assertion("axil_core_rst_n", axil_core_rst_n, axil_clk);
         join
-        if (partition_rst_n !== 4'h0) begin
-            $error("partition_rst_n %b did not fall with core_rst_n", partition_rst_n);
-            errors++;
-        end
         repeat (low_cycles) @(posedge clk);
         #200;
         rst_n = 1'b1;
