@@ -564,10 +564,11 @@ Reset rules
      - The AXI4-Lite slave and its request and response registers.
      - A partition response to a request that the reset cut is dropped by its tag.
 
-A reset reaches the ports at the second edge of their clock after the pin falls. Ingress
-``tready`` and egress ``tvalid`` are registers, low from the second ``clk`` edge after ``rst_n``
-falls, so a transfer can still complete at the edges before it. An ingress beat taken then is
-discarded with the rest of its connection. From then until release no port accepts a transfer:
+Ingress ``tready`` and egress ``tvalid`` are registers. Ingress ``tready`` is low from the first
+``clk`` edge after ``rst_n`` falls, with its partition's reset, and egress ``tvalid`` from the
+second, so a transfer can still complete at the first edge. An ingress beat taken then is
+discarded with the rest of its connection. The AXI4-Lite slave takes either reset at the second
+``axil_clk`` edge after the pin falls. From then until release no port accepts a transfer:
 ingress ``tready`` and egress ``tvalid`` are low in ``rst_n``,
 the link transmitter holds its credits only after release, and ``awready``, ``wready`` and
 ``arready`` are low in either reset. ``bvalid`` and ``rvalid`` are low in ``axil_rst_n`` from that

@@ -808,9 +808,12 @@ the setup time of the first edge is taken one edge later) and a release at the f
 the pin rises.
 
 ``rst_n`` is synchronized on ``clk`` for the core and once more for each ingress port's ``tready``
-register, and on ``axil_clk`` for the AXI4-Lite slave. Each partition gets the core reset through
-three registers that the core reset clears at once and that release the partition three ``clk``
-cycles after the core.
+register, and on ``axil_clk`` for the AXI4-Lite slave. Each partition gets its reset from three
+registers with asynchronous clears, which the core synchronizer's stages clear when the pin falls,
+and which release the partition three ``clk`` cycles after the core. A partition and its ingress
+slice are therefore in reset from the pin's fall, and no partition runs a cycle on the state that
+it powered up in. Only these clear pins take the unregistered reset, and every register behind
+them reads the partition's reset as data at its own edges.
 ``rst_n`` alone clears the partitions, the link pipelines and credits, the sequencer, the park
 buffers' control, the egress, the register bridge and the top's registers. After release the sequencer writes every slot
 FREE, one row of the four banks per cycle for 256 cycles, and takes no trailer meanwhile. The
@@ -845,8 +848,8 @@ and the bridge drops that response because its tag no longer matches.
 
 Synchronous clearing takes a single edge, so every pipeline, link stage and credit counter is
 cleared within these times. No port accepts a transfer while the logic behind it is in reset.
-Ingress ``tready`` and egress ``tvalid`` are low from the second ``clk`` edge after ``rst_n``
-falls, and an ingress beat taken at an edge before it is discarded with the rest of its
+Ingress ``tready`` is low from the first ``clk`` edge after ``rst_n`` falls and egress ``tvalid``
+from the second, and an ingress beat taken at the first edge is discarded with the rest of its
 connection. Ingress ``tready`` stays low while the partition is in reset, the egress holds
 ``tvalid`` low, and the
 link transmitter starts with its credits only after release. The AXI4-Lite slave clears

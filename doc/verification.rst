@@ -477,12 +477,11 @@ once with ``test_mode`` high, and counts the cycles until ``s_axis_in0_tready`` 
 the RTL). Test mode must be exactly three cycles sooner, the synchronizer stages and output
 register that it bypasses. The check was seen to fail on a copy of the RTL whose core reset
 synchronizer ignores ``test_mode``, the top's surviving mutant in mut-2. Each pulse also falls
-while the slave holds ``arready`` for a read of 0x2000 (unlisted). In test mode every ingress
-``tready`` must be low at the first ``clk`` edge after the fall and the read, taken at the next
-``axil_clk`` edge, must be answered SLVERR. In mission mode they fall at the second edge
-and the read is answered OKAY. This fails when the output register of a synchronizer still
-drives its output in test mode (the ``rst_n`` synchronizer on ``axil_clk`` is enough to fail the
-read).
+while the slave holds ``arready`` for a read of 0x2000 (unlisted). Every ingress ``tready`` must
+be low at the first ``clk`` edge after the fall in both modes, since the ingress slices are reset
+with their partitions. The read, taken at the next ``axil_clk`` edge, must be answered SLVERR in
+test mode and OKAY in mission mode. This fails when the output register of the ``rst_n``
+synchronizer on ``axil_clk`` still drives its output in test mode.
 
 .. list-table::
    :header-rows: 1
