@@ -403,7 +403,8 @@ Resets
 
 Both resets are active low and asserted asynchronously at the pin. The logic takes each through a
 two-stage synchronizer and an output register of its clock, so a reset reaches the logic at the
-second edge after the pin falls and is released at the fourth edge after it rises. They are
+second edge after the pin falls and is released at the fourth edge after it rises (the partitions
+and ingress slices enter reset with the pin and leave it three edges later). They are
 independent of each other, so either may be asserted alone and no order is required between them.
 From the second ``axil_clk`` edge of either reset until release the AXI4-Lite slave holds
 ``awready``, ``wready`` and ``arready`` low.

@@ -31,6 +31,8 @@ Clocks and resets
      - Active low, asserted asynchronously. The logic takes it through a two-stage synchronizer
        and an output register on ``clk`` (and on ``axil_clk`` for the AXI4-Lite slave), so it
        asserts at the second edge after the pin falls and releases at the fourth after it rises.
+       The partitions and ingress slices enter reset with the pin and leave it three ``clk``
+       edges after the rest.
    * - ``axil_rst_n``
      - top
      - Active low, asserted asynchronously, taken in the same way on ``axil_clk``. It clears the
