@@ -333,6 +333,17 @@ figures are in the records.
      - 0
      - 0
      - die 43,014
+   * - `route-10 <route-10.rst>`__
+     - 1d89407
+     - feed_merger
+     - detailed routing
+     - 75,319 / 87,435
+     - +2.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - die 429,550
 
 Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, eco-bench-top-1 is ``make eco-sim-feed_merger``, and timeout-conn-1 is ``make sim-feed_merger`` with the top's synthesis.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -398,6 +409,8 @@ Each run has a record of its own:
 * `eco-4 <eco-4.rst>`__: the resend-hole ECO on the route-9 partition, each load of active's QN judged by the registers it reaches
 * `signoff-inflate-6 <signoff-inflate-6.rst>`__: whole sign-off of the partition on route-9, signed off
 * `copy-exit-1 <copy-exit-1.rst>`__: the partition's copy exit measured on today's frame unwrapper
+* `signoff-top-8 <signoff-top-8.rst>`__: whole sign-off of the top on route-9, stopped after its gate-level runs failed from the all-ones start
+* `route-10 <route-10.rst>`__: the top again, with the partitions' reset asserting with the pin
 
 Copy width
 ----------
