@@ -411,6 +411,7 @@ Each run has a record of its own:
 * `copy-exit-1 <copy-exit-1.rst>`__: the partition's copy exit measured on today's frame unwrapper
 * `signoff-top-8 <signoff-top-8.rst>`__: whole sign-off of the top on route-9, stopped after its gate-level runs failed from the all-ones start
 * `route-10 <route-10.rst>`__: the top again, with the partitions' reset asserting with the pin
+* `signoff-inflate-eco-2 <signoff-inflate-eco-2.rst>`__: whole sign-off of the changed partition on route-9, signed off
 
 Copy width
 ----------

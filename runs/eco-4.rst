@@ -68,5 +68,5 @@ other register moves, and one that reaches decode_control and other registers st
 
 The rule still reads the netlist: a synthesis that forms the decode enable and the end check in
 one gate would stop the stage, and only the equivalence check and the marked gate-level runs show
-that a reading holds. The gate-level runs of the marked cases come from the changed partition's
-sign-off run (signoff-inflate-eco-2), where one was made.
+that a reading holds. The changed partition's whole sign-off (signoff-inflate-eco-2) then passed,
+its gate-level marked runs among its checks.

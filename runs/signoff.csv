@@ -33,16 +33,16 @@ inflate-eco,bench_codes_per_cycle,1
 inflate-eco,bench_codes_per_cycle_marked,1
 inflate-eco,bench_copy_bytes_per_cycle,16
 inflate-eco,bench_copy_width_bytes,16
-inflate-eco,cell_area_um2,12904.7
+inflate-eco,cell_area_um2,13003.5
 inflate-eco,copy_efficiency,1
 inflate-eco,core_area_um2,42561.9
 inflate-eco,die_area_um2,43013.9
 inflate-eco,excepted_endpoints,0
 inflate-eco,exceptions,4
-inflate-eco,hold_slack_ns,0.012114
+inflate-eco,hold_slack_ns,0.009909
 inflate-eco,period_ns,0.851
-inflate-eco,power_mw,92.2982
-inflate-eco,setup_slack_ns,0.042668
-inflate-eco,synth_cells,80183
-inflate-eco,timed_endpoints,69106
-inflate-eco,wire_length_um,791452
+inflate-eco,power_mw,92.1602
+inflate-eco,setup_slack_ns,0.035416
+inflate-eco,synth_cells,80238
+inflate-eco,timed_endpoints,69270
+inflate-eco,wire_length_um,792492
