@@ -64,6 +64,24 @@ sampled every 5 s by ``scripts/memory_trace.py``, which ``make signoff`` now run
      - 30.5 GB
      - 21.1 GB
      - at 41 min
+   * - signoff-inflate-6 (route-9, beside function checks and the ECO's runs)
+     - 8
+     - 48 min
+     - 33.3 GB
+     - 20.1 GB
+     - at 1,961 s
+   * - signoff-inflate-eco-2 (route-9, beside the top's layout)
+     - 8
+     - 47 min
+     - 33.4 GB
+     - 20.4 GB
+     - at 1,447 s
+   * - signoff-top-8 (route-9, stopped after 74 min)
+     - 8
+     - not finished
+     - 46.2 GB
+     - not sampled alone
+     - at 836 s, where the killer ended a side job's build and the mutant proof of the survivors
 
 ``make signoff`` with both revisions needs four whole runs: a partition and a top for each. One
 after another they take about 1 h + 3 h 30 min + 1 h + 3 h 30 min, and the flows and the ECO
@@ -83,3 +101,6 @@ top takes as long as the base top (it has not been run). The pairing that
 signoff-inflate-3 survived (a partition beside a top's DRC windows, 30.5 + 17 GB) did not hold for
 the changed partition at 4 jobs, whose tree stayed at 21 to 28 GB for half an hour and then reached
 32 GB. The target of about 6 hours stays unmet.
+
+The changed partition at 8 jobs took 47 minutes on route-9 (signoff-inflate-eco-2), about as long
+as the base partition, so the four whole runs need about 8.5 hours one after another.
