@@ -90,11 +90,12 @@ foreach k {0 1 2 3} {
 }
 
 # The test-mode bypass of each reset synchronizer (fm_reset_sync.sv) stays one gate that no repair
-# merges or buffers, so that a constant test_mode cuts the reset pin off the logic behind it.
+# merges or resizes, so that a constant test_mode cuts the reset pin off the logic behind it. Its
+# output net may take buffers: the placer can put the gate far from the gate that it feeds (210 um
+# in one layout, 0.39 ns of slew at the slow corner), and only repair can mend that.
 set bypass_count 0
 foreach net [$block getNets] {
     if {![string match {u_reset.*bypass_n} [$net getName]]} continue
-    $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 1 }
     }
