@@ -15,14 +15,19 @@ and record. Positions are in um from the south-west corner of the level's die.
 Status
 ------
 
-The base revision is **signed off** at both levels on route-8: the partition passed its whole
-sign-off in signoff-inflate-5 and the top, with that run as its ``levels`` input, in
-signoff-top-7. The resend-hole revision is built on route-8 by its ECO (11 cells added, none
-moved, proved equal to the patched RTL, run eco-3), and its views below come from that build. Its
-partition passed its whole sign-off (signoff-inflate-eco-1), but its top has had no whole run, so
-the revision is **not signed off** and needs the neighbor's approval besides. The open items are
-listed in ``signoff/pending`` and in the Status section of the README. The base revision's views can be used for the chip as
-they are, and the resend-hole revision's for floorplan and timing until its own runs pass.
+The partition is **signed off** in both revisions on route-9: the base partition passed its whole
+sign-off in signoff-inflate-6, and the resend-hole revision's partition, built on it by its ECO
+(18 cells added, none moved, proved equal to the patched RTL, run eco-4), in
+signoff-inflate-eco-2. The top was laid out again in route-10, after its whole run on route-9
+failed its gate-level runs from the all-ones start (signoff-top-8), and again in route-11, after
+the sign-off command's checks of route-10 found one pin over the slew limit (top-checks-10).
+Route-11 misses setup by 1.9 ps on one path in sign-off's slack check (top-elec-11), and the top
+of neither revision has had a whole run on it. Neither
+revision is therefore **signed off** as a block, and the resend-hole revision needs the
+neighbor's approval besides. The open items are listed in ``signoff/pending`` and in the Status
+section of the README. The views below come from route-9's partition and route-10's top (route-11
+has no hand-off views yet). They
+serve floorplan and timing work now, and stand for the chip once the top's whole runs pass.
 
 Delivered views
 ---------------
@@ -95,14 +100,14 @@ the approval of the neighbouring offload engine, whose next stepping marks resen
      - The offload engine's. The change relies on exactly one marked beat per hole and never two
        marked beats in a row.
 
-The ECO adds 14 cells to each partition, two of them flops, and moves none (run eco-1), within the
-limits of at most 150 cells added and 2% of cells moved. The floorplan, pins, macros and clock tree
+The ECO adds 18 cells to each partition, two of them flops and seven of them hold buffers, and
+moves none (run eco-4), within the limits of at most 150 cells added and 2% of cells moved. The floorplan, pins, macros and clock tree
 are frozen for it, and the new flops join existing clock leaves and scan chains. Both revisions
 therefore have the same outline, pins, port budgets, power hookup and chain count. The changed
-partition's routed netlist was proved equivalent to the changed RTL (eco-1 on route-7, eco-3 on route-8), and the change's
-bench runs and mutants pass (eco-bench-1, eco-mut-1 and, with marks on both connections of a book
-at the top, eco-bench-top-1 in :doc:`verification`). Neither level of the resend-hole revision has
-had a whole sign-off run.
+partition's routed netlist was proved equivalent to the changed RTL (eco-4 on route-9), and the
+change's bench runs and mutants pass (eco-bench-1, eco-mut-1 and, with marks on both connections
+of a book at the top, eco-bench-top-1 in :doc:`verification`). The changed partition passed its
+whole sign-off (signoff-inflate-eco-2), and the changed top has had no whole run.
 
 Outline and partitions
 ----------------------
@@ -342,8 +347,8 @@ scan inputs and outputs are false paths, since ``scan_en`` is held at 0.
 
 The partition's budgets follow from the top's and from where the top puts its register stages
 (:doc:`constraints`). They matter to the chip only in a flat analysis. Our flat timing of the top
-with the partitions' netlists meets in every mode and corner, with a worst setup slack of +1.0 ps
-(slow, func) and a worst hold slack of +9.0 ps (fast) in route-7 (:doc:`checks`).
+with the partitions' netlists meets in every mode and corner, with a worst setup slack of +2.2 ps
+(slow, func) and a worst hold slack of +7.3 ps (fast) in route-10 (:doc:`checks`).
 
 .. list-table:: Budgets of the partition in func mode
    :header-rows: 1
@@ -522,7 +527,7 @@ carry the core reset to the partitions. Chains are stitched by location and hold
 flops. The scan flop has only an inverted output, so every flop inverts, and ``scan_out`` follows
 ``scan_in`` after L cycles on a chain of L flops, inverted when L is odd.
 
-.. list-table:: Chains of the top (route-7)
+.. list-table:: Chains of the top (route-9 partition, route-10 top)
    :header-rows: 1
 
    * - Chains
@@ -532,19 +537,19 @@ flops. The scan flop has only an inverted output, so every flop inverts, and ``s
    * - 0 to 63
      - The partitions', partition k on chains 16k to 16k+15
      - ``clk``
-     - 1,003 or 1,004 (five chains of 1,003 and eleven of 1,004 in each partition)
+     - 1,006 or 1,007 (eleven chains of 1,006 and five of 1,007 in each partition)
    * - 64 to 86
      - The top's own
      - ``clk``
-     - 1,281 or 1,282
+     - 1,294 or 1,295
    * - 87
      - The AXI4-Lite slave's
      - ``axil_clk``
-     - 93
+     - 95
 
-The top's own chains hold 29,567 flops. The longest chain (1,282 flops) shifts in 6.41 us at
-200 MHz. Our scan shift check shifted every chain of route-7, 16 in the partition and 88 at the top
-(:doc:`checks`).
+The top's own chains hold 29,861 flops. The longest chain (1,295 flops) shifts in 6.48 us at
+200 MHz. Our scan shift check shifted every chain of route-9's partition and route-10's top, 16 in
+the partition and 88 at the top (:doc:`checks`).
 
 .. list-table:: Modes
    :header-rows: 1

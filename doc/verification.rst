@@ -559,6 +559,16 @@ OR, and the slot mutant is on byte lane 21 (``to_next[21]``).
        count stays zero either way. Stuck at 0 as the whole condition of ``STORED_COPY``, it
        stops every compressed message on connection 3 and the ``streams`` run fails.
 
+The top's mutant checks of route-9 and route-10 (signoff-top-8 and top-checks-10) drew the
+four mutants above again and caught 26 of 30 and 16 of 20 in control logic. The reset
+synchronizer's ``'!test_mode'`` stuck at 1 is now caught by the ``resets`` run (above). Four
+control-logic mutants inside partition instances survived, and we have written no run for them:
+``reduce_or`` stuck at 0 as the condition of ``OUT_END`` in ``link_transmitter``,
+``window[2:0] == 3'b000`` stuck at 0 in ``decode_control``'s ``tail_header``, the value after
+``if (distance_bad)`` stuck at 0 in ``inflate_copy``'s ``issue_error``, and ``issue_copy`` stuck
+at 0 in ``issue_copy && merge`` in ``inflate_copy``. We have not analysed whether any input
+reaches them at the top.
+
 Resets that fall at any time
 ----------------------------
 

@@ -344,6 +344,17 @@ figures are in the records.
      - 0
      - 0
      - die 429,550
+   * - `route-11 <route-11.rst>`__
+     - 6a94098
+     - feed_merger
+     - detailed routing
+     - 75,319 / 88,050
+     - +0.6
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - die 429,550
 
 Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, eco-bench-top-1 is ``make eco-sim-feed_merger``, and timeout-conn-1 is ``make sim-feed_merger`` with the top's synthesis.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -412,6 +423,8 @@ Each run has a record of its own:
 * `signoff-top-8 <signoff-top-8.rst>`__: whole sign-off of the top on route-9, stopped after its gate-level runs failed from the all-ones start
 * `route-10 <route-10.rst>`__: the top again, with the partitions' reset asserting with the pin
 * `signoff-inflate-eco-2 <signoff-inflate-eco-2.rst>`__: whole sign-off of the changed partition on route-9, signed off
+* `top-checks-10 <top-checks-10.rst>`__: the sign-off command's checks on route-10 but routing and DRC, failed at electrical (one pin's slew)
+* `route-11 <route-11.rst>`__: the top with buffers allowed on the synchronizers' bypass nets, with its electrical and slack checks (top-elec-11)
 
 Copy width
 ----------

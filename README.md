@@ -9,7 +9,7 @@ four times, and the top, `feed_merger` (link receivers, beat-interleaved 512-bit
 descriptor after each message, an instrument table of 1,024 slots with a perfect hash, the update
 sequencer, park buffers and an AXI4-Lite register file).
 
-![Routed top (run route-9)](doc/feed_merger_layout.png)
+![Routed top (run route-11)](doc/feed_merger_layout.png)
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, the review findings in `doc/design_review.rst`, the benches in
@@ -20,100 +20,102 @@ integration in `doc/integration.rst`.
 ## Status
 
 Figures come from the runs named beside them. `runs/README.rst` lists every run with its record
-and commit (signoff-inflate-5 192e405, signoff-top-7 2076d67, signoff-inflate-eco-1 66d73e5,
-eco-3 f2998bb, route-3 a687aad, route-7 c72dfdc, signoff-top-6 and signoff-inflate-3 806d402,
-latency-3 and route-8 3bc814c, eco-1 e4fe9ca, eco-top-1 b2394c0, units-1 and exc-1 3f0ab67,
-scan-selftest-1 e236bc7, equiv-1 4092443, eco-bench-top-1 51dda99). The changed revision's bench
-runs eco-bench-1, eco-mut-1 and eco-bench-top-1 are described in `doc/verification.rst` (Bench of
-the changed revision).
+and commit (route-9 056ab5f, route-10 1d89407, signoff-inflate-6 056ab5f, signoff-top-8 d25bfdf,
+route-11 6a94098, top-checks-10 0aa7b40, top-elec-11 6a94098, signoff-inflate-eco-2 dd602a8, eco-4 102df78, copy-exit-1 4e9b359, frame-fixes-1
+b4f1abe, timeout-conn-1 6b46876, reset-data-1 1e576cd, tables-1 fd61f94, latency-3 3bc814c,
+units-1 and exc-1 3f0ab67, scan-selftest-1 e236bc7, equiv-1 4092443, eco-bench-top-1 51dda99).
+The changed revision's bench runs eco-bench-1, eco-mut-1 and eco-bench-top-1 are described in
+`doc/verification.rst` (Bench of the changed revision).
 
-**The base revision is signed off at both levels on route-8. The resend-hole revision is signed
-off at the partition only, and one `make signoff` of a clean checkout has not been run.** The
-base revision had SIGNOFF PASS at both levels on route-7 at commit 806d402 (signoff-inflate-3 and signoff-top-6), but its
-descriptor latency, once measured exactly, was 1,049 cycles against 24 (latency-1). Two changes
-after netlist freeze mend it: the partition ends a compressed message at the header of the stored
-block that its restored tail completes, and the merger core keeps each park record at a home row
-that is read beside the table, so that no verdict reads more than one record
-(`doc/specification.rst`, Descriptor latency). Every message now takes 18 to 19 cycles at every
-walk depth, compressed or not (latency-3). Both levels were laid out again with them (route-8),
-and each then passed its whole sign-off, run by hand one after the other: the partition in 48
-minutes (signoff-inflate-5, at 192e405) and the top in 3 h 37 min (signoff-top-7, at 2076d67). The
-resend-hole revision is built on route-8 by its ECO (eco-3). Its partition passed its whole
-sign-off (signoff-inflate-eco-1), and its top has had no whole run.
+**The partition is signed off in both revisions on route-9. The top of neither revision is
+signed off, so the block is not: its current layout (route-11) misses setup by 1.9 ps in
+sign-off's slack check, and no whole run of it has been made.** Both
+levels were laid out again with the mends of the frame unwrapper (a second control frame inside a
+fragmented message, headers that complete in a later beat, RSV1 on control and continuation
+frames), the park timeout's resync on its own tid, the reset synchronizers' output registers, and
+the partition's ingress budgets derived from the top's ingress slice. Each mend has a test in the
+project's benches that fails on the RTL before it (frame-fixes-1, timeout-conn-1, reset-data-1).
+The partition passed its whole sign-off in 48 minutes (signoff-inflate-6), and the resend-hole
+revision's partition, built on it by the ECO, in 47 minutes (signoff-inflate-eco-2). The top's
+whole run on route-9 failed its gate-level runs from the all-ones start (signoff-top-8): with the
+new output registers the partitions left power-up running for two edges. The partitions' reset
+registers are now cleared straight from the synchronizer's stages again, and the top was laid out
+once more (route-10). The sign-off command's checks on route-10, all but routing and DRC, then
+passed the gate-level runs from every start, slack (+2.7 ps, +7.2 ps), mutants, IR drop and the
+rest, but failed `electrical` on one pin of a reset synchronizer's test-mode bypass net, which the
+flow had kept from repair (top-checks-10). The flow now lets repair buffer those nets (route-11):
+`electrical` passes, and `slack` fails by 1.9 ps on one path into a state memory of the merger,
+where the flow's own timing read +0.6 ps (top-elec-11). `make signoff` fails unless every level ends SIGNOFF PASS,
+so it fails while the changed top's three `tool:` rows stay open.
 
-| Sign-off command, whole run | Verdict | Open items (`signoff/pending`) | Run |
+| Sign-off command | Verdict | Open items (`signoff/pending`) | Run |
 |---|---|---|---|
-| `signoff run signoff/inflate.toml` | **SIGNOFF PASS** (28 passed, 6 not applicable), 72 min, on the RTL of 806d402 | none | signoff-inflate-3 (route-7) |
-| `signoff run signoff/feed_merger.toml` | **SIGNOFF PASS** (29 passed, 5 not applicable), 3 h 56 min, on the RTL of 806d402 | none now; the latency goal's row was removed after latency-3 | signoff-top-6 (route-7) |
-| `signoff run signoff/inflate.toml` on route-8 (the RTL of today) | **SIGNOFF PASS** (29 passed, 5 not applicable), 48 min, at 192e405 | none | signoff-inflate-5 |
-| `signoff run signoff/feed_merger.toml` on route-8 | **SIGNOFF PASS** (29 passed, 5 not applicable), 3 h 37 min, at 2076d67 | none | signoff-top-7 |
-| `signoff run signoff/inflate-eco.toml` (changed partition) | **SIGNOFF PASS** (29 passed, 4 not applicable), 73.5 min, at 66d73e5; 11 cells added and none moved | none | signoff-inflate-eco-1 |
-| `signoff run signoff/feed_merger-eco.toml` (changed top) | no whole run; lock, design and macros pass | `frozen` and the goals `cells_added` and `cells_moved`: `tool:` rows, the command refuses a start equal to the final layout (again under version 1.6d) | eco-top-1, eco-3 |
+| `signoff run signoff/inflate.toml` on route-9 | **SIGNOFF PASS** (28 passed, 6 not applicable), 48 min, at 056ab5f | none | signoff-inflate-6 |
+| `signoff run signoff/inflate-eco.toml` (changed partition) on route-9 | **SIGNOFF PASS** (29 passed, 5 not applicable), 47 min, at dd602a8; 18 cells added and none moved | none | signoff-inflate-eco-2 |
+| `signoff run signoff/feed_merger.toml` on route-9 | **FAIL** at `gatesim` (0 of 24, every run from the all-ones start); stopped after 74 min | none; mended in route-10 | signoff-top-8 |
+| `signoff run signoff/feed_merger.toml --only` all but `routing` and `drc`, on route-10 | not a whole run; **FAIL** at `electrical` (one pin at 0.389 ns of slew against 0.32); `gatesim` 24 of 24 | none; mended in route-11 | top-checks-10 |
+| `signoff run signoff/feed_merger.toml --only parasitics,electrical,slack,corners` on route-11 | not a whole run; `electrical` PASS; **FAIL** at `slack`, setup -1.9 ps on 1 of 62,041 endpoints | none | top-elec-11 (route-11) |
+| `signoff run signoff/feed_merger-eco.toml` (changed top) | no whole run; `frozen` tried again on route-9: OPEN | `frozen` and the goals `cells_added` and `cells_moved`: `tool:` rows, the command refuses a start equal to the final layout (again under version 1.6d) | eco-4 |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.851 ns at SS with OCV, routed, at both levels | sign-off's own on route-8: inflate setup +42.8 ps, hold +12.1 ps; feed_merger setup +9.0 ps, hold +7.2 ps (flow's timing: +38.2 and +12.3 ps, +2.6 and +7.2 ps) | signoff-inflate-5, signoff-top-7, route-8 |
-| Flat timing across the hierarchy, every mode and corner | worst setup +2.6 ps (slow, func), worst hold +7.2 ps (fast); the same over the changed partition on route-8 | route-8, eco-3 (`make checks`, `make checks-eco`) |
-| One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle; 1.000 with resend holes marked (changed revision) | latency-3 (partition bench), eco-bench-1 |
-| One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | latency-3 (partition bench) |
-| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 19: 18 to 19 for every verdict and walk depth up to 256 records, compressed or not (1,049 in latency-1) | latency-3 |
-| SLVT at most 32% of cells per level | inflate 11.6%, feed_merger 9.3% (routed) | route-8 (`make slvt`) |
-| About 290,000 placed cells and 50 SRAM macros in the block | 432,467 placed and 459,582 routed (four partitions and the top), 50 macros | route-8 |
-| About 65,000 placed cells per partition | 86,073 placed, 88,981 routed at COPY_BYTES 16 | route-8 |
-| About 27,000 cells of the top's own (ceiling 54,000) | 75,289 synthesized, over the ceiling (the size check passed 73,699 within its own margin of 1.5 times in signoff-top-6); 88,175 placed, 103,658 routed | route-8 |
-| Outline fixed at RTL freeze | inflate 43,014 um2 (at most 43,014); feed_merger 429,550 um2, the L's bounding box (at most 429,550) | signoff-inflate-3, signoff-top-6; the same floorplan in route-8 |
-| Partition at 60% utilization, M1 to M6 | 60.3% at the floorplan | route-8 (`make check-floorplan`) |
-| L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-8 (`make check-floorplan`) |
-| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,004), top 24 of its own (longest 1,294); all 16 and 88 chains shift, and with the changed partition too (its chains at most 1,005) | route-8, eco-3 |
-| No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-8 (`make checks`) |
-| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate VDD 0.61%, VSS 0.59%; feed_merger VDD 1.70%, VSS 1.66% | signoff-inflate-5, signoff-top-7 (route-8) |
-| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; feed_merger 26 of 30 and 16 of 20, at its bar with no margin; changed partition 28 of 30 and 18 of 20 | signoff-inflate-5, signoff-top-7, signoff-inflate-eco-1 |
-| Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; feed_merger 97.3% and 94.6%; changed partition 99.1% and 97.8% | signoff-inflate-5, signoff-top-7, signoff-inflate-eco-1 |
-| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.4 s; feed_merger 12 runs, 88 s in sign-off's count | latency-3, signoff-top-7 |
-| ECO: at most 150 cells added and 2% moved per partition | route-8's partition: 11 added, 0 moved (sign-off's goals, whole run), proved equal to the patched RTL; route-7's: 14 and 0 | signoff-inflate-eco-1, eco-3, eco-1 |
+| Core clock 0.851 ns at SS with OCV, routed, at both levels | sign-off's own: inflate setup +35.4 ps, hold +9.9 ps (route-9); feed_merger setup +2.7 ps, hold +7.2 ps on route-10, and setup -1.9 ps, hold +7.0 ps on route-11 (flow's timing: +22.8 and +10.3 ps, +2.2 and +7.3 ps) | signoff-inflate-6, top-checks-10, top-elec-11, route-9, route-11 |
+| Flat timing across the hierarchy, every mode and corner | route-11: worst setup +0.8 ps (slow, func), worst hold +7.1 ps (fast); route-10 with the changed partition: +2.2 ps, +7.3 ps | route-11, route-10 (`make checks`, `make checks-eco`) |
+| One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle; 1.000 with resend holes marked (changed revision) | signoff-inflate-6, signoff-inflate-eco-2 |
+| One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | signoff-inflate-6 |
+| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 19 in the top bench's `workload`; 18 to 19 for every verdict and walk depth up to 256 records in latency-3 (1,049 in latency-1) | top-checks-10, latency-3 |
+| SLVT at most 32% of cells per level | inflate 8.9%, feed_merger 10.8% (routed) | route-9, route-11 (`make slvt`) |
+| About 290,000 placed cells and 50 SRAM macros in the block | 438,930 placed and 467,750 routed (four partitions and the top), 50 macros | route-9, route-11 |
+| About 65,000 placed cells per partition | 87,720 placed, 90,433 routed at COPY_BYTES 16 | route-9 |
+| About 27,000 cells of the top's own (ceiling 54,000) | 75,319 synthesized, over the ceiling (the size check allows 1.5 times); 88,050 placed, 106,018 routed | route-10, route-11 |
+| Outline fixed at RTL freeze | inflate 43,014 um2 (at most 43,014); feed_merger 429,550 um2, the L's bounding box (at most 429,550) | signoff-inflate-6; the same floorplan in route-11 |
+| Partition at 60% utilization, M1 to M6 | 60.3% at the floorplan | route-9 (`make check-floorplan`) |
+| L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-11 (`make check-floorplan`) |
+| Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,007), top 24 of its own (longest 1,295); all 16 and 88 chains shift, and with the changed partition too | route-9, route-11, eco-4 |
+| No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-11 (`make checks`) |
+| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate 0.67%; feed_merger VDD 1.69%, VSS 1.74% (route-10) | signoff-inflate-6, top-checks-10 |
+| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; changed partition the same; feed_merger 26 of 30 and 16 of 20 | signoff-inflate-6, signoff-inflate-eco-2, top-checks-10 |
+| Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; changed partition the same; feed_merger above 90% (97.3% and 94.6% in the function run top-func-2 at 056ab5f, signoff-top-8) | signoff-inflate-6, signoff-inflate-eco-2, top-checks-10 |
+| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.6 s; feed_merger 12 runs, 78 s in sign-off's count | signoff-inflate-6, top-checks-10 |
+| ECO: at most 150 cells added and 2% moved per partition | 18 added (11 and 7 of hold repair), 0 moved (sign-off's goals), proved equal to the patched RTL | signoff-inflate-eco-2, eco-4 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
 size on the designed floorplan (`make flow`), with no unrouted net, router marker or negative
-slack (`make check-route`); the descriptor latency within its 24 cycles at every verdict and walk
-depth; the partition's abstract and one timing view a corner, each from its own session; the
-routed netlists of both levels proven equal to the RTL (`make equiv-layout-inflate
-equiv-layout-feed_merger`); the equivalence self-tests (equiv-1, scan-selftest-1); our own scan
-shift, four-state reset and flat timing checks on both revisions (`make checks`, `make
-checks-eco`); the floorplan, scan and SLVT checks; the resend-hole change as an RTL patch, model,
-bench runs, and ECO of route-8's partition under the base top's layout (eco-3); the hand-off
-views of both revisions with an SDC for each mode (`make handoff`); SIGNOFF PASS of the base
-revision at both levels on route-8 (signoff-inflate-5, signoff-top-7).
+slack (`make check-route`); the partition's abstract and one timing view a corner, each from its
+own session; the routed netlists of both levels proven equal to the RTL (`make
+equiv-layout-inflate equiv-layout-feed_merger`); the equivalence self-tests (equiv-1,
+scan-selftest-1); our own scan shift, four-state reset and flat timing checks on both revisions
+(`make checks`, `make checks-eco`); the floorplan, scan and SLVT checks; the resend-hole change as
+an RTL patch, model, bench runs, and ECO of route-9's partition under the base top's layout
+(eco-4); the hand-off views of both revisions with an SDC for each mode (`make handoff`); SIGNOFF
+PASS of the partition in both revisions on route-9 (signoff-inflate-6, signoff-inflate-eco-2).
 
 Open, each with its figure:
 
-* The resend-hole revision's top has no whole sign-off run, and one `make signoff` of a
-  clean checkout (both revisions, four whole runs) has not been run. Measured today, the partition
-  takes 48 minutes and the top 3 h 37 min, so the four runs one after another take about 9 hours,
-  against about 6 hours aimed at, if the changed top takes as long as the base top. The changed
-  partition's first run beside the top's DRC windows was ended by the out-of-memory killer at
-  32 GB, and its second passed only because the top ended 20 minutes in, so the runs can't yet be
-  overlapped safely either (schedule-1).
-* The resend-hole ECO reads route-8's synthesis: it moves the gates that take the loop's `active`
-  straight from its register, where that synthesis forms the decode enable. Another synthesis
-  may form it elsewhere (route-7's did), and then the stage finds nothing to move and stops, and a
-  new reading is needed. Only the equivalence check and the marked gate-level runs show that the
-  reading holds (eco-3).
+* The top of either revision has no whole sign-off run on route-10, so neither revision is signed
+  off, and one `make signoff` of a clean checkout has not been run. The top's current layout (route-11) misses setup by 1.9 ps in sign-off's slack check (top-elec-11), where the flow read +0.6 ps, and needs a scripted repair on the routed database or more setup margin in the flow first. The runs measured
+  today took 48 minutes (partition), 47 minutes (changed partition) and, for the top, 3 h 37 min in
+  signoff-top-7, so the four runs one after another need about 8.5 hours against about 6 aimed at.
 * The changed top's `frozen` table and its two goals cannot run (the `tool:` rows above, tried again
-  with sign-off 1.6d in eco-3); `make top-eco-unchanged` holds its layout to the base's byte for
+  with sign-off 1.6d on route-9); `make top-eco-unchanged` holds its layout to the base's byte for
   byte instead.
+* The resend-hole ECO reads the netlist: it follows the logic behind each load of the loop's
+  `active` to the registers it reaches. A synthesis that forms the decode enable and
+  decode_control's end check in one gate would stop it, and only the equivalence check and the
+  marked gate-level runs show that a reading holds (eco-4). The stage as it ran on route-8, with
+  the reading of that synthesis, is at commit 92a78dc (eco-3); no other ECO or metal change
+  script is left over from an earlier layout.
 * The top's run with resend holes marked on both connections of a book, `book_holes`, passes in
   `make eco-sim-feed_merger` only (eco-bench-top-1). The changed top's design file keeps the 12
   runs that sign-off's bench allows, and the run's check reads each partition's decode enable
   inside `dut`, which sign-off refuses, so no sign-off or gate-level run covers it.
-* The top's bench takes 88 to 96 s in sign-off's count against the 40 s aimed at (signoff-top-7,
-  latency-3). The simulator steps the top at about 6,700 cycles a second whatever the traffic, so
-  a run's time is its length in cycles, and `long_message` alone needs 131,072 cycles (2 MiB
-  through one partition for the BYTES mutant), about 20 s. Shorter cases for seven runs (546 us
-  simulated down to 444 us, about 78 s) are on the branch `top-bench-speed` and not merged: the
-  top's mutant score is at its bar with no margin, and the sign-off command's mutant check has not
-  judged the shorter runs.
-* Sizes against the plan: 86,073 placed cells per partition against about 65,000, the top's own
-  75,289 synthesized cells over its ceiling of 54,000, and 432,467 placed cells in the block
+* The top's bench takes 78 s in sign-off's count against the 40 s aimed at. `long_message`
+  alone needs 131,072 cycles (2 MiB through one partition for the BYTES mutant), about 20 s.
+* The descriptor-latency bench does not leave out messages with a short copy among their late
+  codes whose distance is less than its length, which take one to three cycles more than the model
+  gives (copy-exit-1); such a message would read up to three cycles long.
+* Sizes against the plan: 87,720 placed cells per partition against about 65,000, the top's own
+  75,319 synthesized cells over its ceiling of 54,000, and 438,315 placed cells in the block
   against about 290,000 (`doc/specification.rst`, Sizes against the plan, run units-1).
 * A partner's copy whose twin could not park at its home row is not recognized as a duplicate: it
   parks and is dropped by the walk, and with no free record it resynchronizes the instrument where
@@ -123,8 +125,13 @@ Open, each with its figure:
   an assertion, and the paths from `scan_en` and `test_mode` are timed in the flow mode alone.
 * The fakerams have typical timing views only, so every slack through a macro is an estimate
   derated by 10%.
-* The mutant check's proof of the survivors was ended by the out-of-memory killer in both of the
-  top's last whole runs, and the check notes it (signoff-top-5, signoff-top-6).
+* The mutant check's proof of the survivors was ended by the out-of-memory killer in the top's
+  whole runs (signoff-top-5 to -8), and the check notes it.
+* The partition's ingress budgets, derived from the top's ingress slice (`doc/constraints.rst`),
+  are judged only by the partition's own timing and our flat timing of the top (route-9, route-10).
+  The rule that `make signoff` fails unless every level ends SIGNOFF PASS was seen to fail on a
+  stand-in command that printed SIGNOFF OPEN (commit 4b32efe); no test of it is committed, since
+  the build scripts have no tests of their own.
 
 ## Use
 
