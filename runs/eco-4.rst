@@ -9,11 +9,9 @@ The first try, at 056ab5f, used the stage's rule of eco-3: move every gate that 
 ``active`` straight from its QN to ``active``'s QN OR ``hole_stop``, and keep the loads behind the
 inverter on ``active``. The stage found two such gates, ``_113525_`` (OR3x1) and ``_101674_``
 (OR3x4), added 11 cells and 7 of hold repair and moved none. Its netlist failed the equivalence
-check with the patched RTL::
-
-    eqcheck inflate layout inflate-eco: INCONCLUSIVE, exit 2, 1305.08 s
-    diagnosis: suspect: _114181_ (OR3x1_ASAP7_75t_R) net _049908_
-    diagnosis: suspect: u_front.g_symbol_table[0].u_table.u_macro.we_in (pin) net net15678
+check with the patched RTL: INCONCLUSIVE (exit 2) after 1,305 s, with the write enable of the first
+symbol table and the gates in front of it (``_114181_``, an OR3 of the table builder's state)
+among the points that differed (``tools/README.rst`` names the tool).
 
 Walking the logic behind each load of ``active``'s QN on the routed base showed why. This
 synthesis takes decode_control's check for a stream that ends inside a code straight from QN, so
@@ -42,7 +40,9 @@ other register moves, and one that reaches decode_control and other registers st
     eco: decode enable pins on active's QN: _101674_/A (OR3x4_ASAP7_75t_SL), 156 registers
     eco: loads that keep active: _113525_/C (OR3x1_ASAP7_75t_R), 3 registers; _086716_/A (INVxp33_ASAP7_75t_R), 1 registers
     eco: cells added 18, moved 0, removed 0; 0 unrouted nets, 0 router markers
-    eqcheck inflate layout inflate-eco: EQUIVALENT, exit 0, 49.81 s
+
+and the equivalence check of its routed netlist against the patched RTL gave EQUIVALENT (exit 0)
+in 49.8 s.
 
 .. list-table::
    :header-rows: 1
