@@ -21,8 +21,8 @@ integration in `doc/integration.rst`.
 
 Figures come from the runs named beside them. `runs/README.rst` lists every run with its record
 and commit (route-9 056ab5f, route-10 1d89407, signoff-inflate-6 056ab5f, signoff-top-8 d25bfdf,
-route-11 6a94098, top-checks-10 0aa7b40, top-elec-11 6a94098, signoff-inflate-eco-2 dd602a8, eco-4 102df78, copy-exit-1 4e9b359, frame-fixes-1
-b4f1abe, timeout-conn-1 6b46876, reset-data-1 1e576cd, tables-1 fd61f94, latency-3 3bc814c,
+route-11 6a94098, top-checks-10 0aa7b40, top-elec-11 6a94098, signoff-inflate-eco-2 dd602a8,
+eco-4 102df78, copy-exit-1 4e9b359, frame-fixes-1 b4f1abe, timeout-conn-1 6b46876, reset-data-1 1e576cd, tables-1 fd61f94, latency-3 3bc814c,
 units-1 and exc-1 3f0ab67, scan-selftest-1 e236bc7, equiv-1 4092443, eco-bench-top-1 51dda99).
 The changed revision's bench runs eco-bench-1, eco-mut-1 and eco-bench-top-1 are described in
 `doc/verification.rst` (Bench of the changed revision).
@@ -38,7 +38,7 @@ project's benches that fails on the RTL before it (frame-fixes-1, timeout-conn-1
 The partition passed its whole sign-off in 48 minutes (signoff-inflate-6), and the resend-hole
 revision's partition, built on it by the ECO, in 47 minutes (signoff-inflate-eco-2). The top's
 whole run on route-9 failed its gate-level runs from the all-ones start (signoff-top-8): with the
-new output registers the partitions left power-up running for two edges. The partitions' reset
+new output registers the partitions ran their first two edges on the state that they started in. The partitions' reset
 registers are now cleared straight from the synchronizer's stages again, and the top was laid out
 once more (route-10). The sign-off command's checks on route-10, all but routing and DRC, then
 passed the gate-level runs from every start, slack (+2.7 ps, +7.2 ps), mutants, IR drop and the
