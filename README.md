@@ -54,7 +54,7 @@ so it fails while the changed top's three `tool:` rows stay open.
 | `signoff run signoff/inflate-eco.toml` (changed partition) on route-9 | **SIGNOFF PASS** (29 passed, 5 not applicable), 47 min, at dd602a8; 18 cells added and none moved | none | signoff-inflate-eco-2 |
 | `signoff run signoff/feed_merger.toml` on route-9 | **FAIL** at `gatesim` (0 of 24, every run from the all-ones start); stopped after 74 min | none; mended in route-10 | signoff-top-8 |
 | `signoff run signoff/feed_merger.toml --only` all but `routing` and `drc`, on route-10 | not a whole run; **FAIL** at `electrical` (one pin at 0.389 ns of slew against 0.32); `gatesim` 24 of 24 | none; mended in route-11 | top-checks-10 |
-| `signoff run signoff/feed_merger.toml --only parasitics,electrical,slack,corners` on route-11 | not a whole run; `electrical` PASS; **FAIL** at `slack`, setup -1.9 ps on 1 of 62,041 endpoints | none | top-elec-11 (route-11) |
+| `signoff run signoff/feed_merger.toml --only parasitics,electrical,slack,corners` on route-11 | not a whole run; `electrical` PASS; **FAIL** at `slack`, setup -1.9 ps on 1 of 62,041 endpoints | `slack`, with that figure | top-elec-11 (route-11) |
 | `signoff run signoff/feed_merger-eco.toml` (changed top) | no whole run; `frozen` tried again on route-9: OPEN | `frozen` and the goals `cells_added` and `cells_moved`: `tool:` rows, the command refuses a start equal to the final layout (again under version 1.6d) | eco-4 |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
