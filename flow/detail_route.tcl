@@ -9,7 +9,7 @@ read_guides $results/global_route.guide
 set_layout_extraction_rules $platform/rcx_patterns.rules
 
 detailed_route -output_drc $results/reports/detail_route.drc.rpt -verbose 1
-repair_routed_paths 0 $hold_margin $platform/rcx_patterns.rules
+repair_routed_paths $routed_setup_margin $hold_margin $platform/rcx_patterns.rules
 
 # fill: each level lists its fill cells in a file that only this stage reads, so that a change of
 # fill reruns detailed routing alone

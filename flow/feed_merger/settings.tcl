@@ -55,6 +55,11 @@ set clock_max_skew 30
 set clock_max_sink_slew 50
 set hold_margin 5
 
+# setup margin of the repair on extracted parasitics after detailed routing: on route-11 the
+# sign-off command read one path into a merger state memory 2.5 ps below the flow (-1.9 against
+# +0.6 ps) and three port paths within 2 ps of zero, so the routed repair keeps twice that gap
+set routed_setup_margin 5
+
 # axil_clk is delayed at its root to meet clk's registers (flow/clock.tcl, flow/README.rst)
 set clock_balance {clk axil_clk BUFx4_ASAP7_75t_L}
 set routing_adjustment 0.25

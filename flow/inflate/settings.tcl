@@ -51,5 +51,9 @@ set clock_max_sink_slew 50
 # hold: the fakerams' pins and the flat timing at the top both ask for margin in the block
 set hold_margin 10
 
+# setup margin of the repair on extracted parasitics after detailed routing: the partition's sign-off
+# has read its slack above the flow's own (route-9: +35.4 against +22.8 ps), so it repairs to zero
+set routed_setup_margin 0
+
 # global routing capacity kept back on every signal layer
 set routing_adjustment 0.25
