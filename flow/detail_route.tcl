@@ -9,7 +9,23 @@ read_guides $results/global_route.guide
 set_layout_extraction_rules $platform/rcx_patterns.rules
 
 detailed_route -output_drc $results/reports/detail_route.drc.rpt -verbose 1
+
+# a level may time its memories' clock pins with a setup uncertainty of its own during the repair
+# (its settings say why); the SDC's holds again for the reports
+set memory_clock_pins {}
+if {$routed_memory_setup_uncertainty ne ""} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $macro_masters} {
+            lappend memory_clock_pins [get_pins [$inst getName]/clk]
+        }
+    }
+    puts "detail_route: setup uncertainty $routed_memory_setup_uncertainty ps at [llength $memory_clock_pins] memory clock pins"
+    set_clock_uncertainty -setup $routed_memory_setup_uncertainty $memory_clock_pins
+}
 repair_routed_paths $routed_setup_margin $hold_margin $platform/rcx_patterns.rules
+if {[llength $memory_clock_pins]} {
+    unset_clock_uncertainty -setup $memory_clock_pins
+}
 
 # fill: each level lists its fill cells in a file that only this stage reads, so that a change of
 # fill reruns detailed routing alone

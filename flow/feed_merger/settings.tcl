@@ -60,6 +60,12 @@ set hold_margin 5
 # +0.6 ps) and three port paths within 2 ps of zero, so the routed repair keeps twice that gap
 set routed_setup_margin 5
 
+# setup uncertainty at the merger memories' clock pins during that repair only, the SDC's 25 ps and
+# 20 ps more: on route-12 the sign-off command's extraction read the paths into bank 2's state
+# memory 14 and 16 ps slower than the flow's own, most of it in the launching clock tree, where the
+# other endpoints within 30 ps read a median 2.8 ps faster
+set routed_memory_setup_uncertainty 45
+
 # axil_clk is delayed at its root to meet clk's registers (flow/clock.tcl, flow/README.rst)
 set clock_balance {clk axil_clk BUFx4_ASAP7_75t_L}
 set routing_adjustment 0.25

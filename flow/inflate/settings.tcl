@@ -54,6 +54,8 @@ set hold_margin 10
 # setup margin of the repair on extracted parasitics after detailed routing: the partition's sign-off
 # has read its slack above the flow's own (route-9: +35.4 against +22.8 ps), so it repairs to zero
 set routed_setup_margin 0
+# and no setup uncertainty of its own at the memories' clock pins
+set routed_memory_setup_uncertainty {}
 
 # global routing capacity kept back on every signal layer
 set routing_adjustment 0.25
