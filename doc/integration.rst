@@ -19,15 +19,19 @@ The partition is **signed off** in both revisions on route-9: the base partition
 sign-off in signoff-inflate-6, and the resend-hole revision's partition, built on it by its ECO
 (18 cells added, none moved, proved equal to the patched RTL, run eco-4), in
 signoff-inflate-eco-2. The top was laid out again in route-10, after its whole run on route-9
-failed its gate-level runs from the all-ones start (signoff-top-8), and again in route-11, after
-the sign-off command's checks of route-10 found one pin over the slew limit (top-checks-10).
-Route-11 misses setup by 1.9 ps on one path in sign-off's slack check (top-elec-11), and the top
-of neither revision has had a whole run on it. Neither
-revision is therefore **signed off** as a block, and the resend-hole revision needs the
+failed its gate-level runs from the all-ones start (signoff-top-8), again in route-11, after the
+sign-off command's checks of route-10 found one pin over the slew limit (top-checks-10), and
+twice more, since sign-off read route-11's setup 1.9 ps short on one path into a merger memory
+(top-elec-11, route-12). On route-13 the top's whole run (signoff-top-9) passed every check that
+reported, with setup +2.1 ps and hold +7.0 ps, but its ``slack`` check failed an item only
+because the pending list still held route-11's slack row, so its verdict could only be FAIL, and
+it was stopped before its DRC windows ended. The changed
+top on route-13 passes slack, electrical and corners (eco-top-elec-13) and has had no whole run.
+Neither revision is therefore **signed off** as a block, and the resend-hole revision needs the
 neighbor's approval besides. The open items are listed in ``signoff/pending`` and in the Status
-section of the README. The views below come from route-9's partition and route-10's top (route-11
-has no hand-off views yet). They
-serve floorplan and timing work now, and stand for the chip once the top's whole runs pass.
+section of the README. The views below come from route-9's partition and route-13's top (``make
+handoff`` on route-13). They serve floorplan and timing work now, and stand for the chip once the
+top's whole runs pass.
 
 Delivered views
 ---------------
@@ -347,8 +351,8 @@ scan inputs and outputs are false paths, since ``scan_en`` is held at 0.
 
 The partition's budgets follow from the top's and from where the top puts its register stages
 (:doc:`constraints`). They matter to the chip only in a flat analysis. Our flat timing of the top
-with the partitions' netlists meets in every mode and corner, with a worst setup slack of +2.2 ps
-(slow, func) and a worst hold slack of +7.3 ps (fast) in route-10 (:doc:`checks`).
+with the partitions' netlists meets in every mode and corner, with a worst setup slack of +5.2 ps
+(slow, func) and a worst hold slack of +7.1 ps (fast) in route-13 (:doc:`checks`).
 
 .. list-table:: Budgets of the partition in func mode
    :header-rows: 1
@@ -527,7 +531,7 @@ carry the core reset to the partitions. Chains are stitched by location and hold
 flops. The scan flop has only an inverted output, so every flop inverts, and ``scan_out`` follows
 ``scan_in`` after L cycles on a chain of L flops, inverted when L is odd.
 
-.. list-table:: Chains of the top (route-9 partition, route-10 top)
+.. list-table:: Chains of the top (route-9 partition, route-13 top)
    :header-rows: 1
 
    * - Chains
@@ -548,7 +552,7 @@ flops. The scan flop has only an inverted output, so every flop inverts, and ``s
      - 95
 
 The top's own chains hold 29,861 flops. The longest chain (1,295 flops) shifts in 6.48 us at
-200 MHz. Our scan shift check shifted every chain of route-9's partition and route-10's top, 16 in
+200 MHz. Our scan shift check shifted every chain of route-9's partition and route-13's top, 16 in
 the partition and 88 at the top (:doc:`checks`).
 
 .. list-table:: Modes

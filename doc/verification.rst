@@ -559,8 +559,9 @@ OR, and the slot mutant is on byte lane 21 (``to_next[21]``).
        count stays zero either way. Stuck at 0 as the whole condition of ``STORED_COPY``, it
        stops every compressed message on connection 3 and the ``streams`` run fails.
 
-The top's mutant checks of route-9 and route-10 (signoff-top-8 and top-checks-10) drew the
-four mutants above again and caught 26 of 30 and 16 of 20 in control logic. The reset
+The top's mutant checks of route-9, route-10 and route-13 (signoff-top-8, top-checks-10 and
+signoff-top-9) drew the four mutants above again and caught 26 of 30 and 16 of 20 in control
+logic; on route-13 the same four control-logic mutants below survived. The reset
 synchronizer's ``'!test_mode'`` stuck at 1 is now caught by the ``resets`` run (above). Four
 control-logic mutants inside partition instances survived, and we have written no run for them:
 ``reduce_or`` stuck at 0 as the condition of ``OUT_END`` in ``link_transmitter``,

@@ -355,6 +355,28 @@ figures are in the records.
      - 0
      - 0
      - die 429,550
+   * - `route-12 <route-12.rst>`__
+     - d6f8ff3
+     - feed_merger
+     - detailed routing
+     - 75,319 / 88,050
+     - +5.9
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - die 429,550
+   * - `route-13 <route-13.rst>`__
+     - 251b544
+     - feed_merger
+     - detailed routing
+     - 75,319 / 88,050
+     - +5.9
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - die 429,550
 
 Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, eco-bench-top-1 is ``make eco-sim-feed_merger``, and timeout-conn-1 is ``make sim-feed_merger`` with the top's synthesis.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -425,6 +447,9 @@ Each run has a record of its own:
 * `signoff-inflate-eco-2 <signoff-inflate-eco-2.rst>`__: whole sign-off of the changed partition on route-9, signed off
 * `top-checks-10 <top-checks-10.rst>`__: the sign-off command's checks on route-10 but routing and DRC, failed at electrical (one pin's slew)
 * `route-11 <route-11.rst>`__: the top with buffers allowed on the synchronizers' bypass nets, with its electrical and slack checks (top-elec-11)
+* `route-12 <route-12.rst>`__: the top with 5 ps of setup in hand after the routed repair, with its electrical and slack checks (top-elec-12), and why sign-off's slack stayed at -1.9 ps
+* `route-13 <route-13.rst>`__: the top's routed repair with a setup uncertainty of its own at the merger's memories, with its own checks, the changed top's checks and its frozen check tried again
+* `signoff-top-9 <signoff-top-9.rst>`__: whole sign-off of the top on route-13, every reported check passed but for the stale pending row; stopped before its DRC windows ended
 
 Copy width
 ----------
