@@ -80,7 +80,7 @@ level ends SIGNOFF PASS, so it fails while the changed top's three `tool:` rows 
 | About 290,000 placed cells and 50 SRAM macros in the block | 438,930 placed and 467,754 routed (four partitions and the top), 50 macros | route-9, route-13 |
 | About 65,000 placed cells per partition | 87,720 placed, 90,433 routed at COPY_BYTES 16 | route-9 |
 | About 27,000 cells of the top's own (ceiling 54,000) | 75,319 synthesized, over the ceiling (the size check allows 1.5 times); 88,050 placed, 106,022 routed | route-13 |
-| Outline fixed at RTL freeze | inflate 43,014 um2 (at most 43,014); feed_merger 429,550 um2, the L's bounding box (at most 429,550) | signoff-inflate-6; the same floorplan in route-11 |
+| Outline fixed at RTL freeze | inflate 43,014 um2 (at most 43,014); feed_merger 429,550 um2, the L's bounding box (at most 429,550) | signoff-inflate-6; the same floorplan in route-13 |
 | Partition at 60% utilization, M1 to M6 | 60.3% at the floorplan | route-9 (`make check-floorplan`) |
 | L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-13 (`make check-floorplan`) |
 | Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,007), top 24 of its own (longest 1,295); all 16 and 88 chains shift, and with the changed partition too | route-9, route-13 (`make checks`, `make checks-eco`) |
