@@ -28,34 +28,35 @@ units-1 and exc-1 3f0ab67, scan-selftest-1 e236bc7, equiv-1 4092443, eco-bench-t
 The changed revision's bench runs eco-bench-1, eco-mut-1 and eco-bench-top-1 are described in
 `doc/verification.rst` (Bench of the changed revision).
 
-**The partition is signed off in both revisions on route-9. The top of neither revision is
-signed off, so the block is not. The top's whole run on its current layout, route-13
-(signoff-top-9), passed every check that reported, slack included (setup +2.1 ps, hold +7.0 ps),
-but its `slack` check failed an item, since `signoff/pending` still held the slack row of
-route-11 and the command fails a pending row that nothing fails under; its verdict could then
-only be FAIL, and it was stopped before its DRC windows ended. The row is removed now, and no
-whole run has been made since.** Both levels were laid out again with the mends of the frame unwrapper (a second control
+**The partition is signed off in both revisions on route-9. The top of neither revision is signed
+off, so the block is not. The top's whole run on its current layout, route-13 (signoff-top-9),
+passed every check that reported, slack included (setup +2.1 ps, hold +7.0 ps), but its `slack`
+check failed an item, since `signoff/pending` still held the slack row of route-11 and the command
+fails a pending row that nothing fails under; its verdict could then only be FAIL, and it was
+stopped before its DRC windows ended. The row is removed now, and no whole run has been made
+since.** Both levels were laid out again with the mends of the frame unwrapper (a second control
 frame inside a fragmented message, headers that complete in a later beat, RSV1 on control and
 continuation frames), the park timeout's resync on its own tid, the reset synchronizers' output
-registers, and the partition's ingress budgets derived from the top's ingress slice. Each mend has
-a test in the project's benches that fails on the RTL before it (frame-fixes-1, timeout-conn-1,
+registers, and the partition's ingress budgets derived from the top's ingress slice. Each mend has a
+test in the project's benches that fails on the RTL before it (frame-fixes-1, timeout-conn-1,
 reset-data-1). The partition passed its whole sign-off in 48 minutes (signoff-inflate-6), and the
-resend-hole revision's partition, built on it by the ECO, in 47 minutes (signoff-inflate-eco-2).
-The top's whole run on route-9 failed its gate-level runs from the all-ones start (signoff-top-8):
-with the new output registers the partitions ran their first two edges on the state that they
-started in. The partitions' reset registers are now cleared straight from the synchronizer's
-stages again, and the top was laid out once more (route-10). The sign-off command's checks on
-route-10 then failed `electrical` on one pin of a reset synchronizer's test-mode bypass net, which
-the flow had kept from repair (top-checks-10); route-11 lets repair buffer those nets, and then
-missed setup by 1.9 ps on one path into a state memory of the merger, where the flow read +0.6 ps
-(top-elec-11). A setup margin of 5 ps in the routed repair did not reach that path (route-12): the
-flow read it at +12.5 ps, and the sign-off command's extraction reads the paths into that memory
-14 to 16 ps slower, most of it in the launching clock tree. Route-13 times the merger memories'
-clock pins with 20 ps more setup uncertainty during that repair; sign-off's worst setup path is
-then an ingress port's, at +2.1 ps, and the memory's path is not among its twenty worst. The changed top, whose layout is the base top's byte for byte, passes slack (+2.1 ps, +7.0
-ps), electrical and corners on route-13 (eco-top-elec-13); its `frozen` check was tried again and
-is still refused (eco-frozen-13), and it has had no whole run. `make signoff` fails unless every
-level ends SIGNOFF PASS, so it fails while the changed top's three `tool:` rows stay open.
+resend-hole revision's partition, built on it by the ECO, in 47 minutes (signoff-inflate-eco-2). The
+top's whole run on route-9 failed its gate-level runs from the all-ones start (signoff-top-8): with
+the new output registers the partitions ran their first two edges on the state that they started in.
+The partitions' reset registers are now cleared straight from the synchronizer's stages again, and
+the top was laid out once more (route-10). The sign-off command's checks on route-10 then failed
+`electrical` on one pin of a reset synchronizer's test-mode bypass net, which the flow had kept from
+repair (top-checks-10); route-11 lets repair buffer those nets, and then missed setup by 1.9 ps on
+one path into a state memory of the merger, where the flow read +0.6 ps (top-elec-11). A setup
+margin of 5 ps in the routed repair did not reach that path (route-12): the flow read it at +12.5
+ps, and the sign-off command's extraction reads the paths into that memory 14 to 16 ps slower, most
+of it in the launching clock tree. Route-13 times the merger memories' clock pins with 20 ps more
+setup uncertainty during that repair; sign-off's worst setup path is then an ingress port's, at +2.1
+ps, and the memory's path is not among its twenty worst. The changed top, whose layout is the base
+top's byte for byte, passes slack (+2.1 ps, +7.0 ps), electrical and corners on route-13
+(eco-top-elec-13); its `frozen` check was tried again and is still refused (eco-frozen-13), and it
+has had no whole run. `make signoff` fails unless every level ends SIGNOFF PASS, so it fails while
+the changed top's three `tool:` rows stay open.
 
 | Sign-off command | Verdict | Open items (`signoff/pending`) | Run |
 |---|---|---|---|
@@ -75,7 +76,7 @@ level ends SIGNOFF PASS, so it fails while the changed top's three `tool:` rows 
 | Flat timing across the hierarchy, every mode and corner | route-13: worst setup +5.2 ps (slow, func), worst hold +7.1 ps (fast); with the changed partition +6.3 ps, +7.1 ps | route-13 (`make checks`, `make checks-eco`) |
 | One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle; 1.000 with resend holes marked (changed revision) | signoff-inflate-6, signoff-inflate-eco-2 |
 | One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | signoff-inflate-6 |
-| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 19 in the top bench's `workload`; 18 to 19 for every verdict and walk depth up to 256 records in latency-3 (1,049 in latency-1) | signoff-top-9, latency-3 |
+| Descriptor within 24 cycles of the message's last byte leaving the copy engine | 19 in the top bench's `workload`; 18 to 19 for every verdict and walk depth up to 256 records in latency-3 (1,049 in latency-1) | top-checks-10, latency-3 |
 | SLVT at most 32% of cells per level | inflate 8.9%, feed_merger 10.8% (routed) | route-9, route-13 (`make slvt`) |
 | About 290,000 placed cells and 50 SRAM macros in the block | 438,930 placed and 467,754 routed (four partitions and the top), 50 macros | route-9, route-13 |
 | About 65,000 placed cells per partition | 87,720 placed, 90,433 routed at COPY_BYTES 16 | route-9 |
