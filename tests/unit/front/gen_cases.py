@@ -9,6 +9,7 @@ Compressed payloads come from Python's zlib (raw deflate, Z_SYNC_FLUSH, tail rem
 does); the code count comes from deflate_model.py.
 """
 
+import heapq
 import os
 import random
 import sys
@@ -238,6 +239,46 @@ def lengths_sequence(lengths):
             sequence.append((lengths[i], 0))
             i += 1
     return sequence
+
+
+def huffman_lengths(frequencies, limit):
+    """Code lengths of a Huffman code over the symbols with a nonzero count, none over limit."""
+    used = [symbol for symbol, count in enumerate(frequencies) if count]
+    boost = 0
+    while True:
+        heap = [(frequencies[symbol] + boost, index, [symbol]) for index, symbol in enumerate(used)]
+        heapq.heapify(heap)
+        lengths = [0] * len(frequencies)
+        order = len(heap)
+        while len(heap) > 1:
+            count_a, _, symbols_a = heapq.heappop(heap)
+            count_b, _, symbols_b = heapq.heappop(heap)
+            for symbol in symbols_a + symbols_b:
+                lengths[symbol] += 1
+            heapq.heappush(heap, (count_a + count_b, order, symbols_a + symbols_b))
+            order += 1
+        if max(lengths) <= limit:
+            return lengths
+        boost = boost * 2 + 1                                       # flatten until it fits
+
+
+def literal_block(writer, data, runs):
+    """A dynamic block of literals only, non-final. runs=False sends every code length as a
+    code-length symbol of its own (no 16, 17 or 18), which RFC 1951 section 3.2.7 allows."""
+    frequencies = [0] * 257
+    for byte in data:
+        frequencies[byte] += 1
+    frequencies[256] = 1
+    literal_lengths = huffman_lengths(frequencies, 15)
+    distance_lengths = [1, 1]
+    all_lengths = literal_lengths + distance_lengths
+    sequence = lengths_sequence(all_lengths) if runs else [(length, 0) for length in all_lengths]
+    length_counts = [0] * 19
+    for symbol, _ in sequence:
+        length_counts[symbol] += 1
+    code_lengths = huffman_lengths(length_counts, 7)
+    symbols = [("literal", byte, 0, 0) for byte in data] + [("literal", 256, 0, 0)]
+    dynamic_block(writer, 0, literal_lengths, distance_lengths, code_lengths, sequence, symbols)
 
 
 def sync_tail(writer):
@@ -529,6 +570,32 @@ def main():
     after.compressed(json_text(rng, 700))
     connections.append(after)
     summary.append(("crafted", write_case(folder, "crafted", connections, rng, segment_max=64)))
+
+    # Block headers of many code-length symbols: each message is a short fixed block, then a
+    # dynamic literal block whose header sends its zero runs as 17/18 or every length on its own
+    rng = random.Random(10)
+    connection = Connection(rng)
+    blocks = []
+    for size in (600, 950):
+        text = json_text(rng, size)
+        blocks += [(text, True), (text, False)]
+    for _ in range(2):
+        blocks.append((bytes(rng.randrange(256) for _ in range(2000)), False))
+    for data, runs in blocks:
+        writer = BitWriter()
+        writer.value(0, 1)
+        writer.value(1, 2)
+        writer.code(0b00110000 + ord("{"), 8)                          # fixed literal
+        writer.code(0, 7)                                            # end of block
+        literal_block(writer, data, runs)
+        payload = sync_tail(writer)
+        out, codes = deflate_model.inflate(payload + TAIL, connection.history)
+        assert out == b"{" + data
+        connection.stream += frame(payload, OPCODE_BINARY, rsv1=True)
+        connection.events.append(("message", 0b0000, b"{" + data, END, 0))
+        connection.history += out
+        connection.codes += codes
+    summary.append(("headers", write_case(folder, "headers", [connection], rng)))
 
     for name, (count, codes) in summary:
         print("%-11s %6d beats, codes %s" % (name, count, "unchecked" if codes == UNCHECKED else codes))

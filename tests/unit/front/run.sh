@@ -76,6 +76,8 @@ errors 7 0 0 +copy_error_at=3
 errors 8 20 20 +copy_error_at=40
 crafted 1 0 0
 crafted 9 30 30
+headers 1 0 0
+headers 10 20 20
 "
 rm -f "$out/failures"
 echo "$runs" | while read -r name seed gap stall extra; do
