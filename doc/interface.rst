@@ -43,7 +43,8 @@ Clocks and resets
        fed by the synchronized core reset.
 
 Every functional register uses a synchronous reset, because the kit's scan flops have no
-asynchronous reset. Only the synchronizer stages use reset flops.
+asynchronous reset. Only the synchronizer stages and the partitions' twelve reset registers use
+reset flops.
 
 Top level ``feed_merger``
 -------------------------
@@ -568,7 +569,8 @@ Reset rules
 
 Ingress ``tready`` and egress ``tvalid`` are registers. Ingress ``tready`` is low from the first
 ``clk`` edge after ``rst_n`` falls, with its partition's reset, and egress ``tvalid`` from the
-second, so a transfer can still complete at the first edge. An ingress beat taken then is
+second, so an ingress beat can still be taken at the first edge, and an egress beat at the first
+or the second. An ingress beat taken then is
 discarded with the rest of its connection. The AXI4-Lite slave takes either reset at the second
 ``axil_clk`` edge after the pin falls. From then until release no port accepts a transfer:
 ingress ``tready`` and egress ``tvalid`` are low in ``rst_n``,

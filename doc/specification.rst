@@ -79,8 +79,9 @@ order.
      - ``inflate_front``
      - Reads each DEFLATE block header, decodes the code-length code and the literal/length and
        distance code lengths, and builds the block's tables into one of the two symbol tables.
-       Building a block's tables takes about 210 to 360 cycles (360 for a fixed block), and no
-       code is decoded meanwhile (run tables-1).
+       Reading a block's header and building its tables takes about 200 to 830 cycles, more for
+       more code-length symbols and codes (360 for a fixed block), and no code is decoded
+       meanwhile (runs tables-1 and tables-2).
    * - Code decoder
      - ``inflate_front``
      - Decodes one Huffman code per cycle, with its extra bits, into literal, length and
@@ -780,7 +781,8 @@ Setup is timed at SS, 0.63 V, 100 C with OCV and 25 ps of uncertainty, and hold 
      - 1
      - 5.0 ns, stuck-at capture.
 
-Every flop except the synchronizer stages is a scan flop. Chains are stitched by location at each
+Every flop except the synchronizer stages and the partitions' twelve reset registers is a scan
+flop. Chains are stitched by location at each
 level and hold at most 1,500 flops. Each partition has 16 chains on its own pins, which come out on
 top-level chains 16k to 16k+15, and the top's own flops use chains 64 to 86 on ``clk`` and 87 on
 ``axil_clk``. At 200 MHz a chain of
@@ -794,7 +796,7 @@ Resets
 ------
 
 ASAP7 scan flops have no asynchronous reset, so every functional register uses a synchronous
-reset. Only the synchronizer stages use reset flops.
+reset. Only the synchronizer stages and the partitions' twelve reset registers use reset flops.
 
 Both pins are asserted asynchronously. Each has a synchronizer for every clock that reads it: two
 stages that the pin clears at once and that follow its release two edges later, and an output

@@ -450,6 +450,7 @@ Each run has a record of its own:
 * `route-12 <route-12.rst>`__: the top with 5 ps of setup in hand after the routed repair, with its electrical and slack checks (top-elec-12), and why sign-off's slack stayed at -1.9 ps
 * `route-13 <route-13.rst>`__: the top's routed repair with a setup uncertainty of its own at the merger's memories, with its own checks, the changed top's checks and its frozen check tried again
 * `signoff-top-9 <signoff-top-9.rst>`__: whole sign-off of the top on route-13, every reported check passed but for the stale pending row; stopped before its DRC windows ended
+* `tables-2 <tables-2.rst>`__: cycles from a block's end to the next block's first code for long block headers and blocks that code every literal
 
 Copy width
 ----------

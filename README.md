@@ -23,7 +23,7 @@ Figures come from the runs named beside them. `runs/README.rst` lists every run 
 and commit (route-9 056ab5f, route-10 1d89407, signoff-inflate-6 056ab5f, signoff-top-8 d25bfdf,
 route-11 6a94098, top-checks-10 0aa7b40, top-elec-11 6a94098, route-12 and top-elec-12 d6f8ff3,
 route-13, signoff-top-9, eco-top-elec-13 and eco-frozen-13 251b544, signoff-inflate-eco-2 dd602a8,
-eco-4 102df78, copy-exit-1 4e9b359, frame-fixes-1 b4f1abe, timeout-conn-1 6b46876, reset-data-1 1e576cd, tables-1 fd61f94, latency-3 3bc814c,
+eco-4 102df78, copy-exit-1 4e9b359, frame-fixes-1 b4f1abe, timeout-conn-1 6b46876, reset-data-1 1e576cd, tables-1 fd61f94, tables-2 5af5552, latency-3 3bc814c,
 units-1 and exc-1 3f0ab67, scan-selftest-1 e236bc7, equiv-1 4092443, eco-bench-top-1 51dda99).
 The changed revision's bench runs eco-bench-1, eco-mut-1 and eco-bench-top-1 are described in
 `doc/verification.rst` (Bench of the changed revision).
