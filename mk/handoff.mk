@@ -54,9 +54,10 @@ handoff: handoff-inflate handoff-feed_merger handoff-inflate-eco handoff-feed_me
 # one gave; the target fails at the end if any step failed, and the steps' results are listed in
 # build/signoff-summary.txt. A sign-off step fails unless its verdict is SIGNOFF PASS, and the
 # summary then names the level's rows in signoff/pending. SIGNOFF_ARGS adds options such as
-# --record.
+# --record. At 8 jobs the top's run outgrew the machine's 47 GB and the out-of-memory killer ended
+# the command (signoff-top-9).
 SIGNOFF_JOBS ?= 6
-SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_SUMMARY := $(BUILD)/signoff-summary.txt
 
