@@ -1593,7 +1593,7 @@ def early_errors(rng):
     writer.bits(0x5A5A, 16)
     reserved_block = writer.getvalue() + b"\x00" * 6
     writer = encode.BitWriter()
-    encode.write_fixed_block(writer, [(3, 1)] + list(b'{"id":5}'))
+    encode.write_fixed_block(writer, [(3, 1), (258, 1)] + list(b'{"id":5}'))
     early_copy = encode.sync_flush(writer)
     errors = [frame(reserved_block, rsv1=1),
               frame(b'{"id":1}', rsv2=1),
@@ -1605,9 +1605,20 @@ def early_errors(rng):
         good = frame(server.message(depth_update(rng, "ltcusdt@depth", 400 + 2 * index,
                                                  401 + 2 * index, 1700000008000 + index)), rsv1=1)
         segments += cut(good + error + garbage, rng, sizes=(16, 200), gaps=(0, 4), new=1)
-    # a copy as the first token of a connection, which reaches before its first byte
+    # a copy as the first token of a connection, which reaches before its first byte, with a
+    # long copy right behind it that the copy engine must drop as well
     segments += cut(frame(early_copy, rsv1=1) + garbage, rng, sizes=(16, 200), new=1)
     return segments
+
+
+def continued_copies():
+    """One message of copies at one distance of 16 bytes or more, each right after the one
+    before, so that the copy engine takes the first bytes of the next copy into the last chunk of
+    the one before."""
+    text = b"0123456789abcdefghijklmnopqrstuvwxyzABCD"
+    tokens = list(text) + [(258, len(text)), (258, len(text)), (100, len(text))] + list(b"EF")
+    payload = TokenDeflater().message([("fixed", tokens)])
+    return [segment(frame(payload, rsv1=1), new=1)]
 
 
 def long_identifiers(rng):
@@ -1675,7 +1686,7 @@ def merger_streams():
     # bench is over its time already
     connections = [copies + blocks + long_identifiers(rng) + identifier_lanes(random.Random(212)),
                    blocks + whole_messages(inflate_control(bursts=False)["segments"]),
-                   copies + early_errors(rng),
+                   copies + continued_copies() + early_errors(rng),
                    whole_messages(inflate_workload_codes()["segments"]
                                   + inflate_fragments_masked(long_frames=False)["segments"])]
     end = 0
