@@ -218,6 +218,19 @@ module feed_merger_tb;
         end else begin
             $display("FIGURE descriptor_latency_cycles %0d", latency_worst);
         end
+        if (latency_worst > LATENCY_LIMIT_CYCLES) begin
+            failures++;
+            $display("BENCH FAIL descriptor latency %0d cycles, over the bound of %0d",
+                     latency_worst, LATENCY_LIMIT_CYCLES);
+        end
+
+        // A compressed message ends on its restored tail's header, so its trailer takes no longer
+        // than an uncompressed message's (model/timing.py)
+        if (latency_worst_of[0] >= 0 && latency_worst_of[1] > latency_worst_of[0]) begin
+            failures++;
+            $display("BENCH FAIL descriptor latency of compressed messages up to %0d cycles, of uncompressed ones %0d",
+                     latency_worst_of[1], latency_worst_of[0]);
+        end
     endtask
 
     task automatic finish();
@@ -551,6 +564,7 @@ module feed_merger_tb;
     bit           measuring = 0;
     int           latency_worst = -1;
     int           latency_best = -1;
+    int           latency_worst_of [2] = '{default: -1};
     int           latency_messages = 0;
     int           latency_contended = 0;
     int           latency_not_held = 0;
@@ -571,6 +585,9 @@ module feed_merger_tb;
 
     // The partition's drain time before a measured message's last beat (model/timing.py)
     localparam int DRAIN_HOLD_CYCLES = 64;
+
+    // Descriptor latency bound (Feed merger specification, Descriptor latency)
+    localparam int LATENCY_LIMIT_CYCLES = 24;
 
     // Per message of a connection, from the model: the last beat's index, the cycles from its
     // acceptance at our pin to the last byte out of the copy engine, and the park records that
@@ -837,6 +854,7 @@ module feed_merger_tb;
             if (latency > class_worst[key]) class_worst[key] = latency;
             if (latency > latency_worst) latency_worst = latency;
             if (latency_best < 0 || latency < latency_best) latency_best = latency;
+            if (latency > latency_worst_of[entry.compressed]) latency_worst_of[entry.compressed] = latency;
         end
     endtask
 
