@@ -448,7 +448,11 @@ streams start.
        and ``fragments_masked`` (several control frames in a message, 65,536-byte frames). Also
        identifiers of 16 to 19 digits that end on every lane of a copy-width word, on connection
        0 a U whose last digits come as one copy that ends on each lane of the field extractor's
-       item, and errors that a partition finds before a message's first byte.
+       item, and errors that a partition finds before a message's first byte, the last of them
+       a copy that reaches before the connection's first byte with a copy of 258 bytes behind
+       it. On connection 2 also three copies at a distance of 40 bytes in a row, so that the copy
+       engine takes the first bytes of the second and third into the last chunk of the copy
+       before.
      - Inflate at the top
    * - ``long_message``
      - Connection 0 sends exactly 2 MiB (2,097,152 bytes) in eight updates of one armed
@@ -561,14 +565,44 @@ OR, and the slot mutant is on byte lane 21 (``to_next[21]``).
 
 The top's mutant checks of route-9, route-10 and route-13 (signoff-top-8, top-checks-10 and
 signoff-top-9) drew the four mutants above again and caught 26 of 30 and 16 of 20 in control
-logic; on route-13 the same four control-logic mutants below survived. The reset
-synchronizer's ``'!test_mode'`` stuck at 1 is now caught by the ``resets`` run (above). Four
-control-logic mutants inside partition instances survived, and we have written no run for them:
-``reduce_or`` stuck at 0 as the condition of ``OUT_END`` in ``link_transmitter``,
-``window[2:0] == 3'b000`` stuck at 0 in ``decode_control``'s ``tail_header``, the value after
-``if (distance_bad)`` stuck at 0 in ``inflate_copy``'s ``issue_error``, and ``issue_copy`` stuck
-at 0 in ``issue_copy && merge`` in ``inflate_copy``. We have not analysed whether any input
-reaches them at the top.
+logic. The reset synchronizer's ``'!test_mode'`` stuck at 1 is now caught by the ``resets`` run
+(above). Four control-logic mutants inside partition instances survived all three checks. We
+built each in a copy of the RTL, in the instance that the check names, and each passed the bench
+as it then stood (run topmut-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What we found
+   * - ``reduce_or`` stuck at 0 as the condition of ``OUT_END``, in the logic of ``abort_flags``
+       (``link_transmitter``, ``u_inflate0``)
+     - Changes nothing. The ``reduce_or`` is the case match of the three named item kinds, so
+       ``abort_flags`` takes ``in_flags`` of every accepted item and not of aborts only. Only an
+       abort trailer reads the flags, and nothing is accepted between the abort item, which
+       loads them either way, and that trailer, because ``in_ready`` stays low while ``closing``
+       is set. ``tests/unit/abort_flags/run.sh`` proves by induction that the transmitter and
+       such a copy give the same outputs from reset on the same inputs, and that a copy which
+       never loads the flags differs.
+   * - ``window[2:0] == 3'b000`` stuck at 0 in ``tail_header`` (``decode_control``,
+       ``u_inflate2``)
+     - The message reads its restored tail as the empty stored block that it is, so its bytes
+       are unchanged and its descriptor comes six cycles later. Connection 2's compressed
+       messages in ``workload`` take 24 and 25 cycles instead of 18 and 19, and the run fails
+       on both of its latency checks (above).
+   * - The value after ``if (distance_bad)`` stuck at 0, in the logic of ``issue_error``
+       (``inflate_copy``, ``u_inflate2``)
+     - The bad copy still sends its abort, but the engine no longer drops the tokens already
+       behind it. Literals that make less than a link beat are cleared by the next message's
+       start, so ``streams`` has a copy of 258 bytes behind the copy that begins a connection.
+       On the mutant the run fails with beats past the end of tid 2 and ``PART2`` ``BYTES`` 64
+       too high.
+   * - ``issue_copy`` stuck at 0 in ``issue_copy && merge``, in the logic of ``fifo_take``
+       (``inflate_copy``, ``u_inflate2``)
+     - A copy whose first bytes were merged into the chunk before stays in the token FIFO and is
+       copied again. This needs two copies of one distance of 16 bytes or more in a row, which
+       ``streams`` sends on connection 2. On the mutant the message runs on past its last beat,
+       and the run fails there and at the watchdog.
 
 Resets that fall at any time
 ----------------------------
@@ -668,7 +702,10 @@ The run prints one line for each verdict, ARMED instrument or not, compressed or
 depth, with the number of messages and their least and greatest latency. The walk depth is the
 model's count of park records that the message's instrument held when the verdict was given, and
 0 without an instrument. ``descriptor_latency_cycles`` is the greatest over all of these lines. The run also
-prints how many messages had contention, were not held or had no exact exit.
+prints how many messages had contention, were not held or had no exact exit. It fails when the
+figure exceeds the specification's 24 cycles, and when a compressed message took longer than every
+uncompressed one. A compressed message ends on the header before its restored tail, so its trailer
+takes as long as an uncompressed message's (``COMPRESSED_TRAILER_CYCLES`` in ``model/timing.py``).
 
 Release, drop and resync descriptors (types 2 to 4) that a message's verdict makes are counted from
 that message's last byte leaving the copy engine, the instant from which its own descriptor is

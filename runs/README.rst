@@ -377,6 +377,17 @@ figures are in the records.
      - 0
      - 0
      - die 429,550
+   * - `topmut-1 <topmut-1.rst>`__
+     - 8018e9d
+     - feed_merger
+     - RTL bench in Verilator, 12 runs: pass (three surviving mutants now fail ``workload`` or ``streams``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, eco-bench-top-1 is ``make eco-sim-feed_merger``, and timeout-conn-1 is ``make sim-feed_merger`` with the top's synthesis.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -450,6 +461,7 @@ Each run has a record of its own:
 * `route-12 <route-12.rst>`__: the top with 5 ps of setup in hand after the routed repair, with its electrical and slack checks (top-elec-12), and why sign-off's slack stayed at -1.9 ps
 * `route-13 <route-13.rst>`__: the top's routed repair with a setup uncertainty of its own at the merger's memories, with its own checks, the changed top's checks and its frozen check tried again
 * `signoff-top-9 <signoff-top-9.rst>`__: whole sign-off of the top on route-13, every reported check passed but for the stale pending row; stopped before its DRC windows ended
+* `topmut-1 <topmut-1.rst>`__: the four control mutants that survived the top's mutant check, three now caught by the top bench and one proved to change no output
 
 Copy width
 ----------
