@@ -9,14 +9,15 @@ Compressed payloads come from Python's zlib (raw deflate, Z_SYNC_FLUSH, tail rem
 does); the code count comes from deflate_model.py.
 """
 
-import heapq
 import os
 import random
 import sys
 import zlib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(1, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
 import deflate_model  # noqa: E402
+from model.encode import huffman_lengths  # noqa: E402
 
 GENERATOR = "tests/unit/front/gen_cases.py"
 TAIL = b"\x00\x00\xff\xff"
@@ -239,27 +240,6 @@ def lengths_sequence(lengths):
             sequence.append((lengths[i], 0))
             i += 1
     return sequence
-
-
-def huffman_lengths(frequencies, limit):
-    """Code lengths of a Huffman code over the symbols with a nonzero count, none over limit."""
-    used = [symbol for symbol, count in enumerate(frequencies) if count]
-    boost = 0
-    while True:
-        heap = [(frequencies[symbol] + boost, index, [symbol]) for index, symbol in enumerate(used)]
-        heapq.heapify(heap)
-        lengths = [0] * len(frequencies)
-        order = len(heap)
-        while len(heap) > 1:
-            count_a, _, symbols_a = heapq.heappop(heap)
-            count_b, _, symbols_b = heapq.heappop(heap)
-            for symbol in symbols_a + symbols_b:
-                lengths[symbol] += 1
-            heapq.heappush(heap, (count_a + count_b, order, symbols_a + symbols_b))
-            order += 1
-        if max(lengths) <= limit:
-            return lengths
-        boost = boost * 2 + 1                                       # flatten until it fits
 
 
 def literal_block(writer, data, runs):
