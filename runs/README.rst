@@ -463,6 +463,7 @@ Each run has a record of its own:
 * `signoff-top-9 <signoff-top-9.rst>`__: whole sign-off of the top on route-13, every reported check passed but for the stale pending row; stopped before its DRC windows ended
 * `tables-2 <tables-2.rst>`__: cycles from a block's end to the next block's first code for long block headers and blocks that code every literal
 * `topmut-1 <topmut-1.rst>`__: the four control mutants that survived the top's mutant check, three now caught by the top bench and one proved to change no output
+* `signoff-top-10 <signoff-top-10.rst>`__: whole sign-off of the top on route-13, signed off; beside it the changed top's frozen check tried again (eco-frozen-14) and a partial run of its other checks, stopped (eco-top-rest-14)
 
 Copy width
 ----------

@@ -1,18 +1,18 @@
 name,figure,value
 feed_merger,bench_descriptor_latency_cycles,19
-feed_merger,cell_area_um2,17949
+feed_merger,cell_area_um2,18071.6
 feed_merger,core_area_um2,426453
 feed_merger,die_area_um2,429549
-feed_merger,excepted_endpoints,10978
+feed_merger,excepted_endpoints,10986
 feed_merger,exceptions,11
-feed_merger,hold_slack_ns,0.007176
+feed_merger,hold_slack_ns,0.007013
 feed_merger,max_delays_ns,0.851
 feed_merger,period_ns,0.851
-feed_merger,power_mw,458.873
-feed_merger,setup_slack_ns,0.009017
-feed_merger,synth_cells,75275
-feed_merger,timed_endpoints,188133
-feed_merger,wire_length_um,1.49219e+06
+feed_merger,power_mw,457.797
+feed_merger,setup_slack_ns,0.002115
+feed_merger,synth_cells,75305
+feed_merger,timed_endpoints,188219
+feed_merger,wire_length_um,1.51162e+06
 inflate,bench_codes_per_cycle,1
 inflate,bench_copy_bytes_per_cycle,16
 inflate,bench_copy_width_bytes,16

@@ -1,5 +1,5 @@
 tables-2: cycles from a block's end to the next block's first code, long block headers
-=====================================================================================
+======================================================================================
 
 ``tests/unit/front/run.sh`` with a build folder of its own, at commit 5af5552, which added the ``headers`` case to
 the decode front's unit bench. As in tables-1, the bench prints, for every block that follows
