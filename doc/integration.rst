@@ -15,23 +15,13 @@ and record. Positions are in um from the south-west corner of the level's die.
 Status
 ------
 
-The partition is **signed off** in both revisions on route-9: the base partition passed its whole
-sign-off in signoff-inflate-6, and the resend-hole revision's partition, built on it by its ECO
-(18 cells added, none moved, proved equal to the patched RTL, run eco-4), in
-signoff-inflate-eco-2. The top was laid out again in route-10, after its whole run on route-9
-failed its gate-level runs from the all-ones start (signoff-top-8), again in route-11, after the
-sign-off command's checks of route-10 found one pin over the slew limit (top-checks-10), and
-twice more, since sign-off read route-11's setup 1.9 ps short on one path into a merger memory
-(top-elec-11, route-12). On route-13 the top's whole run (signoff-top-9) passed every check that
-reported, with setup +2.1 ps and hold +7.0 ps, but its ``slack`` check failed an item only
-because the pending list still held route-11's slack row, so its verdict could only be FAIL, and
-it was stopped before its DRC windows ended. The changed
-top on route-13 passes slack, electrical and corners (eco-top-elec-13) and has had no whole run.
-Neither revision is therefore **signed off** as a block, and the resend-hole revision needs the
-neighbor's approval besides. The open items are listed in ``signoff/pending`` and in the Status
-section of the README. The views below come from route-9's partition and route-13's top (``make
-handoff`` on route-13). They serve floorplan and timing work now, and stand for the chip once the
-top's whole runs pass.
+The partition is **signed off** in both revisions on route-9 (signoff-inflate-6, and
+signoff-inflate-eco-2 for the resend-hole revision's partition, built by its ECO), and the base
+revision's top on route-13 (signoff-top-10). The resend-hole revision's top has the base top's
+layout byte for byte but has had no whole run, and its ``frozen`` check and two goals stay open as
+``tool:`` rows in ``signoff/pending``, so that revision is not signed off and needs the neighbor's
+approval besides. The README's Status lists every open item. The views below come from route-9's
+partition and route-13's top (``make handoff``).
 
 Delivered views
 ---------------

@@ -20,59 +20,26 @@ integration in `doc/integration.rst`.
 ## Status
 
 Figures come from the runs named beside them. `runs/README.rst` lists every run with its record
-and commit (route-9 056ab5f, route-10 1d89407, signoff-inflate-6 056ab5f, signoff-top-8 d25bfdf,
-route-11 6a94098, top-checks-10 0aa7b40, top-elec-11 6a94098, route-12 and top-elec-12 d6f8ff3,
-route-13, signoff-top-9, eco-top-elec-13 and eco-frozen-13 251b544, signoff-inflate-eco-2 dd602a8,
-eco-4 102df78, copy-exit-1 4e9b359, frame-fixes-1 b4f1abe, timeout-conn-1 6b46876, reset-data-1 1e576cd, tables-1 fd61f94, tables-2 5af5552, latency-3 3bc814c,
-units-1 and exc-1 3f0ab67, scan-selftest-1 e236bc7, equiv-1 4092443, eco-bench-top-1 51dda99).
-The changed revision's bench runs eco-bench-1, eco-mut-1 and eco-bench-top-1 are described in
-`doc/verification.rst` (Bench of the changed revision).
+and commit.
 
-**The partition is signed off in both revisions on route-9. The top of neither revision is signed
-off, so the block is not. The top's whole run on its current layout, route-13 (signoff-top-9),
-passed every check that reported, slack included (setup +2.1 ps, hold +7.0 ps), but its `slack`
-check failed an item, since `signoff/pending` still held the slack row of route-11 and the command
-fails a pending row that nothing fails under; its verdict could then only be FAIL, and it was
-stopped before its DRC windows ended. The row is removed now, and no whole run has been made
-since.** Both levels were laid out again with the mends of the frame unwrapper (a second control
-frame inside a fragmented message, headers that complete in a later beat, RSV1 on control and
-continuation frames), the park timeout's resync on its own tid, the reset synchronizers' output
-registers, and the partition's ingress budgets derived from the top's ingress slice. Each mend has a
-test in the project's benches that fails on the RTL before it (frame-fixes-1, timeout-conn-1,
-reset-data-1). The partition passed its whole sign-off in 48 minutes (signoff-inflate-6), and the
-resend-hole revision's partition, built on it by the ECO, in 47 minutes (signoff-inflate-eco-2). The
-top's whole run on route-9 failed its gate-level runs from the all-ones start (signoff-top-8): with
-the new output registers the partitions ran their first two edges on the state that they started in.
-The partitions' reset registers are now cleared straight from the synchronizer's stages again, and
-the top was laid out once more (route-10). The sign-off command's checks on route-10 then failed
-`electrical` on one pin of a reset synchronizer's test-mode bypass net, which the flow had kept from
-repair (top-checks-10); route-11 lets repair buffer those nets, and then missed setup by 1.9 ps on
-one path into a state memory of the merger, where the flow read +0.6 ps (top-elec-11). A setup
-margin of 5 ps in the routed repair did not reach that path (route-12): the flow read it at +12.5
-ps, and the sign-off command's extraction reads the paths into that memory 14 to 16 ps slower, most
-of it in the launching clock tree. Route-13 times the merger memories' clock pins with 20 ps more
-setup uncertainty during that repair; sign-off's worst setup path is then an ingress port's, at +2.1
-ps, and the memory's path is not among its twenty worst. The changed top, whose layout is the base
-top's byte for byte, passes slack (+2.1 ps, +7.0 ps), electrical and corners on route-13
-(eco-top-elec-13); its `frozen` check was tried again and is still refused (eco-frozen-13), and it
-has had no whole run. `make signoff` fails unless every level ends SIGNOFF PASS, so it fails while
-the changed top's three `tool:` rows stay open.
+**Signed off: the partition in both revisions on route-9 (signoff-inflate-6,
+signoff-inflate-eco-2) and the base revision's top on route-13 (signoff-top-10). The resend-hole
+revision's top is not signed off, so that revision is not: its layout is the base top's byte for
+byte, and its `slack` (+2.1 ps, +7.0 ps), `electrical` and `corners` pass (eco-top-elec-13), but it
+has had no whole run, and its `frozen` check and the goals `cells_added` and `cells_moved` stay
+open as three `tool:` rows in `signoff/pending`, since the command refuses a frozen start that
+equals the final layout (eco-frozen-14). `make signoff` therefore fails.**
 
-| Sign-off command | Verdict | Open items (`signoff/pending`) | Run |
-|---|---|---|---|
-| `signoff run signoff/inflate.toml` on route-9 | **SIGNOFF PASS** (28 passed, 6 not applicable), 48 min, at 056ab5f | none | signoff-inflate-6 |
-| `signoff run signoff/inflate-eco.toml` (changed partition) on route-9 | **SIGNOFF PASS** (29 passed, 5 not applicable), 47 min, at dd602a8; 18 cells added and none moved | none | signoff-inflate-eco-2 |
-| `signoff run signoff/feed_merger.toml` on route-9 | **FAIL** at `gatesim` (0 of 24, every run from the all-ones start); stopped after 74 min | none; mended in route-10 | signoff-top-8 |
-| `signoff run signoff/feed_merger.toml --only` all but `routing` and `drc`, on route-10 | not a whole run; **FAIL** at `electrical` (one pin at 0.389 ns of slew against 0.32); `gatesim` 24 of 24 | none; mended in route-11 | top-checks-10 |
-| `signoff run signoff/feed_merger.toml --only parasitics,electrical,slack,corners` on route-11 | not a whole run; `electrical` PASS; **FAIL** at `slack`, setup -1.9 ps on 1 of 62,041 endpoints | `slack`, with that figure | top-elec-11 (route-11) |
-| the same on route-12 | not a whole run; the same path at -1.9 ps | `slack`, with route-11's figure | top-elec-12 (route-12) |
-| `signoff run signoff/feed_merger.toml` on route-13 (whole run) | no verdict, stopped after 3 h 58 min with DRC on 563 of 878 windows; every check that reported passed, `slack` too (setup +2.1 ps, hold +7.0 ps), but **`slack` failed its item for the pending row**, which nothing failed under, so the verdict could only be FAIL | the `slack` row, removed after this run | signoff-top-9 |
-| `signoff run signoff/feed_merger-eco.toml --only parasitics,electrical,slack,corners` (changed top) on route-13 | not a whole run; all four PASS: setup +2.1 ps, hold +7.0 ps | none of these | eco-top-elec-13 (route-13) |
-| `signoff run signoff/feed_merger-eco.toml` (changed top) | no whole run; `frozen` tried again on route-13: OPEN | `frozen` and the goals `cells_added` and `cells_moved`: `tool:` rows, the command refuses a start equal to the final layout (again under version 1.6d) | eco-frozen-13 |
+| Level and revision | Layout | Verdict | Open rows in `signoff/pending` | Run |
+|---|---|---|---|---|
+| `inflate` | route-9 | **SIGNOFF PASS** (28 passed, 6 not applicable) | none | signoff-inflate-6 |
+| `inflate`, resend-hole | route-9 with the ECO (18 cells added, none moved) | **SIGNOFF PASS** (29 passed, 5 not applicable) | none | signoff-inflate-eco-2 |
+| `feed_merger` | route-13 | **SIGNOFF PASS** (29 passed, 5 not applicable), 4 h 58 min at 6 jobs | none | signoff-top-10 |
+| `feed_merger`, resend-hole | route-13 (the base top's layout) | no whole run; OPEN at best | `frozen`, `goals:cells_added`, `goals:cells_moved` (`tool:`) | eco-top-elec-13, eco-frozen-14 |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.851 ns at SS with OCV, routed, at both levels | sign-off's own: inflate setup +35.4 ps, hold +9.9 ps (route-9); feed_merger setup +2.1 ps, hold +7.0 ps on route-13, in both revisions (flow's timing: +22.8 and +10.3 ps, +5.9 and +7.1 ps) | signoff-inflate-6, signoff-top-9, eco-top-elec-13, route-9, route-13 |
+| Core clock 0.851 ns at SS with OCV, routed, at both levels | sign-off's own: inflate setup +35.4 ps, hold +9.9 ps (route-9); feed_merger setup +2.1 ps, hold +7.0 ps on route-13, in both revisions (flow's timing: +22.8 and +10.3 ps, +5.9 and +7.1 ps) | signoff-inflate-6, signoff-top-10, eco-top-elec-13, route-9, route-13 |
 | Flat timing across the hierarchy, every mode and corner | route-13: worst setup +5.2 ps (slow, func), worst hold +7.1 ps (fast); with the changed partition +6.3 ps, +7.1 ps | route-13 (`make checks`, `make checks-eco`) |
 | One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle; 1.000 with resend holes marked (changed revision) | signoff-inflate-6, signoff-inflate-eco-2 |
 | One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | signoff-inflate-6 |
@@ -86,10 +53,10 @@ the changed top's three `tool:` rows stay open.
 | L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-13 (`make check-floorplan`) |
 | Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,007), top 24 of its own (longest 1,295); all 16 and 88 chains shift, and with the changed partition too | route-9, route-13 (`make checks`, `make checks-eco`) |
 | No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-13 (`make checks`) |
-| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate 0.67%; feed_merger VDD 1.83%, VSS 1.78% (route-13) | signoff-inflate-6, signoff-top-9 |
-| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; changed partition the same; feed_merger 26 of 30 and 16 of 20 | signoff-inflate-6, signoff-inflate-eco-2, signoff-top-9 |
-| Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; changed partition the same; feed_merger above 90% (sign-off's `coverage` PASS on route-13; 97.3% and 94.6% in the function run top-func-2 at 056ab5f) | signoff-inflate-6, signoff-inflate-eco-2, signoff-top-9 |
-| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.6 s; feed_merger 12 runs, 72 s in sign-off's count | signoff-inflate-6, signoff-top-9 |
+| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate 0.67%; feed_merger VDD 1.83%, VSS 1.78% (route-13) | signoff-inflate-6, signoff-top-10 |
+| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; changed partition the same; feed_merger 26 of 30 and 16 of 20 (three of the four control survivors fail the bench since topmut-1, not yet in a mutant check) | signoff-inflate-6, signoff-inflate-eco-2, signoff-top-10 |
+| Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; changed partition the same; feed_merger above 90% (sign-off's `coverage` PASS on route-13; 97.3% and 94.6% in the function run top-func-2 at 056ab5f) | signoff-inflate-6, signoff-inflate-eco-2, signoff-top-10 |
+| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.6 s; feed_merger 12 runs, 77 s in sign-off's count | signoff-inflate-6, signoff-top-10 |
 | ECO: at most 150 cells added and 2% moved per partition | 18 added (11 and 7 of hold repair), 0 moved (sign-off's goals), proved equal to the patched RTL | signoff-inflate-eco-2, eco-4 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
@@ -101,21 +68,18 @@ scan-selftest-1); our own scan shift, four-state reset and flat timing checks on
 (`make checks`, `make checks-eco`); the floorplan, scan and SLVT checks; the resend-hole change as
 an RTL patch, model, bench runs, and ECO of route-9's partition under the base top's layout
 (eco-4); the hand-off views of both revisions with an SDC for each mode (`make handoff`); SIGNOFF
-PASS of the partition in both revisions on route-9 (signoff-inflate-6, signoff-inflate-eco-2).
+PASS of the partition in both revisions on route-9 (signoff-inflate-6, signoff-inflate-eco-2) and
+of the base revision's top on route-13 (signoff-top-10).
 
 Open, each with its figure:
 
-* Neither revision's top is signed off, and one `make signoff` of a clean checkout has not been
-  run. The base top's whole run on route-13 (signoff-top-9) passed every check that reported, but
-  failed `slack` on the stale pending row (now removed) and was stopped before its DRC windows
-  ended: `drc`, `levels`, `goals`, `faults` and `record` did not report. The changed top has had no
-  whole run on route-13. At 8 jobs the top's whole run was ended by the out-of-memory killer at
-  its peak (the command's own process, 14 GB, at 15 min), so it ran at 6 jobs. Beside its own
-  long timing audits and our side work, its DRC did 563 of 878 windows in 3 h 25 min, against
-  about an hour for all of them in signoff-top-5: the next whole run needs the machine to itself.
-* The changed top's `frozen` table and its two goals cannot run (the `tool:` rows above, tried again
-  with sign-off 1.6d on route-13, eco-frozen-13); `make top-eco-unchanged` holds its layout to the base's byte for
-  byte instead.
+* The resend-hole revision's top has had no whole run, and one `make signoff` of a clean
+  checkout has not been run. On route-13 the changed top passes `slack`, `electrical`, `corners`
+  and `parasitics` (eco-top-elec-13). Its `frozen` table and two goals cannot run (the `tool:`
+  rows above, tried again with sign-off 1.6d, eco-frozen-14); `make top-eco-unchanged` holds its
+  layout to the base's byte for byte instead. A whole run of the top takes about 5 hours at 6
+  jobs, most of it in DRC and the timing audits, and the machine's 47 GB allow one at a time (eco-top-rest-14, beside
+  signoff-top-10, had to be stopped).
 * The resend-hole ECO reads the netlist: it follows the logic behind each load of the loop's
   `active` to the registers it reaches. A synthesis that forms the decode enable and
   decode_control's end check in one gate would stop it, and only the equivalence check and the
@@ -126,7 +90,7 @@ Open, each with its figure:
   `make eco-sim-feed_merger` only (eco-bench-top-1). The changed top's design file keeps the 12
   runs that sign-off's bench allows, and the run's check reads each partition's decode enable
   inside `dut`, which sign-off refuses, so no sign-off or gate-level run covers it.
-* The top's bench takes 78 s in sign-off's count against the 40 s aimed at. `long_message`
+* The top's bench takes 77 s in sign-off's count against the 40 s aimed at (signoff-top-10). `long_message`
   alone needs 131,072 cycles (2 MiB through one partition for the BYTES mutant), about 20 s.
 * The descriptor-latency bench does not leave out messages with a short copy among their late
   codes whose distance is less than its length, which take one to three cycles more than the model
@@ -143,7 +107,7 @@ Open, each with its figure:
 * The fakerams have typical timing views only, so every slack through a macro is an estimate
   derated by 10%.
 * The mutant check's proof of the survivors was ended by the out-of-memory killer in the top's
-  whole runs (signoff-top-5 to -8), and the check notes it.
+  whole runs (signoff-top-5 to -10), and the check notes it.
 * The partition's ingress budgets, derived from the top's ingress slice (`doc/constraints.rst`),
   are judged only by the partition's own timing and our flat timing of the top (route-9, route-10).
   The rule that `make signoff` fails unless every level ends SIGNOFF PASS was seen to fail on a
