@@ -1,6 +1,6 @@
 // Egress port register with a skid entry, so that tready only loads registers at the port.
-// Every output is a register. tvalid is cleared by the synchronized core reset, which asserts
-// with rst_n, so it falls at the first clk edge after rst_n asserts.
+// Every output is a register. tvalid is cleared by the synchronized core reset, whose output
+// register takes the fall of rst_n at the first clk edge, so tvalid falls at the second.
 module fm_egress_slice (
     input  logic         clk,
     input  logic         rst_n,

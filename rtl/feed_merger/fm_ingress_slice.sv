@@ -1,8 +1,8 @@
 // Ingress port register with a skid entry, so that tready leaves the block straight from a
 // register. The slice is reset with its partition, which leaves reset three clk edges after the
-// core. tready is also cleared by port_rst_n, the port's own copy of the core reset, so it falls at
-// the second clk edge after rst_n falls, with the partition. A beat taken at that edge is dropped
-// with the rest of the stream.
+// core. The partition's reset asserts when rst_n falls, so tready falls at the first clk edge after
+// it, and port_rst_n, the port's own copy of the core reset, holds it low from the second. A beat
+// taken at the first edge is dropped with the rest of the stream.
 module fm_ingress_slice (
     input  logic        clk,
     input  logic        rst_n,
