@@ -19,8 +19,8 @@ integration in `doc/integration.rst`.
 
 ## Status
 
-Figures come from the runs named beside them. `runs/README.rst` lists every run with its record
-and commit.
+Figures come from the runs named beside them. `runs/README.rst` lists every run's record, and
+each record gives the commit it ran at.
 
 **Signed off: the partition in both revisions on route-9 (signoff-inflate-6,
 signoff-inflate-eco-2) and the base revision's top on route-13 (signoff-top-10). The resend-hole
@@ -34,7 +34,7 @@ equals the final layout (eco-frozen-14). `make signoff` therefore fails.**
 |---|---|---|---|---|
 | `inflate` | route-9 | **SIGNOFF PASS** (28 passed, 6 not applicable) | none | signoff-inflate-6 |
 | `inflate`, resend-hole | route-9 with the ECO (18 cells added, none moved) | **SIGNOFF PASS** (29 passed, 5 not applicable) | none | signoff-inflate-eco-2 |
-| `feed_merger` | route-13 | **SIGNOFF PASS** (29 passed, 5 not applicable), 4 h 58 min at 6 jobs | none | signoff-top-10 |
+| `feed_merger` | route-13 | **SIGNOFF PASS** (29 passed, 5 not applicable), 4 h 58 min at 6 jobs, at 2b972b8 (the bench before topmut-1) | none | signoff-top-10 |
 | `feed_merger`, resend-hole | route-13 (the base top's layout) | no whole run; OPEN at best | `frozen`, `goals:cells_added`, `goals:cells_moved` (`tool:`) | eco-top-elec-13, eco-frozen-14 |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
