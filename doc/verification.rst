@@ -567,9 +567,8 @@ The top's mutant checks of route-9, route-10 and route-13 (signoff-top-8, top-ch
 signoff-top-9 and signoff-top-10) drew the four mutants above again and caught 26 of 30 and 16 of
 20 in control logic. The reset synchronizer's ``'!test_mode'`` stuck at 1 is now caught by the
 ``resets`` run (above). Four control-logic mutants inside partition instances survived all four
-checks, which ran on the bench before run topmut-1. We
-built each in a copy of the RTL, in the instance that the check names, and each passed the bench
-as it then stood (run topmut-1).
+checks, which ran on the bench before run topmut-1. We built each in a copy of the RTL, in the
+instance that the check names, and each passed the bench as it then stood (run topmut-1).
 
 .. list-table::
    :header-rows: 1

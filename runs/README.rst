@@ -388,6 +388,50 @@ figures are in the records.
      - n/a
      - n/a
      - n/a
+   * - `tables-2 <tables-2.rst>`__
+     - 5af5552
+     - inflate
+     - decode front's unit bench: pass (205 to 830 cycles from a block's end to the next block's first code)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `signoff-top-10 <signoff-top-10.rst>`__
+     - 2b972b8
+     - feed_merger
+     - whole sign-off on route-13: SIGNOFF PASS (sign-off's own figures in the WNS and hold columns)
+     - 75,305 / n/a
+     - +2.1
+     - 0
+     - +7.0
+     - n/a
+     - deck clean on 878 windows
+     - die 429,550
+   * - `eco-frozen-14 <signoff-top-10.rst>`__
+     - 2b972b8
+     - feed_merger-eco
+     - ``--only frozen``: refused, "frozen.start is the final layout itself" (the ``tool:`` row stays)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `eco-top-rest-14 <signoff-top-10.rst>`__
+     - 2b972b8
+     - feed_merger-eco
+     - ``--only`` all but frozen, drc and record: stopped by hand when memory ran out, 7 checks passed before
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, eco-bench-top-1 is ``make eco-sim-feed_merger``, and timeout-conn-1 is ``make sim-feed_merger`` with the top's synthesis.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
