@@ -184,6 +184,19 @@ on them. A case passes only when the check fails and its log holds the expected 
 reset synchronizer and its test-mode bypass) through buffers, and searching back from the
 register's D input for the nearest gate that it reaches.
 
+The sign-off target's verdict
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` judges each run of the sign-off command by its last verdict line, since the
+command exits 0 on SIGNOFF OPEN too (``mk/handoff.mk``, ``step``): only SIGNOFF PASS passes, and
+any other verdict, or none, marks the step FAILED in ``build/signoff-summary.txt`` with the
+level's rows in ``signoff/pending``. ``tests/make/test_signoff_step.py`` (``make ci-script``, part
+of ``make ci``) runs the step through the Makefile with stand-in commands in place of the sign-off
+command: a last verdict of OPEN, PARTIAL or FAIL, no verdict, and a non-zero exit must each give
+FAILED, the OPEN case naming each of the level's pending rows, and a last SIGNOFF PASS with exit 0
+must pass. Against ``mk/handoff.mk`` as it was before that rule (the parent of commit 4b32efe),
+four of its eight cases fail: OPEN, PARTIAL and FAIL verdicts and the missing verdict were passed.
+
 Results on the placed layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,18 +1,22 @@
-# Continuous integration: function, coverage and mutants at both levels, the flow at full size to GDS
-# with the routed levels' check and equivalence, the early constraint checks on the placed layouts,
-# and the floorplan and scan check
+# Continuous integration: the model's and the build scripts' tests, function, coverage and mutants
+# at both levels, the flow at full size to GDS with the routed levels' check and equivalence, the
+# early constraint checks on the placed layouts, and the floorplan and scan check
 
 CI_OUT ?= build/ci
 CI_JOBS ?= 4
 
-.PHONY: ci ci-lock ci-model ci-function ci-flow ci-route ci-early ci-floorplan
+.PHONY: ci ci-lock ci-model ci-script ci-function ci-flow ci-route ci-early ci-floorplan
 
-ci: ci-lock ci-model ci-function ci-flow ci-route ci-early ci-floorplan
+ci: ci-lock ci-model ci-script ci-function ci-flow ci-route ci-early ci-floorplan
 
 ci-lock:
 	signoff lock
 
 ci-model: model-test
+
+# the build scripts' own tests (tests/make): make signoff's step against stand-in commands
+ci-script:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/make
 
 ci-function:
 	signoff run signoff/inflate.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/inflate-function

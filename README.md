@@ -110,9 +110,6 @@ Open, each with its figure:
   whole runs (signoff-top-5 to -10), and the check notes it.
 * The partition's ingress budgets, derived from the top's ingress slice (`doc/constraints.rst`),
   are judged only by the partition's own timing and our flat timing of the top (route-9, route-10).
-  The rule that `make signoff` fails unless every level ends SIGNOFF PASS was seen to fail on a
-  stand-in command that printed SIGNOFF OPEN (commit 4b32efe); no test of it is committed, since
-  the build scripts have no tests of their own.
 
 ## Use
 
