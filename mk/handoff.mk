@@ -55,7 +55,9 @@ handoff: handoff-inflate handoff-feed_merger handoff-inflate-eco handoff-feed_me
 # build/signoff-summary.txt. A sign-off step fails unless its verdict is SIGNOFF PASS, and the
 # summary then names the level's rows in signoff/pending. SIGNOFF_ARGS adds options such as
 # --record. At 8 jobs the top's run outgrew the machine's 47 GB and the out-of-memory killer ended
-# the command (signoff-top-9).
+# the command (signoff-top-9). The changed revision's steps first bring its patched copy of RTL,
+# bench and model (build/eco/src) and its design files up to the tree, since the command reads
+# them there: a copy left from an earlier tree would be signed off in place of the committed one.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_ARGS ?=
@@ -88,10 +90,10 @@ signoff-feed_merger:
 	$(call step,signoff-feed_merger,signoff run signoff/feed_merger.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS),feed_merger)
 
 signoff-inflate-eco:
-	$(call step,signoff-inflate-eco,signoff run signoff/inflate-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),inflate-eco)
+	$(call step,signoff-inflate-eco,$(MAKE) --no-print-directory eco-designs && signoff run signoff/inflate-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),inflate-eco)
 
 signoff-feed_merger-eco:
-	$(call step,signoff-feed_merger-eco,signoff run signoff/feed_merger-eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS),feed_merger-eco)
+	$(call step,signoff-feed_merger-eco,$(MAKE) --no-print-directory eco-designs && signoff run signoff/feed_merger-eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS),feed_merger-eco)
 
 signoff-checks:
 	$(call step,check-route,$(MAKE) --no-print-directory check-route)
