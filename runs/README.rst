@@ -432,6 +432,28 @@ figures are in the records.
      - n/a
      - n/a
      - n/a
+   * - `eco-frozen-15 <signoff-top-eco-1.rst>`__
+     - cdd5570
+     - feed_merger-eco
+     - ``--only frozen``: refused again, "frozen.start is the final layout itself" (the ``tool:`` row stays)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `signoff-top-eco-1 <signoff-top-eco-1.rst>`__
+     - cdd5570
+     - feed_merger-eco
+     - whole sign-off on route-13 over the changed partition: SIGNOFF OPEN, 28 passed, open only ``frozen`` and ``goals`` (the three ``tool:`` rows); sign-off's own figures in the WNS and hold columns
+     - 75,305 / n/a
+     - +2.1
+     - 0
+     - +7.0
+     - n/a
+     - deck clean on 878 windows
+     - die 429,550
 
 Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, eco-bench-top-1 is ``make eco-sim-feed_merger``, and timeout-conn-1 is ``make sim-feed_merger`` with the top's synthesis.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -508,6 +530,7 @@ Each run has a record of its own:
 * `tables-2 <tables-2.rst>`__: cycles from a block's end to the next block's first code for long block headers and blocks that code every literal
 * `topmut-1 <topmut-1.rst>`__: the four control mutants that survived the top's mutant check, three now caught by the top bench and one proved to change no output
 * `signoff-top-10 <signoff-top-10.rst>`__: whole sign-off of the top on route-13, signed off; beside it the changed top's frozen check tried again (eco-frozen-14) and a partial run of its other checks, stopped (eco-top-rest-14)
+* `signoff-top-eco-1 <signoff-top-eco-1.rst>`__: whole sign-off of the resend-hole revision's top on route-13, open only on its three ``tool:`` rows; before it the frozen check tried again (eco-frozen-15)
 
 Copy width
 ----------

@@ -13,6 +13,20 @@ feed_merger,setup_slack_ns,0.002115
 feed_merger,synth_cells,75305
 feed_merger,timed_endpoints,188219
 feed_merger,wire_length_um,1.51162e+06
+feed_merger-eco,bench_descriptor_latency_cycles,19
+feed_merger-eco,cell_area_um2,18071.6
+feed_merger-eco,core_area_um2,426453
+feed_merger-eco,die_area_um2,429549
+feed_merger-eco,excepted_endpoints,10986
+feed_merger-eco,exceptions,11
+feed_merger-eco,hold_slack_ns,0.007013
+feed_merger-eco,max_delays_ns,0.851
+feed_merger-eco,period_ns,0.851
+feed_merger-eco,power_mw,457.816
+feed_merger-eco,setup_slack_ns,0.002115
+feed_merger-eco,synth_cells,75305
+feed_merger-eco,timed_endpoints,188231
+feed_merger-eco,wire_length_um,1.51162e+06
 inflate,bench_codes_per_cycle,1
 inflate,bench_copy_bytes_per_cycle,16
 inflate,bench_copy_width_bytes,16
