@@ -18,9 +18,9 @@ Status
 The partition is **signed off** in both revisions on route-9 (signoff-inflate-6, and
 signoff-inflate-eco-2 for the resend-hole revision's partition, built by its ECO), and the base
 revision's top on route-13 (signoff-top-10). The resend-hole revision's top has the base top's
-layout byte for byte but has had no whole run, and its ``frozen`` check and two goals stay open as
-``tool:`` rows in ``signoff/pending``, so that revision is not signed off and needs the neighbor's
-approval besides. The README's Status lists every open item. The views below come from route-9's
+layout byte for byte; its whole run (signoff-top-eco-1) passed every check but its ``frozen``
+check and two goals, which stay open as ``tool:`` rows in ``signoff/pending``, so that revision is
+not signed off and needs the neighbor's approval besides. The README's Status lists every open item. The views below come from route-9's
 partition and route-13's top (``make handoff``).
 
 Delivered views
@@ -101,7 +101,8 @@ therefore have the same outline, pins, port budgets, power hookup and chain coun
 partition's routed netlist was proved equivalent to the changed RTL (eco-4 on route-9), and the
 change's bench runs and mutants pass (eco-bench-1, eco-mut-1 and, with marks on both connections
 of a book at the top, eco-bench-top-1 in :doc:`verification`). The changed partition passed its
-whole sign-off (signoff-inflate-eco-2), and the changed top has had no whole run.
+whole sign-off (signoff-inflate-eco-2); the changed top's whole run is open only on its three
+``tool:`` rows (signoff-top-eco-1).
 
 Outline and partitions
 ----------------------

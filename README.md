@@ -24,22 +24,22 @@ each record gives the commit it ran at.
 
 **Signed off: the partition in both revisions on route-9 (signoff-inflate-6,
 signoff-inflate-eco-2) and the base revision's top on route-13 (signoff-top-10). The resend-hole
-revision's top is not signed off, so that revision is not: its layout is the base top's byte for
-byte, and its `slack` (+2.1 ps, +7.0 ps), `electrical` and `corners` pass (eco-top-elec-13), but it
-has had no whole run, and its `frozen` check and the goals `cells_added` and `cells_moved` stay
-open as three `tool:` rows in `signoff/pending`, since the command refuses a frozen start that
-equals the final layout (eco-frozen-14). `make signoff` therefore fails.**
+revision's top is not signed off, so that revision is not: its whole run (signoff-top-eco-1) ends
+SIGNOFF OPEN with 28 checks passed and only `frozen` and `goals` open, on the three `tool:` rows in
+`signoff/pending` (the command refuses a frozen start that equals the final layout, and the
+changed top's layout is the base top's byte for byte; tried again in eco-frozen-15). `make
+signoff` therefore fails.**
 
 | Level and revision | Layout | Verdict | Open rows in `signoff/pending` | Run |
 |---|---|---|---|---|
 | `inflate` | route-9 | **SIGNOFF PASS** (28 passed, 6 not applicable) | none | signoff-inflate-6 |
 | `inflate`, resend-hole | route-9 with the ECO (18 cells added, none moved) | **SIGNOFF PASS** (29 passed, 5 not applicable) | none | signoff-inflate-eco-2 |
 | `feed_merger` | route-13 | **SIGNOFF PASS** (29 passed, 5 not applicable), 4 h 58 min at 6 jobs, at 2b972b8 (the bench before topmut-1) | none | signoff-top-10 |
-| `feed_merger`, resend-hole | route-13 (the base top's layout) | no whole run; OPEN at best | `frozen`, `goals:cells_added`, `goals:cells_moved` (`tool:`) | eco-top-elec-13, eco-frozen-14 |
+| `feed_merger`, resend-hole | route-13 (the base top's layout) | **SIGNOFF OPEN** (28 passed, 4 not applicable; open: `frozen`, `goals`), 4 h 39 min at 6 jobs, at cdd5570 on the changed sources of 84f459a (the top bench before topmut-1) | `frozen`, `goals:cells_added`, `goals:cells_moved` (`tool:`) | signoff-top-eco-1, eco-frozen-15 |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.851 ns at SS with OCV, routed, at both levels | sign-off's own: inflate setup +35.4 ps, hold +9.9 ps (route-9); feed_merger setup +2.1 ps, hold +7.0 ps on route-13, in both revisions (flow's timing: +22.8 and +10.3 ps, +5.9 and +7.1 ps) | signoff-inflate-6, signoff-top-10, eco-top-elec-13, route-9, route-13 |
+| Core clock 0.851 ns at SS with OCV, routed, at both levels | sign-off's own: inflate setup +35.4 ps, hold +9.9 ps (route-9); feed_merger setup +2.1 ps, hold +7.0 ps on route-13, in both revisions (flow's timing: +22.8 and +10.3 ps, +5.9 and +7.1 ps) | signoff-inflate-6, signoff-top-10, signoff-top-eco-1, route-9, route-13 |
 | Flat timing across the hierarchy, every mode and corner | route-13: worst setup +5.2 ps (slow, func), worst hold +7.1 ps (fast); with the changed partition +6.3 ps, +7.1 ps | route-13 (`make checks`, `make checks-eco`) |
 | One code per cycle while decoding (at least 0.99) | 1.000 codes per cycle; 1.000 with resend holes marked (changed revision) | signoff-inflate-6, signoff-inflate-eco-2 |
 | One copy width per cycle on long copies (at least 0.95) | 16.0 of 16 bytes | signoff-inflate-6 |
@@ -53,10 +53,10 @@ equals the final layout (eco-frozen-14). `make signoff` therefore fails.**
 | L outline, notch a third of the box, channels at most 12 um | notch 0.3333, widest channel 10.84 um; all 304 ingress port buffers in their channels (R8) | route-13 (`make check-floorplan`) |
 | Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,007), top 24 of its own (longest 1,295); all 16 and 88 chains shift, and with the changed partition too | route-9, route-13 (`make checks`, `make checks-eco`) |
 | No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-13 (`make checks`) |
-| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate 0.67%; feed_merger VDD 1.83%, VSS 1.78% (route-13) | signoff-inflate-6, signoff-top-10 |
-| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; changed partition the same; feed_merger 26 of 30 and 16 of 20 (three of the four control survivors fail the bench since topmut-1, not yet in a mutant check) | signoff-inflate-6, signoff-inflate-eco-2, signoff-top-10 |
-| Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; changed partition the same; feed_merger above 90% (sign-off's `coverage` PASS on route-13; 97.3% and 94.6% in the function run top-func-2 at 056ab5f) | signoff-inflate-6, signoff-inflate-eco-2, signoff-top-10 |
-| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.6 s; feed_merger 12 runs, 77 s in sign-off's count | signoff-inflate-6, signoff-top-10 |
+| Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate 0.67%; feed_merger VDD 1.83%, VSS 1.78% (route-13), the same in the changed revision | signoff-inflate-6, signoff-top-10, signoff-top-eco-1 |
+| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; changed partition the same; feed_merger 26 of 30 and 16 of 20 (three of the four control survivors fail the bench since topmut-1, not yet in a mutant check); changed top 26 of 30 and 17 of 20 on the bench before topmut-1 | signoff-inflate-6, signoff-inflate-eco-2, signoff-top-10, signoff-top-eco-1 |
+| Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; changed partition the same; feed_merger above 90% (sign-off's `coverage` PASS on route-13; 97.3% and 94.6% in the function run top-func-2 at 056ab5f); changed top 97.4% and 94.8% | signoff-inflate-6, signoff-inflate-eco-2, signoff-top-10, signoff-top-eco-1 |
+| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.6 s; feed_merger 12 runs, 77 s in sign-off's count (69 s in the changed top's run) | signoff-inflate-6, signoff-top-10, signoff-top-eco-1 |
 | ECO: at most 150 cells added and 2% moved per partition | 18 added (11 and 7 of hold repair), 0 moved (sign-off's goals), proved equal to the patched RTL | signoff-inflate-eco-2, eco-4 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
@@ -69,17 +69,23 @@ scan-selftest-1); our own scan shift, four-state reset and flat timing checks on
 an RTL patch, model, bench runs, and ECO of route-9's partition under the base top's layout
 (eco-4); the hand-off views of both revisions with an SDC for each mode (`make handoff`); SIGNOFF
 PASS of the partition in both revisions on route-9 (signoff-inflate-6, signoff-inflate-eco-2) and
-of the base revision's top on route-13 (signoff-top-10).
+of the base revision's top on route-13 (signoff-top-10); a whole run of the resend-hole revision's
+top with every check passed but the three `tool:` rows (signoff-top-eco-1).
 
 Open, each with its figure:
 
-* The resend-hole revision's top has had no whole run, and one `make signoff` of a clean
-  checkout has not been run. On route-13 the changed top passes `slack`, `electrical`, `corners`
-  and `parasitics` (eco-top-elec-13). Its `frozen` table and two goals cannot run (the `tool:`
-  rows above, tried again with sign-off 1.6d, eco-frozen-14); `make top-eco-unchanged` holds its
-  layout to the base's byte for byte instead. A whole run of the top takes about 5 hours at 6
-  jobs, most of it in DRC and the timing audits, and the machine's 47 GB allow one at a time (eco-top-rest-14, beside
-  signoff-top-10, had to be stopped).
+* The resend-hole revision's top: its whole run (signoff-top-eco-1) passed every check but
+  `frozen` and the goals `cells_added` and `cells_moved`, which the command cannot run for it (the
+  `tool:` rows above, refused again with sign-off 1.6d in eco-frozen-15); `make top-eco-unchanged`
+  holds its layout to the base's byte for byte instead. That run read the changed sources of
+  commit 84f459a, whose top bench is the one before topmut-1 (RTL the same but for comments), as
+  signoff-top-10 did for the base top. In it the control mutant 109, the resend-hole stop's reset
+  inverted in u_inflate2, survived: no run of the changed top's bench marks resend holes
+  (`book_holes` runs only in `make eco-sim-feed_merger`), and no better test has been written yet.
+* One `make signoff` of a clean checkout has not been run: its steps add up to about 12 hours
+  (both levels' layouts, two partition runs of about 48 minutes, and two top runs of 4.7 to 5
+  hours, one at a time, since the 47 GB allow one), more than a session of this machine lasts, so
+  each level's run was made on its own (the run records above).
 * The resend-hole ECO reads the netlist: it follows the logic behind each load of the loop's
   `active` to the registers it reaches. A synthesis that forms the decode enable and
   decode_control's end check in one gate would stop it, and only the equivalence check and the
