@@ -5,6 +5,7 @@ on a last verdict line of SIGNOFF PASS, and list the level's rows in signoff/pen
 Each case runs the step macro through the project's Makefile, with a stand-in in place of the
 command and the build folder in a temporary directory, and reads the summary line it writes.
 """
+import os
 import subprocess
 from pathlib import Path
 
@@ -30,10 +31,12 @@ def run_step(tmp_path, script, level=LEVEL):
     extra.write_text("step-selftest:\n\t$(call step,selftest,%s,%s)\n" % (stand_in, level))
     build = tmp_path / "build"
     build.mkdir()
+    # an outer make's flags (a dry run, a job server) must not reach this one
+    env = {k: v for k, v in os.environ.items() if k not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     result = subprocess.run(
         ["make", "--no-print-directory", "-f", "Makefile", "-f", str(extra),
          "BUILD=%s" % build, "step-selftest"],
-        cwd=ROOT, capture_output=True, text=True, timeout=120)
+        cwd=ROOT, env=env, capture_output=True, text=True, timeout=120)
     assert result.returncode == 0, result.stdout + result.stderr
     summary = (build / "signoff-summary.txt").read_text().splitlines()
     assert len(summary) == 1, summary
