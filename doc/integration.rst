@@ -20,8 +20,8 @@ signoff-inflate-eco-2 for the resend-hole revision's partition, built by its ECO
 revision's top on route-13 (signoff-top-10). The resend-hole revision's top has the base top's
 layout byte for byte; its whole run (signoff-top-eco-1) passed every check but its ``frozen``
 check and two goals, which stay open as ``tool:`` rows in ``signoff/pending``, so that revision is
-not signed off and needs the neighbor's approval besides. The README's Status lists every open item. The views below come from route-9's
-partition and route-13's top (``make handoff``).
+not signed off and needs the neighbor's approval besides. The README's Status lists every open
+item. The views below come from route-9's partition and route-13's top (``make handoff``).
 
 Delivered views
 ---------------

@@ -1,5 +1,5 @@
 signoff-top-eco-1: whole sign-off of the resend-hole revision's top on route-13, open on its three tool rows
-==========================================================================================================
+============================================================================================================
 
 ``make signoff-feed_merger-eco SIGNOFF_TOP_JOBS=6 SIGNOFF_ARGS=--record`` (``signoff run
 signoff/feed_merger-eco.toml -j 6 --record``) at commit cdd5570, with sign-off 1.6d, on route-13's
