@@ -261,6 +261,59 @@ def literal_block(writer, data, runs):
     dynamic_block(writer, 0, literal_lengths, distance_lengths, code_lengths, sequence, symbols)
 
 
+def full_lengths(count, rng):
+    """Code lengths of a complete code over count symbols that uses every length from 3 to 15:
+    one symbol of each length, then for each further symbol the shortest length that still leaves
+    the rest of the code space fillable, in a random order."""
+    lengths = list(range(3, 16))
+    space = (1 << 15) - sum(1 << (15 - length) for length in lengths)
+    for left in range(count - len(lengths), 0, -1):
+        length = next(length for length in range(3, 16)
+                      if left - 1 <= space - (1 << (15 - length)) <= (left - 1) << 12)
+        lengths.append(length)
+        space -= 1 << (15 - length)
+    assert space == 0 and len(lengths) == count
+    rng.shuffle(lengths)
+    return lengths
+
+
+def extra_code(value, bases, extras):
+    """(index, extra value, extra bits) of a length or distance; 258 is length symbol 285."""
+    index = max(i for i, base in enumerate(bases) if base <= value)
+    assert value - bases[index] < (1 << extras[index])
+    return index, value - bases[index], extras[index]
+
+
+def full_header_block(writer, rng):
+    """A dynamic block, non-final, with 286 literal/length and 30 distance codes whose 316 code
+    lengths are all nonzero (3 to 15 bits) and each sent as a code-length symbol of its own (no
+    16, 17 or 18); then 300 literals, 20 copies of length 3 to 258 and distance 1 to 300, and the
+    end-of-block code. Returns the block's decoded bytes, given one byte before it in the message."""
+    literal_lengths = full_lengths(286, rng)
+    distance_lengths = full_lengths(30, rng)
+    sequence = [(length, 0) for length in literal_lengths + distance_lengths]
+    length_counts = [0] * 19
+    for symbol, _ in sequence:
+        length_counts[symbol] += 1
+    code_lengths = huffman_lengths(length_counts, 7)
+    data = bytearray(rng.randrange(256) for _ in range(300))
+    symbols = [("literal", byte, 0, 0) for byte in data]
+    copy_lengths = [3, 258] + [rng.randint(3, 258) for _ in range(18)]
+    distances = [1, 300] + [rng.randint(1, 300) for _ in range(18)]
+    for length, distance in zip(copy_lengths, distances):
+        index, extra, bits = extra_code(length, deflate_model.LENGTH_BASE,
+                                        deflate_model.LENGTH_EXTRA)
+        symbols.append(("literal", 257 + index, extra, bits))
+        index, extra, bits = extra_code(distance, deflate_model.DISTANCE_BASE,
+                                        deflate_model.DISTANCE_EXTRA)
+        symbols.append(("distance", index, extra, bits))
+        for _ in range(length):
+            data.append(data[-distance])
+    symbols.append(("literal", 256, 0, 0))
+    dynamic_block(writer, 0, literal_lengths, distance_lengths, code_lengths, sequence, symbols)
+    return bytes(data)
+
+
 def sync_tail(writer):
     """The empty stored block of a sync flush, without its 00 00 FF FF (which the sender removes)."""
     writer.value(0, 1)
@@ -561,16 +614,23 @@ def main():
         blocks += [(text, True), (text, False)]
     for _ in range(2):
         blocks.append((bytes(rng.randrange(256) for _ in range(2000)), False))
+    blocks += [(None, False)] * 2
     for data, runs in blocks:
         writer = BitWriter()
         writer.value(0, 1)
         writer.value(1, 2)
         writer.code(0b00110000 + ord("{"), 8)                          # fixed literal
         writer.code(0, 7)                                            # end of block
-        literal_block(writer, data, runs)
+        if data is None:
+            data = full_header_block(writer, rng)
+        else:
+            literal_block(writer, data, runs)
         payload = sync_tail(writer)
         out, codes = deflate_model.inflate(payload + TAIL, connection.history)
         assert out == b"{" + data
+        window = bytes(connection.history[-32768:])
+        inflater = zlib.decompressobj(-15, zdict=window) if window else zlib.decompressobj(-15)
+        assert inflater.decompress(payload + TAIL) == out
         connection.stream += frame(payload, OPCODE_BINARY, rsv1=True)
         connection.events.append(("message", 0b0000, b"{" + data, END, 0))
         connection.history += out
