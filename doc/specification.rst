@@ -79,9 +79,9 @@ order.
      - ``inflate_front``
      - Reads each DEFLATE block header, decodes the code-length code and the literal/length and
        distance code lengths, and builds the block's tables into one of the two symbol tables.
-       Reading a block's header and building its tables takes about 200 to 830 cycles, more for
-       more code-length symbols and codes (360 for a fixed block), and no code is decoded
-       meanwhile (runs tables-1 and tables-2).
+       Reading a block's header and building its tables takes about 200 to 1,010 cycles, more
+       for more code-length symbols and codes (360 for a fixed block), and no code is decoded
+       meanwhile (runs tables-1 to tables-3).
    * - Code decoder
      - ``inflate_front``
      - Decodes one Huffman code per cycle, with its extra bits, into literal, length and

@@ -454,6 +454,28 @@ figures are in the records.
      - n/a
      - deck clean on 878 windows
      - die 429,550
+   * - `tables-3 <tables-3.rst>`__
+     - 64b5b93
+     - inflate
+     - decode front's unit bench: pass (1,008 cycles from a block's end to the first code of a block with the longest header)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `eco-frozen-16 <eco-frozen-16.rst>`__
+     - 6f14d96
+     - feed_merger-eco
+     - ``--only frozen``: refused again, "frozen.start is the final layout itself" (the ``tool:`` row stays)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, eco-bench-top-1 is ``make eco-sim-feed_merger``, and timeout-conn-1 is ``make sim-feed_merger`` with the top's synthesis.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -531,6 +553,8 @@ Each run has a record of its own:
 * `topmut-1 <topmut-1.rst>`__: the four control mutants that survived the top's mutant check, three now caught by the top bench and one proved to change no output
 * `signoff-top-10 <signoff-top-10.rst>`__: whole sign-off of the top on route-13, signed off; beside it the changed top's frozen check tried again (eco-frozen-14) and a partial run of its other checks, stopped (eco-top-rest-14)
 * `signoff-top-eco-1 <signoff-top-eco-1.rst>`__: whole sign-off of the resend-hole revision's top on route-13, open only on its three ``tool:`` rows; before it the frozen check tried again (eco-frozen-15)
+* `tables-3 <tables-3.rst>`__: cycles from a block's end to the first code of a block with the longest header (316 code lengths sent one by one)
+* `eco-frozen-16 <eco-frozen-16.rst>`__: the changed top's frozen check tried again with sign-off 1.6d
 
 Copy width
 ----------

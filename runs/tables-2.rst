@@ -35,7 +35,6 @@ tables-1 gives: ``fixed`` 360, ``dynamic`` 228 to 360, ``strategies`` 216 to 242
 348, ``long`` 245.
 
 So the span grows with the number of code-length symbols in the header and with the number of
-codes that the tables hold, and a block that codes every literal takes about 830 cycles. The
-specification's row of the header decoder and table builder gives about 200 to 830 cycles from
-these runs. Longer spans are possible for blocks whose distance code is large as well, since only
-two distance codes are sent here; none was measured.
+codes that the tables hold, and a block that codes every literal takes about 830 cycles. Longer
+spans are possible for blocks whose distance code is large as well, since only two distance codes
+are sent here. Run tables-3 measures the longest header.
