@@ -27,7 +27,7 @@ signoff-inflate-eco-2) and the base revision's top on route-13 (signoff-top-10).
 revision's top is not signed off, so that revision is not: its whole run (signoff-top-eco-1) ends
 SIGNOFF OPEN with 28 checks passed and only `frozen` and `goals` open, on the three `tool:` rows in
 `signoff/pending` (the command refuses a frozen start that equals the final layout, and the
-changed top's layout is the base top's byte for byte; tried again in eco-frozen-15). `make
+changed top's layout is the base top's byte for byte; tried again in eco-frozen-16). `make
 signoff` therefore fails.**
 
 | Level and revision | Layout | Verdict | Open rows in `signoff/pending` | Run |
@@ -35,7 +35,7 @@ signoff` therefore fails.**
 | `inflate` | route-9 | **SIGNOFF PASS** (28 passed, 6 not applicable) | none | signoff-inflate-6 |
 | `inflate`, resend-hole | route-9 with the ECO (18 cells added, none moved) | **SIGNOFF PASS** (29 passed, 5 not applicable) | none | signoff-inflate-eco-2 |
 | `feed_merger` | route-13 | **SIGNOFF PASS** (29 passed, 5 not applicable), 4 h 58 min at 6 jobs, at 2b972b8 (the bench before topmut-1) | none | signoff-top-10 |
-| `feed_merger`, resend-hole | route-13 (the base top's layout) | **SIGNOFF OPEN** (28 passed, 4 not applicable; open: `frozen`, `goals`), 4 h 39 min at 6 jobs, at cdd5570 on the changed sources of 84f459a (the top bench before topmut-1) | `frozen`, `goals:cells_added`, `goals:cells_moved` (`tool:`) | signoff-top-eco-1, eco-frozen-15 |
+| `feed_merger`, resend-hole | route-13 (the base top's layout) | **SIGNOFF OPEN** (28 passed, 4 not applicable; open: `frozen`, `goals`), 4 h 39 min at 6 jobs, at cdd5570 on the changed sources of 84f459a (the top bench before topmut-1) | `frozen`, `goals:cells_added`, `goals:cells_moved` (`tool:`) | signoff-top-eco-1, eco-frozen-16 |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
@@ -76,7 +76,7 @@ Open, each with its figure:
 
 * The resend-hole revision's top: its whole run (signoff-top-eco-1) passed every check but
   `frozen` and the goals `cells_added` and `cells_moved`, which the command cannot run for it (the
-  `tool:` rows above, refused again with sign-off 1.6d in eco-frozen-15); `make top-eco-unchanged`
+  `tool:` rows above, refused again with sign-off 1.6d in eco-frozen-16); `make top-eco-unchanged`
   holds its layout to the base's byte for byte instead. That run read the changed sources of
   commit 84f459a, whose top bench is the one before topmut-1 (RTL the same but for comments), as
   signoff-top-10 did for the base top. In it the control mutant 109, the resend-hole stop's reset
