@@ -3,6 +3,7 @@
 # only, changes none of its outputs, and that a copy which never loads them is told apart; exits 1
 # otherwise. Usage: tests/unit/abort_flags/run.sh [build folder], from the repository root.
 set -u
+. tests/unit/induction.sh
 out=${1:-build/abort_flags}
 mkdir -p "$out"
 rtl=rtl/inflate/link_transmitter.sv
@@ -21,15 +22,10 @@ sed -e 's/^module link_transmitter #(/module link_transmitter_copy #(/' $rtl \
 # hold only for a receiver that returns no more credits than it was given, and the free inputs
 # here return any.
 prove() {
-    local log="$out/$1.log"
-    yosys -p "read_slang --top abort_flags_check -j 1 $rtl $out/$1.sv tests/unit/abort_flags/abort_flags_check.sv;
-              proc; delete t:\$check a:src=*abort_flags_check.sv* %d; opt_clean; async2sync; dffunmap;
-              sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 6" > "$log" 2>&1
-    if grep -q 'Induction step proven: SUCCESS!' "$log"; then verdict=proven
-    elif grep -q 'FAIL!' "$log"; then verdict=differs
-    else verdict=unknown; fi
-    if [ "$verdict" = "$2" ]; then echo "pass abort_flags $1: $verdict"
-    else echo "FAIL abort_flags $1: $verdict, expected $2, see $log"; failed=1; fi
+    induction_check abort_flags "$1" "$2" "$out/$1.log" \
+        "read_slang --top abort_flags_check -j 1 $rtl $out/$1.sv tests/unit/abort_flags/abort_flags_check.sv;
+         proc; delete t:\$check a:src=*abort_flags_check.sv* %d; opt_clean; async2sync; dffunmap;
+         sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 6" || failed=1
 }
 
 prove every_accept proven
