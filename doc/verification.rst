@@ -1174,6 +1174,16 @@ By hand, the patched top bench built without ``HOLE_STOP_PROBES``, as sign-off b
 ``control`` and failed ``book_holes`` on the missing define. Its preprocessed text has no
 reference inside ``dut``, and with the define it has five.
 
+Sign-off's mutant check of the changed top (signoff-top-eco-1) drew one control mutant that no
+top run reaches: the reset value of ``hole_stop`` in ``decode_loop`` inverted, in ``u_inflate2``.
+It changes no output. The stop is read by the decode enable alone, which also needs ``active``, and
+``active`` is reset with the stop, so in the one cycle after a reset where the two values of the
+stop differ the loop is idle. ``tests/unit/hole_stop/run.sh`` applies ``eco/10-rtl.patch`` to a copy
+of the RTL, checks that the enable is the stop's only reader, and puts a second stop with the
+mutant's reset value beside the real one. Yosys's temporal induction (``sat -tempinduct``) then
+proves that the two agree in every cycle where ``active`` is high, and finds a cycle where they
+differ for a second stop held at 1.
+
 Not checked in the changed revision:
 
 * ``book_holes`` in sign-off. The changed top's design file keeps its 12 runs, the most that
