@@ -135,11 +135,12 @@ eco-sim-feed_merger: eco-model-check eco-bench-constants $(ECO_DESIGNS)/feed_mer
 	$(ECO_TOP_BENCH)/obj/feed_merger_tb
 	$(call eco_bench_runs,$(ECO_TOP_BENCH)/obj,$(ECO_SRC)/tb/vectors,$(call bench_runs,feed_merger) $(ECO_TOP_HOLE_RUNS),$(ECO_TOP_BENCH)/logs,feed_merger)
 
-# The marked run must fail on the frozen RTL, on a decode enable that ignores the stop, and on a
-# stop that takes effect a cycle late
+# The marked run must fail on the frozen RTL, on a decode enable that ignores the stop, on a stop
+# that takes effect a cycle late, and on the stop's reset condition inverted, which holds the stop
+# at 0 (a control mutant that sign-off's mutant check of the changed top draws)
 ECO_TOP_SELFTEST := $(ECO)/bench_selftest_feed_merger
 ECO_RTL_LOOP := $(ECO_SRC)/rtl/inflate/decode_loop.sv
-ECO_TOP_SELFTEST_CASES := frozen enable_ignores_stop late_stop
+ECO_TOP_SELFTEST_CASES := frozen enable_ignores_stop late_stop reset_inverted
 
 eco-bench-selftest-feed_merger: $(ECO_TOP_VECTORS)
 	@for case in $(ECO_TOP_SELFTEST_CASES); do \
@@ -153,13 +154,16 @@ eco-bench-selftest-feed_merger: $(ECO_TOP_VECTORS)
 	sed -i -e 's/^    logic hole_stop;$$/&\n    logic hole_late;/' \
 	  -e 's/^            hole_stop <= hole_marked;$$/            hole_late <= hole_marked;\n            hole_stop <= hole_late;/' \
 	  $(ECO_TOP_SELFTEST)/late_stop/src/rtl/inflate/decode_loop.sv
-	@for case in enable_ignores_stop late_stop; do \
+	sed -i '/^        if (!rst_n) begin$$/{N;s/^        if (!rst_n) begin\n\(            hole_stop <= \)/        if (rst_n) begin\n\1/}' \
+	  $(ECO_TOP_SELFTEST)/reset_inverted/src/rtl/inflate/decode_loop.sv
+	@for case in enable_ignores_stop late_stop reset_inverted; do \
 	  if cmp -s $(ECO_RTL_LOOP) $(ECO_TOP_SELFTEST)/$$case/src/rtl/inflate/decode_loop.sv; then \
 	    echo "the $$case copy is unchanged"; exit 1; fi; \
 	done
 	$(call eco_bench_build,$(ECO_TOP_SELFTEST)/frozen/src,$(ECO_TOP_SELFTEST)/frozen/obj,feed_merger,$(ECO_TOP_PROBES))
 	$(call eco_bench_build,$(ECO_TOP_SELFTEST)/enable_ignores_stop/src,$(ECO_TOP_SELFTEST)/enable_ignores_stop/obj,feed_merger,$(ECO_TOP_PROBES))
 	$(call eco_bench_build,$(ECO_TOP_SELFTEST)/late_stop/src,$(ECO_TOP_SELFTEST)/late_stop/obj,feed_merger,$(ECO_TOP_PROBES))
+	$(call eco_bench_build,$(ECO_TOP_SELFTEST)/reset_inverted/src,$(ECO_TOP_SELFTEST)/reset_inverted/obj,feed_merger,$(ECO_TOP_PROBES))
 	@status=0; for case in $(ECO_TOP_SELFTEST_CASES); do \
 	  echo "== $$case"; \
 	  if $(MAKE) --no-print-directory -s eco-bench-selftest-feed_merger-run ECO_SELFTEST_CASE=$$case; then \
