@@ -538,14 +538,15 @@ OR, and the slot mutant is on byte lane 21 (``to_next[21]``).
        input A, the shift gathered from lanes 0 to 6, which the OR passes on only when lane 7
        ends a run too. A run of digits is one unbroken group of lanes (lanes after the key, up to
        the first non-digit, within a prefix of valid lanes), so ``run_end`` has at most one bit
-       set and input A is zero whenever lane 7 ends the run. That mutant changes nothing; this is
-       by reading the RTL, not a proof.
+       set and input A is zero whenever lane 7 ends the run. That mutant changes nothing.
+       ``tests/unit/equivalent_mutants/run.sh`` proves that ``run_end`` never has two bits set.
    * - The slot write of a chunk's bytes that run into the next word stuck at 0 for one bank and
        byte lane (``inflate_copy``, ``u_inflate0``)
      - The ``streams`` run fails on every bank for byte lanes 0 to 14. No byte of lanes 15 to 31
        ever goes to the next word: a chunk holds at most ``COPY_BYTES`` (16) bytes, so one that
        runs over starts on lane 17 or later and reaches lanes 0 to 14 only. The mutant on lanes
-       15 to 31 changes nothing, and sign-off drew lane 21 (by reading the RTL, not a proof).
+       15 to 31 changes nothing, and sign-off drew lane 21. ``tests/unit/equivalent_mutants``
+       proves that no write of the copy engine sets ``to_next`` on lanes 15 to 31.
    * - Bit 21 of ``PART0`` ``BYTES`` stuck at 0
      - The ``long_message`` run sends 2,097,152 bytes through partition 0. The copy engine takes
        137,048 cycles for them from the start of the streams to the last descriptor, against the
@@ -560,8 +561,9 @@ OR, and the slot mutant is on byte lane 21 (``to_next[21]``).
    * - The test ``stored_remaining == 16'd0`` stuck at 0 where it sets the stored block's count
        (``decode_control``, ``u_inflate3``)
      - Changes nothing. With the count at zero the byte count of a step is zero as well, so the
-       count stays zero either way. Stuck at 0 as the whole condition of ``STORED_COPY``, it
-       stops every compressed message on connection 3 and the ``streams`` run fails.
+       count stays zero either way, which ``tests/unit/equivalent_mutants`` proves. Stuck at 0 as
+       the whole condition of ``STORED_COPY``, it stops every compressed message on connection 3
+       and the ``streams`` run fails.
 
 The top's mutant checks of route-9, route-10 and route-13 (signoff-top-8, top-checks-10,
 signoff-top-9 and signoff-top-10) drew the four mutants above again and caught 26 of 30 and 16 of
@@ -603,6 +605,19 @@ instance that the check names, and each passed the bench as it then stood (run t
        copied again. This needs two copies of one distance of 16 bytes or more in a row, which
        ``streams`` sends on connection 2. On the mutant the message runs on past its last beat,
        and the run fails there and at the watchdog.
+
+With the bench of topmut-1, sign-off's function checks alone (run topmut-2, ``--only
+lock,design,bench,coverage,mutants``) caught 26 of 30 mutants and 19 of 20 in control logic at the
+top. The survivors are the four of the first table, all of which change nothing, and the
+``abort_flags`` mutant, proved above.
+
+``tests/unit/equivalent_mutants/run.sh`` holds the proofs for three of the four (the symbol table
+enable is still by reading the RTL). For each it puts the claim as an assertion into a copy of the
+module (``extract_fields``, ``decode_control`` or ``inflate_copy`` at ``COPY_BYTES`` 16), reads the
+memory macros as black boxes with free outputs, and proves the assertion by Yosys's temporal
+induction (``sat -tempinduct``) over free inputs. Each claim must also fail on a copy with one line
+of the RTL broken, and a log without the assertion counts as a failure. The proofs take about
+18 minutes, most of it for the copy engine, and run outside ``make ci``.
 
 Resets that fall at any time
 ----------------------------
@@ -1151,8 +1166,10 @@ The bench took 133 s to build on 4 threads, and the whole target 283 s.
        every one of which decode ran at u + 2. Connections 0 and 1 stopped together for 160
        cycles. No ingress lag, 37 descriptors checked for order across tids.
 
-``make eco-bench-selftest-feed_merger`` builds three damaged copies and fails unless
-``book_holes`` fails on each. It passed at the same commit in 384 s.
+``make eco-bench-selftest-feed_merger`` builds four damaged copies and fails unless
+``book_holes`` fails on each. The first three passed at the same commit in 384 s, and all four at
+commit 276c781 in 508 s (run selftest-top-2), where each copy first failed in cycle 2566 (2564 in
+the first run).
 
 .. list-table::
    :header-rows: 1
@@ -1169,20 +1186,21 @@ The bench took 133 s to build on 4 threads, and the whole target 283 s.
      - Decode in the first cycle of 8 of the 9 stops. The ninth is the one where the decoder
        waits for the marked beat's bits. No stop is followed by decode at u + 2, so the run-level
        check fails as well.
+   * - The patched RTL with ``rst_n`` inverted in the reset of ``hole_stop`` (run
+       selftest-top-2, at commit 276c781)
+     - ``connection 0: decode in cycle 2566, inside the resend-hole stop from cycle 2566``
 
 By hand, the patched top bench built without ``HOLE_STOP_PROBES``, as sign-off builds it, passed
 ``control`` and failed ``book_holes`` on the missing define. Its preprocessed text has no
 reference inside ``dut``, and with the define it has five.
 
-Sign-off's mutant check of the changed top (signoff-top-eco-1) drew one control mutant that no
-top run reaches: the reset value of ``hole_stop`` in ``decode_loop`` inverted, in ``u_inflate2``.
-It changes no output. The stop is read by the decode enable alone, which also needs ``active``, and
-``active`` is reset with the stop, so in the one cycle after a reset where the two values of the
-stop differ the loop is idle. ``tests/unit/hole_stop/run.sh`` applies ``eco/10-rtl.patch`` to a copy
-of the RTL, checks that the enable is the stop's only reader, and puts a second stop with the
-mutant's reset value beside the real one. Yosys's temporal induction (``sat -tempinduct``) then
-proves that the two agree in every cycle where ``active`` is high, and finds a cycle where they
-differ for a second stop held at 1.
+Sign-off's mutant check of the changed top (signoff-top-eco-1, and topmut-eco-2 on the bench of
+topmut-1) keeps one control mutant alive that only ``book_holes`` reaches: ``rst_n`` inverted in
+the reset of ``hole_stop`` in ``decode_loop`` (``u_inflate2``). The stop is then cleared in every
+cycle out of reset, so decode goes on through every hole, as in the copy whose decode enable
+ignores the stop. ``make eco-bench-selftest-feed_merger`` builds this mutant as a fourth copy,
+``reset_inverted``, and ``book_holes`` fails on it (run selftest-top-2). Sign-off does not play
+``book_holes`` (below), so its count keeps the mutant as a survivor.
 
 Not checked in the changed revision:
 

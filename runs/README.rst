@@ -476,6 +476,61 @@ figures are in the records.
      - n/a
      - n/a
      - n/a
+   * - `topmut-2 <topmut-2.rst>`__
+     - 1166b18
+     - feed_merger
+     - ``--only lock,design,bench,coverage,mutants`` on the bench of topmut-1: pass, mutants 26 of 30 and 19 of 20 in control logic
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `topmut-eco-2 <topmut-2.rst>`__
+     - 741ee6c
+     - feed_merger-eco
+     - the same on the changed top: pass, mutants 26 of 30 and 18 of 20 (survivor 109 reached only by ``book_holes``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `equiv-mutants-1 <topmut-2.rst>`__
+     - 61cf354
+     - inflate
+     - ``tests/unit/equivalent_mutants``: survivors 3, 4 and 7 proved to change nothing, each claim failing on a broken copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `selftest-top-2 <topmut-2.rst>`__
+     - 276c781
+     - feed_merger-eco
+     - ``make eco-bench-selftest-feed_merger``: ``book_holes`` fails on all four damaged copies, mutant 109 among them
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `eco-sim-top-2 <topmut-2.rst>`__
+     - 741ee6c
+     - feed_merger-eco
+     - ``make eco-sim-feed_merger``: 13 of 13 runs pass, ``book_holes`` among them
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, eco-bench-top-1 is ``make eco-sim-feed_merger``, and timeout-conn-1 is ``make sim-feed_merger`` with the top's synthesis.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -555,6 +610,7 @@ Each run has a record of its own:
 * `signoff-top-eco-1 <signoff-top-eco-1.rst>`__: whole sign-off of the resend-hole revision's top on route-13, open only on its three ``tool:`` rows; before it the frozen check tried again (eco-frozen-15)
 * `tables-3 <tables-3.rst>`__: cycles from a block's end to the first code of a block with the longest header (316 code lengths sent one by one)
 * `eco-frozen-16 <eco-frozen-16.rst>`__: the changed top's frozen check tried again with sign-off 1.6d
+* `topmut-2 <topmut-2.rst>`__: the top's mutant check on the bench of topmut-1 at both tops (with topmut-eco-2), proofs for three survivors (equiv-mutants-1), and the changed top's mutant 109 (selftest-top-2, eco-sim-top-2)
 
 Copy width
 ----------

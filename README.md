@@ -54,7 +54,7 @@ signoff` therefore fails.**
 | Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,007), top 24 of its own (longest 1,295); all 16 and 88 chains shift, and with the changed partition too | route-9, route-13 (`make checks`, `make checks-eco`) |
 | No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-13 (`make checks`) |
 | Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate 0.67%; feed_merger VDD 1.83%, VSS 1.78% (route-13), the same in the changed revision | signoff-inflate-6, signoff-top-10, signoff-top-eco-1 |
-| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; changed partition the same; feed_merger 26 of 30 and 16 of 20 (three of the four control survivors fail the bench since topmut-1, not yet in a mutant check); changed top 26 of 30 and 17 of 20 on the bench before topmut-1 | signoff-inflate-6, signoff-inflate-eco-2, signoff-top-10, signoff-top-eco-1 |
+| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; changed partition the same; feed_merger 26 of 30 and 19 of 20 on the bench of topmut-1 (16 of 20 before it, signoff-top-10); changed top 26 of 30 and 18 of 20 (17 of 20 before, signoff-top-eco-1) | signoff-inflate-6, signoff-inflate-eco-2, topmut-2, topmut-eco-2 (function checks alone) |
 | Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; changed partition the same; feed_merger above 90% (sign-off's `coverage` PASS on route-13; 97.3% and 94.6% in the function run top-func-2 at 056ab5f); changed top 97.4% and 94.8% | signoff-inflate-6, signoff-inflate-eco-2, signoff-top-10, signoff-top-eco-1 |
 | Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.6 s; feed_merger 12 runs, 77 s in sign-off's count (69 s in the changed top's run) | signoff-inflate-6, signoff-top-10, signoff-top-eco-1 |
 | ECO: at most 150 cells added and 2% moved per partition | 18 added (11 and 7 of hold repair), 0 moved (sign-off's goals), proved equal to the patched RTL | signoff-inflate-eco-2, eco-4 |
@@ -79,9 +79,12 @@ Open, each with its figure:
   `tool:` rows above, refused again with sign-off 1.6d in eco-frozen-16); `make top-eco-unchanged`
   holds its layout to the base's byte for byte instead. That run read the changed sources of
   commit 84f459a, whose top bench is the one before topmut-1 (RTL the same but for comments), as
-  signoff-top-10 did for the base top. In it the control mutant 109, the resend-hole stop's reset
-  inverted in u_inflate2, survived: no run of the changed top's bench marks resend holes
-  (`book_holes` runs only in `make eco-sim-feed_merger`), and no better test has been written yet.
+  signoff-top-10 did for the base top.
+* Control mutant 109 of the changed top (`rst_n` inverted in the reset of the resend-hole stop in
+  u_inflate2, which never lets the stop set) survives sign-off's count (signoff-top-eco-1,
+  topmut-eco-2): only `book_holes` marks holes at the top, and it is not among the 12 runs that
+  sign-off plays. `book_holes` fails on it (`make eco-bench-selftest-feed_merger`, run
+  selftest-top-2).
 * One `make signoff` of a clean checkout has not been run: its steps add up to about 12 hours
   (both levels' layouts, two partition runs of about 48 minutes, and two top runs of 4.7 to 5
   hours, one at a time, since the 47 GB allow one), more than a session of this machine lasts, so
@@ -113,7 +116,10 @@ Open, each with its figure:
 * The fakerams have typical timing views only, so every slack through a macro is an estimate
   derated by 10%.
 * The mutant check's proof of the survivors was ended by the out-of-memory killer in the top's
-  whole runs (signoff-top-5 to -10), and the check notes it.
+  whole runs (signoff-top-5 to -10, signoff-top-eco-1), and the function checks alone did not try
+  it ("the design is too large", topmut-2). Our own proofs cover survivors 3, 4, 7
+  (`tests/unit/equivalent_mutants`) and 96 (`tests/unit/abort_flags`); survivor 14, a symbol
+  table's enable held at 1, is harmless by reading the RTL only.
 * The partition's ingress budgets, derived from the top's ingress slice (`doc/constraints.rst`),
   are judged only by the partition's own timing and our flat timing of the top (route-9, route-10).
 
