@@ -1,5 +1,5 @@
 #!/bin/bash
-# Proves the claims behind three mutants that survive the top's mutant check and change no output
+# Proves the claims behind four mutants that survive the top's mutant check and change no output
 # (doc/verification.rst, Mutants of the top), and that each claim fails on a copy of the RTL with
 # one line broken; exits 1 otherwise. Usage: tests/unit/equivalent_mutants/run.sh [build folder],
 # from the repository root.
@@ -68,5 +68,29 @@ claim slot_lane rtl/inflate/inflate_copy.sv inflate_copy \
     '            lanes_next[h]    = 6'"'"'(offset) < gather_count && 5'"'"'(h) < gather_lane;' \
     '            lanes_next[h]    = 1'"'"'b1;' \
     '--blackboxed-module fakeram7_64x256 rtl/common/sram_64x256.sv models/fakeram7_64x256.sv'
+
+# Survivor 14: symbol table 1 enabled in every cycle. Its read data then changes in cycles without
+# a read, and the lookup takes a table's word only in the cycle after it read that table. Here the
+# whole lookup runs twice, beside a table as built and beside one always enabled, and the outputs
+# must agree. The broken copy never enables table 1 for a read.
+rtl=rtl/inflate/decode_output.sv
+check=tests/unit/equivalent_mutants/symbol_table_check.sv
+line='    assign read_enable[1] = lookup2_valid && lookup2_table;'
+if grep -qxF "$line" $rtl; then
+    cp $rtl "$out/symbol_table.sv"
+    LINE=$line awk '$0 == ENVIRON["LINE"] { print "    assign read_enable[1] = 1'"'"'b0;"; next } { print }' \
+        $rtl > "$out/symbol_table.broken.sv"
+    for copy in symbol_table symbol_table.broken; do
+        expected=proven
+        [ $copy = symbol_table.broken ] && expected=differs
+        induction_check equivalent_mutants $copy $expected "$out/$copy.log" \
+            "read_slang --top symbol_table_check -j 1 $out/$copy.sv $check;
+             proc; delete t:\$check a:src=*symbol_table_check.sv* %d; opt_clean; async2sync; dffunmap;
+             sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 6" || failed=1
+    done
+else
+    echo "FAIL equivalent_mutants symbol_table: no read enable of table 1 in $rtl"
+    failed=1
+fi
 
 exit $failed
