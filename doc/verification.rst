@@ -558,6 +558,8 @@ OR, and the slot mutant is on byte lane 21 (``to_next[21]``).
    * - A symbol table enable held at 1 (``inflate_front``, ``u_inflate3``)
      - Changes nothing. With the write enable unchanged the memory only reads more often, and the
        lookup takes a table's data only in the cycle after its own read of that table.
+       ``tests/unit/equivalent_mutants`` runs the lookup twice on the same inputs, beside a table
+       as built and beside one enabled in every cycle, and proves that the outputs agree.
    * - The test ``stored_remaining == 16'd0`` stuck at 0 where it sets the stored block's count
        (``decode_control``, ``u_inflate3``)
      - Changes nothing. With the count at zero the byte count of a step is zero as well, so the
@@ -611,13 +613,15 @@ lock,design,bench,coverage,mutants``) caught 26 of 30 mutants and 19 of 20 in co
 top. The survivors are the four of the first table, all of which change nothing, and the
 ``abort_flags`` mutant, proved above.
 
-``tests/unit/equivalent_mutants/run.sh`` holds the proofs for three of the four (the symbol table
-enable is still by reading the RTL). For each it puts the claim as an assertion into a copy of the
-module (``extract_fields``, ``decode_control`` or ``inflate_copy`` at ``COPY_BYTES`` 16), reads the
-memory macros as black boxes with free outputs, and proves the assertion by Yosys's temporal
-induction (``sat -tempinduct``) over free inputs. Each claim must also fail on a copy with one line
-of the RTL broken, and a log without the assertion counts as a failure. The proofs take about
-18 minutes, most of it for the copy engine, and run outside ``make ci``.
+``tests/unit/equivalent_mutants/run.sh`` holds the proofs for all four. For three it puts the
+claim as an assertion into a copy of the module (``extract_fields``, ``decode_control`` or
+``inflate_copy`` at ``COPY_BYTES`` 16), reads the memory macros as black boxes with free outputs,
+and proves the assertion by Yosys's temporal induction (``sat -tempinduct``) over free inputs. For
+the symbol table it builds ``decode_output`` twice in ``symbol_table_check.sv``, with a free word a
+table and cycle standing for the memory, and proves equal outputs the same way. Each claim must
+also fail on a copy with one line of the RTL broken, and a log without the assertion counts as a
+failure. The proofs take 16 to 18 minutes on one thread, most of it for the copy engine (runs
+equiv-mutants-1 and -2), and run outside ``make ci``.
 
 Resets that fall at any time
 ----------------------------

@@ -509,6 +509,17 @@ figures are in the records.
      - n/a
      - n/a
      - n/a
+   * - `equiv-mutants-2 <topmut-2.rst>`__
+     - cc106d1
+     - inflate
+     - ``tests/unit/equivalent_mutants``: survivors 3, 4, 7 and 14 proved to change no output, each claim failing on a broken copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `selftest-top-2 <topmut-2.rst>`__
      - 276c781
      - feed_merger-eco
@@ -610,7 +621,7 @@ Each run has a record of its own:
 * `signoff-top-eco-1 <signoff-top-eco-1.rst>`__: whole sign-off of the resend-hole revision's top on route-13, open only on its three ``tool:`` rows; before it the frozen check tried again (eco-frozen-15)
 * `tables-3 <tables-3.rst>`__: cycles from a block's end to the first code of a block with the longest header (316 code lengths sent one by one)
 * `eco-frozen-16 <eco-frozen-16.rst>`__: the changed top's frozen check tried again with sign-off 1.6d
-* `topmut-2 <topmut-2.rst>`__: the top's mutant check on the bench of topmut-1 at both tops (with topmut-eco-2), proofs for three survivors (equiv-mutants-1), and the changed top's mutant 109 (selftest-top-2, eco-sim-top-2)
+* `topmut-2 <topmut-2.rst>`__: the top's mutant check on the bench of topmut-1 at both tops (with topmut-eco-2), proofs for four survivors (equiv-mutants-1 and -2), and the changed top's mutant 109 (selftest-top-2, eco-sim-top-2)
 
 Copy width
 ----------

@@ -70,6 +70,14 @@ with one line broken::
    pass equivalent_mutants slot_lane: proven
    pass equivalent_mutants slot_lane.broken: differs
 
-Still open: survivor 14 (a symbol table's enable held at 1) is harmless by reading only, and
-mutant 109 survives in sign-off's count, since sign-off's bench neither plays ``book_holes`` nor
-may read the decode enable inside ``dut``.
+Commit cc106d1 added survivor 14 (a symbol table's enable held at 1). The check builds the symbol
+lookup twice on the same inputs, beside a table as built and beside one enabled in every cycle,
+with a free word a table and cycle for the memory, and proves the outputs equal. Run
+equiv-mutants-2, the whole script at cc106d1 on the idle machine, took 984 s and gave the six
+lines above and::
+
+   pass equivalent_mutants symbol_table: proven
+   pass equivalent_mutants symbol_table.broken: differs
+
+Still open: mutant 109 survives in sign-off's count, since sign-off's bench neither plays
+``book_holes`` nor may read the decode enable inside ``dut``.

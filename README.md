@@ -117,9 +117,9 @@ Open, each with its figure:
   derated by 10%.
 * The mutant check's proof of the survivors was ended by the out-of-memory killer in the top's
   whole runs (signoff-top-5 to -10, signoff-top-eco-1), and the function checks alone did not try
-  it ("the design is too large", topmut-2). Our own proofs cover survivors 3, 4, 7
-  (`tests/unit/equivalent_mutants`) and 96 (`tests/unit/abort_flags`); survivor 14, a symbol
-  table's enable held at 1, is harmless by reading the RTL only.
+  it ("the design is too large", topmut-2). Our own proofs show that survivors 3, 4, 7 and 14
+  (`tests/unit/equivalent_mutants`) and 96 (`tests/unit/abort_flags`) change no output; they run
+  outside `make ci`.
 * The partition's ingress budgets, derived from the top's ingress slice (`doc/constraints.rst`),
   are judged only by the partition's own timing and our flat timing of the top (route-9, route-10).
 
