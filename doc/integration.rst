@@ -338,7 +338,11 @@ load of 5 fF.
      -
 
 In shift and capture every port takes 40% of the 5.0 ns period (2,000 ps). In func and capture the
-scan inputs and outputs are false paths, since ``scan_en`` is held at 0.
+scan inputs and outputs are false paths, since ``scan_en`` is held at 0, so the chip must not use
+``scan_out`` outside shift. Sign-off holds ``scan_en`` and ``test_mode`` constant in every mode, and
+only the layout times the paths from them, at five ``clk`` cycles (4,255 ps). The chip's test
+controller must therefore change either pin at least that long before the next ``clk`` edge, as
+one period of the tester's 5.0 ns clock gives.
 
 The partition's budgets follow from the top's and from where the top puts its register stages
 (:doc:`constraints`). They matter to the chip only in a flat analysis. Our flat timing of the top
