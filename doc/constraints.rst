@@ -351,7 +351,8 @@ chain 87), and each must be proved or asserted.
        modes.
      - Missing. The rule belongs to the tester and the chip, outside the design, so no proof
        or assertion of ours can cover it. In capture the shift mode times the same paths at
-       the same 5.0 ns clock and 40% budget, so only the func mode leaves them untimed.
+       the same 5.0 ns clock and 40% budget, so only the func mode leaves them untimed. The
+       integration notes give the chip the rule (:doc:`integration`, Port budgets).
    * - ``set_multicycle_path`` on the test pins (flow)
      - Layout only: the test pins switch under the tester's 5.0 ns clock, and five core cycles
        give repair the same room.
@@ -359,7 +360,8 @@ chain 87), and each must be proved or asserted.
        in shift at the tester's clock, but it holds ``scan_en`` and ``test_mode`` constant in
        every mode, so the paths from those two pins (35,173 endpoints at the top, 16,059 in the
        partition) are timed only here, at five core cycles (4,255 ps) against the tester's
-       5,000 ps, in the flow's own reports.
+       5,000 ps, in the flow's own reports. The integration notes ask the chip to keep to it
+       (:doc:`integration`, Port budgets).
 
 Timing views
 ------------
