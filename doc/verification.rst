@@ -1172,8 +1172,8 @@ The bench took 133 s to build on 4 threads, and the whole target 283 s.
 
 ``make eco-bench-selftest-feed_merger`` builds four damaged copies and fails unless
 ``book_holes`` fails on each. The first three passed at the same commit in 384 s, and all four at
-commit 276c781 in 508 s (run selftest-top-2), where each copy first failed in cycle 2566 (2564 in
-the first run).
+commit 276c781 in 508 s (run selftest-top-2), where each copy first failed in cycle 2566. The
+table's cycle 2564 comes from the first run.
 
 .. list-table::
    :header-rows: 1
