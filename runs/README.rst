@@ -391,7 +391,7 @@ figures are in the records.
    * - `tables-2 <tables-2.rst>`__
      - 5af5552
      - inflate
-     - decode front's unit bench: pass (205 to 830 cycles from a block's end to the next block's first code)
+     - decode front's unit bench: pass (205 to 830 cycles from a block's end to the next block's first code, for headers of at most 259 code-length symbols)
      - n/a
      - n/a
      - n/a
