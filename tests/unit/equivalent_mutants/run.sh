@@ -9,6 +9,18 @@ out=${1:-build/equivalent_mutants}
 mkdir -p "$out"
 failed=0
 
+# Proves $1 on $out/$1.sv and expects $out/$1.broken.sv to differ. $2 names the function that
+# prints the yosys script for one copy's file.
+pair() {
+    local name=$1 script=$2 copy expected
+    for copy in $name $name.broken; do
+        expected=proven
+        [ $copy = $name.broken ] && expected=differs
+        induction_check equivalent_mutants $copy $expected "$out/$copy.log" "$($script "$out/$copy.sv")" \
+            || failed=1
+    done
+}
+
 # $1 case, $2 RTL file, $3 module, $4 anchor line, $5 lines to put after it, $6 line to break,
 # $7 its broken form, $8 more for the reader. Memory macros are read as black boxes and removed,
 # so that their outputs become free inputs, which only widens what the proof covers. The module's
@@ -26,14 +38,14 @@ claim() {
         > "$out/$name.sv"
     LINE=$line BROKEN=$broken awk '$0 == ENVIRON["LINE"] { print ENVIRON["BROKEN"]; next } { print }' \
         "$out/$name.sv" > "$out/$name.broken.sv"
-    for copy in $name $name.broken; do
-        expected=proven
-        [ $copy = $name.broken ] && expected=differs
-        induction_check equivalent_mutants $copy $expected "$out/$copy.log" \
-            "read_slang --top $module -G COPY_BYTES=16 -j 1 $more $out/$copy.sv; proc; memory;
-             delete t:fakeram7_*; setundef -undriven -expose; opt_clean;
-             async2sync; dffunmap; sat -tempinduct -prove-asserts -set-init-zero -maxsteps 8" || failed=1
-    done
+    pair $name claim_script
+}
+
+# claim's module and reader options, seen here since claim calls pair, which calls this
+claim_script() {
+    echo "read_slang --top $module -G COPY_BYTES=16 -j 1 $more $1; proc; memory;
+          delete t:fakeram7_*; setundef -undriven -expose; opt_clean;
+          async2sync; dffunmap; sat -tempinduct -prove-asserts -set-init-zero -maxsteps 8"
 }
 
 # Survivor 3: bit 63 of input A of one lane's OR in the identifier shift. The OR's output is used
@@ -76,18 +88,18 @@ claim slot_lane rtl/inflate/inflate_copy.sv inflate_copy \
 rtl=rtl/inflate/decode_output.sv
 check=tests/unit/equivalent_mutants/symbol_table_check.sv
 line='    assign read_enable[1] = lookup2_valid && lookup2_table;'
+
+symbol_table_script() {
+    echo "read_slang --top symbol_table_check -j 1 $1 $check;
+          proc; delete t:\$check a:src=*symbol_table_check.sv* %d; opt_clean; async2sync; dffunmap;
+          sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 6"
+}
+
 if grep -qxF "$line" $rtl; then
     cp $rtl "$out/symbol_table.sv"
     LINE=$line awk '$0 == ENVIRON["LINE"] { print "    assign read_enable[1] = 1'"'"'b0;"; next } { print }' \
         $rtl > "$out/symbol_table.broken.sv"
-    for copy in symbol_table symbol_table.broken; do
-        expected=proven
-        [ $copy = symbol_table.broken ] && expected=differs
-        induction_check equivalent_mutants $copy $expected "$out/$copy.log" \
-            "read_slang --top symbol_table_check -j 1 $out/$copy.sv $check;
-             proc; delete t:\$check a:src=*symbol_table_check.sv* %d; opt_clean; async2sync; dffunmap;
-             sat -tempinduct -prove-asserts -set-assumes -set-init-zero -maxsteps 6" || failed=1
-    done
+    pair symbol_table symbol_table_script
 else
     echo "FAIL equivalent_mutants symbol_table: no read enable of table 1 in $rtl"
     failed=1
