@@ -813,6 +813,12 @@ def inflate_fragments_masked(long_frames=True):
     return {"segments": segments}
 
 
+def inflate_early_copy():
+    """The early copy frame alone on a new connection, for the reset run's resets around the
+    cycle in which the copy engine reports it."""
+    return {"segments": [segment(early_copy_frame(), new=1)]}
+
+
 INFLATE_RUNS = {
     "workload_codes": inflate_workload_codes,
     "workload_copies": inflate_workload_copies,
@@ -822,6 +828,7 @@ INFLATE_RUNS = {
     "malformed": inflate_malformed,
     "newconn": inflate_newconn,
     "fragments_masked": inflate_fragments_masked,
+    "early_copy": inflate_early_copy,
 }
 
 
@@ -1592,9 +1599,6 @@ def early_errors(rng):
     writer.bits(3, 2)
     writer.bits(0x5A5A, 16)
     reserved_block = writer.getvalue() + b"\x00" * 6
-    writer = encode.BitWriter()
-    encode.write_fixed_block(writer, [(3, 1), (258, 1)] + list(b'{"id":5}'))
-    early_copy = encode.sync_flush(writer)
     errors = [frame(reserved_block, rsv1=1),
               frame(b'{"id":1}', rsv2=1),
               frame(bytes(126), opcode=0x9),
@@ -1607,8 +1611,16 @@ def early_errors(rng):
         segments += cut(good + error + garbage, rng, sizes=(16, 200), gaps=(0, 4), new=1)
     # a copy as the first token of a connection, which reaches before its first byte, with a
     # long copy right behind it that the copy engine must drop as well
-    segments += cut(frame(early_copy, rsv1=1) + garbage, rng, sizes=(16, 200), new=1)
+    segments += cut(early_copy_frame() + garbage, rng, sizes=(16, 200), new=1)
     return segments
+
+
+def early_copy_frame():
+    """A fixed block whose first token copies from before the connection's first byte, with a
+    long copy right behind it, then literals, in a compressed frame."""
+    writer = encode.BitWriter()
+    encode.write_fixed_block(writer, [(3, 1), (258, 1)] + list(b'{"id":5}'))
+    return frame(encode.sync_flush(writer), rsv1=1)
 
 
 def continued_copies():
@@ -1938,6 +1950,15 @@ def merger_long_message():
     return {"streams": streams(senders), "host": host, "end_wait": False}
 
 
+def merger_early_copy():
+    """Connection 0 opens with the early copy frame and nothing else, so that the copy engine
+    finds the copy reaching too far a fixed number of cycles after the stream starts. The resets
+    run plays it from its first beat and resets the top after each number of cycles up to past
+    that point, and reads partition 0's STATUS after each reset."""
+    streams = [[segment(early_copy_frame(), new=1)], [], [], []]
+    return {"streams": streams, "host": [{"op": "start"}]}
+
+
 MERGER_RUNS = {
     "workload": merger_workload,
     "stall": merger_stall,
@@ -1950,6 +1971,7 @@ MERGER_RUNS = {
     "races": merger_races,
     "streams": merger_streams,
     "long_message": merger_long_message,
+    "early_copy": merger_early_copy,
 }
 
 

@@ -9,9 +9,9 @@ sys.path.insert(0, str(ROOT))
 
 CASES = ROOT / "tests" / "cases"
 INFLATE_RUNS = ["workload_codes", "workload_copies", "blocks", "copies", "control", "malformed",
-                "newconn", "fragments_masked"]
+                "newconn", "fragments_masked", "early_copy"]
 MERGER_RUNS = ["workload", "stall", "names1024", "snapshot_race", "hostops", "control",
-               "park_full_timeout", "books", "long_message"]
+               "park_full_timeout", "books", "long_message", "early_copy"]
 
 
 def load_case(level, run):

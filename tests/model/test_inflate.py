@@ -203,7 +203,7 @@ def test_fields_match_json(run):
         else:
             assert not message.flags & FLAG_IDS_VALID
         checked += 1
-    if run not in ("copies", "workload_copies", "malformed", "control", "newconn"):
+    if run not in ("copies", "workload_copies", "malformed", "control", "newconn", "early_copy"):
         assert checked > 0
 
 
