@@ -156,8 +156,8 @@
      // Rate between the second and the second-to-last sample of the longest rise
      task automatic report_codes_per_cycle();
          int best_first = 0;
-@@ -436,6 +566,53 @@
-         csr_write(CSR_CONTROL, 32'h1);
+@@ -514,6 +644,53 @@
+         $display("early copy resets done at cycle %0d", cycle);
      endtask
  
 +    // Marked runs: CODES is sampled throughout. The holes run resets the partition in the first
@@ -210,7 +210,7 @@
      // The reset and backpressure runs replay the blocks vectors unless told otherwise
      task automatic load_vectors();
          string base;
-@@ -493,6 +670,10 @@
+@@ -572,6 +749,10 @@
                  report_codes_per_cycle();
              end
  
@@ -223,8 +223,8 @@
                  check_disable();
 --- a/tb/feed_merger_tb.sv
 +++ b/tb/feed_merger_tb.sv
-@@ -1037,6 +1037,80 @@
-         $display("reset scenarios done at cycle %0d", cycle);
+@@ -1201,6 +1201,80 @@
+         $display("early copy resets done at cycle %0d", cycle);
      endtask
  
 +    // Resend holes at each partition's port: decode stops from HOLE_STOP_CYCLES after an
@@ -304,7 +304,7 @@
      // Sequence of one run
      // Once the script and the streams are done, the egress may stay silent this long
      localparam int IDLE_LIMIT = 10000;
-@@ -1118,6 +1192,7 @@
+@@ -1283,6 +1357,7 @@
              end
          end
          compared_run(limit);

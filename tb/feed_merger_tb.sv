@@ -19,10 +19,12 @@ module feed_merger_tb;
     localparam logic [15:0] REG_PARK_TIMEOUT    = 16'h000C;
     localparam logic [15:0] REG_SNAPSHOT_LIMIT  = 16'h0010;
     localparam logic [15:0] REG_UNLISTED        = 16'h0040;
+    localparam logic [15:0] REG_OP_TAG          = 16'h0100;
     localparam logic [15:0] REG_PARTITION       = 16'h1000;
 
     localparam logic [7:0] CSR_ID       = 8'h00;
     localparam logic [7:0] CSR_CONTROL  = 8'h01;
+    localparam logic [7:0] CSR_STATUS   = 8'h02;
     localparam logic [7:0] CSR_MESSAGES = 8'h03;
     localparam logic [7:0] CSR_BYTES    = 8'h05;
     localparam logic [7:0] CSR_ABORTS   = 8'h06;
@@ -458,6 +460,16 @@ module feed_merger_tb;
         axil_rst_n = 1'b1;
     endtask
 
+    // A value of its own for each OP_TAG word, with every bit 0 in one word and 1 in another
+    function automatic logic [31:0] op_tag_pattern(int w);
+        case (w)
+            0: return 32'hA5C3_96F0;
+            1: return 32'h5A3C_690F;
+            2: return 32'hFFFF_0000;
+            default: return 32'h0000_FFFF;
+        endcase
+    endfunction
+
     // Registers as reset leaves them
     task automatic check_reset_values();
         logic [31:0] data;
@@ -477,8 +489,24 @@ module feed_merger_tb;
         if (response != OKAY) fail($sformatf("partial-strobe write answered %0d", response));
         expect_read(REG_CONTROL, '1, 32'h1, "CONTROL after a partial-strobe write");
 
+        // OP_TAG0 to OP_TAG3 read back what was written, each word its own, and are left at 0
+        for (int w = 0; w < 4; w++) begin
+            expect_read(REG_OP_TAG + 16'(4 * w), '1, 32'h0, $sformatf("OP_TAG%0d", w));
+        end
+        for (int w = 0; w < 4; w++) begin
+            expect_write(REG_OP_TAG + 16'(4 * w), op_tag_pattern(w));
+        end
+        for (int w = 0; w < 4; w++) begin
+            expect_read(REG_OP_TAG + 16'(4 * w), '1, op_tag_pattern(w), $sformatf("OP_TAG%0d after a write", w));
+        end
+        for (int w = 0; w < 4; w++) begin
+            expect_write(REG_OP_TAG + 16'(4 * w), 32'h0);
+        end
+
+        // The sticky error bits of every partition are clear
         for (int k = 0; k < 4; k++) begin
             expect_read(partition_register(k, CSR_ID), '1, PARTITION_ID, $sformatf("PART%0d ID", k));
+            expect_read(partition_register(k, CSR_STATUS), 32'h3, 32'h0, $sformatf("PART%0d STATUS", k));
         end
 
         // A write to one partition reaches no other, checked while the streams are still idle
@@ -1100,6 +1128,79 @@ module feed_merger_tb;
         $display("reset scenarios done at cycle %0d", cycle);
     endtask
 
+    // Resets around a copy that reaches too far. Connection 0 plays the early copy vectors, whose
+    // first token copies from before the connection's first byte, and the copy engine reports it
+    // for one cycle. Every play of it starts EARLY_COPY_SETTLE cycles after both resets, so that
+    // it meets the same cycles each time. First it plays with no reset, STATUS of partition
+    // 0 polled back to back until its decode error shows: the error bit was set after the last
+    // poll that read it clear was issued and before the first that read it set answered. Then,
+    // for every count of cycles over that span (from EARLY_COPY_MARGIN cycles before it, for the
+    // path of the reset to the partition), the stream plays again, both resets fall that many
+    // cycles after its start, and STATUS must read no decode error or stream error after the
+    // release: a reset clears them, in whichever cycle it falls.
+    localparam int EARLY_COPY_LIMIT = 2000;
+    localparam int EARLY_COPY_MARGIN = 8;
+    localparam int EARLY_COPY_SETTLE = 16;
+
+    task automatic early_copy_play();
+        reset_pulse(1, 1, RESET_CYCLES);
+        repeat (EARLY_COPY_SETTLE) @(negedge clk);
+        source0.start(0);
+    endtask
+
+    task automatic early_copy_resets();
+        string       base;
+        logic [31:0] rdata;
+        logic [1:0]  response;
+        longint      start;
+        int          issued;
+        int          first;
+        int          bound;
+
+        stop_streams();
+        base = {vector_dir, "/feed_merger/"};
+        if (!source0.load({base, "early_copy.in0.hex"})) begin
+            fail($sformatf("cannot read %searly_copy.in0.hex or it has no sentinel", base));
+            return;
+        end
+
+        early_copy_play();
+        start = cycle;
+        first = 0;
+        bound = -1;
+        while (cycle - start < EARLY_COPY_LIMIT) begin
+            issued = int'(cycle - start);
+            host_read(partition_register(0, CSR_STATUS), rdata, response);
+            if (response == OKAY && rdata[0]) begin
+                bound = int'(cycle - start);
+                break;
+            end
+            first = issued;
+        end
+        source0.stop();
+        if (bound < 0) begin
+            fail($sformatf("the early copy stream showed no decode error in %0d cycles", EARLY_COPY_LIMIT));
+        end
+        $display("early copy: decode error set between %0d and %0d cycles after the stream's start", first, bound);
+
+        first = first > EARLY_COPY_MARGIN ? first - EARLY_COPY_MARGIN : 0;
+        for (int delay = first; delay <= bound; delay++) begin
+            early_copy_play();
+            repeat (delay) @(negedge clk);
+            source0.stop();
+            reset_pulse(1, 1, RESET_CYCLES);
+            repeat (8) @(negedge clk);
+            expect_read(partition_register(0, CSR_STATUS), 32'h3, 32'h0,
+                        $sformatf("PART0 STATUS after a reset %0d cycles into the early copy stream", delay));
+        end
+
+        // The run's own vectors again
+        if (!source0.load({base, vectors, ".in0.hex"})) begin
+            fail($sformatf("cannot read %s%s.in0.hex again", base, vectors));
+        end
+        $display("early copy resets done at cycle %0d", cycle);
+    endtask
+
     // Sequence of one run
     // Once the script and the streams are done, the egress may stay silent this long
     localparam int IDLE_LIMIT = 10000;
@@ -1160,6 +1261,7 @@ module feed_merger_tb;
 
         if (test == "resets") begin
             reset_scenarios();
+            early_copy_resets();
             stop_streams();
             repeat (4) @(negedge clk);
             test_mode_reset();

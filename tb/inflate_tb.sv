@@ -436,6 +436,84 @@ module inflate_tb;
         csr_write(CSR_CONTROL, 32'h1);
     endtask
 
+    // Resets around a copy that reaches too far. The early copy vectors open a connection with a
+    // copy from before its first byte, which the copy engine reports for one cycle. Every play
+    // of it starts EARLY_COPY_SETTLE cycles after a reset, so that it meets the same cycles each
+    // time. First it plays with no reset and STATUS is polled back to back until its decode
+    // error shows: the bit was set after the last poll that read it clear was issued and before
+    // the first that read it set answered. Then, for every count of cycles over that span (from
+    // EARLY_COPY_MARGIN cycles before it), the stream plays again, rst_n falls that many cycles
+    // after its start, and STATUS must read no decode error or stream error in the first and the
+    // third cycle after the release (the first read samples the status before the release's
+    // edge has acted on it): a reset clears them, in whichever cycle it falls. The run's own
+    // vectors are loaded again at the end, after one more reset.
+    localparam int EARLY_COPY_LIMIT = 2000;
+    localparam int EARLY_COPY_MARGIN = 4;
+    localparam int EARLY_COPY_SETTLE = 16;
+
+    task automatic early_copy_play();
+        apply_reset();
+        repeat (EARLY_COPY_SETTLE) @(negedge clk);
+        source.start(0);
+    endtask
+
+    task automatic early_copy_resets();
+        string       base;
+        logic [31:0] rdata;
+        longint      start;
+        int          issued;
+        int          first;
+        int          bound;
+
+        base = {vector_dir, "/inflate/"};
+        if (!source.load({base, "early_copy.in.hex"})) begin
+            fail($sformatf("cannot read %searly_copy.in.hex or it has no sentinel", base));
+            return;
+        end
+        sink.comparing = 0;
+
+        early_copy_play();
+        start = cycle;
+        first = 0;
+        bound = -1;
+        while (cycle - start < EARLY_COPY_LIMIT) begin
+            issued = int'(cycle - start);
+            csr_read(CSR_STATUS, rdata);
+            if (rdata[0]) begin
+                bound = int'(cycle - start);
+                break;
+            end
+            first = issued;
+        end
+        source.stop();
+        if (bound < 0) begin
+            fail($sformatf("the early copy stream showed no decode error in %0d cycles", EARLY_COPY_LIMIT));
+        end
+        $display("early copy: decode error set between %0d and %0d cycles after the stream's start", first, bound);
+
+        first = first > EARLY_COPY_MARGIN ? first - EARLY_COPY_MARGIN : 0;
+        for (int delay = first; delay <= bound; delay++) begin
+            early_copy_play();
+            repeat (delay) @(negedge clk);
+            source.stop();
+            apply_reset();
+            csr_expect(CSR_STATUS, 32'h3, 32'h0,
+                       $sformatf("STATUS in the first cycle after a reset %0d cycles into the early copy stream", delay));
+            csr_expect(CSR_STATUS, 32'h3, 32'h0,
+                       $sformatf("STATUS in the third cycle after a reset %0d cycles into the early copy stream", delay));
+        end
+
+        if (!source.load({base, vectors, ".in.hex"})) begin
+            fail($sformatf("cannot read %s%s.in.hex again", base, vectors));
+        end
+        repeat (4) @(negedge clk);
+        apply_reset();
+        sink.restart();
+        sink.clear_totals();
+        sink.comparing = 1;
+        $display("early copy resets done at cycle %0d", cycle);
+    endtask
+
     // The reset and backpressure runs replay the blocks vectors unless told otherwise
     task automatic load_vectors();
         string base;
@@ -481,6 +559,7 @@ module inflate_tb;
             sink.credit_mode    = 1;
             source.random_valid = 1;
         end
+        if (test == "reset") early_copy_resets();
         source.start(0);
 
         case (test)
