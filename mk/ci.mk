@@ -1,6 +1,7 @@
 # Continuous integration: the model's and the build scripts' tests, function, coverage and mutants
-# at both levels, the flow at full size to GDS with the routed levels' check and equivalence, the
-# early constraint checks on the placed layouts, and the floorplan and scan check
+# at both levels, the listed one-line faults that the benches must catch, the flow at full size to
+# GDS with the routed levels' check and equivalence, the early constraint checks on the placed
+# layouts, and the floorplan and scan check
 
 CI_OUT ?= build/ci
 CI_JOBS ?= 4
@@ -22,6 +23,7 @@ ci-function:
 	signoff run signoff/inflate.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/inflate-function
 	signoff run signoff/feed_merger.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/feed_merger-function
 	$(MAKE) sim-axil_reset
+	$(MAKE) bench-faults
 
 ci-flow: flow
 
