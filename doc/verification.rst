@@ -22,6 +22,8 @@ the project's root, once per run::
 ``+vectors=SET`` makes the run read the vector set ``SET`` instead, and ``+vector_dir=DIR`` reads
 the sets from another folder. The partition's ``reset`` and ``backpressure`` runs replay the
 ``blocks`` set and the top's ``resets`` run the ``control`` set, unless ``+vectors`` names another.
+The ``early_copy`` set of each level is no run of its own: the reset runs load its ingress for
+the resets around a copy error (below).
 At the top, ``+hold_from=N +hold_cycles=M`` holds ``m_axis_dma_tready`` low for M cycles from N
 cycles after op 4 of the host script.
 A run passes when its last line is ``BENCH PASS``. Every error prints a line that starts with
@@ -291,6 +293,7 @@ Every run checks its whole link output against the vectors. The table gives what
      - Framing, fields
    * - ``reset``
      - An access in the first cycle after the initial reset (``ID``).
+       Then the resets around a copy error (below).
        Half-way through the stream ``rst_n`` falls for its minimum length while the ingress is
        offered. The rest of the stream, with ``tuser[0]`` cleared, must be taken and leave no
        link beat, ``STATUS`` bit 2 stays set, and the whole stream is then played again and
@@ -304,6 +307,20 @@ Every run checks its whole link output against the vectors. The table gives what
 
 Every other run starts with ``ID``, ``CONTROL`` = 1, ``STATUS`` = 0x4 (discarding after reset),
 ``MESSAGES`` = 0 and a ``COPY_WIDTH`` of 1 to 32.
+
+Resets around a copy error. The copy engine reports a copy that reaches too far for one cycle,
+and the decode error bit of ``STATUS`` is set from that report. A reset must clear both in
+whichever cycle it falls. The ``early_copy`` set opens a connection with a fixed block whose first
+token copies 3 bytes at distance 1, before the connection's first byte, with a copy of 258 bytes
+behind it. Every play of it starts 16 cycles after a reset, so that it meets the same cycles each
+time. The run first plays it with no reset and reads ``STATUS`` back to back until bit 0 shows: the
+bit was set after the last read that found it clear was issued and before the first that found it
+set answered (between 368 and 372 cycles after the start on the RTL). For every count of cycles
+over that span, from 4 before it, the set plays again, ``rst_n`` falls that many cycles after its
+start, and ``STATUS`` bits 1:0 must read 0 in the first and in the third cycle after the release.
+The first read samples the register before the release's edge has acted on it, so only the second
+shows a report that the reset kept. The check fails on a copy of the RTL whose copy engine does not
+reset its report (``make bench-faults``, Faults that the benches must catch, below).
 
 Trailer times. A run that plays its own set takes the cycle of every accepted ingress beat and of
 every trailer at the link port, and checks each trailer that ``NAME.ends.hex`` marks against the
@@ -378,9 +395,11 @@ Runs of the top
 ---------------
 
 Before its script, every run reads the reset values of ``ID``, ``CONTROL``, ``PARK_TIMEOUT``,
-``PARK_SNAPSHOT_LIMIT``, ``STATUS`` bit 0 and the partitions' ``ID``. It checks that an unlisted
-address reads 0 after a write, and that a write to ``CONTROL`` with a strobe other than 4'hF is
-answered OKAY and ignored. It then writes 0 to ``PART0`` ``CONTROL`` and reads 1 from the
+``PARK_SNAPSHOT_LIMIT``, ``STATUS`` bit 0, and the partitions' ``ID`` and ``STATUS`` bits 1:0 (no
+decode or stream error). It checks that an unlisted address reads 0 after a write, and that a
+write to ``CONTROL`` with a strobe other than 4'hF is answered OKAY and ignored. ``OP_TAG0`` to
+``OP_TAG3`` must read 0, then read back four values written to them (each bit 0 in one word and 1
+in another), and are written back to 0. It then writes 0 to ``PART0`` ``CONTROL`` and reads 1 from the
 ``CONTROL`` of the other three partitions, and the same with ``PART1`` against ``PART0``, so that a
 request that reaches a partition it was not sent to shows. Both are written back to 1 before the
 streams start.
@@ -476,7 +495,16 @@ then repeated for every delay from 0 to that round trip, counted in cycles of ``
 access's address handshake, so that the reset meets each cycle of the transfer between the
 clocks.
 
-After the cases, with the streams stopped, the run pulses ``rst_n`` once in mission mode and
+After the cases comes the same sweep as the partition's resets around a copy error (Runs of the
+partition, above), on ``PART0``: ``s_axis_in0`` plays the ``early_copy`` set 16 cycles after both
+resets, ``PART0`` ``STATUS`` is read back to back to bound the cycle of the error (between 350 and
+378 cycles after the start on the RTL, since a read of a partition register takes 26 cycles), and
+for every count of cycles over that span, from 8 before it, both resets fall that many cycles
+after the start and ``STATUS`` bits 1:0 must read 0 eight cycles after the release. The other
+streams are stopped, and the egress is not compared there. ``s_axis_in0`` then reloads the run's
+own set.
+
+After that, with the streams stopped, the run pulses ``rst_n`` once in mission mode and
 once with ``test_mode`` high, and counts the cycles until ``s_axis_in0_tready`` rises (7 and 4 on
 the RTL). Test mode must be exactly three cycles sooner, the synchronizer stages and output
 register that it bypasses. The check was seen to fail on a copy of the RTL whose core reset
@@ -611,7 +639,9 @@ instance that the check names, and each passed the bench as it then stood (run t
 With the bench of topmut-1, sign-off's function checks alone (run topmut-2, ``--only
 lock,design,bench,coverage,mutants``) caught 26 of 30 mutants and 19 of 20 in control logic at the
 top. The survivors are the four of the first table, all of which change nothing, and the
-``abort_flags`` mutant, proved above.
+``abort_flags`` mutant, proved above. On the bench with the resets around a copy error and the
+``OP_TAG`` read-back (run topmut-3) the counts and survivors are the same; the draw holds neither
+fault that those checks aim at (Faults that the benches must catch, below).
 
 ``tests/unit/equivalent_mutants/run.sh`` holds the proofs for all four. For three it puts the
 claim as an assertion into a copy of the module (``extract_fields``, ``decode_control`` or
@@ -771,7 +801,11 @@ What is not checked
   specification names the counters without defining them, so the bench counts only those whose
   verdict is plain.
 * Strobes other than 4'hF on registers other than ``CONTROL``.
-* Unknown values: Verilator simulates two states.
+* Unknown values: Verilator simulates two states. Registers start at 0 there, so a register
+  that reset leaves alone is seen only where a reset falls while it holds another value, as in
+  the resets around a copy error. The partitions' ``STATUS`` read before every run's script
+  would also show the copy engine's unreset report from a random start state, which no run
+  uses.
 * A reset that reaches the registers of a partition at different edges. ``axil_reset_tb`` splits
   only the top's register path.
 * The split of the descriptor latency over its stages. The bench sees only the ports, and gives
@@ -864,6 +898,38 @@ the last one was masked by the partition's own reset gating.
 The partition's ``STATUS`` checks (set after reset, decode bit without a decode error, clear
 after writing 1) failed on a mutant of the RTL that inverts the copy error where it sets the
 decode error bit.
+
+Faults that the benches must catch
+----------------------------------
+
+``tests/cases/faults.json`` lists one-line faults of the RTL that once passed every test of
+``make ci``, each with the bench runs that must now fail on it and a text of the failure line.
+``make bench-faults`` (``scripts/bench_faults.py``) copies ``rtl``, ``tb`` and ``models``
+once for each fault, changes that one line after checking that it stands as listed, builds the
+benches that its runs need in Verilator, and plays them. A fault counts as caught only if the run
+fails with a ``BENCH FAIL`` line holding the listed text. The same runs must pass on an unchanged
+copy. The target runs in ``make ci``. It builds the benches in Verilator, as sign-off's bench check
+does, since that check is where the faults had passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs
+     - Failing check
+   * - ``copy_error <= 1'b0`` removed from the reset branch of ``inflate_copy`` (line 158): a
+       copy error that a reset meets is reported once more at the release
+     - top ``resets``, partition ``reset``
+     - Resets around a copy error (``PART0`` ``STATUS`` reads 0x5 after a reset 370 cycles
+       into the stream at the top, 369 at the partition)
+   * - The read decode of ``OP_TAG`` in ``merger_regs`` on ``word_addr[11:5]`` in place of
+       ``word_addr[11:4]`` (line 169): the tags read 0, and 0x0200 to 0x021C read them
+     - top ``control`` (and every other run of the top)
+     - ``OP_TAG`` read-back before the script
+
+In run faults-1 all three plays of the damaged copies were caught and the unchanged copy passed
+its three runs. The same script on the benches before these checks (run faults-0) reported all
+three plays as missed and exited 1.
 
 Bench of the changed revision
 -----------------------------

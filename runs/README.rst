@@ -542,6 +542,83 @@ figures are in the records.
      - n/a
      - n/a
      - n/a
+   * - `route-13-rebuilt <route-13-rebuilt.rst>`__
+     - e7d1253
+     - feed_merger
+     - ``make flow`` from an empty build folder on a new machine, 12.6 min of stages; ``make check-route`` as route-13 here and as route-9 for the partition (+22.8 ps, hold +10.3 ps)
+     - 75,319 / 88,050
+     - +5.9
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - die 429,550
+   * - `topmut-3 <topmut-3.rst>`__
+     - a7a69d8
+     - feed_merger
+     - ``--only lock,design,bench,coverage,mutants`` on the bench with the copy-error resets and ``OP_TAG`` read-back: pass, mutants 26 of 30 and 19 of 20, bench 70.4 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `infmut-1 <topmut-3.rst>`__
+     - a7a69d8
+     - inflate
+     - the same on the partition: pass, mutants 28 of 30 and 18 of 20, bench 10.7 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `benchtime-1 <topmut-3.rst>`__
+     - e7d1253, a7a69d8
+     - feed_merger
+     - the top bench before and after, 12 runs one at a time: 81.5 s and 71.3 s (``resets`` 3.14 s and 4.94 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `faults-0 <faults-1.rst>`__
+     - e7d1253
+     - both
+     - ``scripts/bench_faults.py`` on the benches before the new checks: 0 of 3 plays caught, exit 1 (the check seen to fail)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `faults-1 <faults-1.rst>`__
+     - a7a69d8
+     - both
+     - ``make bench-faults``: 3 of 3 plays of the damaged copies caught, the unchanged copy passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `eco-frozen-17 <eco-frozen-17.rst>`__
+     - a7a69d8
+     - feed_merger-eco
+     - ``--only frozen``: refused again, "frozen.start is the final layout itself" (the ``tool:`` row stays)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, eco-bench-top-1 is ``make eco-sim-feed_merger``, and timeout-conn-1 is ``make sim-feed_merger`` with the top's synthesis.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -622,6 +699,10 @@ Each run has a record of its own:
 * `tables-3 <tables-3.rst>`__: cycles from a block's end to the first code of a block with the longest header (316 code lengths sent one by one)
 * `eco-frozen-16 <eco-frozen-16.rst>`__: the changed top's frozen check tried again with sign-off 1.6d
 * `topmut-2 <topmut-2.rst>`__: the top's mutant check on the bench of topmut-1 at both tops (with topmut-eco-2), proofs for four survivors (equiv-mutants-1 and -2), and the changed top's mutant 109 (selftest-top-2, eco-sim-top-2)
+* `route-13-rebuilt <route-13-rebuilt.rst>`__: both levels from an empty build folder on a new machine
+* `topmut-3 <topmut-3.rst>`__: sign-off's function checks on both levels' benches with the copy-error resets (with infmut-1), and the top bench's time before and after (benchtime-1)
+* `faults-1 <faults-1.rst>`__: the listed one-line faults of the RTL against the benches, and the same script on the benches before (faults-0)
+* `eco-frozen-17 <eco-frozen-17.rst>`__: the changed top's frozen check tried again on a new machine
 
 Copy width
 ----------

@@ -27,7 +27,7 @@ signoff-inflate-eco-2) and the base revision's top on route-13 (signoff-top-10).
 revision's top is not signed off, so that revision is not: its whole run (signoff-top-eco-1) ends
 SIGNOFF OPEN with 28 checks passed and only `frozen` and `goals` open, on the three `tool:` rows in
 `signoff/pending` (the command refuses a frozen start that equals the final layout, and the
-changed top's layout is the base top's byte for byte; tried again in eco-frozen-16). `make
+changed top's layout is the base top's byte for byte; tried again in eco-frozen-17). `make
 signoff` therefore fails.**
 
 | Level and revision | Layout | Verdict | Open rows in `signoff/pending` | Run |
@@ -35,7 +35,7 @@ signoff` therefore fails.**
 | `inflate` | route-9 | **SIGNOFF PASS** (28 passed, 6 not applicable) | none | signoff-inflate-6 |
 | `inflate`, resend-hole | route-9 with the ECO (18 cells added, none moved) | **SIGNOFF PASS** (29 passed, 5 not applicable) | none | signoff-inflate-eco-2 |
 | `feed_merger` | route-13 | **SIGNOFF PASS** (29 passed, 5 not applicable), 4 h 58 min at 6 jobs, at 2b972b8 (the bench before topmut-1) | none | signoff-top-10 |
-| `feed_merger`, resend-hole | route-13 (the base top's layout) | **SIGNOFF OPEN** (28 passed, 4 not applicable; open: `frozen`, `goals`), 4 h 39 min at 6 jobs, at cdd5570 on the changed sources of 84f459a (the top bench before topmut-1) | `frozen`, `goals:cells_added`, `goals:cells_moved` (`tool:`) | signoff-top-eco-1, eco-frozen-16 |
+| `feed_merger`, resend-hole | route-13 (the base top's layout) | **SIGNOFF OPEN** (28 passed, 4 not applicable; open: `frozen`, `goals`), 4 h 39 min at 6 jobs, at cdd5570 on the changed sources of 84f459a (the top bench before topmut-1) | `frozen`, `goals:cells_added`, `goals:cells_moved` (`tool:`) | signoff-top-eco-1, eco-frozen-17 |
 
 | Target (Saaremaa-FH implementation specification) | Measured | Run |
 |---|---|---|
@@ -70,13 +70,16 @@ an RTL patch, model, bench runs, and ECO of route-9's partition under the base t
 (eco-4); the hand-off views of both revisions with an SDC for each mode (`make handoff`); SIGNOFF
 PASS of the partition in both revisions on route-9 (signoff-inflate-6, signoff-inflate-eco-2) and
 of the base revision's top on route-13 (signoff-top-10); a whole run of the resend-hole revision's
-top with every check passed but the three `tool:` rows (signoff-top-eco-1).
+top with every check passed but the three `tool:` rows (signoff-top-eco-1); the one-line faults
+listed in `tests/cases/faults.json` caught by the benches while an unchanged copy passes (`make
+bench-faults`, in `make ci`, faults-1); both levels rebuilt from an empty build folder on a new
+machine with route-9's and route-13's figures (route-13-rebuilt).
 
 Open, each with its figure:
 
 * The resend-hole revision's top: its whole run (signoff-top-eco-1) passed every check but
   `frozen` and the goals `cells_added` and `cells_moved`, which the command cannot run for it (the
-  `tool:` rows above, refused again with sign-off 1.6d in eco-frozen-16); `make top-eco-unchanged`
+  `tool:` rows above, refused again with sign-off 1.6d in eco-frozen-17); `make top-eco-unchanged`
   holds its layout to the base's byte for byte instead. That run read the changed sources of
   commit 84f459a, whose top bench is the one before topmut-1 (RTL the same but for comments), as
   signoff-top-10 did for the base top.
@@ -145,6 +148,7 @@ package) runs the protocol models.
 | `make early` | the sign-off command's early checks on both placed layouts |
 | `signoff run signoff/inflate.toml`, then `signoff/feed_merger.toml` | the whole sign-off of each level, partition first |
 | `make sim` | every bench run in the simulator |
+| `make bench-faults` | the one-line faults of `tests/cases/faults.json`, each on a damaged copy of the sources, against the bench runs that must catch them, and the same runs on an unchanged copy (`doc/verification.rst`, Faults that the benches must catch) |
 | `make eco-sim-inflate eco-bench-selftest` | the partition bench of the changed revision (the resend-hole stop, `eco/`) in Verilator, and its marked runs on damaged copies of the stop |
 | `make eco-sim-feed_merger eco-bench-selftest-feed_merger` | the top bench of the changed revision in Verilator with `book_holes`, marks on both connections of book 0, and that run on damaged copies of the stop |
 | `make cases vectors` | the test cases and the bench vectors from the reference model |
