@@ -575,6 +575,28 @@ figures are in the records.
      - n/a
      - n/a
      - n/a
+   * - `topmut-eco-3 <topmut-3.rst>`__
+     - a7a69d8
+     - feed_merger-eco
+     - the same on the changed top: pass, mutants 26 of 30 and 18 of 20, bench 81.7 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `infmut-eco-1 <topmut-3.rst>`__
+     - a7a69d8
+     - inflate-eco
+     - the same on the changed partition: pass, mutants 28 of 30 and 18 of 20, bench 8.8 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `benchtime-1 <topmut-3.rst>`__
      - e7d1253, a7a69d8
      - feed_merger
@@ -700,7 +722,7 @@ Each run has a record of its own:
 * `eco-frozen-16 <eco-frozen-16.rst>`__: the changed top's frozen check tried again with sign-off 1.6d
 * `topmut-2 <topmut-2.rst>`__: the top's mutant check on the bench of topmut-1 at both tops (with topmut-eco-2), proofs for four survivors (equiv-mutants-1 and -2), and the changed top's mutant 109 (selftest-top-2, eco-sim-top-2)
 * `route-13-rebuilt <route-13-rebuilt.rst>`__: both levels from an empty build folder on a new machine
-* `topmut-3 <topmut-3.rst>`__: sign-off's function checks on both levels' benches with the copy-error resets (with infmut-1), and the top bench's time before and after (benchtime-1)
+* `topmut-3 <topmut-3.rst>`__: sign-off's function checks on both levels' benches with the copy-error resets, in both revisions (with infmut-1, topmut-eco-3 and infmut-eco-1), and the top bench's time before and after (benchtime-1)
 * `faults-1 <faults-1.rst>`__: the listed one-line faults of the RTL against the benches, and the same script on the benches before (faults-0)
 * `eco-frozen-17 <eco-frozen-17.rst>`__: the changed top's frozen check tried again on a new machine
 

@@ -1,5 +1,5 @@
 topmut-3 and infmut-1: sign-off's function checks on the benches with the copy-error resets
-==========================================================================================
+===========================================================================================
 
 Commit 19cd0ce gave both level benches the resets around a copy error (``doc/verification.rst``,
 Runs of the partition) and the top's bench the ``OP_TAG`` read-back and the partitions' ``STATUS``
@@ -43,6 +43,34 @@ on an otherwise idle machine, each with an output folder of its own, at a7a69d8 
      - 3, 4, 7, 14 and 96
      - 18, 19 (all), 100, 104 (control)
      - as in infmut-1
+
+The changed revision's benches come from the same benches through ``eco/30-bench.patch``, so
+after ``make eco-designs`` its function checks ran the same way (topmut-eco-3, 1,368 s, and
+infmut-eco-1, 527 s, at a7a69d8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - topmut-eco-3 (changed top)
+     - topmut-eco-2 (changed top, bench before)
+     - infmut-eco-1 (changed partition)
+   * - bench
+     - PASS, 16 of 16, 81.7 s of runs
+     - PASS, 70 s of runs
+     - PASS, 15 of 15, 8.8 s of runs
+   * - coverage, lines and branches
+     - PASS, 97.5% and 94.9%
+     - PASS, 97.4% and 94.8%
+     - PASS, 99.1% and 97.8%
+   * - mutants, all and control
+     - PASS, 26 of 30 and 18 of 20
+     - PASS, 26 of 30 and 18 of 20
+     - PASS, 28 of 30 and 18 of 20
+   * - Survivors
+     - 3, 4, 7, 14 (all), 96 and 109 (control), as in topmut-eco-2
+     - 3, 4, 7, 14, 96, 109
+     - 18, 19 (all), 100, 104 (control), as in infmut-1
 
 The draw does not hold the two faults that the new checks aim at, so the counts do not move; those
 faults are played by ``make bench-faults`` (faults-1). The top's ``resets`` run took 4.06 s of the

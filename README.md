@@ -54,9 +54,9 @@ signoff` therefore fails.**
 | Scan chains of at most 1,500 flops, each shifting | partition 16 chains (longest 1,007), top 24 of its own (longest 1,295); all 16 and 88 chains shift, and with the changed partition too | route-9, route-13 (`make checks`, `make checks-eco`) |
 | No control output unknown after reset (four-state simulation) | 3 of 3 (partition) and 14 of 14 (top) known | route-13 (`make checks`) |
 | Static IR drop at most 3% per rail (1.0% partition, 2.0% top) | inflate 0.67%; feed_merger VDD 1.83%, VSS 1.78% (route-13), the same in the changed revision | signoff-inflate-6, signoff-top-10, signoff-top-eco-1 |
-| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; changed partition the same; feed_merger 26 of 30 and 19 of 20 on the bench of topmut-1 (16 of 20 before it, signoff-top-10); changed top 26 of 30 and 18 of 20 (17 of 20 before, signoff-top-eco-1) | signoff-inflate-6, signoff-inflate-eco-2, topmut-2, topmut-eco-2 (function checks alone) |
-| Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; changed partition the same; feed_merger 97.4% and 94.8% on the bench of topmut-1 (sign-off's `coverage` PASS on route-13 before it); changed top 97.4% and 94.8% | signoff-inflate-6, signoff-inflate-eco-2, topmut-2, signoff-top-10, signoff-top-eco-1, topmut-eco-2 |
-| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 9.6 s; feed_merger 12 runs, 60 s in sign-off's count on the idle machine (70 s for the changed top; 77 s in signoff-top-10 beside other work), over the target | signoff-inflate-6, topmut-2, topmut-eco-2, signoff-top-10 |
+| Mutants caught (85% of 30, and 70% of 20 in control logic) | inflate 28 of 30 and 18 of 20; changed partition the same; feed_merger 26 of 30 and 19 of 20 since the bench of topmut-1 (16 of 20 before it, signoff-top-10); changed top 26 of 30 and 18 of 20 (17 of 20 before, signoff-top-eco-1); the same on today's benches | signoff-inflate-6, signoff-inflate-eco-2, topmut-2, topmut-eco-2; today's benches infmut-1, infmut-eco-1, topmut-3, topmut-eco-3 (function checks alone) |
+| Coverage of lines and branches at least 90% | inflate 99.1% and 97.8%; changed partition the same; feed_merger 97.5% and 95.0% on today's bench (97.4% and 94.8% on the bench of topmut-1; sign-off's `coverage` PASS on route-13 before it); changed top 97.5% and 94.9% | signoff-inflate-6, signoff-inflate-eco-2, infmut-1, infmut-eco-1, topmut-3, topmut-2, signoff-top-10, signoff-top-eco-1, topmut-eco-3 |
+| Level benches: at most 12 runs, under 40 s in Verilator | inflate 10 runs (12 in the changed revision), 10.7 s (8.8 s changed); feed_merger 12 runs, 70.4 s in sign-off's count on this machine (81.7 s for the changed top; 60 s and 70 s on the machine before, topmut-2 and topmut-eco-2), over the target | infmut-1, infmut-eco-1, topmut-3, topmut-eco-3, benchtime-1 |
 | ECO: at most 150 cells added and 2% moved per partition | 18 added (11 and 7 of hold repair), 0 moved (sign-off's goals), proved equal to the patched RTL | signoff-inflate-eco-2, eco-4 |
 
 Closed: both levels are taken from synthesis through scan, clock trees, routing and GDS at full
@@ -102,8 +102,10 @@ Open, each with its figure:
   `make eco-sim-feed_merger` only (eco-bench-top-1). The changed top's design file keeps the 12
   runs that sign-off's bench allows, and the run's check reads each partition's decode enable
   inside `dut`, which sign-off refuses, so no sign-off or gate-level run covers it.
-* The top's bench takes 60 s in sign-off's count on the idle machine (topmut-2; 77 s in
-  signoff-top-10) against the 40 s aimed at. `long_message` alone needs 131,072 cycles (2 MiB
+* The top's bench takes 70.4 s in sign-off's count on this machine (topmut-3; 60 s on the machine
+  before, topmut-2) against the 40 s aimed at. The resets around a copy error added about 1.8 s to
+  the `resets` run (benchtime-1, whose totals for the bench before and this one, 81.5 s and 71.3 s,
+  vary by more than that). `long_message` alone needs 131,072 cycles (2 MiB
   through one partition), about 20 s, and it is the only run that catches mutant 27 of the draw
   (bit 21 of `PART0` `BYTES` stuck at 0), without which the check would fall to 25 of 30.
 * The descriptor-latency bench does not leave out messages with a short copy among their late
