@@ -1131,8 +1131,8 @@ module feed_merger_tb;
     // Resets around a copy that reaches too far. Connection 0 plays the early copy vectors, whose
     // first token copies from before the connection's first byte, and the copy engine reports it
     // for one cycle. Every play of it starts EARLY_COPY_SETTLE cycles after both resets, so that
-    // it meets the same cycles each time. First it plays with no reset, STATUS of partition
-    // 0 polled back to back until its decode error shows: the error bit was set after the last
+    // it meets the same cycles each time. First it plays with no reset, and STATUS of partition
+    // 0 is polled back to back until its decode error shows: the error bit was set after the last
     // poll that read it clear was issued and before the first that read it set answered. Then,
     // for every count of cycles over that span (from EARLY_COPY_MARGIN cycles before it, for the
     // path of the reset to the partition), the stream plays again, both resets fall that many
