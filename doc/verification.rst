@@ -399,10 +399,10 @@ Before its script, every run reads the reset values of ``ID``, ``CONTROL``, ``PA
 decode or stream error). It checks that an unlisted address reads 0 after a write, and that a
 write to ``CONTROL`` with a strobe other than 4'hF is answered OKAY and ignored. ``OP_TAG0`` to
 ``OP_TAG3`` must read 0, then read back four values written to them (each bit 0 in one word and 1
-in another), and are written back to 0. It then writes 0 to ``PART0`` ``CONTROL`` and reads 1 from the
-``CONTROL`` of the other three partitions, and the same with ``PART1`` against ``PART0``, so that a
-request that reaches a partition it was not sent to shows. Both are written back to 1 before the
-streams start.
+in another), and are written back to 0. It then writes 0 to ``PART0`` ``CONTROL`` and reads 1
+from the ``CONTROL`` of the other three partitions, and the same with ``PART1`` against ``PART0``,
+so that a request that reaches a partition it was not sent to shows. Both are written back to 1
+before the streams start.
 
 .. list-table::
    :header-rows: 1
@@ -805,7 +805,9 @@ What is not checked
   that reset leaves alone is seen only where a reset falls while it holds another value, as in
   the resets around a copy error. The partitions' ``STATUS`` read before every run's script
   would also show the copy engine's unreset report from a random start state, which no run
-  uses.
+  uses: a trial of the top bench with Verilator's random start state (``--x-initial unique``,
+  ``+verilator+rand+reset+2``) stopped at time 0 on the AXI4-Lite slave's own assertion, which
+  only the synchronized reset disables, and that reset starts random there too.
 * A reset that reaches the registers of a partition at different edges. ``axil_reset_tb`` splits
   only the top's register path.
 * The split of the descriptor latency over its stages. The bench sees only the ports, and gives
@@ -920,8 +922,8 @@ does, since that check is where the faults had passed.
    * - ``copy_error <= 1'b0`` removed from the reset branch of ``inflate_copy`` (line 158): a
        copy error that a reset meets is reported once more at the release
      - top ``resets``, partition ``reset``
-     - Resets around a copy error (``PART0`` ``STATUS`` reads 0x5 after a reset 370 cycles
-       into the stream at the top, 369 at the partition)
+     - Resets around a copy error (``STATUS`` reads 0x5 after a reset 370 cycles into the
+       stream at the top, in ``PART0``, and 369 cycles into it at the partition)
    * - The read decode of ``OP_TAG`` in ``merger_regs`` on ``word_addr[11:5]`` in place of
        ``word_addr[11:4]`` (line 169): the tags read 0, and 0x0200 to 0x021C read them
      - top ``control`` (and every other run of the top)
