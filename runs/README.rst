@@ -641,6 +641,17 @@ figures are in the records.
      - n/a
      - n/a
      - n/a
+   * - `signoff-inflate-7 <signoff-inflate-7.rst>`__
+     - c4137cf
+     - inflate
+     - whole sign-off on route-13-rebuilt's partition and today's bench: SIGNOFF PASS, 29 passed, record check 18 of 18 (sign-off's own figures in the WNS and hold columns)
+     - 80,115 / 87,720
+     - +35.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - die 43,014
 
 Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, eco-bench-top-1 is ``make eco-sim-feed_merger``, and timeout-conn-1 is ``make sim-feed_merger`` with the top's synthesis.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -725,6 +736,7 @@ Each run has a record of its own:
 * `topmut-3 <topmut-3.rst>`__: sign-off's function checks on both levels' benches with the copy-error resets, in both revisions (with infmut-1, topmut-eco-3 and infmut-eco-1), and the top bench's time before and after (benchtime-1)
 * `faults-1 <faults-1.rst>`__: the listed one-line faults of the RTL against the benches, and the same script on the benches before (faults-0)
 * `eco-frozen-17 <eco-frozen-17.rst>`__: the changed top's frozen check tried again on a new machine
+* `signoff-inflate-7 <signoff-inflate-7.rst>`__: whole sign-off of the partition on today's bench and the rebuilt layout, signed off
 
 Copy width
 ----------
