@@ -90,7 +90,7 @@ signoff-feed_merger:
 	$(call step,signoff-feed_merger,signoff run signoff/feed_merger.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS),feed_merger)
 
 signoff-inflate-eco:
-	$(call step,signoff-inflate-eco,$(MAKE) --no-print-directory eco-designs && signoff run signoff/inflate-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),inflate-eco)
+	$(call step,signoff-inflate-eco,$(MAKE) --no-print-directory eco-designs synth-inflate-eco && signoff run signoff/inflate-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),inflate-eco)
 
 signoff-feed_merger-eco:
 	$(call step,signoff-feed_merger-eco,$(MAKE) --no-print-directory eco-designs && signoff run signoff/feed_merger-eco.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS),feed_merger-eco)
