@@ -652,6 +652,28 @@ figures are in the records.
      - 0
      - 0
      - die 43,014
+   * - `signoff-inflate-eco-3 <signoff-inflate-eco-3.rst>`__
+     - 8660ecf
+     - inflate-eco
+     - whole sign-off: SIGNOFF FAIL, gatesim, size, equiv and record on the missing changed-partition netlist, which the step did not build
+     - n/a
+     - +35.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - die 43,014
+   * - `signoff-inflate-eco-4 <signoff-inflate-eco-3.rst>`__
+     - f3406e6
+     - inflate-eco
+     - the same with the netlist built first: SIGNOFF PASS, 30 passed, record check 19 of 19 (sign-off's own figures in the WNS and hold columns)
+     - 80,238 / n/a
+     - +35.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - die 43,014
 
 Routes 6 and 7 are in their records only. The run names are ours; each layout run is ``make flow`` at the commit given, with ``LAYOUT_THREADS`` = 8, eco-bench-top-1 is ``make eco-sim-feed_merger``, and timeout-conn-1 is ``make sim-feed_merger`` with the top's synthesis.
 The die of the top is the L outline of 424.93 x 1010.88 um with a notch of 189.0 x 757.62 um.
@@ -737,6 +759,7 @@ Each run has a record of its own:
 * `faults-1 <faults-1.rst>`__: the listed one-line faults of the RTL against the benches, and the same script on the benches before (faults-0)
 * `eco-frozen-17 <eco-frozen-17.rst>`__: the changed top's frozen check tried again on a new machine
 * `signoff-inflate-7 <signoff-inflate-7.rst>`__: whole sign-off of the partition on today's bench and the rebuilt layout, signed off
+* `signoff-inflate-eco-3 and -4 <signoff-inflate-eco-3.rst>`__: whole sign-off of the changed partition on today's bench, failed on a netlist that its step did not build, then signed off
 
 Copy width
 ----------

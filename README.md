@@ -23,8 +23,8 @@ Figures come from the runs named beside them. `runs/README.rst` lists every run'
 each record gives the commit it ran at.
 
 **Signed off: the partition in both revisions on route-9 (signoff-inflate-6,
-signoff-inflate-eco-2; the base partition again on today's bench and route-9 rebuilt on this
-machine, signoff-inflate-7) and the base revision's top on route-13 (signoff-top-10). The resend-hole
+signoff-inflate-eco-2; both again on today's bench and route-9 rebuilt on this machine,
+signoff-inflate-7 and signoff-inflate-eco-4) and the base revision's top on route-13 (signoff-top-10). The resend-hole
 revision's top is not signed off, so that revision is not: its whole run (signoff-top-eco-1) ends
 SIGNOFF OPEN with 28 checks passed and only `frozen` and `goals` open, on the three `tool:` rows in
 `signoff/pending` (the command refuses a frozen start that equals the final layout, and the
@@ -34,7 +34,7 @@ signoff` therefore fails.**
 | Level and revision | Layout | Verdict | Open rows in `signoff/pending` | Run |
 |---|---|---|---|---|
 | `inflate` | route-9 | **SIGNOFF PASS** (28 passed, 6 not applicable); again on today's bench and the rebuilt layout, 29 passed with the record check comparing all 18 figures, 46 min at 8 jobs | none | signoff-inflate-6, signoff-inflate-7 |
-| `inflate`, resend-hole | route-9 with the ECO (18 cells added, none moved) | **SIGNOFF PASS** (29 passed, 5 not applicable) | none | signoff-inflate-eco-2 |
+| `inflate`, resend-hole | route-9 with the ECO (18 cells added, none moved) | **SIGNOFF PASS** (29 passed, 5 not applicable); again on today's bench and the rebuilt layout, 30 passed with the record check comparing all 19 figures (after signoff-inflate-eco-3 failed on a netlist that its step did not build) | none | signoff-inflate-eco-2, signoff-inflate-eco-4 |
 | `feed_merger` | route-13 | **SIGNOFF PASS** (29 passed, 5 not applicable), 4 h 58 min at 6 jobs, at 2b972b8 (the bench before topmut-1) | none | signoff-top-10 |
 | `feed_merger`, resend-hole | route-13 (the base top's layout) | **SIGNOFF OPEN** (28 passed, 4 not applicable; open: `frozen`, `goals`), 4 h 39 min at 6 jobs, at cdd5570 on the changed sources of 84f459a (the top bench before topmut-1) | `frozen`, `goals:cells_added`, `goals:cells_moved` (`tool:`) | signoff-top-eco-1, eco-frozen-17 |
 
@@ -92,7 +92,10 @@ Open, each with its figure:
 * One `make signoff` of a clean checkout has not been run: its steps add up to about 12 hours
   (both levels' layouts, two partition runs of about 48 minutes, and two top runs of 4.7 to 5
   hours, one at a time, since the 47 GB allow one), more than a session of this machine lasts, so
-  each level's run was made on its own (the run records above).
+  each level's run was made on its own (the run records above). Its changed-partition step, run on
+  its own from an empty build folder, lacked the changed partition's netlist and failed four
+  checks on that file alone (signoff-inflate-eco-3); the step now synthesizes it first. Other
+  steps may still rely on files that an earlier run left.
 * The resend-hole ECO reads the netlist: it follows the logic behind each load of the loop's
   `active` to the registers it reaches. A synthesis that forms the decode enable and
   decode_control's end check in one gate would stop it, and only the equivalence check and the
