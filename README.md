@@ -24,17 +24,17 @@ each record gives the commit it ran at.
 
 **Signed off: the partition in both revisions on route-9 (signoff-inflate-6,
 signoff-inflate-eco-2; both again on today's bench and route-9 rebuilt on this machine,
-signoff-inflate-7 and signoff-inflate-eco-4) and the base revision's top on route-13 (signoff-top-10). The resend-hole
-revision's top is not signed off, so that revision is not: its whole run (signoff-top-eco-1) ends
-SIGNOFF OPEN with 28 checks passed and only `frozen` and `goals` open, on the three `tool:` rows in
-`signoff/pending` (the command refuses a frozen start that equals the final layout, and the
-changed top's layout is the base top's byte for byte; tried again in eco-frozen-17). `make
-signoff` therefore fails.**
+signoff-inflate-7 and signoff-inflate-eco-4) and the base revision's top on route-13
+(signoff-top-10). The resend-hole revision's top is not signed off, so that revision is not:
+its whole run (signoff-top-eco-1) ends SIGNOFF OPEN with 28 checks passed and only `frozen` and
+`goals` open, on the three `tool:` rows in `signoff/pending` (the command refuses a frozen start
+that equals the final layout, and the changed top's layout is the base top's byte for byte; tried
+again in eco-frozen-17). `make signoff` therefore fails.**
 
 | Level and revision | Layout | Verdict | Open rows in `signoff/pending` | Run |
 |---|---|---|---|---|
-| `inflate` | route-9 | **SIGNOFF PASS** (28 passed, 6 not applicable); again on today's bench and the rebuilt layout, 29 passed with the record check comparing all 18 figures, 46 min at 8 jobs | none | signoff-inflate-6, signoff-inflate-7 |
-| `inflate`, resend-hole | route-9 with the ECO (18 cells added, none moved) | **SIGNOFF PASS** (29 passed, 5 not applicable); again on today's bench and the rebuilt layout, 30 passed with the record check comparing all 19 figures (after signoff-inflate-eco-3 failed on a netlist that its step did not build) | none | signoff-inflate-eco-2, signoff-inflate-eco-4 |
+| `inflate` | route-9 | **SIGNOFF PASS** (28 passed, 6 not applicable); again on today's bench and the rebuilt layout, 29 passed with the record check comparing all 18 figures, 46 min at 8 jobs, at c4137cf | none | signoff-inflate-6, signoff-inflate-7 |
+| `inflate`, resend-hole | route-9 with the ECO (18 cells added, none moved) | **SIGNOFF PASS** (29 passed, 5 not applicable); again on today's bench and the rebuilt layout, 30 passed with the record check comparing all 19 figures, 45 min at 8 jobs, at f3406e6 (after signoff-inflate-eco-3 failed on a netlist that its step did not build) | none | signoff-inflate-eco-2, signoff-inflate-eco-4 |
 | `feed_merger` | route-13 | **SIGNOFF PASS** (29 passed, 5 not applicable), 4 h 58 min at 6 jobs, at 2b972b8 (the bench before topmut-1) | none | signoff-top-10 |
 | `feed_merger`, resend-hole | route-13 (the base top's layout) | **SIGNOFF OPEN** (28 passed, 4 not applicable; open: `frozen`, `goals`), 4 h 39 min at 6 jobs, at cdd5570 on the changed sources of 84f459a (the top bench before topmut-1) | `frozen`, `goals:cells_added`, `goals:cells_moved` (`tool:`) | signoff-top-eco-1, eco-frozen-17 |
 
@@ -109,8 +109,8 @@ Open, each with its figure:
 * The top's bench takes 70.4 s in sign-off's count on this machine (topmut-3; 60 s on the machine
   before, topmut-2) against the 40 s aimed at. The resets around a copy error added about 1.8 s to
   the `resets` run (benchtime-1, whose totals for the bench before and this one, 81.5 s and 71.3 s,
-  vary by more than that). `long_message` alone needs 131,072 cycles (2 MiB
-  through one partition), about 20 s, and it is the only run that catches mutant 27 of the draw
+  vary by more than that). `long_message` alone needs 131,072 cycles (2 MiB through one
+  partition), about 20 s, and it is the only run that catches mutant 27 of the draw
   (bit 21 of `PART0` `BYTES` stuck at 0), without which the check would fall to 25 of 30.
 * The descriptor-latency bench does not leave out messages with a short copy among their late
   codes whose distance is less than its length, which take one to three cycles more than the model
